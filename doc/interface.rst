@@ -1,0 +1,480 @@
+Bogbean-L2P interface
+=====================
+
+Bogbean-L2P keeps the logical-to-physical map of the drive. The map holds one
+32-bit physical address for each 64 KB indirection unit (IU) of sixteen 4 KB
+sub-units, and it lives in DRAM at a base address that firmware programs. The
+engine caches the map, answers lookups, turns partial writes into whole-unit
+read-modify-write merges at the flash back end, and commits the new address of
+each finished merge. This document gives everything that is visible at the
+ports and registers. Internal structure is in the plan (doc/plan.rst).
+
+Every figure in a cycle count below is in cycles of ``clk`` unless it says
+``reg_clk``. A transfer on a valid/ready port happens in a cycle in which valid
+and ready are both high at the rising edge of the port's clock.
+
+Ports
+-----
+
+All ports except the register port are synchronous to ``clk``. The register
+port is synchronous to ``reg_clk``, which is asynchronous to ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - port
+     - dir
+     - width
+     - use
+   * - west
+     - ``op_valid``, ``op_ready``, ``op_data``
+     - in, out, in
+     - 1, 1, 96
+     - operations from the NVMe front end
+   * - west
+     - ``rsp_valid``, ``rsp_ready``, ``rsp_data``
+     - out, in, out
+     - 1, 1, 64
+     - responses to the front end
+   * - north
+     - ``axi_arvalid``, ``axi_arready``, ``axi_araddr``, ``axi_arid``, ``axi_arlen``, ``axi_arsize``, ``axi_arburst``
+     - out, in, out, out, out, out, out
+     - 1, 1, 40, 4, 8, 3, 2
+     - AXI4 read address, map line fills
+   * - north
+     - ``axi_rvalid``, ``axi_rready``, ``axi_rdata``, ``axi_rid``, ``axi_rresp``, ``axi_rlast``
+     - in, out, in, in, in, in
+     - 1, 1, 128, 4, 2, 1
+     - AXI4 read data
+   * - north
+     - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr``, ``axi_awid``, ``axi_awlen``, ``axi_awsize``, ``axi_awburst``
+     - out, in, out, out, out, out, out
+     - 1, 1, 40, 4, 8, 3, 2
+     - AXI4 write address, map write-through
+   * - north
+     - ``axi_wvalid``, ``axi_wready``, ``axi_wdata``, ``axi_wstrb``, ``axi_wlast``
+     - out, in, out, out, out
+     - 1, 1, 128, 16, 1
+     - AXI4 write data
+   * - north
+     - ``axi_bvalid``, ``axi_bready``, ``axi_bid``, ``axi_bresp``
+     - in, out, in, in
+     - 1, 1, 4, 2
+     - AXI4 write response
+   * - east
+     - ``fbe_req_valid``, ``fbe_req_ready``, ``fbe_req_data``
+     - out, in, out
+     - 1, 1, 96
+     - merge requests to the flash back end
+   * - east
+     - ``fbe_cpl_valid``, ``fbe_cpl_ready``, ``fbe_cpl_data``
+     - in, out, in
+     - 1, 1, 64
+     - merge completions from the flash back end
+   * - south
+     - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - in, in, in, in, out, out
+     - 1, 1, 12, 32, 1, 32
+     - register port, on ``reg_clk``
+   * - south
+     - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``
+     - in
+     - 1
+     - core clock (1.176 ns), core reset, register clock (5.0 ns), register reset
+   * - south
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - scan shift enable and the eight chains; ``scan_out`` is 0 while ``scan_en`` is 0
+
+Both resets are active low and asynchronous at the pins. Each is synchronized
+inside the block to its own clock, so it takes effect two to three cycles after
+the pin falls and ends two to three cycles after the pin rises. A reset pulse
+must be at least four cycles of its clock long.
+
+Operations
+----------
+
+``op_data`` carries one operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [95:92]
+     - opcode
+     - see the next table
+   * - [91:78]
+     - tag
+     - returned unchanged in the response
+   * - [77:62]
+     - mask
+     - sub-units written (``WRITE`` only); bit *n* is sub-unit *n*
+   * - [61:32]
+     - IU
+     - indirection unit number
+   * - [31:0]
+     - address
+     - new physical address (``UPDATE`` only)
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - effect
+   * - 4'h1
+     - ``LOOKUP``
+     - returns the IU's current address and its pending sub-units
+   * - 4'h2
+     - ``WRITE``
+     - partial write of the sub-units in mask: they join a merge of the IU
+   * - 4'h3
+     - ``UPDATE``
+     - sets the IU's address to the address field (relocation by firmware)
+   * - other
+     - invalid
+     - no effect, answered with status ``INVALID``
+
+A ``WRITE`` with a mask of zero is also answered with ``INVALID`` and has no
+effect. Fields that an opcode does not use are ignored.
+
+Responses
+---------
+
+Every accepted operation gets exactly one response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [63:62]
+     - status
+     - 2'd0 ``OK``, 2'd1 ``BUSY``, 2'd2 ``REFUSED``, 2'd3 ``INVALID``
+   * - [61:48]
+     - tag
+     - the operation's tag
+   * - [47:32]
+     - pending
+     - sub-units of the IU that are in a merge in flight or collected for the next one
+   * - [31:0]
+     - address
+     - the IU's current address (the new one for ``UPDATE``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation and case
+     - status
+     - address
+     - pending
+   * - ``LOOKUP``
+     - ``OK``
+     - current address
+     - pending sub-units
+   * - ``WRITE``, merges armed
+     - ``OK``
+     - current address (the old address of the merge)
+     - pending sub-units after this write
+   * - ``WRITE``, merges not armed (see Resets)
+     - ``REFUSED``
+     - 0
+     - 0
+   * - ``UPDATE``, no merge of the IU in flight
+     - ``OK``
+     - the new address
+     - 0
+   * - ``UPDATE``, a merge of the IU in flight
+     - ``BUSY``
+     - current address
+     - pending sub-units
+   * - invalid opcode, or ``WRITE`` with mask 0
+     - ``INVALID``
+     - 0
+     - 0
+
+The current address of an IU is the address of its latest committed merge or
+``UPDATE``, or else the value in DRAM. A merge in flight does not change it.
+
+Responses to operations on one IU leave in the order in which the operations
+were accepted. Responses to different IUs may leave in any order, and the tag
+tells them apart. ``rsp_valid``, once high, stays high with ``rsp_data``
+unchanged until the response is taken.
+
+Merges
+------
+
+A ``WRITE`` to an IU that has no merge in flight sends a merge request at once.
+A ``WRITE`` to an IU whose merge is in flight is collected: its mask is ORed
+into the IU's collected mask and no request is sent. When the merge in flight
+commits and the collected mask is not empty, a follow-up merge of the collected
+mask is sent, with the committed address as its old address. Only one merge of
+an IU is ever in flight.
+
+.. list-table:: ``fbe_req_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [95:80]
+     - 0
+   * - [79:78]
+     - merge sequence
+   * - [77:62]
+     - mask of the sub-units to merge
+   * - [61:32]
+     - IU
+   * - [31:0]
+     - old address
+
+.. list-table:: ``fbe_cpl_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [63:62]
+     - merge sequence, as sent in the request
+   * - [61:32]
+     - IU
+   * - [31:0]
+     - new address
+
+Each merge slot (IU[9:0]) counts its merges. The first merge after a core
+reset in a slot has sequence 1, and each later merge in that slot, of any IU,
+has the next sequence modulo 4.
+
+The back end may return completions in any order. A completion commits when its
+IU and sequence match the merge in flight for that IU. The IU's current
+address becomes the completion's address, and the new map entry is written to
+DRAM. A completion that matches no merge in flight is dropped and counted in
+``CPL_DROPPED``. ``fbe_cpl_ready`` is low only while the completion journal
+(128 entries) is full, or while the core is in reset or not yet configured.
+
+A lookup accepted 6 or more cycles after a completion was accepted returns the
+committed address. A lookup accepted before the completion returns the old
+one. A lookup accepted in between may return either, but once a lookup of the
+IU has returned the new address, no later one returns the old. The pending
+field follows the same rule.
+
+Map in DRAM
+-----------
+
+The map entry of IU *n* is the 32-bit little-endian word at byte address
+``MAP_BASE + 4n``. ``MAP_BASE`` is a 40-bit byte address with its low four bits
+zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer
+     - fields
+   * - line fill (read)
+     - ``axi_araddr`` = ``MAP_BASE + 16 * IU[29:2]``, ``axi_arlen`` 0, ``axi_arsize`` 3'd4, ``axi_arburst`` 2'b01, ``axi_arid`` 0 to 3 (one for each fill in flight). The 128-bit beat holds the entries of IUs 4k to 4k+3 in lanes 0 to 3.
+   * - map write (write-through)
+     - ``axi_awaddr`` = ``MAP_BASE + 4 * IU``, ``axi_awlen`` 0, ``axi_awsize`` 3'd2, ``axi_awburst`` 2'b01, ``axi_awid`` 0. ``axi_wdata`` holds the address in all four lanes, ``axi_wstrb`` = 4'hF << 4 * IU[1:0], ``axi_wlast`` 1.
+
+At most four fills and sixteen map writes are outstanding. Map writes are issued
+in commit order (commits and ``UPDATE`` operations together), and a W beat is
+never presented before its AW. An error response (``RRESP`` or ``BRESP`` not
+OKAY) is counted in ``AXI_ERRORS``; the data of a read is used as returned.
+
+The engine never writes a map entry except through a commit or an ``UPDATE``,
+and it reads only whole lines. A fill's read is issued only after every map
+write queued before the miss that started it has its write response, so a fill
+always returns the latest committed address. Only one fill of a line is in
+flight at a time.
+
+Firmware fills the map in DRAM before it enables the engine. The map base must
+change only while ``CTRL.ENABLE`` is 0 and ``STATUS.IDLE`` is 1.
+
+Ordering where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two operations on one IU
+     - executed in acceptance order; the later one sees the effect of the earlier one, and its response leaves after the earlier response
+   * - operations on different IUs
+     - independent; responses in any order
+   * - ``WRITE`` to an IU with a merge in flight
+     - collected; answered ``OK`` with the pending sub-units including this mask; no request until the merge commits
+   * - ``WRITE`` or ``UPDATE`` of IU X while the merge slot X[9:0] holds a merge in flight of another IU Y
+     - waits until Y's merge, and a follow-up already collected for Y, commits; then executes
+   * - ``WRITE`` or ``UPDATE`` of Y while X waits as above
+     - waits behind X, so X gets the slot before Y collects more writes; lookups of Y do not wait
+   * - ``UPDATE`` of an IU with a merge in flight
+     - answered ``BUSY``; nothing changes
+   * - completion and lookup of one IU
+     - as in Merges: old before acceptance, new from 6 cycles after it, either in between
+   * - completion that matches no merge in flight (wrong IU, sequence or state)
+     - dropped and counted
+   * - two completions for one merge
+     - the first commits and the second is dropped and counted
+   * - lookups of IUs in one line that miss together
+     - one fill; every waiting operation is answered from it
+   * - commit or ``UPDATE`` and a later fill of the same line
+     - the fill's read waits for the map write, so it returns the committed address
+   * - operations accepted and completions of merges on one slot from two IUs
+     - each IU's merges commit in its own order; a completion never changes another IU's address
+
+Throughput and latency
+----------------------
+
+With every lookup a map-cache hit on an IU that no open operation holds, the
+engine accepts one operation per cycle, less one cycle for each completion that
+it commits. A ``WRITE`` or ``UPDATE`` takes two intake cycles. A hit's response
+is valid 4 cycles after its acceptance (at most 5) when ``rsp_ready`` is high.
+``op_ready`` comes straight from a flip-flop. Besides the cycle that each
+commit takes, the intake stalls only for a full match table, a full response
+queue or a full merge request queue.
+
+Registers
+---------
+
+The register port moves one 32-bit access at a time. The requester raises
+``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them
+until ``reg_ack`` is high for one ``reg_clk`` cycle, which completes the
+access. A read returns its data on ``reg_rdata`` in that cycle. The requester
+may start the next access in the cycle after the acknowledge. Addresses are
+byte addresses of 32-bit registers. An unmapped address reads 0 and ignores
+writes, and a write to a read-only register is ignored.
+
+Registers in the register block are acknowledged in 2 ``reg_clk`` cycles.
+Counters live in the core and are fetched through a handshake, which takes at
+most 16 ``reg_clk`` cycles; while the core is in reset they read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4C325001
+     - identification
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``ENABLE``: the intake accepts operations only while 1
+   * - 0x008
+     - ``MAP_BASE_LO``
+     - RW
+     - 0
+     - [31:4] map base address bits 31:4; bits [3:0] read 0
+   * - 0x00C
+     - ``MAP_BASE_HI``
+     - RW
+     - 0
+     - [7:0] map base address bits 39:32
+   * - 0x010
+     - ``CMD``
+     - WO
+     - 
+     - [0] ``ARM``: writing 1 arms merges (see Resets); reads 0
+   * - 0x014
+     - ``STATUS``
+     - RO
+     - 
+     - [0] ``READY`` (core out of reset and configured), [1] ``ARMED``, [2] ``IDLE`` (no operation, fill, merge request, completion or map write in flight or queued)
+   * - 0x020
+     - ``LOOKUPS``
+     - RO
+     - 0
+     - lookups accepted
+   * - 0x024
+     - ``WRITES``
+     - RO
+     - 0
+     - partial writes accepted
+   * - 0x028
+     - ``UPDATES``
+     - RO
+     - 0
+     - map updates accepted
+   * - 0x02C
+     - ``FILLS``
+     - RO
+     - 0
+     - line fills issued
+   * - 0x030
+     - ``MERGES``
+     - RO
+     - 0
+     - merge requests sent, follow-ups included
+   * - 0x034
+     - ``COMMITS``
+     - RO
+     - 0
+     - completions committed
+   * - 0x038
+     - ``CPL_DROPPED``
+     - RO
+     - 0
+     - completions dropped
+   * - 0x03C
+     - ``AXI_ERRORS``
+     - RO
+     - 0
+     - AXI read and write error responses
+
+Counters are 32 bits wide, wrap, and are cleared by a core reset. A write of
+``CTRL``, ``MAP_BASE_LO`` or ``MAP_BASE_HI`` is passed to the core, and its
+acknowledge waits until the core holds the new value (at most 16 ``reg_clk``
+cycles), so an operation issued after the acknowledge sees it. While the core
+is in reset the write is acknowledged at once and reaches the core through the
+configuration copy below.
+
+Resets
+------
+
+Power-on reset holds ``rst_n`` and ``reg_rst_n`` low together. The whole block
+is then cleared at once, and port handshakes in progress are abandoned, since
+the far ends are in reset too.
+
+A core reset alone (``rst_n`` low, ``reg_rst_n`` high) proceeds in order:
+
+1. ``op_ready`` and ``fbe_cpl_ready`` fall. Operations not yet answered are
+   abandoned with no response; a response already valid stays valid until it
+   is taken.
+2. Every handshake already started is completed: a valid that is high stays
+   high until it is taken. No new fill or merge request is started.
+3. Every accepted completion is committed as usual, except that no follow-up
+   merge is sent. Collected writes and merges still in flight are abandoned.
+4. Every queued map write is written to DRAM, and the engine waits for the
+   write responses and for the read data of fills in flight.
+5. The core clears its state, including the valid bits of all 256 rows of the
+   cache tags, sub-unit bitmaps and merge records (256 cycles).
+6. Once ``rst_n`` is high, the core asks the register block for a copy of
+   ``CTRL`` and the map base, and becomes ready when the copy arrives.
+
+Steps 1 to 4 end within 600 cycles when the DRAM controller accepts each
+transfer and answers each request within 8 cycles. The core leaves reset no
+earlier than the later of the end of step 5 and the end of ``rst_n``. It then
+accepts an operation and a completion in its first ready cycle.
+
+After every core reset, merges are not armed. Until firmware writes
+``CMD.ARM``, a ``WRITE`` is answered ``REFUSED`` and every completion is
+dropped and counted, because a completion from before the reset can carry the
+same IU and sequence as a new merge. Firmware arms merges once the flash back
+end holds no merge from before the reset. Lookups and ``UPDATE`` operations are
+served while merges are not armed.
+
+A register reset alone (``reg_rst_n`` low, ``rst_n`` high) returns the
+registers of the register block to their reset values and never acknowledges
+an access while it lasts. The core keeps running with the configuration that it
+holds, and keeps its counters. A configuration transfer or counter fetch in
+progress is abandoned on both sides, so none is half done or repeated. The
+first access after the reset ends is acknowledged normally.
