@@ -252,8 +252,13 @@ The back end may return completions in any order. A completion commits when its
 IU and sequence match the merge in flight for that IU. The IU's current
 address becomes the completion's address, and the new map entry is written to
 DRAM. A completion that matches no merge in flight is dropped and counted in
-``CPL_DROPPED``. ``fbe_cpl_ready`` is low only while the completion journal
-(128 entries) is full, or while the core is in reset or not yet configured.
+``CPL_DROPPED``. The engine accepts a completion only when it can commit it at
+once, so ``fbe_cpl_ready`` is low while the completions accepted and not yet
+committed would need more places than are free in the write-through journal
+(128 map writes) or the merge request queue (four follow-ups). It is also low
+while the core is in reset or not yet configured. A stalled ``axi_awready`` or
+``fbe_req_ready`` therefore holds completions back at the port rather than
+delaying commits.
 
 A lookup accepted 6 or more cycles after a completion was accepted returns the
 committed address. A lookup accepted before the completion returns the old
@@ -309,7 +314,7 @@ Ordering where requests meet
    * - ``WRITE`` or ``UPDATE`` of IU X while the merge slot X[9:0] holds a merge in flight of another IU Y
      - waits until Y's merge, and a follow-up already collected for Y, commits; then executes
    * - ``WRITE`` or ``UPDATE`` of Y while X waits as above
-     - waits behind X, so X gets the slot before Y collects more writes; lookups of Y do not wait
+     - waits behind X, so X gets the slot before Y collects more writes; lookups of Y do not wait. X keeps its claim on the slot from its first wait until it is answered, also while it is released and about to run again, so X is passed by at most the one follow-up merge that Y had already collected
    * - ``UPDATE`` of an IU with a merge in flight
      - answered ``BUSY``; nothing changes
    * - completion and lookup of one IU
@@ -317,7 +322,10 @@ Ordering where requests meet
    * - completion that matches no merge in flight (wrong IU, sequence or state)
      - dropped and counted
    * - two completions for one merge
-     - the first commits and the second is dropped and counted
+     - the first commits and the second is dropped and counted, provided the
+       copy arrives before the merge slot has started three more merges; the
+       2-bit sequence cannot tell a later copy from a new merge, so the flash
+       back end must never deliver one that late
    * - lookups of IUs in one line that miss together
      - one fill; every waiting operation is answered from it
    * - commit or ``UPDATE`` and a later fill of the same line
@@ -333,8 +341,11 @@ engine accepts one operation per cycle, less one cycle for each completion that
 it commits. A ``WRITE`` or ``UPDATE`` takes two intake cycles. A hit's response
 is valid 4 cycles after its acceptance (at most 5) when ``rsp_ready`` is high.
 ``op_ready`` comes straight from a flip-flop. Besides the cycle that each
-commit takes, the intake stalls only for a full match table, a full response
-queue or a full merge request queue.
+commit takes, the intake gives one cycle to each fill install and to each
+replay of an operation that waited, and it stalls for a full match table, a
+full response queue or a full merge request queue. A ``WRITE`` or ``UPDATE``
+also waits for room in the write-through journal and in its bank's record
+write buffer.
 
 Registers
 ---------
@@ -347,7 +358,8 @@ may start the next access in the cycle after the acknowledge. Addresses are
 byte addresses of 32-bit registers. An unmapped address reads 0 and ignores
 writes, and a write to a read-only register is ignored.
 
-Registers in the register block are acknowledged in 2 ``reg_clk`` cycles.
+Registers in the register block raise ``reg_ack`` two cycles after the first
+cycle of ``reg_req``.
 Counters live in the core and are fetched through a handshake, which takes at
 most 16 ``reg_clk`` cycles; while the core is in reset they read 0.
 
@@ -388,7 +400,7 @@ most 16 ``reg_clk`` cycles; while the core is in reset they read 0.
      - ``STATUS``
      - RO
      - 
-     - [0] ``READY`` (core out of reset and configured), [1] ``ARMED``, [2] ``IDLE`` (no operation, fill, merge request, completion or map write in flight or queued)
+     - [0] ``READY`` (core out of reset and configured), [1] ``ARMED``, [2] ``IDLE`` (no operation, fill, completion, merge request or map write in flight or queued inside the block; merges held by the flash back end are not counted)
    * - 0x020
      - ``LOOKUPS``
      - RO
@@ -398,7 +410,7 @@ most 16 ``reg_clk`` cycles; while the core is in reset they read 0.
      - ``WRITES``
      - RO
      - 0
-     - partial writes accepted
+     - ``WRITE`` operations answered ``OK`` or ``REFUSED``
    * - 0x028
      - ``UPDATES``
      - RO
@@ -442,13 +454,14 @@ Resets
 
 Power-on reset holds ``rst_n`` and ``reg_rst_n`` low together. The whole block
 is then cleared at once, and port handshakes in progress are abandoned, since
-the far ends are in reset too.
+the far ends are in reset too. The 256-cycle clear pass of step 5 below starts
+once both resets have ended.
 
 A core reset alone (``rst_n`` low, ``reg_rst_n`` high) proceeds in order:
 
 1. ``op_ready`` and ``fbe_cpl_ready`` fall. Operations not yet answered are
-   abandoned with no response; a response already valid stays valid until it
-   is taken.
+   abandoned with no response and no effect. A response or merge request
+   already valid stays valid until it is taken.
 2. Every handshake already started is completed: a valid that is high stays
    high until it is taken. No new fill or merge request is started.
 3. Every accepted completion is committed as usual, except that no follow-up
@@ -476,5 +489,6 @@ A register reset alone (``reg_rst_n`` low, ``rst_n`` high) returns the
 registers of the register block to their reset values and never acknowledges
 an access while it lasts. The core keeps running with the configuration that it
 holds, and keeps its counters. A configuration transfer or counter fetch in
-progress is abandoned on both sides, so none is half done or repeated. The
+progress is abandoned on both sides, so none is half done or repeated. A
+configuration write caught by the reset may already have reached the core. The
 first access after the reset ends is acknowledged normally.

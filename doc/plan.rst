@@ -1,0 +1,230 @@
+Bogbean-L2P plan
+================
+
+Bogbean-L2P is the logical-to-physical map engine of the SSD controller. It
+holds no map of its own: the map of 32-bit physical addresses, one for each
+64 KB indirection unit (IU), lives in DRAM, and the engine caches it, answers
+lookups, turns partial writes into whole-unit merges at the flash back end and
+commits the new addresses that the back end returns. It is one flat block in
+ASAP7 at 850 MHz (1.176 ns) at the slow corner (SS, 0.63 V, 100 C), with 16
+SRAM macros and about 50,000 cells. The port and register behaviour is in
+doc/interface.rst. This document describes how the block is built and why.
+
+Operation
+---------
+
+Every operation enters through the intake in order and runs down one
+pipeline. A lookup that hits takes this path, counted from the cycle in which
+``op_valid`` and ``op_ready`` are both high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - intake register and two-entry skid buffer, so ``op_ready`` comes from a flop
+   * - 1
+     - match and reserve: the IU is compared with every open entry of the match
+       table, a free entry is taken, and the macro addresses go to the macro pins
+       (row = IU[9:2])
+   * - 2
+     - macro read: both tag macros, all four data macros, one bank of merge records
+       and bitmaps; each way's 128-bit line is cut to its 32-bit entry by IU[1:0]
+       before the capture flops
+   * - 3
+     - tag compare, way select, record and bitmap select, decision and response
+       register
+   * - 4
+     - ``rsp_valid``
+   * - 5
+     - spare cycle of the 5-cycle budget
+
+Each cycle stage 1 issues one of: a commit that lost its slot earlier, an
+operation that lost its slot earlier, a commit, a fill install, a replay of a
+released waiter, or a new operation, in that order of priority. A ``WRITE``,
+``UPDATE`` or fill install also reserves the slot three cycles later for its
+macro writes, which is why these take two intake cycles. Lookups may still use
+that slot when the tag write buffer is empty.
+
+Stage 3 takes the IU's address from the merge record when the record holds the
+IU (tag match, state in flight or committed), else from the data line on a hit.
+A miss starts or joins a fill and waits. A ``WRITE`` needs the old address, so
+it also fills on a miss unless the record holds the IU. An ``UPDATE`` never
+fills.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - job
+   * - ``l2p_intake``
+     - port capture, skid buffer, opcode decode
+   * - ``l2p_match_table``
+     - ``MATCH_DEPTH`` entries of open operations with their waits and replays
+   * - ``l2p_pipe``
+     - stage-1 arbitration, stage registers and the stage-3 decision table
+   * - ``l2p_map_cache``
+     - four data macros, two tag macros, pseudo-LRU, tag write buffer
+   * - ``l2p_fill``
+     - four fills in flight over the AXI read channels, line buffers
+   * - ``l2p_merge``
+     - four banks of records and bitmaps with their write buffers, merge request queue
+   * - ``l2p_commit``
+     - completion journal, write-through journal, AXI write channels
+   * - ``l2p_response``
+     - response queue and port register
+   * - ``l2p_config``
+     - core side of the register handshake: configuration, arming, counters
+   * - ``l2p_regs``
+     - register block on ``reg_clk``
+   * - ``l2p_reset_ctrl``
+     - core reset sequence: drain, clear pass, configuration copy
+   * - wrappers
+     - ``l2p_sram_256x128``, ``l2p_sram_256x64``, ``l2p_sram_256x34``,
+       ``l2p_regfile_128x64``, ``l2p_clock_gate``, ``l2p_sync``
+
+Match table
+~~~~~~~~~~~
+
+An operation holds an entry from match and reserve until it leaves the
+pipeline: a lookup when its response is queued, a ``WRITE`` or ``UPDATE`` when
+its record write and merge request are queued. An operation that waits keeps
+its entry until it is released and runs again. Merges in flight hold no entry,
+because they live in the 1,024 merge records. Each entry holds the IU, kind,
+tag, mask, address, state and two predecessor links, about 100 bits.
+
+A new operation chains behind the youngest open entry of its IU. A ``WRITE`` or
+``UPDATE`` also chains behind the youngest ``WRITE`` or ``UPDATE`` that holds a
+claim on its merge slot. Youngest-entry bits replace any age compare. An entry
+runs once its predecessors have left the table. The free entry and the next
+replay are chosen a cycle ahead, so the compare of cycle 1 feeds only the wait
+decision. The intake stalls while ``MATCH_DEPTH`` - 8 or more entries wait, so
+eight entries are always kept for operations that do not wait and a hit never
+stalls on a full table.
+
+Merge records and bitmaps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Records and bitmap rows are direct-mapped by the merge slot IU[9:0], with bank
+IU[1:0] and row IU[9:2], the same row as the map cache set. A record holds the
+address, the IU tag (IU[29:10]), a 2-bit merge sequence and the state (free, in
+flight, committed). A bitmap row holds the mask in flight and the mask
+collected since that merge was sent. While a record holds an IU its address is
+the IU's current address, so lookups take it in preference to the data macro.
+No commit and no displacement ever writes a data macro, which keeps the data
+macros out of the completion-to-commit loop. Only fills write data lines.
+
+When a ``WRITE`` or ``UPDATE`` takes a slot whose record is committed for
+another IU, that IU's cache line is invalidated through the tag write buffer,
+because its data line may hold an address older than the record's. DRAM
+already has the committed address from the write-through journal, and a refill
+waits for that write's response. If a fill of that line is in flight, the
+displacing operation waits for its install first, because the fill may carry
+the older address.
+
+Each bank has a two-entry write buffer that combines writes to one row, drains
+in a cycle in which the bank is not read, and is bypassed into stage 3. A
+commit needs one read (in its intake slot) and one write of its bank. When all
+lookups hit one bank, the buffer gets no free cycle, and a full buffer takes an
+intake cycle to drain. That stream alone falls below one lookup per cycle (see
+Open items).
+
+Commit sequencer
+~~~~~~~~~~~~~~~~
+
+Completions enter the completion journal in arrival order and are read ahead
+into a two-entry queue, from which each takes a pipeline slot with the highest
+priority. A commit checks the record (tag, sequence, in flight), writes the new
+address and state, and moves the collected mask to in flight when a follow-up
+merge is needed. Its map write enters the write-through journal in commit
+order and leaves as one AXI write. ``fbe_cpl_ready`` admits a completion only
+when the write-through journal and the merge request queue have room for it,
+so a stalled ``axi_awready`` or ``fbe_req_ready`` never delays a commit.
+
+Fills
+~~~~~
+
+A miss takes one of four fill entries together with a snapshot of the number
+of map writes queued so far. Its AXI read is issued only when that many write
+responses have returned, so a fill never overtakes a write-through of its
+line. No second fill starts for a line that is present or being fetched. The
+victim way is chosen at install (the first invalid way, else pseudo-LRU), and
+the install's tag write is bypassed to stage 3, so an operation that read the
+old tags cannot fetch the line again.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - kit macro
+     - count
+     - size (um)
+   * - map cache data, one per way
+     - ``fakeram_256x128``
+     - 4
+     - 16.72 x 84.0
+   * - map cache tags, two ways each
+     - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0
+   * - merge records, bank IU[1:0]
+     - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.0
+   * - sub-unit bitmaps, bank IU[1:0]
+     - ``fakeram7_256x34``
+     - 4
+     - 8.93 x 42.0
+   * - completion and write-through journals
+     - ``fakeregfile_128x64``
+     - 2
+     - 8.36 x 33.6
+
+Macro area is 11,680 um2. The kit ships typical-only Liberty for these
+macros, so their timing carries a 10% derate, and every power and timing figure
+that rests on them is an estimate. The register file's shipped Verilog has the
+wrong ports, so model/fakeregfile_128x64.v is our own model of its LEF.
+
+Clocks and resets
+-----------------
+
+``clk`` (1.176 ns) clocks the core and all 16 macros. ``reg_clk`` (5.0 ns) is
+asynchronous and clocks only the register block. Configuration writes, the
+arming command and counter fetches cross between them as four-phase
+request/acknowledge transfers with held payloads, on two-flop synchronizers.
+Each side's transfer flops are also cleared by a synchronized copy of the
+other side's reset, so a reset on either side can neither create nor lose a
+transfer.
+
+No ASAP7 scan flop has an asynchronous reset, so every flop that needs a reset
+takes a synchronous one from its domain's reset synchronizer. A core reset
+alone drains before it clears (doc/interface.rst, Resets), because committed
+addresses still in the write-through journal would otherwise be lost. The
+drain is entered only from the running state and only while the register
+domain is out of reset, so random power-on state can never start one.
+
+Clock gating
+------------
+
+Idle standard-cell power must stay within 15% of full load, and an idle drive
+spends most hours idle. Every unit has its own clock gate, enabled when the
+unit has work, and wide registers have finer gates (each match table entry on
+allocate, capture registers, queues, line buffers, journal staging). Macros
+have ``ce_in`` low when not accessed. In idle only the flops that watch for
+work keep toggling: port capture valids and the synchronizers.
+
+Verification
+------------
+
+The specification (doc/interface.rst) came first. The ordering rules were
+model-checked in Murphi before the merge and commit RTL was written
+(doc/protocol_models.rst). The self-checking testbench and its
+transaction-level reference model were written from the specification by a
+different author from the RTL.

@@ -1,0 +1,160 @@
+// Operation port, skid buffer and decode.
+// The port is captured by plain flops every cycle, and an accepted operation either
+// issues from that register in the next cycle or moves into a two-entry skid buffer,
+// so op_ready comes straight from a flop. The issue candidate is the skid head when
+// the skid holds anything, else the port register.
+module l2p_intake (
+  input  wire        clk,
+  input  wire        scan_en,
+  input  wire        unit_reset,
+  input  wire        flush,
+  input  wire        accepting,
+  input  wire        commit_coming,
+  input  wire        op_valid,
+  output reg         op_ready,
+  input  wire [95:0] op_data,
+  output wire        candidate_valid,
+  output wire        candidate_delayed,
+  output wire [1:0]  candidate_kind,
+  output wire [13:0] candidate_tag,
+  output wire [29:0] candidate_iu,
+  output wire [31:0] candidate_operand,
+  input  wire        candidate_issue,
+  output wire        empty,
+  output reg         count_lookup,
+  output reg         count_write,
+  output reg         count_update
+);
+
+  localparam [1:0] KIND_LOOKUP = 2'd0;
+  localparam [1:0] KIND_WRITE = 2'd1;
+  localparam [1:0] KIND_UPDATE = 2'd2;
+  localparam [1:0] KIND_INVALID = 2'd3;
+
+  wire port_clk;
+  wire skid_clk;
+
+  reg        port_valid;
+  reg        ready_seen;
+  reg [95:0] port_data;
+
+  reg [77:0] skid_data [0:1];
+  reg [1:0]  skid_count;
+  reg        skid_head;
+
+  wire [3:0]  port_opcode;
+  wire [15:0] port_mask;
+  reg  [1:0]  port_kind;
+  wire [77:0] port_decoded;
+  wire        port_taken;
+  wire        port_accepted;
+  wire        push;
+  wire        pop;
+  reg  [1:0]  skid_count_next;
+  wire [77:0] candidate;
+
+  // Port capture
+  l2p_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (op_valid),
+    .scan_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always @(posedge clk) begin
+    port_valid <= op_valid;
+    if (unit_reset)
+      ready_seen <= 1'b0;
+    else
+      ready_seen <= op_ready;
+  end
+
+  always @(posedge port_clk) begin
+    port_data <= op_data;
+  end
+
+  // Decode
+  assign port_opcode = port_data[95:92];
+  assign port_mask = port_data[77:62];
+
+  always @* begin
+    case (port_opcode)
+      4'h1: port_kind = KIND_LOOKUP;
+      4'h2: port_kind = (port_mask != 16'd0) ? KIND_WRITE : KIND_INVALID;
+      4'h3: port_kind = KIND_UPDATE;
+      default: port_kind = KIND_INVALID;
+    endcase
+  end
+
+  assign port_taken = port_valid & ready_seen;
+  assign port_accepted = port_taken & ~flush;
+  assign port_decoded = {port_kind, port_data[91:78], port_data[61:32], (port_kind == KIND_WRITE) ? {16'd0, port_mask} : port_data[31:0]};
+
+  // Skid buffer
+  assign candidate = (skid_count != 2'd0) ? skid_data[skid_head] : port_decoded;
+  assign candidate_valid = (skid_count != 2'd0) | port_accepted;
+  assign candidate_delayed = skid_count != 2'd0;
+  assign candidate_kind = candidate[77:76];
+  assign candidate_tag = candidate[75:62];
+  assign candidate_iu = candidate[61:32];
+  assign candidate_operand = candidate[31:0];
+
+  assign pop = candidate_issue & (skid_count != 2'd0);
+  assign push = port_accepted & ~(candidate_issue & (skid_count == 2'd0));
+
+  always @* begin
+    skid_count_next = skid_count;
+    if (push && !pop)
+      skid_count_next = skid_count + 2'd1;
+    else if (pop && !push)
+      skid_count_next = skid_count - 2'd1;
+  end
+
+  l2p_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (push),
+    .scan_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always @(posedge skid_clk) begin
+    skid_data[skid_head ^ skid_count[0]] <= port_decoded;
+  end
+
+  always @(posedge clk) begin
+    if (unit_reset || flush) begin
+      skid_count <= 2'd0;
+      skid_head <= 1'b0;
+    end else begin
+      skid_count <= skid_count_next;
+      if (pop)
+        skid_head <= ~skid_head;
+    end
+  end
+
+  // An operation accepted now may need a skid entry two cycles on, so we assume
+  // one arrives whenever op_ready is high. We also drop op_ready for one cycle
+  // ahead of each commit that is about to reach stage 1, so the commit finds the
+  // port register empty instead of delaying an accepted operation.
+  always @(posedge clk) begin
+    if (unit_reset || !accepting)
+      op_ready <= 1'b0;
+    else
+      op_ready <= (({1'b0, skid_count_next} + {1'b0, op_ready}) <= 3'd1) & ~commit_coming;
+  end
+
+  always @(posedge clk) begin
+    if (unit_reset) begin
+      count_lookup <= 1'b0;
+      count_write <= 1'b0;
+      count_update <= 1'b0;
+    end else begin
+      count_lookup <= port_taken & (port_kind == KIND_LOOKUP);
+      count_write <= port_taken & (port_kind == KIND_WRITE);
+      count_update <= port_taken & (port_kind == KIND_UPDATE);
+    end
+  end
+
+  assign empty = (skid_count == 2'd0) & ~port_accepted;
+
+endmodule

@@ -1,0 +1,522 @@
+// Lookup pipeline control.
+// Each cycle one slot issues at stage 1: a commit, a fill install, a replay or a
+// new operation, in that order of priority, and a WRITE, UPDATE or install also
+// reserves the slot three cycles later for its macro writes. Stage 2 is the macro
+// read, and stage 3 combines the cache, merge record and fill state into the
+// response, the record and tag writes, the merge request, the map write and the
+// match table update of the operation.
+module l2p_pipe #(
+  parameter INDEX_BITS = 6
+) (
+  input  wire                  clk,
+  input  wire                  scan_en,
+  input  wire                  unit_reset,
+  input  wire                  running,
+  input  wire                  draining,
+  input  wire                  armed,
+
+  input  wire                  candidate_valid,
+  input  wire                  candidate_delayed,
+  input  wire [1:0]            candidate_kind,
+  input  wire [13:0]           candidate_tag,
+  input  wire [29:0]           candidate_iu,
+  input  wire [31:0]           candidate_operand,
+  output wire                  candidate_issue,
+
+  output wire                  alloc,
+  input  wire                  must_wait,
+  input  wire [INDEX_BITS-1:0] alloc_index,
+  input  wire                  can_alloc,
+
+  input  wire                  replay_valid,
+  input  wire [1:0]            replay_kind,
+  input  wire [13:0]           replay_tag,
+  input  wire [29:0]           replay_iu,
+  input  wire [31:0]           replay_operand,
+  input  wire [INDEX_BITS-1:0] replay_index,
+  output wire                  replay_take,
+
+  input  wire                  commit_valid,
+  input  wire [29:0]           commit_iu,
+  input  wire [1:0]            commit_seq,
+  input  wire [31:0]           commit_address,
+  output wire                  commit_take,
+
+  input  wire                  install_valid,
+  input  wire [1:0]            install_id,
+  input  wire [27:0]           install_line,
+  output wire                  install_take,
+
+  input  wire                  tag_write_pending,
+  input  wire [2:0]            response_occupancy,
+  input  wire [2:0]            merge_occupancy,
+  input  wire                  map_write_space,
+  input  wire [1:0]            buffer_count0,
+  input  wire [1:0]            buffer_count1,
+  input  wire [1:0]            buffer_count2,
+  input  wire [1:0]            buffer_count3,
+
+  output wire                  s1_read_tags,
+  output wire                  s1_read_data,
+  output wire                  s1_read_merge,
+  output wire [9:0]            s1_slot,
+  output wire [1:0]            s2_bank,
+  output reg  [29:0]           s3_iu,
+  output reg                   s3_install,
+  output reg  [1:0]            s3_install_id,
+
+  input  wire [55:0]           record,
+  input  wire [31:0]           bitmap,
+  input  wire                  cache_hit,
+  input  wire [31:0]           cache_word,
+  input  wire                  displaced_present,
+  input  wire                  line_fill_hit,
+  input  wire [1:0]            line_fill_id,
+  input  wire                  displaced_fill_hit,
+  input  wire [1:0]            displaced_fill_id,
+  input  wire                  fill_free,
+  input  wire [1:0]            fill_free_id,
+
+  output wire                  cache_touch,
+  output wire                  cache_invalidate,
+  output wire                  fill_alloc,
+  output wire                  buffer_write,
+  output wire [63:0]           buffer_record,
+  output wire [33:0]           buffer_bitmap,
+  output wire                  buffer_record_write,
+  output wire                  merge_push,
+  output wire [79:0]           merge_request,
+  output wire                  map_write,
+  output wire [61:0]           map_write_entry,
+  output wire                  response_push,
+  output wire [63:0]           response,
+
+  output wire                  table_free,
+  output wire [INDEX_BITS-1:0] table_free_index,
+  output wire                  table_wait,
+  output wire [INDEX_BITS-1:0] table_wait_index,
+  output wire                  table_wait_slot,
+  output wire [2:0]            table_wait_fill,
+  output reg                   fill_done_valid,
+  output reg  [1:0]            fill_done_id,
+  output reg                   slot_release_valid,
+  output reg  [9:0]            slot_release,
+
+  output reg                   count_commit,
+  output reg                   count_drop,
+  output wire                  busy
+);
+
+  localparam [1:0] KIND_LOOKUP = 2'd0;
+  localparam [1:0] KIND_WRITE = 2'd1;
+  localparam [1:0] KIND_UPDATE = 2'd2;
+  localparam [1:0] KIND_INVALID = 2'd3;
+  localparam [1:0] SLOT_OP = 2'd1;
+  localparam [1:0] SLOT_COMMIT = 2'd2;
+  localparam [1:0] SLOT_FILL = 2'd3;
+  localparam [1:0] RECORD_INFLIGHT = 2'd1;
+  localparam [1:0] RECORD_COMMITTED = 2'd2;
+  localparam [1:0] STATUS_OK = 2'd0;
+  localparam [1:0] STATUS_BUSY = 2'd1;
+  localparam [1:0] STATUS_REFUSED = 2'd2;
+  localparam [1:0] STATUS_INVALID = 2'd3;
+  localparam [2:0] RESPONSE_CAPACITY = 3'd5;
+  localparam [2:0] MERGE_CAPACITY = 3'd5;
+  localparam [2:0] FILL_ANY = 3'd4;
+
+  // Stage registers
+  reg                  s2_valid;
+  wire [29:0]          s1_iu;
+  reg  [29:0]          s2_iu;
+  reg  [1:0]           s2_slot;
+  reg  [1:0]           s2_kind;
+  reg  [13:0]          s2_tag;
+  reg  [31:0]          s2_operand;
+  reg  [1:0]           s2_seq;
+  reg  [INDEX_BITS-1:0] s2_index;
+  reg                  s3_valid;
+  reg  [1:0]           s3_slot;
+  reg  [1:0]           s3_kind;
+  reg  [13:0]          s3_tag;
+  reg  [31:0]          s3_operand;
+  reg  [1:0]           s3_seq;
+  reg  [INDEX_BITS-1:0] s3_index;
+  reg  [2:0]           reserved;
+
+  // Slot selection
+  wire                 operational;
+  wire                 bubble;
+  wire [3:0]           buffer_full;
+  wire [3:0]           s2_buffer_use;
+  wire [3:0]           s3_buffer_use;
+  wire                 s2_response;
+  wire                 s3_response;
+  wire                 s2_merge;
+  wire                 s3_merge;
+  wire                 response_ok;
+  wire                 merge_ok_commit;
+  wire                 merge_ok_write;
+  wire                 map_ok;
+  wire                 commit_wants_slot;
+  wire                 commit_ready;
+  wire                 replay_ready;
+  wire                 new_ready;
+  wire                 issue_commit;
+  wire                 issue_install;
+  wire                 issue_replay;
+  wire                 issue_new;
+  wire                 issue_op;
+  wire                 bubble_open;
+  wire                 new_allowed;
+  wire                 replay_allowed;
+  wire                 install_allowed;
+  wire                 delayed_first;
+  wire [3:0]           buffer_entries;
+  wire                 commit_issuable;
+  wire                 commit_steal;
+  wire                 new_clear;
+  wire                 replay_clear;
+  reg                  commit_waited;
+  wire                 select_commit;
+  wire                 select_install;
+  wire                 select_replay;
+  wire [1:0]           op_kind;
+  wire [1:0]           s1_type;
+  wire                 s1_continues;
+  wire                 op_writes;
+
+  function automatic kind_writes;
+    input [1:0] kind;
+    begin
+      kind_writes = kind == KIND_WRITE || kind == KIND_UPDATE;
+    end
+  endfunction
+
+  function automatic kind_ready;
+    input [1:0] kind;
+    input [1:0] bank;
+    input [3:0] full;
+    input       response_space;
+    input       merge_space;
+    input       map_space;
+    begin
+      case (kind)
+        KIND_WRITE: kind_ready = response_space & merge_space & ~full[bank];
+        KIND_UPDATE: kind_ready = response_space & map_space & ~full[bank];
+        default: kind_ready = response_space;
+      endcase
+    end
+  endfunction
+
+  assign operational = running | draining;
+  assign bubble = reserved[2];
+
+  genvar b;
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : gen_buffer_use
+      localparam [1:0] BANK = b;
+
+      assign s2_buffer_use[b] = s2_valid && (s2_slot == SLOT_COMMIT || (s2_slot == SLOT_OP && (s2_kind == KIND_WRITE || s2_kind == KIND_UPDATE))) && s2_iu[1:0] == BANK;
+      assign s3_buffer_use[b] = s3_valid && (s3_slot == SLOT_COMMIT || (s3_slot == SLOT_OP && (s3_kind == KIND_WRITE || s3_kind == KIND_UPDATE))) && s3_iu[1:0] == BANK;
+    end
+  endgenerate
+
+  // A bank write buffer has two entries, and every slot in flight that may write
+  // the bank holds one of them.
+  assign buffer_full[0] = ({1'b0, buffer_count0} + {1'b0, s2_buffer_use[0]} + {1'b0, s3_buffer_use[0]}) >= 3'd2;
+  assign buffer_full[1] = ({1'b0, buffer_count1} + {1'b0, s2_buffer_use[1]} + {1'b0, s3_buffer_use[1]}) >= 3'd2;
+  assign buffer_full[2] = ({1'b0, buffer_count2} + {1'b0, s2_buffer_use[2]} + {1'b0, s3_buffer_use[2]}) >= 3'd2;
+  assign buffer_full[3] = ({1'b0, buffer_count3} + {1'b0, s2_buffer_use[3]} + {1'b0, s3_buffer_use[3]}) >= 3'd2;
+
+  assign s2_response = s2_valid & (s2_slot == SLOT_OP);
+  assign s3_response = s3_valid & (s3_slot == SLOT_OP);
+  assign s2_merge = s2_valid & (s2_slot == SLOT_COMMIT || (s2_slot == SLOT_OP && s2_kind == KIND_WRITE));
+  assign s3_merge = s3_valid & (s3_slot == SLOT_COMMIT || (s3_slot == SLOT_OP && s3_kind == KIND_WRITE));
+
+  assign response_ok = ({1'b0, response_occupancy} + {3'd0, s2_response} + {3'd0, s3_response}) < {1'b0, RESPONSE_CAPACITY};
+  assign merge_ok_commit = ({1'b0, merge_occupancy} + {3'd0, s2_merge} + {3'd0, s3_merge}) < {1'b0, MERGE_CAPACITY};
+  assign merge_ok_write = ({1'b0, merge_occupancy} + {3'd0, s2_merge} + {3'd0, s3_merge}) < {1'b0, MERGE_CAPACITY} - 4'd2;
+  assign map_ok = map_write_space;
+
+  assign commit_wants_slot = commit_valid & (merge_ok_commit | draining) & map_ok;
+  assign commit_ready = ~buffer_full[commit_iu[1:0]];
+  assign replay_ready = kind_ready(replay_kind, replay_iu[1:0], buffer_full, response_ok, merge_ok_write, map_ok);
+  assign new_ready = can_alloc & kind_ready(candidate_kind, candidate_iu[1:0], buffer_full, response_ok, merge_ok_write, map_ok);
+
+  // An operation that already lost a slot goes ahead of a commit that has not,
+  // and a commit that lost a slot goes ahead of everything, so neither waits more
+  // than one extra cycle. Lookups may also use a reserved slot when the tag write
+  // buffer is empty.
+  assign bubble_open = ~bubble | ~tag_write_pending;
+  assign new_allowed = candidate_valid & new_ready & (~bubble | (bubble_open & ~kind_writes(candidate_kind)));
+  assign replay_allowed = replay_valid & replay_ready & (~bubble | (bubble_open & ~kind_writes(replay_kind)));
+  assign install_allowed = install_valid & ~bubble;
+
+  // A commit held back by a bank buffer that holds entries keeps its bank unread
+  // in this cycle, so that buffer drains. When only slots in flight hold the
+  // buffer, the commit simply waits.
+  assign buffer_entries = {buffer_count3 != 2'd0, buffer_count2 != 2'd0, buffer_count1 != 2'd0, buffer_count0 != 2'd0};
+  assign commit_issuable = commit_wants_slot & commit_ready;
+  assign commit_steal = commit_wants_slot & ~commit_ready & buffer_entries[commit_iu[1:0]];
+  assign new_clear = ~(commit_steal & (candidate_iu[1:0] == commit_iu[1:0]));
+  assign replay_clear = ~(commit_steal & (replay_iu[1:0] == commit_iu[1:0]));
+  assign delayed_first = running & candidate_delayed & new_allowed & new_clear & ~(commit_issuable & commit_waited);
+
+  assign select_commit = commit_issuable & ~delayed_first;
+  assign select_install = ~select_commit & ~delayed_first & install_allowed;
+  assign select_replay = ~select_commit & ~delayed_first & ~install_allowed & replay_valid;
+
+  assign issue_commit = operational & select_commit;
+  assign issue_install = running & select_install;
+  assign issue_replay = running & select_replay & replay_allowed & replay_clear;
+  assign issue_new = running & new_allowed & new_clear & (delayed_first | (~select_commit & ~install_allowed & ~replay_valid));
+  assign issue_op = issue_replay | issue_new;
+
+  assign commit_take = issue_commit;
+  assign install_take = issue_install;
+  assign replay_take = issue_replay;
+  assign candidate_issue = issue_new;
+  assign alloc = issue_new;
+
+  // The macro address follows the source that owns the slot, and the credit checks
+  // only gate the enables.
+  assign op_kind = select_replay ? replay_kind : candidate_kind;
+  assign s1_iu = select_commit ? commit_iu : select_install ? {install_line, 2'b00} : select_replay ? replay_iu : candidate_iu;
+  assign s1_type = select_commit ? SLOT_COMMIT : select_install ? SLOT_FILL : SLOT_OP;
+  assign s1_slot = s1_iu[9:0];
+  assign s2_bank = s2_iu[1:0];
+  assign s1_read_tags = issue_install | issue_op;
+  assign s1_read_data = issue_op & (op_kind == KIND_LOOKUP || op_kind == KIND_WRITE);
+  assign s1_read_merge = issue_commit | issue_op;
+  assign s1_continues = issue_commit | issue_install | issue_replay | (issue_new & ~must_wait);
+  assign op_writes = kind_writes(op_kind);
+
+  always @(posedge clk) begin
+    if (unit_reset) begin
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      reserved <= 3'd0;
+      commit_waited <= 1'b0;
+    end else begin
+      commit_waited <= commit_wants_slot & ~issue_commit;
+      s2_valid <= s1_continues;
+      s3_valid <= s2_valid;
+      reserved <= {reserved[1:0], issue_install | (issue_op & op_writes & ~(issue_new & must_wait))};
+    end
+  end
+
+  wire s2_clk;
+  wire s3_clk;
+
+  l2p_clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s1_continues),
+    .scan_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  l2p_clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (s2_valid),
+    .scan_enable (scan_en),
+    .gated_clk   (s3_clk)
+  );
+
+  always @(posedge s2_clk) begin
+    s2_slot <= s1_type;
+    s2_kind <= op_kind;
+    s2_iu <= s1_iu;
+    s2_tag <= select_replay ? replay_tag : candidate_tag;
+    s2_operand <= select_commit ? commit_address : select_replay ? replay_operand : candidate_operand;
+    s2_seq <= select_commit ? commit_seq : install_id;
+    s2_index <= select_replay ? replay_index : alloc_index;
+  end
+
+  always @(posedge s3_clk) begin
+    s3_slot <= s2_slot;
+    s3_kind <= s2_kind;
+    s3_iu <= s2_iu;
+    s3_tag <= s2_tag;
+    s3_operand <= s2_operand;
+    s3_seq <= s2_seq;
+    s3_index <= s2_index;
+  end
+
+  always @* begin
+    s3_install = s3_valid & (s3_slot == SLOT_FILL);
+    s3_install_id = s3_seq;
+  end
+
+  // Stage 3 record state
+  wire [1:0]  record_state;
+  wire [1:0]  record_seq;
+  wire [19:0] record_tag;
+  wire [31:0] record_address;
+  wire [15:0] collected;
+  wire [15:0] in_flight;
+  wire        own;
+  wire        own_in_flight;
+  wire        own_committed;
+  wire        other_in_flight;
+  wire        other_committed;
+  wire [15:0] own_pending;
+  wire [15:0] write_mask;
+  wire [1:0]  next_seq;
+  wire [1:0]  follow_seq;
+
+  assign record_state = record[55:54];
+  assign record_seq = record[53:52];
+  assign record_tag = record[51:32];
+  assign record_address = record[31:0];
+  assign collected = bitmap[31:16];
+  assign in_flight = bitmap[15:0];
+  assign own = (record_state == RECORD_INFLIGHT || record_state == RECORD_COMMITTED) && record_tag == s3_iu[29:10];
+  assign own_in_flight = own & (record_state == RECORD_INFLIGHT);
+  assign own_committed = own & (record_state == RECORD_COMMITTED);
+  assign other_in_flight = ~own & (record_state == RECORD_INFLIGHT);
+  assign other_committed = ~own & (record_state == RECORD_COMMITTED);
+  assign own_pending = own_in_flight ? (collected | in_flight) : 16'd0;
+  assign write_mask = s3_operand[15:0];
+  assign next_seq = record_seq + 2'd1;
+  assign follow_seq = s3_seq + 2'd1;
+
+  // Stage 3 decision
+  wire op_slot;
+  wire commit_slot;
+  wire is_lookup;
+  wire is_write;
+  wire is_update;
+  wire is_invalid;
+  wire write_refused;
+  wire write_collect;
+  wire write_from_record;
+  wire slot_wait;
+  wire displaced_wait;
+  wire write_from_cache;
+  wire lookup_from_record;
+  wire lookup_from_cache;
+  wire miss;
+  wire update_busy;
+  wire update_set;
+  wire commit_match;
+  wire commit_follow;
+  wire commit_final;
+  wire new_merge;
+  wire [31:0] old_address;
+  reg  [1:0]  status;
+  reg  [15:0] pending;
+  reg  [31:0] address;
+
+  assign op_slot = s3_valid & (s3_slot == SLOT_OP);
+  assign commit_slot = s3_valid & (s3_slot == SLOT_COMMIT);
+  assign is_lookup = op_slot & (s3_kind == KIND_LOOKUP);
+  assign is_write = op_slot & (s3_kind == KIND_WRITE);
+  assign is_update = op_slot & (s3_kind == KIND_UPDATE);
+  assign is_invalid = op_slot & (s3_kind == KIND_INVALID);
+
+  assign lookup_from_record = is_lookup & own;
+  assign lookup_from_cache = is_lookup & ~own & cache_hit;
+  assign write_refused = is_write & ~armed;
+  assign write_collect = is_write & armed & own_in_flight;
+  assign write_from_record = is_write & armed & own_committed;
+  assign slot_wait = ((is_write & armed) | is_update) & other_in_flight;
+  assign displaced_wait = ((is_write & armed & ~own) | (is_update & ~own)) & other_committed & displaced_fill_hit;
+  assign write_from_cache = is_write & armed & ~own & ~other_in_flight & ~displaced_wait & cache_hit;
+  assign miss = (is_lookup & ~own & ~cache_hit) | (is_write & armed & ~own & ~other_in_flight & ~displaced_wait & ~cache_hit);
+  assign update_busy = is_update & own_in_flight;
+  assign update_set = is_update & ~own_in_flight & ~other_in_flight & ~displaced_wait;
+  assign commit_match = commit_slot & armed & own_in_flight & record_seq == s3_seq;
+  assign commit_follow = commit_match & (collected != 16'd0) & ~draining;
+  assign commit_final = commit_match & ~commit_follow;
+  assign new_merge = write_from_record | write_from_cache;
+  assign old_address = write_from_record ? record_address : cache_word;
+
+  always @* begin
+    status = STATUS_OK;
+    pending = 16'd0;
+    address = 32'd0;
+    if (is_invalid) begin
+      status = STATUS_INVALID;
+    end else if (write_refused) begin
+      status = STATUS_REFUSED;
+    end else if (update_busy) begin
+      status = STATUS_BUSY;
+      pending = own_pending;
+      address = record_address;
+    end else if (update_set) begin
+      address = s3_operand;
+    end else if (write_collect) begin
+      pending = collected | in_flight | write_mask;
+      address = record_address;
+    end else if (new_merge) begin
+      pending = write_mask;
+      address = old_address;
+    end else if (lookup_from_record) begin
+      pending = own_pending;
+      address = record_address;
+    end else begin
+      address = cache_word;
+    end
+  end
+
+  // Stage 3 actions
+  wire answered;
+  wire waits;
+  wire op_effects;
+
+  assign op_effects = ~draining;
+  assign answered = is_invalid | write_refused | update_busy | update_set | write_collect | new_merge | lookup_from_record | lookup_from_cache;
+  assign waits = slot_wait | displaced_wait | miss;
+
+  assign response_push = answered & op_effects;
+  assign response = {status, s3_tag, pending, address};
+
+  assign table_free = answered;
+  assign table_free_index = s3_index;
+  assign table_wait = waits;
+  assign table_wait_index = s3_index;
+  assign table_wait_slot = slot_wait;
+  assign table_wait_fill = displaced_wait ? {1'b0, displaced_fill_id} : line_fill_hit ? {1'b0, line_fill_id} : fill_free ? {1'b0, fill_free_id} : FILL_ANY;
+
+  assign fill_alloc = miss & ~line_fill_hit & fill_free & op_effects;
+  assign cache_touch = (lookup_from_cache | write_from_cache) & op_effects;
+  assign cache_invalidate = (write_from_cache | update_set) & other_committed & displaced_present & op_effects;
+
+  assign buffer_write = ((write_collect | new_merge | update_set) & op_effects) | commit_match;
+  assign buffer_record_write = new_merge | update_set | commit_match;
+  assign buffer_record = commit_follow ? {RECORD_INFLIGHT, follow_seq, 8'd0, s3_iu[29:10], s3_operand} :
+                         commit_final ? {RECORD_COMMITTED, s3_seq, 8'd0, s3_iu[29:10], s3_operand} :
+                         update_set ? {RECORD_COMMITTED, record_seq, 8'd0, s3_iu[29:10], s3_operand} :
+                         {RECORD_INFLIGHT, next_seq, 8'd0, s3_iu[29:10], old_address};
+  assign buffer_bitmap = commit_follow ? {RECORD_INFLIGHT, 16'd0, collected} :
+                         (commit_final | update_set) ? {RECORD_COMMITTED, 32'd0} :
+                         write_collect ? {RECORD_INFLIGHT, collected | write_mask, in_flight} :
+                         {RECORD_INFLIGHT, 16'd0, write_mask};
+
+  assign merge_push = (new_merge & op_effects) | commit_follow;
+  assign merge_request = commit_follow ? {follow_seq, collected, s3_iu, s3_operand} : {next_seq, write_mask, s3_iu, old_address};
+
+  assign map_write = (update_set & op_effects) | commit_match;
+  assign map_write_entry = {s3_iu, s3_operand};
+
+  always @(posedge clk) begin
+    if (unit_reset) begin
+      fill_done_valid <= 1'b0;
+      slot_release_valid <= 1'b0;
+      count_commit <= 1'b0;
+      count_drop <= 1'b0;
+    end else begin
+      fill_done_valid <= s3_install;
+      slot_release_valid <= commit_final;
+      count_commit <= commit_match;
+      count_drop <= commit_slot & ~commit_match;
+    end
+    if (s3_install)
+      fill_done_id <= s3_seq;
+    if (commit_final)
+      slot_release <= s3_iu[9:0];
+  end
+
+  assign busy = s2_valid | s3_valid;
+
+endmodule
