@@ -323,7 +323,7 @@ Ordering where requests meet
      - dropped and counted
    * - two completions for one merge
      - the first commits and the second is dropped and counted, provided the
-       copy arrives before the merge slot has started three more merges; the
+       copy arrives before the merge slot has started four more merges; the
        2-bit sequence cannot tell a later copy from a new merge, so the flash
        back end must never deliver one that late
    * - lookups of IUs in one line that miss together
