@@ -1,0 +1,125 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+DESIGN := l2p
+THREADS ?= 8
+BUILD := build
+SYNTH := $(BUILD)/synth
+CI := $(BUILD)/ci
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+# ABC hangs where TMPDIR is long and TERM is unset or dumb.
+export TMPDIR := /tmp
+
+YOSYS := yosys
+OPENROAD := THREADS=$(THREADS) openroad -no_init -no_splash
+SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(THREADS)
+
+RTL := $(shell sed -e 's/\#.*//' rtl/FILES 2>/dev/null)
+
+# A stage runs again only when the hash of its inputs' names and contents
+# changes, because every checkout is laid anew while build/ is kept.
+# $(call stage,STAMP,INPUTS,COMMANDS)
+define stage
+	@mkdir -p $(dir $(1))
+	@hash=$$(set -o pipefail; sha256sum $(2) | sha256sum | cut -c1-64) || exit 1; \
+	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$hash" ]; then \
+		echo "$(1): inputs unchanged"; \
+	else \
+		rm -f $(1); \
+		$(3) && echo $$hash > $(1); \
+	fi
+endef
+
+.PHONY: all synth synth-units synth-timing signoff model clean ci ci-sources ci-synth ci-place ci-early ci-layout ci-floorplan
+
+all: synth
+
+# Synthesis
+
+SYNTH_INPUTS := rtl/FILES $(RTL) flow/synth/synth.tcl flow/synth/scan.tcl flow/l2p/setup.tcl flow/lib/libraries.tcl
+
+synth: $(SYNTH)/$(DESIGN).v synth-timing
+
+$(SYNTH)/$(DESIGN).v: FORCE
+	$(call stage,$(SYNTH)/synth.sha,$(SYNTH_INPUTS), \
+		{ $(YOSYS) -q -l $(SYNTH)/yosys.log -c flow/synth/synth.tcl > /dev/null 2>&1 || { tail -20 $(SYNTH)/yosys.log; false; }; } && \
+		$(OPENROAD) -log $(SYNTH)/scan.log -exit flow/synth/scan.tcl > /dev/null && \
+		grep -E '^(scan replacement|cells):' $(SYNTH)/scan.log)
+
+synth-timing: $(SYNTH)/$(DESIGN).v
+	$(call stage,$(SYNTH)/timing.sha,$(SYNTH)/$(DESIGN).v constraints/*.sdc flow/synth/timing.tcl, \
+		MODE=func $(OPENROAD) -log $(SYNTH)/timing_func.log -exit flow/synth/timing.tcl > /dev/null && \
+		MODE=shift $(OPENROAD) -log $(SYNTH)/timing_shift.log -exit flow/synth/timing.tcl > /dev/null && \
+		grep -H '^worst slack' $(SYNTH)/timing_func.txt $(SYNTH)/timing_shift.txt)
+
+# Cell count by unit, with each unit flattened on its own
+synth-units:
+	$(call stage,$(SYNTH)/units/units.sha,$(SYNTH_INPUTS), \
+		SYNTH_BY_UNIT=1 SYNTH_DIR=$(SYNTH)/units $(YOSYS) -q -l $(SYNTH)/units/yosys.log -c flow/synth/synth.tcl > /dev/null 2>&1 || \
+			{ tail -20 $(SYNTH)/units/yosys.log; false; })
+	@awk '/design hierarchy/ {on = 1} on && /^ +[0-9]+ / {print; rows = 1} rows && /^$$/ {exit}' $(SYNTH)/units/units.txt
+
+# Floorplan, power grid and placement
+-include flow/physical.mk
+PLACED_ODB ?= $(BUILD)/pnr/placed.odb
+
+# Sign-off, as far as the layout goes
+signoff: synth place
+	$(SIGNOFF)
+
+# Protocol models
+-include model/murphi/model.mk
+ifeq ($(wildcard model/murphi/model.mk),)
+model:
+	@echo "model: model/murphi/model.mk is missing" >&2; exit 1
+endif
+
+# Continuous integration
+# Each stage runs even when an earlier one failed, unless it needs the output of
+# a failed stage (STAGE:NEEDS), and its time goes to $(CI)/times.tsv. mutants
+# joins CI_CHECKS once the bench passes.
+CI_CHECKS := lock,design,bench
+CI_STAGES := sources synth place:synth early:place layout:place floorplan:place
+
+ci:
+	@mkdir -p $(CI); printf 'stage\tseconds\tresult\n' > $(CI)/times.tsv; failed=""; \
+	for entry in $(CI_STAGES); do \
+		stage=$${entry%%:*}; needs=$${entry#$$stage}; needs=$${needs#:}; \
+		start=$$(date +%s); \
+		if [ -n "$$needs" ] && [[ " $$failed " == *" $$needs "* ]]; then result="blocked by $$needs"; failed="$$failed $$stage"; \
+		elif $(MAKE) --no-print-directory ci-$$stage; then result=pass; \
+		else result=FAIL; failed="$$failed $$stage"; fi; \
+		printf '%s\t%s\t%s\n' $$stage $$(( $$(date +%s) - start )) "$$result" >> $(CI)/times.tsv; \
+	done; \
+	cat $(CI)/times.tsv; \
+	count=$$(wc -w <<< "$$failed"); \
+	echo "$$(( $(words $(CI_STAGES)) - count )) passed, $$count failed"; \
+	[ $$count -eq 0 ]
+
+# design.json must name exactly the files of rtl/FILES, in that order.
+ci-sources:
+	@python3 -c 'import json, sys; files = json.load(open("design.json"))["files"]; \
+		order = "$(RTL)".split(); \
+		sys.exit(0 if files == order else "design.json files differ from rtl/FILES")'
+	$(SIGNOFF) --only $(CI_CHECKS) --out $(CI)/sources
+
+ci-synth: $(SYNTH)/$(DESIGN).v
+
+ci-place: place
+
+ci-early: place
+	$(SIGNOFF) --early $(PLACED_ODB) --out $(CI)/early
+
+# Macros, taps and supply connections of the placed database
+ci-layout: place
+	$(SIGNOFF) --only placement,macros,grid -D layout=$(PLACED_ODB) --out $(CI)/layout
+
+ci-floorplan: check-floorplan check-floorplan-bad
+
+clean:
+	rm -rf $(SYNTH) $(CI) $(BUILD)/signoff $(CLEAN_DIRS)
+
+FORCE:

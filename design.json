@@ -1,0 +1,70 @@
+{
+  "top": "l2p",
+  "files": [
+    "rtl/l2p_sync.v",
+    "rtl/l2p_clock_gate.v",
+    "rtl/l2p_sram_256x128.v",
+    "rtl/l2p_sram_256x64.v",
+    "rtl/l2p_sram_256x34.v",
+    "rtl/l2p_regfile_128x64.v",
+    "rtl/l2p_fifo.v",
+    "rtl/l2p_reset_ctrl.v",
+    "rtl/l2p_intake.v",
+    "rtl/l2p_match_table.v",
+    "rtl/l2p_pipe.v",
+    "rtl/l2p_map_cache.v",
+    "rtl/l2p_fill.v",
+    "rtl/l2p_merge.v",
+    "rtl/l2p_commit.v",
+    "rtl/l2p_response.v",
+    "rtl/l2p_config.v",
+    "rtl/l2p_regs.v",
+    "rtl/l2p.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x34",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/l2p/setup.tcl",
+    "sdc": [
+      "constraints/l2p_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,68 @@
+include = "signoff/l2p.limits.toml"
+name = "l2p"
+design = "design.json"
+
+# CI gives the placed database here, with -D layout=...
+[vars]
+layout = "build/pnr/final.odb"
+
+[files]
+synth = "build/synth/l2p.v"
+odb = "$layout"
+gds = "build/pnr/final.gds"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/l2p_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l2p_shift.sdc"]
+
+# Macros
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/fakeregfile_128x64.v"]
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops before the floorplan and are stitched into eight chains by location after placement"
+
+# Crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "reg_rst_n"]
+reason = "asynchronous reset pins, each taken through a two-flop synchronizer of the clock that it resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["transfer_request", "transfer_acknowledge", "link_up", "config_wanted", "running", "armed", "idle"]
+reason = "the register handshake's request and acknowledge and the core's status levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["transfer_payload"]
+reason = "the register block holds the payload from request to acknowledge, and the core takes it only in the cycle its synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["transfer_return"]
+to = ["reg_rdata"]
+reason = "the core holds the counter value while its acknowledge is high, and the register block reads it only after the synchronized acknowledge"
