@@ -108,16 +108,21 @@ ci-sources:
 
 ci-synth: $(SYNTH)/$(DESIGN).v
 
-ci-place: place
+# CI takes the flow through global placement only; make signoff goes on.
+GLOBAL_ODB := $(BUILD)/pnr/place_global.odb
 
-ci-early: place
-	$(SIGNOFF) --early $(PLACED_ODB) --out $(CI)/early
+ci-place: place-global
+
+ci-early: place-global
+	$(SIGNOFF) --early $(GLOBAL_ODB) --out $(CI)/early
 
 # Macros, taps and supply connections of the placed database
 ci-layout: place
 	$(SIGNOFF) --only placement,macros,grid -D layout=$(PLACED_ODB) --out $(CI)/layout
 
-ci-floorplan: check-floorplan check-floorplan-bad
+ci-floorplan: check-floorplan-bad place-global
+	LAYOUT=$(GLOBAL_ODB) SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
+		$(PNR_OPENROAD) -exit scripts/check_floorplan.tcl
 
 clean:
 	rm -rf $(SYNTH) $(CI) $(BUILD)/signoff $(CLEAN_DIRS)
