@@ -14,4 +14,8 @@ source [file join [file dirname [info script]] l2p_interface.sdc]
 
 # Scan input
 # scan_in reaches only SI pins, which the flops ignore while scan_en is held at 0 as above, so its paths are false in this mode.
+# The testbench holds scan_en at 0 in every run.
 set_false_path -from [get_ports scan_in*]
+
+# Scan output
+# Each scan_out bit is an AND with scan_en, so it is a constant 0 here and needs no exception.

@@ -41,7 +41,12 @@ budget $core [expr {0.55 * $core_period}] {fbe_*}
 
 # South: register port and scan
 budget $register 2500 {reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*}
-budget $core 2500 {scan_en scan_in* scan_out*}
+budget $core 2500 scan_en
+
+# Scan chains 0 to 6 hold the flops of clk, and chain 7 those of reg_clk.
+budget $core 2500 {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}
+budget $core 2500 {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
+budget $register 2500 {scan_in[7] scan_out[7]}
 
 # Asynchronous resets
 # rst_n and reg_rst_n are asynchronous at the pins and feed only two-flop synchronizers. A zero delay against each one's own

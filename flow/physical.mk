@@ -22,7 +22,7 @@ PYTHON_EXE ?= python3
 FLOORPLAN_INPUTS := $(PNR_NETLIST) flow/l2p/floorplan.tcl flow/l2p/pdn.tcl flow/l2p/setup.tcl \
 	flow/lib/libraries.tcl flow/lib/floorplan.tcl
 PLACE_INPUTS := $(PNR)/floorplan.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc flow/l2p/place.tcl flow/l2p/setup.tcl \
-	flow/lib/libraries.tcl flow/lib/floorplan.tcl flow/lib/place.tcl flow/physical.mk
+	flow/lib/libraries.tcl flow/lib/floorplan.tcl flow/lib/place.tcl flow/lib/scan_chains.tcl flow/physical.mk
 
 CLEAN_DIRS += $(PNR)
 
@@ -66,3 +66,49 @@ check-floorplan-bad:
 		grep -q "$$item" $(PNR)/check_floorplan_bad.log || { echo "check-floorplan-bad: no '$$item' in the report" >&2; exit 1; }; \
 	done
 	@grep '^FAIL' $(PNR)/check_floorplan_bad.log
+
+# Scan shift simulation
+# Shifts a pattern through every chain of a netlist, written from the placed
+# database unless SCAN_NETLIST names one, and checks each scan_out against the
+# lengths in the chain report of the stitching step.
+SCAN_SIM := $(PNR)/scan_sim
+SCAN_LAYOUT ?= $(PNR)/placed.odb
+SCAN_NETLIST ?= $(SCAN_SIM)/$(DESIGN).v
+SCAN_CHAINS ?= $(PNR)/reports/scan_chains.txt
+SCAN_VERILATOR := verilator --binary -j $(PNR_THREADS) --top-module scan_shift -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING \
+	-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+# $(call scan_shift,NETLIST,FOLDER)
+define scan_shift
+	NETLIST=$(1) MODELS=$(2)/cells.v yosys -q -l $(2)/cells.log -c scripts/scan_shift.tcl > /dev/null
+	$(SCAN_VERILATOR) --Mdir $(2)/obj -o scan_shift scripts/scan_shift.v $(2)/cells.v $(1) > $(2)/verilator.log 2>&1 || \
+		{ grep -m 10 '%Error' $(2)/verilator.log; false; }
+	$(2)/obj/scan_shift $$(awk 'NR > 1 {printf "+length%d=%d ", $$1, $$3}' $(SCAN_CHAINS)) > $(2)/shift.log 2>&1; \
+		status=$$?; grep -E '^(chain|scan)' $(2)/shift.log; exit $$status
+endef
+
+.PHONY: scan-sim scan-sim-bad
+
+scan-sim:
+	@mkdir -p $(SCAN_SIM)/good
+	@test -s $(SCAN_CHAINS) || { echo "scan-sim: no chain report $(SCAN_CHAINS)" >&2; exit 1; }
+	@if [ "$(SCAN_NETLIST)" = "$(SCAN_SIM)/$(DESIGN).v" ]; then \
+		LAYOUT=$(SCAN_LAYOUT) NETLIST=$(SCAN_NETLIST) $(PNR_OPENROAD) -log $(SCAN_SIM)/netlist.log -exit scripts/scan_netlist.tcl > /dev/null; \
+	fi
+	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_SIM)/good)
+
+# The same simulation on a copy with chain 3 cut in the middle. It must fail,
+# and name that chain.
+scan-sim-bad:
+	@mkdir -p $(SCAN_SIM)/bad
+	LAYOUT=$(SCAN_LAYOUT) NETLIST=$(SCAN_SIM)/bad/$(DESIGN).v $(PNR_OPENROAD) -log $(SCAN_SIM)/bad/netlist.log \
+		-exit tests/cases/scan_break.tcl > /dev/null
+	@if $(MAKE) --no-print-directory scan-sim-run SCAN_RUN_NETLIST=$(SCAN_SIM)/bad/$(DESIGN).v SCAN_RUN_DIR=$(SCAN_SIM)/bad; then \
+		echo "scan-sim-bad: the simulation passed a broken chain" >&2; exit 1; \
+	fi
+	@grep -q '^chain 3: FAIL' $(SCAN_SIM)/bad/shift.log || { echo "scan-sim-bad: chain 3 not reported" >&2; exit 1; }
+	@echo "scan-sim-bad: failed as expected"
+
+.PHONY: scan-sim-run
+scan-sim-run:
+	$(call scan_shift,$(SCAN_RUN_NETLIST),$(SCAN_RUN_DIR))

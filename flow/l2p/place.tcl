@@ -2,6 +2,7 @@ source flow/l2p/setup.tcl
 source flow/lib/libraries.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/place.tcl
+source flow/lib/scan_chains.tcl
 
 set out $::env(PNR_DIR)
 set reports $out/reports
@@ -63,6 +64,12 @@ set regions [list \
 # the cells by the outline's 15%.
 set density [expr {0.65 / 1.15}]
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
+
+# Scan chains
+# Stitched on global positions, ahead of repair, so that the chain nets and
+# the output gates are buffered and legalized with the rest.
+set scan_chains [stitch_scan_chains {clk 7 reg_clk 1} AND2x2_ASAP7_75t_L $reports/scan_chains.txt]
+puts "scan chains: [trace_scan_chains $scan_chains] flops"
 connect_supplies
 write_db $out/place_global.odb
 report_region_density $regions $reports/density_global.txt
