@@ -5,6 +5,7 @@ DESIGN := l2p
 THREADS ?= 8
 BUILD := build
 SYNTH := $(BUILD)/synth
+export SYNTH_DIR = $(SYNTH)
 CI := $(BUILD)/ci
 
 export FLOW_HOME ?= /opt/orfs/flow
