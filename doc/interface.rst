@@ -254,11 +254,16 @@ address becomes the completion's address, and the new map entry is written to
 DRAM. A completion that matches no merge in flight is dropped and counted in
 ``CPL_DROPPED``. The engine accepts a completion only when it can commit it at
 once, so ``fbe_cpl_ready`` is low while the completions accepted and not yet
-committed would need more places than are free in the write-through journal
-(128 map writes) or the merge request queue (four follow-ups). It is also low
+committed would need more places than are free on the map write path (131 map
+writes: the 128-entry write-through journal, a two-entry staging queue and the
+AW register) or in the merge request queue (five follow-ups: four queued and
+one at the port). It is also low
 while the core is in reset or not yet configured. A stalled ``axi_awready`` or
 ``fbe_req_ready`` therefore holds completions back at the port rather than
-delaying commits.
+delaying commits. Seen at the ports, outside reset, ``fbe_cpl_ready`` is low in
+a cycle only if, in that cycle or one of the 8 before it, a completion was
+accepted, ``fbe_req_valid`` was high, or more than 120 map writes were queued
+(commits and answered ``UPDATE`` operations less AW transfers).
 
 A lookup accepted 6 or more cycles after a completion was accepted returns the
 committed address. A lookup accepted before the completion returns the old

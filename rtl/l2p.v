@@ -82,6 +82,7 @@ module l2p #(
   wire        unit_reset;
   wire        full_reset;
   wire        running;
+  wire        reset_request;
   wire        draining;
   wire        link_up;
   wire        config_wanted;
@@ -112,6 +113,7 @@ module l2p #(
   wire                  must_wait;
   wire [INDEX_BITS-1:0] alloc_index;
   wire                  can_alloc;
+  wire                  entry_free;
   wire                  replay_valid;
   wire [1:0]            replay_kind;
   wire [13:0]           replay_tag;
@@ -121,9 +123,8 @@ module l2p #(
   wire                  replay_take;
   wire                  table_empty;
   wire                  table_free;
-  wire [INDEX_BITS-1:0] table_free_index;
+  wire [INDEX_BITS-1:0] table_index;
   wire                  table_wait;
-  wire [INDEX_BITS-1:0] table_wait_index;
   wire                  table_wait_slot;
   wire [2:0]            table_wait_fill;
   wire                  fill_done_valid;
@@ -136,10 +137,16 @@ module l2p #(
   wire        s1_read_data;
   wire        s1_read_merge;
   wire [9:0]  s1_slot;
-  wire [1:0]  s2_bank;
-  wire [29:0] s3_iu;
+  wire [9:0]  s2_slot;
+  wire        s3_active;
   wire        s3_install;
-  wire [1:0]  s3_install_id;
+  wire [29:0] s3_iu;
+  wire        s3_slot_forward;
+  wire        s3_set_forward;
+  wire        s3_line_forward;
+  wire [29:0] s4_iu;
+  wire        install;
+  wire [1:0]  install_done_id;
   wire        pipe_busy;
   wire [55:0] record;
   wire [31:0] bitmap;
@@ -157,6 +164,7 @@ module l2p #(
   wire         fill_free;
   wire [1:0]   fill_free_id;
   wire         fill_alloc;
+  wire [1:0]   fill_alloc_id;
   wire         install_valid;
   wire [1:0]   install_id;
   wire [27:0]  install_line;
@@ -164,8 +172,6 @@ module l2p #(
   wire         install_buffer;
   wire         write_pending;
   wire         write_buffer;
-  wire         drained_pending;
-  wire         drained_buffer;
   wire [127:0] line0;
   wire [127:0] line1;
   wire         reads_outstanding;
@@ -174,7 +180,7 @@ module l2p #(
   // Merge and commit
   wire        buffer_write;
   wire        buffer_record_write;
-  wire [63:0] buffer_record;
+  wire [55:0] buffer_record;
   wire [33:0] buffer_bitmap;
   wire [1:0]  buffer_count0;
   wire [1:0]  buffer_count1;
@@ -184,7 +190,12 @@ module l2p #(
   wire [79:0] merge_request;
   wire [2:0]  merge_occupancy;
   wire        merge_empty;
+  wire        completion_room;
+  wire        commit_retire;
+  wire [7:0]  completions_owed;
   wire        commit_coming;
+  wire        commit_hold;
+  wire [7:0]  completions_waiting;
   wire        commit_valid;
   wire [29:0] commit_iu;
   wire [1:0]  commit_seq;
@@ -192,7 +203,7 @@ module l2p #(
   wire        commit_take;
   wire        map_write;
   wire [61:0] map_write_entry;
-  wire        map_write_space;
+  wire [7:0]  map_count;
   wire [8:0]  map_writes_queued;
   wire [8:0]  map_writes_done;
   wire        completions_empty;
@@ -234,6 +245,7 @@ module l2p #(
     .unit_reset          (unit_reset),
     .full_reset          (full_reset),
     .running             (running),
+    .reset_request       (reset_request),
     .draining            (draining),
     .link_up             (link_up),
     .config_wanted       (config_wanted),
@@ -253,8 +265,12 @@ module l2p #(
     .scan_en           (scan_en),
     .unit_reset        (unit_reset),
     .flush             (draining),
-    .accepting         (running & enable),
+    .accepting         (running & enable & ~reset_request),
     .commit_coming     (commit_coming),
+    .commit_iu         (commit_iu),
+    .commit_take       (commit_take),
+    .completions_waiting (completions_waiting),
+    .commit_hold       (commit_hold),
     .op_valid          (op_valid),
     .op_ready          (op_ready),
     .op_data           (op_data),
@@ -288,10 +304,11 @@ module l2p #(
     .must_wait          (must_wait),
     .alloc_index        (alloc_index),
     .can_alloc          (can_alloc),
+    .entry_free         (entry_free),
     .free_valid         (table_free),
-    .free_index         (table_free_index),
+    .free_index         (table_index),
     .wait_valid         (table_wait),
-    .wait_index         (table_wait_index),
+    .wait_index         (table_index),
     .wait_on_slot       (table_wait_slot),
     .wait_fill          (table_wait_fill),
     .fill_done_valid    (fill_done_valid),
@@ -315,7 +332,7 @@ module l2p #(
     .scan_en            (scan_en),
     .unit_reset         (unit_reset),
     .running            (running),
-    .draining           (draining),
+    .draining           (draining | reset_request),
     .armed              (armed),
     .candidate_valid    (candidate_valid),
     .candidate_delayed  (candidate_delayed),
@@ -328,6 +345,7 @@ module l2p #(
     .must_wait          (must_wait),
     .alloc_index        (alloc_index),
     .can_alloc          (can_alloc),
+    .entry_free         (entry_free),
     .replay_valid       (replay_valid),
     .replay_kind        (replay_kind),
     .replay_tag         (replay_tag),
@@ -336,6 +354,7 @@ module l2p #(
     .replay_index       (replay_index),
     .replay_take        (replay_take),
     .commit_valid       (commit_valid),
+    .commit_hold        (commit_hold),
     .commit_iu          (commit_iu),
     .commit_seq         (commit_seq),
     .commit_address     (commit_address),
@@ -347,7 +366,9 @@ module l2p #(
     .tag_write_pending  (write_pending),
     .response_occupancy (response_occupancy),
     .merge_occupancy    (merge_occupancy),
-    .map_write_space    (map_write_space),
+    .map_count          (map_count),
+    .completions_owed   (completions_owed),
+    .completion_room    (completion_room),
     .buffer_count0      (buffer_count0),
     .buffer_count1      (buffer_count1),
     .buffer_count2      (buffer_count2),
@@ -356,10 +377,16 @@ module l2p #(
     .s1_read_data       (s1_read_data),
     .s1_read_merge      (s1_read_merge),
     .s1_slot            (s1_slot),
-    .s2_bank            (s2_bank),
-    .s3_iu              (s3_iu),
+    .s2_slot            (s2_slot),
+    .s3_active          (s3_active),
     .s3_install         (s3_install),
-    .s3_install_id      (s3_install_id),
+    .s3_iu              (s3_iu),
+    .s3_slot_forward    (s3_slot_forward),
+    .s3_set_forward     (s3_set_forward),
+    .s3_line_forward    (s3_line_forward),
+    .s4_iu              (s4_iu),
+    .install            (install),
+    .install_done_id    (install_done_id),
     .record             (record),
     .bitmap             (bitmap),
     .cache_hit          (cache_hit),
@@ -374,6 +401,7 @@ module l2p #(
     .cache_touch        (cache_touch),
     .cache_invalidate   (cache_invalidate),
     .fill_alloc         (fill_alloc),
+    .fill_alloc_id      (fill_alloc_id),
     .buffer_write       (buffer_write),
     .buffer_record      (buffer_record),
     .buffer_bitmap      (buffer_bitmap),
@@ -385,15 +413,15 @@ module l2p #(
     .response_push      (response_push),
     .response           (response),
     .table_free         (table_free),
-    .table_free_index   (table_free_index),
+    .table_index        (table_index),
     .table_wait         (table_wait),
-    .table_wait_index   (table_wait_index),
     .table_wait_slot    (table_wait_slot),
     .table_wait_fill    (table_wait_fill),
     .fill_done_valid    (fill_done_valid),
     .fill_done_id       (fill_done_id),
     .slot_release_valid (slot_release_valid),
     .slot_release       (slot_release),
+    .commit_retire      (commit_retire),
     .count_commit       (count_commit),
     .count_drop         (count_drop),
     .busy               (pipe_busy)
@@ -408,9 +436,13 @@ module l2p #(
     .read_tags       (s1_read_tags),
     .read_data       (s1_read_data),
     .s1_set          (s1_slot[9:2]),
-    .s2_word         (s2_bank),
+    .s2_slot         (s2_slot),
+    .s3_active       (s3_active),
+    .s3_install      (s3_install),
     .s3_iu           (s3_iu),
-    .install         (s3_install),
+    .s3_set_forward  (s3_set_forward),
+    .s4_line         (s4_iu[29:2]),
+    .install         (install),
     .install_buffer  (install_buffer),
     .touch           (cache_touch),
     .invalidate      (cache_invalidate),
@@ -421,23 +453,24 @@ module l2p #(
     .word            (cache_word),
     .displaced_present  (displaced_present),
     .write_pending   (write_pending),
-    .write_buffer    (write_buffer),
-    .drained_pending (drained_pending),
-    .drained_buffer  (drained_buffer)
+    .write_buffer    (write_buffer)
   );
 
   l2p_fill u_fill (
     .clk               (clk),
     .scan_en           (scan_en),
     .unit_reset        (unit_reset),
-    .running           (running),
+    .running           (running & ~reset_request),
     .draining          (draining),
     .map_base          (map_base),
     .map_writes_queued (map_writes_queued),
     .map_writes_done   (map_writes_done),
     .s3_line           (s3_iu[29:2]),
-    .displaced_tag        (record[51:32]),
+    .s3_line_forward   (s3_line_forward),
+    .displaced_tag     (record[51:32]),
     .alloc             (fill_alloc),
+    .alloc_id          (fill_alloc_id),
+    .alloc_line        (s4_iu[29:2]),
     .line_fill_hit     (line_fill_hit),
     .line_fill_id      (line_fill_id),
     .displaced_fill_hit   (displaced_fill_hit),
@@ -448,13 +481,11 @@ module l2p #(
     .install_id        (install_id),
     .install_line      (install_line),
     .install_take      (install_take),
-    .s3_install        (s3_install),
-    .s3_install_id     (s3_install_id),
+    .install           (install),
+    .install_id_done   (install_done_id),
     .install_buffer    (install_buffer),
     .write_pending     (write_pending),
     .write_buffer      (write_buffer),
-    .drained_pending   (drained_pending),
-    .drained_buffer    (drained_buffer),
     .line0             (line0),
     .line1             (line1),
     .axi_arvalid       (axi_arvalid),
@@ -477,15 +508,16 @@ module l2p #(
     .scan_en             (scan_en),
     .unit_reset          (unit_reset),
     .full_reset          (full_reset),
-    .running             (running),
+    .running             (running & ~reset_request),
     .clear_active        (clear_active),
     .clear_row           (clear_row),
     .read_merge          (s1_read_merge),
     .s1_slot             (s1_slot),
-    .s2_bank             (s2_bank),
-    .s3_slot             (s3_iu[9:0]),
+    .s2_slot             (s2_slot),
+    .s3_slot_forward     (s3_slot_forward),
     .record              (record),
     .bitmap              (bitmap),
+    .s4_slot             (s4_iu[9:0]),
     .buffer_write        (buffer_write),
     .buffer_record_write (buffer_record_write),
     .buffer_record       (buffer_record),
@@ -508,11 +540,15 @@ module l2p #(
     .clk               (clk),
     .scan_en           (scan_en),
     .unit_reset        (unit_reset),
-    .running           (running),
+    .running           (running & ~reset_request),
     .map_base          (map_base),
     .fbe_cpl_valid     (fbe_cpl_valid),
     .fbe_cpl_ready     (fbe_cpl_ready),
     .fbe_cpl_data      (fbe_cpl_data),
+    .completion_room   (completion_room),
+    .commit_retire     (commit_retire),
+    .completions_owed  (completions_owed),
+    .completions_waiting (completions_waiting),
     .commit_coming     (commit_coming),
     .commit_valid      (commit_valid),
     .commit_iu         (commit_iu),
@@ -521,7 +557,7 @@ module l2p #(
     .commit_take       (commit_take),
     .map_write         (map_write),
     .map_write_entry   (map_write_entry),
-    .map_write_space   (map_write_space),
+    .map_count         (map_count),
     .map_writes_queued (map_writes_queued),
     .map_writes_done   (map_writes_done),
     .axi_awvalid       (axi_awvalid),

@@ -1,9 +1,12 @@
 // Commit sequencer queues: the completion journal and the write-through journal.
 // Completions are written into the completion journal in arrival order and read
 // ahead into a two-entry queue, from which each takes a pipeline slot to commit.
-// Map writes of commits and UPDATE operations enter the write-through journal in
-// commit order and leave as single-beat AXI writes, with the W beat presented only
-// after its AW has been taken.
+// A completion that finds the journal empty goes straight into that queue.
+// The port takes a completion only while the pipeline reports room for its map
+// write and follow-up, so no commit ever waits for queue space. Map writes of
+// commits and UPDATE operations enter the write-through journal in commit order
+// and leave as single-beat AXI writes. An AW may run up to four writes ahead of
+// the W beats, and a W beat is presented only after its AW has been taken.
 module l2p_commit (
   input  wire         clk,
   input  wire         scan_en,
@@ -15,6 +18,11 @@ module l2p_commit (
   output reg          fbe_cpl_ready,
   input  wire [63:0]  fbe_cpl_data,
 
+  input  wire         completion_room,
+  input  wire         commit_retire,
+  output wire [7:0]   completions_owed,
+  output reg  [7:0]   completions_waiting,
+
   output wire         commit_coming,
   output wire         commit_valid,
   output wire [29:0]  commit_iu,
@@ -24,7 +32,7 @@ module l2p_commit (
 
   input  wire         map_write,
   input  wire [61:0]  map_write_entry,
-  output wire         map_write_space,
+  output reg  [7:0]   map_count,
   output reg  [8:0]   map_writes_queued,
   output reg  [8:0]   map_writes_done,
 
@@ -80,25 +88,30 @@ module l2p_commit (
   reg  [6:0]  cpl_head;
   reg  [7:0]  cpl_count;
   reg         cpl_reading;
+  reg  [7:0]  owed;
   wire        cpl_read;
+  wire        cpl_bypass;
+  wire        cpl_write;
   wire [1:0]  candidate_count;
   wire [63:0] candidate;
   reg  [7:0]  cpl_count_next;
 
   assign cpl_read = (cpl_count != 8'd0) & (({1'b0, candidate_count} - {1'b0, commit_take} + {2'd0, cpl_reading}) <= 3'd1);
+  assign cpl_bypass = cpl_accepted & (cpl_count == 8'd0) & ~cpl_reading & (candidate_count != 2'd2);
+  assign cpl_write = cpl_accepted & ~cpl_bypass;
 
   l2p_regfile_128x64 u_cpl_journal (
     .clk           (clk),
     .read_enable   (cpl_read),
     .read_address  (cpl_head),
     .read_data     (completion_read),
-    .write_enable  (cpl_accepted),
+    .write_enable  (cpl_write),
     .write_address (cpl_tail),
     .write_data    (cpl_data)
   );
 
   always @* begin
-    cpl_count_next = cpl_count + {7'd0, cpl_accepted} - {7'd0, cpl_read};
+    cpl_count_next = cpl_count + {7'd0, cpl_write} - {7'd0, cpl_read};
   end
 
   always @(posedge clk) begin
@@ -107,17 +120,24 @@ module l2p_commit (
       cpl_head <= 7'd0;
       cpl_count <= 8'd0;
       cpl_reading <= 1'b0;
+      owed <= 8'd0;
+      completions_waiting <= 8'd0;
       fbe_cpl_ready <= 1'b0;
     end else begin
-      if (cpl_accepted)
+      if (cpl_write)
         cpl_tail <= cpl_tail + 7'd1;
       if (cpl_read)
         cpl_head <= cpl_head + 7'd1;
       cpl_count <= cpl_count_next;
       cpl_reading <= cpl_read;
-      fbe_cpl_ready <= running & ((cpl_count_next + {7'd0, fbe_cpl_ready}) <= 8'd127);
+      owed <= owed + {7'd0, cpl_accepted} - {7'd0, commit_retire};
+      completions_waiting <= completions_waiting + {7'd0, cpl_accepted} - {7'd0, commit_take};
+      fbe_cpl_ready <= running & completion_room;
     end
   end
+
+  // Completions owed a commit, counting one taken now and one the port may take
+  assign completions_owed = owed + {7'd0, cpl_accepted} + {7'd0, fbe_cpl_ready};
 
   l2p_fifo #(
     .WIDTH        (64),
@@ -127,15 +147,15 @@ module l2p_commit (
     .clk       (clk),
     .scan_en   (scan_en),
     .reset     (unit_reset),
-    .push      (cpl_reading),
-    .push_data (completion_read),
+    .push      (cpl_reading | cpl_bypass),
+    .push_data (cpl_reading ? completion_read : cpl_data),
     .pop       (commit_take),
     .head      (candidate),
     .count     (candidate_count)
   );
 
   assign commit_valid = candidate_count != 2'd0;
-  assign commit_coming = cpl_read | ((candidate_count == 2'd2) & ~commit_take) | ((candidate_count == 2'd1) & cpl_reading & ~commit_take);
+  assign commit_coming = cpl_read | cpl_bypass | ((candidate_count == 2'd2) & ~commit_take) | ((candidate_count == 2'd1) & cpl_reading & ~commit_take);
   assign commit_seq = candidate[63:62];
   assign commit_iu = candidate[61:32];
   assign commit_address = candidate[31:0];
@@ -143,17 +163,19 @@ module l2p_commit (
   // Write-through journal
   reg  [6:0]  map_tail;
   reg  [6:0]  map_head;
-  reg  [7:0]  map_count;
   reg         map_reading;
   wire        map_read;
   wire [1:0]  staged_count;
-  wire [61:0] staged;
+  wire [69:0] staged;
+  wire [35:0] read_entry_address;
   wire        aw_load;
+  wire [2:0]  w_count;
   reg  [4:0]  outstanding;
 
-  assign map_write_space = map_count <= 8'd125;
-  assign aw_load = (staged_count != 2'd0) & ~axi_awvalid & (~axi_wvalid | axi_wready) & (outstanding != 5'd16);
-  assign map_read = (map_count != 8'd0) & (({1'b0, staged_count} - {1'b0, aw_load} + {2'd0, map_reading}) <= 3'd1);
+  assign aw_load = (staged_count != 2'd0) & (~axi_awvalid | axi_awready) & (outstanding != 5'd16) & (w_count != 3'd4);
+  // The read-ahead does not count the AW taken in this cycle, which keeps
+  // axi_awready off the journal read at the cost of one write every two cycles.
+  assign map_read = (map_count != 8'd0) & (({1'b0, staged_count} + {2'd0, map_reading}) <= 3'd1);
 
   l2p_regfile_128x64 u_wt_journal (
     .clk           (clk),
@@ -184,8 +206,12 @@ module l2p_commit (
     end
   end
 
+  // The entry's DRAM address is added on the way into staging, a cycle ahead of
+  // the AW register.
+  assign read_entry_address = map_base + {8'd0, map_write_read[61:34]};
+
   l2p_fifo #(
-    .WIDTH        (62),
+    .WIDTH        (70),
     .DEPTH        (2),
     .POINTER_BITS (1)
   ) u_staging (
@@ -193,36 +219,61 @@ module l2p_commit (
     .scan_en   (scan_en),
     .reset     (unit_reset),
     .push      (map_reading),
-    .push_data (map_write_read[61:0]),
+    .push_data ({read_entry_address, map_write_read[33:0]}),
     .pop       (aw_load),
     .head      (staged),
     .count     (staged_count)
   );
 
   // Write address and data
-  wire [29:0] staged_iu;
+  wire [1:0]  staged_word;
   wire [31:0] staged_address;
   wire [35:0] entry_address;
   wire        write_clk;
 
-  assign staged_iu = staged[61:32];
-
+  assign entry_address = staged[69:34];
+  assign staged_word = staged[33:32];
   assign staged_address = staged[31:0];
-  assign entry_address = map_base + {8'd0, staged_iu[29:2]};
+
+  // W data waits in its own queue from the AW load until the AW has been taken
+  wire        aw_taken;
+  wire        w_load;
+  wire [33:0] w_head;
+  reg  [2:0]  aw_ahead;
+
+  assign aw_taken = axi_awvalid & axi_awready;
+  assign w_load = (aw_ahead != 3'd0) & (~axi_wvalid | axi_wready);
+
+  l2p_fifo #(
+    .WIDTH        (34),
+    .DEPTH        (4),
+    .POINTER_BITS (2)
+  ) u_w_queue (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .reset     (unit_reset),
+    .push      (aw_load),
+    .push_data ({staged_word, staged_address}),
+    .pop       (w_load),
+    .head      (w_head),
+    .count     (w_count)
+  );
 
   always @(posedge clk) begin
     if (unit_reset) begin
       axi_awvalid <= 1'b0;
       axi_wvalid <= 1'b0;
+      aw_ahead <= 3'd0;
     end else begin
       if (aw_load)
         axi_awvalid <= 1'b1;
       else if (axi_awready)
         axi_awvalid <= 1'b0;
-      if (axi_awvalid && axi_awready)
+      if (w_load)
         axi_wvalid <= 1'b1;
       else if (axi_wready)
         axi_wvalid <= 1'b0;
+      aw_ahead <= aw_ahead + {2'd0, aw_taken} - {2'd0, w_load};
     end
   end
 
@@ -234,9 +285,21 @@ module l2p_commit (
   );
 
   always @(posedge write_clk) begin
-    axi_awaddr <= {entry_address, staged_iu[1:0], 2'd0};
-    axi_wdata <= {4{staged_address}};
-    axi_wstrb <= 16'h000F << {staged_iu[1:0], 2'd0};
+    axi_awaddr <= {entry_address, staged_word, 2'd0};
+  end
+
+  wire data_clk;
+
+  l2p_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (w_load),
+    .scan_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always @(posedge data_clk) begin
+    axi_wdata <= {4{w_head[31:0]}};
+    axi_wstrb <= 16'h000F << {w_head[33:32], 2'd0};
   end
 
   // Write responses
@@ -288,6 +351,6 @@ module l2p_commit (
   end
 
   assign completions_empty = (cpl_count == 8'd0) & ~cpl_reading & (candidate_count == 2'd0) & ~cpl_accepted;
-  assign map_writes_empty = (map_count == 8'd0) & ~map_reading & (staged_count == 2'd0) & ~axi_awvalid & ~axi_wvalid & (outstanding == 5'd0);
+  assign map_writes_empty = (map_count == 8'd0) & ~map_reading & (staged_count == 2'd0) & ~axi_awvalid & ~axi_wvalid & (w_count == 3'd0) & (outstanding == 5'd0);
 
 endmodule

@@ -126,14 +126,24 @@ module l2p_config (
       counter[6] <= 32'd0;
       counter[7] <= 32'd0;
     end else begin
-      counter[0] <= counter[0] + {31'd0, count_lookup};
-      counter[1] <= counter[1] + {31'd0, count_write};
-      counter[2] <= counter[2] + {31'd0, count_update};
-      counter[3] <= counter[3] + {31'd0, count_fill};
-      counter[4] <= counter[4] + {31'd0, count_merge};
-      counter[5] <= counter[5] + {31'd0, count_commit};
-      counter[6] <= counter[6] + {31'd0, count_drop};
-      counter[7] <= counter[7] + {31'd0, count_read_error} + {31'd0, count_write_error};
+      if (count_lookup)
+        counter[0] <= counter[0] + 32'd1;
+      if (count_write)
+        counter[1] <= counter[1] + 32'd1;
+      if (count_update)
+        counter[2] <= counter[2] + 32'd1;
+      if (count_fill)
+        counter[3] <= counter[3] + 32'd1;
+      if (count_merge)
+        counter[4] <= counter[4] + 32'd1;
+      if (count_commit)
+        counter[5] <= counter[5] + 32'd1;
+      if (count_drop)
+        counter[6] <= counter[6] + 32'd1;
+      if (count_read_error && count_write_error)
+        counter[7] <= counter[7] + 32'd2;
+      else if (count_read_error || count_write_error)
+        counter[7] <= counter[7] + 32'd1;
     end
   end
 

@@ -1,8 +1,9 @@
 // Fill unit: up to four line fills over the AXI read channels.
-// A miss takes a fill entry together with a snapshot of the map writes queued so
-// far, and its read address is issued only when that many write responses have
-// come back, so a fill never overtakes a write-through of its line. Read data goes
-// into one of two line buffers, and the line is installed through a pipeline slot.
+// A miss takes a fill entry in stage 4 together with a snapshot of the map writes
+// queued so far, and its read address is issued only when that many write
+// responses have come back, so a fill never overtakes a write-through of its line.
+// Stage 3 sees the fill state as stage 4 leaves it. Read data goes into one of
+// two line buffers, and the line is installed through a pipeline slot.
 module l2p_fill (
   input  wire         clk,
   input  wire         scan_en,
@@ -14,8 +15,11 @@ module l2p_fill (
   input  wire [8:0]   map_writes_done,
 
   input  wire [27:0]  s3_line,
+  input  wire         s3_line_forward,
   input  wire [19:0]  displaced_tag,
   input  wire         alloc,
+  input  wire [1:0]   alloc_id,
+  input  wire [27:0]  alloc_line,
   output wire         line_fill_hit,
   output wire [1:0]   line_fill_id,
   output wire         displaced_fill_hit,
@@ -27,13 +31,11 @@ module l2p_fill (
   output wire [1:0]   install_id,
   output wire [27:0]  install_line,
   input  wire         install_take,
-  input  wire         s3_install,
-  input  wire [1:0]   s3_install_id,
+  input  wire         install,
+  input  wire [1:0]   install_id_done,
   output wire         install_buffer,
   input  wire         write_pending,
   input  wire         write_buffer,
-  input  wire         drained_pending,
-  input  wire         drained_buffer,
   output reg  [127:0] line0,
   output reg  [127:0] line1,
 
@@ -71,6 +73,7 @@ module l2p_fill (
   reg  [1:0]   r_resp;
   reg          ar_ready_seen;
   reg          ar_valid_seen;
+  reg  [3:0]   snapshot_reached;
   reg  [1:0]   buffer_busy;
   reg  [1:0]   buffer_installed;
 
@@ -87,6 +90,12 @@ module l2p_fill (
   reg  [3:0]   line_match;
   reg  [3:0]   displaced_match;
   reg  [3:0]   is_free;
+  reg  [3:0]   free_now;
+  reg  [3:0]   busy_now;
+  wire [3:0]   alloc_select;
+  wire [3:0]   installing;
+  wire         alloc_line_match;
+  wire         alloc_displaced_match;
   reg  [3:0]   in_read;
   reg  [3:0]   in_data;
   reg  [1:0]   ar_pick;
@@ -109,14 +118,23 @@ module l2p_fill (
     end
   endgenerate
 
+  // Stage 3 sees the entry taken in stage 4 as held, and the entry installed in
+  // stage 4 as free, because that install's tag write is already in its bypass.
+  assign alloc_select = {4{alloc}} & (4'd1 << alloc_id);
+  assign installing = {4{install}} & (4'd1 << install_id_done);
+  assign alloc_line_match = alloc & s3_line_forward;
+  assign alloc_displaced_match = alloc & (alloc_line == displaced_line);
+
   always @* begin
     for (f = 0; f < 4; f = f + 1) begin
       is_free[f] = state[f] == FILL_FREE;
+      busy_now[f] = ~is_free[f] & ~installing[f];
+      free_now[f] = ~busy_now[f] & ~alloc_select[f];
       in_read[f] = state[f] == FILL_READ;
       in_data[f] = state[f] == FILL_DATA;
-      line_match[f] = ~is_free[f] & (line[f] == s3_line);
-      displaced_match[f] = ~is_free[f] & (line[f] == displaced_line);
-      ar_eligible[f] = (state[f] == FILL_WAIT) & ~ar_distance[f][8];
+      line_match[f] = busy_now[f] & (line[f] == s3_line);
+      displaced_match[f] = busy_now[f] & (line[f] == displaced_line);
+      ar_eligible[f] = (state[f] == FILL_WAIT) & snapshot_reached[f];
     end
   end
 
@@ -131,7 +149,7 @@ module l2p_fill (
         ar_pick = f[1:0];
       if (in_data[f])
         install_pick = f[1:0];
-      if (is_free[f])
+      if (free_now[f])
         free_pick = f[1:0];
       if (line_match[f])
         line_pick = f[1:0];
@@ -140,17 +158,29 @@ module l2p_fill (
     end
   end
 
-  assign line_fill_hit = line_match != 4'd0;
-  assign line_fill_id = line_pick;
-  assign displaced_fill_hit = displaced_match != 4'd0;
-  assign displaced_fill_id = displaced_pick;
-  assign fill_free = is_free != 4'd0;
+  assign line_fill_hit = (line_match != 4'd0) | alloc_line_match;
+  assign line_fill_id = alloc_line_match ? alloc_id : line_pick;
+  assign displaced_fill_hit = (displaced_match != 4'd0) | alloc_displaced_match;
+  assign displaced_fill_id = alloc_displaced_match ? alloc_id : displaced_pick;
+  assign fill_free = free_now != 4'd0;
   assign fill_free_id = free_pick;
 
   assign install_valid = in_data != 4'd0;
   assign install_id = install_pick;
   assign install_line = line[install_pick];
-  assign install_buffer = buffer[s3_install_id];
+  assign install_buffer = buffer[install_id_done];
+
+  // A fill may read once the write responses reach its snapshot. The check is
+  // registered, and cleared when the entry is taken, because the snapshot changes
+  // then.
+  always @(posedge clk) begin
+    for (f = 0; f < 4; f = f + 1) begin
+      if (unit_reset || alloc_select[f])
+        snapshot_reached[f] <= 1'b0;
+      else
+        snapshot_reached[f] <= ~ar_distance[f][8];
+    end
+  end
 
   // Read address channel
   assign ar_load = running & (ar_eligible != 4'd0) & (~axi_arvalid | axi_arready);
@@ -228,8 +258,8 @@ module l2p_fill (
   end
 
   // Line buffers
-  assign buffer_release[0] = buffer_busy[0] & buffer_installed[0] & ~(write_pending & ~write_buffer) & ~(drained_pending & ~drained_buffer);
-  assign buffer_release[1] = buffer_busy[1] & buffer_installed[1] & ~(write_pending & write_buffer) & ~(drained_pending & drained_buffer);
+  assign buffer_release[0] = buffer_busy[0] & buffer_installed[0] & ~(write_pending & ~write_buffer);
+  assign buffer_release[1] = buffer_busy[1] & buffer_installed[1] & ~(write_pending & write_buffer);
 
   l2p_clock_gate u_line0_gate (
     .clk         (clk),
@@ -263,7 +293,7 @@ module l2p_fill (
         buffer_installed[0] <= 1'b0;
       end else if (buffer_release[0]) begin
         buffer_busy[0] <= 1'b0;
-      end else if (s3_install && !install_buffer) begin
+      end else if (install && !install_buffer) begin
         buffer_installed[0] <= 1'b1;
       end
       if (r_keep && r_buffer) begin
@@ -271,7 +301,7 @@ module l2p_fill (
         buffer_installed[1] <= 1'b0;
       end else if (buffer_release[1]) begin
         buffer_busy[1] <= 1'b0;
-      end else if (s3_install && install_buffer) begin
+      end else if (install && install_buffer) begin
         buffer_installed[1] <= 1'b1;
       end
     end
@@ -289,8 +319,8 @@ module l2p_fill (
 
   always @(posedge entry_clk) begin
     for (f = 0; f < 4; f = f + 1) begin
-      if (alloc && free_pick == f[1:0]) begin
-        line[f] <= s3_line;
+      if (alloc_select[f]) begin
+        line[f] <= alloc_line;
         snapshot[f] <= map_writes_queued;
       end
       if (r_accepted && r_id == f[1:0])
@@ -302,7 +332,7 @@ module l2p_fill (
     for (f = 0; f < 4; f = f + 1) begin
       if (unit_reset) begin
         state[f] <= FILL_FREE;
-      end else if (alloc && free_pick == f[1:0]) begin
+      end else if (alloc_select[f]) begin
         state[f] <= FILL_WAIT;
       end else if (ar_load && ar_pick == f[1:0]) begin
         state[f] <= FILL_READ;
@@ -310,7 +340,7 @@ module l2p_fill (
         state[f] <= draining ? FILL_FREE : FILL_DATA;
       end else if (install_take && install_pick == f[1:0]) begin
         state[f] <= FILL_INSTALL;
-      end else if (s3_install && s3_install_id == f[1:0]) begin
+      end else if (install && install_id_done == f[1:0]) begin
         state[f] <= FILL_FREE;
       end
     end

@@ -2,7 +2,8 @@
 // The port is captured by plain flops every cycle, and an accepted operation either
 // issues from that register in the next cycle or moves into a two-entry skid buffer,
 // so op_ready comes straight from a flop. The issue candidate is the skid head when
-// the skid holds anything, else the port register.
+// the skid holds anything, else the port register. A commit is held back while a
+// lookup of its IU that was accepted before its completion still waits here.
 module l2p_intake (
   input  wire        clk,
   input  wire        scan_en,
@@ -10,6 +11,10 @@ module l2p_intake (
   input  wire        flush,
   input  wire        accepting,
   input  wire        commit_coming,
+  input  wire [29:0] commit_iu,
+  input  wire        commit_take,
+  input  wire [7:0]  completions_waiting,
+  output wire        commit_hold,
   input  wire        op_valid,
   output reg         op_ready,
   input  wire [95:0] op_data,
@@ -39,6 +44,7 @@ module l2p_intake (
   reg [95:0] port_data;
 
   reg [77:0] skid_data [0:1];
+  reg [7:0]  skid_before [0:1];
   reg [1:0]  skid_count;
   reg        skid_head;
 
@@ -120,6 +126,37 @@ module l2p_intake (
   always @(posedge skid_clk) begin
     skid_data[skid_head ^ skid_count[0]] <= port_decoded;
   end
+
+  // Completions ahead of each waiting operation
+  // An entry counts the completions accepted before its operation that have not
+  // reached stage 1 yet. At zero, the commit in stage 1 belongs to a completion
+  // accepted after the operation, so a lookup of the same IU must go first.
+  wire [7:0] port_before;
+  wire [1:0] skid_live;
+  wire [1:0] skid_blocks;
+  integer    e;
+
+  assign port_before = completions_waiting - {7'd0, commit_take & (completions_waiting != 8'd0)};
+  assign skid_live[0] = (skid_count == 2'd2) | ((skid_count == 2'd1) & ~skid_head);
+  assign skid_live[1] = (skid_count == 2'd2) | ((skid_count == 2'd1) & skid_head);
+
+  always @(posedge clk) begin
+    for (e = 0; e < 2; e = e + 1) begin
+      if (push && (skid_head ^ skid_count[0]) == e[0])
+        skid_before[e] <= port_before;
+      else if (commit_take && skid_before[e] != 8'd0)
+        skid_before[e] <= skid_before[e] - 8'd1;
+    end
+  end
+
+  genvar k;
+  generate
+    for (k = 0; k < 2; k = k + 1) begin : gen_hold
+      assign skid_blocks[k] = skid_live[k] & (skid_before[k] == 8'd0) & (skid_data[k][77:76] == KIND_LOOKUP) & (skid_data[k][61:32] == commit_iu);
+    end
+  endgenerate
+
+  assign commit_hold = skid_blocks != 2'b00;
 
   always @(posedge clk) begin
     if (unit_reset || flush) begin

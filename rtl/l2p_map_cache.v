@@ -1,8 +1,9 @@
 // Map cache: four ways of 256 lines of four 32-bit entries, with tags in two macros.
 // Reads issue in stage 1, each way is cut to its 32-bit entry before the capture
-// flops, and stage 3 compares tags and selects the way. Tag and line writes wait in
-// a one-entry write buffer for a cycle without tag reads, and the buffer and the
-// entry drained last are bypassed into the stage 3 compare.
+// flops, and stage 3 compares tags, selects the way and picks the victim. Stage 4
+// builds the tag write, which waits in a one-entry write buffer for a cycle without
+// tag reads. The stage 2 capture takes the stage 4 write and the buffer ahead of
+// the macro data, and stage 3 only prefers the tag write of the slot just ahead.
 module l2p_map_cache (
   input  wire         clk,
   input  wire         scan_en,
@@ -13,8 +14,12 @@ module l2p_map_cache (
   input  wire         read_tags,
   input  wire         read_data,
   input  wire [7:0]   s1_set,
-  input  wire [1:0]   s2_word,
+  input  wire [9:0]   s2_slot,
+  input  wire         s3_active,
+  input  wire         s3_install,
   input  wire [29:0]  s3_iu,
+  input  wire         s3_set_forward,
+  input  wire [27:0]  s4_line,
 
   input  wire         install,
   input  wire         install_buffer,
@@ -28,9 +33,7 @@ module l2p_map_cache (
   output reg  [31:0]  word,
   output wire         displaced_present,
   output reg          write_pending,
-  output reg          write_buffer,
-  output reg          drained_pending,
-  output reg          drained_buffer
+  output reg          write_buffer
 );
 
   wire [127:0] data_read [0:3];
@@ -45,21 +48,32 @@ module l2p_map_cache (
   reg  [20:0]  write_tag [0:3];
   reg  [1:0]   write_tag_enable;
   reg  [3:0]   write_way;
-  reg  [7:0]   drained_set;
-  reg  [20:0]  drained_tag [0:3];
-  reg  [3:0]   drained_way;
+
+  reg  [20:0]  stage_tag [0:3];
+  reg  [3:0]   stage_displaced_hit;
+  reg  [3:0]   stage_victim;
+  reg  [2:0]   stage_plru_next;
 
   wire [2:0]   plru [0:255];
 
   wire         drain;
   wire [127:0] write_line;
+  wire [7:0]   s2_set;
+  wire [1:0]   s2_word;
   wire [7:0]   s3_set;
   wire [19:0]  s3_tag;
-  wire         write_match;
-  wire         drained_match;
-  wire [127:0] drained_line;
-  wire [31:0]  write_word;
-  wire [31:0]  drained_word;
+  wire [7:0]   s4_set;
+  wire [19:0]  s4_tag;
+  wire         stage_hit;
+  wire         write_hit;
+  wire         stage_match;
+  wire [127:0] stage_line;
+  wire [31:0]  stage_capture_word;
+  wire [31:0]  write_capture_word;
+  wire [31:0]  stage_word;
+  reg  [20:0]  newest_tag [0:3];
+  reg  [31:0]  newest_word [0:3];
+  wire         plru_forward;
   wire [2:0]   plru_bits;
   reg  [20:0]  tag [0:3];
   reg  [31:0]  data [0:3];
@@ -72,6 +86,7 @@ module l2p_map_cache (
   wire         tag_write;
   wire [2:0]   touched_way;
   wire         plru_update;
+  wire         stage_clk;
   integer      w;
 
   // Macros
@@ -160,33 +175,57 @@ module l2p_map_cache (
     .gated_clk   (data_capture_clk)
   );
 
+  // A tag read in stage 1 keeps the buffer from draining in the same cycle, so a
+  // drained write is already in the macro data captured here.
+  assign s2_set = s2_slot[9:2];
+  assign s2_word = s2_slot[1:0];
+  assign s4_set = s4_line[7:0];
+  assign s4_tag = s4_line[27:8];
+  assign stage_hit = tag_write & (s4_set == s2_set);
+  assign write_hit = write_pending & (write_set == s2_set);
+  assign stage_line = install_buffer ? line1 : line0;
+  assign stage_capture_word = stage_line[s2_word*32 +: 32];
+  assign write_capture_word = write_line[s2_word*32 +: 32];
+
+  always @* begin
+    newest_tag[0] = tag_read[0][20:0];
+    newest_tag[1] = tag_read[0][52:32];
+    newest_tag[2] = tag_read[1][20:0];
+    newest_tag[3] = tag_read[1][52:32];
+    for (w = 0; w < 4; w = w + 1) begin
+      if (stage_hit)
+        newest_tag[w] = new_tag[w];
+      else if (write_hit)
+        newest_tag[w] = write_tag[w];
+      if (stage_hit & install & stage_victim[w])
+        newest_word[w] = stage_capture_word;
+      else if (write_hit & write_way[w])
+        newest_word[w] = write_capture_word;
+      else
+        newest_word[w] = data_read[w][s2_word*32 +: 32];
+    end
+  end
+
   always @(posedge tag_capture_clk) begin
-    captured_tag[0] <= tag_read[0][20:0];
-    captured_tag[1] <= tag_read[0][52:32];
-    captured_tag[2] <= tag_read[1][20:0];
-    captured_tag[3] <= tag_read[1][52:32];
+    for (w = 0; w < 4; w = w + 1)
+      captured_tag[w] <= newest_tag[w];
   end
 
   always @(posedge data_capture_clk) begin
-    captured_word[0] <= data_read[0][s2_word*32 +: 32];
-    captured_word[1] <= data_read[1][s2_word*32 +: 32];
-    captured_word[2] <= data_read[2][s2_word*32 +: 32];
-    captured_word[3] <= data_read[3][s2_word*32 +: 32];
+    for (w = 0; w < 4; w = w + 1)
+      captured_word[w] <= newest_word[w];
   end
 
-  // Stage 3 bypass
+  // Stage 3 takes the tag write of the slot ahead when it is the same set
   assign s3_set = s3_iu[9:2];
   assign s3_tag = s3_iu[29:10];
-  assign write_match = write_pending & (write_set == s3_set);
-  assign drained_match = drained_pending & (drained_set == s3_set);
-  assign drained_line = drained_buffer ? line1 : line0;
-  assign write_word = write_line[s3_iu[1:0]*32 +: 32];
-  assign drained_word = drained_line[s3_iu[1:0]*32 +: 32];
+  assign stage_match = tag_write & s3_set_forward;
+  assign stage_word = stage_line[s3_iu[1:0]*32 +: 32];
 
   always @* begin
     for (w = 0; w < 4; w = w + 1) begin
-      tag[w] = write_match ? write_tag[w] : drained_match ? drained_tag[w] : captured_tag[w];
-      data[w] = (write_match & write_way[w]) ? write_word : (drained_match & drained_way[w]) ? drained_word : captured_word[w];
+      tag[w] = stage_match ? new_tag[w] : captured_tag[w];
+      data[w] = (stage_match & install & stage_victim[w]) ? stage_word : captured_word[w];
       way_hit[w] = tag[w][20] & (tag[w][19:0] == s3_tag);
       displaced_hit[w] = tag[w][20] & (tag[w][19:0] == displaced_tag);
     end
@@ -202,7 +241,8 @@ module l2p_map_cache (
   end
 
   // Victim choice, invalid ways first
-  assign plru_bits = plru[s3_set];
+  assign plru_forward = plru_update & s3_set_forward;
+  assign plru_bits = plru_forward ? stage_plru_next : plru[s3_set];
 
   always @* begin
     if (!tag[0][20])
@@ -220,60 +260,8 @@ module l2p_map_cache (
     victim_way = 4'd1 << chosen;
   end
 
-  always @* begin
-    for (w = 0; w < 4; w = w + 1) begin
-      new_tag[w] = tag[w];
-      if (install && victim_way[w])
-        new_tag[w] = {1'b1, s3_tag};
-      if (invalidate && displaced_hit[w])
-        new_tag[w][20] = 1'b0;
-    end
-  end
-
-  // Write buffer and the entry drained last
-  assign tag_write = install | invalidate;
-
-  always @(posedge clk) begin
-    if (unit_reset) begin
-      write_pending <= 1'b0;
-      drained_pending <= 1'b0;
-    end else begin
-      write_pending <= tag_write | (write_pending & ~drain);
-      drained_pending <= drain;
-    end
-  end
-
-  wire buffer_clk;
-
-  l2p_clock_gate u_buffer_gate (
-    .clk         (clk),
-    .enable      (tag_write | drain),
-    .scan_enable (scan_en),
-    .gated_clk   (buffer_clk)
-  );
-
-  always @(posedge buffer_clk) begin
-    if (tag_write) begin
-      write_set <= s3_set;
-      write_buffer <= install_buffer;
-      write_way <= install ? victim_way : 4'd0;
-      write_tag_enable[0] <= install ? ~chosen[1] : (displaced_hit[0] | displaced_hit[1]);
-      write_tag_enable[1] <= install ? chosen[1] : (displaced_hit[2] | displaced_hit[3]);
-      for (w = 0; w < 4; w = w + 1)
-        write_tag[w] <= new_tag[w];
-    end
-    if (drain) begin
-      drained_set <= write_set;
-      drained_buffer <= write_buffer;
-      drained_way <= write_way;
-      for (w = 0; w < 4; w = w + 1)
-        drained_tag[w] <= write_tag[w];
-    end
-  end
-
   // Pseudo-LRU, pointing away from the way last used
-  assign touched_way = install ? victim_way[2:0] : way_hit[2:0];
-  assign plru_update = touch | install;
+  assign touched_way = s3_install ? victim_way[2:0] : way_hit[2:0];
 
   always @* begin
     plru_next = plru_bits;
@@ -286,6 +274,63 @@ module l2p_map_cache (
     end
   end
 
+  // Stage 4 tag write
+  l2p_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (s3_active),
+    .scan_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always @(posedge stage_clk) begin
+    for (w = 0; w < 4; w = w + 1)
+      stage_tag[w] <= tag[w];
+    stage_displaced_hit <= displaced_hit;
+    stage_victim <= victim_way;
+    stage_plru_next <= plru_next;
+  end
+
+  always @* begin
+    for (w = 0; w < 4; w = w + 1) begin
+      new_tag[w] = stage_tag[w];
+      if (install && stage_victim[w])
+        new_tag[w] = {1'b1, s4_tag};
+      if (invalidate && stage_displaced_hit[w])
+        new_tag[w][20] = 1'b0;
+    end
+  end
+
+  // Write buffer
+  assign tag_write = install | invalidate;
+
+  always @(posedge clk) begin
+    if (unit_reset)
+      write_pending <= 1'b0;
+    else
+      write_pending <= tag_write | (write_pending & ~drain);
+  end
+
+  wire buffer_clk;
+
+  l2p_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (tag_write),
+    .scan_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always @(posedge buffer_clk) begin
+    write_set <= s4_set;
+    write_buffer <= install_buffer;
+    write_way <= install ? stage_victim : 4'd0;
+    write_tag_enable[0] <= install ? (stage_victim[0] | stage_victim[1]) : (stage_displaced_hit[0] | stage_displaced_hit[1]);
+    write_tag_enable[1] <= install ? (stage_victim[2] | stage_victim[3]) : (stage_displaced_hit[2] | stage_displaced_hit[3]);
+    for (w = 0; w < 4; w = w + 1)
+      write_tag[w] <= new_tag[w];
+  end
+
+  assign plru_update = touch | install;
+
   genvar g;
   genvar s;
   generate
@@ -295,7 +340,7 @@ module l2p_map_cache (
 
       l2p_clock_gate u_plru_gate (
         .clk         (clk),
-        .enable      (unit_reset | (plru_update & (s3_set[7:4] == GROUP))),
+        .enable      (unit_reset | (plru_update & (s4_set[7:4] == GROUP))),
         .scan_enable (scan_en),
         .gated_clk   (group_clk)
       );
@@ -309,8 +354,8 @@ module l2p_map_cache (
         always @(posedge group_clk) begin
           if (unit_reset)
             bits <= 3'd0;
-          else if (s3_set[3:0] == SET)
-            bits <= plru_next;
+          else if (s4_set[3:0] == SET)
+            bits <= stage_plru_next;
         end
       end
     end

@@ -4,6 +4,7 @@
 // compared with every entry in the cycle it issues: it chains behind the youngest
 // entry of its IU, and a WRITE or UPDATE also behind the youngest WRITE or UPDATE
 // of its merge slot, and runs only when those predecessors have left the table.
+// The free entry and the next replay are both chosen a cycle ahead.
 module l2p_match_table #(
   parameter DEPTH = 64,
   parameter INDEX_BITS = 6
@@ -22,6 +23,7 @@ module l2p_match_table #(
   output wire                  must_wait,
   output wire [INDEX_BITS-1:0] alloc_index,
   output reg                   can_alloc,
+  output wire                  entry_free,
 
   input  wire                  free_valid,
   input  wire [INDEX_BITS-1:0] free_index,
@@ -67,9 +69,9 @@ module l2p_match_table #(
   wire [31:0]           operand [0:DEPTH-1];
   wire [DEPTH-1:0]      wu_tail;
 
-  reg                   free_event;
-  reg  [INDEX_BITS-1:0] free_event_index;
   reg  [DEPTH-1:0]      free_slot;
+  reg                   free_held;
+  reg  [INDEX_BITS-1:0] free_slot_index;
   reg  [DEPTH-1:0]      pick;
   reg                   pick_valid;
   reg  [INDEX_BITS:0]   valid_count;
@@ -85,36 +87,43 @@ module l2p_match_table #(
   wire [DEPTH-1:0]      alloc_select;
   wire                  load;
   wire [DEPTH-1:0]      loading;
-  wire [DEPTH-1:0]      free_candidates;
-  reg  [DEPTH-1:0]      free_first;
-  reg  [DEPTH-1:0]      pick_first;
-  reg  [INDEX_BITS-1:0] pred1_index;
-  reg  [INDEX_BITS-1:0] pred2_index;
-  reg  [INDEX_BITS-1:0] alloc_index_encoded;
+  wire [DEPTH-1:0]      free_first;
+  wire [INDEX_BITS-1:0] free_first_index;
+  wire                  free_any;
+  wire                  take_free;
+  wire [DEPTH-1:0]      pick_first;
+  wire [INDEX_BITS-1:0] pick_first_index;
+  wire                  pick_any;
+  wire                  take_pick;
+  wire [INDEX_BITS-1:0] pred1_index;
+  wire [INDEX_BITS-1:0] pred2_index;
   reg  [INDEX_BITS-1:0] pick_index;
   reg  [1:0]            pick_kind;
   reg  [13:0]           pick_tag;
   reg  [29:0]           pick_iu;
   reg  [31:0]           pick_operand;
-  reg                   seen;
   reg  [INDEX_BITS:0]   waiting_count_next;
   reg  [INDEX_BITS:0]   valid_count_next;
+  wire [INDEX_BITS:0]   waiting_base;
+  wire                  waiting_room;
+  wire                  has_slot_next;
   integer               i;
 
   l2p_clock_gate u_table_gate (
     .clk         (clk),
-    .enable      (unit_reset | alloc | free_event | ~can_alloc | (valid_count != {(INDEX_BITS+1){1'b0}})),
+    .enable      (unit_reset | alloc | free_valid | ~can_alloc | (valid_count != {(INDEX_BITS+1){1'b0}})),
     .scan_enable (scan_en),
     .gated_clk   (table_clk)
   );
 
   // Compare port
   genvar g;
+  genvar k;
   generate
     for (g = 0; g < DEPTH; g = g + 1) begin : gen_compare
       localparam [INDEX_BITS-1:0] POSITION = g;
 
-      assign freeing[g] = free_event && free_event_index == POSITION;
+      assign freeing[g] = free_valid && free_index == POSITION;
       assign wait_select[g] = wait_valid && wait_index == POSITION;
       assign iu_match[g] = valid[g] & ~freeing[g] & (iu[g] == key_iu);
       assign wu_match[g] = valid[g] & ~freeing[g] & key_is_wu & (kind[g] == KIND_WRITE || kind[g] == KIND_UPDATE) & (iu[g][9:0] == key_iu[9:0]);
@@ -126,20 +135,19 @@ module l2p_match_table #(
   assign wu_tail_hit = wu_match & wu_tail;
   assign must_wait = (iu_tail_hit != {DEPTH{1'b0}}) | (wu_tail_hit != {DEPTH{1'b0}});
 
-  always @* begin
-    pred1_index = {INDEX_BITS{1'b0}};
-    pred2_index = {INDEX_BITS{1'b0}};
-    alloc_index_encoded = {INDEX_BITS{1'b0}};
-    pick_index = {INDEX_BITS{1'b0}};
-    for (i = 0; i < DEPTH; i = i + 1) begin
-      pred1_index = pred1_index | ({INDEX_BITS{iu_tail_hit[i]}} & i[INDEX_BITS-1:0]);
-      pred2_index = pred2_index | ({INDEX_BITS{wu_tail_hit[i]}} & i[INDEX_BITS-1:0]);
-      alloc_index_encoded = alloc_index_encoded | ({INDEX_BITS{free_slot[i]}} & i[INDEX_BITS-1:0]);
-      pick_index = pick_index | ({INDEX_BITS{pick[i]}} & i[INDEX_BITS-1:0]);
+  // Predecessor indices; at most one tail of each kind matches
+  generate
+    for (k = 0; k < INDEX_BITS; k = k + 1) begin : gen_encode
+      wire [DEPTH-1:0] weight;
+      for (g = 0; g < DEPTH; g = g + 1) begin : gen_weight
+        localparam [INDEX_BITS-1:0] POSITION = g;
+        assign weight[g] = POSITION[k];
+      end
+      assign pred1_index[k] = |(iu_tail_hit & weight);
+      assign pred2_index[k] = |(wu_tail_hit & weight);
     end
-  end
+  endgenerate
 
-  assign alloc_index = alloc_index_encoded;
   assign alloc_select = free_slot & {DEPTH{alloc}};
 
   // Replay read port
@@ -186,44 +194,108 @@ module l2p_match_table #(
     replay_index <= pick_index;
   end
 
-  // Free slot and replay pick, one cycle ahead
-  assign free_candidates = ~valid & ~(alloc ? free_slot : {DEPTH{1'b0}});
+  // Free entry and replay pick, one cycle ahead
+  // Each search leaves out the entry held now, so the late alloc and load only
+  // choose between the held entry and the search result. Both find the lowest
+  // set bit in groups of eight, so the depth grows with the log of the table.
+  localparam GROUPS = (DEPTH + 7) / 8;
+  localparam [GROUPS*8-1:0] ENTRIES = {(GROUPS*8){1'b1}} >> (GROUPS*8 - DEPTH);
 
-  always @* begin
-    free_first = {DEPTH{1'b0}};
-    pick_first = {DEPTH{1'b0}};
-    seen = 1'b0;
-    for (i = 0; i < DEPTH; i = i + 1) begin
-      free_first[i] = free_candidates[i] & ~seen;
-      seen = seen | free_candidates[i];
+  wire [GROUPS*8-1:0] search_request [0:1];
+  wire [DEPTH-1:0]    search_first [0:1];
+  wire [INDEX_BITS-1:0] search_index [0:1];
+  wire [1:0]          search_any;
+
+  assign search_request[0] = ENTRIES & ~valid & ~free_slot;
+  assign search_request[1] = ENTRIES & eligible & ~pick;
+
+  genvar s;
+  genvar j;
+  generate
+    for (s = 0; s < 2; s = s + 1) begin : gen_search
+      wire [GROUPS*8-1:0] local_first;
+      wire [GROUPS-1:0]   group_any;
+      wire [GROUPS-1:0]   group_first;
+
+      for (g = 0; g < GROUPS; g = g + 1) begin : gen_group
+        assign group_any[g] = |search_request[s][8*g +: 8];
+        assign local_first[8*g] = search_request[s][8*g];
+        for (j = 1; j < 8; j = j + 1) begin : gen_bit
+          assign local_first[8*g + j] = search_request[s][8*g + j] & ~|search_request[s][8*g +: j];
+        end
+        if (g == 0) begin : gen_lowest
+          assign group_first[g] = group_any[g];
+        end else begin : gen_higher
+          assign group_first[g] = group_any[g] & ~|group_any[g-1:0];
+        end
+      end
+
+      for (g = 0; g < DEPTH; g = g + 1) begin : gen_first
+        assign search_first[s][g] = local_first[g] & group_first[g / 8];
+      end
+
+      for (k = 0; k < INDEX_BITS; k = k + 1) begin : gen_index
+        wire [DEPTH-1:0] weight;
+        for (g = 0; g < DEPTH; g = g + 1) begin : gen_weight
+          localparam [INDEX_BITS-1:0] POSITION = g;
+          assign weight[g] = POSITION[k];
+        end
+        assign search_index[s][k] = |(search_first[s] & weight);
+      end
+
+      assign search_any[s] = |group_any;
     end
-    seen = 1'b0;
-    for (i = 0; i < DEPTH; i = i + 1) begin
-      pick_first[i] = eligible[i] & ~loading[i] & ~seen;
-      seen = seen | (eligible[i] & ~loading[i]);
-    end
-  end
+  endgenerate
+
+  assign free_first = search_first[0];
+  assign free_first_index = search_index[0];
+  assign free_any = search_any[0];
+  assign pick_first = search_first[1];
+  assign pick_first_index = search_index[1];
+  assign pick_any = search_any[1];
+
+  assign take_free = alloc | ~free_held;
+  assign alloc_index = free_slot_index;
+  assign entry_free = free_held;
+  assign take_pick = load | ~pick_valid;
 
   always @(posedge table_clk) begin
     if (unit_reset) begin
       free_slot <= {DEPTH{1'b0}};
+      free_held <= 1'b0;
+      free_slot_index <= {INDEX_BITS{1'b0}};
       pick <= {DEPTH{1'b0}};
       pick_valid <= 1'b0;
+      pick_index <= {INDEX_BITS{1'b0}};
     end else begin
-      free_slot <= free_first;
-      pick <= pick_first;
-      pick_valid <= pick_first != {DEPTH{1'b0}};
+      if (take_free) begin
+        free_slot <= free_first;
+        free_held <= free_any;
+        free_slot_index <= free_first_index;
+      end
+      if (take_pick) begin
+        pick <= pick_first;
+        pick_valid <= pick_any;
+        pick_index <= pick_first_index;
+      end
     end
   end
 
   // Occupancy
+  // The wait limit is compared for each outcome of the late alloc and load.
+  assign waiting_base = waiting_count + {{INDEX_BITS{1'b0}}, wait_valid};
+  assign waiting_room = (alloc & must_wait & ~load) ? (waiting_base + 1'b1 < WAIT_LIMIT[INDEX_BITS:0]) :
+                        (load & ~(alloc & must_wait)) ? (waiting_base < WAIT_LIMIT[INDEX_BITS:0] + 1'b1) :
+                        (waiting_base < WAIT_LIMIT[INDEX_BITS:0]);
+  assign has_slot_next = take_free ? free_any : 1'b1;
+
   always @* begin
     valid_count_next = valid_count;
-    if (alloc && !free_event)
+    if (alloc && !free_valid)
       valid_count_next = valid_count + 1'b1;
-    else if (free_event && !alloc)
+    else if (free_valid && !alloc)
       valid_count_next = valid_count - 1'b1;
-    waiting_count_next = waiting_count + {{INDEX_BITS{1'b0}}, alloc & must_wait} + {{INDEX_BITS{1'b0}}, wait_valid} - {{INDEX_BITS{1'b0}}, load};
+    waiting_count_next = waiting_base + {{INDEX_BITS{1'b0}}, alloc & must_wait} - {{INDEX_BITS{1'b0}}, load};
   end
 
   always @(posedge table_clk) begin
@@ -231,14 +303,11 @@ module l2p_match_table #(
       valid_count <= {(INDEX_BITS+1){1'b0}};
       waiting_count <= {(INDEX_BITS+1){1'b0}};
       can_alloc <= 1'b0;
-      free_event <= 1'b0;
     end else begin
       valid_count <= valid_count_next;
       waiting_count <= waiting_count_next;
-      can_alloc <= free_first != {DEPTH{1'b0}} && waiting_count_next < WAIT_LIMIT[INDEX_BITS:0];
-      free_event <= free_valid;
+      can_alloc <= has_slot_next & waiting_room;
     end
-    free_event_index <= free_index;
   end
 
   // Entries
@@ -317,9 +386,9 @@ module l2p_match_table #(
             entry_state <= STATE_READY;
           else if (entry_state == STATE_SLOT && slot_release_hit)
             entry_state <= STATE_READY;
-          if (free_event && entry_pred1 == free_event_index)
+          if (free_valid && entry_pred1 == free_index)
             entry_pred1_valid <= 1'b0;
-          if (free_event && entry_pred2 == free_event_index)
+          if (free_valid && entry_pred2 == free_index)
             entry_pred2_valid <= 1'b0;
           if (alloc && iu_match[g])
             entry_iu_tail <= 1'b0;

@@ -1,9 +1,10 @@
 // Merge manager storage: merge records and sub-unit bitmaps in four banks by IU[1:0].
-// Stage 1 reads one bank of each, and stage 3 writes land in a two-entry buffer of
-// that bank, which drains in a cycle in which the bank is not read. A write to a
-// row already in the buffer is combined with it, and the buffer and the entry
-// drained last are bypassed into stage 3. The unit also queues merge requests for
-// the flash back end.
+// Stage 1 reads one bank of each, and the stage 4 write lands in a three-slot buffer
+// of that bank, which drains in a cycle in which the bank is not read. A write to a
+// row already in the buffer replaces that slot. The stage 2 capture takes the row
+// from the stage 4 write, the buffer or the macro, newest first, so stage 3 only
+// has to prefer the write of the slot just ahead of it. The unit also queues merge
+// requests for the flash back end.
 module l2p_merge (
   input  wire        clk,
   input  wire        scan_en,
@@ -15,14 +16,15 @@ module l2p_merge (
 
   input  wire        read_merge,
   input  wire [9:0]  s1_slot,
-  input  wire [1:0]  s2_bank,
-  input  wire [9:0]  s3_slot,
+  input  wire [9:0]  s2_slot,
+  input  wire        s3_slot_forward,
   output wire [55:0] record,
   output wire [31:0] bitmap,
 
+  input  wire [9:0]  s4_slot,
   input  wire        buffer_write,
   input  wire        buffer_record_write,
-  input  wire [63:0] buffer_record,
+  input  wire [55:0] buffer_record,
   input  wire [33:0] buffer_bitmap,
   output wire [1:0]  buffer_count0,
   output wire [1:0]  buffer_count1,
@@ -48,24 +50,19 @@ module l2p_merge (
   reg  [31:0] captured_bitmap;
   wire        capture_clk;
 
-  // Bank write buffers, entry 0 oldest
-  wire [1:0]  pending [0:3];
-  wire [7:0]  row0 [0:3];
-  wire [7:0]  row1 [0:3];
-  wire [63:0] record0 [0:3];
-  wire [63:0] record1 [0:3];
-  wire [33:0] bitmap0 [0:3];
-  wire [33:0] bitmap1 [0:3];
-  wire [3:0]  record_enable0;
-  wire [3:0]  record_enable1;
-  wire [3:0]  drained;
-  wire [7:0]  drained_row [0:3];
-  wire [63:0] drained_record [0:3];
-  wire [33:0] drained_bitmap [0:3];
-  wire [3:0]  drained_record_enable;
+  // Bank write buffers
+  localparam SLOTS = 3;
 
-  wire [7:0]  s3_row;
-  wire [1:0]  s3_bank;
+  wire [1:0]  pending [0:3];
+  wire [SLOTS-1:0] slot_valid [0:3];
+  wire [7:0]  slot_row [0:3][0:SLOTS-1];
+  wire [55:0] slot_record [0:3][0:SLOTS-1];
+  wire [33:0] slot_bitmap [0:3][0:SLOTS-1];
+
+  wire [7:0]  s2_row;
+  wire [1:0]  s2_bank;
+  wire [7:0]  s4_row;
+  wire [1:0]  s4_bank;
   wire [3:0]  bank_read;
   wire [3:0]  drain;
   wire [3:0]  record_enable_pin;
@@ -76,71 +73,63 @@ module l2p_merge (
   wire [63:0] record_data_pin [0:3];
   wire [33:0] bitmap_data_pin [0:3];
 
-  assign s3_row = s3_slot[9:2];
-  assign s3_bank = s3_slot[1:0];
+  assign s2_row = s2_slot[9:2];
+  assign s2_bank = s2_slot[1:0];
+  assign s4_row = s4_slot[9:2];
+  assign s4_bank = s4_slot[1:0];
 
+  // Each buffer has three slots in fixed places, and a row is held by at most one
+  // of them. A write to a held row replaces that slot, even one that drains in
+  // the same cycle, and then stays to be written again. The pipeline's credits
+  // leave a free slot for every other write, so the drain, which stage 1 decides
+  // late, only clears a valid bit and never steers data.
   genvar b;
+  genvar k;
   generate
     for (b = 0; b < 4; b = b + 1) begin : gen_bank
       localparam [1:0] BANK = b;
-      reg  [1:0]  bank_pending;
-      reg  [7:0]  bank_row0;
-      reg  [7:0]  bank_row1;
-      reg  [63:0] bank_record0;
-      reg  [63:0] bank_record1;
-      reg  [33:0] bank_bitmap0;
-      reg  [33:0] bank_bitmap1;
-      reg         bank_record_enable0;
-      reg         bank_record_enable1;
-      reg         bank_drained;
-      reg  [7:0]  bank_drained_row;
-      reg  [63:0] bank_drained_record;
-      reg  [33:0] bank_drained_bitmap;
-      reg         bank_drained_record_enable;
+      reg  [SLOTS-1:0] bank_valid;
+      reg  [SLOTS-1:0] bank_record_enable;
+      reg  [7:0]       bank_row [0:SLOTS-1];
+      reg  [55:0]      bank_record [0:SLOTS-1];
+      reg  [33:0]      bank_bitmap [0:SLOTS-1];
 
-      wire        bank_push;
-      wire        match0;
-      wire        match1;
-      wire        combine0;
-      wire        combine1;
-      wire        buffer_clk;
-      wire [63:0] combined_record0;
-      wire [63:0] combined_record1;
+      wire             bank_push;
+      wire [SLOTS-1:0] held;
+      wire [SLOTS-1:0] free_first;
+      wire [SLOTS-1:0] fill;
+      wire [SLOTS-1:0] drain_first;
+      wire [SLOTS-1:0] drained;
+      wire             buffer_clk;
+      wire [7:0]       drain_row;
+      wire [55:0]      drain_record;
+      wire [33:0]      drain_bitmap;
 
       assign bank_read[b] = read_merge & (s1_slot[1:0] == BANK);
-      assign drain[b] = (bank_pending != 2'd0) & ~bank_read[b] & ~clear_active;
+      assign drain[b] = (bank_valid != {SLOTS{1'b0}}) & ~bank_read[b] & ~clear_active;
 
-      assign record_enable_pin[b] = clear_active | bank_read[b] | (drain[b] & bank_record_enable0);
-      assign record_write_pin[b] = clear_active | (drain[b] & bank_record_enable0);
+      // Slot choice, lowest first
+      assign drain_first = {bank_valid[2] & ~bank_valid[1] & ~bank_valid[0], bank_valid[1] & ~bank_valid[0], bank_valid[0]};
+      assign free_first = {~bank_valid[2] & bank_valid[1] & bank_valid[0], ~bank_valid[1] & bank_valid[0], ~bank_valid[0]};
+      assign drained = {SLOTS{drain[b]}} & drain_first;
+
+      assign drain_row = ({8{drain_first[0]}} & bank_row[0]) | ({8{drain_first[1]}} & bank_row[1]) | ({8{drain_first[2]}} & bank_row[2]);
+      assign drain_record = ({56{drain_first[0]}} & bank_record[0]) | ({56{drain_first[1]}} & bank_record[1]) | ({56{drain_first[2]}} & bank_record[2]);
+      assign drain_bitmap = ({34{drain_first[0]}} & bank_bitmap[0]) | ({34{drain_first[1]}} & bank_bitmap[1]) | ({34{drain_first[2]}} & bank_bitmap[2]);
+
+      assign record_enable_pin[b] = clear_active | bank_read[b] | (drain[b] & ((drain_first & bank_record_enable) != {SLOTS{1'b0}}));
+      assign record_write_pin[b] = clear_active | (drain[b] & ((drain_first & bank_record_enable) != {SLOTS{1'b0}}));
       assign bitmap_enable_pin[b] = clear_active | bank_read[b] | drain[b];
       assign bitmap_write_pin[b] = clear_active | drain[b];
-      assign address_pin[b] = clear_active ? clear_row : bank_read[b] ? s1_slot[9:2] : bank_row0;
-      assign record_data_pin[b] = clear_active ? 64'd0 : bank_record0;
-      assign bitmap_data_pin[b] = clear_active ? 34'd0 : bank_bitmap0;
+      assign address_pin[b] = clear_active ? clear_row : bank_read[b] ? s1_slot[9:2] : drain_row;
+      assign record_data_pin[b] = clear_active ? 64'd0 : {drain_record[55:52], 8'd0, drain_record[51:0]};
+      assign bitmap_data_pin[b] = clear_active ? 34'd0 : drain_bitmap;
 
-      // A write to a row in the buffer joins that entry, unless the entry drains now.
-      assign pending[b] = bank_pending;
-      assign row0[b] = bank_row0;
-      assign row1[b] = bank_row1;
-      assign record0[b] = bank_record0;
-      assign record1[b] = bank_record1;
-      assign bitmap0[b] = bank_bitmap0;
-      assign bitmap1[b] = bank_bitmap1;
-      assign record_enable0[b] = bank_record_enable0;
-      assign record_enable1[b] = bank_record_enable1;
-      assign drained[b] = bank_drained;
-      assign drained_row[b] = bank_drained_row;
-      assign drained_record[b] = bank_drained_record;
-      assign drained_bitmap[b] = bank_drained_bitmap;
-      assign drained_record_enable[b] = bank_drained_record_enable;
+      assign slot_valid[b] = bank_valid;
+      assign pending[b] = {1'b0, bank_valid[0]} + {1'b0, bank_valid[1]} + {1'b0, bank_valid[2]};
 
-      assign bank_push = buffer_write & (s3_bank == BANK);
-      assign match0 = (bank_pending != 2'd0) & (bank_row0 == s3_row);
-      assign match1 = (bank_pending == 2'd2) & (bank_row1 == s3_row);
-      assign combine0 = bank_push & match0 & ~drain[b];
-      assign combine1 = bank_push & match1;
-      assign combined_record0 = buffer_record_write ? buffer_record : bank_record0;
-      assign combined_record1 = buffer_record_write ? buffer_record : bank_record1;
+      assign bank_push = buffer_write & (s4_bank == BANK);
+      assign fill = {SLOTS{bank_push}} & ((held != {SLOTS{1'b0}}) ? held : free_first);
 
       l2p_clock_gate u_buffer_gate (
         .clk         (clk),
@@ -151,57 +140,24 @@ module l2p_merge (
 
       always @(posedge buffer_clk) begin
         if (unit_reset)
-          bank_pending <= 2'd0;
+          bank_valid <= {SLOTS{1'b0}};
         else
-          bank_pending <= bank_pending + {1'b0, bank_push & ~combine0 & ~combine1} - {1'b0, drain[b]};
+          bank_valid <= fill | (bank_valid & ~drained);
       end
 
-      always @(posedge buffer_clk) begin
-        if (combine0) begin
-          bank_record0 <= combined_record0;
-          bank_bitmap0 <= buffer_bitmap;
-          bank_record_enable0 <= bank_record_enable0 | buffer_record_write;
-        end else if (drain[b] && combine1) begin
-          bank_record0 <= combined_record1;
-          bank_bitmap0 <= buffer_bitmap;
-          bank_record_enable0 <= bank_record_enable1 | buffer_record_write;
-          bank_row0 <= bank_row1;
-        end else if (drain[b] && bank_pending == 2'd2) begin
-          bank_record0 <= bank_record1;
-          bank_bitmap0 <= bank_bitmap1;
-          bank_record_enable0 <= bank_record_enable1;
-          bank_row0 <= bank_row1;
-        end else if (bank_push && (bank_pending == 2'd0 || (bank_pending == 2'd1 && drain[b]))) begin
-          bank_record0 <= buffer_record;
-          bank_bitmap0 <= buffer_bitmap;
-          bank_record_enable0 <= buffer_record_write;
-          bank_row0 <= s3_row;
-        end
-        if (combine1 && !drain[b]) begin
-          bank_record1 <= combined_record1;
-          bank_bitmap1 <= buffer_bitmap;
-          bank_record_enable1 <= bank_record_enable1 | buffer_record_write;
-        end else if (bank_push && !combine0 && !combine1) begin
-          bank_record1 <= buffer_record;
-          bank_bitmap1 <= buffer_bitmap;
-          bank_record_enable1 <= buffer_record_write;
-          bank_row1 <= s3_row;
-        end
-      end
+      for (k = 0; k < SLOTS; k = k + 1) begin : gen_slot
+        assign held[k] = bank_valid[k] & (bank_row[k] == s4_row);
+        assign slot_row[b][k] = bank_row[k];
+        assign slot_record[b][k] = bank_record[k];
+        assign slot_bitmap[b][k] = bank_bitmap[k];
 
-      always @(posedge clk) begin
-        if (unit_reset)
-          bank_drained <= 1'b0;
-        else
-          bank_drained <= drain[b];
-      end
-
-      always @(posedge buffer_clk) begin
-        if (drain[b]) begin
-          bank_drained_row <= bank_row0;
-          bank_drained_record <= bank_record0;
-          bank_drained_bitmap <= bank_bitmap0;
-          bank_drained_record_enable <= bank_record_enable0;
+        always @(posedge buffer_clk) begin
+          if (fill[k]) begin
+            bank_row[k] <= s4_row;
+            bank_record[k] <= buffer_record;
+            bank_bitmap[k] <= buffer_bitmap;
+            bank_record_enable[k] <= buffer_record_write | (held[k] & bank_record_enable[k]);
+          end
         end
       end
     end
@@ -285,7 +241,17 @@ module l2p_merge (
   assign buffer_count2 = pending[2];
   assign buffer_count3 = pending[3];
 
-  // Capture of the bank read
+  // Capture of the bank read, with the newer copies in flight
+  // A bank read in stage 1 keeps that bank from draining in the same cycle, so a
+  // drained slot is already in the macro data captured here. Every buffer slot
+  // and the stage 4 write hold the whole row, so one hit serves both the record
+  // and the bitmap.
+  wire             stage_hit;
+  wire [SLOTS-1:0] slot_hit;
+  reg  [55:0]      newest_record;
+  reg  [31:0]      newest_bitmap;
+  integer          n;
+
   always @(posedge clk) begin
     if (unit_reset)
       s2_read <= 1'b0;
@@ -300,33 +266,37 @@ module l2p_merge (
     .gated_clk   (capture_clk)
   );
 
-  always @(posedge capture_clk) begin
-    captured_record <= {record_read[s2_bank][63:60], record_read[s2_bank][51:0]};
-    captured_bitmap <= bitmap_read[s2_bank][31:0];
+  assign stage_hit = buffer_write & (s4_slot == s2_slot);
+
+  generate
+    for (k = 0; k < SLOTS; k = k + 1) begin : gen_slot_hit
+      assign slot_hit[k] = slot_valid[s2_bank][k] & (slot_row[s2_bank][k] == s2_row);
+    end
+  endgenerate
+
+  always @* begin
+    newest_record = {record_read[s2_bank][63:60], record_read[s2_bank][51:0]};
+    newest_bitmap = bitmap_read[s2_bank][31:0];
+    for (n = 0; n < SLOTS; n = n + 1) begin
+      if (slot_hit[n]) begin
+        newest_record = slot_record[s2_bank][n];
+        newest_bitmap = slot_bitmap[s2_bank][n][31:0];
+      end
+    end
+    if (stage_hit) begin
+      newest_record = buffer_record;
+      newest_bitmap = buffer_bitmap[31:0];
+    end
   end
 
-  // Stage 3 bypass
-  wire        hit0;
-  wire        hit1;
-  wire        hit_drained;
-  wire        record_hit0;
-  wire        record_hit1;
-  wire        record_hit_drained;
+  always @(posedge capture_clk) begin
+    captured_record <= newest_record;
+    captured_bitmap <= newest_bitmap;
+  end
 
-  assign hit0 = (pending[s3_bank] != 2'd0) & (row0[s3_bank] == s3_row);
-  assign hit1 = (pending[s3_bank] == 2'd2) & (row1[s3_bank] == s3_row);
-  assign hit_drained = drained[s3_bank] & (drained_row[s3_bank] == s3_row);
-  assign record_hit1 = hit1 & record_enable1[s3_bank];
-  assign record_hit0 = hit0 & record_enable0[s3_bank];
-  assign record_hit_drained = hit_drained & drained_record_enable[s3_bank];
-
-  wire [63:0] buffered_record;
-  wire [33:0] buffered_bitmap;
-
-  assign buffered_record = record_hit1 ? record1[s3_bank] : record_hit0 ? record0[s3_bank] : drained_record[s3_bank];
-  assign buffered_bitmap = hit1 ? bitmap1[s3_bank] : hit0 ? bitmap0[s3_bank] : drained_bitmap[s3_bank];
-  assign record = (record_hit1 | record_hit0 | record_hit_drained) ? {buffered_record[63:60], buffered_record[51:0]} : captured_record;
-  assign bitmap = (hit1 | hit0 | hit_drained) ? buffered_bitmap[31:0] : captured_bitmap;
+  // Stage 3 takes the write of the slot ahead when it is the same slot
+  assign record = (buffer_write & s3_slot_forward) ? buffer_record : captured_record;
+  assign bitmap = (buffer_write & s3_slot_forward) ? buffer_bitmap[31:0] : captured_bitmap;
 
   // Merge requests
   wire [79:0] head;

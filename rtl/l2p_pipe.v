@@ -1,10 +1,11 @@
 // Lookup pipeline control.
 // Each cycle one slot issues at stage 1: a commit, a fill install, a replay or a
 // new operation, in that order of priority, and a WRITE, UPDATE or install also
-// reserves the slot three cycles later for its macro writes. Stage 2 is the macro
+// reserves the slot four cycles later for its tag macro write. Stage 2 is the macro
 // read, and stage 3 combines the cache, merge record and fill state into the
-// response, the record and tag writes, the merge request, the map write and the
-// match table update of the operation.
+// decision, the response and the merge request of the operation. Stage 4 carries
+// out the rest (record and tag writes, map write, fill and match table updates),
+// and stage 3 sees those writes through bypasses.
 module l2p_pipe #(
   parameter INDEX_BITS = 6
 ) (
@@ -27,6 +28,7 @@ module l2p_pipe #(
   input  wire                  must_wait,
   input  wire [INDEX_BITS-1:0] alloc_index,
   input  wire                  can_alloc,
+  input  wire                  entry_free,
 
   input  wire                  replay_valid,
   input  wire [1:0]            replay_kind,
@@ -37,6 +39,7 @@ module l2p_pipe #(
   output wire                  replay_take,
 
   input  wire                  commit_valid,
+  input  wire                  commit_hold,
   input  wire [29:0]           commit_iu,
   input  wire [1:0]            commit_seq,
   input  wire [31:0]           commit_address,
@@ -50,7 +53,9 @@ module l2p_pipe #(
   input  wire                  tag_write_pending,
   input  wire [2:0]            response_occupancy,
   input  wire [2:0]            merge_occupancy,
-  input  wire                  map_write_space,
+  input  wire [7:0]            map_count,
+  input  wire [7:0]            completions_owed,
+  output wire                  completion_room,
   input  wire [1:0]            buffer_count0,
   input  wire [1:0]            buffer_count1,
   input  wire [1:0]            buffer_count2,
@@ -60,10 +65,16 @@ module l2p_pipe #(
   output wire                  s1_read_data,
   output wire                  s1_read_merge,
   output wire [9:0]            s1_slot,
-  output wire [1:0]            s2_bank,
+  output wire [9:0]            s2_slot,
+  output wire                  s3_active,
+  output wire                  s3_install,
   output reg  [29:0]           s3_iu,
-  output reg                   s3_install,
-  output reg  [1:0]            s3_install_id,
+  output reg                   s3_slot_forward,
+  output reg                   s3_set_forward,
+  output reg                   s3_line_forward,
+  output reg  [29:0]           s4_iu,
+  output reg                   install,
+  output reg  [1:0]            install_done_id,
 
   input  wire [55:0]           record,
   input  wire [31:0]           bitmap,
@@ -77,30 +88,31 @@ module l2p_pipe #(
   input  wire                  fill_free,
   input  wire [1:0]            fill_free_id,
 
-  output wire                  cache_touch,
-  output wire                  cache_invalidate,
-  output wire                  fill_alloc,
-  output wire                  buffer_write,
-  output wire [63:0]           buffer_record,
-  output wire [33:0]           buffer_bitmap,
-  output wire                  buffer_record_write,
+  output reg                   cache_touch,
+  output reg                   cache_invalidate,
+  output reg                   fill_alloc,
+  output wire [1:0]            fill_alloc_id,
+  output reg                   buffer_write,
+  output reg  [55:0]           buffer_record,
+  output reg  [33:0]           buffer_bitmap,
+  output reg                   buffer_record_write,
   output wire                  merge_push,
   output wire [79:0]           merge_request,
-  output wire                  map_write,
+  output reg                   map_write,
   output wire [61:0]           map_write_entry,
   output wire                  response_push,
   output wire [63:0]           response,
 
-  output wire                  table_free,
-  output wire [INDEX_BITS-1:0] table_free_index,
-  output wire                  table_wait,
-  output wire [INDEX_BITS-1:0] table_wait_index,
-  output wire                  table_wait_slot,
-  output wire [2:0]            table_wait_fill,
-  output reg                   fill_done_valid,
-  output reg  [1:0]            fill_done_id,
+  output reg                   table_free,
+  output reg  [INDEX_BITS-1:0] table_index,
+  output reg                   table_wait,
+  output reg                   table_wait_slot,
+  output reg  [2:0]            table_wait_fill,
+  output wire                  fill_done_valid,
+  output wire [1:0]            fill_done_id,
   output reg                   slot_release_valid,
-  output reg  [9:0]            slot_release,
+  output wire [9:0]            slot_release,
+  output wire                  commit_retire,
 
   output reg                   count_commit,
   output reg                   count_drop,
@@ -121,27 +133,30 @@ module l2p_pipe #(
   localparam [1:0] STATUS_REFUSED = 2'd2;
   localparam [1:0] STATUS_INVALID = 2'd3;
   localparam [2:0] RESPONSE_CAPACITY = 3'd5;
-  localparam [2:0] MERGE_CAPACITY = 3'd5;
+  localparam [3:0] MERGE_CAPACITY = 4'd5;
+  localparam [8:0] JOURNAL_CAPACITY = 9'd128;
   localparam [2:0] FILL_ANY = 3'd4;
 
   // Stage registers
-  reg                  s2_valid;
-  wire [29:0]          s1_iu;
-  reg  [29:0]          s2_iu;
-  reg  [1:0]           s2_slot;
-  reg  [1:0]           s2_kind;
-  reg  [13:0]          s2_tag;
-  reg  [31:0]          s2_operand;
-  reg  [1:0]           s2_seq;
+  reg                   s2_valid;
+  wire [29:0]           s1_iu;
+  reg  [29:0]           s2_iu;
+  reg  [1:0]            s2_type;
+  reg  [1:0]            s2_kind;
+  reg  [13:0]           s2_tag;
+  reg  [31:0]           s2_operand;
+  reg  [1:0]            s2_seq;
   reg  [INDEX_BITS-1:0] s2_index;
-  reg                  s3_valid;
-  reg  [1:0]           s3_slot;
-  reg  [1:0]           s3_kind;
-  reg  [13:0]          s3_tag;
-  reg  [31:0]          s3_operand;
-  reg  [1:0]           s3_seq;
+  reg                   s3_valid;
+  reg  [1:0]            s3_type;
+  reg  [1:0]            s3_kind;
+  reg  [13:0]           s3_tag;
+  reg  [31:0]           s3_operand;
+  reg  [1:0]            s3_seq;
   reg  [INDEX_BITS-1:0] s3_index;
-  reg  [2:0]           reserved;
+  reg                   s4_valid;
+  reg  [3:0]            reserved;
+  reg  [10:0]           collected_slots;
 
   // Slot selection
   wire                 operational;
@@ -149,14 +164,21 @@ module l2p_pipe #(
   wire [3:0]           buffer_full;
   wire [3:0]           s2_buffer_use;
   wire [3:0]           s3_buffer_use;
+  wire [3:0]           s4_buffer_use;
   wire                 s2_response;
   wire                 s3_response;
-  wire                 s2_merge;
-  wire                 s3_merge;
+  wire                 s2_write;
+  wire                 s3_write;
+  wire                 s2_update;
+  wire                 s3_update;
+  wire [3:0]           merge_claims;
+  wire [8:0]           map_claims;
+  wire [8:0]           owed;
   wire                 response_ok;
-  wire                 merge_ok_commit;
   wire                 merge_ok_write;
   wire                 map_ok;
+  wire                 hold_first;
+  reg                  head_credits;
   wire                 commit_wants_slot;
   wire                 commit_ready;
   wire                 replay_ready;
@@ -209,44 +231,68 @@ module l2p_pipe #(
   endfunction
 
   assign operational = running | draining;
-  assign bubble = reserved[2];
+  assign bubble = reserved[3];
 
   genvar b;
   generate
     for (b = 0; b < 4; b = b + 1) begin : gen_buffer_use
       localparam [1:0] BANK = b;
 
-      assign s2_buffer_use[b] = s2_valid && (s2_slot == SLOT_COMMIT || (s2_slot == SLOT_OP && (s2_kind == KIND_WRITE || s2_kind == KIND_UPDATE))) && s2_iu[1:0] == BANK;
-      assign s3_buffer_use[b] = s3_valid && (s3_slot == SLOT_COMMIT || (s3_slot == SLOT_OP && (s3_kind == KIND_WRITE || s3_kind == KIND_UPDATE))) && s3_iu[1:0] == BANK;
+      assign s2_buffer_use[b] = s2_valid && (s2_type == SLOT_COMMIT || (s2_type == SLOT_OP && (s2_kind == KIND_WRITE || s2_kind == KIND_UPDATE))) && s2_iu[1:0] == BANK;
+      assign s3_buffer_use[b] = s3_valid && (s3_type == SLOT_COMMIT || (s3_type == SLOT_OP && (s3_kind == KIND_WRITE || s3_kind == KIND_UPDATE))) && s3_iu[1:0] == BANK;
+      assign s4_buffer_use[b] = buffer_write && s4_iu[1:0] == BANK;
     end
   endgenerate
 
-  // A bank write buffer has two entries, and every slot in flight that may write
+  // A bank write buffer has three slots, and every slot in flight that may write
   // the bank holds one of them.
-  assign buffer_full[0] = ({1'b0, buffer_count0} + {1'b0, s2_buffer_use[0]} + {1'b0, s3_buffer_use[0]}) >= 3'd2;
-  assign buffer_full[1] = ({1'b0, buffer_count1} + {1'b0, s2_buffer_use[1]} + {1'b0, s3_buffer_use[1]}) >= 3'd2;
-  assign buffer_full[2] = ({1'b0, buffer_count2} + {1'b0, s2_buffer_use[2]} + {1'b0, s3_buffer_use[2]}) >= 3'd2;
-  assign buffer_full[3] = ({1'b0, buffer_count3} + {1'b0, s2_buffer_use[3]} + {1'b0, s3_buffer_use[3]}) >= 3'd2;
+  assign buffer_full[0] = ({1'b0, buffer_count0} + {2'b0, s2_buffer_use[0]} + {2'b0, s3_buffer_use[0]} + {2'b0, s4_buffer_use[0]}) >= 3'd3;
+  assign buffer_full[1] = ({1'b0, buffer_count1} + {2'b0, s2_buffer_use[1]} + {2'b0, s3_buffer_use[1]} + {2'b0, s4_buffer_use[1]}) >= 3'd3;
+  assign buffer_full[2] = ({1'b0, buffer_count2} + {2'b0, s2_buffer_use[2]} + {2'b0, s3_buffer_use[2]} + {2'b0, s4_buffer_use[2]}) >= 3'd3;
+  assign buffer_full[3] = ({1'b0, buffer_count3} + {2'b0, s2_buffer_use[3]} + {2'b0, s3_buffer_use[3]} + {2'b0, s4_buffer_use[3]}) >= 3'd3;
 
-  assign s2_response = s2_valid & (s2_slot == SLOT_OP);
-  assign s3_response = s3_valid & (s3_slot == SLOT_OP);
-  assign s2_merge = s2_valid & (s2_slot == SLOT_COMMIT || (s2_slot == SLOT_OP && s2_kind == KIND_WRITE));
-  assign s3_merge = s3_valid & (s3_slot == SLOT_COMMIT || (s3_slot == SLOT_OP && s3_kind == KIND_WRITE));
+  // Queue credits
+  // Completions that are owed a commit hold one write-through place each, and
+  // a follow-up place each up to the number of slots with collected writes, so a
+  // commit never waits for either queue. A completion leaves the count in the
+  // stage 3 cycle that pushes its request. A WRITE or UPDATE issued now also
+  // leaves room for a completion that the port may take in the next cycle.
+  assign s2_response = s2_valid & (s2_type == SLOT_OP);
+  assign s3_response = s3_valid & (s3_type == SLOT_OP);
+  assign s2_write = s2_valid & (s2_type == SLOT_OP) & (s2_kind == KIND_WRITE);
+  assign s3_write = s3_valid & (s3_type == SLOT_OP) & (s3_kind == KIND_WRITE);
+  assign s2_update = s2_valid & (s2_type == SLOT_OP) & (s2_kind == KIND_UPDATE);
+  assign s3_update = s3_valid & (s3_type == SLOT_OP) & (s3_kind == KIND_UPDATE);
+
+  assign merge_claims = {1'b0, merge_occupancy} + {3'd0, s2_write} + {3'd0, s3_write};
+  assign map_claims = {1'b0, map_count} + {8'd0, s2_update} + {8'd0, s3_update} + {8'd0, map_write};
+  assign owed = {1'b0, completions_owed};
+
 
   assign response_ok = ({1'b0, response_occupancy} + {3'd0, s2_response} + {3'd0, s3_response}) < {1'b0, RESPONSE_CAPACITY};
-  assign merge_ok_commit = ({1'b0, merge_occupancy} + {3'd0, s2_merge} + {3'd0, s3_merge}) < {1'b0, MERGE_CAPACITY};
-  assign merge_ok_write = ({1'b0, merge_occupancy} + {3'd0, s2_merge} + {3'd0, s3_merge}) < {1'b0, MERGE_CAPACITY} - 4'd2;
-  assign map_ok = map_write_space;
+  assign merge_ok_write = ({5'd0, merge_claims} + owed + 9'd2 <= {5'd0, MERGE_CAPACITY}) | ({8'd0, merge_claims} + {1'b0, collected_slots} + 12'd1 <= {8'd0, MERGE_CAPACITY});
+  assign map_ok = map_claims + owed + 9'd2 <= JOURNAL_CAPACITY;
+  assign completion_room = (({5'd0, merge_claims} + owed + 9'd1 <= {5'd0, MERGE_CAPACITY}) | ({8'd0, merge_claims} + {1'b0, collected_slots} <= {8'd0, MERGE_CAPACITY})) &
+                           (map_claims + owed + 9'd1 <= JOURNAL_CAPACITY);
 
-  assign commit_wants_slot = commit_valid & (merge_ok_commit | draining) & map_ok;
+  // Commit held for an older lookup
+  // The head of the intake may then take a free entry past the wait limit. The
+  // commit goes ahead anyway when the head is refused for want of an entry or of
+  // a queue credit, since those may be waiting for this very commit. Only the
+  // response queue, which the port drains, keeps it held. The head's credits are
+  // taken from the cycle before, to keep the counters off the commit's path, so a
+  // hold lasts at most one cycle too long or ends one cycle early.
+  assign hold_first = commit_hold & entry_free & head_credits;
+  assign commit_wants_slot = commit_valid & ~hold_first;
   assign commit_ready = ~buffer_full[commit_iu[1:0]];
   assign replay_ready = kind_ready(replay_kind, replay_iu[1:0], buffer_full, response_ok, merge_ok_write, map_ok);
-  assign new_ready = can_alloc & kind_ready(candidate_kind, candidate_iu[1:0], buffer_full, response_ok, merge_ok_write, map_ok);
+  assign new_ready = (can_alloc | hold_first) & kind_ready(candidate_kind, candidate_iu[1:0], buffer_full, response_ok, merge_ok_write, map_ok);
 
-  // An operation that already lost a slot goes ahead of a commit that has not,
-  // and a commit that lost a slot goes ahead of everything, so neither waits more
-  // than one extra cycle. Lookups may also use a reserved slot when the tag write
-  // buffer is empty.
+  // An operation that already lost a slot goes ahead of a commit, so no operation
+  // waits more than one extra cycle, and a commit waits at most for the two skid
+  // entries. A commit that lost a slot still goes first when the operation is of
+  // its IU, because that operation may have been accepted after the completion.
+  // Lookups may also use a reserved slot when the tag write buffer is empty.
   assign bubble_open = ~bubble | ~tag_write_pending;
   assign new_allowed = candidate_valid & new_ready & (~bubble | (bubble_open & ~kind_writes(candidate_kind)));
   assign replay_allowed = replay_valid & replay_ready & (~bubble | (bubble_open & ~kind_writes(replay_kind)));
@@ -260,7 +306,7 @@ module l2p_pipe #(
   assign commit_steal = commit_wants_slot & ~commit_ready & buffer_entries[commit_iu[1:0]];
   assign new_clear = ~(commit_steal & (candidate_iu[1:0] == commit_iu[1:0]));
   assign replay_clear = ~(commit_steal & (replay_iu[1:0] == commit_iu[1:0]));
-  assign delayed_first = running & candidate_delayed & new_allowed & new_clear & ~(commit_issuable & commit_waited);
+  assign delayed_first = running & candidate_delayed & new_allowed & new_clear & ~(commit_issuable & commit_waited & (candidate_iu == commit_iu));
 
   assign select_commit = commit_issuable & ~delayed_first;
   assign select_install = ~select_commit & ~delayed_first & install_allowed;
@@ -284,7 +330,7 @@ module l2p_pipe #(
   assign s1_iu = select_commit ? commit_iu : select_install ? {install_line, 2'b00} : select_replay ? replay_iu : candidate_iu;
   assign s1_type = select_commit ? SLOT_COMMIT : select_install ? SLOT_FILL : SLOT_OP;
   assign s1_slot = s1_iu[9:0];
-  assign s2_bank = s2_iu[1:0];
+  assign s2_slot = s2_iu[9:0];
   assign s1_read_tags = issue_install | issue_op;
   assign s1_read_data = issue_op & (op_kind == KIND_LOOKUP || op_kind == KIND_WRITE);
   assign s1_read_merge = issue_commit | issue_op;
@@ -295,18 +341,23 @@ module l2p_pipe #(
     if (unit_reset) begin
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
-      reserved <= 3'd0;
+      s4_valid <= 1'b0;
+      reserved <= 4'd0;
       commit_waited <= 1'b0;
+      head_credits <= 1'b0;
     end else begin
-      commit_waited <= commit_wants_slot & ~issue_commit;
+      commit_waited <= commit_valid & ~issue_commit;
+      head_credits <= kind_ready(candidate_kind, candidate_iu[1:0], buffer_full, 1'b1, merge_ok_write, map_ok);
       s2_valid <= s1_continues;
       s3_valid <= s2_valid;
-      reserved <= {reserved[1:0], issue_install | (issue_op & op_writes & ~(issue_new & must_wait))};
+      s4_valid <= s3_valid;
+      reserved <= {reserved[2:0], issue_install | (issue_op & op_writes & ~(issue_new & must_wait))};
     end
   end
 
   wire s2_clk;
   wire s3_clk;
+  wire s4_clk;
 
   l2p_clock_gate u_s2_gate (
     .clk         (clk),
@@ -322,8 +373,15 @@ module l2p_pipe #(
     .gated_clk   (s3_clk)
   );
 
+  l2p_clock_gate u_s4_gate (
+    .clk         (clk),
+    .enable      (s3_valid),
+    .scan_enable (scan_en),
+    .gated_clk   (s4_clk)
+  );
+
   always @(posedge s2_clk) begin
-    s2_slot <= s1_type;
+    s2_type <= s1_type;
     s2_kind <= op_kind;
     s2_iu <= s1_iu;
     s2_tag <= select_replay ? replay_tag : candidate_tag;
@@ -332,20 +390,23 @@ module l2p_pipe #(
     s2_index <= select_replay ? replay_index : alloc_index;
   end
 
+  // The compares with the slot ahead are made here, so stage 3 only selects its
+  // bypasses.
   always @(posedge s3_clk) begin
-    s3_slot <= s2_slot;
+    s3_type <= s2_type;
     s3_kind <= s2_kind;
     s3_iu <= s2_iu;
     s3_tag <= s2_tag;
     s3_operand <= s2_operand;
     s3_seq <= s2_seq;
     s3_index <= s2_index;
+    s3_slot_forward <= s2_iu[9:0] == s3_iu[9:0];
+    s3_set_forward <= s2_iu[9:2] == s3_iu[9:2];
+    s3_line_forward <= s2_iu[29:2] == s3_iu[29:2];
   end
 
-  always @* begin
-    s3_install = s3_valid & (s3_slot == SLOT_FILL);
-    s3_install_id = s3_seq;
-  end
+  assign s3_active = s3_valid;
+  assign s3_install = s3_valid & (s3_type == SLOT_FILL);
 
   // Stage 3 record state
   wire [1:0]  record_state;
@@ -383,6 +444,7 @@ module l2p_pipe #(
   // Stage 3 decision
   wire op_slot;
   wire commit_slot;
+  wire install_slot;
   wire is_lookup;
   wire is_write;
   wire is_update;
@@ -407,8 +469,10 @@ module l2p_pipe #(
   reg  [15:0] pending;
   reg  [31:0] address;
 
-  assign op_slot = s3_valid & (s3_slot == SLOT_OP);
-  assign commit_slot = s3_valid & (s3_slot == SLOT_COMMIT);
+  assign op_slot = s3_valid & (s3_type == SLOT_OP);
+  assign commit_slot = s3_valid & (s3_type == SLOT_COMMIT);
+  assign commit_retire = commit_slot;
+  assign install_slot = s3_install;
   assign is_lookup = op_slot & (s3_kind == KIND_LOOKUP);
   assign is_write = op_slot & (s3_kind == KIND_WRITE);
   assign is_update = op_slot & (s3_kind == KIND_UPDATE);
@@ -459,10 +523,16 @@ module l2p_pipe #(
     end
   end
 
-  // Stage 3 actions
-  wire answered;
-  wire waits;
-  wire op_effects;
+  // Stage 3 results
+  // The response and the merge request leave from stage 3, which keeps the hit
+  // latency at four cycles and sends a merge no later than its response. Every
+  // other action waits for stage 4.
+  wire        op_effects;
+  wire        answered;
+  wire        waits;
+  wire        record_write;
+  wire [55:0] written_record;
+  wire [33:0] written_bitmap;
 
   assign op_effects = ~draining;
   assign answered = is_invalid | write_refused | update_busy | update_set | write_collect | new_merge | lookup_from_record | lookup_from_cache;
@@ -470,53 +540,78 @@ module l2p_pipe #(
 
   assign response_push = answered & op_effects;
   assign response = {status, s3_tag, pending, address};
-
-  assign table_free = answered;
-  assign table_free_index = s3_index;
-  assign table_wait = waits;
-  assign table_wait_index = s3_index;
-  assign table_wait_slot = slot_wait;
-  assign table_wait_fill = displaced_wait ? {1'b0, displaced_fill_id} : line_fill_hit ? {1'b0, line_fill_id} : fill_free ? {1'b0, fill_free_id} : FILL_ANY;
-
-  assign fill_alloc = miss & ~line_fill_hit & fill_free & op_effects;
-  assign cache_touch = (lookup_from_cache | write_from_cache) & op_effects;
-  assign cache_invalidate = (write_from_cache | update_set) & other_committed & displaced_present & op_effects;
-
-  assign buffer_write = ((write_collect | new_merge | update_set) & op_effects) | commit_match;
-  assign buffer_record_write = new_merge | update_set | commit_match;
-  assign buffer_record = commit_follow ? {RECORD_INFLIGHT, follow_seq, 8'd0, s3_iu[29:10], s3_operand} :
-                         commit_final ? {RECORD_COMMITTED, s3_seq, 8'd0, s3_iu[29:10], s3_operand} :
-                         update_set ? {RECORD_COMMITTED, record_seq, 8'd0, s3_iu[29:10], s3_operand} :
-                         {RECORD_INFLIGHT, next_seq, 8'd0, s3_iu[29:10], old_address};
-  assign buffer_bitmap = commit_follow ? {RECORD_INFLIGHT, 16'd0, collected} :
-                         (commit_final | update_set) ? {RECORD_COMMITTED, 32'd0} :
-                         write_collect ? {RECORD_INFLIGHT, collected | write_mask, in_flight} :
-                         {RECORD_INFLIGHT, 16'd0, write_mask};
-
   assign merge_push = (new_merge & op_effects) | commit_follow;
   assign merge_request = commit_follow ? {follow_seq, collected, s3_iu, s3_operand} : {next_seq, write_mask, s3_iu, old_address};
 
-  assign map_write = (update_set & op_effects) | commit_match;
-  assign map_write_entry = {s3_iu, s3_operand};
+  // The record passed on is the whole record of the slot, written or not, so it
+  // can stand in for the bank buffer in the bypass.
+  assign record_write = new_merge | update_set | commit_match;
+  assign written_record = commit_follow ? {RECORD_INFLIGHT, follow_seq, s3_iu[29:10], s3_operand} :
+                          commit_final ? {RECORD_COMMITTED, s3_seq, s3_iu[29:10], s3_operand} :
+                          update_set ? {RECORD_COMMITTED, record_seq, s3_iu[29:10], s3_operand} :
+                          new_merge ? {RECORD_INFLIGHT, next_seq, s3_iu[29:10], old_address} :
+                          record;
+  assign written_bitmap = commit_follow ? {RECORD_INFLIGHT, 16'd0, collected} :
+                          (commit_final | update_set) ? {RECORD_COMMITTED, 32'd0} :
+                          write_collect ? {RECORD_INFLIGHT, collected | write_mask, in_flight} :
+                          {RECORD_INFLIGHT, 16'd0, write_mask};
 
+  // Stage 4
   always @(posedge clk) begin
     if (unit_reset) begin
-      fill_done_valid <= 1'b0;
+      table_free <= 1'b0;
+      table_wait <= 1'b0;
+      fill_alloc <= 1'b0;
+      cache_touch <= 1'b0;
+      cache_invalidate <= 1'b0;
+      install <= 1'b0;
+      buffer_write <= 1'b0;
+      map_write <= 1'b0;
       slot_release_valid <= 1'b0;
       count_commit <= 1'b0;
       count_drop <= 1'b0;
     end else begin
-      fill_done_valid <= s3_install;
+      table_free <= answered;
+      table_wait <= waits;
+      fill_alloc <= miss & ~line_fill_hit & fill_free & op_effects;
+      cache_touch <= (lookup_from_cache | write_from_cache) & op_effects;
+      cache_invalidate <= (write_from_cache | update_set) & other_committed & displaced_present & op_effects;
+      install <= install_slot;
+      buffer_write <= ((write_collect | new_merge | update_set) & op_effects) | commit_match;
+      map_write <= (update_set & op_effects) | commit_match;
       slot_release_valid <= commit_final;
       count_commit <= commit_match;
       count_drop <= commit_slot & ~commit_match;
     end
-    if (s3_install)
-      fill_done_id <= s3_seq;
-    if (commit_final)
-      slot_release <= s3_iu[9:0];
   end
 
-  assign busy = s2_valid | s3_valid;
+  always @(posedge s4_clk) begin
+    s4_iu <= s3_iu;
+    table_index <= s3_index;
+    table_wait_slot <= slot_wait;
+    table_wait_fill <= displaced_wait ? {1'b0, displaced_fill_id} : line_fill_hit ? {1'b0, line_fill_id} : fill_free ? {1'b0, fill_free_id} : FILL_ANY;
+    install_done_id <= s3_seq;
+    buffer_record_write <= record_write;
+    buffer_record <= written_record;
+    buffer_bitmap <= written_bitmap;
+  end
+
+  assign map_write_entry = {s4_iu, buffer_record[31:0]};
+  assign fill_alloc_id = table_wait_fill[1:0];
+  assign fill_done_valid = install;
+  assign fill_done_id = install_done_id;
+  assign slot_release = s4_iu[9:0];
+
+  // Slots with collected writes, each owed at most one follow-up
+  // It changes in stage 3 with the merge request queue, so a collecting WRITE is
+  // counted in one of the two in every cycle.
+  always @(posedge clk) begin
+    if (unit_reset)
+      collected_slots <= 11'd0;
+    else
+      collected_slots <= collected_slots + {10'd0, write_collect & op_effects & (collected == 16'd0)} - {10'd0, commit_match & (collected != 16'd0)};
+  end
+
+  assign busy = s2_valid | s3_valid | s4_valid;
 
 endmodule

@@ -12,6 +12,7 @@ module l2p_reset_ctrl (
   output reg        unit_reset,
   output reg        full_reset,
   output reg        running,
+  output wire       reset_request,
   output reg        draining,
   output reg        link_up,
   output reg        config_wanted,
@@ -28,7 +29,6 @@ module l2p_reset_ctrl (
 
   wire core_reset_n;
   wire register_reset_n;
-  wire core_reset_request;
   wire both_in_reset;
 
   reg [2:0] state;
@@ -46,15 +46,15 @@ module l2p_reset_ctrl (
     .q   (register_reset_n)
   );
 
-  assign core_reset_request = ~core_reset_n;
-  assign both_in_reset = core_reset_request & ~register_reset_n;
+  assign reset_request = ~core_reset_n;
+  assign both_in_reset = reset_request & ~register_reset_n;
 
   // Next state
   always @* begin
     state_next = state;
     case (state)
       STATE_RUN: begin
-        if (core_reset_request)
+        if (reset_request)
           state_next = STATE_DRAIN;
       end
       STATE_DRAIN: begin
@@ -66,11 +66,11 @@ module l2p_reset_ctrl (
           state_next = STATE_HOLD;
       end
       STATE_HOLD: begin
-        if (!core_reset_request)
+        if (!reset_request)
           state_next = STATE_CONFIG;
       end
       STATE_CONFIG: begin
-        if (core_reset_request)
+        if (reset_request)
           state_next = STATE_CLEAR;
         else if (config_applied)
           state_next = STATE_RUN;
