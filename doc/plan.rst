@@ -33,12 +33,15 @@ pipeline. A lookup that hits takes this path, counted from the cycle in which
        and bitmaps; each way's 128-bit line is cut to its 32-bit entry by IU[1:0]
        before the capture flops
    * - 3
-     - tag compare, way select, record and bitmap select, decision and response
-       register
+     - tag compare, way select, record and bitmap select, decision, response
+       register and merge request
    * - 4
-     - ``rsp_valid``
+     - ``rsp_valid``; the registered decision does the record, bitmap and tag
+       writes, the pseudo-LRU update, the map write, the fill allocation and
+       the match table update
    * - 5
-     - spare cycle of the 5-cycle budget
+     - the last cycle of the 5-cycle budget, used only by a hit that lost its
+       stage-1 slot to a commit
 
 Each cycle stage 1 issues one of: a commit that lost its slot earlier, an
 operation that lost its slot earlier, a commit, a fill install, a replay of a
@@ -126,8 +129,12 @@ waits for that write's response. If a fill of that line is in flight, the
 displacing operation waits for its install first, because the fill may carry
 the older address.
 
-Each bank has a two-entry write buffer that combines writes to one row, drains
-in a cycle in which the bank is not read, and is bypassed into stage 3. A
+Each bank has a write buffer of three slots that combines writes to one row
+and drains in a cycle in which the bank is not read. The buffer, the tag write
+buffer and the stage-4 write are all compared at the stage-2 capture, and
+stage 3 forwards only the write of the slot just ahead, from compares made a
+stage earlier. The protocol models showed that a compare made only in stage 3
+loses a write that drains between the read and its use. A
 commit needs one read (in its intake slot) and one write of its bank. When all
 lookups hit one bank, the buffer gets no free cycle, and a full buffer takes an
 intake cycle to drain. That stream alone falls below one lookup per cycle (see
@@ -136,14 +143,25 @@ Open items).
 Commit sequencer
 ~~~~~~~~~~~~~~~~
 
-Completions enter the completion journal in arrival order and are read ahead
-into a two-entry queue, from which each takes a pipeline slot with the highest
-priority. A commit checks the record (tag, sequence, in flight), writes the new
+Completions enter the completion journal in arrival order (or go straight to
+the commit queue when the journal is empty) and are read ahead into a
+two-entry queue, from which each takes a pipeline slot with the highest
+priority. A commit is held only while an older lookup of its IU still waits in
+the skid buffer, so a lookup accepted before a completion never sees its
+address. A commit checks the record (tag, sequence, in flight), writes the new
 address and state, and moves the collected mask to in flight when a follow-up
 merge is needed. Its map write enters the write-through journal in commit
-order and leaves as one AXI write. ``fbe_cpl_ready`` admits a completion only
-when the write-through journal and the merge request queue have room for it,
-so a stalled ``axi_awready`` or ``fbe_req_ready`` never delays a commit.
+order, gets its DRAM address on the way into a two-entry staging queue, and
+leaves as one AXI write; AW may run up to four writes ahead of W.
+``fbe_cpl_ready`` is a credit: it admits a completion only when the map write
+path (131 places) and the merge request queue (five places, counted only for
+slots that hold collected writes) still have room for every completion owed a
+commit, so a stalled ``axi_awready`` or ``fbe_req_ready`` never delays one.
+
+Commits reach stage 1 within 7 cycles of acceptance, except in a run of four
+or more back-to-back completions to one bank, where each commit needs a read
+and a write of the single-port bank. No operation enters stage 1 between
+them, so a lookup still sees every commit in time.
 
 Fills
 ~~~~~
@@ -228,3 +246,88 @@ model-checked in Murphi before the merge and commit RTL was written
 (doc/protocol_models.rst). The self-checking testbench and its
 transaction-level reference model were written from the specification by a
 different author from the RTL.
+
+Floorplan
+---------
+
+The block sits between the DRAM controller to the north and the flash back
+end to the east, with the NVMe front end to the west. The outline is fixed by
+the requirement of a 1.6:1 rectangle at 52% utilization. The script
+(flow/l2p/floorplan.tcl) derives it from the scan netlist every run:
+
+- planned cell area = scan netlist area x 1.15, where the 15% covers
+  placement repair, the clock tree and hold buffers (the middle of the 8 to
+  24% growth seen on this kit)
+- core area = (planned cells + taps + macros) / 0.52
+- a core of *n* rows by 8 *n* sites is exactly 1.6:1 (a row is 0.27 um and a
+  site 0.054 um), and *n* is kept a multiple of 8 so that flush macros land
+  on the M4 pin grid
+
+On the netlist of run place-1 (8,086 um2 of cells, 11,893 um2 of macros and
+211 um2 of taps) this gives 592 rows and a core of 255.744 x 159.84 um
+(40,878 um2), and a die of 262.656 x 164.16 um.
+
+Every fakeram pin lies on one vertical M4 edge (west in R0, east in MY), so
+the macros are mirrored and never rotated. Each one faces a logic channel of
+14.04 um with its pins, or stands back to back with another macro, and each is
+flush with the core edge or 14 um or more away from it, since shorter rows
+would get no taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - place (core coordinates, um)
+     - orientation
+   * - map cache data D0 to D3
+     - flush north, y 75.84 to 159.84, from x 60.0
+     - D0 MY, channel, D1 R0 and D2 MY back to back, channel, D3 R0
+   * - map cache tags T0 over T1
+     - flush north, beside D3, x 155.1 to 171.8
+     - MY, back to back with D3, pins facing the fill area
+   * - merge records P0 to P3 and bitmaps B0 to B3
+     - flush south and east, y 0 to 42, x 96.8 to 255.7
+     - P MY, channel, B R0, each bitmap back to back with the next record
+   * - completion journal, write-through journal above it
+     - flush east, y 67.3 to 134.5
+     - R0, pins facing west
+
+The map cache row starts 60 um from the west edge rather than the 40 of the
+first sketch. The intake and match table need about 4,140 um2 of cells, which
+at 65% density after 15% growth is 7,320 um2, or a strip 53 um wide along the
+138 um of the west edge below the channel, plus a pin margin. The tag stack stands back
+to back with D3 instead of taking a third channel, so the row is 111.7 um wide.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+   * - west
+     - ``rsp_*`` low, ``op_*`` above
+     - M4
+   * - north
+     - ``axi_*``, east of the map cache row (x 174 to 254)
+     - M5
+   * - east
+     - ``fbe_cpl_*`` beside the completion journal, ``fbe_req_*`` above
+     - M4
+   * - south
+     - ``reg_*``, resets, ``scan_*``, ``reg_clk``, and ``clk`` nearest the die centre, all west of the merge row
+     - M5
+
+Unit regions are drawn only as frames for the density report. OpenROAD's
+global placer keeps every other cell out of a region, and with regions over
+the units it starved the repair buffers and diverged (GPL-0305), so the units
+are placed by the macros, the pins and a target density of 0.565 (0.65 / 1.15).
+
+Power grid
+----------
+
+M1 and M2 rails carry the rows. Straps run on M5 and M6 at a 5.4 um pitch and
+on M7 (0.544 um wide, one VDD and VSS pair every 10.8 um, full height), and the
+M7 straps are the block's supply pins, because M8 and M9 belong to the chip.
+Each macro gets M5 straps at 2.16 um over its M4 supply pins. The chip's M8
+straps are taken as 1.6 um wide, 21.6 um apart for each net, and their
+crossings with the M7 straps are the feed points for the drop analysis.

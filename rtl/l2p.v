@@ -1,6 +1,6 @@
 // Bogbean-L2P map engine
 module l2p #(
-  parameter MATCH_DEPTH = 64
+  parameter MATCH_DEPTH = 55
 ) (
   input  wire         clk,
   input  wire         rst_n,
