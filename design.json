@@ -46,9 +46,32 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "l2p_tb",
+    "files": [
+      "model/l2p_model.sv",
+      "tb/l2p_axi_slave.sv",
+      "tb/l2p_flash_model.sv",
+      "tb/l2p_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=line",
+      "+test=same_bank",
+      "+test=slot_share",
+      "+test=displace",
+      "+test=awready_hold",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=protocol",
+      "+test=random"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/l2p_model.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",

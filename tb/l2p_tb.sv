@@ -1,0 +1,2137 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of the map engine
+module l2p_tb;
+  import l2p_model_pkg::*;
+
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CTRL = 12'h004;
+  localparam bit [11:0] REG_MAP_BASE_LO = 12'h008;
+  localparam bit [11:0] REG_MAP_BASE_HI = 12'h00C;
+  localparam bit [11:0] REG_CMD = 12'h010;
+  localparam bit [11:0] REG_STATUS = 12'h014;
+  localparam bit [11:0] REG_COUNTERS = 12'h020;
+  localparam bit [31:0] ID_VALUE = 32'h4C32_5001;
+
+  localparam bit [39:0] MAP_BASE_A = 40'hA5_4000_0000;
+  localparam bit [39:0] MAP_BASE_B = 40'h3C_8000_0000;
+
+  localparam int HIT_LATENCY_LIMIT = 5;
+  localparam int REG_BLOCK_LATENCY = 2;
+  localparam int REG_CORE_LATENCY = 16;
+  localparam int CLEAR_CYCLES = 256;
+  localparam int DRAIN_CYCLES = 600;
+
+  localparam int FILL_NONE = 0;
+  localparam int FILL_LOOKUP = 1;
+  localparam int FILL_WRITE = 2;
+  localparam int FILL_RANDOM = 3;
+
+  real period_ns = 1.176;
+  real reg_half_ns = 2.5;
+  string test = "workload";
+  int seed = 1;
+  longint max_cycles = 300000;
+  longint trace_from = -1;
+  longint trace_to = -1;
+
+  // Ports
+  logic clk = 0;
+  logic reg_clk = 0;
+  logic rst_n = 0;
+  logic reg_rst_n = 0;
+  logic scan_en = 0;
+  logic [7:0] scan_in = 0;
+  wire [7:0] scan_out;
+  logic op_valid = 0;
+  wire op_ready;
+  logic [95:0] op_data = 0;
+  wire rsp_valid;
+  logic rsp_ready = 0;
+  wire [63:0] rsp_data;
+  wire axi_arvalid;
+  wire axi_arready;
+  wire [39:0] axi_araddr;
+  wire [3:0] axi_arid;
+  wire [7:0] axi_arlen;
+  wire [2:0] axi_arsize;
+  wire [1:0] axi_arburst;
+  wire axi_rvalid;
+  wire axi_rready;
+  wire [127:0] axi_rdata;
+  wire [3:0] axi_rid;
+  wire [1:0] axi_rresp;
+  wire axi_rlast;
+  wire axi_awvalid;
+  wire axi_awready;
+  wire [39:0] axi_awaddr;
+  wire [3:0] axi_awid;
+  wire [7:0] axi_awlen;
+  wire [2:0] axi_awsize;
+  wire [1:0] axi_awburst;
+  wire axi_wvalid;
+  wire axi_wready;
+  wire [127:0] axi_wdata;
+  wire [15:0] axi_wstrb;
+  wire axi_wlast;
+  wire axi_bvalid;
+  wire axi_bready;
+  wire [3:0] axi_bid;
+  wire [1:0] axi_bresp;
+  wire fbe_req_valid;
+  wire fbe_req_ready;
+  wire [95:0] fbe_req_data;
+  wire fbe_cpl_valid;
+  wire fbe_cpl_ready;
+  wire [63:0] fbe_cpl_data;
+  logic reg_req = 0;
+  logic reg_we = 0;
+  logic [11:0] reg_addr = 0;
+  logic [31:0] reg_wdata = 0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+
+  l2p dut (.*);
+  l2p_axi_slave u_axi (.*);
+  l2p_flash_model u_flash (.*);
+
+  l2p_model model = null;
+
+  // Random numbers
+  int unsigned rng = 32'h2F6E_2B1D;
+
+  function int unsigned next_random();
+    rng ^= rng << 13;
+    rng ^= rng >> 17;
+    rng ^= rng << 5;
+    return rng;
+  endfunction
+
+  function int pick(int low, int high);
+    if (high <= low) return low;
+    return low + int'(next_random() % (high - low + 1));
+  endfunction
+
+  function bit chance(int pct);
+    return int'(next_random() % 100) < pct;
+  endfunction
+
+  function bit [15:0] random_mask();
+    bit [15:0] m;
+    m = chance(50) ? (16'h1 << pick(0, 15)) : 16'(next_random());
+    return m == 0 ? 16'h8000 : m;
+  endfunction
+
+  function bit [29:0] unit_id(int tag, int set, int word);
+    return 30'((tag << 10) | (set << 2) | word);
+  endfunction
+
+  // Core state as the bench knows it
+  longint cycle = 0;
+  bit judge = 0;
+  int core_phase = 2;
+  int core_edges = 0;
+  longint core_act_cycle = 4;
+  longint core_rise_cycle = -1;
+  longint ready_bound = 0;
+  longint ready_cycle = -1;
+  int ready_count = 0;
+  bit power_on_reset = 1;
+  bit core_enable = 0;
+  bit enable_changing = 0;
+  int aw_base = 0;
+  bit [8:0] cpl_reasons = '1;
+  longint reg_rise_cycle = -1;
+  longint count_hist[128][COUNTERS];
+
+  // Register block as the bench knows it
+  bit reg_ctrl_enable = 0;
+  bit [39:0] reg_base = 0;
+  longint reg_cycle = 0;
+  bit judge_reg = 0;
+  int reg_phase = 2;
+  int reg_edges = 0;
+  int reg_rise_edges = 0;
+  bit reg_ack_prev = 0;
+  bit reg_abort = 0;
+  bit reg_chain = 0;
+  bit reg_positioned = 0;
+  longint reg_start_cycle = 0;
+  longint reg_ack_cycle = 0;
+  int reg_grace = 0;
+
+  // Front end
+  op_t op_queue[$];
+  op_t op_urgent[$];
+  op_t op_current;
+  op_t op_next;
+  bit have_next = 0;
+  int op_wait = 0;
+  bit op_taken = 0;
+  bit op_source_on = 1;
+  int op_gap_pct = 0;
+  int op_gap_max = 3;
+  int filler_kind = FILL_NONE;
+  bit filler_hit = 0;
+  bit [29:0] filler_set[$];
+  int filler_index = 0;
+  bit [29:0] pool[$];
+  bit [13:0] tag_next = 0;
+  int serial_next = 0;
+  longint serial_accept[int];
+  longint serial_done[int];
+  rsp_word_t serial_rsp[int];
+  int accepted_total = 0;
+  int responses_total = 0;
+
+  bit log_accepts = 0;
+  longint accept_cycles[$];
+  bit [3:0] accept_opcodes[$];
+  real accept_ns[$];
+
+  int rsp_ready_pct = 100;
+  bit rsp_hold = 0;
+  bit rsp_prev_valid = 0;
+  bit rsp_prev_taken = 0;
+  bit [63:0] rsp_prev_data = 0;
+  longint rsp_first_cycle = 0;
+  bit rsp_prejudged = 0;
+
+  int hit_latency_max = 0;
+  int write_latency_max = 0;
+  int hit_checks = 0;
+  bit strict_hits = 0;
+
+  //--------------------------------------------------------------------------
+  // Operations
+
+  function op_t empty_op();
+    op_t o;
+    o.word = '0;
+    o.accepted = -1;
+    o.chained = 0;
+    o.armed = 0;
+    o.expect_hit = 0;
+    o.gap = 0;
+    o.serial = -1;
+    return o;
+  endfunction
+
+  function int queue_op(bit [3:0] opcode, bit [29:0] iu, bit [15:0] mask = 16'h0, bit [31:0] address = 32'h0,
+                        bit hit = 0, bit urgent = 0, int gap = 0);
+    op_t o;
+    o = empty_op();
+    o.word.opcode = opcode;
+    o.word.iu = iu;
+    o.word.mask = mask;
+    o.word.address = address;
+    o.expect_hit = hit;
+    o.gap = gap;
+    o.serial = serial_next++;
+    if (urgent) op_urgent.push_back(o);
+    else op_queue.push_back(o);
+    return o.serial;
+  endfunction
+
+  function int lookup(bit [29:0] iu, bit hit = 0);
+    return queue_op(OP_LOOKUP, iu, 16'h0, 32'h0, hit);
+  endfunction
+
+  function int write(bit [29:0] iu, bit [15:0] mask);
+    return queue_op(OP_WRITE, iu, mask);
+  endfunction
+
+  function int update(bit [29:0] iu);
+    return queue_op(OP_UPDATE, iu, 16'h0, fresh_address());
+  endfunction
+
+  function op_t random_op();
+    op_t o;
+    int r;
+    o = empty_op();
+    r = pick(0, 99);
+    o.word.iu = pool[pick(0, pool.size() - 1)];
+    if (r < 45) begin
+      o.word.opcode = OP_LOOKUP;
+      if (chance(20)) o.word.mask = 16'(next_random());
+      if (chance(20)) o.word.address = next_random();
+    end else if (r < 75) begin
+      o.word.opcode = OP_WRITE;
+      o.word.mask = random_mask();
+      if (chance(10)) o.word.address = next_random();
+    end else if (r < 90) begin
+      o.word.opcode = OP_UPDATE;
+      o.word.address = fresh_address();
+      if (chance(20)) o.word.mask = 16'(next_random());
+    end else if (r < 94) begin
+      o.word.opcode = OP_WRITE;
+      o.word.mask = 16'h0;
+    end else begin
+      o.word.opcode = chance(30) ? 4'h0 : 4'(pick(4, 15));
+      o.word.mask = 16'(next_random());
+      o.word.address = next_random();
+    end
+    o.serial = serial_next++;
+    return o;
+  endfunction
+
+  function op_t filler_op();
+    op_t o;
+    o = empty_op();
+    if (filler_kind == FILL_RANDOM) return random_op();
+    o.word.iu = filler_set[filler_index];
+    filler_index = (filler_index + 1) % filler_set.size();
+    if (filler_kind == FILL_WRITE) begin
+      o.word.opcode = OP_WRITE;
+      o.word.mask = random_mask();
+    end else begin
+      o.word.opcode = OP_LOOKUP;
+    end
+    o.expect_hit = filler_hit;
+    o.serial = serial_next++;
+    return o;
+  endfunction
+
+  function bit [13:0] allocate_tag();
+    for (int i = 0; i < 16384; i++) begin
+      tag_next++;
+      if (!model.open_ops.exists(tag_next)) return tag_next;
+    end
+    bench_fail("no free tag");
+    return 0;
+  endfunction
+
+  function void drive_ops();
+    if (op_valid && op_taken) op_valid = 0;
+    op_taken = 0;
+    if (!judge || !op_source_on || op_valid) return;
+    if (!have_next) begin
+      if (op_urgent.size() != 0) begin
+        op_next = op_urgent.pop_front();
+        have_next = 1;
+      end else if (op_queue.size() != 0) begin
+        op_next = op_queue.pop_front();
+        have_next = 1;
+      end else if (filler_kind != FILL_NONE) begin
+        op_next = filler_op();
+        have_next = 1;
+      end
+      if (have_next) op_wait = op_next.gap + ((op_gap_pct > 0 && chance(op_gap_pct)) ? pick(1, op_gap_max) : 0);
+    end
+    if (have_next) begin
+      if (op_wait > 0) begin
+        op_wait--;
+      end else begin
+        op_next.word.tag = allocate_tag();
+        op_current = op_next;
+        op_data = op_next.word;
+        op_valid = 1;
+        have_next = 0;
+      end
+    end
+  endfunction
+
+  function bit ops_idle();
+    return op_queue.size() == 0 && op_urgent.size() == 0 && !have_next && !op_valid && model.idle();
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Core reset tracking
+
+  function void core_ready_now();
+    if (core_rise_cycle < 0 || cycle < core_rise_cycle + 2)
+      bench_fail("the core became ready less than two cycles after rst_n rose");
+    if (cycle < core_act_cycle + CLEAR_CYCLES)
+      bench_fail($sformatf("the core became ready %0d cycles after its reset acted, before the 256-row clear could end",
+                           cycle - core_act_cycle));
+    if (power_on_reset && (reg_rise_cycle < 0 || cycle < reg_rise_cycle + CLEAR_CYCLES || cycle < core_rise_cycle + CLEAR_CYCLES))
+      bench_fail("the core became ready less than 256 cycles after both power-on resets ended");
+    if (ready_bound != 0 && cycle > ready_bound)
+      bench_fail($sformatf("the core became ready at cycle %0d, after the bound of cycle %0d", cycle, ready_bound));
+    if (!fbe_cpl_ready) bench_fail("op_ready rose before fbe_cpl_ready when the core became ready");
+    if (!enable_changing && op_ready != reg_ctrl_enable)
+      bench_fail($sformatf("op_ready is %0d in the first ready cycle with CTRL.ENABLE %0d", op_ready, reg_ctrl_enable));
+    model.core_reset_done();
+    model.map_base = reg_base;
+    u_axi.bases = '{reg_base};
+    if (!enable_changing) core_enable = reg_ctrl_enable;
+    core_phase = 0;
+    power_on_reset = 0;
+    ready_bound = 0;
+    ready_cycle = cycle;
+    ready_count++;
+    aw_base = u_axi.aw_count;
+    cpl_reasons = '1;
+    u_axi.no_new_reads = 0;
+    u_axi.quiet_required = 0;
+    u_flash.no_new_requests = 0;
+    u_flash.quiet_required = 0;
+  endfunction
+
+  function void track_core_reset();
+    op_t held;
+    if (core_phase == 0 && !rst_n) begin
+      core_phase = 1;
+      core_edges = 0;
+    end
+    if (core_phase == 1) begin
+      core_edges++;
+      if (core_edges >= 4) begin
+        core_phase = 2;
+        core_act_cycle = cycle;
+        core_rise_cycle = -1;
+        if (rsp_valid) begin
+          if (!(rsp_prev_valid && !rsp_prev_taken)) bench_fail("a new response appeared as the core reset acted");
+          held = model.take_response(rsp_word_t'(rsp_data));
+          serial_done[held.serial] = cycle;
+          serial_rsp[held.serial] = rsp_word_t'(rsp_data);
+          rsp_prejudged = 1;
+        end
+        model.core_reset_act();
+        u_axi.no_new_reads = 1;
+        u_flash.no_new_requests = 1;
+        return;
+      end
+    end
+    if (reg_rst_n && reg_rise_cycle < 0) reg_rise_cycle = cycle;
+    if (!reg_rst_n) reg_rise_cycle = -1;
+    if (core_phase == 2) begin
+      if (rst_n && core_rise_cycle < 0) core_rise_cycle = cycle;
+      if (!rst_n) core_rise_cycle = -1;
+      if (op_ready || fbe_cpl_ready) core_ready_now();
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Per-cycle checks at the rising edge
+
+  // Completions are taken only when they can commit at once, so a completion
+  // is never taken with the 131 places of the map write path full, and
+  // fbe_cpl_ready may be low only within 8 cycles of an accepted completion,
+  // a merge request at the port or more than 120 queued map writes.
+  function void check_ports();
+    longint queued;
+    if (scan_out !== 8'h00) bench_fail($sformatf("scan_out is %h while scan_en is 0", scan_out));
+    if (core_phase == 0) begin
+      queued = model.journal_writes - (u_axi.aw_count - aw_base);
+      if (fbe_cpl_valid && fbe_cpl_ready && queued >= 131)
+        bench_fail($sformatf("completion accepted while %0d map writes are queued", queued));
+      cpl_reasons = {cpl_reasons[7:0], (fbe_cpl_valid && fbe_cpl_ready) || fbe_req_valid || queued > 120};
+      if (!fbe_cpl_ready && cpl_reasons == 0)
+        bench_fail($sformatf("fbe_cpl_ready low with %0d map writes queued and no completion or merge request for 8 cycles",
+                             queued));
+    end
+    if (core_phase == 2 && power_on_reset && rsp_valid) bench_fail("rsp_valid high during power-on reset");
+  endfunction
+
+  function void handle_ops();
+    op_t o;
+    if (!(op_valid && op_ready)) return;
+    o = op_current;
+    o.accepted = cycle;
+    if (!enable_changing && !core_enable)
+      bench_fail($sformatf("operation %h accepted while CTRL.ENABLE is 0", o.word));
+    model.accept_op(o);
+    op_taken = 1;
+    serial_accept[o.serial] = cycle;
+    accepted_total++;
+    if (log_accepts) begin
+      accept_cycles.push_back(cycle);
+      accept_opcodes.push_back(o.word.opcode);
+      accept_ns.push_back($realtime);
+    end
+  endfunction
+
+  function void handle_responses();
+    op_t o;
+    bit continuing;
+    int latency;
+    continuing = rsp_prev_valid && !rsp_prev_taken;
+    if (continuing) begin
+      if (!rsp_valid) bench_fail("rsp_valid fell before the response was taken");
+      if (rsp_data != rsp_prev_data)
+        bench_fail($sformatf("rsp_data changed from %h to %h before the response was taken", rsp_prev_data, rsp_data));
+    end
+    if (rsp_valid && !continuing) begin
+      rsp_first_cycle = cycle;
+      if (core_phase == 2) bench_fail("a new response appeared while the core is in reset");
+    end
+    if (rsp_valid && rsp_ready) begin
+      responses_total++;
+      if (rsp_prejudged) begin
+        rsp_prejudged = 0;
+      end else begin
+        o = model.take_response(rsp_word_t'(rsp_data));
+        serial_done[o.serial] = cycle;
+        serial_rsp[o.serial] = rsp_word_t'(rsp_data);
+        latency = int'(rsp_first_cycle - o.accepted);
+        if (o.expect_hit && !o.chained && o.word.opcode == OP_LOOKUP) begin
+          hit_checks++;
+          if (latency > hit_latency_max) hit_latency_max = latency;
+          if (strict_hits && latency > HIT_LATENCY_LIMIT)
+            bench_fail($sformatf("hit on IU %h accepted at cycle %0d responded after %0d cycles",
+                                 o.word.iu, o.accepted, latency));
+        end
+        if (o.expect_hit && !o.chained && o.word.opcode == OP_WRITE && latency > write_latency_max)
+          write_latency_max = latency;
+      end
+    end
+    rsp_prev_valid = rsp_valid;
+    rsp_prev_taken = rsp_valid && rsp_ready;
+    rsp_prev_data = rsp_data;
+  endfunction
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    bench_cycle = cycle;
+    u_axi.cycle = cycle;
+    u_flash.cycle = cycle;
+    if (!judge && cycle >= 5) begin
+      judge = 1;
+      u_axi.judge = 1;
+      u_flash.judge = 1;
+    end
+    if (cycle >= trace_from && cycle <= trace_to)
+      $display("[%0d] op %b%b %h rsp %b%b %h ar %b%b aw %b%b w %b%b r %b%b b %b%b req %b%b cpl %b%b %h", cycle,
+               op_valid, op_ready, op_data, rsp_valid, rsp_ready, rsp_data, axi_arvalid, axi_arready, axi_awvalid,
+               axi_awready, axi_wvalid, axi_wready, axi_rvalid, axi_rready, axi_bvalid, axi_bready, fbe_req_valid,
+               fbe_req_ready, fbe_cpl_valid, fbe_cpl_ready, fbe_cpl_data);
+    if (judge) begin
+      track_core_reset();
+      check_ports();
+      handle_ops();
+      handle_responses();
+      u_axi.sample();
+      u_flash.sample();
+    end
+    count_hist[cycle % 128] = model.count;
+    if (cycle > max_cycles) bench_fail($sformatf("watchdog: the run passed %0d cycles", max_cycles));
+  end
+
+  always @(negedge clk) begin
+    drive_ops();
+    rsp_ready = judge && !rsp_hold && chance(rsp_ready_pct);
+    u_axi.drive();
+    u_flash.drive();
+  end
+
+  //--------------------------------------------------------------------------
+  // Register port
+
+  always @(posedge reg_clk) begin
+    reg_cycle = reg_cycle + 1;
+    if (!judge_reg && reg_cycle >= 5) judge_reg = 1;
+    if (judge_reg) begin
+      if (reg_phase == 0 && !reg_rst_n) begin
+        reg_phase = 1;
+        reg_edges = 0;
+      end
+      if (reg_phase == 1) begin
+        reg_edges++;
+        if (reg_edges >= 4) begin
+          reg_phase = 2;
+          reg_rise_edges = 0;
+          reg_ctrl_enable = 0;
+          reg_base = 0;
+        end
+      end else if (reg_phase == 2) begin
+        if (reg_rst_n) reg_rise_edges++;
+        else reg_rise_edges = 0;
+        if (reg_rise_edges >= 3) reg_phase = 0;
+      end
+      // An access cut by the reset may still be acknowledged until it acts
+      if (reg_ack && reg_phase != 1) begin
+        if (!reg_req) bench_fail("reg_ack without a request");
+        if (reg_ack_prev) bench_fail("reg_ack high for two reg_clk cycles in a row");
+        if (reg_phase == 2) bench_fail("reg_ack while the register block is in reset");
+      end
+      reg_ack_prev = reg_ack;
+    end
+  end
+
+  task automatic reg_access(input bit write_access, input bit [11:0] address, input bit [31:0] data,
+                            output bit [31:0] rdata, output int latency, output bit aborted);
+    int edges;
+    if (!reg_positioned) @(negedge reg_clk);
+    reg_positioned = 0;
+    reg_req = 1;
+    reg_we = write_access;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_start_cycle = cycle;
+    edges = 0;
+    aborted = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (reg_abort) begin
+        aborted = 1;
+        break;
+      end
+      if (reg_ack) break;
+      edges++;
+      if (edges > 200) bench_fail($sformatf("register access to %h not acknowledged in 200 reg_clk cycles", address));
+    end
+    latency = edges;
+    rdata = reg_rdata;
+    reg_ack_cycle = cycle;
+    @(negedge reg_clk);
+    if (aborted || !reg_chain) reg_req = 0;
+    else reg_positioned = 1;
+  endtask
+
+  function bit is_counter(bit [11:0] address);
+    return address >= REG_COUNTERS && address < REG_COUNTERS + 4 * COUNTERS && address[1:0] == 0;
+  endfunction
+
+  function bit in_register_block(bit [11:0] address);
+    return address == REG_ID || address == REG_CTRL || address == REG_MAP_BASE_LO || address == REG_MAP_BASE_HI;
+  endfunction
+
+  // The first access after a reset may also wait for that reset's synchronizer
+  task automatic reg_write(bit [11:0] address, bit [31:0] data, output bit aborted);
+    bit [31:0] rdata;
+    int latency;
+    int grace;
+    if (address == REG_CTRL) enable_changing = 1;
+    grace = reg_grace;
+    reg_grace = 0;
+    reg_access(1, address, data, rdata, latency, aborted);
+    if (aborted) return;
+    if (latency > REG_CORE_LATENCY + grace)
+      bench_fail($sformatf("write of register %h acknowledged after %0d reg_clk cycles", address, latency));
+    case (address)
+      REG_CTRL: begin
+        reg_ctrl_enable = data[0];
+        if (core_phase == 0) core_enable = data[0];
+        enable_changing = 0;
+      end
+      REG_MAP_BASE_LO: reg_base[31:4] = data[31:4];
+      REG_MAP_BASE_HI: reg_base[39:32] = data[7:0];
+      default: ;
+    endcase
+    if ((address == REG_MAP_BASE_LO || address == REG_MAP_BASE_HI) && core_phase == 0) begin
+      model.map_base = reg_base;
+      u_axi.bases = '{reg_base};
+    end
+  endtask
+
+  task automatic reg_set(bit [11:0] address, bit [31:0] data);
+    bit aborted;
+    reg_write(address, data, aborted);
+    if (aborted) bench_fail($sformatf("write of register %h cut short", address));
+  endtask
+
+  task automatic reg_read(bit [11:0] address, output bit [31:0] value);
+    int latency;
+    int grace;
+    bit aborted;
+    grace = reg_grace;
+    reg_grace = 0;
+    reg_access(0, address, 0, value, latency, aborted);
+    if (aborted) bench_fail($sformatf("read of register %h cut short", address));
+    if (in_register_block(address) && (latency < REG_BLOCK_LATENCY || latency > REG_BLOCK_LATENCY + grace))
+      bench_fail($sformatf("read of register %h acknowledged after %0d reg_clk cycles, not 2", address, latency));
+    if (latency > REG_CORE_LATENCY + grace)
+      bench_fail($sformatf("read of register %h acknowledged after %0d reg_clk cycles", address, latency));
+  endtask
+
+  // Checks a read against the register map. Counters read while traffic runs
+  // lie between the count some cycles prior the request and the count at
+  // the acknowledge; fills and merges may be counted prior their transfer.
+  task automatic reg_check(bit [11:0] address, bit exact_counters = 0);
+    bit [31:0] value;
+    bit [31:0] expected;
+    int index;
+    longint low;
+    longint high;
+    reg_read(address, value);
+    expected = 0;
+    if (address == REG_ID) expected = ID_VALUE;
+    else if (address == REG_CTRL) expected = {31'h0, reg_ctrl_enable};
+    else if (address == REG_MAP_BASE_LO) expected = {reg_base[31:4], 4'h0};
+    else if (address == REG_MAP_BASE_HI) expected = {24'h0, reg_base[39:32]};
+    else if (address == REG_STATUS) begin
+      if (value[31:3] != 0) bench_fail($sformatf("STATUS reads %h, with bits above 2 set", value));
+      if (core_phase == 0 && value[0] != 1) bench_fail($sformatf("STATUS.READY is 0 while the core runs (%h)", value));
+      if (core_phase == 2 && value[0] != 0) bench_fail($sformatf("STATUS.READY is 1 while the core is in reset (%h)", value));
+      if (core_phase == 0 && value[1] != model.armed)
+        bench_fail($sformatf("STATUS.ARMED is %0d where %0d was expected", value[1], model.armed));
+      return;
+    end else if (is_counter(address)) begin
+      index = (address - REG_COUNTERS) / 4;
+      if (core_phase != 0) begin
+        if (value != 0) bench_fail($sformatf("counter %h reads %0d while the core is in reset", address, value));
+        return;
+      end
+      if (exact_counters) begin
+        low = model.count[index];
+        high = low;
+      end else begin
+        low = count_hist[(reg_start_cycle < 60 ? 0 : reg_start_cycle - 60) % 128][index];
+        high = (index == CNT_FILLS || index == CNT_MERGES) ? 64'h7FFF_FFFF : model.count[index];
+        if (index == CNT_WRITES)
+          foreach (model.open_ops[tag]) if (model.open_ops[tag].word.opcode == OP_WRITE) high++;
+      end
+      if (value < low || value > high)
+        bench_fail($sformatf("counter %h reads %0d where %0d to %0d was expected", address, value, low, high));
+      return;
+    end
+    if (value != expected)
+      bench_fail($sformatf("register %h reads %h where %h was expected", address, value, expected));
+  endtask
+
+  task automatic wait_status(int bit_index, bit level, int limit_reg_cycles = 600);
+    bit [31:0] value;
+    longint start;
+    start = reg_cycle;
+    forever begin
+      reg_read(REG_STATUS, value);
+      if (value[bit_index] == level) break;
+      if (reg_cycle - start > limit_reg_cycles)
+        bench_fail($sformatf("STATUS bit %0d did not become %0d within %0d reg_clk cycles", bit_index, level,
+                             limit_reg_cycles));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Test helpers
+
+  task automatic step(int n = 1);
+    repeat (n) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end
+  endtask
+
+  task automatic wait_ops_idle(int limit = 60000);
+    longint start;
+    start = cycle;
+    while (!ops_idle()) begin
+      step(1);
+      if (cycle - start > limit)
+        bench_fail($sformatf("%0d operations still open after %0d cycles", model.open_ops.size(), limit));
+    end
+  endtask
+
+  task automatic wait_done(int serial, int limit = 20000);
+    longint start;
+    start = cycle;
+    while (!serial_done.exists(serial)) begin
+      step(1);
+      if (cycle - start > limit) bench_fail($sformatf("operation %0d not answered within %0d cycles", serial, limit));
+    end
+  endtask
+
+  task automatic wait_accepted(int serial, int limit = 5000);
+    longint start;
+    start = cycle;
+    while (!serial_accept.exists(serial)) begin
+      step(1);
+      if (cycle - start > limit) bench_fail($sformatf("operation %0d not accepted within %0d cycles", serial, limit));
+    end
+  endtask
+
+  task automatic wait_requests(int count, int limit = 20000);
+    longint start;
+    start = cycle;
+    while (u_flash.requests < count) begin
+      step(1);
+      if (cycle - start > limit)
+        bench_fail($sformatf("only %0d of %0d merge requests seen after %0d cycles", u_flash.requests, count, limit));
+    end
+  endtask
+
+  task automatic wait_flash_quiet(int limit = 60000);
+    longint start;
+    start = cycle;
+    while (!u_flash.idle()) begin
+      step(1);
+      if (cycle - start > limit)
+        bench_fail($sformatf("the flash model still holds %0d pending and %0d queued completions, one presented: %0d",
+                             u_flash.pending.size(), u_flash.manual.size(), u_flash.active));
+    end
+  endtask
+
+  task automatic wait_sent(int limit = 5000);
+    longint start;
+    start = cycle;
+    while (u_flash.manual.size() != 0 || u_flash.active) begin
+      step(1);
+      if (cycle - start > limit) bench_fail("released completions were not accepted");
+    end
+  endtask
+
+  task automatic release_and_wait(bit [29:0] iu, int limit = 5000);
+    int prior;
+    longint start;
+    prior = u_flash.accepted;
+    if (!u_flash.release_unit(iu)) bench_fail($sformatf("no merge of IU %h is pending in the flash model", iu));
+    start = cycle;
+    while (u_flash.accepted == prior || u_flash.active || u_flash.manual.size() != 0) begin
+      step(1);
+      if (cycle - start > limit) bench_fail($sformatf("completion of IU %h not accepted", iu));
+    end
+  endtask
+
+  task automatic wait_line_fill(bit [27:0] line, int prior, int limit = 3000);
+    longint start;
+    start = cycle;
+    while ((u_axi.line_fills.exists(line) ? u_axi.line_fills[line] : 0) == prior) begin
+      step(1);
+      if (cycle - start > limit) bench_fail($sformatf("line %h was not filled within %0d cycles", line, limit));
+    end
+  endtask
+
+  task automatic expect_status(int serial, bit [1:0] status);
+    wait_done(serial);
+    if (serial_rsp[serial].status != status)
+      bench_fail($sformatf("operation %0d answered with status %0d where %0d was expected", serial,
+                           serial_rsp[serial].status, status));
+  endtask
+
+  // Waits until the engine is quiet, then checks the model's books, STATUS
+  // and every counter exactly.
+  task automatic settle(bit counters = 1);
+    bit saved_gate;
+    int saved_bogus;
+    int saved_duplicates;
+    int quiet;
+    longint start;
+    bit [31:0] value;
+    saved_gate = u_flash.gate;
+    saved_bogus = u_flash.bogus_pct;
+    saved_duplicates = u_flash.duplicate_pct;
+    u_flash.gate = 1;
+    u_flash.bogus_pct = 0;
+    u_flash.duplicate_pct = 0;
+    filler_kind = FILL_NONE;
+    start = cycle;
+    quiet = 0;
+    while (quiet < 64) begin
+      step(1);
+      if (!ops_idle() || !u_flash.idle() || !u_axi.idle() || rsp_valid || axi_arvalid || axi_awvalid || axi_wvalid ||
+          fbe_req_valid)
+        quiet = 0;
+      else
+        quiet++;
+      if (cycle - start > 100000) bench_fail("the engine did not go quiet within 100000 cycles");
+    end
+    model.settle();
+    reg_read(REG_STATUS, value);
+    if (value[2] != 1) bench_fail($sformatf("STATUS.IDLE is 0 with nothing in flight (%h)", value));
+    reg_check(REG_STATUS);
+    if (counters)
+      for (int i = 0; i < COUNTERS; i++) reg_check(12'(REG_COUNTERS + 4 * i), 1);
+    u_flash.gate = saved_gate;
+    u_flash.bogus_pct = saved_bogus;
+    u_flash.duplicate_pct = saved_duplicates;
+  endtask
+
+  task automatic power_on();
+    rst_n = 0;
+    reg_rst_n = 0;
+    #(60.0);
+    reg_rst_n = 1;
+    #(3.3);
+    rst_n = 1;
+    reg_grace = 3;
+  endtask
+
+  task automatic arm_merges();
+    reg_set(REG_CMD, 32'h1);
+    wait_status(1, 1);
+    model.armed = 1;
+  endtask
+
+  task automatic configure(bit [39:0] base, bit arm);
+    reg_set(REG_MAP_BASE_LO, base[31:0]);
+    reg_set(REG_MAP_BASE_HI, {24'h0, base[39:32]});
+    reg_set(REG_CTRL, 32'h1);
+    wait_status(0, 1);
+    if (arm) arm_merges();
+  endtask
+
+  // Map base changes follow the firmware rule: disabled and idle first
+  task automatic reconfigure(bit [39:0] base);
+    reg_set(REG_CTRL, 32'h0);
+    wait_status(2, 1);
+    reg_set(REG_MAP_BASE_LO, base[31:0]);
+    reg_set(REG_MAP_BASE_HI, {24'h0, base[39:32]});
+    reg_set(REG_CTRL, 32'h1);
+  endtask
+
+  task automatic start_engine(bit [39:0] base = MAP_BASE_A, bit arm = 1);
+    power_on();
+    configure(base, arm);
+  endtask
+
+  // Asserts rst_n between clock edges, as an asynchronous source would.
+  task automatic core_reset_pulse(int low_cycles);
+    #(period_ns * 0.3);
+    rst_n = 0;
+    ready_bound = cycle + 4 + DRAIN_CYCLES + CLEAR_CYCLES + 200 + low_cycles;
+    step(low_cycles);
+    #(period_ns * 0.4);
+    rst_n = 1;
+  endtask
+
+  function void set_filler(int kind, bit [29:0] units[$], bit hit);
+    filler_set = units;
+    filler_index = 0;
+    filler_hit = hit;
+    filler_kind = kind;
+  endfunction
+
+  function int count_between(ref longint cycles[$], input longint first, input longint last);
+    int n;
+    n = 0;
+    foreach (cycles[i]) if (cycles[i] >= first && cycles[i] <= last) n++;
+    return n;
+  endfunction
+
+  // Runs a stream from the filler with completions released every ten
+  // cycles. The gate opens 8 cycles after the first operation and closes 8
+  // cycles prior the last, so that every commit's intake cycle falls inside
+  // the measured window.
+  task automatic measured_stream(int kind, bit [29:0] units[$], int length, output longint first, output longint last,
+                                 output int ops, output int commits);
+    int base_index;
+    longint closed;
+    accept_cycles.delete();
+    accept_opcodes.delete();
+    accept_ns.delete();
+    log_accepts = 1;
+    set_filler(kind, units, 1);
+    while (accept_cycles.size() == 0) step(1);
+    step(8);
+    u_flash.cpl_gap = 9;
+    u_flash.gate = 1;
+    step(length);
+    u_flash.gate = 0;
+    while (u_flash.active) step(1);
+    closed = cycle;
+    while (accept_cycles[accept_cycles.size() - 1] < closed + 8) step(1);
+    filler_kind = FILL_NONE;
+    log_accepts = 0;
+    wait_ops_idle();
+    first = accept_cycles[0];
+    last = accept_cycles[accept_cycles.size() - 1];
+    ops = accept_cycles.size();
+    commits = count_between(u_flash.commit_cycles, first, last);
+  endtask
+
+  // Releases one completion and probes its IU: either one lookup accepted a
+  // chosen number of cycles after the completion, or a lookup every cycle.
+  task automatic probe_commit(bit [29:0] iu, int offset, bit burst);
+    int serials[$];
+    if (burst) begin
+      for (int i = 0; i < 12; i++) serials.push_back(queue_op(OP_LOOKUP, iu, 16'h0, 32'h0, 1, 1));
+      wait_accepted(serials[2]);
+      release_and_wait(iu);
+    end else begin
+      if (!u_flash.release_unit(iu)) bench_fail($sformatf("no merge of IU %h is pending", iu));
+      for (int t = 0; t < offset; t++) step(1);
+      serials.push_back(queue_op(OP_LOOKUP, iu, 16'h0, 32'h0, 1, 1));
+    end
+    foreach (serials[i]) wait_done(serials[i]);
+    while (u_flash.active || u_flash.manual.size() != 0) step(1);
+  endtask
+
+  task automatic probe_series(int count, bit [29:0] avoid[$], int spacing = 10);
+    bit [29:0] iu;
+    for (int j = 0; j < count; j++) begin
+      if (!u_flash.ready_unit(iu, avoid)) break;
+      probe_commit(iu, j % 10, j % 4 == 0);
+      step(spacing);
+    end
+  endtask
+
+  function void print_figure_int(string name, int value);
+    $display("FIGURE %s %0d", name, value);
+  endfunction
+
+  function void print_figure_real(string name, real value);
+    $display("FIGURE %s %0.3f", name, value);
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Sustained workload
+
+  task automatic test_workload();
+    bit [29:0] working[$];
+    bit [29:0] writes_set[$];
+    bit [29:0] probe_fillers[$];
+    bit [29:0] avoid[$];
+    longint first;
+    longint last;
+    int ops;
+    int commits;
+    int fills_before;
+    int slow;
+    real lookup_rate;
+    real write_slot;
+    real load_start;
+    real load_end;
+    real idle_start;
+    real idle_end;
+    bit [31:0] value;
+
+    start_engine();
+    for (int k = 0; k < 1024; k++) working.push_back(unit_id(5, k >> 2, k & 3));
+    for (int k = 0; k < 512; k++) writes_set.push_back(working[k]);
+    for (int k = 512; k < 1024; k++) probe_fillers.push_back(working[k]);
+
+    // One miss per line, three lookups behind it
+    foreach (working[i]) void'(lookup(working[i]));
+    wait_ops_idle();
+
+    // Merges in flight for the hit phase, with a flash latency of at least 1 us
+    slow = int'($ceil(1000.0 / period_ns));
+    u_flash.latency_min = slow;
+    u_flash.latency_max = slow + 64;
+    u_flash.gate = 0;
+    for (int i = 0; i < 420; i++) void'(write(working[i], random_mask()));
+    wait_ops_idle();
+    wait_requests(420);
+
+    // Hit phase
+    fills_before = u_axi.ar_count;
+    strict_hits = 1;
+    load_start = $realtime;
+    measured_stream(FILL_LOOKUP, working, 4000, first, last, ops, commits);
+    strict_hits = 0;
+    if (u_axi.ar_count != fills_before) bench_fail("a line was filled during the hit phase");
+    lookup_rate = 100.0 * ops / real'(last - first + 1 - commits);
+    $display("hit phase: %0d lookups and %0d commits in cycles %0d to %0d", ops, commits, first, last);
+
+    // Write phase
+    measured_stream(FILL_WRITE, writes_set, 4000, first, last, ops, commits);
+    load_end = accept_ns[accept_ns.size() - 1] + period_ns;
+    commits = count_between(u_flash.commit_cycles, first, last + 1);
+    write_slot = 100.0 * (2.0 * ops + commits) / real'(last - first + 2);
+    $display("write phase: %0d writes and %0d commits in cycles %0d to %0d", ops, commits, first, last + 1);
+
+    // Visibility of commits, probed every cycle
+    set_filler(FILL_LOOKUP, probe_fillers, 1);
+    u_flash.cpl_gap = 0;
+    probe_series(48, avoid);
+    filler_kind = FILL_NONE;
+    wait_ops_idle();
+
+    // Drain with a fast back end
+    u_flash.latency_min = 8;
+    u_flash.latency_max = 40;
+    u_flash.gate = 1;
+    settle();
+
+    // Idle window for the power figure
+    idle_start = $realtime;
+    step(2000);
+    idle_end = $realtime;
+    reg_read(REG_STATUS, value);
+    if (value[2] != 1) bench_fail("STATUS.IDLE is 0 after the idle window");
+
+    print_figure_real("lookup_rate_pct", lookup_rate);
+    print_figure_real("write_slot_pct", write_slot);
+    print_figure_int("hit_latency_max_cycles", hit_latency_max);
+    print_figure_int("commit_visible_max_cycles", model.visible_max < 0 ? 0 : model.visible_max);
+    print_figure_int("write_hit_latency_max_cycles", write_latency_max);
+    print_figure_real("load_start_ns", load_start);
+    print_figure_real("load_end_ns", load_end);
+    print_figure_real("idle_start_ns", idle_start);
+    print_figure_real("idle_end_ns", idle_end);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Lines: misses together, reverse-order commits with evictions between
+
+  task automatic test_line();
+    bit [29:0] line_units[$];
+    int prior;
+    int fills;
+    bit [27:0] line;
+    start_engine();
+    u_flash.gate = 0;
+    u_flash.latency_min = 0;
+    u_flash.latency_max = 0;
+
+    // Storms of lookups over each line of set 37, spread across the fill
+    u_axi.read_latency_min = 30;
+    u_axi.read_latency_max = 30;
+    for (int t = 1; t <= 4; t++) begin
+      line = 28'(unit_id(t, 37, 0) >> 2);
+      prior = u_axi.line_fills.exists(line) ? u_axi.line_fills[line] : 0;
+      for (int r = 0; r < 40; r++) void'(queue_op(OP_LOOKUP, unit_id(t, 37, r % 4), 16'h0, 32'h0, 0, 0, r < 8 ? 0 : 2));
+      void'(write(unit_id(t, 37, t - 1), 16'h0003));
+      wait_ops_idle();
+      fills = u_axi.line_fills[line] - prior;
+      if (fills != 1) bench_fail($sformatf("one storm of misses filled line %h %0d times", line, fills));
+    end
+
+    // With four lines in four ways, a line held twice would push one out
+    prior = u_axi.ar_count;
+    for (int r = 0; r < 2; r++)
+      for (int t = 1; t <= 4; t++)
+        for (int j = 0; j < 4; j++) void'(lookup(unit_id(t, 37, j)));
+    wait_ops_idle();
+    if (u_axi.ar_count != prior)
+      bench_fail($sformatf("set 37 missed %0d times while it held only four lines", u_axi.ar_count - prior));
+    u_flash.release_all();
+    u_axi.read_latency_min = 2;
+    u_axi.read_latency_max = 20;
+    settle();
+
+    // Four merges on one line, committed in reverse order with the set
+    // evicted between commits
+    for (int round = 0; round < 2; round++) begin
+      for (int j = 0; j < 4; j++) void'(lookup(unit_id(7, 90, j)));
+      wait_ops_idle();
+      for (int j = 0; j < 4; j++) void'(write(unit_id(7, 90, j), 16'h1 << (j + 4 * round)));
+      if (round == 1)
+        for (int j = 0; j < 4; j++) void'(write(unit_id(7, 90, j), 16'h100 << j));
+      wait_ops_idle();
+      for (int j = 3; j >= 0; j--) begin
+        release_and_wait(unit_id(7, 90, j));
+        step(8);
+        for (int i = 0; i < 4; i++) void'(lookup(unit_id(7, 90, i)));
+        for (int t = 8; t <= 12; t++)
+          for (int i = 0; i < 4; i++) void'(lookup(unit_id(t, 90, i)));
+        for (int i = 0; i < 4; i++) void'(lookup(unit_id(7, 90, i)));
+        wait_ops_idle();
+      end
+      u_flash.release_all();
+      wait_flash_quiet();
+      for (int i = 0; i < 4; i++) void'(lookup(unit_id(7, 90, i)));
+      wait_ops_idle();
+    end
+
+    // Other IUs take the four slots, displacing the committed records
+    for (int j = 0; j < 4; j++) void'(write(unit_id(13, 90, j), 16'h00F0));
+    wait_ops_idle();
+    for (int t = 8; t <= 13; t++)
+      for (int i = 0; i < 4; i++) void'(lookup(unit_id(t, 90, i)));
+    for (int i = 0; i < 4; i++) void'(lookup(unit_id(7, 90, i)));
+    wait_ops_idle();
+    u_flash.release_all();
+    for (int i = 0; i < 4; i++) void'(lookup(unit_id(7, 90, i)));
+    for (int i = 0; i < 4; i++) void'(lookup(unit_id(13, 90, i)));
+    settle();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Lookups and commits that all use merge bank 0
+
+  task automatic test_same_bank();
+    bit [29:0] bank_units[$];
+    bit [29:0] avoid[$];
+    bit [29:0] streams[$];
+    longint first;
+    longint last;
+    int ops;
+    int commits;
+    real rate;
+    start_engine();
+    for (int k = 0; k < 256; k++) bank_units.push_back(unit_id(6, k, 0));
+    foreach (bank_units[i]) void'(lookup(bank_units[i]));
+    wait_ops_idle();
+
+    u_flash.gate = 0;
+    u_flash.latency_min = 20;
+    u_flash.latency_max = 60;
+    for (int k = 0; k < 240; k++) void'(write(bank_units[k], random_mask()));
+    wait_ops_idle();
+    wait_requests(240);
+
+    // The rate falls short here by design, so it is measured, not judged
+    measured_stream(FILL_LOOKUP, bank_units, 2000, first, last, ops, commits);
+    rate = 100.0 * ops / real'(last - first + 1 - commits);
+    $display("same-bank stream: %0d lookups and %0d commits in cycles %0d to %0d", ops, commits, first, last);
+
+    // Commits read back through the bank's write buffer
+    for (int k = 128; k < 256; k++) avoid.push_back(bank_units[k]);
+    set_filler(FILL_LOOKUP, avoid, 1);
+    avoid.delete();
+    u_flash.cpl_gap = 0;
+    probe_series(24, avoid, 3);
+    filler_kind = FILL_NONE;
+    wait_ops_idle();
+
+    // Writes and commits on one bank back to back
+    for (int k = 200; k < 256; k++) streams.push_back(bank_units[k]);
+    u_flash.cpl_gap = 3;
+    u_flash.gate = 1;
+    set_filler(FILL_WRITE, streams, 0);
+    step(1500);
+    filler_kind = FILL_NONE;
+    wait_ops_idle();
+    settle();
+    print_figure_real("same_bank_lookup_rate_pct", rate);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Two and three IUs on one merge slot
+
+  task automatic test_slot_share();
+    bit [29:0] x;
+    bit [29:0] y;
+    bit [29:0] z;
+    int w1;
+    int w5;
+    int w6;
+    int u7;
+    int l1;
+    int l2;
+    int u1;
+    longint last_commit;
+    bit [29:0] order[$];
+    bit [29:0] seen[$];
+    start_engine();
+    x = unit_id(2, 'h55, 1);
+    y = unit_id(3, 'h55, 1);
+    z = unit_id(4, 'h55, 1);
+    u_flash.gate = 0;
+    u_flash.latency_min = 0;
+    u_flash.latency_max = 0;
+    u_flash.log_requests = 1;
+    void'(lookup(x));
+    void'(lookup(y));
+    void'(lookup(z));
+    wait_ops_idle();
+
+    // X takes the slot and a chain of follow-ups
+    w1 = write(x, 16'h0001);
+    wait_done(w1);
+    wait_requests(1);
+    wait_done(write(x, 16'h0002));
+    release_and_wait(x);
+    wait_requests(2);
+    wait_done(write(x, 16'h0004));
+    release_and_wait(x);
+    wait_requests(3);
+    wait_done(write(x, 16'h0008));
+    u1 = update(x);
+    expect_status(u1, ST_BUSY);
+
+    // Y and then Z wait for the slot, and X's later write waits behind Y
+    w5 = write(y, 16'h0010);
+    step(40);
+    if (serial_done.exists(w5)) bench_fail("a write to IU Y did not wait while IU X held its merge slot");
+    l1 = lookup(x);
+    wait_done(l1, 40);
+    w6 = write(x, 16'h0020);
+    u7 = update(z);
+    l2 = lookup(y);
+    step(40);
+    if (serial_done.exists(w5) || serial_done.exists(w6) || serial_done.exists(u7))
+      bench_fail("an operation on the shared slot finished before the merge in flight committed");
+
+    // X's merge commits and the follow-up collected prior Y arrived goes out
+    release_and_wait(x);
+    wait_requests(4);
+    step(40);
+    if (serial_done.exists(w5)) bench_fail("IU Y took the slot before the follow-up already collected for X");
+    release_and_wait(x);
+    wait_requests(5);
+    wait_done(w5);
+    wait_done(l2);
+    step(40);
+    if (serial_done.exists(w6)) bench_fail("a write to X went ahead of IU Y, which was waiting for the slot");
+
+    // Y commits, then X's write runs, then Z's update
+    release_and_wait(y);
+    wait_requests(6);
+    wait_done(w6);
+    step(40);
+    if (serial_done.exists(u7)) bench_fail("an update of IU Z ran while X held the slot");
+    release_and_wait(x);
+    last_commit = u_flash.last_accept_cycle;
+    expect_status(u7, ST_OK);
+    if (serial_done[u7] <= last_commit) bench_fail("the update of IU Z finished before X's merge committed");
+
+    order = '{x, x, x, x, y, x};
+    foreach (u_flash.request_log[i]) seen.push_back(u_flash.request_log[i][61:32]);
+    if (seen.size() != order.size()) bench_fail($sformatf("%0d merge requests on the slot, 6 expected", seen.size()));
+    foreach (order[i])
+      if (seen[i] != order[i])
+        bench_fail($sformatf("merge request %0d on the slot was for IU %h, not %h", i, seen[i], order[i]));
+    settle();
+
+    // The same with both waiters arriving while X collects repeated follow-ups
+    u_flash.log_requests = 0;
+    u_flash.gate = 1;
+    u_flash.latency_min = 5;
+    u_flash.latency_max = 60;
+    for (int r = 0; r < 6; r++) begin
+      void'(write(x, random_mask()));
+      void'(write(x, random_mask()));
+      void'(write(y, random_mask()));
+      void'(lookup(x));
+      void'(write(x, random_mask()));
+      void'(update(z));
+      void'(write(z, random_mask()));
+      void'(lookup(y));
+      void'(write(y, random_mask()));
+      step(pick(0, 80));
+    end
+    wait_ops_idle();
+    settle();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Displacement of committed records, fills against map writes
+
+  task automatic test_displace();
+    bit [29:0] a;
+    bit [29:0] a2;
+    bit [29:0] b;
+    bit [27:0] line;
+    int prior;
+    int w;
+    start_engine();
+    a = unit_id(9, 200, 1);
+    a2 = unit_id(9, 200, 2);
+    b = unit_id(10, 200, 1);
+    line = 28'(a >> 2);
+    u_flash.gate = 0;
+    u_flash.latency_min = 0;
+    u_flash.latency_max = 0;
+
+    // A displaced record's line is dropped, so A is read again from DRAM
+    void'(lookup(a));
+    void'(lookup(b));
+    wait_ops_idle();
+    void'(write(a, 16'h0011));
+    wait_ops_idle();
+    release_and_wait(a);
+    step(10);
+    void'(update(b));
+    void'(lookup(a));
+    void'(lookup(b));
+    wait_ops_idle();
+    void'(write(a, 16'h0022));
+    wait_ops_idle();
+    release_and_wait(a);
+    step(10);
+    void'(write(b, 16'h0044));
+    void'(lookup(a));
+    void'(lookup(a2));
+    wait_ops_idle();
+    release_and_wait(b);
+    settle();
+
+    // Write responses held for 400 cycles: the refill of A must wait for them
+    u_axi.write_latency_min = 400;
+    u_axi.write_latency_max = 400;
+    void'(write(a, 16'h0100));
+    wait_ops_idle();
+    release_and_wait(a);
+    step(10);
+    for (int t = 11; t <= 15; t++) void'(lookup(unit_id(t, 200, 1)));
+    void'(update(b));
+    wait_ops_idle();
+    void'(lookup(a));
+    void'(lookup(a2));
+    wait_ops_idle();
+    u_axi.write_latency_min = 2;
+    u_axi.write_latency_max = 8;
+    settle();
+
+    // A fill of A's line is in flight when A commits and B then displaces A
+    void'(write(a, 16'h0200));
+    wait_ops_idle();
+    for (int t = 11; t <= 15; t++) void'(lookup(unit_id(t, 200, 1)));
+    wait_ops_idle();
+    u_axi.read_latency_min = 200;
+    u_axi.read_latency_max = 200;
+    prior = u_axi.line_fills.exists(line) ? u_axi.line_fills[line] : 0;
+    void'(lookup(a2));
+    wait_line_fill(line, prior);
+    release_and_wait(a);
+    step(20);
+    w = write(b, 16'h0400);
+    wait_ops_idle();
+    u_axi.read_latency_min = 2;
+    u_axi.read_latency_max = 12;
+    void'(lookup(a));
+    void'(lookup(a2));
+    wait_ops_idle();
+    u_flash.release_all();
+    wait_flash_quiet();
+    void'(lookup(a));
+    void'(lookup(b));
+    settle();
+
+    // The same race with an update as the displacing operation
+    void'(write(a, 16'h0800));
+    wait_ops_idle();
+    for (int t = 11; t <= 15; t++) void'(lookup(unit_id(t, 200, 1)));
+    wait_ops_idle();
+    u_axi.read_latency_min = 150;
+    u_axi.read_latency_max = 150;
+    prior = u_axi.line_fills.exists(line) ? u_axi.line_fills[line] : 0;
+    void'(lookup(a2));
+    wait_line_fill(line, prior);
+    release_and_wait(a);
+    step(20);
+    void'(update(b));
+    wait_ops_idle();
+    u_axi.read_latency_min = 2;
+    u_axi.read_latency_max = 12;
+    void'(lookup(a));
+    wait_ops_idle();
+    settle();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // awready held low for 1,000 cycles while completions and lookups go on.
+  // The write-through journal fills, after which completions wait at the port;
+  // every one accepted must still be visible 6 cycles later.
+
+  task automatic test_awready_hold();
+    bit [29:0] working[$];
+    bit [29:0] fillers[$];
+    bit [29:0] avoid[$];
+    bit [29:0] iu;
+    longint hold_start;
+    int j;
+    bit held_back;
+    start_engine();
+    for (int k = 0; k < 512; k++) working.push_back(unit_id(4, k >> 2, k & 3));
+    for (int k = 150; k < 512; k++) fillers.push_back(working[k]);
+    foreach (working[i]) void'(lookup(working[i]));
+    wait_ops_idle();
+    u_flash.gate = 0;
+    u_flash.latency_min = 20;
+    u_flash.latency_max = 40;
+    for (int k = 0; k < 150; k++) void'(write(working[k], random_mask()));
+    wait_ops_idle();
+    wait_requests(150);
+    step(50);
+
+    u_axi.awready_hold = 1;
+    hold_start = cycle;
+    for (int k = 0; k < 90; k++) void'(update(working[300 + k]));
+    set_filler(FILL_LOOKUP, fillers, 1);
+    u_flash.cpl_gap = 0;
+    held_back = 0;
+    j = 0;
+    while (cycle < hold_start + 1000) begin
+      if (!fbe_cpl_ready) held_back = 1;
+      if (fbe_cpl_ready && u_flash.ready_unit(iu, avoid)) begin
+        probe_commit(iu, j % 10, j % 4 == 0);
+        if (u_flash.ready_unit(iu, avoid)) void'(u_flash.release_unit(iu));
+        j++;
+      end
+      step(2);
+    end
+    if (!held_back) bench_fail("the write-through journal never filled while awready was low");
+    u_axi.awready_hold = 0;
+    probe_series(150, avoid, 2);
+    filler_kind = FILL_NONE;
+    wait_ops_idle();
+    settle();
+    print_figure_int("commit_visible_max_cycles", model.visible_max < 0 ? 0 : model.visible_max);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Core reset alone in mid-traffic
+
+  task automatic test_core_reset();
+    bit [29:0] working[$];
+    bit [29:0] stale_iu;
+    bit [1:0] stale_seq;
+    bit [31:0] value;
+    int s;
+    start_engine(MAP_BASE_B);
+    for (int k = 0; k < 256; k++) working.push_back(unit_id(3, k >> 2, k & 3));
+    foreach (working[i]) void'(lookup(working[i]));
+    wait_ops_idle();
+
+    // The DRAM side answers within 8 cycles, but holds wready after each AW
+    u_axi.read_latency_min = 2;
+    u_axi.read_latency_max = 8;
+    u_axi.write_latency_min = 2;
+    u_axi.write_latency_max = 8;
+    u_axi.w_delay_after_aw = 6;
+    u_flash.latency_min = 30;
+    u_flash.latency_max = 80;
+    u_flash.cpl_gap = 2;
+    pool = working;
+    filler_kind = FILL_RANDOM;
+    step(1500);
+
+    // Commits just prior the reset leave map writes queued
+    u_flash.cpl_gap = 0;
+    u_flash.latency_min = 0;
+    u_flash.latency_max = 0;
+    step(30);
+    while (!u_axi.aw_half_done) step(1);
+    rsp_hold = 1;
+    step(2);
+    core_reset_pulse(12);
+    filler_kind = FILL_NONE;
+    op_queue.delete();
+    op_urgent.delete();
+    have_next = 0;
+
+    // An operation waits at the port through the reset
+    if (!op_valid) begin
+      s = lookup(working[5]);
+    end
+    // A completion waits at the port too; merges are not armed after the reset
+    u_flash.gate = 0;
+    if (!u_flash.active) u_flash.send_made_up(working[7], 2'd1, fresh_address());
+    reg_check(REG_COUNTERS + 4 * CNT_LOOKUPS);
+    reg_check(REG_STATUS);
+    step(60);
+    if (!rsp_valid && rsp_prejudged) bench_fail("the response held at the port was dropped by the core reset");
+    rsp_hold = 0;
+    while (core_phase != 0) step(1);
+    reg_check(REG_STATUS);
+    u_axi.w_delay_after_aw = 0;
+
+    // Not armed: writes are refused and every completion is dropped
+    s = write(working[9], 16'h0101);
+    expect_status(s, ST_REFUSED);
+    void'(update(working[11]));
+    for (int i = 0; i < 64; i++) void'(lookup(working[i]));
+    wait_ops_idle();
+    stale_iu = working[13];
+    stale_seq = 2'd1;
+    u_flash.send_made_up(stale_iu, stale_seq, fresh_address());
+    u_flash.gate = 1;
+    u_flash.latency_min = 0;
+    u_flash.latency_max = 10;
+    wait_flash_quiet();
+    settle();
+
+    // Armed again: the first merge in a slot has sequence 1, like the stale one
+    arm_merges();
+    s = write(stale_iu, 16'h0F00);
+    expect_status(s, ST_OK);
+    for (int i = 64; i < 256; i++) void'(lookup(working[i]));
+    wait_ops_idle();
+    filler_kind = FILL_RANDOM;
+    step(800);
+    settle();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Register reset alone during register accesses
+
+  task automatic test_reg_reset();
+    bit [29:0] working[$];
+    bit [31:0] value;
+    bit aborted;
+    int accepted_before;
+    bit enabled_after;
+    longint start;
+    power_on();
+
+    // A map base write cut by a register reset: the core holds all or none
+    reg_set(REG_MAP_BASE_LO, MAP_BASE_A[31:0]);
+    reg_set(REG_MAP_BASE_HI, {24'h0, MAP_BASE_A[39:32]});
+    wait_status(0, 1);
+    fork
+      begin
+        reg_write(REG_MAP_BASE_LO, MAP_BASE_B[31:0] ^ 32'h7FFF_FFF0, aborted);
+      end
+      begin
+        repeat (2) @(posedge reg_clk);
+        #(1.1);
+        reg_abort = 1;
+        reg_rst_n = 0;
+      end
+    join
+    repeat (6) @(posedge reg_clk);
+    #(1.3);
+    reg_rst_n = 1;
+    reg_abort = 0;
+    reg_grace = 3;
+    reg_check(REG_ID);
+    reg_check(REG_CTRL);
+    reg_check(REG_MAP_BASE_LO);
+    u_axi.bases = '{MAP_BASE_A, {MAP_BASE_A[39:32], MAP_BASE_B[31:0] ^ 32'h7FFF_FFF0}, 40'h0};
+    model.map_base = MAP_BASE_A;
+    reg_set(REG_CTRL, 32'h1);
+    for (int k = 0; k < 16; k++) void'(lookup(unit_id(2, k, 0)));
+    wait_ops_idle();
+    if (u_axi.bases.size() != 1) bench_fail("no fill after the cut map base write");
+    $display("map base after the cut write: %h", u_axi.bases[0]);
+
+    // Proper configuration
+    reconfigure(MAP_BASE_A);
+    arm_merges();
+    for (int k = 0; k < 256; k++) working.push_back(unit_id(8, k >> 2, k & 3));
+    u_flash.latency_min = 10;
+    u_flash.latency_max = 80;
+    pool = working;
+    filler_kind = FILL_RANDOM;
+    step(500);
+
+    // Register reset during a counter fetch; the core keeps running with its
+    // configuration and counters
+    accepted_before = accepted_total;
+    fork
+      begin
+        bit [31:0] ignored;
+        int latency;
+        reg_access(0, REG_COUNTERS + 4 * CNT_LOOKUPS, 0, ignored, latency, aborted);
+      end
+      begin
+        repeat (3) @(posedge reg_clk);
+        #(0.7);
+        reg_abort = 1;
+        reg_rst_n = 0;
+      end
+    join
+    repeat (8) @(posedge reg_clk);
+    #(2.2);
+    reg_rst_n = 1;
+    @(negedge reg_clk);
+    reg_abort = 0;
+    reg_positioned = 1;
+    reg_grace = 3;
+    reg_check(REG_COUNTERS + 4 * CNT_LOOKUPS);
+    if (accepted_total == accepted_before) bench_fail("the core stopped taking operations during a register reset");
+    reg_check(REG_CTRL);
+    reg_check(REG_MAP_BASE_LO);
+    reg_check(REG_STATUS);
+    for (int i = 0; i < COUNTERS; i++) reg_check(12'(REG_COUNTERS + 4 * i));
+    step(300);
+    settle();
+    reconfigure(MAP_BASE_A);
+
+    // Register reset during a write of CTRL.ENABLE = 0: the core ends up with
+    // either value, and keeps it
+    filler_kind = FILL_RANDOM;
+    step(200);
+    enable_changing = 1;
+    fork
+      begin
+        reg_write(REG_CTRL, 32'h0, aborted);
+      end
+      begin
+        repeat (2) @(posedge reg_clk);
+        #(1.9);
+        reg_abort = 1;
+        reg_rst_n = 0;
+      end
+    join
+    repeat (5) @(posedge reg_clk);
+    #(0.4);
+    reg_rst_n = 1;
+    @(negedge reg_clk);
+    reg_abort = 0;
+    reg_positioned = 1;
+    reg_grace = 3;
+    reg_check(REG_ID);
+    step(100);
+    accepted_before = accepted_total;
+    step(300);
+    enabled_after = accepted_total != accepted_before;
+    accepted_before = accepted_total;
+    step(300);
+    if (enabled_after != (accepted_total != accepted_before))
+      bench_fail("CTRL.ENABLE changed in the core long after the register reset");
+    $display("CTRL.ENABLE after the cut write: %0d", enabled_after);
+    filler_kind = FILL_NONE;
+    core_enable = enabled_after;
+    enable_changing = 0;
+    if (enabled_after) begin
+      wait_ops_idle();
+    end else begin
+      reg_set(REG_CTRL, 32'h1);
+      wait_ops_idle();
+    end
+    settle();
+    reconfigure(MAP_BASE_A);
+    filler_kind = FILL_RANDOM;
+    step(500);
+    settle();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Register map, opcodes, statuses and completion corner cases
+
+  task automatic test_protocol();
+    bit [29:0] x;
+    bit [29:0] y;
+    bit [29:0] line_units[$];
+    int s;
+    int w;
+    int prior;
+    bit [31:0] value;
+    bit [63:0] data;
+    bit [1:0] seq;
+    power_on();
+
+    // Register map
+    reg_check(REG_ID);
+    reg_set(REG_ID, 32'h0);
+    reg_check(REG_ID);
+    reg_check(REG_CTRL);
+    reg_check(REG_MAP_BASE_LO);
+    reg_check(REG_MAP_BASE_HI);
+    reg_check(REG_CMD);
+    reg_check(12'h018);
+    reg_set(12'h018, 32'hFFFF_FFFF);
+    reg_check(12'h018);
+    reg_check(12'h01C);
+    reg_check(12'h040);
+    reg_set(12'h7FC, 32'h1234_5678);
+    reg_check(12'h7FC);
+    reg_check(12'hFFC);
+    reg_set(REG_MAP_BASE_LO, 32'hFFFF_FFFF);
+    reg_check(REG_MAP_BASE_LO);
+    reg_set(REG_MAP_BASE_HI, 32'hFFFF_FFFF);
+    reg_check(REG_MAP_BASE_HI);
+    reg_set(REG_CTRL, 32'hFFFF_FFFE);
+    reg_check(REG_CTRL);
+    wait_status(0, 1);
+    reg_check(REG_STATUS);
+
+    // Back-to-back accesses
+    reg_chain = 1;
+    reg_check(REG_ID);
+    reg_check(REG_MAP_BASE_HI);
+    reg_set(REG_MAP_BASE_LO, MAP_BASE_A[31:0]);
+    reg_set(REG_MAP_BASE_HI, {24'h0, MAP_BASE_A[39:32]});
+    reg_check(REG_MAP_BASE_LO);
+    reg_chain = 0;
+    reg_check(REG_MAP_BASE_HI);
+    for (int i = 0; i < COUNTERS; i++) reg_check(12'(REG_COUNTERS + 4 * i), 1);
+    reg_set(REG_COUNTERS, 32'h55);
+    reg_check(REG_COUNTERS, 1);
+
+    // Operations wait at the port while the engine is disabled
+    x = unit_id(12, 3, 2);
+    y = unit_id(13, 3, 2);
+    s = lookup(x);
+    step(200);
+    if (serial_accept.exists(s)) bench_fail("an operation was accepted while CTRL.ENABLE is 0");
+    reg_set(REG_CTRL, 32'h1);
+    wait_done(s);
+
+    // Not armed
+    s = write(x, 16'h00FF);
+    expect_status(s, ST_REFUSED);
+    s = update(y);
+    expect_status(s, ST_OK);
+    u_flash.send_made_up(x, 2'd1, fresh_address());
+    u_flash.send_made_up(y, 2'd1, fresh_address());
+    wait_sent();
+
+    // Invalid opcodes and empty writes, and fields an opcode does not use
+    void'(queue_op(4'h0, x, 16'hFFFF, 32'hFFFF_FFFF));
+    void'(queue_op(4'h4, x));
+    void'(queue_op(4'h7, y, 16'h1));
+    void'(queue_op(4'hF, x));
+    void'(queue_op(OP_WRITE, x, 16'h0, 32'h1234));
+    void'(queue_op(OP_LOOKUP, y, 16'hABCD, 32'hFFFF_0000));
+    void'(queue_op(OP_UPDATE, y, 16'h00FF, fresh_address()));
+    void'(queue_op(OP_LOOKUP, y));
+    wait_ops_idle();
+    settle();
+
+    // Merges: collection, BUSY, wrong and repeated completions, follow-up
+    arm_merges();
+    u_flash.gate = 0;
+    u_flash.latency_min = 0;
+    u_flash.latency_max = 0;
+    u_flash.log_requests = 1;
+    void'(write(x, 16'h0003));
+    void'(write(x, 16'h0030));
+    void'(lookup(x));
+    s = update(x);
+    expect_status(s, ST_BUSY);
+    wait_ops_idle();
+    wait_requests(1);
+    step(20);
+    reg_read(REG_STATUS, value);
+    if (value[2] != 1) bench_fail("STATUS.IDLE is 0 with only a merge held by the flash back end");
+    seq = u_flash.request_log[0][79:78];
+    u_flash.send_made_up(x, seq + 2'd2, fresh_address());
+    u_flash.send_made_up(x ^ (30'h5 << 10), seq, fresh_address());
+    u_flash.send_made_up(y, seq, fresh_address());
+    wait_sent();
+    void'(lookup(x));
+    wait_ops_idle();
+    release_and_wait(x);
+    data = {seq, x, u_flash.recent[u_flash.recent.size() - 1].address};
+    u_flash.send_made_up(x, seq, data[31:0]);
+    wait_sent();
+    wait_requests(2);
+    if (u_flash.request_log[1][77:62] != 16'h0030) bench_fail("follow-up merge does not carry the collected mask");
+    void'(lookup(x));
+    s = update(x);
+    expect_status(s, ST_BUSY);
+    release_and_wait(x);
+    u_flash.send_made_up(x, seq + 2'd1, fresh_address());
+    wait_sent();
+    s = update(x);
+    expect_status(s, ST_OK);
+    void'(lookup(x));
+    s = write(x, 16'h8000);
+    void'(lookup(x));
+    wait_ops_idle();
+    u_flash.log_requests = 0;
+    u_flash.gate = 1;
+    settle();
+
+    // One fill for a line that four lookups miss together
+    prior = u_axi.ar_count;
+    for (int j = 0; j < 4; j++) void'(lookup(unit_id(14, 9, j)));
+    for (int j = 0; j < 4; j++) void'(lookup(unit_id(14, 9, j)));
+    wait_ops_idle();
+    if (u_axi.ar_count - prior != 1) bench_fail($sformatf("%0d fills for one line missed together", u_axi.ar_count - prior));
+
+    // Error responses and read data out of order
+    u_axi.read_error_pct = 100;
+    u_axi.write_error_pct = 100;
+    u_axi.read_out_of_order = 1;
+    u_axi.read_latency_min = 5;
+    u_axi.read_latency_max = 60;
+    for (int k = 0; k < 12; k++) void'(lookup(unit_id(15, 20 + k, 0)));
+    for (int k = 0; k < 4; k++) void'(update(unit_id(15, 20 + k, 1)));
+    wait_ops_idle();
+    settle();
+    u_axi.read_error_pct = 0;
+    u_axi.write_error_pct = 0;
+
+    // Responses under back-pressure keep their order per IU
+    rsp_ready_pct = 25;
+    for (int r = 0; r < 40; r++) begin
+      void'(lookup(unit_id(15, 20 + r % 6, 0)));
+      if (r % 5 == 0) void'(update(unit_id(15, 20 + r % 6, 0)));
+      if (r % 7 == 0) void'(write(unit_id(15, 20 + r % 6, 0), random_mask()));
+    end
+    wait_ops_idle();
+    rsp_ready_pct = 100;
+    settle();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Counterexamples of the protocol models, one scenario each
+
+  function int last_request_index(bit [9:0] slot, int from);
+    for (int i = u_flash.request_log.size() - 1; i >= from; i--)
+      if (u_flash.request_log[i][41:32] == slot) return i;
+    return -1;
+  endfunction
+
+  function bit [29:0] next_request_unit(bit [9:0] slot, int from);
+    for (int i = from; i < u_flash.request_log.size(); i++)
+      if (u_flash.request_log[i][41:32] == slot) return u_flash.request_log[i][61:32];
+    return '1;
+  endfunction
+
+  task automatic test_murphi();
+    bit [29:0] a;
+    bit [29:0] b;
+    bit [29:0] c;
+    bit [29:0] f1;
+    bit [29:0] f2;
+    bit [27:0] line;
+    int prior;
+    int from;
+    int s1;
+    int s2;
+    longint accepted_at;
+    start_engine();
+    u_flash.gate = 0;
+    u_flash.latency_min = 0;
+    u_flash.latency_max = 0;
+    u_flash.log_requests = 1;
+
+    // M1: a fill of A's line is in flight when UPDATE A commits and UPDATE B
+    // would displace it; A's map write is held in the journal
+    a = unit_id(20, 11, 0);
+    b = unit_id(21, 11, 0);
+    c = unit_id(20, 11, 1);
+    line = 28'(a >> 2);
+    u_axi.read_latency_min = 150;
+    u_axi.read_latency_max = 150;
+    prior = u_axi.line_fills.exists(line) ? u_axi.line_fills[line] : 0;
+    void'(lookup(c));
+    wait_line_fill(line, prior);
+    u_axi.awready_hold = 1;
+    void'(update(a));
+    s1 = update(b);
+    void'(lookup(a));
+    step(300);
+    u_axi.awready_hold = 0;
+    u_axi.read_latency_min = 2;
+    u_axi.read_latency_max = 12;
+    wait_ops_idle();
+    void'(lookup(a));
+    void'(lookup(b));
+    settle();
+
+    // M2: displacing a committed record drops the displaced IU's line
+    a = unit_id(20, 12, 2);
+    b = unit_id(21, 12, 2);
+    void'(lookup(b));
+    wait_ops_idle();
+    void'(update(b));
+    void'(update(a));
+    void'(lookup(b));
+    wait_ops_idle();
+    void'(update(b));
+    void'(write(a, 16'h0101));
+    void'(lookup(b));
+    wait_ops_idle();
+    u_flash.release_all();
+    settle();
+
+    // M3: the refill of a displaced IU waits for its map write
+    a = unit_id(20, 13, 1);
+    b = unit_id(21, 13, 1);
+    u_axi.write_latency_min = 300;
+    u_axi.write_latency_max = 300;
+    void'(update(b));
+    void'(update(a));
+    void'(lookup(b));
+    wait_ops_idle();
+    u_axi.write_latency_min = 2;
+    u_axi.write_latency_max = 8;
+    settle();
+
+    // M6: a slot waiter keeps its claim while released and about to run, so
+    // a WRITE of the holder landing in that window waits behind it
+    for (int d = 0; d <= 7; d++) begin
+      a = unit_id(23, 14 + d, 3);
+      b = unit_id(22, 14 + d, 3);
+      void'(lookup(a));
+      void'(lookup(b));
+      wait_ops_idle();
+      from = u_flash.request_log.size();
+      void'(write(b, 16'h0001));
+      wait_ops_idle();
+      wait_requests(from + 1);
+      s1 = write(a, 16'h0002);
+      step(20);
+      if (!u_flash.release_unit(b)) bench_fail("no merge of the slot holder to release");
+      for (int t = 0; t < d; t++) step(1);
+      s2 = queue_op(OP_WRITE, b, 16'h0004, 32'h0, 0, 1);
+      wait_sent();
+      wait_done(s1);
+      wait_requests(from + 2);
+      if (next_request_unit(b[9:0], from + 1) != a)
+        bench_fail($sformatf("slot %h: a write of the holder %h went ahead of the waiter %h (offset %0d)", b[9:0], b, a, d));
+      u_flash.release_all();
+      wait_done(s2);
+      wait_ops_idle();
+      step(10);
+      u_flash.release_all();
+      settle(0);
+    end
+
+    // P1: an UPDATE of another IU right behind a WRITE that starts a merge
+    for (int g = 0; g <= 4; g++) begin
+      a = unit_id(24, 22 + g, 0);
+      b = unit_id(25, 22 + g, 0);
+      void'(lookup(a));
+      void'(lookup(b));
+      wait_ops_idle();
+      s1 = queue_op(OP_WRITE, a, 16'h0F00);
+      s2 = queue_op(OP_UPDATE, b, 16'h0, fresh_address(), 0, 0, g);
+      wait_done(s1);
+      step(30);
+      if (serial_done.exists(s2)) bench_fail($sformatf("UPDATE of %h ran while %h held the slot (gap %0d)", b, a, g));
+      release_and_wait(a);
+      accepted_at = u_flash.last_accept_cycle;
+      wait_done(s2);
+      void'(lookup(a));
+      void'(lookup(b));
+      wait_ops_idle();
+    end
+    settle();
+
+    // P2: a WRITE of another IU entering right behind the holder's commit
+    for (int d = 0; d <= 7; d++) begin
+      a = unit_id(27, 30 + d, 1);
+      b = unit_id(26, 30 + d, 1);
+      void'(lookup(a));
+      void'(lookup(b));
+      wait_ops_idle();
+      void'(write(b, 16'h0010));
+      wait_ops_idle();
+      from = u_flash.request_log.size();
+      if (!u_flash.release_unit(b)) bench_fail("no merge of the slot holder to release");
+      for (int t = 0; t < d; t++) step(1);
+      s1 = queue_op(OP_WRITE, a, 16'h0020, 32'h0, 0, 1);
+      wait_done(s1, 400);
+      wait_requests(from + 1, 400);
+      u_flash.release_all();
+      wait_ops_idle();
+    end
+    settle();
+
+    // P3: a lookup of a line around the cycle its fill is installed
+    u_axi.read_latency_min = 20;
+    u_axi.read_latency_max = 20;
+    for (int d = 0; d <= 10; d++) begin
+      c = unit_id(28, 40 + d, 0);
+      a = unit_id(28, 40 + d, 1);
+      line = 28'(c >> 2);
+      void'(lookup(c));
+      wait_line_fill(line, 0);
+      step(14 + d);
+      void'(queue_op(OP_LOOKUP, a, 16'h0, 32'h0, 0, 1));
+      wait_ops_idle();
+      void'(lookup(a));
+      void'(lookup(c));
+      wait_ops_idle();
+      if (u_axi.line_fills[line] != 1)
+        bench_fail($sformatf("line %h filled %0d times (lookup offset %0d)", line, u_axi.line_fills[line], d));
+    end
+    u_axi.read_latency_min = 2;
+    u_axi.read_latency_max = 12;
+    settle();
+
+    // P5: displacement with the displaced IU's line present and a lookup of it
+    // right behind, after foreign commits stole intake cycles
+    for (int g = 0; g <= 2; g++) begin
+      a = unit_id(29, 50 + g, 2);
+      b = unit_id(30, 50 + g, 2);
+      f1 = unit_id(29, 60 + g, 0);
+      f2 = unit_id(29, 60 + g, 1);
+      void'(lookup(a));
+      void'(lookup(f1));
+      void'(lookup(f2));
+      wait_ops_idle();
+      void'(write(a, 16'h0003));
+      void'(write(f1, 16'h0003));
+      void'(write(f2, 16'h0003));
+      wait_ops_idle();
+      void'(u_flash.release_unit(f1));
+      void'(u_flash.release_unit(f2));
+      void'(u_flash.release_unit(a));
+      wait_sent();
+      step(10);
+      void'(queue_op(OP_UPDATE, b, 16'h0, fresh_address(), 0, 1));
+      void'(queue_op(OP_LOOKUP, a, 16'h0, 32'h0, 0, 1, g));
+      wait_ops_idle();
+    end
+    settle();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Constrained-random traffic with collisions on IUs, lines and merge slots
+
+  task automatic test_random();
+    int tags;
+    int sets[$];
+    start_engine();
+    if (seed % 2 == 1) begin
+      tags = 6;
+      sets = '{3, 200};
+      u_axi.read_latency_min = 1;
+      u_axi.read_latency_max = 40;
+      u_axi.write_latency_min = 1;
+      u_axi.write_latency_max = 60;
+      u_axi.arready_pct = 70;
+      u_axi.awready_pct = 70;
+      u_axi.wready_pct = 70;
+      u_flash.latency_min = 1;
+      u_flash.latency_max = 200;
+      u_flash.req_ready_pct = 80;
+      u_flash.bogus_pct = 4;
+      u_flash.duplicate_pct = 4;
+      u_flash.cpl_gap = 1;
+      rsp_ready_pct = 85;
+      op_gap_pct = 20;
+    end else begin
+      tags = 8;
+      sets = '{0, 1, 77, 255};
+      u_axi.read_latency_min = 1;
+      u_axi.read_latency_max = 100;
+      u_axi.write_latency_min = 1;
+      u_axi.write_latency_max = 150;
+      u_axi.arready_pct = 50;
+      u_axi.awready_pct = 50;
+      u_axi.wready_pct = 60;
+      u_axi.read_error_pct = 3;
+      u_axi.write_error_pct = 3;
+      u_flash.latency_min = 1;
+      u_flash.latency_max = 400;
+      u_flash.req_ready_pct = 50;
+      u_flash.bogus_pct = 3;
+      u_flash.duplicate_pct = 3;
+      rsp_ready_pct = 60;
+      op_gap_pct = 10;
+    end
+    u_axi.read_out_of_order = 1;
+    for (int t = 0; t < tags; t++)
+      foreach (sets[s])
+        for (int w = 0; w < 4; w++) pool.push_back(unit_id(t * 37 + 1, sets[s], w));
+    for (int round = 0; round < 4; round++) begin
+      filler_kind = FILL_RANDOM;
+      if (round == 2) begin
+        step(1000);
+        u_axi.awready_hold = 1;
+        step(400);
+        u_axi.awready_hold = 0;
+        step(1600);
+      end else begin
+        step(3000);
+      end
+      settle();
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+
+  initial begin
+    model = new();
+    u_axi.model = model;
+    u_flash.model = model;
+    op_current = empty_op();
+    op_next = empty_op();
+    foreach (count_hist[i, j]) count_hist[i][j] = 0;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    if ($test$plusargs("verbose")) model.verbose = 1;
+    rng = 32'h2F6E_2B1D ^ (seed * 32'h9E37_79B9);
+    if (rng == 0) rng = 1;
+    u_axi.rng = rng ^ 32'h5555_AAAA;
+    u_flash.rng = rng ^ 32'h0F0F_3C3C;
+    u_axi.quiet_required = 1;
+    u_flash.quiet_required = 1;
+
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(2.1);
+        forever #(reg_half_ns) reg_clk = ~reg_clk;
+      end
+    join_none
+
+    case (test)
+      "workload": test_workload();
+      "line": test_line();
+      "same_bank": test_same_bank();
+      "slot_share": test_slot_share();
+      "displace": test_displace();
+      "awready_hold": test_awready_hold();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "protocol": test_protocol();
+      "murphi": test_murphi();
+      "random": test_random();
+      default: bench_fail($sformatf("unknown test %s", test));
+    endcase
+
+    $display("%0d operations, %0d responses, %0d fills, %0d map writes, %0d merges, %0d commits, %0d cycles",
+             accepted_total, responses_total, u_axi.ar_count, u_axi.w_count, u_flash.requests, u_flash.committed,
+             cycle);
+    if (!bench_failed) $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
