@@ -28,24 +28,24 @@ First review
      - Merges in flight live in the 1,024 merge records. Entries are held only
        in the pipeline and by waiters, and eight are kept for operations that
        do not wait.
-     - ``test=slow_flash`` (merges of at least 1 us, both rates at 100%);
-       occupancy derivation in the plan
+     - ``test=workload`` (merges of at least 1 us in flight, both rates at
+       100%); occupancy derivation in the plan
    * - R2
      - A pin bit per line with merges on two IUs of the line either let the
        line be evicted under the second merge or leaked pins until misses hung.
      - high
      - No pin bits. A commit writes only the merge record, which holds the
        IU's current address and wins over the data macro.
-     - ``test=line_commits`` (all four IUs of a line, commits in reverse
-       order, evictions of the set in between)
+     - ``test=line`` (all four IUs of a line, commits in reverse order,
+       evictions of the set in between)
    * - R3
      - A commit needed a read and a write of its record and entry, two intake
        cycles each, so 8 lookups in 10 cycles where 9 are required.
      - high
      - A commit reads record and bitmap in one intake slot and writes through
        the bank's write buffer with read bypass. No commit writes a data macro.
-     - ``test=workload`` hit phase with a completion every 10 cycles;
-       ``test=commit_bank``; pipeline model
+     - ``test=workload`` hit phase with completions arriving;
+       ``test=same_bank``; pipeline model
    * - R4
      - A write waiting on a merge slot held by another IU was never released,
        because completions compared the full IU only.
@@ -59,14 +59,14 @@ First review
      - high
      - Each miss snapshots the map-write count, and its read waits until the
        write responses reach it.
-     - ``test=write_fill`` (write responses delayed by hundreds of cycles)
+     - ``test=displace`` (fills against delayed map writes)
    * - R6
      - A lookup of the next IU of a line read the tags before a fill installed
        the line, missed again and fetched the line into a second way.
      - high
      - The victim is chosen at install, the fill's tag write is bypassed to
        stage 3, and no fill starts for a line present or being installed.
-     - ``test=same_line_miss`` (no set holds a tag twice)
+     - ``test=line`` (misses to every IU of one line together)
    * - R7
      - A full write-through journal with ``axi_awready`` low stopped commits,
        so lookups returned old addresses past the visibility limit.
@@ -82,8 +82,8 @@ First review
      - high
      - The core finishes started handshakes and absorbs outstanding responses
        before it clears, then clears all 256 rows with every port not ready.
-     - ``test=core_reset``; gate-level runs from all-ones and random starts;
-       four-state run
+     - ``test=core_reset``; gate-level runs from all-ones and random starts
+       and the four-state run are not run yet
    * - R9
      - A core reset alone lost the map base while the register block still
        showed it, and a register reset during a handshake created or lost a
@@ -171,4 +171,5 @@ Second review
      - medium
      - A full bank write buffer takes one intake cycle to drain. The rate falls
        below 100% only for this stream.
-     - ``test=commit_bank`` prints the rate; the shortfall is listed as open
+     - ``test=same_bank`` prints the rate (89.2%); the shortfall is listed as
+       open

@@ -174,6 +174,34 @@ victim way is chosen at install (the first invalid way, else pseudo-LRU), and
 the install's tag write is bypassed to stage 3, so an operation that read the
 old tags cannot fetch the line again.
 
+Size and match table depth
+--------------------------
+
+The first synthesis counted about 330 cells for each match table entry, close
+to the plan's 300, and the timing fixes that followed (log-depth searches, a
+fourth stage, deeper bank buffers) brought the whole block to 52,647 cells at
+a depth of 64. A depth of 55 gives 49,884 cells, the nearest to 50,000
+(runs/synth-1.rst), so ``MATCH_DEPTH`` is 55. The table is still the largest
+unit, followed by the merge banks and the map cache.
+
+The depth must carry the stated rates. An entry is held only inside the
+pipeline and by waiters:
+
+- A hit holds its entry from cycle 1 to the end of cycle 3, so a lookup per
+  cycle keeps three entries busy, and a ``WRITE`` or ``UPDATE`` every two
+  cycles keeps two. The eight entries kept for operations that do not wait
+  cover both, with room for the replays that share stage 1.
+- Merges in flight hold no entry. With merges of 1 us (850 cycles) and a
+  partial write every two cycles, 425 merges are in flight at once, all in the
+  1,024 merge records.
+- Misses wait for fills. Four fills are in flight, so with a DRAM round trip
+  of 100 cycles the engine installs at most one line every 25 cycles, and a
+  lookup stream that misses more often is bound by DRAM, not by the table.
+  The 47 entries that may wait (55 less the 8 kept) hold every operation that
+  joins those four lines and still leave the hit stream untouched.
+- IU and slot conflicts wait one behind another, in arrival order, and are
+  outside the stated rates.
+
 Memories
 --------
 
