@@ -80,9 +80,8 @@ endif
 
 # Continuous integration
 # Each stage runs even when an earlier one failed, unless it needs the output of
-# a failed stage (STAGE:NEEDS), and its time goes to $(CI)/times.tsv. mutants
-# joins CI_CHECKS once the bench passes.
-CI_CHECKS := lock,design,bench
+# a failed stage (STAGE:NEEDS), and its time goes to $(CI)/times.tsv.
+CI_CHECKS := lock,design,bench,mutants
 CI_STAGES := sources synth place:synth early:place layout:place floorplan:place
 
 ci:

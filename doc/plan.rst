@@ -181,7 +181,7 @@ The first synthesis counted about 330 cells for each match table entry, close
 to the plan's 300, and the timing fixes that followed (log-depth searches, a
 fourth stage, deeper bank buffers) brought the whole block to 52,647 cells at
 a depth of 64. A depth of 55 gives 49,884 cells, the nearest to 50,000
-(runs/synth-1.rst), so ``MATCH_DEPTH`` is 55. The table is still the largest
+(runs/synth-1.rst), and 49,490 in the synthesis of run place-3, so ``MATCH_DEPTH`` is 55. The table is still the largest
 unit, followed by the merge banks and the map cache.
 
 The depth must carry the stated rates. An entry is held only inside the

@@ -46,3 +46,14 @@ scan flops). The chains:
 Not run here: global and detailed routing, the clock tree, hold repair,
 IR drop, and the whole sign-off. The region densities are 15 to 45%, the
 highest in the select band south of the map cache.
+
+The scan shift simulation (``make scan-sim``) on this database shifted
+alternating, paired and random bits through every chain and got each back
+after exactly the chain's length:
+
+::
+
+    chain 0: 1603 flops, 1667 bits back in order
+    ...
+    chain 7: 191 flops, 3079 bits back in order
+    scan shift: pass, 8 chains, 3270 cycles

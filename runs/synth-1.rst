@@ -52,4 +52,8 @@ The flat scan netlist of that RTL had 52,647 cells at a depth of 64, 50,444 at
 trees, so a depth of 55 comes nearest to 50,000 cells. ``MATCH_DEPTH`` is 55.
 The occupancy argument for that depth is in doc/plan.rst.
 
+The sizing runs set the depth through a parameter override, at three
+threads. The synthesis of run place-3 (the committed default of 55, eight
+threads) has 49,490 cells; the 394-cell difference was not traced.
+
 SLVT was 26.5 to 27.8% of the cells in these netlists, under the 32% limit.

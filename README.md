@@ -39,7 +39,7 @@ ideal clocks, since the clock tree is not built yet.
 | write slots | at least 100% | 105.4% | met |
 | hit latency | at most 5 cycles | 5 | met |
 | commit visibility | at most 6 cycles | 0 | met |
-| size | about 50,000 cells, 16 macros | 49,884 cells after synthesis at `MATCH_DEPTH` 55; 16 macros | met |
+| size | about 50,000 cells, 16 macros | 49,490 cells after synthesis at `MATCH_DEPTH` 55 (place-3); 16 macros | met |
 
 Open beyond the targets: lookups that all hit one merge bank while its
 commits arrive reach 89.2% of the lookup rate (`test=same_bank`, listed in
