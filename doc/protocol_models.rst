@@ -64,6 +64,13 @@ entry in every cycle whose stage-1 item does not read that macro. Both
 buffers are compared when stage 2 captures the read data, and the write that
 leaves stage 3 in the same cycle is forwarded into that capture.
 
+The RTL has since grown a fourth stage that does the macro writes, and its
+bank buffers have three slots. The model still has three stages and a
+two-entry buffer, so it does not cover the extra cycle between the decision
+and the write. The RTL resolves both buffers and the stage-4 write at the
+stage-2 capture, as the model requires, but the extra cycle is checked only by
+the testbench's runs.
+
 The main run has IU 0 with two operations (one of them a WRITE or UPDATE),
 IU 1 with one, IU 2 with one lookup and two foreign commits. A second run
 (``l2p_pipeline_followup``) gives IU 0 three operations with two writes, so
