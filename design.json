@@ -67,7 +67,8 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=protocol",
-      "+test=random"
+      "+test=random",
+      "+test=murphi"
     ]
   },
   "spec": "doc/interface.rst",
