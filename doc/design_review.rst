@@ -59,7 +59,7 @@ First review
      - high
      - Each miss snapshots the map-write count, and its read waits until the
        write responses reach it.
-     - ``test=displace`` (fills against delayed map writes)
+     - ``test=displace`` (fills against delayed map writes); ``test=murphi``
    * - R6
      - A lookup of the next IU of a line read the tags before a fill installed
        the line, missed again and fetched the line into a second way.
@@ -134,7 +134,7 @@ Second review
      - An operation that would displace a committed record waits while a fill
        of that record's line is outstanding, and displacement invalidates the
        displaced IU's line.
-     - ``test=displace``
+     - ``test=displace``, ``test=murphi`` (counterexample M1)
    * - S2
      - A core reset cleared the journals, so committed addresses that had not
        reached DRAM were lost.
@@ -155,7 +155,7 @@ Second review
      - high
      - A write or update of the holder waits behind an IU that waits for the
        slot.
-     - ``test=slot_share``
+     - ``test=slot_share``, ``test=murphi`` (counterexample M6)
    * - S5
      - The displaced IU's address could not be written into its data line in
        the write's second cycle, because the way was known too late and the
@@ -164,7 +164,7 @@ Second review
      - No data line is written on displacement. The displaced IU's line is
        invalidated through a one-entry tag write buffer, and DRAM already
        holds the committed address.
-     - ``test=displace``
+     - ``test=displace``, ``test=murphi`` (counterexample M2)
    * - S6
      - Lookups that all hit one merge bank, with commits for that bank, leave
        no free bank cycle for the commits' record writes.
