@@ -74,10 +74,12 @@ SIGNOFF PASS counts as signed off. `make model` needs the Debian package
 ## Building and testing
 
 The test command is `make ci` (`.ci/run` calls it from a clean clone). It runs
-`signoff run signoff/l2p.toml --only lock,design,bench`, synthesis, the flow
+`signoff run signoff/l2p.toml --only lock,design,bench,mutants`, synthesis, the flow
 through global placement, the sign-off's early check on the placed database,
 and the floorplan and scan check (which is first seen to fail on
-`tests/cases/floorplan_bad.def`).
+`tests/cases/floorplan_bad.def`). The mutants join the sign-off checks, and
+their survivors stand in `signoff/pending`. On a clean clone at four threads
+it took 29 minutes, most of it in placement.
 
 | target | what it builds |
 |---|---|
