@@ -78,8 +78,8 @@ The test command is `make ci` (`.ci/run` calls it from a clean clone). It runs
 through global placement, the sign-off's early check on the placed database,
 and the floorplan and scan check (which is first seen to fail on
 `tests/cases/floorplan_bad.def`). The mutants join the sign-off checks, and
-their survivors stand in `signoff/pending`. On a clean clone at four threads
-it took 29 minutes, most of it in placement.
+their survivors stand in `signoff/pending`. On a clean clone at six threads
+it took 33 minutes, most of it in the two placement runs.
 
 | target | what it builds |
 |---|---|
