@@ -118,6 +118,7 @@ package l2p_model_pkg;
     longint count[COUNTERS];
     // Map writes of commits and answered UPDATEs since the core was last ready
     longint journal_writes;
+    int open_updates;
     int visible_max;
     bit verbose;
 
@@ -126,6 +127,7 @@ package l2p_model_pkg;
       in_reset = 1;
       map_base = 0;
       visible_max = -1;
+      open_updates = 0;
       verbose = 0;
       journal_writes = 0;
       foreach (count[i]) count[i] = 0;
@@ -252,7 +254,10 @@ package l2p_model_pkg;
       if (in_reset) bench_fail($sformatf("operation with tag %h accepted while the core is in reset", op.word.tag));
       if (open_ops.exists(op.word.tag)) bench_fail($sformatf("bench reused open tag %h", op.word.tag));
       if (op.word.opcode == OP_LOOKUP) count[CNT_LOOKUPS]++;
-      if (op.word.opcode == OP_UPDATE) count[CNT_UPDATES]++;
+      if (op.word.opcode == OP_UPDATE) begin
+        count[CNT_UPDATES]++;
+        open_updates++;
+      end
       op.armed = armed;
       op.chained = 0;
       if (is_valid_op(op.word)) begin
@@ -263,7 +268,7 @@ package l2p_model_pkg;
       open_ops[op.word.tag] = op;
     endfunction
 
-    // Checks one response and returns the operation that it answers. Ops on
+    // Checks one response and returns the operation that it answers. Operations on
     // one IU are judged in acceptance order, and each may see any number of
     // that IU's commits that the visibility window allows; the response's
     // address tells which, because every committed address is unique.
@@ -296,7 +301,7 @@ package l2p_model_pkg;
                              op.word.iu, r.tag, u.open_tags.size() ? u.open_tags[0] : 14'h0));
       void'(u.open_tags.pop_front());
 
-      // Ops that may wait behind others (chained on the IU, or for a merge
+      // Operations that may wait behind others (chained on the IU, or for a merge
       // slot) execute later than their acceptance, so they may see commits
       // accepted after them.
       relaxed = op.chained || op.word.opcode != OP_LOOKUP;
@@ -356,6 +361,7 @@ package l2p_model_pkg;
           end
         end
         OP_UPDATE: begin
+          open_updates--;
           if (r.status == ST_OK) begin
             journal_writes++;
             u.state.current = op.word.address;
@@ -477,6 +483,7 @@ package l2p_model_pkg;
         end
       end
       open_ops.delete();
+      open_updates = 0;
       // A commit whose merge came from an abandoned write has no merge in the
       // model's state, but it still wrote DRAM.
       foreach (units[iu]) begin

@@ -1,6 +1,5 @@
 // DRAM controller model holding the map, with the interface's AXI rules
 module l2p_axi_slave (
-  input  logic         clk,
   input  logic         axi_arvalid,
   output logic         axi_arready,
   input  logic [39:0]  axi_araddr,
@@ -95,9 +94,6 @@ module l2p_axi_slave (
   int ar_count = 0;
   int aw_count = 0;
   int w_count = 0;
-  int b_count = 0;
-  int read_errors = 0;
-  int write_errors = 0;
   int line_fills[bit [27:0]];
   bit aw_half_done = 0;
 
@@ -294,7 +290,6 @@ module l2p_axi_slave (
     if (axi_rvalid && axi_rready) begin
       r_taken = 1;
       if (r_current.resp != 0) begin
-        read_errors++;
         model.count[CNT_AXI_ERRORS]++;
       end
     end
@@ -302,11 +297,9 @@ module l2p_axi_slave (
     if (axi_wvalid && axi_wready) accept_w();
     if (axi_bvalid && axi_bready) begin
       b_taken = 1;
-      b_count++;
       memory[b_current.word] = b_current.value;
       writes_outstanding--;
       if (b_current.resp != 0) begin
-        write_errors++;
         model.count[CNT_AXI_ERRORS]++;
       end
     end

@@ -1,6 +1,5 @@
 // Flash back-end model: merge requests in, completions out after a latency
 module l2p_flash_model (
-  input  logic        clk,
   input  logic        fbe_req_valid,
   output logic        fbe_req_ready,
   input  logic [95:0] fbe_req_data,
@@ -51,8 +50,6 @@ module l2p_flash_model (
   int requests = 0;
   int accepted = 0;
   int committed = 0;
-  int dropped = 0;
-  int made_up_sent = 0;
   bit [95:0] request_log[$];
   bit log_requests = 0;
 
@@ -84,12 +81,6 @@ module l2p_flash_model (
 
   function bit idle();
     return pending.size() == 0 && manual.size() == 0 && !active;
-  endfunction
-
-  function bit holds(bit [29:0] iu);
-    foreach (pending[i]) if (pending[i].iu == iu) return 1;
-    foreach (manual[i]) if (manual[i].iu == iu && !manual[i].made_up) return 1;
-    return active && current.iu == iu && !current.made_up;
   endfunction
 
   // Moves the merge of one IU to the front, to be sent whatever the gate.
@@ -199,8 +190,6 @@ module l2p_flash_model (
         commit_cycles.push_back(cycle);
         recent.push_back(current);
         if (recent.size() > 8) void'(recent.pop_front());
-      end else begin
-        dropped++;
       end
     end
 
@@ -232,13 +221,11 @@ module l2p_flash_model (
         if (bogus_pct > 0 && chance(bogus_pct) && fbe_cpl_ready && make_up(m)) begin
           current = m;
           active = 1;
-          made_up_sent++;
         end else if (duplicate_pct > 0 && recent.size() != 0 && chance(duplicate_pct) && fbe_cpl_ready &&
                      !model.completion_unsafe(recent[recent.size() - 1].iu, recent[recent.size() - 1].seq)) begin
           current = recent[recent.size() - 1];
           current.made_up = 1;
           active = 1;
-          made_up_sent++;
         end else begin
           choice = -1;
           for (int i = 0; i < pending.size(); i++) begin

@@ -13,8 +13,9 @@ module l2p_tb;
   localparam bit [11:0] REG_COUNTERS = 12'h020;
   localparam bit [31:0] ID_VALUE = 32'h4C32_5001;
 
-  localparam bit [39:0] MAP_BASE_A = 40'hA5_4000_0000;
-  localparam bit [39:0] MAP_BASE_B = 40'h3C_8000_0000;
+  // Between them the two bases set every address bit from 39 to 4
+  localparam bit [39:0] MAP_BASE_A = 40'hA5_5A5A_5A50;
+  localparam bit [39:0] MAP_BASE_B = 40'h5A_A5A5_A5A0;
 
   localparam int HIT_LATENCY_LIMIT = 5;
   localparam int REG_BLOCK_LATENCY = 2;
@@ -134,13 +135,14 @@ module l2p_tb;
   longint core_act_cycle = 4;
   longint core_rise_cycle = -1;
   longint ready_bound = 0;
-  longint ready_cycle = -1;
-  int ready_count = 0;
   bit power_on_reset = 1;
   bit core_enable = 0;
   bit enable_changing = 0;
   int aw_base = 0;
   bit [8:0] cpl_reasons = '1;
+  bit [8:0] cpl_traffic = '1;
+  longint queued_before[2] = '{0, 0};
+  bit ready_before = 1;
   longint reg_rise_cycle = -1;
   longint count_hist[128][COUNTERS];
 
@@ -157,7 +159,6 @@ module l2p_tb;
   bit reg_chain = 0;
   bit reg_positioned = 0;
   longint reg_start_cycle = 0;
-  longint reg_ack_cycle = 0;
   int reg_grace = 0;
 
   // Front end
@@ -199,7 +200,6 @@ module l2p_tb;
 
   int hit_latency_max = 0;
   int write_latency_max = 0;
-  int hit_checks = 0;
   bit strict_hits = 0;
 
   //--------------------------------------------------------------------------
@@ -358,10 +358,9 @@ module l2p_tb;
     core_phase = 0;
     power_on_reset = 0;
     ready_bound = 0;
-    ready_cycle = cycle;
-    ready_count++;
     aw_base = u_axi.aw_count;
     cpl_reasons = '1;
+    cpl_traffic = '1;
     u_axi.no_new_reads = 0;
     u_axi.quiet_required = 0;
     u_flash.no_new_requests = 0;
@@ -387,6 +386,8 @@ module l2p_tb;
           serial_rsp[held.serial] = rsp_word_t'(rsp_data);
           rsp_prejudged = 1;
         end
+        $display("core reset acted at cycle %0d: response held %0d, AXI writes waiting for W %0d, fills in flight %0d",
+                 cycle, rsp_prejudged, u_axi.aw_waiting.size(), u_axi.reads_outstanding());
         model.core_reset_act();
         u_axi.no_new_reads = 1;
         u_flash.no_new_requests = 1;
@@ -408,18 +409,32 @@ module l2p_tb;
   // Completions are taken only when they can commit at once, so a completion
   // is never taken with the 131 places of the map write path full, and
   // fbe_cpl_ready may be low only within 8 cycles of an accepted completion,
-  // a merge request at the port or more than 120 queued map writes.
+  // a merge request at the port or more than 120 queued map writes. When
+  // nothing but queued map writes has moved for that long, and no UPDATE is
+  // open, the places are known exactly: ready must be low with all 131 taken
+  // and must not stay low for two cycles with one free. The engine has been
+  // seen to drop ready every other cycle at 130, which that rule lets pass.
   function void check_ports();
     longint queued;
+    bit steady;
     if (scan_out !== 8'h00) bench_fail($sformatf("scan_out is %h while scan_en is 0", scan_out));
     if (core_phase == 0) begin
       queued = model.journal_writes - (u_axi.aw_count - aw_base);
       if (fbe_cpl_valid && fbe_cpl_ready && queued >= 131)
         bench_fail($sformatf("completion accepted while %0d map writes are queued", queued));
       cpl_reasons = {cpl_reasons[7:0], (fbe_cpl_valid && fbe_cpl_ready) || fbe_req_valid || queued > 120};
+      cpl_traffic = {cpl_traffic[7:0], (fbe_cpl_valid && fbe_cpl_ready) || fbe_req_valid};
       if (!fbe_cpl_ready && cpl_reasons == 0)
         bench_fail($sformatf("fbe_cpl_ready low with %0d map writes queued and no completion or merge request for 8 cycles",
                              queued));
+      steady = cpl_traffic == 0 && model.open_updates == 0 && queued == queued_before[0] && queued == queued_before[1];
+      if (steady && fbe_cpl_ready && queued >= 131)
+        bench_fail($sformatf("fbe_cpl_ready high with %0d map writes queued", queued));
+      if (steady && !fbe_cpl_ready && !ready_before && queued <= 130)
+        bench_fail($sformatf("fbe_cpl_ready low for two cycles with %0d map writes queued and nothing else in the way",
+                             queued));
+      queued_before = '{queued, queued_before[0]};
+      ready_before = fbe_cpl_ready;
     end
     if (core_phase == 2 && power_on_reset && rsp_valid) bench_fail("rsp_valid high during power-on reset");
   endfunction
@@ -466,7 +481,6 @@ module l2p_tb;
         serial_rsp[o.serial] = rsp_word_t'(rsp_data);
         latency = int'(rsp_first_cycle - o.accepted);
         if (o.expect_hit && !o.chained && o.word.opcode == OP_LOOKUP) begin
-          hit_checks++;
           if (latency > hit_latency_max) hit_latency_max = latency;
           if (strict_hits && latency > HIT_LATENCY_LIMIT)
             bench_fail($sformatf("hit on IU %h accepted at cycle %0d responded after %0d cycles",
@@ -573,7 +587,6 @@ module l2p_tb;
     end
     latency = edges;
     rdata = reg_rdata;
-    reg_ack_cycle = cycle;
     @(negedge reg_clk);
     if (aborted || !reg_chain) reg_req = 0;
     else reg_positioned = 1;
@@ -636,8 +649,8 @@ module l2p_tb;
   endtask
 
   // Checks a read against the register map. Counters read while traffic runs
-  // lie between the count some cycles prior the request and the count at
-  // the acknowledge; fills and merges may be counted prior their transfer.
+  // lie between the count some cycles before the request and the count at
+  // the acknowledge; fills and merges may be counted before their transfer.
   task automatic reg_check(bit [11:0] address, bit exact_counters = 0);
     bit [31:0] value;
     bit [31:0] expected;
@@ -891,11 +904,10 @@ module l2p_tb;
 
   // Runs a stream from the filler with completions released every ten
   // cycles. The gate opens 8 cycles after the first operation and closes 8
-  // cycles prior the last, so that every commit's intake cycle falls inside
+  // cycles before the last, so that every commit's intake cycle falls inside
   // the measured window.
   task automatic measured_stream(int kind, bit [29:0] units[$], int length, output longint first, output longint last,
                                  output int ops, output int commits);
-    int base_index;
     longint closed;
     accept_cycles.delete();
     accept_opcodes.delete();
@@ -978,7 +990,7 @@ module l2p_tb;
 
     start_engine();
     for (int k = 0; k < 1024; k++) working.push_back(unit_id(5, k >> 2, k & 3));
-    for (int k = 0; k < 512; k++) writes_set.push_back(working[k]);
+    writes_set = working;
     for (int k = 512; k < 1024; k++) probe_fillers.push_back(working[k]);
 
     // One miss per line, three lookups behind it
@@ -1046,7 +1058,6 @@ module l2p_tb;
   // Lines: misses together, reverse-order commits with evictions between
 
   task automatic test_line();
-    bit [29:0] line_units[$];
     int prior;
     int fills;
     bit [27:0] line;
@@ -1116,6 +1127,23 @@ module l2p_tb;
     for (int i = 0; i < 4; i++) void'(lookup(unit_id(7, 90, i)));
     for (int i = 0; i < 4; i++) void'(lookup(unit_id(13, 90, i)));
     settle();
+
+    // A miss never evicts the line that its set used last, in any set
+    for (int t = 0; t < 4; t++)
+      for (int set = 0; set < 256; set++) void'(lookup(unit_id(50 + t, set, 0)));
+    wait_ops_idle();
+    for (int round = 0; round < 4; round++) begin
+      for (int set = 0; set < 256; set++) void'(lookup(unit_id(50 + (set + round) % 4, set, 1)));
+      wait_ops_idle();
+      for (int set = 0; set < 256; set++) void'(lookup(unit_id(54 + round, set, 0)));
+      wait_ops_idle();
+      prior = u_axi.ar_count;
+      for (int set = 0; set < 256; set++) void'(lookup(unit_id(50 + (set + round) % 4, set, 2)));
+      wait_ops_idle();
+      if (u_axi.ar_count != prior)
+        bench_fail($sformatf("%0d sets evicted the line they had used last", u_axi.ar_count - prior));
+    end
+    settle();
   endtask
 
   //--------------------------------------------------------------------------
@@ -1171,7 +1199,8 @@ module l2p_tb;
   //--------------------------------------------------------------------------
   // Two and three IUs on one merge slot
 
-  task automatic test_slot_share();
+  // X holds one slot with a chain of follow-ups while Y and Z wait for it
+  task automatic slot_scenario(int set);
     bit [29:0] x;
     bit [29:0] y;
     bit [29:0] z;
@@ -1182,17 +1211,20 @@ module l2p_tb;
     int l1;
     int l2;
     int u1;
+    int r0;
+    int log0;
     longint last_commit;
     bit [29:0] order[$];
     bit [29:0] seen[$];
-    start_engine();
-    x = unit_id(2, 'h55, 1);
-    y = unit_id(3, 'h55, 1);
-    z = unit_id(4, 'h55, 1);
+    x = unit_id(2, set, 1);
+    y = unit_id(3, set, 1);
+    z = unit_id(4, set, 1);
     u_flash.gate = 0;
     u_flash.latency_min = 0;
     u_flash.latency_max = 0;
     u_flash.log_requests = 1;
+    r0 = u_flash.requests;
+    log0 = u_flash.request_log.size();
     void'(lookup(x));
     void'(lookup(y));
     void'(lookup(z));
@@ -1201,13 +1233,13 @@ module l2p_tb;
     // X takes the slot and a chain of follow-ups
     w1 = write(x, 16'h0001);
     wait_done(w1);
-    wait_requests(1);
+    wait_requests(r0 + 1);
     wait_done(write(x, 16'h0002));
     release_and_wait(x);
-    wait_requests(2);
+    wait_requests(r0 + 2);
     wait_done(write(x, 16'h0004));
     release_and_wait(x);
-    wait_requests(3);
+    wait_requests(r0 + 3);
     wait_done(write(x, 16'h0008));
     u1 = update(x);
     expect_status(u1, ST_BUSY);
@@ -1225,13 +1257,13 @@ module l2p_tb;
     if (serial_done.exists(w5) || serial_done.exists(w6) || serial_done.exists(u7))
       bench_fail("an operation on the shared slot finished before the merge in flight committed");
 
-    // X's merge commits and the follow-up collected prior Y arrived goes out
+    // X's merge commits and the follow-up collected before Y arrived goes out
     release_and_wait(x);
-    wait_requests(4);
+    wait_requests(r0 + 4);
     step(40);
     if (serial_done.exists(w5)) bench_fail("IU Y took the slot before the follow-up already collected for X");
     release_and_wait(x);
-    wait_requests(5);
+    wait_requests(r0 + 5);
     wait_done(w5);
     wait_done(l2);
     step(40);
@@ -1239,7 +1271,7 @@ module l2p_tb;
 
     // Y commits, then X's write runs, then Z's update
     release_and_wait(y);
-    wait_requests(6);
+    wait_requests(r0 + 6);
     wait_done(w6);
     step(40);
     if (serial_done.exists(u7)) bench_fail("an update of IU Z ran while X held the slot");
@@ -1249,15 +1281,28 @@ module l2p_tb;
     if (serial_done[u7] <= last_commit) bench_fail("the update of IU Z finished before X's merge committed");
 
     order = '{x, x, x, x, y, x};
-    foreach (u_flash.request_log[i]) seen.push_back(u_flash.request_log[i][61:32]);
+    for (int i = log0; i < u_flash.request_log.size(); i++) seen.push_back(u_flash.request_log[i][61:32]);
     if (seen.size() != order.size()) bench_fail($sformatf("%0d merge requests on the slot, 6 expected", seen.size()));
     foreach (order[i])
       if (seen[i] != order[i])
         bench_fail($sformatf("merge request %0d on the slot was for IU %h, not %h", i, seen[i], order[i]));
+    u_flash.log_requests = 0;
     settle();
+  endtask
+
+  task automatic test_slot_share();
+    bit [29:0] x;
+    bit [29:0] y;
+    bit [29:0] z;
+    int prior;
+    start_engine();
+    slot_scenario('h55);
+    slot_scenario('hE5);
+    x = unit_id(2, 'h55, 1);
+    y = unit_id(3, 'h55, 1);
+    z = unit_id(4, 'h55, 1);
 
     // The same with both waiters arriving while X collects repeated follow-ups
-    u_flash.log_requests = 0;
     u_flash.gate = 1;
     u_flash.latency_min = 5;
     u_flash.latency_max = 60;
@@ -1275,6 +1320,51 @@ module l2p_tb;
     end
     wait_ops_idle();
     settle();
+
+    // Twelve slots held, and five other IUs waiting on each with a lookup
+    // chained behind every waiter: the match table fills and the intake stalls
+    u_flash.gate = 0;
+    u_flash.latency_min = 0;
+    u_flash.latency_max = 0;
+    prior = u_flash.requests;
+    for (int k = 0; k < 12; k++) void'(write(unit_id(40, 100 + k, 2), 16'h0001 << k));
+    wait_ops_idle();
+    wait_requests(prior + 12);
+    for (int r = 0; r < 5; r++)
+      for (int k = 0; k < 12; k++) begin
+        void'(write(unit_id(41 + r, 100 + k, 2), random_mask()));
+        void'(lookup(unit_id(41 + r, 100 + k, 2)));
+      end
+    step(300);
+    while (!ops_idle()) begin
+      u_flash.release_all();
+      step(25);
+    end
+    settle();
+
+    // Again with the waiters of each slot arriving together and UPDATEs
+    // among them, so that the chains sit at other places in the table
+    u_flash.gate = 0;
+    prior = u_flash.requests;
+    for (int k = 0; k < 10; k++) void'(write(unit_id(46, 120 + k, 1), 16'h0100 << (k % 8)));
+    wait_ops_idle();
+    wait_requests(prior + 10);
+    for (int k = 0; k < 10; k++)
+      for (int r = 0; r < 6; r++) begin
+        if (r % 3 == 2) void'(update(unit_id(47 + r, 120 + k, 1)));
+        else void'(write(unit_id(47 + r, 120 + k, 1), random_mask()));
+        if (r % 2 == 0) void'(lookup(unit_id(47 + r, 120 + k, 1)));
+      end
+    step(300);
+    for (int k = 9; k >= 0; k--) begin
+      void'(u_flash.release_unit(unit_id(46, 120 + k, 1)));
+      step(15);
+    end
+    while (!ops_idle()) begin
+      u_flash.release_all();
+      step(25);
+    end
+    settle();
   endtask
 
   //--------------------------------------------------------------------------
@@ -1286,7 +1376,6 @@ module l2p_tb;
     bit [29:0] b;
     bit [27:0] line;
     int prior;
-    int w;
     start_engine();
     a = unit_id(9, 200, 1);
     a2 = unit_id(9, 200, 2);
@@ -1348,7 +1437,7 @@ module l2p_tb;
     wait_line_fill(line, prior);
     release_and_wait(a);
     step(20);
-    w = write(b, 16'h0400);
+    void'(write(b, 16'h0400));
     wait_ops_idle();
     u_axi.read_latency_min = 2;
     u_axi.read_latency_max = 12;
@@ -1440,7 +1529,6 @@ module l2p_tb;
     bit [29:0] working[$];
     bit [29:0] stale_iu;
     bit [1:0] stale_seq;
-    bit [31:0] value;
     int s;
     start_engine(MAP_BASE_B);
     for (int k = 0; k < 256; k++) working.push_back(unit_id(3, k >> 2, k & 3));
@@ -1460,7 +1548,7 @@ module l2p_tb;
     filler_kind = FILL_RANDOM;
     step(1500);
 
-    // Commits just prior the reset leave map writes queued
+    // Commits just before the reset leave map writes queued
     u_flash.cpl_gap = 0;
     u_flash.latency_min = 0;
     u_flash.latency_max = 0;
@@ -1514,6 +1602,29 @@ module l2p_tb;
     filler_kind = FILL_RANDOM;
     step(800);
     settle();
+
+    // A long reset that catches fills in flight
+    u_axi.read_latency_min = 8;
+    u_axi.read_latency_max = 8;
+    for (int i = 0; i < 8; i++) void'(lookup(unit_id(31, 100 + i, i & 3)));
+    while (u_axi.reads_outstanding() == 0) step(1);
+    core_reset_pulse(700);
+    u_axi.read_latency_min = 2;
+    while (core_phase != 0) step(1);
+    settle();
+
+    // A reset asserted again while the first one clears, and one while the
+    // core waits for its configuration copy
+    core_reset_pulse(10);
+    step(100);
+    core_reset_pulse(10);
+    while (cycle < core_act_cycle + CLEAR_CYCLES + 4) step(1);
+    core_reset_pulse(10);
+    while (core_phase != 0) step(1);
+    arm_merges();
+    filler_kind = FILL_RANDOM;
+    step(400);
+    settle();
   endtask
 
   //--------------------------------------------------------------------------
@@ -1521,11 +1632,9 @@ module l2p_tb;
 
   task automatic test_reg_reset();
     bit [29:0] working[$];
-    bit [31:0] value;
     bit aborted;
     int accepted_before;
     bit enabled_after;
-    longint start;
     power_on();
 
     // A map base write cut by a register reset: the core holds all or none
@@ -1657,12 +1766,9 @@ module l2p_tb;
   task automatic test_protocol();
     bit [29:0] x;
     bit [29:0] y;
-    bit [29:0] line_units[$];
     int s;
-    int w;
     int prior;
     bit [31:0] value;
-    bit [63:0] data;
     bit [1:0] seq;
     power_on();
 
@@ -1758,8 +1864,7 @@ module l2p_tb;
     void'(lookup(x));
     wait_ops_idle();
     release_and_wait(x);
-    data = {seq, x, u_flash.recent[u_flash.recent.size() - 1].address};
-    u_flash.send_made_up(x, seq, data[31:0]);
+    u_flash.send_made_up(x, seq, u_flash.recent[u_flash.recent.size() - 1].address);
     wait_sent();
     wait_requests(2);
     if (u_flash.request_log[1][77:62] != 16'h0030) bench_fail("follow-up merge does not carry the collected mask");
@@ -1792,12 +1897,28 @@ module l2p_tb;
     u_axi.read_out_of_order = 1;
     u_axi.read_latency_min = 5;
     u_axi.read_latency_max = 60;
-    for (int k = 0; k < 12; k++) void'(lookup(unit_id(15, 20 + k, 0)));
-    for (int k = 0; k < 4; k++) void'(update(unit_id(15, 20 + k, 1)));
+    u_axi.write_latency_min = 1;
+    u_axi.write_latency_max = 40;
+    for (int k = 0; k < 32; k++) begin
+      void'(lookup(unit_id(15, 20 + k, 0)));
+      void'(update(unit_id(15, 20 + k, 1)));
+    end
     wait_ops_idle();
     settle();
     u_axi.read_error_pct = 0;
     u_axi.write_error_pct = 0;
+
+    // Operations released from a fill wait for room in a full response queue
+    u_axi.read_latency_min = 80;
+    u_axi.read_latency_max = 80;
+    rsp_hold = 1;
+    for (int k = 0; k < 16; k++) void'(lookup(unit_id(16, 60 + k, k & 3)));
+    for (int k = 0; k < 48; k++) void'(lookup(unit_id(14, 9, k & 3)));
+    step(400);
+    rsp_hold = 0;
+    wait_ops_idle();
+    u_axi.read_latency_min = 2;
+    u_axi.read_latency_max = 12;
 
     // Responses under back-pressure keep their order per IU
     rsp_ready_pct = 25;
@@ -1813,12 +1934,6 @@ module l2p_tb;
 
   //--------------------------------------------------------------------------
   // Counterexamples of the protocol models, one scenario each
-
-  function int last_request_index(bit [9:0] slot, int from);
-    for (int i = u_flash.request_log.size() - 1; i >= from; i--)
-      if (u_flash.request_log[i][41:32] == slot) return i;
-    return -1;
-  endfunction
 
   function bit [29:0] next_request_unit(bit [9:0] slot, int from);
     for (int i = from; i < u_flash.request_log.size(); i++)
@@ -1900,8 +2015,8 @@ module l2p_tb;
     // M6: a slot waiter keeps its claim while released and about to run, so
     // a WRITE of the holder landing in that window waits behind it
     for (int d = 0; d <= 7; d++) begin
-      a = unit_id(23, 14 + d, 3);
-      b = unit_id(22, 14 + d, 3);
+      a = unit_id(23, (60 + 17 * d) & 255, 3);
+      b = unit_id(22, (60 + 17 * d) & 255, 3);
       void'(lookup(a));
       void'(lookup(b));
       wait_ops_idle();
@@ -1927,6 +2042,38 @@ module l2p_tb;
       settle(0);
     end
 
+    // M6 with a third IU: a WRITE of C landing in the same window also waits
+    // behind the waiter
+    for (int d = 0; d <= 7; d++) begin
+      a = unit_id(23, (70 + 29 * d) & 255, 2);
+      b = unit_id(22, (70 + 29 * d) & 255, 2);
+      c = unit_id(24, (70 + 29 * d) & 255, 2);
+      void'(lookup(a));
+      void'(lookup(b));
+      void'(lookup(c));
+      wait_ops_idle();
+      from = u_flash.request_log.size();
+      void'(write(b, 16'h0001));
+      wait_ops_idle();
+      wait_requests(from + 1);
+      s1 = write(a, 16'h0002);
+      step(20);
+      if (!u_flash.release_unit(b)) bench_fail("no merge of the slot holder to release");
+      for (int t = 0; t < d; t++) step(1);
+      s2 = queue_op(OP_WRITE, c, 16'h0004, 32'h0, 0, 1);
+      wait_sent();
+      wait_done(s1);
+      wait_requests(from + 2);
+      if (next_request_unit(b[9:0], from + 1) != a)
+        bench_fail($sformatf("slot %h: a write of %h went ahead of the waiter %h (offset %0d)", b[9:0], c, a, d));
+      u_flash.release_all();
+      wait_done(s2);
+      wait_ops_idle();
+      step(10);
+      u_flash.release_all();
+      settle(0);
+    end
+
     // P1: an UPDATE of another IU right behind a WRITE that starts a merge
     for (int g = 0; g <= 4; g++) begin
       a = unit_id(24, 22 + g, 0);
@@ -1942,6 +2089,7 @@ module l2p_tb;
       release_and_wait(a);
       accepted_at = u_flash.last_accept_cycle;
       wait_done(s2);
+      if (serial_done[s2] <= accepted_at) bench_fail($sformatf("UPDATE of %h finished before %h committed", b, a));
       void'(lookup(a));
       void'(lookup(b));
       wait_ops_idle();
@@ -1971,13 +2119,15 @@ module l2p_tb;
     // P3: a lookup of a line around the cycle its fill is installed
     u_axi.read_latency_min = 20;
     u_axi.read_latency_max = 20;
-    for (int d = 0; d <= 10; d++) begin
-      c = unit_id(28, 40 + d, 0);
-      a = unit_id(28, 40 + d, 1);
+    for (int d = 0; d <= 19; d++) begin
+      c = unit_id(20'hA5A5A ^ d, 140 + d, 0);
+      a = unit_id(20'hA5A5A ^ d, 140 + d, 1);
       line = 28'(c >> 2);
+      for (int w = 0; w < d % 4; w++) void'(lookup(unit_id(20'h5A5A5 ^ w, 140 + d, 2)));
+      wait_ops_idle();
       void'(lookup(c));
       wait_line_fill(line, 0);
-      step(14 + d);
+      step(10 + d);
       void'(queue_op(OP_LOOKUP, a, 16'h0, 32'h0, 0, 1));
       wait_ops_idle();
       void'(lookup(a));
@@ -2043,8 +2193,8 @@ module l2p_tb;
       rsp_ready_pct = 85;
       op_gap_pct = 20;
     end else begin
-      tags = 8;
-      sets = '{0, 1, 77, 255};
+      tags = 3;
+      for (int k = 0; k < 32; k++) sets.push_back(8 * k + 3);
       u_axi.read_latency_min = 1;
       u_axi.read_latency_max = 100;
       u_axi.write_latency_min = 1;
@@ -2066,9 +2216,15 @@ module l2p_tb;
     for (int t = 0; t < tags; t++)
       foreach (sets[s])
         for (int w = 0; w < 4; w++) pool.push_back(unit_id(t * 37 + 1, sets[s], w));
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 5; round++) begin
       filler_kind = FILL_RANDOM;
-      if (round == 2) begin
+      if (round == 1) begin
+        step(1000);
+        rsp_hold = 1;
+        step(300);
+        rsp_hold = 0;
+        step(1700);
+      end else if (round == 2) begin
         step(1000);
         u_axi.awready_hold = 1;
         step(400);
