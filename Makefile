@@ -67,9 +67,47 @@ synth-units:
 -include flow/physical.mk
 PLACED_ODB ?= $(BUILD)/pnr/placed.odb
 
-# Sign-off, as far as the layout goes
-signoff: synth place
-	$(SIGNOFF)
+-include flow/handoff.mk
+-include flow/checks.mk
+-include flow/power.mk
+
+# Sign-off
+# Every result from the sources to the GDS and the hand-off views, then the
+# sign-off command and the project's own checks. Each item runs even when an
+# earlier one failed, unless it needs the output of a failed one, and the
+# summary goes to $(SIGNOFF_DIR)/summary.tsv.
+SIGNOFF_DIR := $(BUILD)/signoff_summary
+SIGNOFF_ITEMS := synth route:synth handoff:route signoff:handoff scan-sim:route scan-sim-bad:route \
+	four-state layout-metrics:route clock-report:route power-ratio:route
+
+signoff:
+	@mkdir -p $(SIGNOFF_DIR); printf 'item\tseconds\tresult\n' > $(SIGNOFF_DIR)/summary.tsv; failed=""; \
+	for entry in $(SIGNOFF_ITEMS); do \
+		item=$${entry%%:*}; needs=$${entry#$$item}; needs=$${needs#:}; \
+		start=$$(date +%s); \
+		if [ -n "$$needs" ] && [[ " $$failed " == *" $$needs "* ]]; then result="blocked by $$needs"; failed="$$failed $$item"; \
+		elif $(MAKE) --no-print-directory signoff-$$item; then result=pass; \
+		else result=FAIL; failed="$$failed $$item"; fi; \
+		printf '%s\t%s\t%s\n' $$item $$(( $$(date +%s) - start )) "$$result" >> $(SIGNOFF_DIR)/summary.tsv; \
+	done; \
+	cat $(SIGNOFF_DIR)/summary.tsv; \
+	[ -z "$$failed" ]
+
+signoff-synth: synth
+signoff-route: route
+signoff-handoff: handoff
+signoff-scan-sim:
+	$(MAKE) --no-print-directory scan-sim SCAN_LAYOUT=$(PNR)/final.odb
+signoff-scan-sim-bad:
+	$(MAKE) --no-print-directory scan-sim-bad SCAN_LAYOUT=$(PNR)/final.odb
+signoff-four-state: four-state
+signoff-layout-metrics: layout-metrics
+signoff-clock-report: clock-report
+signoff-power-ratio: power-ratio
+
+# The whole sign-off run, recorded in runs/signoff.csv
+signoff-signoff:
+	$(SIGNOFF) --record
 
 # Protocol models
 -include model/murphi/model.mk
@@ -81,7 +119,7 @@ endif
 # Continuous integration
 # Each stage runs even when an earlier one failed, unless it needs the output of
 # a failed stage (STAGE:NEEDS), and its time goes to $(CI)/times.tsv.
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 CI_STAGES := sources synth place:synth early:place layout:place floorplan:place
 
 ci:

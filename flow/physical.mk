@@ -1,32 +1,33 @@
 # Floorplan, power grid and placement
 
-PNR := $(BUILD)/pnr
-PNR_NETLIST ?= $(SYNTH)/$(DESIGN).v
-PNR_SDC ?= constraints/$(DESIGN)_func.sdc
-
-# Four threads, always: placement and repair give the same result only at the
-# same thread count.
-PNR_THREADS := 4
-
-# Routing layers. M8 and M9 carry the chip's supply, and the tree runs on M5
-# and above.
-SIGNAL_LAYERS := M2-M7
-CLOCK_LAYERS := M5-M7
+include flow/settings.mk
 
 PNR_ENV := PNR_DIR=$(PNR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) THREADS=$(PNR_THREADS) \
 	SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS)
 PNR_OPENROAD := openroad -no_init -no_splash -threads $(PNR_THREADS)
+
+# Detailed routing repeats exactly at a fixed thread count too, and takes
+# eight.
+ROUTE_THREADS := 8
+ROUTE_OPENROAD := openroad -no_init -no_splash -threads $(ROUTE_THREADS)
 LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 PYTHON_EXE ?= python3
 
 FLOORPLAN_INPUTS := $(PNR_NETLIST) flow/l2p/floorplan.tcl flow/l2p/pdn.tcl flow/l2p/setup.tcl \
 	flow/lib/libraries.tcl flow/lib/floorplan.tcl
 PLACE_INPUTS := $(PNR)/floorplan.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc flow/l2p/place.tcl flow/l2p/setup.tcl \
-	flow/lib/libraries.tcl flow/lib/floorplan.tcl flow/lib/place.tcl flow/lib/scan_chains.tcl flow/physical.mk
+	flow/lib/libraries.tcl flow/lib/floorplan.tcl flow/lib/place.tcl flow/lib/scan_chains.tcl flow/settings.mk
+
+CTS_INPUTS := $(PNR)/place.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc flow/l2p/cts.tcl flow/l2p/cts_repair.tcl flow/l2p/setup.tcl \
+	flow/lib/libraries.tcl flow/lib/floorplan.tcl flow/lib/place.tcl flow/lib/clock_tree.tcl flow/lib/timing.tcl flow/settings.mk
+
+GRT_INPUTS := $(PNR)/cts.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc flow/l2p/grt.tcl flow/l2p/setup.tcl \
+	flow/lib/libraries.tcl flow/lib/floorplan.tcl flow/lib/place.tcl flow/lib/timing.tcl flow/settings.mk
+ROUTE_INPUTS := $(PNR)/grt.sha flow/l2p/route.tcl flow/l2p/setup.tcl flow/lib/libraries.tcl flow/lib/place.tcl flow/settings.mk
 
 CLEAN_DIRS += $(PNR)
 
-.PHONY: floorplan place-global place picture check-floorplan check-floorplan-bad
+.PHONY: floorplan place-global place cts grt route picture check-floorplan check-floorplan-bad
 
 floorplan: $(PNR_NETLIST)
 	$(call stage,$(PNR)/floorplan.sha,$(FLOORPLAN_INPUTS), \
@@ -44,8 +45,44 @@ place: floorplan
 		$(PNR_ENV) $(PNR_OPENROAD) -log $(PNR)/place.log -exit flow/l2p/place.tcl > /dev/null && \
 		cat $(PNR)/reports/density.txt && grep -A1 -E '^(worst slack|tns)' $(PNR)/reports/timing.txt)
 
-picture: place
-	$(PYTHON_EXE) scripts/layout_picture.py $(PNR)/placed.def $(PNR)/l2p.png --lef-dir $(LEF_DIR)
+# Clock tree with setup and hold repair
+cts: place
+	$(call stage,$(PNR)/cts.sha,$(CTS_INPUTS), \
+		$(PNR_ENV) $(PNR_OPENROAD) -log $(PNR)/cts.log -exit flow/l2p/cts.tcl > /dev/null && \
+		$(PNR_ENV) $(PNR_OPENROAD) -log $(PNR)/cts_repair.log -exit flow/l2p/cts_repair.tcl > /dev/null && \
+		head -4 $(PNR)/reports/cts.txt)
+
+# Global routing with repair on its parasitics
+grt: cts
+	$(call stage,$(PNR)/grt.sha,$(GRT_INPUTS), \
+		$(PNR_ENV) $(PNR_OPENROAD) -log $(PNR)/grt.log -exit flow/l2p/grt.tcl > /dev/null && \
+		head -4 $(PNR)/reports/grt.txt)
+
+# Detailed routing and fill
+route: grt
+	$(call stage,$(PNR)/route.sha,$(ROUTE_INPUTS), \
+		$(PNR_ENV) THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) -log $(PNR)/route.log -exit flow/l2p/route.tcl > /dev/null && \
+		tail -3 $(PNR)/reports/route_area.txt)
+
+# Feed points for the drop analysis, from the floorplan into the sign-off
+# configuration. check-power-sources fails when the committed copy is stale.
+POWER_SOURCES := signoff/$(DESIGN)_power.toml
+define power_sources_text
+	{ echo "# Feed points of the supply nets where the chip's M8 straps cross the block's M7 straps, written by flow/l2p/pdn.tcl from the floorplan and copied here by make power-sources"; \
+	echo "[power]"; cat $(PNR)/power_sources.toml; }
+endef
+
+.PHONY: power-sources check-power-sources
+power-sources: floorplan
+	$(power_sources_text) > $(POWER_SOURCES)
+
+check-power-sources: floorplan
+	@$(power_sources_text) | diff -q - $(POWER_SOURCES) > /dev/null || \
+		{ echo "check-power-sources: $(POWER_SOURCES) differs from the floorplan's feed points; run make power-sources" >&2; exit 1; }
+	@echo "check-power-sources: $(POWER_SOURCES) matches the floorplan"
+
+picture: route
+	$(PYTHON_EXE) scripts/layout_picture.py $(PNR)/final.def $(PNR)/l2p.png --lef-dir $(LEF_DIR)
 
 # Floorplan and scan targets on the placed database, after the check has been
 # seen to fail on the bad case

@@ -1,4 +1,4 @@
-include = "signoff/l2p.limits.toml"
+include = ["signoff/l2p.limits.toml", "signoff/l2p_power.toml"]
 name = "l2p"
 design = "design.json"
 
@@ -20,6 +20,12 @@ sdc = ["constraints/l2p_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/l2p_shift.sdc"]
+
+# Power on the workload's load window, at the feed points of signoff/l2p_power.toml
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
 
 # Macros
 

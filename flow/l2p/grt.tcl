@@ -1,0 +1,49 @@
+# Global routing, with setup and hold repair on its parasitics
+source flow/l2p/setup.tcl
+source flow/lib/libraries.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/place.tcl
+source flow/lib/timing.tcl
+
+set out $::env(PNR_DIR)
+set reports $out/reports
+file mkdir $reports
+set_thread_count $::env(THREADS)
+
+read_db $out/cts.odb
+read_libraries {SS FF}
+set ::clock_tree_built 1
+read_flow_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_flow_dont_use
+
+# Routing resources
+# M1 carries only the cells' own pins, and M8 and M9 belong to the chip. The
+# platform's 25% reserve on each layer is kept.
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_flow_timing $reports/grt_before_repair.txt 0
+
+# Repair
+set_placement_padding -global -left 1 -right 1
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 4
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+set_flow_dont_use
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+check_placement -verbose
+connect_supplies
+write_db $out/grt.odb
+write_guides $out/route.guide
+
+# Reports
+estimate_parasitics -global_routing
+report_flow_timing $reports/grt.txt
+report_design_area > $reports/grt_area.txt
