@@ -478,8 +478,11 @@ A core reset alone (``rst_n`` low, ``reg_rst_n`` high) proceeds in order:
 6. Once ``rst_n`` is high, the core asks the register block for a copy of
    ``CTRL`` and the map base, and becomes ready when the copy arrives.
 
-Steps 1 to 4 end within 600 cycles when the DRAM controller accepts each
-transfer and answers each request within 8 cycles. The core leaves reset no
+Steps 1 to 4 end within 600 cycles when the DRAM controller takes every AW
+and W transfer in the cycle it is presented and answers each request within 8
+cycles. Map writes leave one at a time, so every cycle in which the controller
+holds ``axi_awready`` or ``axi_wready`` low against a queued map write adds a
+cycle to that bound. The core leaves reset no
 earlier than the later of the end of step 5 and the end of ``rst_n``. It then
 accepts an operation and a completion in its first ready cycle.
 

@@ -266,6 +266,29 @@ allocate, capture registers, queues, line buffers, journal staging). Macros
 have ``ce_in`` low when not accessed. In idle only the flops that watch for
 work keep toggling: port capture valids and the synchronizers.
 
+Clock tree
+----------
+
+One tree serves the flops, the 106 clock gates and the 18 clock pins of the
+16 macros (the register files have a read and a write clock). The tree
+builder would put the macros on a separate macro tree, balanced only
+coarsely against the registers, so flow/l2p/cts.tcl takes the macro clock
+pins off ``clk`` while the tree is built. Each macro pin is then hung on the
+nearest net of the finished tree that arrives before the flops' mean, with a
+chain of BUFx4 beside the pin that brings it to that mean within about one
+stage. The flops' mean is the target because a fakeram's setup and
+clock-to-output are taken from its own Liberty, which already holds its
+internal clock delay, so equal arrival at the pin is what the paths into and
+out of the macro expect.
+
+The tree uses BUFx4 to BUFx12 in LVT, with clusters of up to 30 sinks within
+60 um, and its wire is estimated on M5 (19 ohm/um), where it is routed. The
+clock gates are sinks of the upper tree and each drives its own subtree, so
+the builder pads the ungated registers with delay buffers to the depth of the
+gated branches. That depth sets the insertion delay, and it puts each clock
+gate's clock pin about 250 ps ahead of the flops that launch its enable,
+which is the tightest setup path in the block (runs/cts-1.rst).
+
 Verification
 ------------
 

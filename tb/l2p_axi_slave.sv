@@ -47,6 +47,8 @@ module l2p_axi_slave (
   int awready_pct = 100;
   int wready_pct = 100;
   bit awready_hold = 0;
+  // Cycles from showing an AW or W to taking it, for the slowest controller allowed
+  int accept_delay = 0;
   int w_delay_after_aw = 0;
   bit read_out_of_order = 0;
   int read_error_pct = 0;
@@ -104,6 +106,8 @@ module l2p_axi_slave (
   bit [56:0] aw_prev = 0;
   bit w_hold = 0;
   bit [144:0] w_prev = 0;
+  int aw_age = 0;
+  int w_age = 0;
 
   initial begin
     axi_arready = 0;
@@ -305,6 +309,8 @@ module l2p_axi_slave (
     end
     aw_half_done = aw_waiting.size() != 0;
 
+    if (axi_awvalid && axi_awready) aw_age = 0;
+    if (axi_wvalid && axi_wready) w_age = 0;
     ar_hold = axi_arvalid && !axi_arready;
     ar_prev = {axi_araddr, axi_arid, axi_arlen, axi_arsize, axi_arburst};
     aw_hold = axi_awvalid && !axi_awready;
@@ -359,10 +365,13 @@ module l2p_axi_slave (
     axi_bresp = b_active ? b_current.resp : 2'b00;
 
     axi_arready = chance(arready_pct);
-    axi_awready = !awready_hold && chance(awready_pct);
+    // Ages count the cycles each transfer has been shown
+    aw_age = axi_awvalid ? aw_age + 1 : 0;
+    w_age = axi_wvalid ? w_age + 1 : 0;
+    axi_awready = !awready_hold && chance(awready_pct) && aw_age >= accept_delay;
     // With a delay set, each beat waits that long after its own AW
     axi_wready = (w_delay_after_aw == 0 || (aw_waiting.size() != 0 && cycle >= aw_waiting[0].accepted + w_delay_after_aw))
-                 && chance(wready_pct);
+                 && chance(wready_pct) && w_age >= accept_delay;
   endfunction
 
 endmodule

@@ -22,6 +22,8 @@ module l2p_tb;
   localparam int REG_CORE_LATENCY = 16;
   localparam int CLEAR_CYCLES = 256;
   localparam int DRAIN_CYCLES = 600;
+  // MATCH_DEPTH less the eight entries kept for operations that do not wait
+  localparam int TABLE_WAIT_LIMIT = 47;
 
   localparam int FILL_NONE = 0;
   localparam int FILL_LOOKUP = 1;
@@ -400,6 +402,8 @@ module l2p_tb;
       if (rst_n && core_rise_cycle < 0) core_rise_cycle = cycle;
       if (!rst_n) core_rise_cycle = -1;
       if (op_ready || fbe_cpl_ready) core_ready_now();
+      else if (ready_bound != 0 && cycle > ready_bound)
+        bench_fail($sformatf("the core was still not ready at cycle %0d, the bound for its reset", ready_bound));
     end
   endfunction
 
@@ -1153,10 +1157,12 @@ module l2p_tb;
     bit [29:0] bank_units[$];
     bit [29:0] avoid[$];
     bit [29:0] streams[$];
+    bit [29:0] readers[$];
     longint first;
     longint last;
     int ops;
     int commits;
+    int prior;
     real rate;
     start_engine();
     for (int k = 0; k < 256; k++) bank_units.push_back(unit_id(6, k, 0));
@@ -1193,6 +1199,31 @@ module l2p_tb;
     filler_kind = FILL_NONE;
     wait_ops_idle();
     settle();
+
+    // Every bank again, with IUs that set every tag bit, so that a record read
+    // back from any place of a bank buffer carries ones in its tag
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_units.delete();
+      readers.delete();
+      for (int k = 0; k < 128; k++) bank_units.push_back(unit_id(20'hFFFFF, 2 * k + bank % 2, bank));
+      for (int k = 64; k < 128; k++) readers.push_back(bank_units[k]);
+      foreach (bank_units[i]) void'(lookup(bank_units[i]));
+      wait_ops_idle();
+      u_flash.gate = 0;
+      u_flash.latency_min = 20;
+      u_flash.latency_max = 60;
+      prior = u_flash.requests;
+      for (int k = 0; k < 64; k++) void'(write(bank_units[k], random_mask()));
+      wait_ops_idle();
+      wait_requests(prior + 64);
+      measured_stream(FILL_LOOKUP, bank_units, 400, first, last, ops, commits);
+      set_filler(FILL_LOOKUP, readers, 1);
+      u_flash.cpl_gap = 0;
+      probe_series(16, avoid, 3);
+      filler_kind = FILL_NONE;
+      wait_ops_idle();
+      settle();
+    end
     print_figure_real("same_bank_lookup_rate_pct", rate);
   endtask
 
@@ -1290,6 +1321,161 @@ module l2p_tb;
     settle();
   endtask
 
+  // A waiter for a held slot, with the holder's next WRITE chained behind it,
+  // placed at every depth of the match table. Lookups of a line whose fill is
+  // held in DRAM take the entries below them and wait there.
+  task automatic slot_chain_sweep(int deepest);
+    bit [29:0] holder;
+    bit [29:0] waiter;
+    bit [29:0] neighbour;
+    bit [29:0] filler;
+    int prior;
+    int from;
+    int waiter_write;
+    int holder_write;
+    holder = unit_id(60, 77, 2);
+    waiter = unit_id(61, 77, 2);
+    neighbour = unit_id(62, 78, 1);
+    u_flash.gate = 0;
+    u_flash.latency_min = 0;
+    u_flash.latency_max = 0;
+    u_flash.log_requests = 1;
+    void'(lookup(holder));
+    void'(lookup(waiter));
+    void'(lookup(neighbour));
+    wait_ops_idle();
+
+    for (int depth = 0; depth <= deepest; depth++) begin
+      prior = u_flash.requests;
+      from = u_flash.request_log.size();
+      void'(write(holder, 16'h0001 << (depth % 16)));
+      wait_ops_idle();
+      wait_requests(prior + 1);
+
+      // Entries below the waiter, then the waiter, the holder's WRITE and
+      // lookups that free entries while the two wait
+      filler = unit_id(100 + depth, 140 + depth, 3);
+      u_axi.read_latency_min = 300;
+      u_axi.read_latency_max = 300;
+      for (int i = 0; i < depth; i++) void'(lookup(filler));
+      waiter_write = write(waiter, 16'h0100);
+      holder_write = write(holder, 16'h8000 >> (depth % 8));
+      for (int i = 0; i < 4; i++) void'(lookup(neighbour));
+      wait_accepted(holder_write);
+      step(60);
+      u_axi.read_latency_min = 2;
+      u_axi.read_latency_max = 12;
+      if (serial_done.exists(waiter_write))
+        bench_fail($sformatf("a WRITE of %h ran while %h held its merge slot (depth %0d)", waiter, holder, depth));
+      if (serial_done.exists(holder_write))
+        bench_fail($sformatf("a WRITE of the slot holder %h went ahead of the waiter %h (depth %0d)", holder, waiter, depth));
+
+      // The waiter takes the slot, and the holder's WRITE waits for the waiter's commit
+      release_and_wait(holder);
+      wait_done(waiter_write);
+      wait_requests(prior + 2);
+      step(30);
+      if (serial_done.exists(holder_write))
+        bench_fail($sformatf("a WRITE of %h ran while the waiter %h held the slot (depth %0d)", holder, waiter, depth));
+      if (u_flash.request_log[from + 1][61:32] != waiter)
+        bench_fail($sformatf("the merge after the holder's commit was for IU %h, not the waiter %h (depth %0d)",
+                             u_flash.request_log[from + 1][61:32], waiter, depth));
+      release_and_wait(waiter);
+      wait_done(holder_write);
+      wait_requests(prior + 3);
+      if (u_flash.request_log[from + 2][61:32] != holder)
+        bench_fail($sformatf("the third merge on the slot was for IU %h, not %h (depth %0d)",
+                             u_flash.request_log[from + 2][61:32], holder, depth));
+      release_and_wait(holder);
+      wait_ops_idle();
+    end
+    u_flash.log_requests = 0;
+    settle();
+  endtask
+
+  // An operation may take an entry past the wait limit while a commit of the
+  // IU of a lookup behind it is held for that lookup. Completions that match no
+  // merge let the bench stack waiters on the table's top entries that way.
+  task automatic push_past_limit(bit [29:0] first, bit [29:0] second, int count);
+    int serials[$];
+    int prior;
+    bit [1:0] seq;
+    if (count > 1) serials.push_back(queue_op(first == second ? OP_LOOKUP : OP_WRITE, first, 16'h0040));
+    serials.push_back(lookup(second));
+    foreach (serials[i]) wait_accepted(serials[i]);
+    step(10);
+    seq = 2'(model.last_slot_seq(second[9:0]) + 2'd2);
+    prior = u_flash.accepted;
+    u_flash.send_made_up(second, seq, fresh_address());
+    while (u_flash.accepted == prior) step(1);
+    step(12);
+  endtask
+
+  task automatic table_top_chain();
+    bit [29:0] holder;
+    bit [29:0] waiter;
+    bit [29:0] filler;
+    int prior;
+    int from;
+    int waiter_write;
+    int holder_write;
+    holder = unit_id(63, 79, 1);
+    waiter = unit_id(64, 79, 1);
+    filler = unit_id(65, 90, 0);
+    u_flash.gate = 0;
+    u_flash.latency_min = 0;
+    u_flash.latency_max = 0;
+    u_flash.log_requests = 1;
+    void'(lookup(holder));
+    wait_ops_idle();
+    void'(lookup(waiter));
+    wait_ops_idle();
+    prior = u_flash.requests;
+    from = u_flash.request_log.size();
+    void'(write(holder, 16'h0011));
+    wait_ops_idle();
+    wait_requests(prior + 1);
+
+    // Waiters up to the limit, with the slot waiter among them
+    u_axi.read_latency_min = 3000;
+    u_axi.read_latency_max = 3000;
+    for (int i = 0; i < TABLE_WAIT_LIMIT - 8; i++) void'(lookup(filler));
+    waiter_write = write(waiter, 16'h0022);
+    for (int i = 0; i < 7; i++) void'(lookup(filler));
+    wait_accepted(serial_next - 1);
+    step(20);
+    u_axi.read_latency_min = 2;
+    u_axi.read_latency_max = 12;
+
+    // Past the limit, then the holder's WRITE
+    push_past_limit(filler, filler, 2);
+    push_past_limit(filler, filler, 2);
+    push_past_limit(filler, filler, 1);
+    holder_write = serial_next;
+    push_past_limit(holder, filler, 2);
+    step(40);
+    if (serial_done.exists(waiter_write))
+      bench_fail($sformatf("a WRITE of %h ran while %h held its merge slot", waiter, holder));
+    if (serial_done.exists(holder_write))
+      bench_fail($sformatf("a WRITE of the slot holder %h went ahead of the waiter %h above the wait limit", holder, waiter));
+
+    release_and_wait(holder);
+    wait_done(waiter_write, 6000);
+    wait_requests(prior + 2);
+    step(30);
+    if (serial_done.exists(holder_write))
+      bench_fail($sformatf("a WRITE of %h ran while the waiter %h held the slot", holder, waiter));
+    if (u_flash.request_log[from + 1][61:32] != waiter)
+      bench_fail($sformatf("the merge after the holder's commit was for IU %h, not the waiter %h",
+                           u_flash.request_log[from + 1][61:32], waiter));
+    release_and_wait(waiter);
+    wait_done(holder_write);
+    release_and_wait(holder);
+    wait_ops_idle();
+    u_flash.log_requests = 0;
+    settle();
+  endtask
+
   task automatic test_slot_share();
     bit [29:0] x;
     bit [29:0] y;
@@ -1365,6 +1551,10 @@ module l2p_tb;
       step(25);
     end
     settle();
+
+    // Waiter and chained WRITE at every depth of the table
+    slot_chain_sweep(TABLE_WAIT_LIMIT - 2);
+    table_top_chain();
   endtask
 
   //--------------------------------------------------------------------------
@@ -1624,6 +1814,46 @@ module l2p_tb;
     arm_merges();
     filler_kind = FILL_RANDOM;
     step(400);
+    settle();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Core reset with a full write-through journal and a DRAM controller that
+  // takes the longest time allowed for every transfer. The reset must still
+  // finish its drain within 600 cycles.
+
+  task automatic test_drain_bound();
+    bit [29:0] working[$];
+    longint queued;
+    int answered;
+    int still;
+    start_engine();
+    for (int k = 0; k < 160; k++) working.push_back(unit_id(11, k >> 2, k & 3));
+    foreach (working[i]) void'(lookup(working[i]));
+    wait_ops_idle();
+
+    u_axi.awready_hold = 1;
+    foreach (working[i]) void'(update(working[i]));
+    still = 0;
+    while (still < 50) begin
+      answered = responses_total;
+      step(1);
+      still = responses_total == answered ? still + 1 : 0;
+    end
+    queued = model.journal_writes - (u_axi.aw_count - aw_base);
+    $display("map writes queued before the core reset: %0d", queued);
+
+    u_axi.accept_delay = 8;
+    u_axi.read_latency_min = 8;
+    u_axi.read_latency_max = 8;
+    u_axi.write_latency_min = 8;
+    u_axi.write_latency_max = 8;
+    u_axi.awready_hold = 0;
+    core_reset_pulse(12);
+    op_queue.delete();
+    have_next = 0;
+    while (core_phase != 0) step(1);
+    u_axi.accept_delay = 0;
     settle();
   endtask
 
@@ -2276,6 +2506,7 @@ module l2p_tb;
       "displace": test_displace();
       "awready_hold": test_awready_hold();
       "core_reset": test_core_reset();
+      "drain_bound": test_drain_bound();
       "reg_reset": test_reg_reset();
       "protocol": test_protocol();
       "murphi": test_murphi();
