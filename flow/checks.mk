@@ -1,0 +1,110 @@
+# Checks of our own: four-state simulation, layout figures and clock report
+# Each good target runs only after its bad case has been seen to fail.
+
+CHECKS := $(BUILD)/checks
+CHECKS_OPENROAD := openroad -no_init -no_splash -threads 2
+LAYOUT ?= $(BUILD)/pnr/final.odb
+SPEF ?=
+CLEAN_DIRS += $(CHECKS)
+
+.PHONY: checks four-state four-state-bad layout-metrics layout-metrics-bad clock-report clock-report-bad
+
+checks: four-state layout-metrics clock-report
+
+# $(call verdict,NAME,LOG,STATUS): prints the result lines of a check, and
+# fails unless it exited cleanly and said PASS
+define verdict
+	grep -E ' limit |not judged|^  |^$(1): |^Error|^\[ERROR|FATAL' $(2); \
+	[ $(3) -eq 0 ] && grep -q '^$(1): PASS$$' $(2)
+endef
+
+# Four-state simulation
+# Icarus runs the RTL from an unknown start with the kit's SRAM models as they
+# lie, filtered into the build folder: their specify blocks are dropped, which
+# Icarus cannot read, and their writes store the data. As shipped they OR the
+# data into the word, so the clear pass would leave an unknown row unknown.
+FOUR_STATE := $(CHECKS)/four_state
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
+FOUR_STATE_RAMS := fakeram_256x128 fakeram_256x64 fakeram7_256x34
+
+# $(call four_state,RTL_FILES,FOLDER), one shell command
+define four_state
+( command -v iverilog > /dev/null || { echo "four-state: iverilog is not installed (apt package iverilog)" >&2; exit 1; }; \
+	mkdir -p $(2) && \
+	for ram in $(FOUR_STATE_RAMS); do \
+		sed -e '/^ *specify/,/^ *endspecify/d' -e 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' \
+			$(KIT_VERILOG)/$$ram.v > $(2)/$$ram.v && \
+		grep -q 'mem\[addr_in\] <= wd_in;' $(2)/$$ram.v && ! grep -q specify $(2)/$$ram.v || \
+			{ echo "four-state: $(KIT_VERILOG)/$$ram.v is not as expected" >&2; exit 1; }; \
+	done; \
+	iverilog -g2012 -s four_state -o $(2)/four_state.vvp $(1) model/fakeregfile_128x64.v \
+		$(foreach ram,$(FOUR_STATE_RAMS),$(2)/$(ram).v) scripts/four_state.sv > $(2)/compile.log 2>&1 || \
+		{ head -20 $(2)/compile.log; exit 1; }; \
+	vvp -n $(2)/four_state.vvp > $(2)/sim.log 2>&1; status=$$?; \
+	$(call verdict,four-state,$(2)/sim.log,$$status) )
+endef
+
+four-state: four-state-bad
+	@$(call four_state,$(RTL),$(FOUR_STATE)/good)
+
+# The same run on a copy of the RTL in which the register block's access
+# state has lost its reset. It must fail, and name reg_ack.
+four-state-bad:
+	@mkdir -p $(FOUR_STATE)/bad/rtl
+	@cp $(RTL) $(FOUR_STATE)/bad/rtl/
+	@sed -e '/if (reset) begin/,/end else begin/{/access_state <= ACCESS_IDLE;/d}' rtl/l2p_regs.v > $(FOUR_STATE)/bad/rtl/l2p_regs.v
+	@! cmp -s rtl/l2p_regs.v $(FOUR_STATE)/bad/rtl/l2p_regs.v || \
+		{ echo "four-state-bad: no reset of access_state found to remove" >&2; exit 1; }
+	@if $(call four_state,$(addprefix $(FOUR_STATE)/bad/,$(RTL)),$(FOUR_STATE)/bad) > $(FOUR_STATE)/bad/run.log 2>&1; then \
+		echo "four-state-bad: the simulation passed an RTL with a reset removed" >&2; exit 1; \
+	fi
+	@grep -q '^reg_ack unknown cycles .*FAIL' $(FOUR_STATE)/bad/sim.log || \
+		{ echo "four-state-bad: reg_ack not reported" >&2; exit 1; }
+	@grep 'FAIL' $(FOUR_STATE)/bad/sim.log
+	@echo "four-state-bad: failed as expected"
+
+# Utilization, SLVT share and hold-buffer share
+layout-metrics: layout-metrics-bad
+	@mkdir -p $(CHECKS)
+	@LAYOUT=$(LAYOUT) $(CHECKS_OPENROAD) -exit scripts/layout_metrics.tcl > $(CHECKS)/layout_metrics.log 2>&1; status=$$?; \
+		$(call verdict,layout-metrics,$(CHECKS)/layout_metrics.log,$$status)
+
+# The same check on one crafted row that misses all three figures. It must
+# fail, and name each of them.
+layout-metrics-bad:
+	@mkdir -p $(CHECKS)
+	@if LAYOUT=tests/cases/layout_metrics_bad.def $(CHECKS_OPENROAD) -exit scripts/layout_metrics.tcl \
+		> $(CHECKS)/layout_metrics_bad.log 2>&1; then \
+		echo "layout-metrics-bad: the check passed a bad layout" >&2; exit 1; \
+	fi
+	@for item in 'utilization with macros' 'SLVT share' 'hold buffer share'; do \
+		grep -q "^$$item.*FAIL" $(CHECKS)/layout_metrics_bad.log || \
+			{ echo "layout-metrics-bad: no failing '$$item' in the report" >&2; exit 1; }; \
+	done
+	@grep 'FAIL' $(CHECKS)/layout_metrics_bad.log
+	@echo "layout-metrics-bad: failed as expected"
+
+# Clock arrival by sink type, skew and insertion delay at SS and FF
+# SPEF="SS slow.spef FF fast.spef" reads extracted parasitics instead of the
+# placement estimate.
+CLOCK_BAD_LAYOUT ?= $(BUILD)/pnr/placed.odb
+
+clock-report: clock-report-bad
+	@mkdir -p $(CHECKS)
+	@LAYOUT=$(LAYOUT) SPEF="$(SPEF)" REPORT=$(CHECKS)/clock_report.txt $(CHECKS_OPENROAD) -exit scripts/clock_report.tcl \
+		> $(CHECKS)/clock_report.log 2>&1; status=$$?; \
+		echo "  table in $(CHECKS)/clock_report.txt"; \
+		$(call verdict,clock-report,$(CHECKS)/clock_report.log,$$status)
+
+# The same report with one SRAM clock pin made late. It must fail on skew,
+# and name that pin.
+clock-report-bad:
+	@mkdir -p $(CHECKS)
+	@if LAYOUT=$(CLOCK_BAD_LAYOUT) CLOCK_CASE=tests/cases/clock_skew.tcl REPORT=$(CHECKS)/clock_report_bad.txt \
+		$(CHECKS_OPENROAD) -exit scripts/clock_report.tcl > $(CHECKS)/clock_report_bad.log 2>&1; then \
+		echo "clock-report-bad: the report passed a skewed clock" >&2; exit 1; \
+	fi
+	@grep -q '^clk skew .*FAIL.*latest u_merge.u_record2.u_macro/clk' $(CHECKS)/clock_report_bad.log || \
+		{ echo "clock-report-bad: u_merge.u_record2.u_macro/clk not named" >&2; exit 1; }
+	@grep 'FAIL' $(CHECKS)/clock_report_bad.log
+	@echo "clock-report-bad: failed as expected"
