@@ -20,11 +20,13 @@ set_flow_dont_use
 
 # Routing resources
 # M1 carries only the cells' own pins, and M8 and M9 belong to the chip. The
-# platform's 25% reserve on each layer is kept.
+# platform's 25% reserve on each layer is kept. Without -resistance_aware the
+# router left long nets of the select channel on M2 and M3, and the worst
+# setup path read -1205 ps against -69 ps with it (runs/grt-1.rst).
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
+global_route -congestion_iterations 100 -resistance_aware -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_flow_timing $reports/grt_before_repair.txt 0
 
@@ -37,7 +39,7 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 set_flow_dont_use
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $reports/congestion_repair.rpt
 check_placement -verbose
 connect_supplies
 write_db $out/grt.odb
