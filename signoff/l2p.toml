@@ -50,6 +50,28 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops before the floorplan and are stitched into eight chains by location after placement"
 
+# Constant outputs and unread inputs
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_arid[2]", "axi_arid[3]"]
+reason = "every fill reads one aligned 16-byte beat as an incrementing burst of length 0, with IDs 0 to 3 only"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_awid", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wlast"]
+reason = "every map write is one aligned 4-byte beat with write ID 0"
+
+[[allow]]
+what = "constant_output"
+names = ["fbe_req_data[80]", "fbe_req_data[81]", "fbe_req_data[82]", "fbe_req_data[83]", "fbe_req_data[84]", "fbe_req_data[85]", "fbe_req_data[86]", "fbe_req_data[87]", "fbe_req_data[88]", "fbe_req_data[89]", "fbe_req_data[90]", "fbe_req_data[91]", "fbe_req_data[92]", "fbe_req_data[93]", "fbe_req_data[94]", "fbe_req_data[95]"]
+reason = "bits 95 to 80 of a merge request are reserved and driven as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid", "axi_rid[2]", "axi_rid[3]", "axi_rlast"]
+reason = "map writes use ID 0 only, fills use IDs 0 to 3, and every read is a single beat, so these fields carry nothing the engine needs"
+
 # Crossings
 
 [[crossing]]
