@@ -48,20 +48,20 @@ place: floorplan
 # Clock tree with setup and hold repair
 cts: place
 	$(call stage,$(PNR)/cts.sha,$(CTS_INPUTS), \
-		$(PNR_ENV) $(PNR_OPENROAD) -log $(PNR)/cts.log -exit flow/l2p/cts.tcl > /dev/null && \
-		$(PNR_ENV) $(PNR_OPENROAD) -log $(PNR)/cts_repair.log -exit flow/l2p/cts_repair.tcl > /dev/null && \
+		$(PNR_ENV) $(PNR_OPENROAD) -log $(PNR)/cts.log -exit flow/l2p/cts.tcl > $(PNR)/cts.out && \
+		$(PNR_ENV) $(PNR_OPENROAD) -log $(PNR)/cts_repair.log -exit flow/l2p/cts_repair.tcl > $(PNR)/cts_repair.out && \
 		head -4 $(PNR)/reports/cts.txt)
 
 # Global routing with repair on its parasitics
 grt: cts
 	$(call stage,$(PNR)/grt.sha,$(GRT_INPUTS), \
-		$(PNR_ENV) $(PNR_OPENROAD) -log $(PNR)/grt.log -exit flow/l2p/grt.tcl > /dev/null && \
+		$(PNR_ENV) $(PNR_OPENROAD) -log $(PNR)/grt.log -exit flow/l2p/grt.tcl > $(PNR)/grt.out && \
 		head -4 $(PNR)/reports/grt.txt)
 
 # Detailed routing and fill
 route: grt
 	$(call stage,$(PNR)/route.sha,$(ROUTE_INPUTS), \
-		$(PNR_ENV) THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) -log $(PNR)/route.log -exit flow/l2p/route.tcl > /dev/null && \
+		$(PNR_ENV) THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) -log $(PNR)/route.log -exit flow/l2p/route.tcl > $(PNR)/route.out && \
 		tail -3 $(PNR)/reports/route_area.txt)
 
 # Feed points for the drop analysis, from the floorplan into the sign-off

@@ -1,9 +1,9 @@
 Runs
 ====
 
-Each row is one run of the flow. Slack is setup slack at SS with ideal clocks
-and 35 ps of uncertainty; hold, overflow and DRC wait for the clock tree and
-routing.
+Each row is one run of the flow. Slack is at SS with 35 ps of setup and 10 ps
+of hold uncertainty, with ideal clocks up to placement and propagated clocks
+from the tree on; hold is the worst of SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -53,3 +53,48 @@ routing.
      - not run
      - 8,590
      - place-3.rst
+   * - cts-1
+     - clock tree, setup and hold repair
+     - -0.056
+     - -0.404
+     - -0.017
+     - not run
+     - not run
+     - 9,725 (logic cells)
+     - cts-1.rst
+   * - cts-2
+     - clock tree with gate cloning, experiment
+     - -0.009
+     - -0.037
+     - -0.012
+     - not run
+     - not run
+     - not read
+     - cts-2.rst
+   * - grt-1
+     - global routing, stopped during repair
+     - -0.699
+     - -242.9
+     - -0.116
+     - 0
+     - not run
+     - not read
+     - grt-1.rst
+   * - grt-2
+     - global routing with repair
+     - -0.052
+     - -0.148
+     - -0.002
+     - 0
+     - not run
+     - not read
+     - grt-1.rst
+   * - route-1
+     - detailed routing, stopped unfinished after two hours
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - route-1.rst

@@ -15,8 +15,7 @@ read_guides $out/route.guide
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # Detailed routing
-detailed_route -output_drc $reports/route_drc.rpt -output_maze $out/maze.log -drc_report_iter_step 5 \
-    -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $out/maze.log -drc_report_iter_step 5 -verbose 1
 if {![design_is_routed]} {
     error "unrouted nets remain"
 }

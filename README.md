@@ -9,42 +9,63 @@ about 50,000 cells and 16 SRAM macros.
 
 ![placed block](runs/place-3/l2p.png)
 
-The block is **not signed off**. The RTL, testbench, protocol models,
-constraints and the flow through detailed placement are in place; the clock
-tree, routing, GDS and the whole sign-off run are not built yet.
+The block is **not signed off**. RTL, testbench, protocol models,
+constraints and the flow through the clock tree and global routing with
+repair are in place and have run; the flow's detailed routing, fill and GDS
+stages are written, but the first detailed route had not finished after two
+hours (runs/route-1.rst), so the whole sign-off has not run yet and the RTL is
+not frozen.
 
 ## Targets and results
 
-Figures come from commit 3585ebf: the testbench figures from `signoff run
---only design,bench`, the layout figures from run place-3 (runs/place-3.rst),
-and synthesis from runs/synth-1.rst. Layout timing is at the SS corner with
-ideal clocks, since the clock tree is not built yet.
+Figures come from the runs named in each row (runs/runs.rst): cts-1 and
+grt-2 are the clock tree and global routing of the RTL of commit 0a4b860
+with the flow as committed here; the testbench figures come from
+`signoff run --only lock,design,bench,coverage,mutants` on this commit's
+sources.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS | setup WNS +5 ps, TNS 0 after placement, ideal clocks (place-3) | open: no tree, routing or extraction yet |
-| register clock, scan shift | 200 MHz asynchronous, 100 MHz | in the SDC; shift mode WNS +824 ps at synthesis | open |
-| modes, scan, clock gating | func and shift, full scan, gating | 11,412 of 11,412 flops scan flops in 8 chains; ICG per unit and on wide registers | scan shift simulation passes (`make scan-sim`) |
-| uncertainty | setup 35 ps, hold 10 ps | in the SDC | open until sign-off |
-| hold at SS and FF | met | not run | open |
-| port budgets | west 45%, east 55%, north 50%, south 2.5 ns | in the SDC, from the mean clock arrival | open until sign-off |
-| outline | 1.6:1 at 52% | core 255.744 x 159.840 um (1.600:1), 50.1% after placement | met at placement; not frozen |
-| layers | M1 to M7 | signal M2 to M7, supply pins on M7 | met at placement |
+| core clock | 850 MHz (1.176 ns), setup at SS | WNS -52 ps, TNS -148 ps after global routing and repair (grt-2), all on clock-gate enables and two response bits | open |
+| hold at SS and FF | met | WNS -2.2 ps at SS after global routing (grt-2) | open |
+| register clock, scan shift | 200 MHz asynchronous, 100 MHz | in the SDC; shift paths get hold repair with `scan_en` free | open until sign-off |
+| uncertainty, OCV | setup 35 ps, hold 10 ps, 5% | in the SDC (10% on the typical-only macros) | open until sign-off |
+| port budgets | west 45%, east 55%, north 50%, south 2.5 ns | in the SDC, against the mean clock arrival | open until sign-off |
+| clock skew | 80 ps over flops and SRAM clock pins | 165 ps at SS late (cts-1, `make clock-report`) | open |
+| insertion delay | 350 ps | 577 ps at SS late (cts-1) | open |
+| outline | 1.6:1 at 52% | core 255.744 x 159.840 um, 53.3% after the tree (cts-1) | met after the tree; fixed at RTL freeze |
+| layers | M1 to M7 | signal M2 to M7 (M1 for pins), clock M5 to M7, supply pins on M7 | met |
 | static IR drop | 3% per rail | not run | open |
-| SLVT share | at most 32% of cells | 19.9% of 51,558 placed cells | met at placement |
-| clock skew, insertion | 80 ps, 350 ps | no tree yet | open |
-| hold buffers | under 10% of cell area | no hold repair yet | open |
-| idle power | at most 15% of full load | not measured | open |
+| SLVT share | at most 32% of cells | 17.7% of logic cells (cts-1) | met at the tree |
+| hold buffers | under 10% of cell area | 9.4% (cts-1) | met at the tree, narrowly |
+| idle power | at most 15% of full load | 17.2% at TT, placement parasitics (cts-1, `make power-ratio`) | open |
 | lookup rate | at least 100% | 100% (`test=workload`) | met |
-| write slots | at least 100% | 105.4% | met |
+| write slots | at least 100% | 105.9% | met |
 | hit latency | at most 5 cycles | 5 | met |
 | commit visibility | at most 6 cycles | 0 | met |
-| size | about 50,000 cells, 16 macros | 49,490 cells after synthesis at `MATCH_DEPTH` 55 (place-3); 16 macros | met |
+| size | about 50,000 cells, 16 macros | 49,490 cells after synthesis, 16 macros | met |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.9% and 99.7%; 29 of 30 and 20 of 20 | met |
+
+On the netlist of the globally routed database, `signoff run --only
+size,structure,crossings,equiv,rtl` passed size, crossings, equivalence with
+the synthesized netlist and the comparison with the RTL; structure then
+listed the fixed AXI fields and reserved request bits, which
+`signoff/l2p.toml` now allows with their reasons (not rerun since).
 
 Open beyond the targets: lookups that all hit one merge bank while its
 commits arrive reach 89.2% of the lookup rate (`test=same_bank`, listed in
 `signoff/pending`), because a single-port bank cannot give every commit a read
-and a write between back-to-back lookups.
+and a write between back-to-back lookups. The bench's `test=drain_bound`
+(a core reset with a DRAM controller that takes each write after 8 cycles)
+still checks the old 600-cycle drain bound and fails; it stays out of the run
+list until it checks the bound as the interface now states it.
+
+The clock tree is the main open item. Gates sit high in the tree, so their
+enables are the worst setup paths, and the ungated registers are padded to
+the depth of the gated branches, which sets the insertion delay and most of
+the idle power. Cloning each gate per cluster of 32 sinks brought setup to
+-9 ps, skew to 121 ps and insertion to 489 ps in an experiment
+(runs/cts-2.rst), and is the next change to the flow.
 
 ## Layout of the repository
 
@@ -53,41 +74,44 @@ and a write between back-to-back lookups.
 | `rtl/` | Verilog of the block, one module per file; `rtl/FILES` gives the order |
 | `tb/`, `model/l2p_model.sv` | self-checking testbench and its transaction-level reference model |
 | `model/murphi/` | Murphi models of the message protocol and of the pipeline |
-| `model/fakeregfile_128x64.v` | model of the journal register file with the LEF's ports |
+| `model/fakeregfile_128x64.v`, `model/fakeram*.v` | SRAM models with the LEF's ports, whose writes replace the word |
 | `constraints/` | SDC by mode (`l2p_func.sdc`, `l2p_shift.sdc`) with the shared interface budgets |
-| `flow/` | synthesis, scan, floorplan, power grid and placement scripts; `flow/l2p/` holds the block's settings |
-| `scripts/` | the floorplan and scan checks, the scan shift simulation and the layout picture |
-| `signoff/` | sign-off configuration; `l2p.limits.toml` holds the specification's limits |
+| `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, ECO, hand-off and checks; `flow/l2p/` holds the block's stages |
+| `scripts/` | the project's own checks and simulations, the GDS check and the layout picture |
+| `signoff/` | sign-off configuration; `l2p.limits.toml` holds the specification's limits, `l2p_power.toml` the feed points |
 | `doc/` | specification (`interface.rst`), plan (`plan.rst`), design review, protocol models |
 | `runs/` | table of runs and a record of each run that decided something |
-| `tests/cases/` | test inputs that the project writes itself |
+| `tests/cases/` | bad inputs that the project's checks must fail on |
 
 ## Tools
 
 The flow uses the tools installed on the build machine: Yosys (with
-read_slang), OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, and the
-ASAP7 platform of OpenROAD-flow-scripts where it lies (`$FLOW_HOME`). The
-project's sign-off is the machine's `signoff` command (version 1.6d); only its
-SIGNOFF PASS counts as signed off. `make model` needs the Debian package
-`rumur`.
+read_slang), OpenROAD and OpenSTA, Verilator, Icarus Verilog (Debian package
+`iverilog`), KLayout, and the ASAP7 platform of OpenROAD-flow-scripts where it
+lies (`$FLOW_HOME`). The project's sign-off is the machine's `signoff`
+command (version 1.6d); only its SIGNOFF PASS counts as signed off.
+`make model` needs the Debian package `rumur`.
 
 ## Building and testing
 
 The test command is `make ci` (`.ci/run` calls it from a clean clone). It runs
-`signoff run signoff/l2p.toml --only lock,design,bench,mutants`, synthesis, the flow
-through global placement, the sign-off's early check on the placed database,
-and the floorplan and scan check (which is first seen to fail on
-`tests/cases/floorplan_bad.def`). The mutants join the sign-off checks, and
-their survivors stand in `signoff/pending`. On a clean clone at six threads
-it took 33 minutes, most of it in the two placement runs.
+`signoff run signoff/l2p.toml --only lock,design,bench,coverage,mutants`,
+synthesis, the flow through global placement, the sign-off's early check on
+the placed database, and the floorplan and scan check (which is first seen to
+fail on `tests/cases/floorplan_bad.def`). On a clean clone at six threads it
+took 33 minutes before coverage joined, most of it in the two placement runs.
 
 | target | what it builds |
 |---|---|
 | `make synth` | scan netlist `build/synth/l2p.v` and its timing at the slow corner |
 | `make place` | floorplan, power grid, placement: `build/pnr/placed.odb` |
-| `make picture` | `build/pnr/l2p.png` |
+| `make cts`, `make grt`, `make route` | clock tree and repair, global routing and repair, detailed routing and fill: `build/pnr/final.odb` |
+| `make handoff` | GDS `build/pnr/final.gds` and the views for integration in `build/handoff/views/` |
+| `make checks`, `make power-ratio`, `make scan-sim` | the project's own checks on the final database |
 | `make model` | both Murphi models (about 7 minutes, outside CI) |
-| `make signoff` | every stage that exists and the whole sign-off run |
+| `make signoff` | everything above from a clean checkout, the whole sign-off run (recorded in `runs/signoff.csv`) and the own checks, with a summary in `build/signoff_summary/summary.tsv` |
 
 `build/` may be a link to a cache folder. Every stage reruns when the content
-of its inputs changes, not their dates.
+of its inputs changes, not their dates. OpenROAD stages run at a fixed
+thread count (four, eight for detailed routing), because their results repeat
+only at the same count.
