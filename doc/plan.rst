@@ -276,10 +276,8 @@ coarsely against the registers, so flow/l2p/cts.tcl takes the macro clock
 pins off ``clk`` while the tree is built. Each macro pin is then hung on the
 nearest net of the finished tree that arrives before the flops' mean, with a
 chain of BUFx4 beside the pin that brings it to that mean within about one
-stage. The flops' mean is the target because a fakeram's setup and
-clock-to-output are taken from its own Liberty, which already holds its
-internal clock delay, so equal arrival at the pin is what the paths into and
-out of the macro expect.
+stage. The flops' mean is the target because the skew limit counts flops and
+macro clock pins together.
 
 The tree uses BUFx4 to BUFx12 in LVT, with clusters of up to 30 sinks within
 60 um, and its wire is estimated on M5 (19 ohm/um), where it is routed. The
@@ -288,6 +286,9 @@ the builder pads the ungated registers with delay buffers to the depth of the
 gated branches. That depth sets the insertion delay, and it puts each clock
 gate's clock pin about 250 ps ahead of the flops that launch its enable,
 which is the tightest setup path in the block (runs/cts-1.rst).
+
+The block is one flat level with no hardened partitions, so its own timing
+is the whole timing, and no flat timing across a hierarchy is needed.
 
 Verification
 ------------

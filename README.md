@@ -46,6 +46,10 @@ sources.
 | size | about 50,000 cells, 16 macros | 49,490 cells after synthesis, 16 macros | met |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.9% and 99.7%; 29 of 30 and 20 of 20 | met |
 
+The block is one flat level with no hardened partitions, so the flat timing
+across a hierarchy that the requirements ask of partitioned designs does not
+apply, and sign-off's timing is the block's own.
+
 On the netlist of the globally routed database, `signoff run --only
 size,structure,crossings,equiv,rtl` passed size, crossings, equivalence with
 the synthesized netlist and the comparison with the RTL; structure then
