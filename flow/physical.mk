@@ -19,7 +19,7 @@ PLACE_INPUTS := $(PNR)/floorplan.sha $(PNR_SDC) constraints/$(DESIGN)_interface.
 	flow/lib/libraries.tcl flow/lib/floorplan.tcl flow/lib/place.tcl flow/lib/scan_chains.tcl flow/settings.mk
 
 CTS_INPUTS := $(PNR)/place.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc flow/l2p/cts.tcl flow/l2p/cts_repair.tcl flow/l2p/setup.tcl \
-	flow/lib/libraries.tcl flow/lib/floorplan.tcl flow/lib/place.tcl flow/lib/clock_tree.tcl flow/lib/timing.tcl flow/settings.mk
+	flow/lib/libraries.tcl flow/lib/floorplan.tcl flow/lib/place.tcl flow/lib/clock_tree.tcl flow/lib/gate_cloning.tcl flow/lib/timing.tcl flow/settings.mk
 
 GRT_INPUTS := $(PNR)/cts.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc flow/l2p/grt.tcl flow/l2p/setup.tcl \
 	flow/lib/libraries.tcl flow/lib/floorplan.tcl flow/lib/place.tcl flow/lib/timing.tcl flow/settings.mk

@@ -98,3 +98,12 @@ from the tree on; hold is the worst of SS and FF.
      - not read
      - not read
      - route-1.rst
+   * - cts-3
+     - clock tree with gate cloning, setup and hold repair
+     - -0.026
+     - -0.068
+     - -0.014
+     - not run
+     - not run
+     - 9,828 (logic cells)
+     - cts-3.rst

@@ -4,6 +4,7 @@ source flow/lib/libraries.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/place.tcl
 source flow/lib/clock_tree.tcl
+source flow/lib/gate_cloning.tcl
 source flow/lib/timing.tcl
 
 set out $::env(PNR_DIR)
@@ -23,13 +24,26 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_flow_dont_use
 set block [ord::get_db_block]
 
+# Clock gates
+# A gate is one sink of the tree, with its whole subtree as insertion delay,
+# so a gate over 1,404 flops had its clock pin 250 ps ahead of the flops that
+# launch its enable (run cts-1). Each gate is split into copies of at most 32
+# sinks, placed among them (run cts-2). The enable and test-enable nets then
+# reach up to 44 copies, so they are repaired before the tree.
+set clones [clone_clock_gates 32]
+puts "clock gates split: [llength $clones]"
+estimate_parasitics -placement
+repair_design
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
 # Tree
 # The macro clock pins come off clk while the tree is built, so that the
 # builder makes one tree of flops and clock gates and no separate macro tree.
 # Each macro is then hung on that tree at the flops' mean arrival (skew
 # target 80 ps over flops and macro clock pins), behind a chain of buffers
-# from the nearest tree net that arrives earlier. Clusters of up to 30 sinks and 60 um keep
-# the gated branches, two gates deep in the match table, to few levels.
+# from the nearest tree net that arrives earlier. Clusters of up to 30 sinks
+# within 60 um keep the tree shallow.
 set detached [detach_macro_clocks clk {clk rclk wclk}]
 puts "macro clock pins detached: [llength $detached]"
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
