@@ -48,3 +48,12 @@ buffer chain starts 64.6 um away on the nearest early net and lands at 504 ps
 against the flops' 448 ps mean; without it the flops span about 100 ps. The
 attachment weighs only arrival, not the wire to the pin, which is the next
 thing to change there.
+
+The cloning costs clock power. ``make power-ratio`` on this database (TT,
+placement parasitics) gives 13.18 mW under load and 2.63 mW idle, 19.96%,
+against 10.83 mW, 1.86 mW and 17.2% on cts-1; clock power rose from 3.50 to
+5.90 mW under load and from 1.33 to 2.10 mW idle, because the ungated tree
+now reaches about 400 gates. Splitting only the gates whose enables fail
+(the stage-2, table and response gates), or enables computed a cycle early,
+would keep the timing gain at less cost.
+
