@@ -1,5 +1,5 @@
-grt-1 and grt-2: global routing and its repair
-==============================================
+grt-1 to grt-3: global routing and its repair
+=============================================
 
 Both start from the database of cts-1, with setup and hold repair at SS and
 FF on global-route parasitics (flow/l2p/grt.tcl). Congestion is low: after
@@ -56,3 +56,25 @@ Useful skew on the gates was considered and left out. Delaying a gate's clock
 pin delays its flops as well: the response port gate clocks the output
 registers of ``rsp_*``, which must stay near the mean arrival, and the flops
 under the stage-2 gate launch paths that have only 49 ps to spare.
+
+grt-3
+-----
+
+The same stage on the cloned tree of run cts-3:
+
+::
+
+    before repair   worst slack max -50.40   tns max -2520.50   worst slack min -13.69
+    after repair    worst slack max -10.79   tns max -19.18     worst slack min 10.08 (hold margin 10 ps)
+
+    u_pipe.u_s2_gate.u_icg_2/ENA                  1339.65 1350.44  -10.79 (VIOLATED)
+    u_pipe.u_s2_gate.u_icg_1/ENA                  1342.67 1349.06   -6.39 (VIOLATED)
+    u_merge.gen_bank[3].u_buffer_gate.u_icg/ENA   1340.92 1342.07   -1.15 (VIOLATED)
+    u_pipe.u_s2_gate.u_icg/ENA                    1361.04 1361.88   -0.85 (VIOLATED)
+
+The repair resized 109 cells, added 2 buffers for setup and 39 hold buffers,
+and every hold check now has its 10 ps margin. No layer overflows; M2 and M3
+are the busiest at 32% and 28% of their capacity. The stage-2 gate's enable
+is the stage-1 decision itself, so what is left there needs that enable a
+cycle earlier rather than more repair.
+

@@ -107,3 +107,12 @@ from the tree on; hold is the worst of SS and FF.
      - not run
      - 9,828 (logic cells)
      - cts-3.rst
+   * - grt-3
+     - global routing with repair, cloned tree
+     - -0.011
+     - -0.019
+     - +0.010
+     - 0
+     - not run
+     - not read
+     - grt-1.rst

@@ -14,31 +14,33 @@ constraints and the flow through the clock tree and global routing with
 repair are in place and have run; the flow's detailed routing, fill and GDS
 stages are written, but the first detailed route had not finished after two
 hours (runs/route-1.rst), so the whole sign-off has not run yet and the RTL is
-not frozen.
+not frozen. The flow as committed here (clock gates cloned before the tree)
+was taken to global routing (runs cts-3 and grt-3), and a detailed route of
+it was started but stopped with the session.
 
 ## Targets and results
 
-Figures come from the runs named in each row (runs/runs.rst): cts-1 and
-grt-2 are the clock tree and global routing of the RTL of commit 0a4b860
+Figures come from the runs named in each row (runs/runs.rst): cts-3 and
+grt-3 are the clock tree and global routing of the RTL of commit 0a4b860
 with the flow as committed here; the testbench figures come from
 `signoff run --only lock,design,bench,coverage,mutants` on this commit's
 sources.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns), setup at SS | WNS -52 ps, TNS -148 ps after global routing and repair (grt-2), all on clock-gate enables and two response bits | open |
-| hold at SS and FF | met | WNS -2.2 ps at SS after global routing (grt-2) | open |
+| core clock | 850 MHz (1.176 ns), setup at SS | WNS -10.8 ps, TNS -19.2 ps after global routing and repair (grt-3), all on clock-gate enables | open |
+| hold at SS and FF | met | every hold check within its 10 ps margin after global routing (grt-3) | met at global routing |
 | register clock, scan shift | 200 MHz asynchronous, 100 MHz | in the SDC; shift paths get hold repair with `scan_en` free | open until sign-off |
 | uncertainty, OCV | setup 35 ps, hold 10 ps, 5% | in the SDC (10% on the typical-only macros) | open until sign-off |
 | port budgets | west 45%, east 55%, north 50%, south 2.5 ns | in the SDC, against the mean clock arrival | open until sign-off |
-| clock skew | 80 ps over flops and SRAM clock pins | 165 ps at SS late (cts-1, `make clock-report`) | open |
-| insertion delay | 350 ps | 577 ps at SS late (cts-1) | open |
-| outline | 1.6:1 at 52% | core 255.744 x 159.840 um, 53.3% after the tree (cts-1) | met after the tree; fixed at RTL freeze |
+| clock skew | 80 ps over flops and SRAM clock pins | 121 ps at SS late (cts-3, `make clock-report`) | open |
+| insertion delay | 350 ps | 489 ps at SS late (cts-3) | open |
+| outline | 1.6:1 at 52% | core 255.744 x 159.840 um, 53.6% after the tree (cts-3) | met after the tree; fixed at RTL freeze |
 | layers | M1 to M7 | signal M2 to M7 (M1 for pins), clock M5 to M7, supply pins on M7 | met |
 | static IR drop | 3% per rail | not run | open |
-| SLVT share | at most 32% of cells | 17.7% of logic cells (cts-1) | met at the tree |
-| hold buffers | under 10% of cell area | 9.4% (cts-1) | met at the tree, narrowly |
-| idle power | at most 15% of full load | 17.2% at TT, placement parasitics (cts-1, `make power-ratio`) | open |
+| SLVT share | at most 32% of cells | 17.4% of logic cells (cts-3) | met at the tree |
+| hold buffers | under 10% of cell area | 8.7% (cts-3) | met at the tree |
+| idle power | at most 15% of full load | 19.96% at TT, placement parasitics (cts-3, `make power-ratio`; 17.2% before the cloning) | open |
 | lookup rate | at least 100% | 100% (`test=workload`) | met |
 | write slots | at least 100% | 105.9% | met |
 | hit latency | at most 5 cycles | 5 | met |
@@ -64,12 +66,14 @@ and a write between back-to-back lookups. The bench's `test=drain_bound`
 still checks the old 600-cycle drain bound and fails; it stays out of the run
 list until it checks the bound as the interface now states it.
 
-The clock tree is the main open item. Gates sit high in the tree, so their
-enables are the worst setup paths, and the ungated registers are padded to
-the depth of the gated branches, which sets the insertion delay and most of
-the idle power. Cloning each gate per cluster of 32 sinks brought setup to
--9 ps, skew to 121 ps and insertion to 489 ps in an experiment
-(runs/cts-2.rst), and is the next change to the flow.
+The clock tree is the main open item. A clock gate is one sink of the tree,
+with its whole subtree as insertion delay, so the gates sat high in the tree
+and their enables were the worst setup paths (cts-1). Cloning each gate per
+cluster of 32 sinks before the tree brought setup to -11 ps after global
+routing, skew to 121 ps and insertion to 489 ps, but raised idle power from
+17.2% to 20% of load, since the ungated tree now reaches about 400 gates.
+Cloning only the gates whose enables fail, or computing those enables a
+cycle early, is the next step.
 
 ## Layout of the repository
 
@@ -102,8 +106,9 @@ The test command is `make ci` (`.ci/run` calls it from a clean clone). It runs
 `signoff run signoff/l2p.toml --only lock,design,bench,coverage,mutants`,
 synthesis, the flow through global placement, the sign-off's early check on
 the placed database, and the floorplan and scan check (which is first seen to
-fail on `tests/cases/floorplan_bad.def`). On a clean clone at six threads it
-took 33 minutes before coverage joined, most of it in the two placement runs.
+fail on `tests/cases/floorplan_bad.def`). On a clean clone at six threads,
+with a detailed route running beside it, it took 35 minutes (2,099 s), most
+of it in the two placement runs.
 
 | target | what it builds |
 |---|---|
