@@ -116,3 +116,12 @@ from the tree on; hold is the worst of SS and FF.
      - not run
      - not read
      - grt-1.rst
+   * - route-2
+     - detailed routing of grt-3, stopped in its first iteration
+     - not read
+     - not read
+     - not read
+     - 0
+     - 4,517 at 50% of the first iteration
+     - not read
+     - route-1.rst
