@@ -61,10 +61,16 @@ listed the fixed AXI fields and reserved request bits, which
 Open beyond the targets: lookups that all hit one merge bank while its
 commits arrive reach 89.2% of the lookup rate (`test=same_bank`, listed in
 `signoff/pending`), because a single-port bank cannot give every commit a read
-and a write between back-to-back lookups. The bench's `test=drain_bound`
-(a core reset with a DRAM controller that takes each write after 8 cycles)
-still checks the old 600-cycle drain bound and fails; it stays out of the run
-list until it checks the bound as the interface now states it.
+and a write between back-to-back lookups.
+
+The bench's `test=drain_bound` resets the core with 129 map writes queued,
+while the DRAM controller holds every AW and W for 8 cycles and answers each
+request in 8. Every cycle in which a map write waits on `axi_awready` or
+`axi_wready` is added to the 600-cycle drain bound, once even when both wait,
+and the core must become ready within that bound plus the 256-cycle clear and
+the configuration copy. In `signoff run signoff/l2p.toml --only bench` the
+core became ready at cycle 2437 against a bound of cycle 3224, with 1031 such
+cycles counted, and the test is now part of the run list.
 
 The clock tree is the main open item. A clock gate is one sink of the tree,
 with its whole subtree as insertion delay, so the gates sat high in the tree
