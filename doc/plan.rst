@@ -287,6 +287,18 @@ gated branches. That depth sets the insertion delay, and it puts each clock
 gate's clock pin about 250 ps ahead of the flops that launch its enable,
 which is the tightest setup path in the block (runs/cts-1.rst).
 
+To bring the gates down to their sinks, every gate with more than 32 sinks
+is split into copies by location before the tree is built, and the enable
+nets are repaired for the extra load (runs/cts-3.rst). That took the worst
+setup path at the tree from -56 to -26 ps, for about 2.4 mW more clock power
+under load.
+
+The scan chains are stitched by location after placement and reordered once
+the tree exists, so that each chain visits the leaves of the tree one after
+another. A shift path is one wire long, so any skew between two leaves is
+hold time lost. Reordering cut the hold cells after the tree from 8,340 to
+3,871 (runs/cts-4.rst).
+
 The block is one flat level with no hardened partitions, so its own timing
 is the whole timing, and no flat timing across a hierarchy is needed.
 

@@ -19,15 +19,18 @@ PLACE_INPUTS := $(PNR)/floorplan.sha $(PNR_SDC) constraints/$(DESIGN)_interface.
 	flow/lib/libraries.tcl flow/lib/floorplan.tcl flow/lib/place.tcl flow/lib/scan_chains.tcl flow/settings.mk
 
 CTS_INPUTS := $(PNR)/place.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc flow/l2p/cts.tcl flow/l2p/cts_repair.tcl flow/l2p/setup.tcl \
-	flow/lib/libraries.tcl flow/lib/floorplan.tcl flow/lib/place.tcl flow/lib/clock_tree.tcl flow/lib/gate_cloning.tcl flow/lib/timing.tcl flow/settings.mk
+	flow/lib/libraries.tcl flow/lib/floorplan.tcl flow/lib/place.tcl flow/lib/clock_tree.tcl flow/lib/gate_cloning.tcl flow/lib/scan_chains.tcl flow/lib/scan_reorder.tcl \
+	flow/lib/timing.tcl flow/settings.mk
 
 GRT_INPUTS := $(PNR)/cts.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc flow/l2p/grt.tcl flow/l2p/setup.tcl \
 	flow/lib/libraries.tcl flow/lib/floorplan.tcl flow/lib/place.tcl flow/lib/timing.tcl flow/settings.mk
 ROUTE_INPUTS := $(PNR)/grt.sha flow/l2p/route.tcl flow/l2p/setup.tcl flow/lib/libraries.tcl flow/lib/place.tcl flow/settings.mk
+ECO_INPUTS := $(PNR)/route.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc flow/l2p/extract.tcl flow/l2p/eco.tcl \
+	flow/l2p/setup.tcl flow/lib/libraries.tcl flow/lib/floorplan.tcl flow/lib/place.tcl flow/lib/timing.tcl flow/settings.mk
 
 CLEAN_DIRS += $(PNR)
 
-.PHONY: floorplan place-global place cts grt route picture check-floorplan check-floorplan-bad
+.PHONY: floorplan place-global place cts grt route eco picture check-floorplan check-floorplan-bad
 
 floorplan: $(PNR_NETLIST)
 	$(call stage,$(PNR)/floorplan.sha,$(FLOORPLAN_INPUTS), \
@@ -63,6 +66,14 @@ route: grt
 	$(call stage,$(PNR)/route.sha,$(ROUTE_INPUTS), \
 		$(PNR_ENV) THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) -log $(PNR)/route.log -exit flow/l2p/route.tcl > $(PNR)/route.out && \
 		tail -3 $(PNR)/reports/route_area.txt)
+
+# Extraction, and setup and hold repair on the routed block where it misses.
+# final.odb and final.def are the routed database itself when nothing misses.
+eco: route
+	$(call stage,$(PNR)/eco.sha,$(ECO_INPUTS), \
+		$(PNR_ENV) $(PNR_OPENROAD) -log $(PNR)/extract.log -exit flow/l2p/extract.tcl > $(PNR)/extract.out && \
+		$(PNR_ENV) THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) -log $(PNR)/eco.log -exit flow/l2p/eco.tcl > $(PNR)/eco.out && \
+		grep -E '^(routed|no repair|nets rerouted)' $(PNR)/extract.out $(PNR)/eco.out)
 
 # Feed points for the drop analysis, from the floorplan into the sign-off
 # configuration. check-power-sources fails when the committed copy is stale.

@@ -78,3 +78,23 @@ are the busiest at 32% and 28% of their capacity. The stage-2 gate's enable
 is the stage-1 decision itself, so what is left there needs that enable a
 cycle earlier rather than more repair.
 
+
+grt-4
+-----
+
+The same stage on the tree of run cts-4, whose scan chains follow the tree's
+leaves:
+
+::
+
+    before repair   worst slack max -18.37   tns max -396.03   worst slack min 0.88
+    after repair    worst slack max -0.34    tns max -0.34     worst slack min 9.60 (hold margin 10 ps)
+
+    u_pipe.u_s2_gate.u_icg/ENA                    1362.26 1362.60   -0.34 (VIOLATED)
+    u_merge.u_record0.u_macro/addr_in[0]          1486.43 1484.15    2.28 (MET)
+    u_match.waiting_count[5]$_SDFF_PP0_/D         1471.17 1468.41    2.76 (MET)
+
+The repair resized 71 cells and added 4 buffers for setup and 41 hold
+buffers, against 39 in grt-3. Global routing took 13 minutes and no layer
+overflows; M2 and M3 are the busiest at 33% and 30%. The one setup miss left
+is the stage-2 gate's enable again, by a third of a picosecond.

@@ -125,3 +125,30 @@ from the tree on; hold is the worst of SS and FF.
      - 4,517 at 50% of the first iteration
      - not read
      - route-1.rst
+   * - cts-4
+     - clock tree, scan chains reordered by leaf, setup and hold repair
+     - +0.000
+     - 0
+     - +0.014
+     - not run
+     - not run
+     - 9,372 (logic cells)
+     - cts-4.rst
+   * - grt-4
+     - global routing with repair, reordered chains
+     - -0.0003
+     - -0.0003
+     - +0.010
+     - 0
+     - not run
+     - not read
+     - grt-1.rst
+   * - route-3
+     - detailed routing of grt-3 with fill placed first, stopped for grt-4
+     - not read
+     - not read
+     - not read
+     - 0
+     - 4,515 at 50% of the first iteration
+     - not read
+     - route-1.rst

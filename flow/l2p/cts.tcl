@@ -5,6 +5,8 @@ source flow/lib/floorplan.tcl
 source flow/lib/place.tcl
 source flow/lib/clock_tree.tcl
 source flow/lib/gate_cloning.tcl
+source flow/lib/scan_chains.tcl
+source flow/lib/scan_reorder.tcl
 source flow/lib/timing.tcl
 
 set out $::env(PNR_DIR)
@@ -60,6 +62,13 @@ foreach entry $attached {
     puts $report [format "%-32s %-6s %-28s %-14s %-8s %s" {*}$entry]
 }
 close $report
+
+# Scan chains
+# Stitched by location at placement, they cross leaves of the tree at most
+# steps, and the skew between leaves made hold repair put a delay cell on most
+# scan inputs. Each chain now visits the tree's leaves one after another.
+lassign [reorder_scan_chains 8 $reports/scan_chains_tree.txt] before after removed
+puts "scan chains reordered: shift paths within one leaf $before before, $after after; $removed buffers removed"
 
 # Legal positions for the tree's buffers
 set_placement_padding -global -left 1 -right 1

@@ -14,17 +14,24 @@ read_libraries SS
 read_guides $out/route.guide
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
+# Fill
+# Filler and decap cells of every Vt flavour go in ahead of routing, since the
+# decaps' M1 shapes can break spacing to wires routed before them.
+set fill_masters {}
+foreach vt $vt_plan {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_masters ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_masters
+check_placement -verbose
+connect_supplies
+
 # Detailed routing
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $out/maze.log -drc_report_iter_step 5 -verbose 1
 if {![design_is_routed]} {
     error "unrouted nets remain"
 }
-
-# Fill
-# Filler and decap cells carry only the rails, so they go in after routing.
-filler_placement [lmap pattern {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {set pattern ${pattern}_ASAP7_75t_L}]
-check_placement -verbose
-connect_supplies
-write_db $out/final.odb
-write_def $out/final.def
+write_db $out/route.odb
+write_def $out/route.def
 report_design_area > $reports/route_area.txt
