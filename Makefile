@@ -77,8 +77,8 @@ PLACED_ODB ?= $(BUILD)/pnr/placed.odb
 # earlier one failed, unless it needs the output of a failed one, and the
 # summary goes to $(SIGNOFF_DIR)/summary.tsv.
 SIGNOFF_DIR := $(BUILD)/signoff_summary
-SIGNOFF_ITEMS := synth eco:synth handoff:eco signoff:handoff scan-sim:eco scan-sim-bad:eco \
-	four-state layout-metrics:eco clock-report:eco power-ratio:eco
+SIGNOFF_ITEMS := synth final:synth handoff:final signoff:handoff scan-sim:final scan-sim-bad:final \
+	four-state layout-metrics:final clock-report:final power-ratio:final
 
 signoff:
 	@mkdir -p $(SIGNOFF_DIR); printf 'item\tseconds\tresult\n' > $(SIGNOFF_DIR)/summary.tsv; failed=""; \
@@ -94,7 +94,7 @@ signoff:
 	[ -z "$$failed" ]
 
 signoff-synth: synth
-signoff-eco: eco
+signoff-final: final
 signoff-handoff: handoff
 signoff-scan-sim:
 	$(MAKE) --no-print-directory scan-sim SCAN_LAYOUT=$(PNR)/final.odb

@@ -6,9 +6,9 @@ PNR_ENV := PNR_DIR=$(PNR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) THREADS=$(PNR_TH
 	SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS)
 PNR_OPENROAD := openroad -no_init -no_splash -threads $(PNR_THREADS)
 
-# Detailed routing repeats exactly at a fixed thread count too, and takes
-# eight.
-ROUTE_THREADS := 8
+# Detailed routing repeats exactly at a fixed thread count too. It runs alone
+# on the machine and takes twelve.
+ROUTE_THREADS := 12
 ROUTE_OPENROAD := openroad -no_init -no_splash -threads $(ROUTE_THREADS)
 LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 PYTHON_EXE ?= python3
@@ -25,12 +25,12 @@ CTS_INPUTS := $(PNR)/place.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc fl
 GRT_INPUTS := $(PNR)/cts.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc flow/l2p/grt.tcl flow/l2p/setup.tcl \
 	flow/lib/libraries.tcl flow/lib/floorplan.tcl flow/lib/place.tcl flow/lib/timing.tcl flow/settings.mk
 ROUTE_INPUTS := $(PNR)/grt.sha flow/l2p/route.tcl flow/l2p/setup.tcl flow/lib/libraries.tcl flow/lib/place.tcl flow/settings.mk
-ECO_INPUTS := $(PNR)/route.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc flow/l2p/extract.tcl flow/l2p/eco.tcl \
-	flow/l2p/setup.tcl flow/lib/libraries.tcl flow/lib/floorplan.tcl flow/lib/place.tcl flow/lib/timing.tcl flow/settings.mk
+FINAL_INPUTS := $(PNR)/route.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc flow/l2p/extract.tcl \
+	flow/l2p/setup.tcl flow/lib/libraries.tcl flow/lib/timing.tcl
 
 CLEAN_DIRS += $(PNR)
 
-.PHONY: floorplan place-global place cts grt route eco picture check-floorplan check-floorplan-bad
+.PHONY: floorplan place-global place cts grt route final picture check-floorplan check-floorplan-bad
 
 floorplan: $(PNR_NETLIST)
 	$(call stage,$(PNR)/floorplan.sha,$(FLOORPLAN_INPUTS), \
@@ -67,13 +67,14 @@ route: grt
 		$(PNR_ENV) THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) -log $(PNR)/route.log -exit flow/l2p/route.tcl > $(PNR)/route.out && \
 		tail -3 $(PNR)/reports/route_area.txt)
 
-# Extraction, and setup and hold repair on the routed block where it misses.
-# final.odb and final.def are the routed database itself when nothing misses.
-eco: route
-	$(call stage,$(PNR)/eco.sha,$(ECO_INPUTS), \
+# Extraction and the timing of the routed block. The routed database is the
+# final one: repair on it waits for a clean route, since its incremental
+# routing would repeat the router's first iteration.
+final: route
+	$(call stage,$(PNR)/final.sha,$(FINAL_INPUTS), \
 		$(PNR_ENV) $(PNR_OPENROAD) -log $(PNR)/extract.log -exit flow/l2p/extract.tcl > $(PNR)/extract.out && \
-		$(PNR_ENV) THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) -log $(PNR)/eco.log -exit flow/l2p/eco.tcl > $(PNR)/eco.out && \
-		grep -E '^(routed|no repair|nets rerouted)' $(PNR)/extract.out $(PNR)/eco.out)
+		cp $(PNR)/route.odb $(PNR)/final.odb && cp $(PNR)/route.def $(PNR)/final.def && \
+		grep '^routed' $(PNR)/extract.out)
 
 # Feed points for the drop analysis, from the floorplan into the sign-off
 # configuration. check-power-sources fails when the committed copy is stale.
@@ -92,7 +93,7 @@ check-power-sources: floorplan
 		{ echo "check-power-sources: $(POWER_SOURCES) differs from the floorplan's feed points; run make power-sources" >&2; exit 1; }
 	@echo "check-power-sources: $(POWER_SOURCES) matches the floorplan"
 
-picture: route
+picture: final
 	$(PYTHON_EXE) scripts/layout_picture.py $(PNR)/final.def $(PNR)/l2p.png --lef-dir $(LEF_DIR)
 
 # Floorplan and scan targets on the placed database, after the check has been

@@ -43,3 +43,52 @@ first iteration alone takes about 40 minutes, so the stage needs a run of
 several hours on its own, or fewer hard-to-reach pins: 8,300 of the block's
 68,000 instances are HB delay cells from hold repair, which the platform
 otherwise bars as hard to access.
+
+route-3
+-------
+
+Detailed routing of grt-3 with the fill and decap cells placed ahead of the
+router, in both Vt flavours. The stage as committed before placed them after
+routing in LVT only, and filler_placement stops on the first SLVT cell's
+implant (DPL-0050), which would have lost the routed database at the very
+end. The decaps' M1 obstructions are also safer under the router than beside
+its wires. The run reached 50% of its first iteration in 21 minutes
+(4,515 violations, 23 GB) and was stopped once grt-4 was ready.
+
+route-4
+-------
+
+Detailed routing of grt-4, whose 3,900 hold cells are less than half of
+grt-3's. The first iteration still took 86 minutes at eight threads, with a
+CI run and sign-off logic checks beside it for part of the time:
+
+::
+
+    Completing 50% with 4914 violations.
+    elapsed time = 00:23:48, memory = 22591.34 (MB).
+    Completing 100% with 14707 violations.
+    elapsed time = 01:25:39, memory = 27175.57 (MB).
+    [INFO DRT-0199]   Number of violations = 21206.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    145      0    110      0    270      0    382      0
+    EOL                  0      0    907      0    156      0    102      0     63      0     42      0     13
+    Metal Spacing       76      0    398      0   1078      0    257      0    188      0    585      0    215
+    Recheck             21      0   2708      0   1990      0    814      0    530      0    379      0     57
+    Short                0      1   1325     46    340      8    199     40    132     80    831     57    298
+    eolKeepOut           0      0   4824      0    530      0    505      0    249      0    201      0     54
+    [INFO DRT-0267] cpu time = 11:07:16, elapsed time = 01:25:45, memory = 27032.38 (MB), peak = 28608.74 (MB)
+
+The second iteration had not reported its first tenth after ten minutes, so
+the run was stopped. Half of the violations are on M2, where end-of-line
+keep-outs lead (4,824). Halving the hold cells did not shorten the first
+iteration, so they are not the main cause of the router's pace.
+
+route-5
+-------
+
+The same route with ``-droute_end_iter 1``, meant to stop after the first
+iteration. Without other runs beside it the first iteration took about 70
+minutes at eight threads, with the same violation counts at each tenth as
+route-4. The option names the last iteration to run, counted from 0, so the
+router went on into its second iteration, and the run was stopped there. The
+stage now passes 0.

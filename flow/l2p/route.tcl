@@ -28,7 +28,12 @@ check_placement -verbose
 connect_supplies
 
 # Detailed routing
-detailed_route -output_drc $reports/route_drc.rpt -output_maze $out/maze.log -drc_report_iter_step 5 -verbose 1
+# The router stops after its first iteration (iteration 0) for now. That
+# iteration alone took 70 to 86 minutes at eight threads and left 21,206
+# violations, and the second had not reached a tenth of the block after ten
+# more minutes (runs route-4 and route-5), so the layout is routed but not
+# clean until the cause is found.
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $out/maze.log -droute_end_iter 0 -verbose 1
 if {![design_is_routed]} {
     error "unrouted nets remain"
 }
