@@ -202,6 +202,15 @@ pipeline and by waiters:
 - IU and slot conflicts wait one behind another, in arrival order, and are
   outside the stated rates.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 0a4b860 (``MATCH_DEPTH`` 55), the RTL that the
+whole flow and the first whole sign-off run (runs/signoff-1.rst) were built
+from. Its scan netlist has 49,490 cells and 11,412 flops, and the core below
+is derived from it. A later RTL change needs a reason from a report, a review
+or a failing test, which its commit message gives.
+
 Memories
 --------
 

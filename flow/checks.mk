@@ -96,11 +96,11 @@ clock-report: clock-report-bad
 		echo "  table in $(CHECKS)/clock_report.txt"; \
 		$(call verdict,clock-report,$(CHECKS)/clock_report.log,$$status)
 
-# The same report with one SRAM clock pin made late. It must fail on skew,
-# and name that pin.
+# The same report with one SRAM clock pin made late, on the placed database
+# with placement parasitics. It must fail on skew, and name that pin.
 clock-report-bad:
 	@mkdir -p $(CHECKS)
-	@if LAYOUT=$(CLOCK_BAD_LAYOUT) CLOCK_CASE=tests/cases/clock_skew.tcl REPORT=$(CHECKS)/clock_report_bad.txt \
+	@if LAYOUT=$(CLOCK_BAD_LAYOUT) SPEF= CLOCK_CASE=tests/cases/clock_skew.tcl REPORT=$(CHECKS)/clock_report_bad.txt \
 		$(CHECKS_OPENROAD) -exit scripts/clock_report.tcl > $(CHECKS)/clock_report_bad.log 2>&1; then \
 		echo "clock-report-bad: the report passed a skewed clock" >&2; exit 1; \
 	fi

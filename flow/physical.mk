@@ -65,7 +65,7 @@ grt: cts
 route: grt
 	$(call stage,$(PNR)/route.sha,$(ROUTE_INPUTS), \
 		$(PNR_ENV) THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) -log $(PNR)/route.log -exit flow/l2p/route.tcl > $(PNR)/route.out && \
-		tail -3 $(PNR)/reports/route_area.txt)
+		grep -E '^(Design area|\[INFO DRT-0199\])' $(PNR)/route.out)
 
 # Extraction and the timing of the routed block. The routed database is the
 # final one: repair on it waits for a clean route, since its incremental

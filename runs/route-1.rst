@@ -92,3 +92,26 @@ minutes at eight threads, with the same violation counts at each tenth as
 route-4. The option names the last iteration to run, counted from 0, so the
 router went on into its second iteration, and the run was stopped there. The
 stage now passes 0.
+
+route-6
+-------
+
+The committed route stage: fill and decap first, then the router's first
+iteration only (``-droute_end_iter 0``), at twelve threads with the machine
+otherwise idle. It took 56 minutes (10 h 41 min of CPU, 31.8 GB at its peak)
+and gave the same 21,206 violations as route-4, so the iteration repeats
+across thread counts. Every net is routed, with 597 mm of wire and 768,780
+vias. ``make gds`` streamed it with the platform's layer map, and the GDS
+check found the DEF's 196,155 instances and 844,534 vias in it.
+
+The flow's own timing of the routed block (flow/l2p/extract.tcl, SS and FF
+in one session with OpenRCX) reads setup +149.8 ps and hold -60.7 ps at the
+write-data pins of merge record macro 0, while sign-off, one corner a
+session, reads setup -34.5 ps and no hold miss (signoff-1). The two-corner
+session mixes the corners' clock latencies, so its figures are not used
+until the extraction runs one corner a session.
+
+.. image:: route-6/l2p.png
+
+The picture shows cells, macros, M7 supply straps and pins of the routed
+database. Wires are not drawn.

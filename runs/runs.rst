@@ -152,3 +152,30 @@ from the tree on; hold is the worst of SS and FF.
      - 4,515 at 50% of the first iteration
      - not read
      - route-1.rst
+   * - route-4
+     - detailed routing of grt-4, stopped in its second iteration
+     - not read
+     - not read
+     - not read
+     - 0
+     - 21,206 after the first iteration
+     - not read
+     - route-1.rst
+   * - route-5
+     - the same, meant to stop after one iteration, stopped in its second
+     - not read
+     - not read
+     - not read
+     - 0
+     - 21,206 after the first iteration
+     - not read
+     - route-1.rst
+   * - route-6
+     - detailed routing, first iteration only, fill, GDS
+     - -0.034 (signoff-1)
+     - -0.096 (signoff-1)
+     - met (signoff-1)
+     - 0
+     - 21,206
+     - 9,391 (logic cells)
+     - route-1.rst
