@@ -51,7 +51,13 @@ markers are cut spacing between signal vias and the grid's vias on V3 to V6
 M7. The deck's misses, which it reads in 92 of the die's 459 windows, are
 spacing, bends and corner spacing on M2 to M7.
 
-All of these stand in signoff/pending with their figures. The project's own
+The run ended ``SIGNOFF FAIL l2p (not signed off): 23 passed; failed:
+routing, drc, lvs, slack, electrical``, because these misses were written
+into signoff/pending only after it. Each now stands there with its figure;
+the whole run has not been repeated with them listed. Its figures went to
+runs/signoff.csv (``--record``): setup slack -0.0345 ns, hold slack
++0.0005 ns, 9,391.5 um2 of cells, 597 mm of wire, and 84.8 mW on the
+workload, most of it the macros' own figures. The project's own
 checks on the same layout: utilization 52.5%, SLVT 18.7% and hold cells 4.3%
 pass (make layout-metrics); scan shift passes on all eight chains and fails
 on a cut chain (make scan-sim, scan-sim-bad); the four-state run passes; skew

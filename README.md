@@ -34,7 +34,7 @@ sign-off run on route-6. The testbench figures come from the same run.
 | target | specification | measured | status |
 |---|---|---|---|
 | core clock | 850 MHz (1.176 ns), setup at SS | WNS -34.5 ps, 6 endpoints, all on the stage-2 clock gate's enable (signoff-1); -0.3 ps after global routing and repair (grt-4) | open |
-| hold at SS and FF | met | no hold miss in either mode at any corner (signoff-1) | met |
+| hold at SS and FF | met | worst +0.5 ps, no miss in either mode at any corner (signoff-1) | met |
 | register clock, scan shift | 200 MHz asynchronous, 100 MHz | reg_clk and shift mode meet setup and hold (signoff-1) | met |
 | uncertainty, OCV | setup 35 ps, hold 10 ps, 5% | in the SDC (10% on the typical-only macros); sign-off's sdc check passes (signoff-1) | met |
 | port budgets | west 45%, east 55%, north 50%, south 2.5 ns | in the SDC, against the mean clock arrival; sdc and clocks pass (signoff-1) | met |
@@ -64,8 +64,9 @@ equivalence, comparison with the RTL, structure, crossings) and placement,
 macros, grid, power, drop, corners, parasitics, clocks, SDC, constraints and
 exceptions. It failed setup at SS by 34.5 ps on the stage-2 clock gate's
 enable, the port buffers of the eight scan outputs, and routing, DRC and LVS,
-which all follow from the unfinished route. Each miss stands in
-`signoff/pending` with its figure.
+which all follow from the unfinished route. Its verdict was SIGNOFF FAIL,
+since the misses were listed in `signoff/pending` only after it; each now
+stands there with its figure, and the run has not been repeated since.
 
 Open beyond the targets: lookups that all hit one merge bank while its
 commits arrive reach 89.2% of the lookup rate (`test=same_bank`, listed in
