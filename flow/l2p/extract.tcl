@@ -14,7 +14,7 @@ read_flow_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # Extraction drops the router's patches from the database in memory, so this
-# session writes only the SPEF, and the ECO reads it into a fresh session.
+# session writes only the SPEF and the reports, never the database.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/route.spef
