@@ -67,14 +67,15 @@ route: grt
 		$(PNR_ENV) THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) -log $(PNR)/route.log -exit flow/l2p/route.tcl > $(PNR)/route.out && \
 		grep -E '^(Design area|\[INFO DRT-0199\])' $(PNR)/route.out)
 
-# Extraction and the timing of the routed block. The routed database is the
+# Extraction and the timing of the routed block, one corner a session. The routed database is the
 # final one: repair on it waits for a clean route, since its incremental
 # routing would repeat the router's first iteration.
 final: route
 	$(call stage,$(PNR)/final.sha,$(FINAL_INPUTS), \
-		$(PNR_ENV) $(PNR_OPENROAD) -log $(PNR)/extract.log -exit flow/l2p/extract.tcl > $(PNR)/extract.out && \
+		$(PNR_ENV) CORNER=SS $(PNR_OPENROAD) -log $(PNR)/extract_SS.log -exit flow/l2p/extract.tcl > $(PNR)/extract_SS.out && \
+		$(PNR_ENV) CORNER=FF $(PNR_OPENROAD) -log $(PNR)/extract_FF.log -exit flow/l2p/extract.tcl > $(PNR)/extract_FF.out && \
 		cp $(PNR)/route.odb $(PNR)/final.odb && cp $(PNR)/route.def $(PNR)/final.def && \
-		grep '^routed' $(PNR)/extract.out)
+		grep -h '^routed' $(PNR)/extract_SS.out $(PNR)/extract_FF.out)
 
 # Feed points for the drop analysis, from the floorplan into the sign-off
 # configuration. check-power-sources fails when the committed copy is stale.

@@ -63,6 +63,14 @@ foreach entry $attached {
 }
 close $report
 
+# Non-default rules
+# Double spacing stays on the main tree's 13 nets. The gates' short local
+# subtrees had 800 nets under rules too, and the router's first iteration on
+# the grt-4 guides with every rule taken off reached 30% in 4.5 minutes with
+# 3,903 violations, against 6.4 minutes and 4,914 with the rules (route-6,
+# route-7).
+puts "non-default rules taken off [keep_trunk_rules clk] gated-clock nets"
+
 # Scan chains
 # Stitched by location at placement, they cross leaves of the tree at most
 # steps, and the skew between leaves made hold repair put a delay cell on most

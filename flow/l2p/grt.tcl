@@ -19,12 +19,19 @@ source $platform_dir/setRC.tcl
 set_flow_dont_use
 
 # Routing resources
-# M1 carries only the cells' own pins, and M8 and M9 belong to the chip. The
-# platform's 25% reserve on each layer is kept. Without -resistance_aware the
-# router left long nets of the select channel on M2 and M3, and the worst
-# setup path read -1205 ps against -69 ps with it (runs/grt-1.rst).
+# M1 carries only the cells' own pins, and M8 and M9 belong to the chip.
+# Without -resistance_aware the router left long nets of the select channel on
+# M2 and M3, and the worst setup path read -1205 ps against -69 ps with it
+# (runs/grt-1.rst). Half of the detailed router's violations after its first
+# iteration were on M2 with the platform's flat 25% reserve (route-6), so M2
+# keeps 60% and M3 45% for the cells' pins: on the grt-4 tree that took M2's
+# demand from 269,703 to 161,672 and M3's from 325,755 to 276,689, with no
+# overflow and 1.5% more wire (grt-5).
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.2
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.25
 pin_access
 global_route -congestion_iterations 100 -resistance_aware -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -33,7 +40,10 @@ report_flow_timing $reports/grt_before_repair.txt 0
 # Repair
 set_placement_padding -global -left 1 -right 1
 repair_design
-repair_timing -setup -repair_tns 100 -max_passes 4
+# Setup is repaired to a margin of 35 ps: the stage-2 clock gate's enable read
+# -0.3 ps here and -34.5 ps at sign-off on the routed block, and the match
+# unit's waiting count, met here, read -25.0 ps there (grt-4, signoff-1).
+repair_timing -setup -setup_margin 35 -repair_tns 100 -max_passes 4
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 set_flow_dont_use

@@ -80,6 +80,7 @@ if {[info exists ::env(STOP_AFTER_GLOBAL)]} {
 # Repair
 estimate_parasitics -placement
 buffer_ports
+buffer_scan_outputs $scan_chains [lindex $port_buffer 0]
 
 # Synthesis leaves one tie cell of each kind for the whole block, so each load
 # gets its own beside it.

@@ -182,3 +182,28 @@ proc net_driver_iterm {net} {
     }
     error "net [$net getName] has no driver"
 }
+
+# The tree builder gives the root net of every clock gate's subtree a
+# non-default rule of its own, about 400 rules for this block's cloned gates.
+# Only the nets of the main tree, down to its clock gates, keep theirs. Returns
+# the number of nets whose rule was taken off.
+proc keep_trunk_rules {clock_net} {
+    set block [ord::get_db_block]
+    set root [$block findNet $clock_net]
+    if {$root eq "NULL"} {
+        error "no net $clock_net"
+    }
+    set trunk [dict create]
+    foreach net [tree_nets $root] {
+        dict set trunk [$net getName] 1
+    }
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] eq "NULL" || [dict exists $trunk [$net getName]]} {
+            continue
+        }
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+    return $cleared
+}

@@ -256,6 +256,38 @@ proc connect_chain {block chain members scan_enable gate} {
     return [to_um $wire]
 }
 
+# A buffer between each chain's output gate and its scan_out port, beside the
+# port. buffer_ports leaves these outputs alone, since scan_en's case analysis
+# holds them constant in operation.
+proc buffer_scan_outputs {count master} {
+    set block [ord::get_db_block]
+    set buffer [[ord::get_db] findMaster $master]
+    if {$buffer eq "NULL"} {
+        error "no master $master for the scan output buffers"
+    }
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        set gate [$block findInst scan_out_gate_$chain]
+        if {$port eq "NULL" || $gate eq "NULL"} {
+            error "no scan_out port or output gate for chain $chain"
+        }
+        set port_net [$port getNet]
+        set output [$gate findITerm Y]
+        if {[$output getNet] ne $port_net} {
+            error "scan_out\[$chain\] is not driven by scan_out_gate_$chain"
+        }
+        set inner [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
+        $output disconnect
+        $output connect $inner
+        set inst [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
+        [$inst findITerm A] connect $inner
+        [$inst findITerm Y] connect $port_net
+        set box [$port getBBox]
+        $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # Walk every chain from its scan_in port and count its flops, so that a chain
 # that branches, loops or misses its scan_out port stops the run. Only SI pins
 # and the output gates count as chain loads, as the chains hold no buffers yet.
