@@ -102,8 +102,13 @@ signoff-scan-sim-bad:
 	$(MAKE) --no-print-directory scan-sim-bad SCAN_LAYOUT=$(PNR)/final.odb
 signoff-four-state: four-state
 signoff-layout-metrics: layout-metrics
-signoff-clock-report: clock-report
-signoff-power-ratio: power-ratio
+# The clock and power figures of the routed block come from its extracted
+# parasitics. Without SPEF, both read placement estimates: signoff-2's clock
+# report gave the tree stage's estimate of 121.1 ps of skew that way.
+signoff-clock-report:
+	$(MAKE) --no-print-directory clock-report SPEF="SS $(PNR)/route.spef FF $(PNR)/route.spef"
+signoff-power-ratio:
+	$(MAKE) --no-print-directory power-ratio SPEF=$(PNR)/route.spef
 
 # The whole sign-off run, recorded in runs/signoff.csv
 signoff-signoff:

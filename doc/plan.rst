@@ -308,6 +308,22 @@ another. A shift path is one wire long, so any skew between two leaves is
 hold time lost. Reordering cut the hold cells after the tree from 8,340 to
 3,871 (runs/cts-4.rst).
 
+The tree builder gives the root net of each gate's subtree a double-spacing
+rule of its own. Only the main tree's nets, down to the clock gates, keep
+theirs: the 800 short local nets below the gates under 400 rules slowed the
+detailed router by a third (runs/route-1.rst, route-7).
+
+Routing
+-------
+
+Signals route on M2 to M7 and the clock on M5 to M7, with M1 for the cells'
+pins. Global routing holds back 60% of M2 and 45% of M3 for pin access, 25%
+of M4 and 20% above, which moved 40% of M2's demand to higher layers with no
+overflow (grt-5); with a flat 25%, half of the detailed router's violations
+were on M2 (route-6). Fill and decap cells go in before detailed routing. The
+extraction stage writes the SPEF at SS and times the block one corner a
+session on the SPEF read back.
+
 The block is one flat level with no hardened partitions, so its own timing
 is the whole timing, and no flat timing across a hierarchy is needed.
 

@@ -105,13 +105,60 @@ vias. ``make gds`` streamed it with the platform's layer map, and the GDS
 check found the DEF's 196,155 instances and 844,534 vias in it.
 
 The flow's own timing of the routed block (flow/l2p/extract.tcl, SS and FF
-in one session with OpenRCX) reads setup +149.8 ps and hold -60.7 ps at the
+in one session with OpenRCX) read setup +149.8 ps and hold -60.7 ps at the
 write-data pins of merge record macro 0, while sign-off, one corner a
-session, reads setup -34.5 ps and no hold miss (signoff-1). The two-corner
-session mixes the corners' clock latencies, so its figures are not used
-until the extraction runs one corner a session.
+session, read setup -34.5 ps and no hold miss (signoff-1). The same figures
+came back with SS alone in the session, so the corners were not the cause:
+the timer does not take the extractor's results from the database, and the
+session timed the block with no wire parasitics at all. With the SPEF read
+back after it is written, SS read -34.5 ps of setup and +21.1 ps of hold,
+and FF alone +0.5 ps of hold, as sign-off did. The extraction stage now runs
+one session a corner on the SPEF read back.
 
 .. image:: route-6/l2p.png
 
 The picture shows cells, macros, M7 supply straps and pins of the routed
 database. Wires are not drawn.
+
+route-7
+-------
+
+The route-6 stage on the same grt-4 database and guides, with the tree
+builder's non-default rules taken off every net first. The tree builder
+gives the root net of every clock gate's subtree a rule of its own (double
+spacing), so 812 nets carried 400 rules. The first iteration went faster and
+with fewer violations, and the run was stopped at 30%:
+
+::
+
+    route-6:  Completing 30% with 4914 violations.  elapsed time = 00:06:25, memory = 22290.67 (MB).
+    route-7:  Completing 30% with 3903 violations.  elapsed time = 00:04:29, memory = 22187.66 (MB).
+
+A profile of the router at 20% (perf, 20 seconds) showed maze search, its
+grid graph's set-up and spacing look-ups, with nothing outside the router's
+own work. The clock tree stage now leaves the rule on the main tree's 13 nets
+only, down to the clock gates.
+
+grt-5
+-----
+
+Global routing of the cts-4 database with 60% of M2, 45% of M3 and 25% of M4
+held back, and 20% of M5 to M7, in place of 25% everywhere. It needed 44
+rounds to clear overflow (21 for grt-4) and took 21 minutes (13), and ended
+with none:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              393608        161672           41.07%             0 /  0 /  0
+    M3              734740        276689           37.66%             0 /  0 /  0
+    M4              827548        242644           29.32%             0 /  0 /  0
+    M5              917195        109178           11.90%             0 /  0 /  0
+    M6              797687        206585           25.90%             0 /  0 /  0
+    M7              809627         56500            6.98%             0 /  0 /  0
+    Total          4480405       1053268           23.51%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 731180 um
+
+M2 carried 40% less demand than in grt-4 (269,703) and M3 15% less
+(325,755), for 1.5% more wire (720,169 um). The global routing stage now uses
+these settings.

@@ -28,12 +28,11 @@ check_placement -verbose
 connect_supplies
 
 # Detailed routing
-# The router stops after its first iteration (iteration 0) for now. That
-# iteration alone took 70 to 86 minutes at eight threads and left 21,206
-# violations, and the second had not reached a tenth of the block after ten
-# more minutes (runs route-4 and route-5), so the layout is routed but not
-# clean until the cause is found.
-detailed_route -output_drc $reports/route_drc.rpt -output_maze $out/maze.log -droute_end_iter 0 -verbose 1
+# The router runs to convergence. With the gated-clock nets' non-default
+# rules off and M2 and M3 held back at global routing, its first iteration
+# took 19 minutes at twelve threads and left 16,033 violations (route-8),
+# against 56 minutes and 21,206 before (route-6).
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $out/maze.log -verbose 1
 if {![design_is_routed]} {
     error "unrouted nets remain"
 }
