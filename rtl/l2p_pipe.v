@@ -205,6 +205,7 @@ module l2p_pipe #(
   wire [1:0]           op_kind;
   wire [1:0]           s1_type;
   wire                 s1_continues;
+  wire                 s2_load;
   wire                 op_writes;
 
   function automatic kind_writes;
@@ -359,9 +360,15 @@ module l2p_pipe #(
   wire s3_clk;
   wire s4_clk;
 
+  // The stage-2 registers load whenever a source offers a slot. Everything
+  // that reads them is qualified by s2_valid, so the enable can come straight
+  // from the sources' valid flags instead of the slot decision, which reached
+  // the gate's enable 56.1 ps late at SS on the routed block (signoff-2).
+  assign s2_load = commit_valid | install_valid | replay_valid | candidate_valid;
+
   l2p_clock_gate u_s2_gate (
     .clk         (clk),
-    .enable      (s1_continues),
+    .enable      (s2_load),
     .scan_enable (scan_en),
     .gated_clk   (s2_clk)
   );

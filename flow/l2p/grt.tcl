@@ -39,13 +39,18 @@ report_flow_timing $reports/grt_before_repair.txt 0
 
 # Repair
 set_placement_padding -global -left 1 -right 1
-repair_design
+# Slew and capacitance are repaired to a 20% margin: on signoff-2's route six
+# scan inputs read up to 0.3328 ns of slew at SS against the 0.32 ns limit,
+# where this stage's estimate had met it.
+repair_design -slew_margin 20 -cap_margin 10
 # Setup is repaired to a margin of 35 ps: the stage-2 clock gate's enable read
 # -0.3 ps here and -34.5 ps at sign-off on the routed block, and the match
 # unit's waiting count, met here, read -25.0 ps there (grt-4, signoff-1).
 repair_timing -setup -setup_margin 35 -repair_tns 100 -max_passes 4
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+# Hold is repaired to a 20 ps margin: at a 10 ps margin this stage read hold
+# +10.4 ps, and the routed block -0.95 ps at FF (grt-6, signoff-2).
+repair_timing -hold -hold_margin 20 -max_buffer_percent 20
 set_flow_dont_use
 global_route -start_incremental
 detailed_placement
