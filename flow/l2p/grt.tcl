@@ -48,9 +48,12 @@ repair_design -slew_margin 20 -cap_margin 10
 # unit's waiting count, met here, read -25.0 ps there (grt-4, signoff-1).
 repair_timing -setup -setup_margin 35 -repair_tns 100 -max_passes 4
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
-# Hold is repaired to a 20 ps margin: at a 10 ps margin this stage read hold
-# +10.4 ps, and the routed block -0.95 ps at FF (grt-6, signoff-2).
-repair_timing -hold -hold_margin 20 -max_buffer_percent 20
+# Hold is repaired to a 10 ps margin here, and again on the routed block's
+# parasitics by the ECO stage: at this margin the stage read hold +10.4 ps,
+# and the routed block -0.95 ps at FF (grt-6, signoff-2). A 20 ps margin left
+# 5,037 endpoints to repair, each buffer rerouted globally at once, and the
+# repair had not ended after 32 minutes (grt-7).
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 set_flow_dont_use
 global_route -start_incremental
 detailed_placement
