@@ -106,9 +106,9 @@ signoff-layout-metrics: layout-metrics
 # parasitics. Without SPEF, both read placement estimates: signoff-2's clock
 # report gave the tree stage's estimate of 121.1 ps of skew that way.
 signoff-clock-report:
-	$(MAKE) --no-print-directory clock-report SPEF="SS $(PNR)/route.spef FF $(PNR)/route.spef"
+	$(MAKE) --no-print-directory clock-report SPEF="SS $(PNR)/final.spef FF $(PNR)/final.spef"
 signoff-power-ratio:
-	$(MAKE) --no-print-directory power-ratio SPEF=$(PNR)/route.spef
+	$(MAKE) --no-print-directory power-ratio SPEF=$(PNR)/final.spef
 
 # The whole sign-off run, recorded in runs/signoff.csv
 signoff-signoff:

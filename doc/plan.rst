@@ -211,6 +211,14 @@ from. Its scan netlist has 49,490 cells and 11,412 flops, and the core below
 is derived from it. A later RTL change needs a reason from a report, a review
 or a failing test, which its commit message gives.
 
+One change has followed, in commit eb6ed0b: the stage-2 clock gate of the
+pipeline (u_pipe.u_s2_gate) is enabled by the valid flags of the four slot
+sources instead of the slot decision. The decision reached the gate's enable
+56.1 ps late at SS on the routed block (signoff-2). Every reader of the
+stage-2 registers is qualified by s2_valid, so loading them in a cycle that
+issues no slot changes no output; the bench's results and coverage were
+unchanged by it.
+
 Memories
 --------
 
@@ -320,9 +328,22 @@ Signals route on M2 to M7 and the clock on M5 to M7, with M1 for the cells'
 pins. Global routing holds back 60% of M2 and 45% of M3 for pin access, 25%
 of M4 and 20% above, which moved 40% of M2's demand to higher layers with no
 overflow (grt-5); with a flat 25%, half of the detailed router's violations
-were on M2 (route-6). Fill and decap cells go in before detailed routing. The
-extraction stage writes the SPEF at SS and times the block one corner a
-session on the SPEF read back.
+were on M2 (route-6). Fill and decap cells go in before detailed routing,
+and the router runs to its end: on grt-6 it went from 16,033 violations after
+its first iteration to one after its sixth (route-9).
+
+The routed block then gets an ECO stage (flow/l2p/eco.tcl), since its
+extracted parasitics differ from the global route's estimate where the
+margins are thinnest: on signoff-2's route, one FF hold path, six scan
+inputs' slew and seven flop clock pins' slew at TT missed, all met at global
+routing. The stage extracts the route at SS, lists the clock nets with a pin
+over 55 ps at TT (flow/l2p/clock_slew.tcl; sign-off's limit is 60 ps) and
+gives their drivers the next drive strength, repairs slew and capacitance to
+a 10% margin and hold to 12 ps at SS and FF on the route's SPEF, and legalizes
+only the new and resized cells. The nets whose pins changed or moved lose
+their wires, and the router routes them again on the rest of the routed
+block. The final stage extracts the result and times it one corner a session
+on the SPEF read back.
 
 The block is one flat level with no hardened partitions, so its own timing
 is the whole timing, and no flat timing across a hierarchy is needed.

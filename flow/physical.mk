@@ -25,12 +25,14 @@ CTS_INPUTS := $(PNR)/place.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc fl
 GRT_INPUTS := $(PNR)/cts.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc flow/l2p/grt.tcl flow/l2p/setup.tcl \
 	flow/lib/libraries.tcl flow/lib/floorplan.tcl flow/lib/place.tcl flow/lib/timing.tcl flow/settings.mk
 ROUTE_INPUTS := $(PNR)/grt.sha flow/l2p/route.tcl flow/l2p/setup.tcl flow/lib/libraries.tcl flow/lib/place.tcl flow/settings.mk
-FINAL_INPUTS := $(PNR)/route.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc flow/l2p/extract.tcl \
+ECO_INPUTS := $(PNR)/route.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc flow/l2p/extract.tcl flow/l2p/clock_slew.tcl flow/l2p/eco.tcl \
+	flow/l2p/setup.tcl flow/lib/libraries.tcl flow/lib/floorplan.tcl flow/lib/place.tcl flow/lib/timing.tcl flow/settings.mk
+FINAL_INPUTS := $(PNR)/eco.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc flow/l2p/extract.tcl \
 	flow/l2p/setup.tcl flow/lib/libraries.tcl flow/lib/timing.tcl
 
 CLEAN_DIRS += $(PNR)
 
-.PHONY: floorplan place-global place cts grt route final picture check-floorplan check-floorplan-bad
+.PHONY: floorplan place-global place cts grt route eco final picture check-floorplan check-floorplan-bad
 
 floorplan: $(PNR_NETLIST)
 	$(call stage,$(PNR)/floorplan.sha,$(FLOORPLAN_INPUTS), \
@@ -67,14 +69,23 @@ route: grt
 		$(PNR_ENV) THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) -log $(PNR)/route.log -exit flow/l2p/route.tcl > $(PNR)/route.out && \
 		grep -E '^(Design area|\[INFO DRT-0199\])' $(PNR)/route.out)
 
-# Extraction and the timing of the routed block, one corner a session. The routed database is the
-# final one: repair on it waits for a clean route, since its incremental
-# routing would repeat the router's first iteration.
-final: route
+# Repair on the routed block: the route is extracted at SS, the clock pins'
+# slew is read at TT, and the ECO upsizes the clock drivers over the limit and
+# repairs slew and hold on the route's parasitics, then reroutes the nets it
+# touched.
+eco: route
+	$(call stage,$(PNR)/eco.sha,$(ECO_INPUTS), \
+		$(PNR_ENV) CORNER=SS STAGE=route $(PNR_OPENROAD) -log $(PNR)/extract_route.log -exit flow/l2p/extract.tcl > $(PNR)/extract_route.out && \
+		$(PNR_ENV) $(PNR_OPENROAD) -log $(PNR)/clock_slew.log -exit flow/l2p/clock_slew.tcl > $(PNR)/clock_slew.out && \
+		$(PNR_ENV) THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) -log $(PNR)/eco.log -exit flow/l2p/eco.tcl > $(PNR)/eco.out && \
+		grep -h -E '^(routed|clock slew|eco:|\[INFO DRT-0199\])' $(PNR)/extract_route.out $(PNR)/clock_slew.out $(PNR)/eco.out)
+
+# Extraction and the timing of the final block, one corner a session
+final: eco
 	$(call stage,$(PNR)/final.sha,$(FINAL_INPUTS), \
-		$(PNR_ENV) CORNER=SS $(PNR_OPENROAD) -log $(PNR)/extract_SS.log -exit flow/l2p/extract.tcl > $(PNR)/extract_SS.out && \
-		$(PNR_ENV) CORNER=FF $(PNR_OPENROAD) -log $(PNR)/extract_FF.log -exit flow/l2p/extract.tcl > $(PNR)/extract_FF.out && \
-		cp $(PNR)/route.odb $(PNR)/final.odb && cp $(PNR)/route.def $(PNR)/final.def && \
+		$(PNR_ENV) CORNER=SS STAGE=eco $(PNR_OPENROAD) -log $(PNR)/extract_SS.log -exit flow/l2p/extract.tcl > $(PNR)/extract_SS.out && \
+		$(PNR_ENV) CORNER=FF STAGE=eco $(PNR_OPENROAD) -log $(PNR)/extract_FF.log -exit flow/l2p/extract.tcl > $(PNR)/extract_FF.out && \
+		cp $(PNR)/eco.odb $(PNR)/final.odb && cp $(PNR)/eco.def $(PNR)/final.def && cp $(PNR)/eco.spef $(PNR)/final.spef && \
 		grep -h '^routed' $(PNR)/extract_SS.out $(PNR)/extract_FF.out)
 
 # Feed points for the drop analysis, from the floorplan into the sign-off

@@ -162,3 +162,42 @@ with none:
 M2 carried 40% less demand than in grt-4 (269,703) and M3 15% less
 (325,755), for 1.5% more wire (720,169 um). The global routing stage now uses
 these settings.
+
+route-9
+-------
+
+The committed route stage, now without an end iteration, on a copy of grt-6
+(the global route of signoff-2), at twelve threads with the machine
+otherwise idle. The violations after each of the router's iterations fell
+as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations
+     - minutes
+   * - 0
+     - 16,033
+     - 22.7
+   * - 1
+     - 1,426
+     - 21.6
+   * - 2
+     - 698
+     - 8.7
+   * - 3
+     - 10
+     - 2.8
+   * - 4 and 5
+     - 2
+     - under 1 each
+   * - 6 to about 41
+     - 1 (M4 metal spacing)
+     - seconds each
+
+The first three iterations took 53 minutes. The machine stopped in the
+router's later iterations, of 64, before the routed database was written,
+so this run has no database, fill, GDS or timing. It showed that the block
+routes to one or no violation in about an hour, so the route stage now runs
+to the router's end.

@@ -179,3 +179,57 @@ from the tree on; hold is the worst of SS and FF.
      - 21,206
      - 9,391 (logic cells)
      - route-1.rst
+   * - route-7
+     - detailed routing of grt-4 without the gated-clock nets' non-default rules, stopped at 30% of the first iteration
+     - not read
+     - not read
+     - not read
+     - 0
+     - 3,903 at 30% of the first iteration
+     - not read
+     - route-1.rst
+   * - grt-5
+     - global routing of cts-4 with M2, M3 and M4 held back, experiment
+     - -0.0115
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - route-1.rst
+   * - cts-5
+     - clock tree, scan outputs buffered, non-default rules on the main tree only
+     - +0.0004
+     - 0
+     - +0.014
+     - not run
+     - not run
+     - not read
+     - signoff-2.rst
+   * - grt-6
+     - global routing with repair to a 35 ps setup margin, M2 and M3 held back
+     - +0.018
+     - 0
+     - +0.010
+     - 0
+     - not run
+     - not read
+     - signoff-2.rst
+   * - route-8
+     - detailed routing, first iteration only, fill, GDS (signoff-2)
+     - -0.056 (signoff-2)
+     - -0.125 (signoff-2)
+     - -0.001 at FF (signoff-2)
+     - 0
+     - 16,033
+     - 9,385 (logic cells)
+     - signoff-2.rst
+   * - route-9
+     - detailed routing of grt-6 to the router's end, stopped with the machine in its later iterations
+     - not run
+     - not run
+     - not run
+     - 0
+     - 1 from iteration 6 on
+     - not read
+     - route-1.rst

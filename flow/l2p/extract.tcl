@@ -12,9 +12,11 @@ set out $::env(PNR_DIR)
 set reports $out/reports
 file mkdir $reports
 set corner $::env(CORNER)
+# The database to extract: route (ahead of the ECO) or eco (the final one)
+set stage $::env(STAGE)
 set_thread_count $::env(THREADS)
 
-read_db $out/route.odb
+read_db $out/$stage.odb
 read_libraries $corner
 set ::clock_tree_built 1
 read_flow_constraints $::env(SDC)
@@ -25,8 +27,8 @@ set_propagated_clock [all_clocks]
 if {$corner eq "SS"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $out/route.spef
+    write_spef $out/$stage.spef
 }
-read_spef $out/route.spef
-report_flow_timing $reports/route_$corner.txt
-puts [format "routed at %s: setup %.1f ps, hold %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
+read_spef $out/$stage.spef
+report_flow_timing $reports/${stage}_$corner.txt
+puts [format "routed (%s) at %s: setup %.1f ps, hold %.1f ps" $stage $corner [worst_slack -max] [worst_slack -min]]

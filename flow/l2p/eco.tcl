@@ -1,0 +1,165 @@
+# Repair on the routed block, on the parasitics extracted from its wires
+# Slew and capacitance at SS and hold at SS and FF are repaired on the
+# route's SPEF, where the global route's estimate differs most: on
+# signoff-2's route six scan inputs broke the slew limit and one flop missed
+# hold at FF, all met at global routing. Only cells that the repair adds or
+# resizes may move, and only nets whose pins changed or moved lose their
+# wires; the router then reroutes them on the rest of the routed block.
+source flow/l2p/setup.tcl
+source flow/lib/libraries.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/place.tcl
+source flow/lib/timing.tcl
+
+set out $::env(PNR_DIR)
+set reports $out/reports
+file mkdir $reports
+set_thread_count $::env(THREADS)
+
+read_db $out/route.odb
+read_libraries {SS FF}
+set ::clock_tree_built 1
+read_flow_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_flow_dont_use
+read_spef -corner SS $out/route.spef
+read_spef -corner FF $out/route.spef
+report_flow_timing $reports/eco_before.txt
+
+set block [ord::get_db_block]
+
+# Each instance's master and place, and each net's pins, before the repair
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [$iterm getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+array set master_before {}
+array set place_before {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master_before($name) [[$inst getMaster] getName]
+    set place_before($name) [$inst getLocation]
+}
+array set pins_before {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins_before([$net getName]) [net_pins $net]
+}
+
+# Repair
+# Fill and decap leave room for the repair's cells and come back after it.
+remove_fillers
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.2
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.25
+read_guides $out/route.guide
+global_route -start_incremental
+set_placement_padding -global -left 1 -right 1
+
+# Clock nets with a pin over the slew limit at TT (flow/l2p/clock_slew.tcl)
+# get the next drive strength of their driver's family.
+set next_size [dict create \
+    BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+    ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L \
+    ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L]
+set file [open $reports/clock_slew_TT.txt]
+set upsized 0
+foreach line [split [read $file] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    # The names keep the database's escapes, so the line is split, not read as a list.
+    lassign [regexp -all -inline {\S+} $line] name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "clock driver $name is not in the database"
+    }
+    if {![dict exists $next_size $master]} {
+        error "no larger clock driver than $master for $name"
+    }
+    $inst swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
+    incr upsized
+}
+close $file
+puts "eco: $upsized clock drivers upsized"
+
+repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+repair_timing -hold -hold_margin 12 -max_buffer_percent 2
+set_flow_dont_use
+
+# Only new and resized cells move: the others are locked while the placer
+# legalizes, and placed again after it.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires come off every net whose pins changed, or whose cells are new, resized
+# or moved.
+array set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName]
+        || $place_before($name) ne [$inst getLocation]} {
+        set changed($name) 1
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set reroute [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
+    if {!$reroute} {
+        foreach iterm [$net getITerms] {
+            if {[info exists changed([[$iterm getInst] getName])]} {
+                set reroute 1
+                break
+            }
+        }
+    }
+    if {$reroute && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    } elseif {$reroute} {
+        incr rerouted
+    }
+}
+puts [format "eco: %d cells new, resized or moved; %d nets to route" [array size changed] $rerouted]
+global_route -end_incremental -resistance_aware
+
+# Fill, then the router on the nets without wires
+set fill_masters {}
+foreach vt $vt_plan {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_masters ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_masters
+check_placement -verbose
+connect_supplies
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+if {![design_is_routed]} {
+    error "unrouted nets remain"
+}
+write_db $out/eco.odb
+write_def $out/eco.def
+report_design_area > $reports/eco_area.txt
