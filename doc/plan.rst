@@ -217,7 +217,8 @@ sources instead of the slot decision. The decision reached the gate's enable
 56.1 ps late at SS on the routed block (signoff-2). Every reader of the
 stage-2 registers is qualified by s2_valid, so loading them in a cycle that
 issues no slot changes no output; the bench's results and coverage were
-unchanged by it.
+unchanged by it. Its scan netlist has 50,515 cells (signoff-3), and the core
+that the floorplan derives from it is the same as before.
 
 Memories
 --------

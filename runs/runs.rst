@@ -233,3 +233,57 @@ from the tree on; hold is the worst of SS and FF.
      - 1 from iteration 6 on
      - not read
      - route-1.rst
+   * - place-4
+     - detailed placement of the eb6ed0b netlist
+     - +0.0098
+     - 0
+     - not run
+     - not run
+     - not run
+     - not read
+     - signoff-3.rst
+   * - cts-6
+     - clock tree, setup and hold repair
+     - +0.0001
+     - 0
+     - +0.0148
+     - not run
+     - not run
+     - not read
+     - signoff-3.rst
+   * - grt-7
+     - global routing, repair with a 20 ps hold margin, stopped in hold repair
+     - +0.0086
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - signoff-3.rst
+   * - grt-8
+     - global routing with repair, 10 ps hold margin
+     - +0.0136
+     - 0
+     - +0.0093
+     - 0
+     - not run
+     - not read
+     - signoff-3.rst
+   * - route-10
+     - detailed routing to the router's end, fill
+     - -0.0016
+     - -0.0031
+     - -0.0045
+     - 0
+     - 1
+     - not read
+     - signoff-3.rst
+   * - eco-1
+     - repair on the routed block, GDS (signoff-3)
+     - -0.0024 (signoff-3)
+     - -0.0051 (signoff-3)
+     - +0.0067 at FF
+     - 0
+     - 1
+     - 9,503 (logic cells, signoff-3)
+     - signoff-3.rst

@@ -1,11 +1,17 @@
 signoff-3: the converged route with the ECO stage
 =================================================
 
-``make signoff THREADS=12`` at commit 7ee1712, in a checkout whose build
-folder held the stages of this commit from synthesis to extraction, built in
-this session from an empty folder (place-4 to eco-1 below): every stage said
-"inputs unchanged", and the run built the GDS and hand-off views, ran
-``signoff run signoff/l2p.toml -j 12 --record`` and the project's own checks.
+``make signoff THREADS=12`` at commit 7ee1712. Its build folder held the
+stages of this commit from synthesis to extraction: synthesis to detailed
+routing were built from an empty folder in a clean clone, at commit eb6ed0b
+up to the clock tree and at 4ba95b9 from global routing on,
+whose inputs to those stages are the same, and copied here; the ECO stage
+and extraction were built here. Every stage said "inputs unchanged", and the
+run built the GDS and hand-off views, ran ``signoff run signoff/l2p.toml -j
+12 --record`` and the project's own checks. From
+build/signoff_summary/summary.tsv: hand-off 365 s, sign-off 2,193 s, scan
+shift 159 s and its cut chain 155 s, four-state 4 s, layout metrics 9 s,
+clock report 383 s, power ratio 314 s.
 
 Stages
 ------
@@ -93,3 +99,36 @@ The verdict was FAIL, because two rows of signoff/pending (drc and lvs) had
 nothing left under them and the clock slew miss was not listed. The rows now
 match what fails.
 
+
+Own checks
+----------
+
+From the same ``make signoff``, on the final database and its SPEF:
+
+- scan shift: pass, 8 chains, 3,270 cycles; the cut chain fails as it must;
+- four-state run: pass, no control output unknown after reset;
+- layout metrics: utilization 52.76% of the core with macros, SLVT 19.67%
+  of 59,611 logic cells, hold cells 4.57% of cell area (434.1 um2);
+- clock report at SS late: skew 121.5 ps (flops 334.3 to 444.5 ps, map
+  cache data macro D1 at 455.8 ps), insertion 455.8 ps; reg_clk 22.0 ps and
+  178.6 ps; fails on clk's skew and insertion;
+- idle-to-load power at TT: 19.86% (2.633 mW of 13.260 mW, 2.090 mW of it
+  clock); fails.
+
+The three misses stand in signoff/pending under keys without a colon.
+
+.. image:: signoff-3/l2p.png
+
+The picture shows cells, macros, M7 supply straps and pins of the final
+database. Wires are not drawn.
+
+signoff-4
+---------
+
+``signoff run signoff/l2p.toml -j 12 --record`` again at commit 50b0b61, on
+the same layout, with signoff/pending matching what signoff-3 found failing.
+It took 38 minutes::
+
+    SIGNOFF OPEN l2p (not signed off): 25 passed; open: routing, slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal signoff-3's (runs/signoff.csv).

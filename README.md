@@ -7,66 +7,65 @@ partial writes into whole-unit merges at the flash back end, and commits the
 new addresses that come back. It is one flat ASAP7 block at 850 MHz with
 about 50,000 cells and 16 SRAM macros.
 
-![routed block: standard cells, macros, M7 supply straps and pins](runs/route-6/l2p.png)
+![routed block: standard cells, macros, M7 supply straps and pins](runs/signoff-3/l2p.png)
 
-The block is **not signed off**. The whole flow has run from the scan
-netlist to a GDS: clock tree with repair, global routing with repair,
-detailed routing and fill (runs cts-4, grt-4 and route-6). The detailed
-route is dirty. Its router stops after the first iteration, which took 56
-minutes at twelve threads and left 21,206 design-rule violations, because the
-second iteration ran for hours on earlier runs (runs/route-1.rst). The whole
-sign-off run on that layout is recorded in runs/signoff-1.rst and
-runs/signoff.csv, and every miss is listed in `signoff/pending`. Its items
-and the project's own checks ran one by one on the stages' saved databases;
-`make signoff` has not yet run as one piece from a clean checkout.
+The block is **not signed off**. `make signoff` builds it from the RTL to a
+GDS: scan netlist, floorplan and power grid, placement, clock tree with
+repair, global routing with repair, detailed routing to the router's end,
+an ECO stage on the routed block, extraction, the GDS and the hand-off views,
+then the sign-off command and the project's own checks. Its last whole run,
+signoff-3 (runs/signoff-3.rst), was at commit 7ee1712; every figure below
+comes from it or from the stages it ran (place-4, cts-6, grt-8, route-10 and
+eco-1, runs/runs.rst) unless the row names another run. Its verdict was
+SIGNOFF FAIL: besides the listed misses, the clock slew at TT failed
+unlisted, and the listed DRC and LVS rows had nothing left under them.
+`signoff/pending` now lists exactly what failed, with its figure, and the
+sign-off command run again on the same layout at commit 50b0b61 (signoff-4)
+gave SIGNOFF OPEN: 25 checks passed, and routing, slack and clocks are open.
 
-The RTL is frozen at commit 0a4b860, the last RTL change, now that coverage
-is part of CI and the whole sign-off has run. A later RTL change needs a
-reason from a report, a review or a failing test.
+What is open: setup at SS misses by 2.4 ps on two copies of one clock gate's enable; 59
+flop clock pins exceed the 60 ps clock slew limit at TT; one router
+violation is left; clock skew (121.5 ps), insertion delay (455.8 ps) and the
+idle power ratio (19.86%) miss their targets. Hold at SS and FF, the
+electrical checks, DRC, LVS, the drop and every function and logic check
+pass.
+
+The RTL is frozen at commit 0a4b860. One change has followed, with its
+reason: in eb6ed0b the stage-2 clock gate of the pipeline takes its enable
+from the valid flags of the slot sources instead of the slot decision, which
+reached the gate 56.1 ps late at SS on the routed block (signoff-2). That
+path met timing afterwards. A later RTL change needs a reason from a report,
+a review or a failing test.
 
 ## Targets and results
 
-Figures come from the runs named in each row (runs/runs.rst). cts-4, grt-4
-and route-6 are the clock tree, global routing and detailed routing of the
-frozen RTL with the flow as committed here, and signoff-1 is the whole
-sign-off run on route-6. The testbench figures come from the same run.
-
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns), setup at SS | WNS -34.5 ps, 6 endpoints, all on the stage-2 clock gate's enable (signoff-1); -0.3 ps after global routing and repair (grt-4) | open |
-| hold at SS and FF | met | worst +0.5 ps, no miss in either mode at any corner (signoff-1) | met |
-| register clock, scan shift | 200 MHz asynchronous, 100 MHz | reg_clk and shift mode meet setup and hold (signoff-1) | met |
-| uncertainty, OCV | setup 35 ps, hold 10 ps, 5% | in the SDC (10% on the typical-only macros); sign-off's sdc check passes (signoff-1) | met |
-| port budgets | west 45%, east 55%, north 50%, south 2.5 ns | in the SDC, against the mean clock arrival; sdc and clocks pass (signoff-1) | met |
-| clock skew | 80 ps over flops and SRAM clock pins | 110.1 ps at SS late, extracted parasitics (route-6, `make clock-report`) | open |
-| insertion delay | 350 ps | 451.3 ps at SS late (route-6) | open |
-| outline | 1.6:1 at 52% | core 255.744 x 159.840 um, 52.5% after routing (route-6, `make layout-metrics`) | met |
+| core clock | 850 MHz (1.176 ns), setup at SS | WNS -2.4 ps, 3 endpoints, on copies of merge bank 3's buffer-gate enable (signoff-3); +13.6 ps after global routing and repair (grt-8) | open |
+| hold at SS and FF | met | met in both modes at SS and FF (signoff-3); +6.7 ps at FF after the ECO (eco-1) | met |
+| register clock, scan shift | 200 MHz asynchronous, 100 MHz | reg_clk and shift mode meet setup and hold (signoff-3) | met |
+| uncertainty, OCV | setup 35 ps, hold 10 ps, 5% | in the SDC (10% on the typical-only macros); sign-off's sdc check passes (signoff-3) | met |
+| port budgets | west 45%, east 55%, north 50%, south 2.5 ns | in the SDC, against the mean clock arrival; sdc passes, and clocks passes its port items (signoff-3) | met |
+| clock slew | 60 ps at TT (sign-off's ASAP7 limit) | 73.5 ps, 59 of 11,412 flop clock pins over (signoff-3) | open |
+| clock skew | 80 ps over flops and SRAM clock pins | 121.5 ps at SS late, extracted parasitics (eco-1, `make clock-report`); the flops alone span 110.2 ps | open |
+| insertion delay | 350 ps | 455.8 ps at SS late, at map cache data macro D1 (eco-1) | open |
+| outline | 1.6:1 at 52% | core 255.744 x 159.840 um, die 262.656 x 164.160 um; 52.76% of the core with macros after the ECO (signoff-3, `make layout-metrics`) | met |
 | layers | M1 to M7 | signal M2 to M7 (M1 for pins), clock M5 to M7, supply pins on M7 | met |
-| routing, DRC, LVS | clean | 21,206 router violations after its first iteration (route-6); routing, drc and lvs (1,159 shorts) fail (signoff-1) | open |
-| static IR drop | 3% per rail | ir passes at the workload's power, fed at the chip straps' crossings (signoff-1) | met |
-| SLVT share | at most 32% of cells | 18.7% of logic cells (route-6) | met |
-| hold buffers | under 10% of cell area | 4.3% (route-6) | met |
-| idle power | at most 15% of full load | 19.74% at TT, extracted parasitics (route-6, `make power-ratio`) | open |
-| lookup rate | at least 100% | 100% (`test=workload`) | met |
+| routing, DRC, LVS | clean | one router violation, M4 spacing at tag macro T1 (route-10, eco-1); drc and lvs pass (signoff-3) | open |
+| static IR drop | 3% per rail | ir passes at the workload's power, fed at the chip straps' crossings (signoff-3) | met |
+| SLVT share | at most 32% of cells | 19.67% of logic cells (signoff-3) | met |
+| hold buffers | under 10% of cell area | 4.57% (434.1 um2 of HB cells, signoff-3) | met |
+| idle power | at most 15% of full load | 19.86% at TT, extracted parasitics (eco-1, `make power-ratio`): 2.633 mW of 13.260 mW | open |
+| lookup rate | at least 100% | 100% (`test=workload`, signoff-3) | met |
 | write slots | at least 100% | 105.9% | met |
 | hit latency | at most 5 cycles | 5 | met |
 | commit visibility | at most 6 cycles | 0 | met |
-| size | about 50,000 cells, 16 macros | 49,490 cells after synthesis, 58,334 after routing (no fill or taps), 16 macros | met |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.9% and 99.7%; 29 of 30 and 20 of 20 | met |
+| size | about 50,000 cells, 16 macros | 50,515 cells after synthesis of eb6ed0b (49,490 at the freeze), 59,611 logic cells after the ECO without fill or taps (signoff-3), 16 macros | met |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | coverage and mutants pass (signoff-3); one survivor, in the commit unit's map-read count | met |
 
 The block is one flat level with no hardened partitions, so the flat timing
 across a hierarchy that the requirements ask of partitioned designs does not
 apply, and sign-off's timing is the block's own.
-
-The whole sign-off run on route-6 (runs/signoff-1.rst) passed the function
-and logic groups (bench, coverage, mutants, gate-level simulation,
-equivalence, comparison with the RTL, structure, crossings) and placement,
-macros, grid, power, drop, corners, parasitics, clocks, SDC, constraints and
-exceptions. It failed setup at SS by 34.5 ps on the stage-2 clock gate's
-enable, the port buffers of the eight scan outputs, and routing, DRC and LVS,
-which all follow from the unfinished route. Its verdict was SIGNOFF FAIL,
-since the misses were listed in `signoff/pending` only after it; each now
-stands there with its figure, and the run has not been repeated since.
 
 Open beyond the targets: lookups that all hit one merge bank while its
 commits arrive reach 89.2% of the lookup rate (`test=same_bank`, listed in
@@ -82,21 +81,30 @@ the configuration copy. In `signoff run signoff/l2p.toml --only bench` the
 core became ready at cycle 2437 against a bound of cycle 3224, with 1031 such
 cycles counted, and the test is now part of the run list.
 
-Detailed routing is the main open item. The router's first iteration takes
-about an hour on this block and leaves 21,206 violations, half of them on
-M2, and the second ran for hours without finishing (runs/route-1.rst).
-Halving the hold cells, by reordering the scan chains along the clock tree
-(cts-4), did not shorten it. Moving routing demand off M2 at global routing
-is the next step, judged by the first iteration's count.
+Detailed routing now runs to the router's end: with M2 and M3 held back at
+global routing and the non-default rules kept on the main tree only, the
+violations fall from 15,647 after the first iteration to one after the
+seventh, in 64 minutes at twelve threads (route-10). The one left is M4
+spacing between a read wire of tag macro T0 and tag macro T1's obstruction.
 
-The clock tree comes next. A clock gate is one sink of the tree, with its
-whole subtree as insertion delay, so the gates sat high in the tree and their
-enables were the worst setup paths (cts-1). Cloning each gate per cluster of
-32 sinks before the tree brought setup within 0.3 ps after global routing,
-skew to 110 ps and insertion to 451 ps after routing, but raised idle power
-from 17.2% to about 20% of load, since the ungated tree now reaches about 400
-gates. Cloning only the gates whose enables fail, or computing those enables
-a cycle early, would keep the timing gain at less cost.
+The ECO stage (flow/l2p/eco.tcl) repairs the routed block on its own
+extracted parasitics and reroutes only the nets it touched. On eco-1 it
+brought hold from -4.5 ps on the route to +6.7 ps (worst, at FF) and cleared the slew misses
+that signoff-2 had. Setup repair is not in it yet, and its upsizing of
+clock leaf buffers did not cure the clock slew at TT: the gated clock nets
+of eleven match-table entries reach flops up to 77 um from their leaf
+buffer, so the wire sets the slew. Splitting those nets' loads, in the ECO
+or in the tree stage, is the next step, with setup repair in the ECO.
+
+The clock tree's skew, insertion delay and idle power share one cause. A
+clock gate is one sink of the tree, with its whole subtree as insertion
+delay, so the gates sat high in the tree and their enables were the worst
+setup paths (cts-1). Cloning each gate per cluster of 32 sinks before the
+tree brought setup close, but the ungated tree now reaches about 400 gates,
+which raised idle power from 17.2% to about 20% of load, and the tree pads
+ungated registers to the gated branches' depth only coarsely. Cloning only
+the gates whose enables fail, or computing those enables a cycle early,
+would keep the timing gain at less cost.
 
 ## Layout of the repository
 
@@ -137,7 +145,7 @@ at six threads, with a detailed route running beside it, it took 35 minutes
 |---|---|
 | `make synth` | scan netlist `build/synth/l2p.v` and its timing at the slow corner |
 | `make place` | floorplan, power grid, placement: `build/pnr/placed.odb` |
-| `make cts`, `make grt`, `make route`, `make final` | clock tree and repair, global routing and repair, fill and detailed routing, extraction: `build/pnr/final.odb` |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree and repair, global routing and repair, fill and detailed routing, repair on the routed block, extraction: `build/pnr/final.odb` |
 | `make handoff` | GDS `build/pnr/final.gds` and the views for integration in `build/handoff/views/` |
 | `make checks`, `make power-ratio`, `make scan-sim` | the project's own checks on the final database |
 | `make model` | both Murphi models (about 7 minutes, outside CI) |
@@ -145,5 +153,8 @@ at six threads, with a detailed route running beside it, it took 35 minutes
 
 `build/` may be a link to a cache folder. Every stage reruns when the content
 of its inputs changes, not their dates. OpenROAD stages run at a fixed
-thread count (four, twelve for detailed routing, which runs alone), because
-their results repeat only at the same count.
+thread count (four, twelve for detailed routing and the ECO stage, which
+run alone), because their results repeat only at the same count. From an
+empty build folder, the layout stages take about three hours on 15 cores
+(detailed routing 64 minutes, the ECO stage 48), and the sign-off run
+about half an hour at twelve threads.
