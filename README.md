@@ -137,9 +137,10 @@ The test command is `make ci` (`.ci/run` calls it from a clean clone). It runs
 `signoff run signoff/l2p.toml --only lock,design,bench,coverage,mutants`,
 synthesis, the flow through global placement, the sign-off's early check on
 the placed database, and the floorplan and scan check (which is first seen to
-fail on `tests/cases/floorplan_bad.def`). On a clean clone of commit de87420
-at six threads, with a detailed route running beside it, it took 35 minutes
-(2,110 s), most of it in the two placement runs.
+fail on `tests/cases/floorplan_bad.def`). On a clean clone of commit 50b0b61 at four threads, with the
+sign-off command running beside it, it took 41 minutes (2,470 s: sources
+581, synthesis 238, placement 618, early check 178, layout 850, floorplan
+check 5), most of it in the two placement runs and the mutants.
 
 | target | what it builds |
 |---|---|
