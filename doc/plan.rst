@@ -362,9 +362,11 @@ Floorplan
 ---------
 
 The block sits between the DRAM controller to the north and the flash back
-end to the east, with the NVMe front end to the west. The outline is fixed by
-the requirement of a 1.6:1 rectangle at 52% utilization. The script
-(flow/l2p/floorplan.tcl) derives it from the scan netlist every run:
+end to the east, with the NVMe front end to the west. The outline comes from the requirement of a 1.6:1 rectangle at 52%
+utilization, and it was fixed at RTL freeze. The sign-off limits hold it as
+goals (die 262.656 x 164.16 um, 43,117.6 um2), and the floorplan script
+(flow/l2p/floorplan.tcl) sets it as a fixed figure. It was derived from the
+frozen scan netlist as follows:
 
 - planned cell area = scan netlist area x 1.15, where the 15% covers
   placement repair, the clock tree and hold buffers (the middle of the 8 to
@@ -374,9 +376,12 @@ the requirement of a 1.6:1 rectangle at 52% utilization. The script
   site 0.054 um), and *n* is kept a multiple of 8 so that flush macros land
   on the M4 pin grid
 
-On the netlist of run place-1 (8,086 um2 of cells, 11,893 um2 of macros and
-211 um2 of taps) this gives 592 rows and a core of 255.744 x 159.84 um
-(40,878 um2), and a die of 262.656 x 164.16 um.
+The frozen netlist (commit 0a4b860) has 8,128 um2 of scan-netlist cells,
+which with 15% growth, 211 um2 of taps and 11,893 um2 of macros gives
+21,451 um2 and a core of 41,252 um2. That is *n* = 594.7, and the nearest
+multiple of 8 is 592 rows: a core of 255.744 x 159.84 um (40,878 um2, 52.5%
+planned) and a die of 262.656 x 164.16 um. Later RTL changes must fit this
+outline within the layout check's utilization window.
 
 Every fakeram pin lies on one vertical M4 edge (west in R0, east in MY), so
 the macros are mirrored and never rotated. Each one faces a logic channel of

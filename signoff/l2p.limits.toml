@@ -87,3 +87,22 @@ max = 5.0
 [[goal]]
 figure = "bench_commit_visible_max_cycles"
 max = 6.0
+
+# Outline, fixed at RTL freeze: a 1.6:1 die for the slot between the DRAM
+# controller and the flash back end, sized for 52% utilization of the core
+# by the frozen netlist (core 255.744 x 159.840 um, die 262.656 x 164.160 um)
+
+[[goal]]
+figure = "die_area_um2"
+min = 43117.0
+max = 43118.0
+
+[[goal]]
+figure = "die_width_um"
+min = 262.65
+max = 262.66
+
+[[goal]]
+figure = "die_height_um"
+min = 164.15
+max = 164.17

@@ -44,28 +44,20 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The core is sized for the routed block at 52% (cells, taps and macros over
-# the core). Placement repair, the clock tree and hold buffers are expected to
-# add 15% to the scan netlist's cell area, the middle of the 8 to 24% that
-# blocks of this size grew from scan netlist to routing on this kit. Rows are
-# 0.27 um and sites 0.054 um, so a core of n rows by 8n sites is exactly 1.6:1.
-# n is kept a multiple of 8, which puts both core edges on the 0.048 um grid of
-# the macros' M4 pins, so that flush macros stay flush once on track.
-set utilization 0.52
-set growth 0.15
+# Fixed at RTL freeze: 592 rows of 0.27 um by 4,736 sites of 0.054 um, a core
+# of 255.744 x 159.840 um at exactly 1.6:1. doc/plan.rst derives it from the
+# frozen netlist at 52% utilization. The planned figure below only reports
+# what this netlist would fill.
+set rows 592
 set row_height 0.27
 set site_width 0.054
+set core_width [expr {8 * $rows * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set growth 0.15
 set tap_width 0.108
 set tap_pitch 25.0
 set planned_area [expr {($cell_area + $scan_growth) * (1 + $growth)}]
-set tap_area 0.0
-for {set pass 0} {$pass < 4} {incr pass} {
-    set core_area [expr {($planned_area + $tap_area + $macro_area) / $utilization}]
-    set rows [expr {8 * round(sqrt($core_area / (8 * $site_width * $row_height)) / 8)}]
-    set core_width [expr {8 * $rows * $site_width}]
-    set core_height [expr {$rows * $row_height}]
-    set tap_area [expr {$rows * (2 + $core_width / $tap_pitch) * $tap_width * $row_height}]
-}
+set tap_area [expr {$rows * (2 + $core_width / $tap_pitch) * $tap_width * $row_height}]
 
 # A margin of 8 rows and 64 sites keeps the die at 1.6:1 and gives the pins room
 # to climb over macros that are flush with the core edge.
@@ -107,8 +99,14 @@ place_macro_at [macro_instance fakeram_256x128 u_cache*u_data2*] $x $y MY
 incr x [expr {[sites $data_width] + [sites $channel]}]
 place_macro_at [macro_instance fakeram_256x128 u_cache*u_data3*] $x $y R0
 incr x [sites $data_width]
+
+# A tag macro's lowest M4 pin lies 0.048 um above its edge, and the wide-metal
+# rule wants 0.072 um to the obstruction of a macro that abuts it. Route-10
+# left that violation at tag macro T0's read bit 0, so T1 stands a row
+# height lower (0.24 um once on the pin grid), and the journals likewise.
+set stack_gap $row_height
 place_macro_at [macro_instance fakeram_256x64 u_cache*u_tag0*] $x [expr {$core_height - $tag_height}] MY
-place_macro_at [macro_instance fakeram_256x64 u_cache*u_tag1*] $x [expr {$core_height - 2 * $tag_height}] MY
+place_macro_at [macro_instance fakeram_256x64 u_cache*u_tag1*] $x [expr {$core_height - 2 * $tag_height - $stack_gap}] MY
 set map_cache_east [expr {($x + [sites $tag_width]) * $site_width}]
 
 # Merge row
@@ -136,7 +134,7 @@ set low [expr {$record_height + $channel}]
 set high [expr {$core_height - $channel}]
 set y [expr {($low + $high) / 2 - $journal_height}]
 place_macro_at [macro_instance fakeregfile_128x64 u_commit*u_cpl_journal*] $x $y R0
-place_macro_at [macro_instance fakeregfile_128x64 u_commit*u_wt_journal*] $x [expr {$y + $journal_height}] R0
+place_macro_at [macro_instance fakeregfile_128x64 u_commit*u_wt_journal*] $x [expr {$y + $journal_height + $stack_gap}] R0
 set journal_low $y
 
 set violations [macro_rule_violations $channel]
