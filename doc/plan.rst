@@ -220,6 +220,13 @@ issues no slot changes no output; the bench's results and coverage were
 unchanged by it. Its scan netlist has 50,515 cells (signoff-3), and the core
 that the floorplan derives from it is the same as before.
 
+A second change adds the engine clock gate (see Clock gating), because the
+idle power of eco-1 was 19.86% of load against a limit of 15%. It changes no
+register and no cycle at the ports, and the bench's figures are the same as
+before. Its scan netlist has 49,695 cells and 11,413 flops (``make synth``).
+The mapper's choices moved with the new logic, and the logic cells before
+scan replacement take 7,256 um2 against 7,299 um2 for eb6ed0b.
+
 Memories
 --------
 
@@ -278,16 +285,128 @@ Clock gating
 ------------
 
 Idle standard-cell power must stay within 15% of full load, and an idle drive
-spends most hours idle. Every unit has its own clock gate, enabled when the
+spends most hours idle. Every unit has its own clock gates, enabled when the
 unit has work, and wide registers have finer gates (each match table entry on
 allocate, capture registers, queues, line buffers, journal staging). Macros
-have ``ce_in`` low when not accessed. In idle only the flops that watch for
-work keep toggling: port capture valids and the synchronizers.
+have ``ce_in`` low when not accessed.
+
+Fine gates alone leave the tree above them toggling in idle, because every
+gate's clock pin hangs on the ungated root. On eco-1 that tree took 2.090 mW
+of the 2.633 mW idle power (19.86% of load). So one coarse gate, the engine
+gate (``u_engine_gate`` in ``l2p``), sits near the clock root and drives
+``engine_clk``. Every fine gate whose enable needs work already in flight
+takes ``engine_clk``, and so do the clock pins of all 16 macros. The rest
+stays on ``clk``:
+
+.. list-table:: Clock branches in the scan netlist of ``make synth``
+   :header-rows: 1
+
+   * - branch
+     - clock gates
+     - flops
+     - macro clock pins
+   * - ``clk``
+     - the engine gate, and the operation port, completion port,
+       configuration and counter return gates
+     - 250 direct, 230 behind the four gates
+     - none
+   * - ``engine_clk``
+     - the other 102
+     - 10,742, all behind a fine gate
+     - 18
+
+The gates left on ``clk`` can be enabled in the first cycle after idle: the
+operation and completion ports capture whatever arrives, and the
+configuration and counter return gates take transfers from the register
+block at any time. Every flop that had no gate of its own stays on ``clk``,
+as do the synchronizers, the reset sequence and ``engine_busy``.
+
+The engine gate's enable is ``engine_busy``, a flop on ``clk``. The gate's
+clock pin lies about 250 ps ahead of the flops, so an enable computed from
+deep logic in the same cycle would miss its setup. The flop's next value is
+the OR of the following terms, each of which is registered state of its unit
+except the two port transfers:
+
+.. list-table:: Terms of ``engine_busy``
+   :header-rows: 1
+
+   * - term
+     - what it keeps clocked
+   * - ``op_valid`` and ``op_ready``
+     - an operation taken at this edge, which issues at stage 1 in the next cycle
+   * - ``fbe_cpl_valid`` and ``fbe_cpl_ready``
+     - a completion taken at this edge, which enters the completion journal or
+       the commit queue in the next cycle
+   * - ``running`` low or ``reset_request``
+     - the drain, the clear pass, the hold and the configuration copy
+   * - intake not empty
+     - an accepted operation in the port register or the skid buffer
+   * - match table not empty, or ``can_alloc`` low
+     - open entries, replays and frees, and the first free-entry search after
+       a reset
+   * - pipeline busy
+     - stages 2 to 4 and the stage-4 writes that they lead to
+   * - tag write pending
+     - the tag write buffer's drain into the tag and data macros
+   * - fill not empty
+     - fills waiting, reading or installing, and the read data of a fill in flight
+   * - merge not empty, or a request taken at the port in the cycle before
+     - bank write buffers, the merge request queue and port, and the
+       ``MERGES`` count
+   * - completions not empty
+     - the completion journal, its read-ahead and the commit queue
+   * - map writes not empty
+     - the write-through journal, staging, AW, W and outstanding write responses
+   * - response queue or port occupied
+     - the response queue and the response port
+
+Nothing reaches a gate on ``engine_clk`` except through one of these. An
+operation shows how the engine wakes, with cycles counted as in Operation
+from the cycle in which ``op_valid`` and ``op_ready`` are both high:
+
+.. list-table:: Wake from idle
+   :header-rows: 1
+
+   * - cycle
+     - ``engine_busy``
+     - events
+   * - 0
+     - 0
+     - the transfer sets ``engine_busy_next``; at the end of the cycle the
+       port register loads on ``clk`` and ``engine_busy`` rises
+   * - 1
+     - 1
+     - stage 1 issues, and at the end of the cycle ``engine_clk`` gives its
+       first edge to the stage-2 registers, the match table entry and the
+       macro reads
+   * - 2 to 4
+     - 1
+     - the pipeline runs as before, and ``rsp_valid`` is high in cycle 4
+   * - after the last work
+     - falls
+     - in the first cycle in which every term is 0, ``engine_busy`` falls at
+       its end, and ``engine_clk`` gives no edge from the next
+
+The engine adds no cycle, so a hit still responds 4 cycles after
+acceptance. A completion wakes it the same way, one cycle ahead of its
+journal write. The read data and write response captures are on
+``engine_clk`` because the AXI protocol gives no R or B beat without a
+request in flight, and a fill or map write in flight keeps the engine busy.
+A beat that came without one would be lost.
+
+Every unit asserts, at each rising edge of ``clk`` once ``rst_n`` is high,
+that none of its gates or macros on ``engine_clk`` is enabled while
+``engine_busy`` is 0, and the testbench fails on a failed assertion. The
+assertions are for simulation only, and synthesis reads the RTL without
+them. ``make engine-gate-bad`` runs the workload on a copy of the RTL from
+which tests/cases/engine_busy_bad.patch removes the port transfer's term.
+The first operation after idle then stops the run on the check of the
+merge record and bitmap macros.
 
 Clock tree
 ----------
 
-One tree serves the flops, the 106 clock gates and the 18 clock pins of the
+One tree serves the flops, the 107 clock gates and the 18 clock pins of the
 16 macros (the register files have a read and a write clock). The tree
 builder would put the macros on a separate macro tree, balanced only
 coarsely against the registers, so flow/l2p/cts.tcl takes the macro clock

@@ -100,6 +100,12 @@ module l2p #(
   wire [31:0] transfer_return;
   reg         idle;
 
+  // Engine clock
+  wire        engine_busy_next;
+  reg         engine_busy;
+  wire        engine_clk;
+  wire        engine_stopped;
+
   // Intake and match table
   wire                  candidate_valid;
   wire                  candidate_delayed;
@@ -190,6 +196,7 @@ module l2p #(
   wire [79:0] merge_request;
   wire [2:0]  merge_occupancy;
   wire        merge_empty;
+  wire        merge_busy;
   wire        completion_room;
   wire        commit_retire;
   wire [7:0]  completions_owed;
@@ -260,8 +267,32 @@ module l2p #(
     idle <= intake_empty & table_empty & ~pipe_busy & fill_empty & merge_empty & completions_empty & map_writes_empty & (response_occupancy == 3'd0);
   end
 
+  // Engine clock gate
+  // The gate sits near the clock root, well ahead of the flops, so its enable
+  // comes straight from a flop. The next value covers an operation or
+  // completion taken at this edge as well as every unit that holds work, so a
+  // gate on engine_clk never misses the edge it is enabled for.
+  assign engine_busy_next = (op_valid & op_ready) | (fbe_cpl_valid & fbe_cpl_ready) | ~running | reset_request | ~intake_empty | ~table_empty | ~can_alloc | pipe_busy | write_pending | ~fill_empty | merge_busy | ~completions_empty | ~map_writes_empty | (response_occupancy != 3'd0);
+
+  always @(posedge clk) begin
+    engine_busy <= engine_busy_next;
+  end
+
+  l2p_clock_gate u_engine_gate (
+    .clk         (clk),
+    .enable      (engine_busy),
+    .scan_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
+  // Flops hold random values until the reset has acted, so the units' checks
+  // of engine_clk wait for rst_n.
+  assign engine_stopped = rst_n & ~engine_busy;
+
   l2p_intake u_intake (
     .clk               (clk),
+    .engine_clk        (engine_clk),
+    .engine_stopped    (engine_stopped),
     .scan_en           (scan_en),
     .unit_reset        (unit_reset),
     .flush             (draining),
@@ -292,6 +323,8 @@ module l2p #(
     .INDEX_BITS (INDEX_BITS)
   ) u_match (
     .clk                (clk),
+    .engine_clk         (engine_clk),
+    .engine_stopped     (engine_stopped),
     .scan_en            (scan_en),
     .unit_reset         (unit_reset),
     .flush              (draining),
@@ -329,6 +362,8 @@ module l2p #(
     .INDEX_BITS (INDEX_BITS)
   ) u_pipe (
     .clk                (clk),
+    .engine_clk         (engine_clk),
+    .engine_stopped     (engine_stopped),
     .scan_en            (scan_en),
     .unit_reset         (unit_reset),
     .running            (running),
@@ -429,6 +464,8 @@ module l2p #(
 
   l2p_map_cache u_cache (
     .clk             (clk),
+    .engine_clk      (engine_clk),
+    .engine_stopped  (engine_stopped),
     .scan_en         (scan_en),
     .unit_reset      (unit_reset),
     .clear_active    (clear_active),
@@ -458,6 +495,8 @@ module l2p #(
 
   l2p_fill u_fill (
     .clk               (clk),
+    .engine_clk        (engine_clk),
+    .engine_stopped    (engine_stopped),
     .scan_en           (scan_en),
     .unit_reset        (unit_reset),
     .running           (running & ~reset_request),
@@ -505,6 +544,8 @@ module l2p #(
 
   l2p_merge u_merge (
     .clk                 (clk),
+    .engine_clk          (engine_clk),
+    .engine_stopped      (engine_stopped),
     .scan_en             (scan_en),
     .unit_reset          (unit_reset),
     .full_reset          (full_reset),
@@ -533,11 +574,14 @@ module l2p #(
     .fbe_req_ready       (fbe_req_ready),
     .fbe_req_data        (fbe_req_data),
     .count_merge         (count_merge),
-    .empty               (merge_empty)
+    .empty               (merge_empty),
+    .busy                (merge_busy)
   );
 
   l2p_commit u_commit (
     .clk               (clk),
+    .engine_clk        (engine_clk),
+    .engine_stopped    (engine_stopped),
     .scan_en           (scan_en),
     .unit_reset        (unit_reset),
     .running           (running & ~reset_request),
@@ -576,21 +620,25 @@ module l2p #(
   );
 
   l2p_response u_response (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .unit_reset (unit_reset),
-    .full_reset (full_reset),
-    .draining   (draining),
-    .push       (response_push),
-    .push_data  (response),
-    .occupancy  (response_occupancy),
-    .rsp_valid  (rsp_valid),
-    .rsp_ready  (rsp_ready),
-    .rsp_data   (rsp_data)
+    .clk            (clk),
+    .engine_clk     (engine_clk),
+    .engine_stopped (engine_stopped),
+    .scan_en        (scan_en),
+    .unit_reset     (unit_reset),
+    .full_reset     (full_reset),
+    .draining       (draining),
+    .push           (response_push),
+    .push_data      (response),
+    .occupancy      (response_occupancy),
+    .rsp_valid      (rsp_valid),
+    .rsp_ready      (rsp_ready),
+    .rsp_data       (rsp_data)
   );
 
   l2p_config u_config (
     .clk                  (clk),
+    .engine_clk           (engine_clk),
+    .engine_stopped       (engine_stopped),
     .scan_en              (scan_en),
     .unit_reset           (unit_reset),
     .link_up              (link_up),

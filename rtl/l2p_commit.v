@@ -9,6 +9,8 @@
 // the W beats, and a W beat is presented only after its AW has been taken.
 module l2p_commit (
   input  wire         clk,
+  input  wire         engine_clk,
+  input  wire         engine_stopped,
   input  wire         scan_en,
   input  wire         unit_reset,
   input  wire         running,
@@ -101,7 +103,7 @@ module l2p_commit (
   assign cpl_write = cpl_accepted & ~cpl_bypass;
 
   l2p_regfile_128x64 u_cpl_journal (
-    .clk           (clk),
+    .clk           (engine_clk),
     .read_enable   (cpl_read),
     .read_address  (cpl_head),
     .read_data     (completion_read),
@@ -144,14 +146,16 @@ module l2p_commit (
     .DEPTH        (2),
     .POINTER_BITS (1)
   ) u_candidates (
-    .clk       (clk),
-    .scan_en   (scan_en),
-    .reset     (unit_reset),
-    .push      (cpl_reading | cpl_bypass),
-    .push_data (cpl_reading ? completion_read : cpl_data),
-    .pop       (commit_take),
-    .head      (candidate),
-    .count     (candidate_count)
+    .clk            (clk),
+    .engine_clk     (engine_clk),
+    .engine_stopped (engine_stopped),
+    .scan_en        (scan_en),
+    .reset          (unit_reset),
+    .push           (cpl_reading | cpl_bypass),
+    .push_data      (cpl_reading ? completion_read : cpl_data),
+    .pop            (commit_take),
+    .head           (candidate),
+    .count          (candidate_count)
   );
 
   assign commit_valid = candidate_count != 2'd0;
@@ -178,7 +182,7 @@ module l2p_commit (
   assign map_read = (map_count != 8'd0) & (({1'b0, staged_count} + {2'd0, map_reading}) <= 3'd1);
 
   l2p_regfile_128x64 u_wt_journal (
-    .clk           (clk),
+    .clk           (engine_clk),
     .read_enable   (map_read),
     .read_address  (map_head),
     .read_data     (map_write_read),
@@ -215,14 +219,16 @@ module l2p_commit (
     .DEPTH        (2),
     .POINTER_BITS (1)
   ) u_staging (
-    .clk       (clk),
-    .scan_en   (scan_en),
-    .reset     (unit_reset),
-    .push      (map_reading),
-    .push_data ({read_entry_address, map_write_read[33:0]}),
-    .pop       (aw_load),
-    .head      (staged),
-    .count     (staged_count)
+    .clk            (clk),
+    .engine_clk     (engine_clk),
+    .engine_stopped (engine_stopped),
+    .scan_en        (scan_en),
+    .reset          (unit_reset),
+    .push           (map_reading),
+    .push_data      ({read_entry_address, map_write_read[33:0]}),
+    .pop            (aw_load),
+    .head           (staged),
+    .count          (staged_count)
   );
 
   // Write address and data
@@ -249,14 +255,16 @@ module l2p_commit (
     .DEPTH        (4),
     .POINTER_BITS (2)
   ) u_w_queue (
-    .clk       (clk),
-    .scan_en   (scan_en),
-    .reset     (unit_reset),
-    .push      (aw_load),
-    .push_data ({staged_word, staged_address}),
-    .pop       (w_load),
-    .head      (w_head),
-    .count     (w_count)
+    .clk            (clk),
+    .engine_clk     (engine_clk),
+    .engine_stopped (engine_stopped),
+    .scan_en        (scan_en),
+    .reset          (unit_reset),
+    .push           (aw_load),
+    .push_data      ({staged_word, staged_address}),
+    .pop            (w_load),
+    .head           (w_head),
+    .count          (w_count)
   );
 
   always @(posedge clk) begin
@@ -278,7 +286,7 @@ module l2p_commit (
   end
 
   l2p_clock_gate u_write_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .enable      (aw_load),
     .scan_enable (scan_en),
     .gated_clk   (write_clk)
@@ -291,7 +299,7 @@ module l2p_commit (
   wire data_clk;
 
   l2p_clock_gate u_data_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .enable      (w_load),
     .scan_enable (scan_en),
     .gated_clk   (data_clk)
@@ -311,7 +319,7 @@ module l2p_commit (
   reg  [4:0]  outstanding_next;
 
   l2p_clock_gate u_b_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .enable      (axi_bvalid),
     .scan_enable (scan_en),
     .gated_clk   (b_clk)
@@ -352,5 +360,14 @@ module l2p_commit (
 
   assign completions_empty = (cpl_count == 8'd0) & ~cpl_reading & (candidate_count == 2'd0) & ~cpl_accepted;
   assign map_writes_empty = (map_count == 8'd0) & ~map_reading & (staged_count == 2'd0) & ~axi_awvalid & ~axi_wvalid & (w_count == 3'd0) & (outstanding == 5'd0);
+
+  // Engine clock check
+  always @(posedge clk) begin
+    completion_journal_clocked: assert (!(engine_stopped && (cpl_read || cpl_write)));
+    write_journal_clocked: assert (!(engine_stopped && (map_read || map_write)));
+    write_gate_clocked: assert (!(engine_stopped && aw_load));
+    data_gate_clocked: assert (!(engine_stopped && w_load));
+    b_gate_clocked: assert (!(engine_stopped && axi_bvalid));
+  end
 
 endmodule

@@ -4,6 +4,8 @@
 // acknowledge is cleared while the core is down or the register block is in reset.
 module l2p_config (
   input  wire        clk,
+  input  wire        engine_clk,
+  input  wire        engine_stopped,
   input  wire        scan_en,
   input  wire        unit_reset,
   input  wire        link_up,
@@ -109,7 +111,7 @@ module l2p_config (
   assign counter_event = count_lookup | count_write | count_update | count_fill | count_merge | count_commit | count_drop | count_read_error | count_write_error;
 
   l2p_clock_gate u_counter_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .enable      (unit_reset | counter_event),
     .scan_enable (scan_en),
     .gated_clk   (counter_clk)
@@ -145,6 +147,11 @@ module l2p_config (
       else if (count_read_error || count_write_error)
         counter[7] <= counter[7] + 32'd1;
     end
+  end
+
+  // Engine clock check
+  always @(posedge clk) begin
+    counter_gate_clocked: assert (!(engine_stopped && (unit_reset || counter_event)));
   end
 
 endmodule

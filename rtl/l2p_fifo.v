@@ -5,6 +5,8 @@ module l2p_fifo #(
   parameter POINTER_BITS = 2
 ) (
   input  wire                  clk,
+  input  wire                  engine_clk,
+  input  wire                  engine_stopped,
   input  wire                  scan_en,
   input  wire                  reset,
   input  wire                  push,
@@ -21,7 +23,7 @@ module l2p_fifo #(
   reg [POINTER_BITS-1:0] write_pointer;
 
   l2p_clock_gate u_storage_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .enable      (push),
     .scan_enable (scan_en),
     .gated_clk   (storage_clk)
@@ -49,5 +51,10 @@ module l2p_fifo #(
   end
 
   assign head = storage[read_pointer];
+
+  // Engine clock check
+  always @(posedge clk) begin
+    storage_gate_clocked: assert (!(engine_stopped && push));
+  end
 
 endmodule

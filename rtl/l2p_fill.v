@@ -6,6 +6,8 @@
 // two line buffers, and the line is installed through a pipeline slot.
 module l2p_fill (
   input  wire         clk,
+  input  wire         engine_clk,
+  input  wire         engine_stopped,
   input  wire         scan_en,
   input  wire         unit_reset,
   input  wire         running,
@@ -199,7 +201,7 @@ module l2p_fill (
   wire ar_clk;
 
   l2p_clock_gate u_ar_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .enable      (ar_load),
     .scan_enable (scan_en),
     .gated_clk   (ar_clk)
@@ -220,7 +222,7 @@ module l2p_fill (
 
   // Read data channel
   l2p_clock_gate u_r_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .enable      (axi_rvalid),
     .scan_enable (scan_en),
     .gated_clk   (r_clk)
@@ -262,14 +264,14 @@ module l2p_fill (
   assign buffer_release[1] = buffer_busy[1] & buffer_installed[1] & ~(write_pending & write_buffer);
 
   l2p_clock_gate u_line0_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .enable      (r_keep & ~r_buffer),
     .scan_enable (scan_en),
     .gated_clk   (line0_clk)
   );
 
   l2p_clock_gate u_line1_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .enable      (r_keep & r_buffer),
     .scan_enable (scan_en),
     .gated_clk   (line1_clk)
@@ -311,7 +313,7 @@ module l2p_fill (
   wire entry_clk;
 
   l2p_clock_gate u_entry_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .enable      (alloc | r_accepted),
     .scan_enable (scan_en),
     .gated_clk   (entry_clk)
@@ -358,5 +360,13 @@ module l2p_fill (
 
   assign reads_outstanding = axi_arvalid | (in_read != 4'd0);
   assign empty = ~axi_arvalid & (is_free == 4'hF);
+
+  // Engine clock check
+  always @(posedge clk) begin
+    ar_gate_clocked: assert (!(engine_stopped && ar_load));
+    r_gate_clocked: assert (!(engine_stopped && axi_rvalid));
+    line_gates_clocked: assert (!(engine_stopped && r_keep));
+    entry_gate_clocked: assert (!(engine_stopped && (alloc || r_accepted)));
+  end
 
 endmodule

@@ -6,6 +6,8 @@
 // lookup of its IU that was accepted before its completion still waits here.
 module l2p_intake (
   input  wire        clk,
+  input  wire        engine_clk,
+  input  wire        engine_stopped,
   input  wire        scan_en,
   input  wire        unit_reset,
   input  wire        flush,
@@ -117,7 +119,7 @@ module l2p_intake (
   end
 
   l2p_clock_gate u_skid_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .enable      (push),
     .scan_enable (scan_en),
     .gated_clk   (skid_clk)
@@ -193,5 +195,10 @@ module l2p_intake (
   end
 
   assign empty = (skid_count == 2'd0) & ~port_accepted;
+
+  // Engine clock check
+  always @(posedge clk) begin
+    skid_gate_clocked: assert (!(engine_stopped && push));
+  end
 
 endmodule

@@ -6,6 +6,8 @@
 // the macro data, and stage 3 only prefers the tag write of the slot just ahead.
 module l2p_map_cache (
   input  wire         clk,
+  input  wire         engine_clk,
+  input  wire         engine_stopped,
   input  wire         scan_en,
   input  wire         unit_reset,
   input  wire         clear_active,
@@ -94,7 +96,7 @@ module l2p_map_cache (
   assign write_line = write_buffer ? line1 : line0;
 
   l2p_sram_256x128 u_data0 (
-    .clk        (clk),
+    .clk        (engine_clk),
     .enable     (read_data | (drain & write_way[0])),
     .write      (drain & write_way[0]),
     .address    (read_data ? s1_set : write_set),
@@ -103,7 +105,7 @@ module l2p_map_cache (
   );
 
   l2p_sram_256x128 u_data1 (
-    .clk        (clk),
+    .clk        (engine_clk),
     .enable     (read_data | (drain & write_way[1])),
     .write      (drain & write_way[1]),
     .address    (read_data ? s1_set : write_set),
@@ -112,7 +114,7 @@ module l2p_map_cache (
   );
 
   l2p_sram_256x128 u_data2 (
-    .clk        (clk),
+    .clk        (engine_clk),
     .enable     (read_data | (drain & write_way[2])),
     .write      (drain & write_way[2]),
     .address    (read_data ? s1_set : write_set),
@@ -121,7 +123,7 @@ module l2p_map_cache (
   );
 
   l2p_sram_256x128 u_data3 (
-    .clk        (clk),
+    .clk        (engine_clk),
     .enable     (read_data | (drain & write_way[3])),
     .write      (drain & write_way[3]),
     .address    (read_data ? s1_set : write_set),
@@ -130,7 +132,7 @@ module l2p_map_cache (
   );
 
   l2p_sram_256x64 u_tag0 (
-    .clk        (clk),
+    .clk        (engine_clk),
     .enable     (clear_active | read_tags | (drain & write_tag_enable[0])),
     .write      (clear_active | (drain & write_tag_enable[0])),
     .address    (clear_active ? clear_row : read_tags ? s1_set : write_set),
@@ -139,7 +141,7 @@ module l2p_map_cache (
   );
 
   l2p_sram_256x64 u_tag1 (
-    .clk        (clk),
+    .clk        (engine_clk),
     .enable     (clear_active | read_tags | (drain & write_tag_enable[1])),
     .write      (clear_active | (drain & write_tag_enable[1])),
     .address    (clear_active ? clear_row : read_tags ? s1_set : write_set),
@@ -162,14 +164,14 @@ module l2p_map_cache (
   end
 
   l2p_clock_gate u_tag_capture_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .enable      (s2_read_tags),
     .scan_enable (scan_en),
     .gated_clk   (tag_capture_clk)
   );
 
   l2p_clock_gate u_data_capture_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .enable      (s2_read_data),
     .scan_enable (scan_en),
     .gated_clk   (data_capture_clk)
@@ -276,7 +278,7 @@ module l2p_map_cache (
 
   // Stage 4 tag write
   l2p_clock_gate u_stage_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .enable      (s3_active),
     .scan_enable (scan_en),
     .gated_clk   (stage_clk)
@@ -313,7 +315,7 @@ module l2p_map_cache (
   wire buffer_clk;
 
   l2p_clock_gate u_buffer_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .enable      (tag_write),
     .scan_enable (scan_en),
     .gated_clk   (buffer_clk)
@@ -339,7 +341,7 @@ module l2p_map_cache (
       wire group_clk;
 
       l2p_clock_gate u_plru_gate (
-        .clk         (clk),
+        .clk         (engine_clk),
         .enable      (unit_reset | (plru_update & (s4_set[7:4] == GROUP))),
         .scan_enable (scan_en),
         .gated_clk   (group_clk)
@@ -360,5 +362,16 @@ module l2p_map_cache (
       end
     end
   endgenerate
+
+  // Engine clock check
+  always @(posedge clk) begin
+    data_macros_clocked: assert (!(engine_stopped && (read_data || (drain && write_way != 4'd0))));
+    tag_macros_clocked: assert (!(engine_stopped && (clear_active || read_tags || (drain && write_tag_enable != 2'd0))));
+    tag_capture_gate_clocked: assert (!(engine_stopped && s2_read_tags));
+    data_capture_gate_clocked: assert (!(engine_stopped && s2_read_data));
+    stage_gate_clocked: assert (!(engine_stopped && s3_active));
+    buffer_gate_clocked: assert (!(engine_stopped && tag_write));
+    plru_gates_clocked: assert (!(engine_stopped && (unit_reset || plru_update)));
+  end
 
 endmodule

@@ -10,6 +10,8 @@ module l2p_match_table #(
   parameter INDEX_BITS = 6
 ) (
   input  wire                  clk,
+  input  wire                  engine_clk,
+  input  wire                  engine_stopped,
   input  wire                  scan_en,
   input  wire                  unit_reset,
   input  wire                  flush,
@@ -57,6 +59,7 @@ module l2p_match_table #(
   localparam [1:0] KIND_UPDATE = 2'd2;
 
   wire table_clk;
+  wire table_enable;
 
   wire [DEPTH-1:0]      valid;
   wire [1:0]            state [0:DEPTH-1];
@@ -109,9 +112,11 @@ module l2p_match_table #(
   wire                  has_slot_next;
   integer               i;
 
+  assign table_enable = unit_reset | alloc | free_valid | ~can_alloc | (valid_count != {(INDEX_BITS+1){1'b0}});
+
   l2p_clock_gate u_table_gate (
-    .clk         (clk),
-    .enable      (unit_reset | alloc | free_valid | ~can_alloc | (valid_count != {(INDEX_BITS+1){1'b0}})),
+    .clk         (engine_clk),
+    .enable      (table_enable),
     .scan_enable (scan_en),
     .gated_clk   (table_clk)
   );
@@ -180,7 +185,7 @@ module l2p_match_table #(
   wire replay_clk;
 
   l2p_clock_gate u_replay_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .enable      (load),
     .scan_enable (scan_en),
     .gated_clk   (replay_clk)
@@ -342,7 +347,7 @@ module l2p_match_table #(
       assign operand[g] = entry_operand;
 
       l2p_clock_gate u_entry_gate (
-        .clk         (clk),
+        .clk         (engine_clk),
         .enable      (alloc_select[g]),
         .scan_enable (scan_en),
         .gated_clk   (entry_clk)
@@ -402,5 +407,12 @@ module l2p_match_table #(
   endgenerate
 
   assign empty = valid_count == {(INDEX_BITS+1){1'b0}};
+
+  // Engine clock check
+  always @(posedge clk) begin
+    table_gate_clocked: assert (!(engine_stopped && table_enable));
+    replay_gate_clocked: assert (!(engine_stopped && load));
+    entry_gates_clocked: assert (!(engine_stopped && alloc_select != {DEPTH{1'b0}}));
+  end
 
 endmodule

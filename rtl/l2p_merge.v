@@ -7,6 +7,8 @@
 // requests for the flash back end.
 module l2p_merge (
   input  wire        clk,
+  input  wire        engine_clk,
+  input  wire        engine_stopped,
   input  wire        scan_en,
   input  wire        unit_reset,
   input  wire        full_reset,
@@ -39,7 +41,8 @@ module l2p_merge (
   output reg  [95:0] fbe_req_data,
 
   output reg         count_merge,
-  output wire        empty
+  output wire        empty,
+  output wire        busy
 );
 
   wire [63:0] record_read [0:3];
@@ -132,7 +135,7 @@ module l2p_merge (
       assign fill = {SLOTS{bank_push}} & ((held != {SLOTS{1'b0}}) ? held : free_first);
 
       l2p_clock_gate u_buffer_gate (
-        .clk         (clk),
+        .clk         (engine_clk),
         .enable      (unit_reset | bank_push | drain[b]),
         .scan_enable (scan_en),
         .gated_clk   (buffer_clk)
@@ -165,7 +168,7 @@ module l2p_merge (
 
   // Macros
   l2p_sram_256x64 u_record0 (
-    .clk        (clk),
+    .clk        (engine_clk),
     .enable     (record_enable_pin[0]),
     .write      (record_write_pin[0]),
     .address    (address_pin[0]),
@@ -174,7 +177,7 @@ module l2p_merge (
   );
 
   l2p_sram_256x64 u_record1 (
-    .clk        (clk),
+    .clk        (engine_clk),
     .enable     (record_enable_pin[1]),
     .write      (record_write_pin[1]),
     .address    (address_pin[1]),
@@ -183,7 +186,7 @@ module l2p_merge (
   );
 
   l2p_sram_256x64 u_record2 (
-    .clk        (clk),
+    .clk        (engine_clk),
     .enable     (record_enable_pin[2]),
     .write      (record_write_pin[2]),
     .address    (address_pin[2]),
@@ -192,7 +195,7 @@ module l2p_merge (
   );
 
   l2p_sram_256x64 u_record3 (
-    .clk        (clk),
+    .clk        (engine_clk),
     .enable     (record_enable_pin[3]),
     .write      (record_write_pin[3]),
     .address    (address_pin[3]),
@@ -201,7 +204,7 @@ module l2p_merge (
   );
 
   l2p_sram_256x34 u_bitmap0 (
-    .clk        (clk),
+    .clk        (engine_clk),
     .enable     (bitmap_enable_pin[0]),
     .write      (bitmap_write_pin[0]),
     .address    (address_pin[0]),
@@ -210,7 +213,7 @@ module l2p_merge (
   );
 
   l2p_sram_256x34 u_bitmap1 (
-    .clk        (clk),
+    .clk        (engine_clk),
     .enable     (bitmap_enable_pin[1]),
     .write      (bitmap_write_pin[1]),
     .address    (address_pin[1]),
@@ -219,7 +222,7 @@ module l2p_merge (
   );
 
   l2p_sram_256x34 u_bitmap2 (
-    .clk        (clk),
+    .clk        (engine_clk),
     .enable     (bitmap_enable_pin[2]),
     .write      (bitmap_write_pin[2]),
     .address    (address_pin[2]),
@@ -228,7 +231,7 @@ module l2p_merge (
   );
 
   l2p_sram_256x34 u_bitmap3 (
-    .clk        (clk),
+    .clk        (engine_clk),
     .enable     (bitmap_enable_pin[3]),
     .write      (bitmap_write_pin[3]),
     .address    (address_pin[3]),
@@ -260,7 +263,7 @@ module l2p_merge (
   end
 
   l2p_clock_gate u_capture_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .enable      (s2_read),
     .scan_enable (scan_en),
     .gated_clk   (capture_clk)
@@ -319,14 +322,16 @@ module l2p_merge (
     .DEPTH        (4),
     .POINTER_BITS (2)
   ) u_queue (
-    .clk       (clk),
-    .scan_en   (scan_en),
-    .reset     (unit_reset),
-    .push      (queue_push),
-    .push_data (merge_request),
-    .pop       (from_queue),
-    .head      (head),
-    .count     (count)
+    .clk            (clk),
+    .engine_clk     (engine_clk),
+    .engine_stopped (engine_stopped),
+    .scan_en        (scan_en),
+    .reset          (unit_reset),
+    .push           (queue_push),
+    .push_data      (merge_request),
+    .pop            (from_queue),
+    .head           (head),
+    .count          (count)
   );
 
   always @(posedge clk) begin
@@ -337,7 +342,7 @@ module l2p_merge (
   end
 
   l2p_clock_gate u_port_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .enable      (from_queue | from_push),
     .scan_enable (scan_en),
     .gated_clk   (port_clk)
@@ -360,5 +365,17 @@ module l2p_merge (
 
   assign merge_occupancy = count + {2'd0, fbe_req_valid};
   assign empty = (count == 3'd0) & ~fbe_req_valid & (pending[0] == 2'd0) & (pending[1] == 2'd0) & (pending[2] == 2'd0) & (pending[3] == 2'd0);
+
+  // count_merge follows a transfer at the port by a cycle, and the counters
+  // run on engine_clk.
+  assign busy = ~empty | valid_seen;
+
+  // Engine clock check
+  always @(posedge clk) begin
+    macros_clocked: assert (!(engine_stopped && (record_enable_pin | bitmap_enable_pin) != 4'd0));
+    buffer_gates_clocked: assert (!(engine_stopped && (unit_reset || buffer_write || drain != 4'd0)));
+    capture_gate_clocked: assert (!(engine_stopped && s2_read));
+    port_gate_clocked: assert (!(engine_stopped && (from_queue || from_push)));
+  end
 
 endmodule

@@ -10,6 +10,8 @@ module l2p_pipe #(
   parameter INDEX_BITS = 6
 ) (
   input  wire                  clk,
+  input  wire                  engine_clk,
+  input  wire                  engine_stopped,
   input  wire                  scan_en,
   input  wire                  unit_reset,
   input  wire                  running,
@@ -367,21 +369,21 @@ module l2p_pipe #(
   assign s2_load = commit_valid | install_valid | replay_valid | candidate_valid;
 
   l2p_clock_gate u_s2_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .enable      (s2_load),
     .scan_enable (scan_en),
     .gated_clk   (s2_clk)
   );
 
   l2p_clock_gate u_s3_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .enable      (s2_valid),
     .scan_enable (scan_en),
     .gated_clk   (s3_clk)
   );
 
   l2p_clock_gate u_s4_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .enable      (s3_valid),
     .scan_enable (scan_en),
     .gated_clk   (s4_clk)
@@ -620,5 +622,12 @@ module l2p_pipe #(
   end
 
   assign busy = s2_valid | s3_valid | s4_valid;
+
+  // Engine clock check
+  always @(posedge clk) begin
+    s2_gate_clocked: assert (!(engine_stopped && s2_load));
+    s3_gate_clocked: assert (!(engine_stopped && s2_valid));
+    s4_gate_clocked: assert (!(engine_stopped && s3_valid));
+  end
 
 endmodule

@@ -4,6 +4,8 @@
 // it is taken, and only a power-on reset clears it.
 module l2p_response (
   input  wire        clk,
+  input  wire        engine_clk,
+  input  wire        engine_stopped,
   input  wire        scan_en,
   input  wire        unit_reset,
   input  wire        full_reset,
@@ -36,14 +38,16 @@ module l2p_response (
     .DEPTH        (4),
     .POINTER_BITS (2)
   ) u_queue (
-    .clk       (clk),
-    .scan_en   (scan_en),
-    .reset     (queue_reset),
-    .push      (queue_push),
-    .push_data (push_data),
-    .pop       (from_queue),
-    .head      (head),
-    .count     (count)
+    .clk            (clk),
+    .engine_clk     (engine_clk),
+    .engine_stopped (engine_stopped),
+    .scan_en        (scan_en),
+    .reset          (queue_reset),
+    .push           (queue_push),
+    .push_data      (push_data),
+    .pop            (from_queue),
+    .head           (head),
+    .count          (count)
   );
 
   always @(posedge clk) begin
@@ -54,7 +58,7 @@ module l2p_response (
   end
 
   l2p_clock_gate u_port_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .enable      (from_queue | from_push),
     .scan_enable (scan_en),
     .gated_clk   (port_clk)
@@ -65,5 +69,10 @@ module l2p_response (
   end
 
   assign occupancy = count + {2'd0, rsp_valid};
+
+  // Engine clock check
+  always @(posedge clk) begin
+    port_gate_clocked: assert (!(engine_stopped && (from_queue || from_push)));
+  end
 
 endmodule

@@ -15,9 +15,9 @@ foreach file $libraries {
 # The RTL instantiates its macros and clock gates by hand, so they stay even where unloaded.
 setattr -mod -set keep 1 {*}[lmap cell $macro_cells {string cat = $cell}] =ICG*
 
-# RTL
+# RTL, without its assertions, which only simulation checks
 foreach file [rtl_files] {
-    read_verilog -defer $file
+    read_verilog -sv -noassert -defer $file
 }
 
 # MATCH_DEPTH in the environment overrides the RTL's value, for sizing runs only.

@@ -30,12 +30,15 @@ idle power ratio (19.86%) miss their targets. Hold at SS and FF, the
 electrical checks, DRC, LVS, the drop and every function and logic check
 pass.
 
-The RTL is frozen at commit 0a4b860. One change has followed, with its
-reason: in eb6ed0b the stage-2 clock gate of the pipeline takes its enable
+The RTL is frozen at commit 0a4b860. Two changes have followed, with their
+reasons: in eb6ed0b the stage-2 clock gate of the pipeline takes its enable
 from the valid flags of the slot sources instead of the slot decision, which
 reached the gate 56.1 ps late at SS on the routed block (signoff-2). That
-path met timing afterwards. A later RTL change needs a reason from a report,
-a review or a failing test.
+path met timing afterwards. Then a coarse engine clock gate near the root
+was added for the idle power of 19.86%. It stops every clock gate and macro
+that needs work in flight (doc/plan.rst, Clock gating), and the layout
+figures below predate it. A later RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Targets and results
 
@@ -149,6 +152,7 @@ check 5), most of it in the two placement runs and the mutants.
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree and repair, global routing and repair, fill and detailed routing, repair on the routed block, extraction: `build/pnr/final.odb` |
 | `make handoff` | GDS `build/pnr/final.gds` and the views for integration in `build/handoff/views/` |
 | `make checks`, `make power-ratio`, `make scan-sim` | the project's own checks on the final database |
+| `make engine-gate-bad` | the workload on a copy of the RTL without one term of the engine clock gate's enable, which must stop on the engine clock check (tests/cases/engine_busy_bad.patch) |
 | `make model` | both Murphi models (about 7 minutes, outside CI) |
 | `make signoff` | everything above from a clean checkout, the whole sign-off run (recorded in `runs/signoff.csv`) and the own checks, with a summary in `build/signoff_summary/summary.tsv` |
 
