@@ -372,22 +372,22 @@ from the cycle in which ``op_valid`` and ``op_ready`` are both high:
      - events
    * - 0
      - 0
-     - the transfer sets ``engine_busy_next``; at the end of the cycle the
-       port register loads on ``clk`` and ``engine_busy`` rises
+     - the transfer sets ``engine_busy_next``, and at the end of the cycle
+       the port register loads on ``clk`` and ``engine_busy`` rises
    * - 1
      - 1
-     - stage 1 issues, and at the end of the cycle ``engine_clk`` gives its
-       first edge to the stage-2 registers, the match table entry and the
-       macro reads
+     - match and reserve, and at the end of the cycle ``engine_clk`` gives
+       its first edge to the stage-2 registers, the match table entry and
+       the macro reads
    * - 2 to 4
      - 1
      - the pipeline runs as before, and ``rsp_valid`` is high in cycle 4
    * - after the last work
      - falls
-     - in the first cycle in which every term is 0, ``engine_busy`` falls at
-       its end, and ``engine_clk`` gives no edge from the next
+     - in the first cycle in which every term is 0, ``engine_clk`` gives its
+       last edge, and ``engine_busy`` falls at the end of it
 
-The engine adds no cycle, so a hit still responds 4 cycles after
+The engine gate adds no cycle, so a hit still responds 4 cycles after
 acceptance. A completion wakes it the same way, one cycle ahead of its
 journal write. The read data and write response captures are on
 ``engine_clk`` because the AXI protocol gives no R or B beat without a

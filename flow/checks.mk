@@ -18,35 +18,27 @@ define verdict
 	[ $(3) -eq 0 ] && grep -q '^$(1): PASS$$' $(2)
 endef
 
-# Kit SRAM models
-# Our own simulations take the kit's SRAM models as they lie, filtered into
-# the build folder: their specify blocks are dropped, which Icarus cannot
-# read, and their writes store the data. As shipped they OR the data into the
-# word, so the clear pass would leave an unknown row unknown.
-KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
-KIT_RAMS := fakeram_256x128 fakeram_256x64 fakeram7_256x34
-
-# $(call kit_rams,CHECK,FOLDER), part of a shell command
-define kit_rams
-mkdir -p $(2) && \
-	for ram in $(KIT_RAMS); do \
-		sed -e '/^ *specify/,/^ *endspecify/d' -e 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' \
-			$(KIT_VERILOG)/$$ram.v > $(2)/$$ram.v && \
-		grep -q 'mem\[addr_in\] <= wd_in;' $(2)/$$ram.v && ! grep -q specify $(2)/$$ram.v || \
-			{ echo "$(1): $(KIT_VERILOG)/$$ram.v is not as expected" >&2; exit 1; }; \
-	done
-endef
-
 # Four-state simulation
-# Icarus runs the RTL from an unknown start.
+# Icarus runs the RTL from an unknown start with the kit's SRAM models as they
+# lie, filtered into the build folder: their specify blocks are dropped, which
+# Icarus cannot read, and their writes store the data. As shipped they OR the
+# data into the word, so the clear pass would leave an unknown row unknown.
 FOUR_STATE := $(CHECKS)/four_state
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
+FOUR_STATE_RAMS := fakeram_256x128 fakeram_256x64 fakeram7_256x34
 
 # $(call four_state,RTL_FILES,FOLDER), one shell command
 define four_state
 ( command -v iverilog > /dev/null || { echo "four-state: iverilog is not installed (apt package iverilog)" >&2; exit 1; }; \
-	$(call kit_rams,four-state,$(2)); \
+	mkdir -p $(2) && \
+	for ram in $(FOUR_STATE_RAMS); do \
+		sed -e '/^ *specify/,/^ *endspecify/d' -e 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' \
+			$(KIT_VERILOG)/$$ram.v > $(2)/$$ram.v && \
+		grep -q 'mem\[addr_in\] <= wd_in;' $(2)/$$ram.v && ! grep -q specify $(2)/$$ram.v || \
+			{ echo "four-state: $(KIT_VERILOG)/$$ram.v is not as expected" >&2; exit 1; }; \
+	done; \
 	iverilog -g2012 -s four_state -o $(2)/four_state.vvp $(1) model/fakeregfile_128x64.v \
-		$(foreach ram,$(KIT_RAMS),$(2)/$(ram).v) scripts/clock_gate_model.v scripts/four_state.sv > $(2)/compile.log 2>&1 || \
+		$(foreach ram,$(FOUR_STATE_RAMS),$(2)/$(ram).v) scripts/clock_gate_model.v scripts/four_state.sv > $(2)/compile.log 2>&1 || \
 		{ head -20 $(2)/compile.log; exit 1; }; \
 	vvp -n $(2)/four_state.vvp > $(2)/sim.log 2>&1; status=$$?; \
 	$(call verdict,four-state,$(2)/sim.log,$$status) )
@@ -78,17 +70,17 @@ four-state-bad:
 # lost the term of an operation taken at the port. The first operation after
 # idle then finds engine_clk stopped, and the run must stop on that check.
 ENGINE_GATE := $(CHECKS)/engine_gate
+ENGINE_GATE_MODELS := model/fakeram_256x128.v model/fakeram_256x64.v model/fakeram7_256x34.v model/fakeregfile_128x64.v \
+	scripts/clock_gate_model.v
 BENCH_FILES := model/l2p_model.sv tb/l2p_axi_slave.sv tb/l2p_flash_model.sv tb/l2p_tb.sv
 
 engine-gate-bad:
 	@rm -rf $(ENGINE_GATE) && mkdir -p $(ENGINE_GATE)/rtl
 	@cp $(RTL) $(ENGINE_GATE)/rtl/
 	@patch -s -p1 -d $(ENGINE_GATE) < tests/cases/engine_busy_bad.patch
-	@$(call kit_rams,engine-gate-bad,$(ENGINE_GATE)/rams)
 	@verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
 		--top-module l2p_tb --prefix Vbench -o bench --Mdir $(ENGINE_GATE)/obj \
-		$(foreach ram,$(KIT_RAMS),$(ENGINE_GATE)/rams/$(ram).v) model/fakeregfile_128x64.v scripts/clock_gate_model.v \
-		$(addprefix $(ENGINE_GATE)/,$(RTL)) $(BENCH_FILES) > $(ENGINE_GATE)/verilator.log 2>&1 || \
+		$(ENGINE_GATE_MODELS) $(addprefix $(ENGINE_GATE)/,$(RTL)) $(BENCH_FILES) > $(ENGINE_GATE)/verilator.log 2>&1 || \
 		{ tail -20 $(ENGINE_GATE)/verilator.log; exit 1; }
 	@$(MAKE) --no-print-directory -s -C $(ENGINE_GATE)/obj -f Vbench.mk -j $(THREADS) OPT_FAST=-O0 OPT_GLOBAL=-O0 OBJCACHE= \
 		> $(ENGINE_GATE)/build.log 2>&1 || { tail -20 $(ENGINE_GATE)/build.log; exit 1; }
