@@ -122,25 +122,47 @@ model:
 endif
 
 # Continuous integration
-# Each stage runs even when an earlier one failed, unless it needs the output of
-# a failed stage (STAGE:NEEDS), and its time goes to $(CI)/times.tsv.
+# The source checks run beside synthesis and global placement. Once the block
+# is placed, the early check runs beside the floorplan and layout checks. A
+# stage runs even when another failed, unless it needs the output of a failed
+# one, and its start, time and result go to $(CI)/times.tsv.
 CI_CHECKS := lock,design,bench,coverage,mutants
-CI_STAGES := sources synth place:synth early:place layout:place floorplan:place
+CI_STAGES := sources synth place early floorplan layout
+
+# THREADS is the budget of the whole run. Synthesis and placement keep four
+# and the layout check two. The source checks take the rest, and the early
+# check takes what the source checks have given back when it starts.
+CI_FLOW_THREADS := 4
+CI_LAYOUT_THREADS := 2
 
 ci:
-	@mkdir -p $(CI); printf 'stage\tseconds\tresult\n' > $(CI)/times.tsv; failed=""; \
-	for entry in $(CI_STAGES); do \
-		stage=$${entry%%:*}; needs=$${entry#$$stage}; needs=$${needs#:}; \
-		start=$$(date +%s); \
-		if [ -n "$$needs" ] && [[ " $$failed " == *" $$needs "* ]]; then result="blocked by $$needs"; failed="$$failed $$stage"; \
-		elif $(MAKE) --no-print-directory ci-$$stage; then result=pass; \
-		else result=FAIL; failed="$$failed $$stage"; fi; \
-		printf '%s\t%s\t%s\n' $$stage $$(( $$(date +%s) - start )) "$$result" >> $(CI)/times.tsv; \
-	done; \
+	@rm -rf $(CI)/stages; mkdir -p $(CI)/stages; begin=$$(date +%s); \
+	run() { \
+		local stage=$$1 needs=$$2 threads=$$3 start=$$(date +%s) result; \
+		if [ -n "$$needs" ] && [ "$$(cat $(CI)/stages/$$needs.result)" != pass ]; then result="blocked by $$needs"; \
+		elif $(MAKE) --no-print-directory ci-$$stage THREADS=$$threads > $(CI)/stages/$$stage.log 2>&1; then result=pass; \
+		else result=FAIL; fi; \
+		printf '%s\t%s\t%s\t%s\n' $$stage $$(( start - begin )) $$(( $$(date +%s) - start )) "$$result" > $(CI)/stages/$$stage.row; \
+		echo "$$result" > $(CI)/stages/$$stage.result; \
+		{ echo "== $$stage: $$result"; cat $(CI)/stages/$$stage.log; } | flock $(CI)/stages/print.lock cat; \
+	}; \
+	source_threads=$$(( $(THREADS) - $(CI_FLOW_THREADS) > 0 ? $(THREADS) - $(CI_FLOW_THREADS) : 1 )); \
+	run sources "" $$source_threads & \
+	run synth "" $(CI_FLOW_THREADS); \
+	run place synth $(CI_FLOW_THREADS); \
+	early_threads=$$(( $(THREADS) - $(CI_LAYOUT_THREADS) )); \
+	[ -f $(CI)/stages/sources.result ] || early_threads=$$(( early_threads - source_threads )); \
+	run early place $$(( early_threads > 0 ? early_threads : 1 )) & \
+	run floorplan place $(CI_LAYOUT_THREADS); \
+	run layout place $(CI_LAYOUT_THREADS); \
+	wait; \
+	printf 'stage\tstart\tseconds\tresult\n' > $(CI)/times.tsv; \
+	cat $(addprefix $(CI)/stages/,$(addsuffix .row,$(CI_STAGES))) >> $(CI)/times.tsv; \
+	printf 'total\t0\t%s\t\n' $$(( $$(date +%s) - begin )) >> $(CI)/times.tsv; \
 	cat $(CI)/times.tsv; \
-	count=$$(wc -w <<< "$$failed"); \
-	echo "$$(( $(words $(CI_STAGES)) - count )) passed, $$count failed"; \
-	[ $$count -eq 0 ]
+	failed=$$(cat $(addprefix $(CI)/stages/,$(addsuffix .result,$(CI_STAGES))) | grep -c -v -x pass); \
+	echo "$$(( $(words $(CI_STAGES)) - failed )) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # design.json must name exactly the files of rtl/FILES, in that order.
 ci-sources:
@@ -159,9 +181,9 @@ ci-place: place-global
 ci-early: place-global
 	$(SIGNOFF) --early $(GLOBAL_ODB) --out $(CI)/early
 
-# Macros, taps and supply connections of the placed database
-ci-layout: place
-	$(SIGNOFF) --only placement,macros,grid -D layout=$(PLACED_ODB) --out $(CI)/layout
+# Macros, taps and supply connections of the legalized global placement
+ci-layout: place-legal
+	$(SIGNOFF) --only placement,macros,grid -D layout=$(BUILD)/pnr/place_legal.odb --out $(CI)/layout
 
 ci-floorplan: check-floorplan-bad place-global
 	LAYOUT=$(GLOBAL_ODB) SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \

@@ -32,7 +32,7 @@ FINAL_INPUTS := $(PNR)/eco.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc fl
 
 CLEAN_DIRS += $(PNR)
 
-.PHONY: floorplan place-global place cts grt route eco final picture check-floorplan check-floorplan-bad
+.PHONY: floorplan place-global place-legal place cts grt route eco final picture check-floorplan check-floorplan-bad
 
 floorplan: $(PNR_NETLIST)
 	$(call stage,$(PNR)/floorplan.sha,$(FLOORPLAN_INPUTS), \
@@ -44,6 +44,12 @@ place-global: floorplan
 	$(call stage,$(PNR)/place_global.sha,$(PLACE_INPUTS), \
 		STOP_AFTER_GLOBAL=1 $(PNR_ENV) $(PNR_OPENROAD) -log $(PNR)/place_global.log -exit flow/l2p/place.tcl > /dev/null && \
 		cat $(PNR)/reports/density_global.txt)
+
+# Global placement made legal without repair, for the layout check of CI
+place-legal: place-global
+	$(call stage,$(PNR)/place_legal.sha,$(PNR)/place_global.sha flow/l2p/place_legal.tcl flow/l2p/setup.tcl flow/lib/place.tcl, \
+		$(PNR_ENV) THREADS=$(THREADS) openroad -no_init -no_splash -threads $(THREADS) -log $(PNR)/place_legal.log \
+			-exit flow/l2p/place_legal.tcl > /dev/null)
 
 place: floorplan
 	$(call stage,$(PNR)/place.sha,$(PLACE_INPUTS), \
