@@ -139,7 +139,7 @@ ci:
 	@rm -rf $(CI)/stages; mkdir -p $(CI)/stages; begin=$$(date +%s); \
 	run() { \
 		local stage=$$1 needs=$$2 threads=$$3 start=$$(date +%s) result; \
-		if [ -n "$$needs" ] && [ "$$(cat $(CI)/stages/$$needs.result)" != pass ]; then result="blocked by $$needs"; \
+		if [ -n "$$needs" ] && [ "$$(cat $(CI)/stages/$$needs.result)" != pass ]; then result="blocked by $$needs"; : > $(CI)/stages/$$stage.log; \
 		elif $(MAKE) --no-print-directory ci-$$stage THREADS=$$threads > $(CI)/stages/$$stage.log 2>&1; then result=pass; \
 		else result=FAIL; fi; \
 		printf '%s\t%s\t%s\t%s\n' $$stage $$(( start - begin )) $$(( $$(date +%s) - start )) "$$result" > $(CI)/stages/$$stage.row; \

@@ -47,7 +47,7 @@ place-global: floorplan
 
 # Global placement made legal without repair, for the layout check of CI
 place-legal: place-global
-	$(call stage,$(PNR)/place_legal.sha,$(PNR)/place_global.sha flow/l2p/place_legal.tcl flow/l2p/setup.tcl flow/lib/place.tcl, \
+	$(call stage,$(PNR)/place_legal.sha,$(PNR)/place_global.sha flow/l2p/place_legal.tcl flow/lib/place.tcl, \
 		$(PNR_ENV) THREADS=$(THREADS) openroad -no_init -no_splash -threads $(THREADS) -log $(PNR)/place_legal.log \
 			-exit flow/l2p/place_legal.tcl > /dev/null)
 
