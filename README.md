@@ -133,14 +133,39 @@ command (version 1.6d); only its SIGNOFF PASS counts as signed off.
 
 ## Building and testing
 
-The test command is `make ci` (`.ci/run` calls it from a clean clone). It runs
-`signoff run signoff/l2p.toml --only lock,design,bench,coverage,mutants`,
-synthesis, the flow through global placement, the sign-off's early check on
-the placed database, and the floorplan and scan check (which is first seen to
-fail on `tests/cases/floorplan_bad.def`). On a clean clone of commit 50b0b61 at four threads, with the
-sign-off command running beside it, it took 41 minutes (2,470 s: sources
-581, synthesis 238, placement 618, early check 178, layout 850, floorplan
-check 5), most of it in the two placement runs and the mutants.
+The test command is `make ci` (`.ci/run` calls it from a clean clone with
+all the machine's cores). It runs `signoff run signoff/l2p.toml --only
+lock,design,bench,coverage,mutants`, synthesis, the flow through global
+placement, the sign-off's early check on the placed database, the floorplan
+and scan check (which is first seen to fail on
+`tests/cases/floorplan_bad.def`), and the sign-off's placement, macro and grid
+checks on the global placement legalized without repair (`make place-legal`).
+The source checks run beside synthesis and placement, and the three checks of
+the placed block run beside each other. Synthesis and placement keep four
+threads and the layout check two, the source checks take the rest, and the
+early check takes what the source checks have given back by then. Each
+stage's start, time and result go to `build/ci/times.tsv`.
+
+On a clean clone of commit 6e6eaf7 at six threads, it took 16.5 minutes
+(988 s), with other builds and simulations beside it (load average 3.6 to
+11.2 on the 15 cores). The stages of the last sequential run (a clean clone
+of 50b0b61 at four threads, 41 minutes) are given for comparison.
+
+| stage | 50b0b61, sequential (s) | 6e6eaf7, start (s) | 6e6eaf7, time (s) |
+|---|---|---|---|
+| source checks | 581 | 0 | 763 |
+| synthesis | 238 | 0 | 203 |
+| floorplan and global placement | 618 | 203 | 624 |
+| early check | 178 | 827 | 161 |
+| floorplan and scan check | 5 | 827 | 5 |
+| layout check | 850 | 832 | 108 |
+| whole run | 2,470 | | 988 |
+
+Global placement sets the pace. In a profiled run of that step alone, about
+480 of its 590 s went to the repair inside the timing-driven placer, which
+keeps little more than one core busy. The layout check legalizes the global
+placement in seconds, where it used to repeat the whole of `make place` with
+its repair.
 
 | target | what it builds |
 |---|---|
