@@ -406,29 +406,89 @@ merge record and bitmap macros.
 Clock tree
 ----------
 
-One tree serves the flops, the 107 clock gates and the 18 clock pins of the
-16 macros (the register files have a read and a write clock). The tree
-builder would put the macros on a separate macro tree, balanced only
-coarsely against the registers, so flow/l2p/cts.tcl takes the macro clock
-pins off ``clk`` while the tree is built. Each macro pin is then hung on the
-nearest net of the finished tree that arrives before the flops' mean, with a
-chain of BUFx4 beside the pin that brings it to that mean within about one
-stage. The flops' mean is the target because the skew limit counts flops and
-macro clock pins together.
+The tree is built in flow/l2p/cts.tcl from the gating above, so that every
+flop of ``clk`` sees the same kind of stages from the pin: the engine gate or
+its stand-in at the pin, a trunk of buffers to the region of the flop's clock
+gate, a leaf buffer, and then one clock gate, or one leaf buffer for an
+ungated flop, which drives at most 16 flops within 30 um. The engine gate and
+a BUFx24 beside it stand at the ``clk`` pin, so the port's assumed BUFx2
+driver sees only a short wire. The BUFx24 drives the engine tree, which the
+tree builder makes over the clock gates of ``engine_clk`` alone.
 
-The tree uses BUFx4 to BUFx12 in LVT, with clusters of up to 30 sinks within
-60 um, and its wire is estimated on M5 (19 ohm/um), where it is routed. The
-clock gates are sinks of the upper tree and each drives its own subtree, so
-the builder pads the ungated registers with delay buffers to the depth of the
-gated branches. That depth sets the insertion delay, and it puts each clock
-gate's clock pin about 250 ps ahead of the flops that launch its enable,
-which is the tightest setup path in the block (runs/cts-1.rst).
+A clock gate's delay grows quickly with the slew at its clock pin and with
+its load. In runs cts-1 to cts-6 a gate with 32 flops spread over up to 77 um
+set both the slew at its flops and much of the skew, and the gated subtrees
+added two buffer stages below every gate. So every fine gate is now split
+into copies of at most 16 flops within 30 um (width plus height), placed at
+their centre and sized by load (ICGx5 above 8 flops, ICGx2 up to 8), and each
+copy drives its flops directly. The tree builder clusters at most 12 gates
+within 25 um on a leaf and takes no insertion delay into account, since all
+copies add about the same delay. Gated nets get no tree of their own.
 
-To bring the gates down to their sinks, every gate with more than 32 sinks
-is split into copies by location before the tree is built, and the enable
-nets are repaired for the extra load (runs/cts-3.rst). That took the worst
-setup path at the tree from -56 to -26 ps, for about 2.4 mW more clock power
-under load.
+The ungated branch, with the four gates and 250 flops that stay on ``clk``,
+is built by location in the flow's own script, from a BUFx12 beside the pin.
+Its flops get a leaf buffer for every group of at most 16 within 30 um, which
+stands in for the clock gate that every flop of the engine side sees, and the
+branch has as many stages as the engine side. BUFx4 cells at its root then
+bring its flops' mean arrival to within 10 ps of the engine side's.
+
+The macros' clock pins come off ``engine_clk`` while the tree is built and are
+then hung on the engine tree at the flops' mean arrival, each from the nearest
+tree net that arrives earlier, with a chain of BUFx4 beside the pin. The
+flops' mean is the target because the skew limit counts flops and macro clock
+pins together.
+
+The budget below follows one flop of merge bank 3 through the tree of run
+cts-8, on placement estimates at SS without derate (falling edge, the slower
+one). The trunk from the pin to the die's centre costs one long stage, since
+the clock enters at the south edge with the register port.
+
+.. list-table:: Clock budget per level at SS, run cts-8
+   :header-rows: 1
+
+   * - level
+     - cell
+     - stage delay (ps)
+     - arrival (ps)
+   * - ``clk`` port with its BUFx2 driver
+     - none
+     - 12
+     - 12
+   * - engine gate at the pin
+     - ICGx5
+     - 30
+     - 42
+   * - engine drive at the pin
+     - BUFx24
+     - 33
+     - 75
+   * - tree root, with the wire to the die's centre
+     - BUFx24
+     - 68
+     - 143
+   * - three branch levels
+     - BUFx16f
+     - 33 to 36
+     - 248
+   * - fourth branch level
+     - BUFx24
+     - 44
+     - 292
+   * - leaf, 12 gates within 25 um
+     - BUFx16f
+     - 48
+     - 340
+   * - fine gate copy, up to 16 flops
+     - ICGx1 to ICGx5
+     - 45 to 50
+     - 390
+
+Over all flops of cts-8 the tree gave 319 to 417 ps (1% to 99%: 341 to 404
+ps), and the macro clock pins 362 to 412 ps. Against the limits of 80 ps of
+skew and 350 ps of insertion at SS with the late derate, the routed tree
+must come out about 10% faster than these estimates, as the routed trees of
+earlier runs did (runs/signoff-3.rst: 439.5 ps of mean flop arrival on
+placement estimates against 334 to 444 ps extracted with the late derate).
 
 The scan chains are stitched by location after placement and reordered once
 the tree exists, so that each chain visits the leaves of the tree one after
@@ -436,10 +496,9 @@ another. A shift path is one wire long, so any skew between two leaves is
 hold time lost. Reordering cut the hold cells after the tree from 8,340 to
 3,871 (runs/cts-4.rst).
 
-The tree builder gives the root net of each gate's subtree a double-spacing
-rule of its own. Only the main tree's nets, down to the clock gates, keep
-theirs: the 800 short local nets below the gates under 400 rules slowed the
-detailed router by a third (runs/route-1.rst, route-7).
+The tree builder gives the root net of its tree a double-spacing rule. Only
+the engine trunk keeps its rule: under the rules, 800 short gated-clock nets
+slowed the detailed router by a third (runs/route-1.rst, route-7).
 
 Routing
 -------

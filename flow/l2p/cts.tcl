@@ -27,30 +27,89 @@ set_flow_dont_use
 set block [ord::get_db_block]
 
 # Clock gates
-# A gate is one sink of the tree, with its whole subtree as insertion delay,
-# so a gate over 1,404 flops had its clock pin 250 ps ahead of the flops that
-# launch its enable (run cts-1). Each gate is split into copies of at most 32
-# sinks, placed among them (run cts-2). The enable and test-enable nets then
-# reach up to 44 copies, so they are repaired before the tree.
-set clones [clone_clock_gates 32]
+# A gate is one sink of the tree, with its flops as its own load, so each gate
+# is split into copies of at most 16 flops within 30 um, placed among them,
+# and sized so that every copy adds about the same delay (run cts-7). The
+# engine gate near the root stays whole. The enable and test-enable nets then
+# reach many copies, so they are repaired before the tree.
+set engine_gate [lindex [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] u_engine_gate*] 0]
+if {$engine_gate eq ""} {
+    error "no engine clock gate"
+}
+set engine_gate [$block findInst $engine_gate]
+set clones [clone_clock_gates 16 30.0 {u_engine_gate*}]
 puts "clock gates split: [llength $clones]"
+puts "clock gates sized: [size_clock_gates {u_engine_gate*}]"
 estimate_parasitics -placement
 repair_design
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
-# Tree
-# The macro clock pins come off clk while the tree is built, so that the
-# builder makes one tree of flops and clock gates and no separate macro tree.
-# Each macro is then hung on that tree at the flops' mean arrival (skew
-# target 80 ps over flops and macro clock pins), behind a chain of buffers
-# from the nearest tree net that arrives earlier. Clusters of up to 30 sinks
-# within 60 um keep the tree shallow.
-set detached [detach_macro_clocks clk {clk rclk wclk}]
+# Root
+# The engine gate and a buffer beside it stand at the clk pin, so that the
+# port's assumed driver sees only short wires, and the buffer drives the
+# engine tree. The ungated branch starts at the pin too.
+set units [$block getDbUnitsPerMicron]
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {[$pin_box yMax] + 3 * $units}]
+set engine_net [[$engine_gate findITerm GCLK] getNet]
+$engine_gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+place_centred $engine_gate $pin_x $pin_y
+$engine_gate setPlacementStatus FIRM
+set engine_drive [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clock_engine_drive]
+set engine_root [odb::dbNet_create $block clock_engine_root]
+$engine_root setSigType CLOCK
+foreach iterm [$engine_net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+        $iterm disconnect
+        $iterm connect $engine_root
+    }
+}
+[$engine_drive findITerm A] connect $engine_net
+[$engine_drive findITerm Y] connect $engine_root
+place_centred $engine_drive [expr {$pin_x + 4 * $units}] [expr {$pin_y + 2 * $units}]
+$engine_drive setPlacementStatus FIRM
+
+# Ungated branch
+# Its flops get a leaf buffer for each group of at most 16 within 30 um,
+# which stands for the clock gate that the engine side's flops see, and the
+# branch is built by location with five stages, the first at the pin.
+set ungated {}
+foreach sink [group_flops $clock_net 16 30.0 clock_ungated_leaf] {
+    if {[[lindex $sink 0] getInst] ne $engine_gate} {
+        lappend ungated $sink
+    }
+}
+puts "ungated branch: [llength $ungated] sinks"
+set ungated_first [lindex [build_branch $clock_net $ungated {
+    {1 BUFx12_ASAP7_75t_L} {4 BUFx12_ASAP7_75t_L} {2 BUFx12_ASAP7_75t_L} {2 BUFx8_ASAP7_75t_L}
+} clock_ungated] 0]
+place_centred $ungated_first [expr {$pin_x - 4 * $units}] [expr {$pin_y + 2 * $units}]
+
+# Engine tree
+# The macro clock pins come off the engine clock while the tree is built, so
+# that the builder balances clock gates alone. Each macro is then hung on
+# that tree at the flops' mean arrival (skew target 80 ps over flops and
+# macro clock pins), behind a chain of buffers from the nearest tree net that
+# arrives earlier. The clock gates' own delay is alike for all, so the
+# builder takes none into account. Clusters of up to 12 gates within 25 um
+# keep each leaf net light, since a gate's delay grows fast with the slew at
+# its clock pin.
+set detached [detach_macro_clocks [$engine_net getName] {clk rclk wclk}]
 puts "macro clock pins detached: [llength $detached]"
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -repair_clock_nets
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    -clk_nets [list clock_engine_root reg_clk] -no_insertion_delay \
+    -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25 -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# The ungated branch's flops are brought to the engine side's mean arrival by
+# buffers at the branch's root.
+lassign [pad_branch $ungated_first $clock_net [list [$engine_net getName]] BUFx4_ASAP7_75t_L] padded engine_mean ungated_mean
+puts [format "ungated branch padded by %d buffers: mean flop arrival %.1f ps, engine side %.1f ps" $padded $ungated_mean $engine_mean]
 estimate_parasitics -placement
 set flop_mean [flop_arrival clk]
 puts [format "mean flop arrival of clk: %.1f ps" $flop_mean]
@@ -64,12 +123,11 @@ foreach entry $attached {
 close $report
 
 # Non-default rules
-# Double spacing stays on the main tree's 13 nets. The gates' short local
-# subtrees had 800 nets under rules too, and the router's first iteration on
-# the grt-4 guides with every rule taken off reached 30% in 4.5 minutes with
-# 3,903 violations, against 6.4 minutes and 4,914 with the rules (route-6,
-# route-7).
-puts "non-default rules taken off [keep_trunk_rules clk] gated-clock nets"
+# Double spacing stays on the engine tree's trunk. Under the rules, 800 short
+# gated-clock nets slowed the router's first iteration on the grt-4 guides
+# to 6.4 minutes and 4,914 violations, against 4.5 minutes and 3,903 with
+# every rule taken off (route-6, route-7).
+puts "non-default rules taken off [keep_trunk_rules clock_engine_root] clock nets"
 
 # Scan chains
 # Stitched by location at placement, they cross leaves of the tree at most

@@ -1,5 +1,5 @@
 # Repair on the routed block, on the parasitics extracted from its wires
-# Slew and capacitance at SS and hold at SS and FF are repaired on the
+# Slew, capacitance and setup at SS and hold at SS and FF are repaired on the
 # route's SPEF, where the global route's estimate differs most: on
 # signoff-2's route six scan inputs broke the slew limit and one flop missed
 # hold at FF, all met at global routing. Only cells that the repair adds or
@@ -69,11 +69,12 @@ set_placement_padding -global -left 1 -right 1
 # get the next drive strength of their driver's family.
 set next_size [dict create \
     BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
-    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L \
     ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L \
     ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L]
 set file [open $reports/clock_slew_TT.txt]
 set upsized 0
+set largest 0
 foreach line [split [read $file] "\n"] {
     if {$line eq "" || [string index $line 0] eq "#"} continue
     # The names keep the database's escapes, so the line is split, not read as a list.
@@ -83,15 +84,21 @@ foreach line [split [read $file] "\n"] {
         error "clock driver $name is not in the database"
     }
     if {![dict exists $next_size $master]} {
-        error "no larger clock driver than $master for $name"
+        puts "eco: no larger clock driver than $master for $name"
+        incr largest
+        continue
     }
     $inst swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
     incr upsized
 }
 close $file
-puts "eco: $upsized clock drivers upsized"
+puts "eco: $upsized clock drivers upsized, $largest already at the largest size"
 
+# Setup before hold, with a margin, so that both modes keep positive slack at
+# SS on the rerouted block: eco-1 repaired hold alone and left -2.4 ps of
+# setup on three clock gate enables.
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 2
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin 12 -max_buffer_percent 2
 set_flow_dont_use

@@ -1,5 +1,5 @@
 # Clock tree helpers: macro clock pins taken off the tree builder and hung on
-# the register tree, and the tree's nets
+# the register tree, the ungated branch built by location, and the tree's nets
 
 # Macro clock pins on a net, as a list of {instance terminal net}. Each pin is
 # disconnected, so that the tree builder sees only flops and clock gates and
@@ -206,4 +206,253 @@ proc keep_trunk_rules {clock_net} {
         incr cleared
     }
     return $cleared
+}
+
+# Ungated branch
+
+proc sinks_centre {sinks} {
+    set x 0
+    set y 0
+    foreach sink $sinks {
+        incr x [lindex $sink 1]
+        incr y [lindex $sink 2]
+    }
+    set count [llength $sinks]
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# Groups of near-equal size, by bisection across the longer side
+proc split_into {sinks count} {
+    set size [llength $sinks]
+    if {$count <= 1 || $size <= 1} {
+        return [list $sinks]
+    }
+    set first [expr {$count / 2}]
+    set first_size [expr {max(1, min($size - 1, int(round(double($size) * $first / $count))))}]
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    return [concat [split_into [lrange $sorted 0 [expr {$first_size - 1}]] $first] \
+        [split_into [lrange $sorted $first_size end] [expr {$count - $first}]]]
+}
+
+proc place_centred {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+# Input and output pins of a clock cell
+proc clock_cell_pins {master_name} {
+    if {[string match ICG* $master_name]} {
+        return {CLK GCLK}
+    }
+    return {A Y}
+}
+
+# Drives the sinks ({iterm x y}) from net through one stage for each level.
+# A level is {fanout master}, or {fanout master gate} for copies of a clock
+# gate, which take the gate's enable and test enable; the first copy is the
+# gate itself. Returns the drivers that were made, level by level.
+proc build_branch {net sinks levels prefix} {
+    global clock_trunk_count
+    if {![info exists clock_trunk_count]} {
+        set clock_trunk_count 0
+    }
+    if {[llength $levels] == 0} {
+        foreach sink $sinks {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        return {}
+    }
+    set block [ord::get_db_block]
+    lassign [lindex $levels 0] fanout master_name gate
+    set master [[ord::get_db] findMaster $master_name]
+    lassign [clock_cell_pins $master_name] input output
+    set made {}
+    set index 0
+    foreach group [split_into $sinks $fanout] {
+        if {[llength $group] == 0} {
+            continue
+        }
+        if {$gate ne "" && $index == 0} {
+            set inst $gate
+            $inst swapMaster $master
+            set out_net [[$inst findITerm $output] getNet]
+            [$inst findITerm $input] disconnect
+        } else {
+            set name ${prefix}_$clock_trunk_count
+            incr clock_trunk_count
+            set inst [odb::dbInst_create $block $master $name]
+            set out_net [odb::dbNet_create $block ${name}_net]
+            $out_net setSigType CLOCK
+            [$inst findITerm $output] connect $out_net
+            if {$gate ne ""} {
+                foreach pin {ENA SE} {
+                    [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                }
+            }
+        }
+        [$inst findITerm $input] connect $net
+        place_centred $inst {*}[sinks_centre $group]
+        lappend made $inst
+        build_branch $out_net $group [lrange $levels 1 end] $prefix
+        incr index
+    }
+    return $made
+}
+
+# Clock pins on a net ({iterm x y}), each macro pin left out
+proc net_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+            lappend sinks [list $iterm {*}[iterm_centre $iterm]]
+        }
+    }
+    return $sinks
+}
+
+# Flops clocked straight from a net get a leaf buffer for each group of at
+# most max_sinks within max_extent um, so that they see the same stage as the
+# flops behind a clock gate. Returns the sinks of the net afterwards.
+proc group_flops {net max_sinks max_extent prefix} {
+    set block [ord::get_db_block]
+    set flops {}
+    set others {}
+    foreach sink [net_sinks $net] {
+        if {[string match *DF* [[[[lindex $sink 0] getInst] getMaster] getName]]} {
+            lappend flops $sink
+        } else {
+            lappend others $sink
+        }
+    }
+    if {[llength $flops] == 0} {
+        return $others
+    }
+    set index 0
+    foreach group [split_sinks $flops $max_sinks $max_extent] {
+        set master_name [expr {[llength $group] > 12 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${prefix}_$index]
+        set leaf [odb::dbNet_create $block ${prefix}_${index}_net]
+        $leaf setSigType CLOCK
+        [$inst findITerm Y] connect $leaf
+        [$inst findITerm A] connect $net
+        foreach sink $group {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $leaf
+        }
+        place_centred $inst {*}[sinks_centre $group]
+        set input [$inst findITerm A]
+        lappend others [list $input {*}[iterm_centre $input]]
+        incr index
+    }
+    return $others
+}
+
+# Mean rising arrival at the flops behind a clock port's net, split by
+# whether a flop's clock comes through one of the given nets or not
+proc side_arrivals {port_net tree_net_names} {
+    set inside {0.0 0}
+    set outside {0.0 0}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match *DF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        lassign [clock_source_net $net] top port
+        if {$port ne $port_net} {
+            continue
+        }
+        set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+        if {[$top getName] in $tree_net_names} {
+            lset inside 0 [expr {[lindex $inside 0] + $arrival}]
+            lset inside 1 [expr {[lindex $inside 1] + 1}]
+        } else {
+            lset outside 0 [expr {[lindex $outside 0] + $arrival}]
+            lset outside 1 [expr {[lindex $outside 1] + 1}]
+        }
+    }
+    if {[lindex $inside 1] == 0 || [lindex $outside 1] == 0} {
+        error "no flops on one side of the clock tree"
+    }
+    return [list [expr {[lindex $inside 0] / [lindex $inside 1]}] [lindex $inside 1] \
+        [expr {[lindex $outside 0] / [lindex $outside 1]}] [lindex $outside 1]]
+}
+
+# The net at the top of a clock net's tree, through buffers and clock gates,
+# just below the clock port's own net, and that port net: {top port}
+proc clock_source_net {net} {
+    global clock_source_cache
+    set path {}
+    set port NULL
+    while {$net ne "NULL"} {
+        if {[info exists clock_source_cache($net)]} {
+            lassign $clock_source_cache($net) top port
+            break
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            set port $net
+            set top [lindex $path end]
+            break
+        }
+        lappend path $net
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            set top $net
+            break
+        }
+        lassign [clock_cell_pins [[$driver getMaster] getName]] input
+        set net [[$driver findITerm $input] getNet]
+        set top [lindex $path end]
+    }
+    foreach entry $path {
+        set clock_source_cache($entry) [list $top $port]
+    }
+    return [list $top $port]
+}
+
+# Puts buffers in front of a driver until the flops on its side arrive no
+# earlier than the other side's mean less half a buffer's delay. Returns the
+# number of buffers and the two means at the end.
+proc pad_branch {driver port_net tree_net_names buffer} {
+    global clock_source_cache
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    lassign [clock_cell_pins [[$driver getMaster] getName]] input
+    set added 0
+    while {1} {
+        estimate_parasitics -placement
+        array unset clock_source_cache
+        lassign [side_arrivals $port_net $tree_net_names] inside_mean inside_count outside_mean outside_count
+        if {$outside_mean >= $inside_mean - 10.0 || $added >= 12} {
+            break
+        }
+        set name clock_pad_buffer_$added
+        set inst [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        set iterm [$driver findITerm $input]
+        set upper [$iterm getNet]
+        $iterm disconnect
+        [$inst findITerm A] connect $upper
+        [$inst findITerm Y] connect $net
+        $iterm connect $net
+        lassign [iterm_centre $iterm] x y
+        place_centred $inst [expr {$x - 2 * [$block getDbUnitsPerMicron]}] $y
+        incr added
+    }
+    return [list $added $inside_mean $outside_mean]
 }

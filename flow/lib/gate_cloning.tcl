@@ -1,17 +1,25 @@
 # Clock gate cloning by sink location
 
-# Splits every clock gate whose output drives more than max_sinks pins into
-# copies, one for each cluster of at most max_sinks pins, placed at the
-# cluster's centre. The original keeps the first cluster. Every copy takes the
+# Splits every clock gate whose output drives more than max_sinks pins, or
+# pins spread over more than max_extent um (width plus height), into copies,
+# one for each cluster, placed at the cluster's centre. Gates whose names
+# match a pattern of keep are left whole. The original keeps the first
+# cluster. Every copy takes the
 # gate's clock, enable and test enable, so the function is unchanged. Gates
 # are split from the deepest up, so that a gate that clocks other gates sees
 # their copies. The caller legalizes. Returns {gate sinks copies} for each
 # gate that was split.
-proc clone_clock_gates {max_sinks} {
+proc clone_clock_gates {max_sinks max_extent keep} {
     set block [ord::get_db_block]
     set gates {}
     foreach inst [$block getInsts] {
-        if {[string match ICG* [[$inst getMaster] getName]]} {
+        set kept 0
+        foreach pattern $keep {
+            if {[string match $pattern [$inst getName]]} {
+                set kept 1
+            }
+        }
+        if {!$kept && [string match ICG* [[$inst getMaster] getName]]} {
             lappend gates [list $inst [clock_gate_depth $inst]]
         }
     }
@@ -33,11 +41,10 @@ proc clone_clock_gates {max_sinks} {
         if {[llength [$net getBTerms]] > 0} {
             error "clock gate [$gate getName] drives a port"
         }
-        if {[llength $sinks] <= $max_sinks} {
+        set clusters [split_sinks $sinks $max_sinks $max_extent]
+        if {[llength $clusters] == 1} {
             continue
         }
-
-        set clusters [split_sinks $sinks $max_sinks]
         set index 0
         foreach cluster $clusters {
             if {$index == 0} {
@@ -92,25 +99,56 @@ proc clock_gate_depth {gate} {
     return $depth
 }
 
-# Clusters of at most max_sinks pins, by bisection across the longer side of
-# each group's box. Each cut is placed so that both halves need the same
-# number of clusters, which keeps them near equal in size.
-proc split_sinks {sinks max_sinks} {
+# Clusters of at most max_sinks pins within max_extent um, by bisection
+# across the longer side of each group's box. Each cut is placed so that both
+# halves need the same number of clusters, which keeps them near equal in
+# size.
+proc split_sinks {sinks max_sinks max_extent} {
     set count [llength $sinks]
-    if {$count <= $max_sinks} {
-        return [list $sinks]
-    }
-    set clusters [expr {($count + $max_sinks - 1) / $max_sinks}]
-    set first_count [expr {int(round(double($count) * ($clusters / 2) / $clusters))}]
-
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set extent [expr {($width + $height) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    if {$count <= $max_sinks && ($extent <= $max_extent || $count == 1)} {
+        return [list $sinks]
+    }
+    set clusters [expr {max(2, ($count + $max_sinks - 1) / $max_sinks)}]
+    set first_count [expr {int(round(double($count) * ($clusters / 2) / $clusters))}]
     set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -integer -index $axis $sinks]
-    return [concat [split_sinks [lrange $sorted 0 [expr {$first_count - 1}]] $max_sinks] \
-        [split_sinks [lrange $sorted $first_count end] $max_sinks]]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$first_count - 1}]] $max_sinks $max_extent] \
+        [split_sinks [lrange $sorted $first_count end] $max_sinks $max_extent]]
+}
+
+# Each clock gate gets the size whose delay into its own load comes nearest
+# that of the others, from placement estimates at SS (runs cts-7 and cts-8):
+# ICGx5 for more than 8 flops (45 to 49 ps) and ICGx2 for up to 8 (39 to
+# 46 ps). ICGx1 matched the delay with up to 4 flops but drove their clock
+# pins at up to 104 ps of slew.
+proc size_clock_gates {keep} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set sized 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set kept 0
+        foreach pattern $keep {
+            if {[string match $pattern [$inst getName]]} {
+                set kept 1
+            }
+        }
+        if {$kept} {
+            continue
+        }
+        set sinks [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+        set size [expr {$sinks > 8 ? 5 : 2}]
+        $inst swapMaster [$db findMaster ICGx${size}_ASAP7_75t_L]
+        incr sized
+    }
+    return $sized
 }
 
 proc place_at_centre {inst cluster} {
