@@ -287,3 +287,21 @@ from the tree on; hold is the worst of SS and FF.
      - 1
      - 9,503 (logic cells, signoff-3)
      - signoff-3.rst
+   * - cts-7
+     - clock tree trials on the placed database of signoff-3, no repair
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - cts-7.rst
+   * - cts-8
+     - clock tree of 4b4237d on the engine gate's netlist (c036be2), no repair
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - cts-7.rst
