@@ -314,16 +314,27 @@ stays on ``clk``:
      - the other 102
      - 10,742, all behind a fine gate
      - 18
+   * - ``reg_clk``
+     - the register block's capture gate
+     - 191
+     - none
 
 The gates left on ``clk`` can be enabled in the first cycle after idle: the
 operation and completion ports capture whatever arrives, and the
 configuration and counter return gates take transfers from the register
 block at any time. Every flop that had no gate of its own stays on ``clk``,
-as do the synchronizers, the reset sequence and ``engine_busy``.
+as do the synchronizers, the reset sequence, the arming flag with the
+configuration gate, and ``engine_busy``. The engine gate's test enable is
+``scan_en``, as for every other gate, so the chains shift with the engine
+stopped.
 
-The engine gate's enable is ``engine_busy``, a flop on ``clk``. The gate's
-clock pin lies about 250 ps ahead of the flops, so an enable computed from
-deep logic in the same cycle would miss its setup. The flop's next value is
+``engine_busy`` has no reset. While the core reset holds ``running`` low
+its next value is 1, so the engine side gets the edges that its synchronous
+resets need from the second cycle of a reset on.
+
+The engine gate's enable is ``engine_busy``, a flop on ``clk``. The gate
+stands at the ``clk`` pin, about 350 ps ahead of the flops, so an enable
+computed from deep logic in the same cycle would miss its setup. The flop's next value is
 the OR of the following terms, each of which is registered state of its unit
 except the two port transfers:
 
@@ -336,7 +347,8 @@ except the two port transfers:
      - an operation taken at this edge, which issues at stage 1 in the next cycle
    * - ``fbe_cpl_valid`` and ``fbe_cpl_ready``
      - a completion taken at this edge, which enters the completion journal or
-       the commit queue in the next cycle
+       the commit queue in the next cycle (the completions term then covers
+       the port register)
    * - ``running`` low or ``reset_request``
      - the drain, the clear pass, the hold and the configuration copy
    * - intake not empty
@@ -354,7 +366,8 @@ except the two port transfers:
      - bank write buffers, the merge request queue and port, and the
        ``MERGES`` count
    * - completions not empty
-     - the completion journal, its read-ahead and the commit queue
+     - the completion port register, the completion journal, its read-ahead
+       and the commit queue
    * - map writes not empty
      - the write-through journal, staging, AW, W and outstanding write responses
    * - response queue or port occupied
@@ -479,7 +492,7 @@ the clock enters at the south edge with the register port.
      - 48
      - 340
    * - fine gate copy, up to 16 flops
-     - ICGx1 to ICGx5
+     - ICGx1 to ICGx5 in cts-8 (ICGx2 or ICGx5 since)
      - 45 to 50
      - 390
 
