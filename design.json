@@ -65,7 +65,7 @@
       "+test=displace",
       "+test=awready_hold",
       "+test=core_reset",
-      "+test=drain_bound",
+      "+test=wake",
       "+test=reg_reset",
       "+test=protocol",
       "+test=random",

@@ -74,7 +74,9 @@ First review
      - The visible commit never waits for the DRAM write. Only the journal
        entry waits, and ``fbe_cpl_ready`` falls only when the completion
        journal is full.
-     - ``test=awready_hold`` (1,000 cycles, ``commit_visible_max_cycles``)
+     - ``test=awready_hold`` (1,000 cycles, ``commit_visible_max_cycles``,
+       then ``axi_awready`` falling in each of eight cycles of a stream of
+       map writes, after which all 131 places must fill)
    * - R8
      - After a core reset the tag, bitmap and record macros held old or random
        contents, an AW accepted before reset paired with a W after it, and
@@ -82,7 +84,8 @@ First review
      - high
      - The core finishes started handshakes and absorbs outstanding responses
        before it clears, then clears all 256 rows with every port not ready.
-     - ``test=core_reset``; gate-level runs from all-ones and random starts
+     - ``test=core_reset`` (asserted with operations, a fill, merges and a
+       commit in flight); gate-level runs from all-ones and random starts
        and the four-state run are not run yet
    * - R9
      - A core reset alone lost the map base while the register block still
@@ -92,7 +95,8 @@ First review
      - The core asks for a full copy of the configuration when it leaves
        reset. Each side's handshake flops are also cleared by the other side's
        synchronized reset.
-     - ``test=core_reset``, ``test=reg_reset`` (first access after each reset)
+     - ``test=core_reset``, ``test=reg_reset`` (first access after each
+       reset at the operation and register ports)
    * - R10
      - The merge row could not face north without rotation, which the macros'
        one-edge pins forbid, and a centred row covered the clock entry.
@@ -141,7 +145,8 @@ Second review
      - high
      - A core reset alone commits every accepted completion and drains the
        write-through journal to DRAM before it clears.
-     - ``test=core_reset``
+     - ``test=core_reset`` (its last reset drains 129 queued map writes
+       within the drain bound)
    * - S3
      - A completion from before a core reset matched a new merge of the same IU
        and sequence.

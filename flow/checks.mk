@@ -108,3 +108,17 @@ clock-report-bad:
 		{ echo "clock-report-bad: u_merge.u_record2.u_macro/clk not named" >&2; exit 1; }
 	@grep 'FAIL' $(CHECKS)/clock_report_bad.log
 	@echo "clock-report-bad: failed as expected"
+
+# Bad cases of the bench
+# Each tests/cases/bench_*.patch breaks a copy of the sources, and the run that
+# it names must fail with the message that it gives.
+BENCH_CASES := $(wildcard tests/cases/bench_*.patch)
+
+.PHONY: bench-cases
+
+bench-cases:
+	@[ -n "$(BENCH_CASES)" ] || { echo "bench-cases: no tests/cases/bench_*.patch" >&2; exit 1; }
+	@failed=""; for case in $(BENCH_CASES); do \
+		THREADS=$(THREADS) scripts/bench_case.sh $$case $(CHECKS)/bench_cases/$$(basename $$case .patch) || failed="$$failed $$case"; \
+	done; \
+	[ -z "$$failed" ] || { echo "bench-cases: no expected failure from$$failed" >&2; exit 1; }

@@ -147,6 +147,7 @@ module l2p_tb;
   longint queued_before[2] = '{0, 0};
   bit ready_before = 1;
   longint reg_rise_cycle = -1;
+  longint core_ready_cycle = -1;
   longint count_hist[128][COUNTERS];
 
   // Register block as the bench knows it
@@ -182,6 +183,7 @@ module l2p_tb;
   bit [29:0] pool[$];
   bit [13:0] tag_next = 0;
   int serial_next = 0;
+  longint serial_shown[int];
   longint serial_accept[int];
   longint serial_done[int];
   rsp_word_t serial_rsp[int];
@@ -329,6 +331,7 @@ module l2p_tb;
         op_current = op_next;
         op_data = op_next.word;
         op_valid = 1;
+        serial_shown[op_next.serial] = cycle + 1;
         have_next = 0;
       end
     end
@@ -359,6 +362,7 @@ module l2p_tb;
     if (!enable_changing && op_ready != reg_ctrl_enable)
       bench_fail($sformatf("op_ready is %0d in the first ready cycle with CTRL.ENABLE %0d", op_ready, reg_ctrl_enable));
     model.core_reset_done();
+    core_ready_cycle = cycle;
     model.map_base = reg_base;
     u_axi.bases = '{reg_base};
     if (!enable_changing) core_enable = reg_ctrl_enable;
@@ -697,6 +701,8 @@ module l2p_tb;
         high = low;
       end else begin
         low = count_hist[(reg_start_cycle < 60 ? 0 : reg_start_cycle - 60) % 128][index];
+        // Counts restart from 0 when the core leaves reset
+        if (core_ready_cycle > reg_start_cycle - 60) low = 0;
         high = (index == CNT_FILLS || index == CNT_MERGES) ? 64'h7FFF_FFFF : model.count[index];
         if (index == CNT_WRITES)
           foreach (model.open_ops[tag]) if (model.open_ops[tag].word.opcode == OP_WRITE) high++;
@@ -918,6 +924,56 @@ module l2p_tb;
     foreach (cycles[i]) if (cycles[i] >= first && cycles[i] <= last) n++;
     return n;
   endfunction
+
+  // An operation that meets no stall is taken in the cycle it is first shown
+  function void expect_first_cycle(int serial, string when);
+    longint taken;
+    taken = serial_accept.exists(serial) ? serial_accept[serial] : -1;
+    if (taken != serial_shown[serial])
+      bench_fail($sformatf("%s: operation shown at cycle %0d was accepted at cycle %0d", when, serial_shown[serial], taken));
+  endfunction
+
+  function bit engine_quiet();
+    return ops_idle() && u_axi.idle() && !u_flash.active && u_flash.manual.size() == 0 && !rsp_valid && !axi_arvalid &&
+           !axi_awvalid && !axi_wvalid && !fbe_req_valid;
+  endfunction
+
+  // Merges may stay at the back end, which the engine does not count as busy
+  task automatic idle_for(int cycles);
+    int quiet;
+    longint start;
+    quiet = 0;
+    start = cycle;
+    while (quiet < cycles) begin
+      step(1);
+      quiet = engine_quiet() ? quiet + 1 : 0;
+      if (cycle - start > cycles + 5000) bench_fail("the engine did not go idle within 5000 cycles");
+    end
+  endtask
+
+  // Traffic in flight: open operations, a fill, merges at the back end, and a
+  // completion taken in the last 16 cycles
+  function bit mid_traffic();
+    return model.open_ops.size() != 0 && u_axi.reads_outstanding() != 0 && u_flash.pending.size() != 0 &&
+           u_flash.last_accept_cycle >= 0 && cycle - u_flash.last_accept_cycle <= 16;
+  endfunction
+
+  function void expect_mid_traffic(string reset_name);
+    $display("%s asserted at cycle %0d: %0d operations open, %0d fills, %0d merges at the back end, last completion at cycle %0d",
+             reset_name, cycle, model.open_ops.size(), u_axi.reads_outstanding(), u_flash.pending.size(),
+             u_flash.last_accept_cycle);
+    if (!mid_traffic())
+      bench_fail($sformatf("%s asserted without operations, fills, merges and commits all in flight", reset_name));
+  endfunction
+
+  task automatic wait_mid_traffic(int limit = 5000);
+    longint start;
+    start = cycle;
+    while (!mid_traffic()) begin
+      step(1);
+      if (cycle - start > limit) bench_fail($sformatf("traffic never had every kind in flight within %0d cycles", limit));
+    end
+  endtask
 
   // Runs a stream from the filler with completions released every ten
   // cycles. The gate opens 8 cycles after the first operation and closes 8
@@ -1189,10 +1245,12 @@ module l2p_tb;
     wait_ops_idle();
     wait_requests(240);
 
-    // The rate falls short here by design, so it is measured, not judged
+    // The rate is measured, not judged. It is printed at once, so that a later
+    // failure in this run still leaves the figure.
     measured_stream(FILL_LOOKUP, bank_units, 2000, first, last, ops, commits);
     rate = 100.0 * ops / real'(last - first + 1 - commits);
     $display("same-bank stream: %0d lookups and %0d commits in cycles %0d to %0d", ops, commits, first, last);
+    print_figure_real("same_bank_lookup_rate_pct", rate);
 
     // Commits read back through the bank's write buffer
     for (int k = 128; k < 256; k++) avoid.push_back(bank_units[k]);
@@ -1237,7 +1295,6 @@ module l2p_tb;
       wait_ops_idle();
       settle();
     end
-    print_figure_real("same_bank_lookup_rate_pct", rate);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1722,21 +1779,105 @@ module l2p_tb;
     filler_kind = FILL_NONE;
     wait_ops_idle();
     settle();
+
+    // Every place of the map write path, with awready falling in each cycle
+    // of a stream of map writes
+    for (int offset = 0; offset < 8; offset++) fill_map_path(offset, working[200:299], working[0:47]);
     print_figure_int("commit_visible_max_cycles", model.visible_max < 0 ? 0 : model.visible_max);
+  endtask
+
+  // UPDATEs stream into the map write path, awready falls a chosen number of
+  // cycles into the stream, and completions then take what room is left. The
+  // port must keep taking them until all 131 places hold a map write.
+  task automatic fill_map_path(int offset, bit [29:0] updates[$], bit [29:0] merged[$]);
+    int prior;
+    int first_update;
+    int still;
+    longint queued;
+    longint queued_last;
+    u_flash.gate = 0;
+    u_flash.latency_min = 0;
+    u_flash.latency_max = 0;
+    prior = u_flash.requests;
+    foreach (merged[i]) void'(write(merged[i], random_mask()));
+    wait_ops_idle();
+    wait_requests(prior + merged.size());
+    step(20);
+
+    first_update = serial_next;
+    foreach (updates[i]) void'(update(updates[i]));
+    wait_accepted(first_update + 8);
+    step(offset);
+    u_axi.awready_hold = 1;
+    wait_ops_idle();
+    u_flash.cpl_gap = 0;
+    u_flash.release_all();
+    still = 0;
+    queued = -1;
+    while (still < 24) begin
+      step(1);
+      queued_last = queued;
+      queued = model.journal_writes - (u_axi.aw_count - aw_base);
+      still = (queued == queued_last && u_flash.last_accept_cycle < cycle) ? still + 1 : 0;
+    end
+    $display("awready held from cycle %0d of the stream: %0d map writes queued", offset, queued);
+    if (queued != 131)
+      bench_fail($sformatf("the map write path took %0d writes with awready held from cycle %0d of the stream, 131 expected",
+                           queued, offset));
+    u_axi.awready_hold = 0;
+    settle();
   endtask
 
   //--------------------------------------------------------------------------
   // Core reset alone in mid-traffic
 
+  // The operation and completion that wait at the ports through a core reset
+  // must both be taken in its first ready cycle
+  function int waiting_operation(bit [29:0] iu);
+    if (op_valid && !op_taken) return op_current.serial;
+    return queue_op(OP_LOOKUP, iu, 16'h0, 32'h0, 0, 1);
+  endfunction
+
+  function void expect_taken_when_ready(int waiting);
+    longint taken;
+    taken = serial_accept.exists(waiting) ? serial_accept[waiting] : -1;
+    if (taken != core_ready_cycle)
+      bench_fail($sformatf("the operation waiting through the core reset was accepted at cycle %0d, not in the first ready cycle %0d",
+                           taken, core_ready_cycle));
+    if (u_flash.last_accept_cycle != core_ready_cycle)
+      bench_fail($sformatf("the completion waiting through the core reset was taken at cycle %0d, not in the first ready cycle %0d",
+                           u_flash.last_accept_cycle, core_ready_cycle));
+  endfunction
+
+  // Accesses in the first cycles after a core reset: a register read in the
+  // first reg_clk cycle after rst_n rises and another in the first after the
+  // core is ready, and an operation and a completion at the ports
+  task automatic after_core_reset(bit [29:0] iu);
+    int waiting;
+    waiting = waiting_operation(iu);
+    if (!u_flash.active) u_flash.send_made_up(iu, 2'd1, fresh_address());
+    reg_check(REG_COUNTERS + 4 * CNT_LOOKUPS);
+    while (core_phase != 0) step(1);
+    reg_check(REG_COUNTERS + 4 * CNT_LOOKUPS);
+    expect_taken_when_ready(waiting);
+  endtask
+
   task automatic test_core_reset();
     bit [29:0] working[$];
+    bit [29:0] crowding[$];
     bit [29:0] stale_iu;
     bit [1:0] stale_seq;
     int s;
+    int waiting;
+    longint start;
     start_engine(MAP_BASE_B);
     for (int k = 0; k < 256; k++) working.push_back(unit_id(3, k >> 2, k & 3));
     foreach (working[i]) void'(lookup(working[i]));
     wait_ops_idle();
+
+    // Five lines for each of sets 0 to 7 keep fills going
+    for (int t = 0; t < 4; t++)
+      for (int k = 0; k < 16; k++) crowding.push_back(unit_id(40 + t, k >> 1, k & 1));
 
     // The DRAM side answers within 8 cycles, but holds wready after each AW
     u_axi.read_latency_min = 2;
@@ -1747,29 +1888,32 @@ module l2p_tb;
     u_flash.latency_min = 30;
     u_flash.latency_max = 80;
     u_flash.cpl_gap = 2;
-    pool = working;
+    pool = {working, crowding};
     filler_kind = FILL_RANDOM;
     step(1500);
 
-    // Commits just before the reset leave map writes queued
+    // Commits just before the reset leave map writes queued, with an AW taken
+    // and its W still waiting, a fill and merges in flight
     u_flash.cpl_gap = 0;
     u_flash.latency_min = 0;
-    u_flash.latency_max = 0;
+    u_flash.latency_max = 40;
     step(30);
-    while (!u_axi.aw_half_done) step(1);
+    start = cycle;
+    while (!(u_axi.aw_half_done && mid_traffic())) begin
+      step(1);
+      if (cycle - start > 5000) bench_fail("no cycle with every kind of traffic in flight and a W waiting");
+    end
     rsp_hold = 1;
-    step(2);
+    expect_mid_traffic("core reset");
     core_reset_pulse(12);
     filler_kind = FILL_NONE;
     op_queue.delete();
     op_urgent.delete();
     have_next = 0;
 
-    // An operation waits at the port through the reset
-    if (!op_valid) begin
-      s = lookup(working[5]);
-    end
-    // A completion waits at the port too; merges are not armed after the reset
+    // An operation and a completion wait at the ports through the reset;
+    // merges are not armed after it
+    waiting = waiting_operation(working[5]);
     u_flash.gate = 0;
     if (!u_flash.active) u_flash.send_made_up(working[7], 2'd1, fresh_address());
     reg_check(REG_COUNTERS + 4 * CNT_LOOKUPS);
@@ -1778,7 +1922,9 @@ module l2p_tb;
     if (!rsp_valid && rsp_prejudged) bench_fail("the response held at the port was dropped by the core reset");
     rsp_hold = 0;
     while (core_phase != 0) step(1);
+    reg_check(REG_COUNTERS + 4 * CNT_LOOKUPS);
     reg_check(REG_STATUS);
+    expect_taken_when_ready(waiting);
     u_axi.w_delay_after_aw = 0;
 
     // Not armed: writes are refused and every completion is dropped
@@ -1813,7 +1959,7 @@ module l2p_tb;
     while (u_axi.reads_outstanding() == 0) step(1);
     core_reset_pulse(700);
     u_axi.read_latency_min = 2;
-    while (core_phase != 0) step(1);
+    after_core_reset(working[21]);
     settle();
 
     // A reset asserted again while the first one clears, and one while the
@@ -1823,24 +1969,23 @@ module l2p_tb;
     core_reset_pulse(10);
     while (cycle < core_act_cycle + CLEAR_CYCLES + 4) step(1);
     core_reset_pulse(10);
-    while (core_phase != 0) step(1);
+    after_core_reset(working[23]);
     arm_merges();
     filler_kind = FILL_RANDOM;
     step(400);
     settle();
+
+    drain_bound_reset();
   endtask
 
-  //--------------------------------------------------------------------------
   // Core reset with a full write-through journal and a DRAM controller that
   // holds every AW and W for 8 cycles and answers in 8. The drain bound of
   // 600 cycles grows by one for each cycle a map write is held back.
-
-  task automatic test_drain_bound();
+  task automatic drain_bound_reset();
     bit [29:0] working[$];
     longint queued;
     int answered;
     int still;
-    start_engine();
     for (int k = 0; k < 160; k++) working.push_back(unit_id(11, k >> 2, k & 3));
     foreach (working[i]) void'(lookup(working[i]));
     wait_ops_idle();
@@ -1865,16 +2010,134 @@ module l2p_tb;
     core_reset_pulse(12);
     op_queue.delete();
     have_next = 0;
-    while (core_phase != 0) step(1);
+    after_core_reset(working[3]);
     u_axi.accept_delay = 0;
     settle();
   endtask
 
   //--------------------------------------------------------------------------
+  // Wake from idle: each kind of first operation after a long idle stretch,
+  // and lookups and commits after every short one up to 47 cycles
+
+  task automatic wake_lookup(bit [29:0] iu, bit hit, int idle_cycles);
+    int s;
+    string kind;
+    kind = "miss";
+    if (hit) kind = "hit";
+    idle_for(idle_cycles);
+    s = queue_op(OP_LOOKUP, iu, 16'h0, 32'h0, hit, 1);
+    wait_done(s);
+    expect_first_cycle(s, $sformatf("%s after %0d idle cycles", kind, idle_cycles));
+  endtask
+
+  task automatic wake_write(bit [29:0] iu, int idle_cycles);
+    int s;
+    int prior;
+    prior = u_flash.requests;
+    idle_for(idle_cycles);
+    s = queue_op(OP_WRITE, iu, 16'h0C30, 32'h0, 1, 1);
+    wait_done(s);
+    expect_first_cycle(s, $sformatf("write after %0d idle cycles", idle_cycles));
+    if (serial_rsp[s].status != ST_OK) bench_fail("a write after an idle stretch was not answered OK");
+    wait_requests(prior + 1, 100);
+  endtask
+
+  task automatic wake_update(bit [29:0] iu, int idle_cycles);
+    int s;
+    idle_for(idle_cycles);
+    s = queue_op(OP_UPDATE, iu, 16'h0, fresh_address(), 1, 1);
+    wait_done(s);
+    expect_first_cycle(s, $sformatf("update after %0d idle cycles", idle_cycles));
+    if (serial_rsp[s].status != ST_OK) bench_fail("an update after an idle stretch was not answered OK");
+  endtask
+
+  // The completion comes first, and lookups of its IU follow every cycle
+  task automatic wake_commit(bit [29:0] iu, int idle_cycles);
+    int serials[$];
+    idle_for(idle_cycles);
+    if (!u_flash.release_unit(iu)) bench_fail($sformatf("no merge of IU %h is pending", iu));
+    serials.push_back(queue_op(OP_LOOKUP, iu, 16'h0, 32'h0, 1, 1, 1));
+    for (int i = 1; i < 10; i++) serials.push_back(queue_op(OP_LOOKUP, iu, 16'h0, 32'h0, 1, 1));
+    foreach (serials[i]) wait_done(serials[i]);
+  endtask
+
+  task automatic test_wake();
+    bit [29:0] hits[$];
+    bit [29:0] merged[$];
+    int prior;
+    int s;
+    start_engine();
+    for (int k = 0; k < 64; k++) hits.push_back(unit_id(12, 100 + (k >> 2), k & 3));
+    for (int k = 0; k < 48; k++) merged.push_back(unit_id(13, 100 + k, 1));
+    foreach (hits[i]) void'(lookup(hits[i]));
+    u_flash.gate = 0;
+    u_flash.latency_min = 0;
+    u_flash.latency_max = 0;
+    prior = u_flash.requests;
+    foreach (merged[i]) void'(write(merged[i], 16'h0001 << (i % 16)));
+    wait_ops_idle();
+    wait_requests(prior + merged.size());
+    strict_hits = 1;
+
+    // Every kind of first operation after hundreds of idle cycles
+    wake_lookup(hits[0], 1, 400);
+    wake_lookup(hits[1], 1, 2000);
+    wake_lookup(unit_id(14, 20, 2), 0, 400);
+    wake_write(hits[2], 400);
+    wake_update(hits[3], 400);
+    wake_commit(merged[0], 400);
+
+    // Register accesses: a counter fetched from the core, a register of the
+    // register block, and CTRL.ENABLE cleared and set, each after idle
+    idle_for(400);
+    reg_check(REG_COUNTERS + 4 * CNT_LOOKUPS, 1);
+    idle_for(400);
+    reg_check(REG_ID);
+    idle_for(400);
+    reg_set(REG_CTRL, 32'h0);
+    s = lookup(hits[4], 1);
+    step(300);
+    reg_set(REG_CTRL, 32'h1);
+    wait_done(s);
+    idle_for(400);
+    reg_set(REG_CTRL, 32'h0);
+    idle_for(400);
+    reg_set(REG_CTRL, 32'h1);
+    s = queue_op(OP_LOOKUP, hits[5], 16'h0, 32'h0, 1, 1);
+    wait_done(s);
+    expect_first_cycle(s, "lookup right after CTRL.ENABLE was set again");
+
+    // Short stretches, around wherever a clock gate may close
+    for (int gap = 1; gap < 48; gap++) begin
+      wake_lookup(hits[8 + gap], 1, gap);
+      wake_commit(merged[gap], gap);
+    end
+    strict_hits = 0;
+
+    u_flash.release_all();
+    u_flash.gate = 1;
+    settle();
+    print_figure_int("wake_hit_latency_max_cycles", hit_latency_max);
+  endtask
+
+  //--------------------------------------------------------------------------
   // Register reset alone during register accesses
+
+  // Lookups shown every cycle from the rise of reg_rst_n until after the
+  // register block's reset ends: hits, and misses, whose fills use the map
+  // base that the core kept. Responses of fill waiters go ahead of the hits
+  // here, so the hit latency is measured, not judged.
+  function void ops_across_reg_reset(bit [29:0] hits[$]);
+    for (int i = 0; i < 20; i++) begin
+      if (i % 5 == 4) void'(queue_op(OP_LOOKUP, unit_id(70 + i / 5, 250, i & 3), 16'h0, 32'h0, 0, 1));
+      else void'(queue_op(OP_LOOKUP, hits[i], 16'h0, 32'h0, 1, 1));
+    end
+  endfunction
 
   task automatic test_reg_reset();
     bit [29:0] working[$];
+    bit [29:0] crowding[$];
+    bit [29:0] hits[$];
     bit aborted;
     int accepted_before;
     bit enabled_after;
@@ -1915,14 +2178,22 @@ module l2p_tb;
     reconfigure(MAP_BASE_A);
     arm_merges();
     for (int k = 0; k < 256; k++) working.push_back(unit_id(8, k >> 2, k & 3));
+    for (int t = 0; t < 4; t++)
+      for (int k = 0; k < 16; k++) crowding.push_back(unit_id(24 + t, k >> 1, k & 1));
+    for (int k = 0; k < 20; k++) hits.push_back(unit_id(9, 180 + k, 0));
+    foreach (hits[i]) void'(lookup(hits[i]));
+    wait_ops_idle();
     u_flash.latency_min = 10;
     u_flash.latency_max = 80;
-    pool = working;
+    u_axi.read_latency_min = 60;
+    u_axi.read_latency_max = 100;
+    pool = {working, crowding};
     filler_kind = FILL_RANDOM;
     step(500);
 
     // Register reset during a counter fetch; the core keeps running with its
     // configuration and counters
+    wait_mid_traffic();
     accepted_before = accepted_total;
     fork
       begin
@@ -1933,6 +2204,7 @@ module l2p_tb;
       begin
         repeat (3) @(posedge reg_clk);
         #(0.7);
+        expect_mid_traffic("register reset");
         reg_abort = 1;
         reg_rst_n = 0;
       end
@@ -1940,6 +2212,8 @@ module l2p_tb;
     repeat (8) @(posedge reg_clk);
     #(2.2);
     reg_rst_n = 1;
+    hit_latency_max = 0;
+    ops_across_reg_reset(hits);
     @(negedge reg_clk);
     reg_abort = 0;
     reg_positioned = 1;
@@ -1951,6 +2225,7 @@ module l2p_tb;
     reg_check(REG_STATUS);
     for (int i = 0; i < COUNTERS; i++) reg_check(12'(REG_COUNTERS + 4 * i));
     step(300);
+    print_figure_int("mixed_hit_latency_max_cycles", hit_latency_max);
     settle();
     reconfigure(MAP_BASE_A);
 
@@ -1958,6 +2233,7 @@ module l2p_tb;
     // either value, and keeps it
     filler_kind = FILL_RANDOM;
     step(200);
+    wait_mid_traffic();
     enable_changing = 1;
     fork
       begin
@@ -1966,6 +2242,7 @@ module l2p_tb;
       begin
         repeat (2) @(posedge reg_clk);
         #(1.9);
+        expect_mid_traffic("register reset");
         reg_abort = 1;
         reg_rst_n = 0;
       end
@@ -2519,7 +2796,7 @@ module l2p_tb;
       "displace": test_displace();
       "awready_hold": test_awready_hold();
       "core_reset": test_core_reset();
-      "drain_bound": test_drain_bound();
+      "wake": test_wake();
       "reg_reset": test_reg_reset();
       "protocol": test_protocol();
       "murphi": test_murphi();

@@ -72,14 +72,14 @@ commits arrive reach 89.2% of the lookup rate (`test=same_bank`, listed in
 `signoff/pending`), because a single-port bank cannot give every commit a read
 and a write between back-to-back lookups.
 
-The bench's `test=drain_bound` resets the core with 129 map writes queued,
-while the DRAM controller holds every AW and W for 8 cycles and answers each
-request in 8. Every cycle in which a map write waits on `axi_awready` or
-`axi_wready` is added to the 600-cycle drain bound, once even when both wait,
-and the core must become ready within that bound plus the 256-cycle clear and
-the configuration copy. In `signoff run signoff/l2p.toml --only bench` the
-core became ready at cycle 2437 against a bound of cycle 3224, with 1031 such
-cycles counted, and the test is now part of the run list.
+The bench's `test=core_reset` ends with a core reset taken with 129 map
+writes queued, while the DRAM controller holds every AW and W for 8 cycles and
+answers each request in 8. Every cycle in which a map write waits on
+`axi_awready` or `axi_wready` is added to the 600-cycle drain bound, once even
+when both wait, and the core must become ready within that bound plus the
+256-cycle clear and the configuration copy. In `signoff run signoff/l2p.toml
+--only bench` the core became ready at cycle 10022 against a bound of cycle
+10809, with 1031 such cycles counted.
 
 Detailed routing now runs to the router's end: with M2 and M3 held back at
 global routing and the non-default rules kept on the main tree only, the
@@ -149,6 +149,7 @@ check 5), most of it in the two placement runs and the mutants.
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree and repair, global routing and repair, fill and detailed routing, repair on the routed block, extraction: `build/pnr/final.odb` |
 | `make handoff` | GDS `build/pnr/final.gds` and the views for integration in `build/handoff/views/` |
 | `make checks`, `make power-ratio`, `make scan-sim` | the project's own checks on the final database |
+| `make bench-cases` | the bench's bad cases: each `tests/cases/bench_*.patch` breaks a copy of the sources, and the run that it names must fail with its message (about 2 minutes a case) |
 | `make model` | both Murphi models (about 7 minutes, outside CI) |
 | `make signoff` | everything above from a clean checkout, the whole sign-off run (recorded in `runs/signoff.csv`) and the own checks, with a summary in `build/signoff_summary/summary.tsv` |
 
