@@ -2404,6 +2404,21 @@ module l2p_tb;
     u_flash.gate = 1;
     settle();
 
+    // Merge requests held at the port: WRITEs that hit and start merges wait
+    // for room in the request queue, and every request goes out once the port
+    // moves
+    for (int k = 0; k < 12; k++) void'(lookup(unit_id(17, 40 + k, k & 3)));
+    wait_ops_idle();
+    u_flash.req_ready_pct = 0;
+    prior = u_flash.requests;
+    for (int k = 0; k < 12; k++) void'(write(unit_id(17, 40 + k, k & 3), 16'h0001 << k));
+    step(300);
+    u_flash.req_ready_pct = 100;
+    wait_ops_idle();
+    wait_requests(prior + 12, 2000);
+    u_flash.release_all();
+    settle();
+
     // One fill for a line that four lookups miss together
     prior = u_axi.ar_count;
     for (int j = 0; j < 4; j++) void'(lookup(unit_id(14, 9, j)));
@@ -2439,6 +2454,32 @@ module l2p_tb;
     wait_ops_idle();
     u_axi.read_latency_min = 2;
     u_axi.read_latency_max = 12;
+
+    // UPDATEs that waited for a merge slot are released by its commit while
+    // the response queue is full, and wait there for room
+    u_flash.gate = 0;
+    u_flash.latency_min = 0;
+    u_flash.latency_max = 0;
+    for (int k = 0; k < 6; k++) begin
+      void'(lookup(unit_id(19, 70 + k, 1)));
+      void'(lookup(unit_id(20, 70 + k, 1)));
+    end
+    wait_ops_idle();
+    prior = u_flash.requests;
+    for (int k = 0; k < 6; k++) void'(write(unit_id(19, 70 + k, 1), 16'h0100));
+    wait_ops_idle();
+    wait_requests(prior + 6);
+    for (int k = 0; k < 6; k++) void'(update(unit_id(20, 70 + k, 1)));
+    step(30);
+    rsp_hold = 1;
+    for (int k = 0; k < 5; k++) void'(lookup(unit_id(17, 40 + k, k & 3)));
+    step(30);
+    for (int k = 0; k < 6; k++) void'(u_flash.release_unit(unit_id(19, 70 + k, 1)));
+    step(100);
+    rsp_hold = 0;
+    wait_ops_idle(2000);
+    u_flash.gate = 1;
+    settle();
 
     // Responses under back-pressure keep their order per IU
     rsp_ready_pct = 25;
