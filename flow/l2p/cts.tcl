@@ -58,8 +58,6 @@ set pin_y [expr {[$pin_box yMax] + 3 * $units}]
 set engine_net [[$engine_gate findITerm GCLK] getNet]
 $engine_gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
 place_centred $engine_gate $pin_x $pin_y
-snap_to_site $engine_gate
-$engine_gate setPlacementStatus FIRM
 set engine_drive [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clock_engine_drive]
 set engine_root [odb::dbNet_create $block clock_engine_root]
 $engine_root setSigType CLOCK
@@ -72,7 +70,11 @@ foreach iterm [$engine_net getITerms] {
 [$engine_drive findITerm A] connect $engine_net
 [$engine_drive findITerm Y] connect $engine_root
 place_centred $engine_drive [expr {$pin_x + 4 * $units}] [expr {$pin_y + 2 * $units}]
-snap_to_site $engine_drive
+
+# Both are legalized now and fixed, so that neither the tree builder nor a
+# later legalization moves them from the pin.
+detailed_placement
+$engine_gate setPlacementStatus FIRM
 $engine_drive setPlacementStatus FIRM
 
 # Ungated branch

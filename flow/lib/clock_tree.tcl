@@ -244,31 +244,6 @@ proc place_centred {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-# Moves a placed cell onto the nearest site of the row under its lower edge,
-# for cells that stay FIRM through later legalization
-proc snap_to_site {inst} {
-    lassign [$inst getLocation] x y
-    set best ""
-    foreach row [[ord::get_db_block] getRows] {
-        set box [$row getBBox]
-        if {$x < [$box xMin] || $x > [$box xMax]} {
-            continue
-        }
-        set distance [expr {abs([$box yMin] - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $row
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "no row under [$inst getName]"
-    }
-    set origin [lindex [$best getOrigin] 0]
-    set site [[$best getSite] getWidth]
-    $inst setLocation [expr {$origin + round(double($x - $origin) / $site) * $site}] [[$best getBBox] yMin]
-    $inst setOrient [$best getOrient]
-}
-
 # Input and output pins of a clock cell
 proc clock_cell_pins {master_name} {
     if {[string match ICG* $master_name]} {
