@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work began, against the requirements
 alone, by working concrete cases through it. A second review of the plan
-followed with six more cases. Each row gives the failing case, its severity,
+followed with six more cases. Two later changes were reviewed the same way:
+the engine clock gate with its tree, which was built, and a split of the
+merge banks' fields, which was not. Each row gives the failing case, its severity,
 the fix that the design carries, and the test or run that covers it. Test
 names are runs of the testbench (``test=...``) unless they name a script or a
 flow run.
@@ -178,3 +180,151 @@ Second review
        below 100% only for this stream.
      - ``test=same_bank`` prints the rate (89.2%); the shortfall is listed as
        open
+
+Review of the engine gate and clock tree
+----------------------------------------
+
+The engine gate and the tree built from it (Clock gating, Clock tree) were
+reviewed in the same way, before their first routed run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A completion taken while idle: the plan listed no term for the
+       completion port register in the next cycle, so the commit queue's
+       first issue would have had no engine clock edge.
+     - high as written
+     - The RTL's completions term already counts the port register
+       (``cpl_accepted``), and the plan now says so.
+     - the engine gate's assertions in every run; ``test=wake``
+   * - C2
+     - Insertion: the budget of cts-8 gives 390 ps at the followed flop and
+       417 ps at the latest, which with the 5% late derate needs a routed
+       tree 20% faster than the estimate to meet 350 ps.
+     - medium
+     - Open. The routed figure is taken by ``make clock-report``, and the
+       miss stands in signoff/pending with it.
+     - ``make clock-report``
+   * - C3
+     - Skew: 98 ps across flops before derate in cts-8, and the two branches
+       part at the pin, so a pair across them carries the derates on their
+       whole latency.
+     - medium
+     - Open, with C2. Parting the branches below a shared trunk is the next
+       structure to try.
+     - ``make clock-report``
+   * - C4
+     - Hold across the branches and from early flops to late macro pins has
+       no budget in the plan.
+     - medium
+     - Hold is repaired at SS and FF after the tree, at global routing and on
+       the routed block, and the hold cells are held under 10% of cell area.
+     - sign-off slack at SS and FF; ``make layout-metrics``
+   * - C5
+     - The reset of ``engine_busy`` and the engine gate's test enable were not
+       stated, and a reset to 0 would leave the engine side unclocked during
+       reset.
+     - low
+     - ``engine_busy`` has no reset and its next value is 1 while the core is
+       in reset; the test enable is ``scan_en``. The plan states both.
+     - ``test=core_reset``; ``make scan-sim``
+   * - C6
+     - The arming flag's branch was not stated.
+     - low
+     - It sits on ``clk`` with the configuration gate; the plan says so.
+     - ``test=core_reset``
+   * - C7
+     - Text: the lead of the gate over the flops, the gate sizes and the
+       flops of ``reg_clk`` disagreed with the tables.
+     - low
+     - Corrected.
+     - none
+
+Review of a split merge bank (not adopted)
+------------------------------------------
+
+To close S6, a change was proposed in which each merge bank's fields are
+split so that a lookup reads only the record macro and a commit only the
+256x34 macro and one tag row, with the owner's high IU bits in the tag rows'
+spare bits. A commit would then cost exactly its own intake cycle in a
+lookup stream on one bank. The pipeline model passed with the change
+(three runs, 1.09 to 1.69 million states). The plan's review of the change
+found the faults below, so the change was not built, the plan keeps the
+schedule described above, and S6 stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Eight back-to-back completions for bank 0 and then one for bank 1
+       (IU X), with a lookup of X accepted 6 cycles after X's completion:
+       the lookup loses its slot to the last bank-0 commit, then ranks above
+       X's commit as an operation that lost its slot, and returns the old
+       address.
+     - high
+     - Not built. Proposed: hold ``op_ready`` low after any cycle that ends
+       with a commit queued past its planned cycle.
+     - none; the case is to join the pipeline model and the bench
+   * - T2
+     - A hit accepted in the cycle before the steal of a four-commit run on
+       one bank loses two slots and responds 6 cycles after acceptance.
+     - high
+     - Not built. Proposed: drop ``op_ready`` one cycle ahead of each steal,
+       from a room count made a cycle early.
+     - none
+   * - T3
+     - Commits in pairs 4 cycles apart in a lookup stream on one bank were
+       refused for room that would have sufficed (9 extra cycles per 20
+       commits).
+     - medium
+     - Not built. Proposed: steal only when the buffer would exceed three
+       slots at the coming edge.
+     - none
+   * - T4
+     - A write into a buffer slot at the edge where that slot drains: the
+       plan did not say which wins, and a late valid clear would lose a
+       commit.
+     - low
+     - Not built. The precedence is to be stated, with a test.
+     - none
+   * - T5
+     - Cost: the state part grows in 14 registers and each buffer slot needs
+       a second valid bit, about 210 flops against the 170 estimated.
+     - low
+     - Figure to be corrected.
+     - none
+   * - T6
+     - The tag macro's row layout was not given, a displacement can write
+       one row in each tag macro, and the names of the 256x34 macro's
+       contents disagreed between plan and interface.
+     - low
+     - Text to be corrected.
+     - none
+   * - T7
+     - The sequence and in-flight state would move out of the 256x64
+       record, where the requirements place them, a same-bank stream of
+       ``WRITE`` and ``UPDATE`` with commits would still cost two cycles per
+       commit, and the commit check would read the map cache's tag macros
+       across the die.
+     - low
+     - Open. A split that keeps the requirements' assignment of fields, or
+       their acceptance of another, is needed.
+     - none
+
+The author of the change also found, by reasoning, a gap in the present
+plan: a commit that is short of buffer room holds only its own bank, so
+completions of other banks queued behind a long run on one bank could be
+passed by lookups of their own IUs. No run has shown it yet.
