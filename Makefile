@@ -104,11 +104,15 @@ signoff-four-state: four-state
 signoff-layout-metrics: layout-metrics
 # The clock and power figures of the routed block come from its extracted
 # parasitics. Without SPEF, both read placement estimates: signoff-2's clock
-# report gave the tree stage's estimate of 121.1 ps of skew that way.
-signoff-clock-report:
-	$(MAKE) --no-print-directory clock-report SPEF="SS $(PNR)/final.spef FF $(PNR)/final.spef"
-signoff-power-ratio:
-	$(MAKE) --no-print-directory power-ratio SPEF=$(PNR)/final.spef
+# report gave the tree stage's estimate of 121.1 ps of skew that way. The
+# hand-off runs both on its own SPEF and keeps their reports, so these items
+# only judge the verdicts.
+signoff-clock-report: handoff-clock
+	@grep -E ' limit |^clock-report: ' $(HANDOFF)/reports/clock_report.txt
+	@grep -q '^clock-report: PASS$$' $(HANDOFF)/reports/clock_report.txt
+signoff-power-ratio: handoff-power
+	@grep '^idle to load: ' $(HANDOFF)/reports/power_ratio.txt
+	@grep -q '^idle to load: .*: pass$$' $(HANDOFF)/reports/power_ratio.txt
 
 # The whole sign-off run, recorded in runs/signoff.csv
 signoff-signoff:

@@ -57,15 +57,20 @@ define power_windows
 		$(POWER)/workload.log > $(POWER)/windows.txt
 endef
 
-# One dump from time 0 to each window edge, four runs at once
+# One dump from time 0 to each window edge, POWER_THREADS runs at once
 define power_dumps
 	rm -rf $(POWER_DUMPS) && mkdir -p $(POWER_DUMPS) && \
 	times=$$(awk '{ print $$2; print $$3 }' $(POWER)/windows.txt | sort -u) && \
-	processes="" && for time in $$times; do \
-		$(POWER_SIM) $(POWER_PLUSARGS) +dump_file=$(POWER_DUMPS)/to_$$time.saif +dump_to_ns=$$time > $(POWER_DUMPS)/to_$$time.log 2>&1 & \
-		processes="$$processes $$!"; \
+	failed=0 && set -- $$times && while [ $$# -gt 0 ]; do \
+		processes=""; \
+		for slot in $$(seq $(POWER_THREADS)); do \
+			[ $$# -gt 0 ] || break; \
+			$(POWER_SIM) $(POWER_PLUSARGS) +dump_file=$(POWER_DUMPS)/to_$$1.saif +dump_to_ns=$$1 > $(POWER_DUMPS)/to_$$1.log 2>&1 & \
+			processes="$$processes $$!"; \
+			shift; \
+		done; \
+		for process in $$processes; do wait $$process || failed=1; done; \
 	done; \
-	failed=0; for process in $$processes; do wait $$process || failed=1; done; \
 	for time in $$times; do \
 		grep -q '^power dump: to' $(POWER_DUMPS)/to_$$time.log || { echo "power-activity: the dump to $$time ns did not finish" >&2; failed=1; }; \
 	done; \

@@ -190,9 +190,12 @@ foreach scene $scene_names {
 }
 puts $report $header
 set failures {}
+set results {}
 proc judge {ok name value limit note} {
-    global failures
-    puts [format "%-34s %10s   limit %-10s %s%s" $name $value $limit [expr {$ok ? "PASS" : "FAIL"}] $note]
+    global failures results
+    set line [format "%-34s %10s   limit %-10s %s%s" $name $value $limit [expr {$ok ? "PASS" : "FAIL"}] $note]
+    puts $line
+    lappend results $line
     if {!$ok} {
         lappend failures $name
     }
@@ -277,6 +280,19 @@ foreach clock $clocks {
     judge [expr {$skew <= $skew_max}] "$clock skew (ps)" [format %.1f $skew] "<= $skew_max" $skew_note
     judge [expr {$insertion <= $insertion_max}] "$clock insertion delay (ps)" [format %.1f $insertion] "<= $insertion_max" $insertion_note
 }
+foreach clock {clk reg_clk} {
+    if {$clock ni $clocks} {
+        judge 0 "$clock sinks" 0 "> 0" ""
+    }
+}
+judge [expr {[llength $unclocked] == 0}] "sinks without a clock" [llength $unclocked] 0 ""
+
+# Results, also in the report
+set verdict [expr {[llength $failures] > 0 ? "clock-report: FAIL ([join $failures {, }])" : "clock-report: PASS"}]
+puts $report "\nResults against the limits, with skew taken within one corner and one derate:\n"
+puts $report [join $results "\n"]
+puts $report $verdict
+
 puts $report "\nThe timer's own latency report, over all of each clock's registers, for comparison:"
 close $report
 foreach scene $scene_names {
@@ -286,15 +302,7 @@ foreach scene $scene_names {
     report_clock_latency -scenes $scene >> $report_file
 }
 
-foreach clock {clk reg_clk} {
-    if {$clock ni $clocks} {
-        judge 0 "$clock sinks" 0 "> 0" ""
-    }
-}
-judge [expr {[llength $unclocked] == 0}] "sinks without a clock" [llength $unclocked] 0 ""
-
+puts $verdict
 if {[llength $failures] > 0} {
-    puts "clock-report: FAIL ([join $failures {, }])"
     exit 1
 }
-puts "clock-report: PASS"

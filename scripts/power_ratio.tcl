@@ -151,10 +151,11 @@ proc annotated_pct {} {
 # Power of each window
 # design_power gives internal, switching, leakage and total for the design and
 # then for the sequential, combinational, clock, macro and pad groups, in W.
-# Standard-cell power is the total less the macros, and its leakage is
-# reported alongside.
+# Standard-cell power is the total less the macros, and its internal,
+# switching and leakage parts are reported alongside.
 set failures {}
 set rows {}
+set kind_rows {}
 foreach name {load idle} {
     lassign [dict get $windows $name] from_ns to_ns
     set saif [file join [file dirname $::env(REPORT)] window_$name.saif]
@@ -171,11 +172,15 @@ foreach name {load idle} {
         dict set groups $group [expr {1000.0 * [lindex $figures [expr {$start + 3}]]}]
     }
     set cells [expr {[dict get $groups total] - [dict get $groups macro]}]
-    set leakage [expr {1000.0 * ([lindex $figures 2] - [lindex $figures 18])}]
+    set kinds {}
+    foreach index {0 1 2} {
+        lappend kinds [expr {1000.0 * ([lindex $figures $index] - [lindex $figures [expr {16 + $index}]])}]
+    }
     dict set power $name $cells
-    lappend rows [format "%-6s %10.3f %10.3f %9.1f %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" $name $from_ns $to_ns $annotated \
+    lappend rows [format "%-6s %10.3f %10.3f %9.1f %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" $name $from_ns $to_ns $annotated \
         [dict get $groups total] [dict get $groups macro] [dict get $groups sequential] [dict get $groups combinational] \
-        [dict get $groups clock] $leakage $cells]
+        [dict get $groups clock] $cells]
+    lappend kind_rows [format "%-6s %12.3f %12.3f %10.3f %9.3f" $name {*}$kinds $cells]
 }
 
 # Ratio
@@ -195,9 +200,15 @@ puts $report "Idle-to-load standard-cell power at the typical corner (TT)"
 puts $report "layout:     $layout"
 puts $report "parasitics: $parasitics"
 puts $report ""
-puts $report [format "%-6s %10s %10s %9s %9s %9s %9s %9s %9s %9s %9s" window from_ns to_ns pins_pct total_mw macro_mw \
-    seq_mw comb_mw clock_mw leak_mw cells_mw]
+puts $report "By group, where the standard cells (cells_mw) are the total less the macros:"
+puts $report [format "%-6s %10s %10s %9s %9s %9s %9s %9s %9s %9s" window from_ns to_ns pins_pct total_mw macro_mw \
+    seq_mw comb_mw clock_mw cells_mw]
 foreach row $rows {
+    puts $report $row
+}
+puts $report "\nStandard cells by kind of power:"
+puts $report [format "%-6s %12s %12s %10s %9s" window internal_mw switching_mw leakage_mw cells_mw]
+foreach row $kind_rows {
     puts $report $row
 }
 puts $report ""
