@@ -218,6 +218,7 @@ foreach clock $clocks {
 
     # Extremes of flops and SRAM pins by scene: early and late, least and most
     set extremes [dict create]
+    set middles [dict create]
     foreach group $ordered {
         set line [format "%-8s %-34s %6d" $clock $group [expr {[llength [dict get $groups $group]] / [llength $scene_names]}]]
         foreach scene $scene_names {
@@ -230,6 +231,9 @@ foreach clock $clocks {
                 }
                 lappend early_values $early
                 lappend late_values $late
+                if {$group eq "flops"} {
+                    dict lappend middles $scene [expr {($early + $late) / 2.0}]
+                }
                 if {$group eq "clock gates"} {
                     continue
                 }
@@ -276,6 +280,15 @@ foreach clock $clocks {
         set early_least [lindex [dict get $extremes "$scene early"] 0]
         set late_most [lindex [dict get $extremes "$scene late"] 2]
         puts $report [format "%-8s late max less early min at %s: %.1f ps" $clock $scene [expr {$late_most - $early_least}]]
+    }
+
+    # The port budgets count from the flops' mean arrival, midway between early and late.
+    foreach scene $scene_names {
+        if {[dict exists $middles $scene]} {
+            set values [dict get $middles $scene]
+            puts $report [format "%-8s mean arrival at the flops at %s: %.1f ps" $clock $scene \
+                [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+        }
     }
     judge [expr {$skew <= $skew_max}] "$clock skew (ps)" [format %.1f $skew] "<= $skew_max" $skew_note
     judge [expr {$insertion <= $insertion_max}] "$clock insertion delay (ps)" [format %.1f $insertion] "<= $insertion_max" $insertion_note
