@@ -30,12 +30,12 @@ CLEAN_DIRS += $(HANDOFF)
 
 .PHONY: gds views handoff handoff-gds handoff-clock handoff-power pin-map register-map register-map-bad manifest check-gds-bad
 
-handoff: handoff-gds views handoff-clock handoff-power pin-map register-map
+handoff: register-map handoff-gds views pin-map handoff-clock handoff-power
 	@$(MAKE) --no-print-directory manifest
 
 # $(call manifest_entry,FILE,MAKER,CORNER_OR_MODE,ESTIMATE,CONTENTS), one line of a manifest part
 comma := ,
-manifest_entry = printf '%s\t%s\t%s\t%s\t%s\n' '$(1)' '$(2)' '$(3)' '$(4)' "$(5)"
+manifest_entry = printf '%s\t%s\t%s\t%s\t%s\n' "$(1)" "$(2)" "$(3)" "$(4)" "$(5)"
 
 # GDS
 # The .lyt names its LEFs relative to the folder given as the reference, and
@@ -180,7 +180,7 @@ handoff-power: views
 pin-map: views
 	@mkdir -p $(HANDOFF)/maps $(HANDOFF_PARTS)
 	@rm -f $(HANDOFF)/maps/pin_map.txt $(HANDOFF_PARTS)/pin_map.tsv
-	@$(PYTHON_EXE) scripts/pin_map.py --def $(FINAL_DEF) --rtl rtl/$(DESIGN).v --spec doc/interface.rst \
+	@python3 scripts/pin_map.py --def $(FINAL_DEF) --rtl rtl/$(DESIGN).v --spec doc/interface.rst \
 		--sdc func=$(HANDOFF)/views/$(DESIGN)_func.sdc --sdc shift=$(HANDOFF)/views/$(DESIGN)_shift.sdc --out $(HANDOFF)/maps/pin_map.txt
 	@$(call manifest_entry,maps/pin_map.txt,scripts/pin_map.py (make pin-map) from $(FINAL_DEF)$(comma) rtl/$(DESIGN).v$(comma) the port table of doc/interface.rst and views/$(DESIGN)_func.sdc and views/$(DESIGN)_shift.sdc,func and shift modes,-,\
 		every port with its interface$(comma) edge$(comma) layer$(comma) position$(comma) direction$(comma) clock and budget$(comma) and the supply straps) > $(HANDOFF_PARTS)/pin_map.tsv
@@ -193,7 +193,7 @@ pin-map: views
 REGISTER_MAP_BAD := $(HANDOFF_WORK)/register_map_bad
 
 # $(call register_map,REGISTER_BLOCK,MAP)
-register_map = $(PYTHON_EXE) scripts/register_map.py --top rtl/$(DESIGN).v --regs $(1) --config rtl/$(DESIGN)_config.v \
+register_map = python3 scripts/register_map.py --top rtl/$(DESIGN).v --regs $(1) --config rtl/$(DESIGN)_config.v \
 	--spec doc/interface.rst --out $(2)
 
 register-map: register-map-bad
@@ -223,5 +223,5 @@ register-map-bad:
 # Every delivered file must be listed in exactly one part, and every listed file
 # must exist.
 manifest:
-	$(PYTHON_EXE) scripts/handoff_manifest.py --handoff $(HANDOFF) --parts $(HANDOFF_PARTS) --layout $(FINAL_ODB) \
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --parts $(HANDOFF_PARTS) --layout $(FINAL_ODB) \
 		--commit "$$(git describe --always --dirty 2> /dev/null || echo unknown)" --out $(HANDOFF)/MANIFEST

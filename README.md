@@ -118,7 +118,7 @@ would keep the timing gain at less cost.
 | `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, extraction, hand-off and checks; `flow/l2p/` holds the block's stages |
 | `scripts/` | the project's own checks and simulations, the GDS check and the layout picture |
 | `signoff/` | sign-off configuration; `l2p.limits.toml` holds the specification's limits, `l2p_power.toml` the feed points |
-| `doc/` | specification (`interface.rst`), plan (`plan.rst`), design review, protocol models |
+| `doc/` | specification (`interface.rst`), plan (`plan.rst`), design review, protocol models, integration notes (`integration.rst`) |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/cases/` | bad inputs that the project's checks must fail on |
 
@@ -129,7 +129,8 @@ read_slang), OpenROAD and OpenSTA, Verilator, Icarus Verilog (Debian package
 `iverilog`), KLayout, and the ASAP7 platform of OpenROAD-flow-scripts where it
 lies (`$FLOW_HOME`). The project's sign-off is the machine's `signoff`
 command (version 1.6d); only its SIGNOFF PASS counts as signed off.
-`make model` needs the Debian package `rumur`.
+`make model` needs the Debian package `rumur`, and the pin and register maps
+need `python3` with docutils, which reads the specification's tables.
 
 ## Building and testing
 
@@ -147,8 +148,9 @@ check 5), most of it in the two placement runs and the mutants.
 | `make synth` | scan netlist `build/synth/l2p.v` and its timing at the slow corner |
 | `make place` | floorplan, power grid, placement: `build/pnr/placed.odb` |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree and repair, global routing and repair, fill and detailed routing, repair on the routed block, extraction: `build/pnr/final.odb` |
-| `make handoff` | GDS `build/pnr/final.gds` and the views for integration in `build/handoff/views/` |
+| `make handoff` | everything for chip integration in `build/handoff/`, listed in its `MANIFEST`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, clock and power reports, scan chains, pin and register maps (`doc/integration.rst`) |
 | `make checks`, `make power-ratio`, `make scan-sim` | the project's own checks on the final database |
+| `make register-map` | the register map from the RTL, checked against `doc/interface.rst` after its bad case has failed |
 | `make model` | both Murphi models (about 7 minutes, outside CI) |
 | `make signoff` | everything above from a clean checkout, the whole sign-off run (recorded in `runs/signoff.csv`) and the own checks, with a summary in `build/signoff_summary/summary.tsv` |
 
