@@ -151,7 +151,7 @@ handoff-clock: views
 		grep -q '^clock-report: ' $(CHECKS)/clock_report.txt && \
 		cp $(CHECKS)/clock_report.txt $(HANDOFF)/reports/clock_report.txt && \
 		$(call manifest_entry,reports/clock_report.txt,scripts/clock_report.tcl (make clock-report) on $(FINAL_ODB) with views/$(DESIGN)_SS.spef and views/$(DESIGN)_FF.spef,SS and FF$(comma) func mode,\
-			estimate for the SRAM clock pins: their pin loads come from the typical-only macro models,\
+			yes$(comma) for the SRAM clock pins$(comma) whose pin loads come from the typical-only macro models,\
 			clock arrival by sink type (flops$(comma) clock gates$(comma) each SRAM clock pin) for clk and reg_clk$(comma) skew against 80 ps and insertion delay against 350 ps; $$verdict) \
 			> $(HANDOFF_PARTS)/clock.tsv && \
 		echo "handoff-clock: report complete and delivered with its verdict: $$verdict")
@@ -169,7 +169,7 @@ handoff-power: views
 		verdict=$$(grep -E '^idle to load: .*: (pass|FAIL)$$' $(POWER)/power_ratio.txt) && \
 		mkdir -p $(HANDOFF)/reports && cp $(POWER)/power_ratio.txt $(HANDOFF)/reports/power_ratio.txt && \
 		$(call manifest_entry,reports/power_ratio.txt,scripts/power_ratio.tcl (make power-ratio): the testbench's workload run on the netlist of $(FINAL_ODB)$(comma) its activity in the load and idle windows$(comma) and OpenROAD's power on views/$(DESIGN)_TT.spef,TT$(comma) func mode,\
-			estimate for the macro column: the SRAM macros have a typical-only power model; the standard-cell figures are not,\
+			yes$(comma) for the macro column$(comma) from the typical-only macro power models; the standard-cell figures carry only the macros' typical pin loads,\
 			standard-cell power of the workload's idle and load windows with clock$(comma) internal$(comma) switching and leakage apart$(comma) and their ratio against 15%; $$verdict) \
 			> $(HANDOFF_PARTS)/power.tsv && \
 		echo "handoff-power: report complete and delivered with its verdict: $$verdict")

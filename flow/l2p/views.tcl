@@ -17,7 +17,7 @@ proc entry {file scope estimate text} {
     puts $manifest [join [list $file "flow/l2p/views.tcl, OpenROAD session '$session' on $layout_name" $scope $estimate $text] "\t"]
 }
 
-set macro_estimate "estimate where a path starts or ends at an SRAM macro: the macros have a typical view only, which the constraints derate by 10%"
+set macro_estimate "yes, where a path starts or ends at an SRAM macro: the macros have a typical view only, which the constraints derate by 10%"
 
 # Parasitics of every corner
 # ASAP7 has one set of extraction rules, so one extraction serves SS, TT and
