@@ -10,7 +10,6 @@ HANDOFF_THREADS := 2
 FINAL_DEF ?= $(PNR)/final.def
 FINAL_ODB ?= $(PNR)/final.odb
 FINAL_GDS ?= $(PNR)/final.gds
-HANDOFF_SDC ?= constraints/$(DESIGN)_func.sdc
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
@@ -114,10 +113,10 @@ check-gds-bad: $(FINAL_DEF)
 # Netlists, abstract, scan chains and parasitics in one session, then the
 # timing model of each corner and the constraints of each mode in a session of
 # its own.
-VIEWS_INPUTS := $(FINAL_ODB) $(HANDOFF_SDC) constraints/*.sdc flow/l2p/views.tcl flow/l2p/setup.tcl flow/lib/libraries.tcl \
+VIEWS_INPUTS := $(FINAL_ODB) constraints/*.sdc flow/l2p/views.tcl flow/l2p/setup.tcl flow/lib/libraries.tcl \
 	flow/handoff.mk
-VIEWS_SESSIONS := layout SS TT FF func shift
-VIEWS_ENV := HANDOFF_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK) LAYOUT=$(FINAL_ODB) SDC=$(HANDOFF_SDC) THREADS=$(HANDOFF_THREADS)
+VIEWS_SESSIONS := layout func shift SS TT FF
+VIEWS_ENV := HANDOFF_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK) LAYOUT=$(FINAL_ODB) THREADS=$(HANDOFF_THREADS)
 
 views: $(FINAL_ODB)
 	@for session in $(VIEWS_SESSIONS); do test -f $(HANDOFF_PARTS)/views_$$session.tsv || rm -f $(HANDOFF_WORK)/views.sha; done

@@ -17,7 +17,7 @@ proc entry {file scope estimate text} {
     puts $manifest [join [list $file "flow/l2p/views.tcl, OpenROAD session '$session' on $layout_name" $scope $estimate $text] "\t"]
 }
 
-set macro_estimate "yes, where a path starts or ends at an SRAM macro: the macros have a typical view only, which the constraints derate by 10%"
+set macro_estimate "yes, where a path starts or ends at an SRAM macro, since the macros have a typical view only"
 
 # Parasitics of every corner
 # ASAP7 has one set of extraction rules, so one extraction serves SS, TT and
@@ -210,23 +210,32 @@ if {$session eq "layout"} {
 # Timing model of one corner
 # With several corners loaded, write_timing_model gives the fast view the slow
 # corner's clock-to-output, which would hide hold misses at the top level.
-# set_driving_cell is skipped because write_timing_model counts the clock
-# port's driving cell (about 25 ps) into every arc of the model.
+# Each corner reads the functional constraints as the func session wrote them.
+# Read from the source instead, they gave rsp_valid a clock-to-output of
+# 577.2 ps at SS and 1.44 fF, where the block's own timing without derates
+# reads 563.8 ps and the model from the written constraints 562.7 ps. The
+# driving cells and derates are skipped: the model counts the clock port's
+# driving cell (about 25 ps) into every arc, and the chip applies its own
+# derate to the model.
 set ::clock_tree_built 1
 if {$session in $corner_names} {
     read_libraries $session
     read_spef $out/[spef_file $session]
-    rename set_driving_cell sdc_set_driving_cell
-    proc set_driving_cell {args} {}
+    set model_sdc views/${design}_func.sdc
+    foreach command {set_driving_cell set_timing_derate} {
+        rename $command sdc_$command
+        proc $command {args} {}
+    }
     utl::teeStringBegin
-    read_sdc $::env(SDC)
+    read_sdc $out/$model_sdc
     set warnings [string trim [utl::teeStringEnd]]
-    rename set_driving_cell {}
-    rename sdc_set_driving_cell set_driving_cell
+    foreach command {set_driving_cell set_timing_derate} {
+        rename $command {}
+        rename sdc_$command $command
+    }
     if {$warnings ne ""} {
         error "constraints do not fit the netlist"
     }
-    set_propagated_clock [all_clocks]
     write_sdc -no_timestamp $::env(WORK_DIR)/timing_model_$session.sdc
 
     set liberty views/${design}_$session.lib
@@ -238,7 +247,7 @@ if {$session in $corner_names} {
         error "no nominal voltage or temperature in $liberty"
     }
     entry $liberty "$session ([format %g $voltage] V, [format %g $temperature] C), func mode" $macro_estimate \
-        "timing model under [file tail $::env(SDC)] with propagated clocks on [spef_file $session], input driving cells left out"
+        "timing model under $model_sdc with propagated clocks on [spef_file $session], input driving cells and OCV derates left out"
     close $manifest
     exit
 }
