@@ -40,8 +40,8 @@ it rests on the typical-only SRAM models. None of these files is committed.
    * - ``views/l2p_SS.lib``, ``l2p_TT.lib``, ``l2p_FF.lib``
      - timing models, each written in a session of its own corner
    * - ``views/l2p_SS.spef``, ``l2p_TT.spef``, ``l2p_FF.spef``
-     - parasitics; ASAP7 has one set of extraction rules, so the three are
-       one extraction
+     - parasitics, all three from one extraction, since ASAP7 has one set
+       of extraction rules
    * - ``views/l2p_func.sdc``, ``l2p_shift.sdc``
      - constraints of the functional and scan shift modes, with every budget
        resolved, needing no other file
@@ -180,6 +180,9 @@ which lie midway between early and late.
    * - ``reg_clk``, flops, earliest to latest (ps)
      - 156.6 to 178.6
      - 87.3 to 100.5
+   * - ``reg_clk``, insertion delay (ps), limit 350
+     - 178.6
+     - 100.5
    * - ``reg_clk``, skew (ps), limit 80
      - 22.0
      - 13.2
@@ -213,10 +216,11 @@ gives what each does. The constraints bound each reset pin to one core period
 Port budgets
 ------------
 
-Each port's input or output delay is a share of its clock's period, counted
-from the clock's mean arrival at the block's registers (see Clock figures).
-The chip's logic outside the block must fit in the rest of the period less
-the uncertainty (35 ps for setup).
+Each budget is the time that the chip's logic outside the block may take,
+set as an input or output delay and counted from the clock's mean arrival at
+the block's registers (see Clock figures). The block's own paths to and from
+the pins take the rest of the period, less the uncertainty (35 ps for
+setup).
 
 .. list-table::
    :header-rows: 1
@@ -254,6 +258,11 @@ Every minimum delay is 0. The constraints assume that every input is driven
 by a BUFx2_ASAP7_75t_L and that every output drives 5 fF. The timing models
 were written without the driving cell, because write_timing_model counts it
 into every arc, so the chip's own driver applies when the models are used.
+They carry no OCV derate either, so the chip's STA applies its own to their
+arcs, as the block's sign-off applied 5% to its cells and nets. Each arc of a
+model holds one table, taken from the slowest path. At FF, the fastest path
+to ``rsp_valid`` is 12.3 ps quicker than its arc (runs/handoff-1.rst), so a
+chip flop that captures a block output should keep that much hold margin.
 In shift mode the same shares apply to the 10 ns shift clock. Scan inputs
 have no setup check in the functional mode, where ``scan_en`` is 0 and the
 flops ignore them.
@@ -327,8 +336,8 @@ Every figure that rests on them is an estimate: the timing of any path that
 starts or ends at a macro, in the timing models of all three corners and in
 the block's own timing (the constraints derate the macros by 10%), the
 macros' power, and through it the drop figures above. The clock report's
-SRAM clock pin arrivals carry the macros' typical pin loads. The
-standard-cell power figures and the ratio do not rest on the macro models.
+SRAM clock pin arrivals and the standard-cell power figures rest on the
+macros only through their typical pin loads.
 
 Open items
 ----------
@@ -361,7 +370,8 @@ are those of eco-1.
    * - idle power
      - 19.86% of load (2.633 mW of 13.260 mW) at TT against 15%
        (eco-1, ``make power-ratio``)
-     - the idle budget of the controller is exceeded by the block's clock
+     - the block takes more of the controller's idle budget than it may,
+       2.090 mW of its 2.633 mW idle power in the clock tree
    * - same-bank lookup rate
      - 89.2% of one lookup per cycle when every lookup hits one merge bank
        while its commits arrive (``test=same_bank``, signoff-4)

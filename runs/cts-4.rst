@@ -1,5 +1,5 @@
 cts-4: scan chains reordered on the tree
-=======================================
+========================================
 
 After cts-3, 6,646 of the block's 8,362 HB delay cells sat on scan inputs.
 The chains were stitched by location at placement, so most shift paths ran

@@ -287,3 +287,12 @@ from the tree on; hold is the worst of SS and FF.
      - 1
      - 9,503 (logic cells, signoff-3)
      - signoff-3.rst
+   * - handoff-1
+     - hand-off views, reports and maps from eco-1's database
+     - -0.0024 (its functional SDC read back)
+     - not read
+     - +0.0301 at SS (the same)
+     - not run
+     - not run
+     - not read
+     - handoff-1.rst
