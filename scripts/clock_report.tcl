@@ -190,9 +190,12 @@ foreach scene $scene_names {
 }
 puts $report $header
 set failures {}
+set results {}
 proc judge {ok name value limit note} {
-    global failures
-    puts [format "%-34s %10s   limit %-10s %s%s" $name $value $limit [expr {$ok ? "PASS" : "FAIL"}] $note]
+    global failures results
+    set line [format "%-34s %10s   limit %-10s %s%s" $name $value $limit [expr {$ok ? "PASS" : "FAIL"}] $note]
+    puts $line
+    lappend results $line
     if {!$ok} {
         lappend failures $name
     }
@@ -215,6 +218,7 @@ foreach clock $clocks {
 
     # Extremes of flops and SRAM pins by scene: early and late, least and most
     set extremes [dict create]
+    set middles [dict create]
     foreach group $ordered {
         set line [format "%-8s %-34s %6d" $clock $group [expr {[llength [dict get $groups $group]] / [llength $scene_names]}]]
         foreach scene $scene_names {
@@ -227,6 +231,9 @@ foreach clock $clocks {
                 }
                 lappend early_values $early
                 lappend late_values $late
+                if {$group eq "flops"} {
+                    dict lappend middles $scene [expr {($early + $late) / 2.0}]
+                }
                 if {$group eq "clock gates"} {
                     continue
                 }
@@ -274,9 +281,31 @@ foreach clock $clocks {
         set late_most [lindex [dict get $extremes "$scene late"] 2]
         puts $report [format "%-8s late max less early min at %s: %.1f ps" $clock $scene [expr {$late_most - $early_least}]]
     }
+
+    # The port budgets count from the flops' mean arrival, midway between early and late.
+    foreach scene $scene_names {
+        if {[dict exists $middles $scene]} {
+            set values [dict get $middles $scene]
+            puts $report [format "%-8s mean arrival at the flops at %s: %.1f ps" $clock $scene \
+                [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+        }
+    }
     judge [expr {$skew <= $skew_max}] "$clock skew (ps)" [format %.1f $skew] "<= $skew_max" $skew_note
     judge [expr {$insertion <= $insertion_max}] "$clock insertion delay (ps)" [format %.1f $insertion] "<= $insertion_max" $insertion_note
 }
+foreach clock {clk reg_clk} {
+    if {$clock ni $clocks} {
+        judge 0 "$clock sinks" 0 "> 0" ""
+    }
+}
+judge [expr {[llength $unclocked] == 0}] "sinks without a clock" [llength $unclocked] 0 ""
+
+# Results, also in the report
+set verdict [expr {[llength $failures] > 0 ? "clock-report: FAIL ([join $failures {, }])" : "clock-report: PASS"}]
+puts $report "\nResults against the limits, with skew taken within one corner and one derate:\n"
+puts $report [join $results "\n"]
+puts $report $verdict
+
 puts $report "\nThe timer's own latency report, over all of each clock's registers, for comparison:"
 close $report
 foreach scene $scene_names {
@@ -286,15 +315,7 @@ foreach scene $scene_names {
     report_clock_latency -scenes $scene >> $report_file
 }
 
-foreach clock {clk reg_clk} {
-    if {$clock ni $clocks} {
-        judge 0 "$clock sinks" 0 "> 0" ""
-    }
-}
-judge [expr {[llength $unclocked] == 0}] "sinks without a clock" [llength $unclocked] 0 ""
-
+puts $verdict
 if {[llength $failures] > 0} {
-    puts "clock-report: FAIL ([join $failures {, }])"
     exit 1
 }
-puts "clock-report: PASS"
