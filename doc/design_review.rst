@@ -324,6 +324,18 @@ schedule described above, and S6 stays open.
        their acceptance of another, is needed.
      - none
 
+A revision kept the split, with the deviation from the requirements argued
+in figures (a flop copy of what a commit checks for every slot would take
+23,552 flops, and a copy of the flag and sequence alone 55.9% utilization
+against the layout window's 54.5%), and added a stage-1 priority, a steal
+rule without room counts and an ``op_ready`` rule. Its review found T1 and T4
+fixed, and one high fault left: a hit can still lose one slot to an install
+or a reserved slot with a tag write and the next to a stolen cycle, and so
+respond 6 cycles after acceptance. It also found that the steal rule needs
+the same cycle's slot decision, that the ``op_ready`` rule can leave a cycle
+idle, and that commits of one bank faster than one every two cycles cost a
+stolen cycle each. The revision was not built either.
+
 The author of the change also found, by reasoning, a gap in the present
 plan: a commit that is short of buffer room holds only its own bank, so
 completions of other banks queued behind a long run on one bank could be
