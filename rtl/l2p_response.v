@@ -1,15 +1,14 @@
 // Response queue and the registered response port.
 // Stage 3 writes straight into the port register when it is free, else into a
-// four-entry queue. A response on the port stays there through a core reset until
-// it is taken, and only a power-on reset clears it.
+// four-entry queue. Every response already pushed belongs to an operation that
+// has taken effect, so the queue and the port keep draining through a core reset
+// and only a power-on reset clears them.
 module l2p_response (
   input  wire        clk,
   input  wire        engine_clk,
   input  wire        engine_stopped,
   input  wire        scan_en,
-  input  wire        unit_reset,
   input  wire        full_reset,
-  input  wire        draining,
   input  wire        push,
   input  wire [63:0] push_data,
   output wire [2:0]  occupancy,
@@ -20,16 +19,14 @@ module l2p_response (
 
   wire [63:0] head;
   wire [2:0]  count;
-  wire        queue_reset;
   wire        port_load;
   wire        from_queue;
   wire        from_push;
   wire        queue_push;
   wire        port_clk;
 
-  assign queue_reset = unit_reset | draining;
   assign port_load = ~rsp_valid | rsp_ready;
-  assign from_queue = port_load & (count != 3'd0) & ~draining;
+  assign from_queue = port_load & (count != 3'd0);
   assign from_push = port_load & (count == 3'd0) & push;
   assign queue_push = push & ~from_push;
 
@@ -42,7 +39,7 @@ module l2p_response (
     .engine_clk     (engine_clk),
     .engine_stopped (engine_stopped),
     .scan_en        (scan_en),
-    .reset          (queue_reset),
+    .reset          (full_reset),
     .push           (queue_push),
     .push_data      (push_data),
     .pop            (from_queue),
