@@ -464,9 +464,15 @@ once both resets have ended.
 
 A core reset alone (``rst_n`` low, ``reg_rst_n`` high) proceeds in order:
 
-1. ``op_ready`` and ``fbe_cpl_ready`` fall. Operations not yet answered are
-   abandoned with no response and no effect. A response or merge request
-   already valid stays valid until it is taken.
+1. ``op_ready`` and ``fbe_cpl_ready`` fall. An operation is answered once the
+   engine has decided its response, which may then wait inside the block for
+   ``rsp_ready`` (at most five responses wait, one of them on the port). An
+   answered operation has taken effect, and its response leaves in order as
+   usual, also while the core is in reset. Only a power-on reset discards it.
+   Operations not yet answered are abandoned with no response and no effect.
+   These responses leave ahead of every response to an operation accepted
+   after the reset, so an operation still without a response when the first
+   of those arrives was abandoned. A merge request already valid stays valid until it is taken.
 2. Every handshake already started is completed: a valid that is high stays
    high until it is taken. No new fill or merge request is started.
 3. Every accepted completion is committed as usual, except that no follow-up
