@@ -470,11 +470,21 @@ package l2p_model_pkg;
 
     // Core reset
 
-    // The reset has acted: the held response (if any) was already judged, and
-    // every other open operation is abandoned. Accepted completions commit.
+    // The reset has acted. Operations whose responses are already inside the
+    // block stay open, since those responses still leave and are judged as usual.
     function void core_reset_act();
+      in_reset = 1;
+    endfunction
+
+    // The core is ready again. Every operation still without a response was
+    // abandoned and must have had no effect, every map write queued before the
+    // reset must have reached DRAM, and the current address is what DRAM now
+    // holds. A commit whose merge came from an abandoned write has no merge in
+    // the model's state, but it still wrote DRAM.
+    function void core_reset_done();
       unit_record u;
       op_t op;
+      bit [31:0] value;
       foreach (open_ops[tag]) begin
         op = open_ops[tag];
         if (is_valid_op(op.word) && op.word.opcode == OP_UPDATE) begin
@@ -484,8 +494,6 @@ package l2p_model_pkg;
       end
       open_ops.delete();
       open_updates = 0;
-      // A commit whose merge came from an abandoned write has no merge in the
-      // model's state, but it still wrote DRAM.
       foreach (units[iu]) begin
         u = units[iu];
         u.open_tags.delete();
@@ -500,15 +508,6 @@ package l2p_model_pkg;
           end
         end
       end
-      in_reset = 1;
-    endfunction
-
-    // The core is ready again. Every map write queued before the reset must
-    // have reached DRAM, an operation abandoned without a response must have
-    // had no effect, and the current address is what DRAM now holds.
-    function void core_reset_done();
-      unit_record u;
-      bit [31:0] value;
       foreach (units[iu]) begin
         u = units[iu];
         match_writes(iu, u);

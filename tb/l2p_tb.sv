@@ -397,7 +397,6 @@ module l2p_tb;
         core_act_cycle = cycle;
         core_rise_cycle = -1;
         if (rsp_valid) begin
-          if (!(rsp_prev_valid && !rsp_prev_taken)) bench_fail("a new response appeared as the core reset acted");
           held = model.take_response(rsp_word_t'(rsp_data));
           serial_done[held.serial] = cycle;
           serial_rsp[held.serial] = rsp_word_t'(rsp_data);
@@ -489,7 +488,8 @@ module l2p_tb;
     end
     if (rsp_valid && !continuing) begin
       rsp_first_cycle = cycle;
-      if (core_phase == 2) bench_fail("a new response appeared while the core is in reset");
+      if (core_phase == 2 && model.idle())
+        bench_fail("a new response appeared while the core is in reset, with no operation open from before it");
     end
     if (rsp_valid && rsp_ready) begin
       responses_total++;
@@ -1975,7 +1975,53 @@ module l2p_tb;
     step(400);
     settle();
 
+    queued_response_reset();
     drain_bound_reset();
+  endtask
+
+  // Core reset with responses queued behind one held at the port. The UPDATE
+  // among them has already written its map entry, so its response must still
+  // leave; the UPDATE chained behind a lookup miss never ran and must have no
+  // effect.
+  task automatic queued_response_reset();
+    bit [29:0] cached[$];
+    bit [29:0] missing;
+    int held;
+    int queued_lookup;
+    int queued_update;
+    int miss_lookup;
+    int chained_update;
+    for (int k = 0; k < 3; k++) cached.push_back(unit_id(12, 40 + k, k));
+    missing = unit_id(13, 60, 1);
+    foreach (cached[i]) void'(lookup(cached[i]));
+    wait_ops_idle();
+
+    u_axi.read_latency_min = 40;
+    u_axi.read_latency_max = 40;
+    rsp_hold = 1;
+    held = lookup(cached[0], 1);
+    queued_lookup = lookup(cached[1], 1);
+    queued_update = update(cached[2]);
+    miss_lookup = lookup(missing);
+    chained_update = update(missing);
+    while (!serial_accept.exists(chained_update)) step(1);
+    step(6);
+    if (serial_done.exists(queued_update) || !rsp_valid)
+      bench_fail("the responses were not held inside the block before the core reset");
+    core_reset_pulse(12);
+    step(40);
+    rsp_hold = 0;
+    while (core_phase != 0) step(1);
+    u_axi.read_latency_min = 2;
+    u_axi.read_latency_max = 8;
+
+    if (!serial_done.exists(held) || !serial_done.exists(queued_lookup) || !serial_done.exists(queued_update))
+      bench_fail("a response queued inside the block before the core reset was lost");
+    if (serial_rsp[queued_update].status != ST_OK)
+      bench_fail($sformatf("the queued UPDATE was answered with status %0d", serial_rsp[queued_update].status));
+    if (serial_done.exists(miss_lookup) || serial_done.exists(chained_update))
+      bench_fail("an operation that had not run before the core reset was answered");
+    settle();
   endtask
 
   // Core reset with a full write-through journal and a DRAM controller that
