@@ -205,7 +205,8 @@ register-map: register-map-bad
 
 register-map-bad:
 	@rm -rf $(REGISTER_MAP_BAD) && mkdir -p $(REGISTER_MAP_BAD)
-	@patch -s -o $(REGISTER_MAP_BAD)/$(DESIGN)_regs.v rtl/$(DESIGN)_regs.v tests/cases/register_map_bad.patch || \
+	@cp rtl/$(DESIGN)_regs.v $(REGISTER_MAP_BAD)/
+	@patch -s -d $(REGISTER_MAP_BAD) $(DESIGN)_regs.v < tests/cases/register_map_bad.patch || \
 		{ echo "register-map-bad: tests/cases/register_map_bad.patch does not apply to rtl/$(DESIGN)_regs.v" >&2; exit 1; }
 	@if $(call register_map,$(REGISTER_MAP_BAD)/$(DESIGN)_regs.v,$(REGISTER_MAP_BAD)/register_map.txt) > $(REGISTER_MAP_BAD)/check.log 2>&1; then \
 		echo "register-map-bad: the check passed a register block that differs from the specification" >&2; exit 1; \
