@@ -9,11 +9,13 @@ registers is in doc/interface.rst, and how it is built is in doc/plan.rst.
 This note gives what the chip needs to place, supply, clock, time and test
 it.
 
-The block is not signed off. The present layout is eco-1
-(runs/signoff-3.rst), and the sign-off command run on it, signoff-4, gave
-SIGNOFF OPEN with routing, slack and clocks open. Every figure below comes
-from eco-1, from signoff-4 or from ``make handoff`` on eco-1's database
-(runs/handoff-1.rst), as each one says. The open items are listed at the end.
+The block is not signed off. The present layout is eco-2 of the whole run
+signoff-5 (runs/signoff-5.rst), on which the sign-off command failed on the
+slew at the test enables of some clock gate copies, and the clock skew and
+insertion delay miss their limits. Figures marked eco-1 come from the
+earlier layout (runs/signoff-3.rst) and ``make handoff`` on its database
+(runs/handoff-1.rst); the rest come from signoff-5. The open items are
+listed at the end.
 
 Hand-off files
 --------------
@@ -131,68 +133,69 @@ signoff/l2p_power.toml, which is generated from the floorplan by ``make
 power-sources``. The drop was analysed for this arrangement only.
 
 With ideal supplies at those points and the power of the workload's load
-window, in which each macro counts at the specification's figure (84.91 mW
-for the block), signoff-4 found a static drop of 1.10% on VDD (7.71 mV, at
-the write-through journal macro) and 1.09% on VSS (7.6 mV, at the completion
-journal macro), against the specification's 3% per rail. The drop of the
+window, in which each macro counts at the specification's figure (85.4 mW
+for the block), signoff-5 found a static drop of 1.11% on VDD (7.79 mV) and
+1.09% on VSS, against the specification's 3% per rail. The drop of the
 chip's own grid down to the feed points adds to these, so if 3% is to hold
 from the chip's supply to the cells, the chip's grid may drop at most 1.9%.
 
 Clocks
 ------
 
-``clk`` enters at the south edge (x 97.788 um, M5) and drives one tree over
-every flop, the clock gates and the 18 clock pins of the 16 macros.
+``clk`` enters at the south edge (x 97.788 um, M5) and drives two branches
+from beside the pin: the engine clock gate, behind which sit almost every
+flop and the 18 clock pins of the 16 macros, and an ungated branch for the
+flops that watch for work (doc/plan.rst, Clock gating and Clock tree).
 ``reg_clk`` enters beside the register port (x 80.124 um) and clocks only the
 register block. The two are asynchronous, and the block holds every crossing
 between them itself, so the chip needs no timing between ``clk`` and
 ``reg_clk``. In scan shift both run at 100 MHz in phase.
 
-The clock structure is being redesigned, so every clock figure of the block
-stands in this one table, and the rest of this note refers to it. The
+Every clock figure of the block stands in this one table, and the rest of
+this note refers to it. The
 figures are the late arrivals on extracted parasitics, except the means,
 which lie midway between early and late.
 
-.. list-table:: Clock figures (eco-1, hand-off clock report, runs/handoff-1.rst)
+.. list-table:: Clock figures (eco-2, hand-off clock report of signoff-5)
    :header-rows: 1
 
    * - figure
      - SS
      - FF
    * - ``clk``, mean arrival at the flops (ps)
-     - 379.2
-     - 219.2
+     - 316.0
+     - 200.8
    * - ``clk``, flops, earliest to latest (ps)
-     - 334.3 to 444.5
-     - 192.1 to 258.1
+     - 292.9 to 382.8
+     - 184.9 to 242.7
    * - ``clk``, SRAM clock pins, earliest to latest (ps)
-     - 383.2 to 455.8
-     - 221.8 to 261.3
+     - 318.6 to 376.0
+     - 209.2 to 235.1
    * - ``clk``, insertion delay (ps), limit 350
-     - 455.8 (map cache data macro D1)
-     - 261.3
+     - 382.8 (a flop of the ungated branch)
+     - 242.7
    * - ``clk``, skew over flops and SRAM clock pins (ps), limit 80
-     - 121.5
-     - 69.2
+     - 89.9
+     - 57.8
    * - ``reg_clk``, mean arrival at the flops (ps)
-     - 153.1
-     - 86.1
+     - 114.1
+     - 71.5
    * - ``reg_clk``, flops, earliest to latest (ps)
-     - 156.6 to 178.6
-     - 87.3 to 100.5
+     - 109.0 to 156.8
+     - 66.5 to 97.7
    * - ``reg_clk``, insertion delay (ps), limit 350
-     - 178.6
-     - 100.5
+     - 156.8
+     - 97.7
    * - ``reg_clk``, skew (ps), limit 80
-     - 22.0
-     - 13.2
+     - 47.9
+     - 31.2
 
 For the chip's tree, the block's ``clk`` pin is one sink with the mean
 arrival of the table as its insertion delay. A chip register that exchanges
 data with the block is balanced with it when its own clock arrives that much
 later than the block's ``clk`` pin. For example, at SS a chip flop beside the
 west edge whose clock arrives at the same time as the block's ``clk`` pin
-leaves the response path 379.2 ps less of the period than the budget
+leaves the response path 316.0 ps less of the period than the budget
 assumes. The port budgets below count from the same mean, so a chip that
 balances this way can take them as they stand. The timing models carry the
 whole insertion delay in their arcs, so an STA run with the models needs no
@@ -279,7 +282,7 @@ acknowledge each pass a two-flop synchronizer while the payload is held, and
 such an access takes at most 16 ``reg_clk`` cycles. The ``STATUS`` bits
 reach ``reg_clk`` through synchronizers of their own. The constraints bound
 every path between the two clocks to one core period (1176 ps) with no hold
-check, and the sign-off command's crossing check passes on them (signoff-4).
+check, and the sign-off command's crossing check passes on them (signoff-5).
 ``maps/register_map.txt`` gives each register's clock domain.
 
 Scan
@@ -343,7 +346,7 @@ Open items
 ----------
 
 These misses stand in signoff/pending. They are not waived, and the figures
-are those of eco-1.
+are those of eco-2 (signoff-5).
 
 .. list-table::
    :header-rows: 1
@@ -351,28 +354,16 @@ are those of eco-1.
    * - item
      - figure
      - what it means for the chip
-   * - setup at SS
-     - -2.4 ps on three endpoints, copies 6 and 7 of merge bank 3's
-       buffer-gate enable (signoff-4)
-     - internal to the block, no port is involved
-   * - clock slew at TT
-     - 73.5 ps against 60 ps on 59 of 11,412 flop clock pins
-       (signoff-4)
-     - internal to the block
-   * - routing
-     - one M4 spacing violation at (175.25, 120.02) um, beside tag macro
-       T1 (signoff-4)
-     - inside the outline, under the obstruction
+   * - slew at test-enable pins
+     - 490 ps against 320 ps at SS on 59 test-enable pins of clock gate
+       copies, and 51 to 52 at TT and FF (signoff-5)
+     - internal to the block; ``scan_en`` is constant within each mode, but
+       its edge at a change of mode reaches these gates slowly
    * - clock skew and insertion delay
      - see Clock figures
-     - the chip balances against the mean arrival, which moves when the
-       tree is redesigned
-   * - idle power
-     - 19.86% of load (2.633 mW of 13.260 mW) at TT against 15%
-       (eco-1, ``make power-ratio``)
-     - the block takes more of the controller's idle budget than it may,
-       2.090 mW of its 2.633 mW idle power in the clock tree
+     - the chip balances against the mean arrival, which moves whenever the
+       tree is rebuilt
    * - same-bank lookup rate
      - 89.2% of one lookup per cycle when every lookup hits one merge bank
-       while its commits arrive (``test=same_bank``, signoff-4)
+       while its commits arrive (``test=same_bank``, signoff-5)
      - a throughput limit in one access pattern, not a fault

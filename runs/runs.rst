@@ -314,3 +314,48 @@ from the tree on; hold is the worst of SS and FF.
      - not run
      - not read
      - handoff-1.rst
+   * - place-5
+     - detailed placement (signoff-5)
+     - +0.0287
+     - 0
+     - not run
+     - not run
+     - not run
+     - 20,563 (with macros and taps: 50%)
+     - signoff-5.rst
+   * - cts-9
+     - clock tree of the engine gate with repair (signoff-5)
+     - +0.0032
+     - 0
+     - +0.0123
+     - not run
+     - not run
+     - not read
+     - signoff-5.rst
+   * - grt-9
+     - global routing with repair (signoff-5)
+     - +0.0375
+     - 0
+     - +0.0073
+     - 0
+     - not run
+     - not read
+     - signoff-5.rst
+   * - route-11
+     - detailed routing to the router's end (signoff-5)
+     - +0.0066 (route SPEF)
+     - 0
+     - -0.0156 at SS
+     - 0
+     - 0
+     - 21,631 (with macros)
+     - signoff-5.rst
+   * - eco-2
+     - repair on the routed block, GDS (signoff-5)
+     - +0.0158
+     - 0
+     - +0.0079 at FF
+     - 0
+     - 0
+     - 21,655 (with macros)
+     - signoff-5.rst

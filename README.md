@@ -7,64 +7,79 @@ partial writes into whole-unit merges at the flash back end, and commits the
 new addresses that come back. It is one flat ASAP7 block at 850 MHz with
 about 50,000 cells and 16 SRAM macros.
 
-![routed block: standard cells, macros, M7 supply straps and pins](runs/signoff-3/l2p.png)
+![routed block: standard cells, macros, M7 supply straps and pins](runs/signoff-5/l2p.png)
 
-The block is **not signed off**. `make signoff` builds it from the RTL to a
-GDS: scan netlist, floorplan and power grid, placement, clock tree with
-repair, global routing with repair, detailed routing to the router's end,
-an ECO stage on the routed block, extraction, the GDS and the hand-off views,
-then the sign-off command and the project's own checks. Its last whole run,
-signoff-3 (runs/signoff-3.rst), was at commit 7ee1712; every figure below
-comes from it or from the stages it ran (place-4, cts-6, grt-8, route-10 and
-eco-1, runs/runs.rst) unless the row names another run. Its verdict was
-SIGNOFF FAIL: besides the listed misses, the clock slew at TT failed
-unlisted, and the listed DRC and LVS rows had nothing left under them.
-`signoff/pending` now lists exactly what failed, with its figure, and the
-sign-off command run again on the same layout at commit 50b0b61 (signoff-4)
-gave SIGNOFF OPEN: 25 checks passed, and routing, slack and clocks are open.
+The block is **not signed off**. Its last whole run, signoff-5
+(runs/signoff-5.rst), built every stage from an empty build folder on a
+clean clone: scan netlist, floorplan and power grid, placement (place-5),
+clock tree with repair (cts-9), global routing with repair (grt-9), detailed
+routing to the router's end (route-11, no violation left), the ECO stage on
+the routed block (eco-2), extraction, the GDS and the hand-off views, then
+the sign-off command and the project's own checks. The layout stages ran at
+commit d4c6b5b, and the hand-off and the sign-off command at e394354, whose
+stage inputs are the same, with the register map's bad case patched as in
+1ab0f36. Every figure below comes from signoff-5 unless its row names
+another run.
 
-What is open: setup at SS misses by 2.4 ps on two copies of one clock gate's enable; 59
-flop clock pins exceed the 60 ps clock slew limit at TT; one router
-violation is left; clock skew (121.5 ps), insertion delay (455.8 ps) and the
-idle power ratio (19.86%) miss their targets. Hold at SS and FF, the
-electrical checks, DRC, LVS, the drop and every function and logic check
-pass.
+The sign-off command gave SIGNOFF FAIL on signoff-5, for three pending rows
+that nothing failed under any more (setup at SS, the clock slew at TT and
+the router violation, all now met) and for one new miss: the slew at the
+test-enable pins of some clock gate copies. `signoff/pending` now lists
+exactly what fails, with its figure.
 
-The RTL is frozen at commit 0a4b860. Two changes have followed, with their
-reasons: in eb6ed0b the stage-2 clock gate of the pipeline takes its enable
-from the valid flags of the slot sources instead of the slot decision, which
-reached the gate 56.1 ps late at SS on the routed block (signoff-2). That
-path met timing afterwards. Then a coarse engine clock gate near the root
-was added for the idle power of 19.86%. It stops every clock gate and macro
-that needs work in flight (doc/plan.rst, Clock gating), and the layout
-figures below predate it. A later RTL change needs a reason from a report, a
-review or a failing test.
+What is open:
+
+- slew at the test-enable pins of 51 to 59 clock gate copies, worst 490 ps
+  against 320 ps: one repair buffer drives the test enable of 15 copies of a
+  match-table entry's gate spread over 125 um (electrical);
+- clock skew 89.9 ps against 80, and insertion delay 382.8 ps against 350,
+  at SS with the late derate (`make clock-report`);
+- the same-bank lookup rate, 89.2% against 100% (`test=same_bank`).
+
+Setup and hold at SS and FF in both modes, the clock slew at TT, routing,
+DRC, LVS, the drop, the idle power ratio (7.86% against 15%) and every
+function and logic check pass.
+
+The RTL was frozen at commit 0a4b860. Three changes have followed, each
+with its reason. In eb6ed0b the stage-2 clock gate of the pipeline takes its
+enable from the valid flags of the slot sources instead of the slot
+decision, which reached the gate 56.1 ps late at SS on the routed block
+(signoff-2). In c036be2 an engine clock gate at the clock root stops every
+clock gate and macro that needs work in flight, for the idle power of 19.86%
+on eco-1 (doc/plan.rst, Clock gating); signoff-5 is built on it. In 5a8347a,
+after signoff-5, the response queue keeps draining through a core reset: an
+UPDATE whose response waited behind a held one had already written its map
+entry, and the reset dropped the response (`test=core_reset` at seed 16, and
+now a directed case in that run). The specification now says that an
+operation answered before a core reset has taken effect and keeps its
+response. The layout figures below predate that change.
 
 ## Targets and results
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns), setup at SS | WNS -2.4 ps, 3 endpoints, on copies of merge bank 3's buffer-gate enable (signoff-3); +13.6 ps after global routing and repair (grt-8) | open |
-| hold at SS and FF | met | met in both modes at SS and FF (signoff-3); +6.7 ps at FF after the ECO (eco-1) | met |
-| register clock, scan shift | 200 MHz asynchronous, 100 MHz | reg_clk and shift mode meet setup and hold (signoff-3) | met |
-| uncertainty, OCV | setup 35 ps, hold 10 ps, 5% | in the SDC (10% on the typical-only macros); sign-off's sdc check passes (signoff-3) | met |
-| port budgets | west 45%, east 55%, north 50%, south 2.5 ns | in the SDC, against the mean clock arrival; sdc passes, and clocks passes its port items (signoff-3) | met |
-| clock slew | 60 ps at TT (sign-off's ASAP7 limit) | 73.5 ps, 59 of 11,412 flop clock pins over (signoff-3) | open |
-| clock skew | 80 ps over flops and SRAM clock pins | 121.5 ps at SS late, extracted parasitics (eco-1, `make clock-report`); the flops alone span 110.2 ps | open |
-| insertion delay | 350 ps | 455.8 ps at SS late, at map cache data macro D1 (eco-1) | open |
-| outline | 1.6:1 at 52% | core 255.744 x 159.840 um, die 262.656 x 164.160 um; 52.76% of the core with macros after the ECO (signoff-3, `make layout-metrics`) | met |
+| core clock | 850 MHz (1.176 ns), setup at SS | +15.8 ps at SS on the extracted route after the ECO (eco-2), both modes met at sign-off; +37.5 ps after global routing (grt-9) | met |
+| hold at SS and FF | met | met in both modes at SS and FF (signoff-5); +7.9 ps at FF, +18.6 ps at SS (eco-2) | met |
+| register clock, scan shift | 200 MHz asynchronous, 100 MHz | reg_clk and shift mode meet setup and hold (signoff-5) | met |
+| uncertainty, OCV | setup 35 ps, hold 10 ps, 5% | in the SDC (10% on the typical-only macros); sign-off's sdc check passes | met |
+| port budgets | west 45%, east 55%, north 50%, south 2.5 ns | in the SDC, against the mean clock arrival; sdc and clocks pass their port items | met |
+| clock slew | 60 ps at TT (sign-off's ASAP7 limit) | met: clocks passes its slew items (signoff-5) | met |
+| slew at other pins | 320 ps (Liberty) | 490 ps at SS on test-enable pins of clock gate copies, 51 to 59 pins in every mode and corner | open |
+| clock skew | 80 ps over flops and SRAM clock pins | 89.9 ps at SS late, extracted parasitics (`make clock-report`); 121.5 ps on eco-1 | open |
+| insertion delay | 350 ps | 382.8 ps at SS late, at a flop of the ungated branch; 455.8 ps on eco-1 | open |
+| outline | 1.6:1 at 52%, fixed at RTL freeze | core 255.744 x 159.840 um, die 262.656 x 164.160 um (the limits' goals); 52.97% of the core with macros (`make layout-metrics`) | met |
 | layers | M1 to M7 | signal M2 to M7 (M1 for pins), clock M5 to M7, supply pins on M7 | met |
-| routing, DRC, LVS | clean | one router violation, M4 spacing at tag macro T1 (route-10, eco-1); drc and lvs pass (signoff-3) | open |
-| static IR drop | 3% per rail | ir passes at the workload's power, fed at the chip straps' crossings (signoff-3) | met |
-| SLVT share | at most 32% of cells | 19.67% of logic cells (signoff-3) | met |
-| hold buffers | under 10% of cell area | 4.57% (434.1 um2 of HB cells, signoff-3) | met |
-| idle power | at most 15% of full load | 19.86% at TT, extracted parasitics (eco-1, `make power-ratio`): 2.633 mW of 13.260 mW | open |
-| lookup rate | at least 100% | 100% (`test=workload`, signoff-3) | met |
+| routing, DRC, LVS | clean | no router violation after the router's sixth iteration (route-11) or the ECO (eco-2); drc and lvs pass (signoff-5) | met |
+| static IR drop | 3% per rail | ir passes: 1.11% on VDD (7.79 mV) at 85.4 mW, fed at the chip straps' crossings (signoff-5) | met |
+| SLVT share | at most 32% of cells | 16.33% of logic cells (`make layout-metrics`) | met |
+| hold buffers | under 10% of cell area | 4.93% (472.95 um2 of HB cells) | met |
+| idle power | at most 15% of full load | 7.86% at TT, extracted parasitics (`make power-ratio`): 1.078 mW of 13.722 mW; 19.86% on eco-1 | met |
+| lookup rate | at least 100% | 100% (`test=workload`) | met |
 | write slots | at least 100% | 105.9% | met |
-| hit latency | at most 5 cycles | 5 | met |
+| hit latency | at most 5 cycles | 5, and 5 on the first operation after idle (`test=wake`) | met |
 | commit visibility | at most 6 cycles | 0 | met |
-| size | about 50,000 cells, 16 macros | 50,515 cells after synthesis of eb6ed0b (49,490 at the freeze), 59,611 logic cells after the ECO without fill or taps (signoff-3), 16 macros | met |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | coverage and mutants pass (signoff-3); one survivor, in the commit unit's map-read count | met |
+| size | about 50,000 cells, 16 macros | 49,695 cells after synthesis (50,515 before the engine gate), 16 macros | met |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | coverage and mutants pass (signoff-5); the commit unit's map-read count mutant is now caught by `test=awready_hold` | met |
 
 The block is one flat level with no hardened partitions, so the flat timing
 across a hierarchy that the requirements ask of partitioned designs does not
@@ -73,41 +88,37 @@ apply, and sign-off's timing is the block's own.
 Open beyond the targets: lookups that all hit one merge bank while its
 commits arrive reach 89.2% of the lookup rate (`test=same_bank`, listed in
 `signoff/pending`), because a single-port bank cannot give every commit a read
-and a write between back-to-back lookups.
+and a write between back-to-back lookups. Two proposals that split each
+bank's fields across its two macros were reviewed and failed their reviews
+(doc/design_review.rst, T1 to T7), so neither was built.
+
+The clock tree (doc/plan.rst, Clock tree) follows the engine gate: the gate
+and a BUFx24 stand at the `clk` pin, every fine gate is split into copies of
+at most 16 flops within 30 um that drive their flops directly, the tree
+builder balances the engine clock's gates alone, the ungated branch is built
+by location and padded to the engine side's mean, and the macros hang on the
+engine tree at the flops' mean (runs/cts-7.rst). On eco-2 the flops arrive
+between 292.9 and 382.8 ps at SS with the late derate, against 334.3 to
+444.5 ps on eco-1. The earliest sit behind the map cache's buffer gate, which
+the tree builder hung one level above the leaves, and the latest behind a
+gate of the ungated branch.
 
 The bench's `test=core_reset` ends with a core reset taken with 129 map
 writes queued, while the DRAM controller holds every AW and W for 8 cycles and
 answers each request in 8. Every cycle in which a map write waits on
 `axi_awready` or `axi_wready` is added to the 600-cycle drain bound, once even
 when both wait, and the core must become ready within that bound plus the
-256-cycle clear and the configuration copy. In `signoff run signoff/l2p.toml
---only bench` the core became ready at cycle 10022 against a bound of cycle
-10809, with 1031 such cycles counted.
+256-cycle clear and the configuration copy. The core became ready at cycle
+10022 against a bound of cycle 10809, with 1031 such cycles counted.
 
-Detailed routing now runs to the router's end: with M2 and M3 held back at
-global routing and the non-default rules kept on the main tree only, the
-violations fall from 15,647 after the first iteration to one after the
-seventh, in 64 minutes at twelve threads (route-10). The one left is M4
-spacing between a read wire of tag macro T0 and tag macro T1's obstruction.
-
-The ECO stage (flow/l2p/eco.tcl) repairs the routed block on its own
-extracted parasitics and reroutes only the nets it touched. On eco-1 it
-brought hold from -4.5 ps on the route to +6.7 ps (worst, at FF) and cleared the slew misses
-that signoff-2 had. Setup repair is not in it yet, and its upsizing of
-clock leaf buffers did not cure the clock slew at TT: the gated clock nets
-of eleven match-table entries reach flops up to 77 um from their leaf
-buffer, so the wire sets the slew. Splitting those nets' loads, in the ECO
-or in the tree stage, is the next step, with setup repair in the ECO.
-
-The clock tree's skew, insertion delay and idle power share one cause. A
-clock gate is one sink of the tree, with its whole subtree as insertion
-delay, so the gates sat high in the tree and their enables were the worst
-setup paths (cts-1). Cloning each gate per cluster of 32 sinks before the
-tree brought setup close, but the ungated tree now reaches about 400 gates,
-which raised idle power from 17.2% to about 20% of load, and the tree pads
-ungated registers to the gated branches' depth only coarsely. Cloning only
-the gates whose enables fail, or computing those enables a cycle early,
-would keep the timing gain at less cost.
+Known weaknesses of the bench: `test=reg_reset` fails its own precondition
+(operations, fills, merges and commits all in flight when `reg_rst_n` falls)
+at 10 of 20 seeds, since the condition is confirmed about 13 core cycles
+before the reset and the completion window can close in between; the listed
+seed passes. In mixed traffic a hit's response waits behind fill waiters' for
+up to 16 cycles (`bench_mixed_hit_latency_max_cycles`), which the run prints
+without judging, since the specification's 5 cycles is read for hits without
+misses ahead of them.
 
 ## Layout of the repository
 
