@@ -56,7 +56,10 @@ gate enables that missed on eco-1 above its 10 ps margin.
 Sign-off
 --------
 
-``signoff run signoff/l2p.toml -j 9 --record`` gave SIGNOFF FAIL. The slack,
+``signoff run signoff/l2p.toml -j 9 --record`` gave ``SIGNOFF FAIL l2p (not
+signed off): 24 passed; failed: routing, slack, clocks, electrical``, in 41
+minutes beside the hand-off. Setup was +15.8 ps and hold +4.0 ps at worst
+over both modes and corners (runs/signoff.csv). The slack,
 clocks and routing checks failed only on their pending rows, under which
 nothing failed any more: setup at SS, the clock slew at TT and the router
 violation are met. The one new miss is electrical:

@@ -6,19 +6,21 @@ l2p,bench_idle_start_ns,19202.1
 l2p,bench_load_end_ns,13935
 l2p,bench_load_start_ns,4480.27
 l2p,bench_lookup_rate_pct,100
+l2p,bench_mixed_hit_latency_max_cycles,16
 l2p,bench_same_bank_lookup_rate_pct,89.158
+l2p,bench_wake_hit_latency_max_cycles,5
 l2p,bench_write_hit_latency_max_cycles,8
 l2p,bench_write_slot_pct,105.897
-l2p,cell_area_um2,9503.07
+l2p,cell_area_um2,9589.85
 l2p,core_area_um2,40878.1
 l2p,die_area_um2,43117.6
 l2p,excepted_endpoints,488
 l2p,exceptions,9
-l2p,hold_slack_ns,0.006659
+l2p,hold_slack_ns,0.003971
 l2p,max_delays_ns,1.176
 l2p,period_ns,1.176
-l2p,power_mw,84.91
-l2p,setup_slack_ns,-0.002398
-l2p,synth_cells,50515
-l2p,timed_endpoints,49764
-l2p,wire_length_um,586592
+l2p,power_mw,85.3628
+l2p,setup_slack_ns,0.015796
+l2p,synth_cells,49695
+l2p,timed_endpoints,52242
+l2p,wire_length_um,606115

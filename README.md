@@ -38,7 +38,8 @@ What is open:
 
 Setup and hold at SS and FF in both modes, the clock slew at TT, routing,
 DRC, LVS, the drop, the idle power ratio (7.86% against 15%) and every
-function and logic check pass.
+function and logic check pass. No release has been declared: release 1.0
+follows once these items are closed or have met the limit on attempts.
 
 The RTL was frozen at commit 0a4b860. Three changes have followed, each
 with its reason. In eb6ed0b the stage-2 clock gate of the pipeline takes its
@@ -59,7 +60,7 @@ response. The layout figures below predate that change.
 | target | specification | measured | status |
 |---|---|---|---|
 | core clock | 850 MHz (1.176 ns), setup at SS | +15.8 ps at SS on the extracted route after the ECO (eco-2), both modes met at sign-off; +37.5 ps after global routing (grt-9) | met |
-| hold at SS and FF | met | met in both modes at SS and FF (signoff-5); +7.9 ps at FF, +18.6 ps at SS (eco-2) | met |
+| hold at SS and FF | met | met in both modes at SS and FF, worst +4.0 ps (signoff-5); +7.9 ps at FF and +18.6 ps at SS in the functional mode (eco-2) | met |
 | register clock, scan shift | 200 MHz asynchronous, 100 MHz | reg_clk and shift mode meet setup and hold (signoff-5) | met |
 | uncertainty, OCV | setup 35 ps, hold 10 ps, 5% | in the SDC (10% on the typical-only macros); sign-off's sdc check passes | met |
 | port budgets | west 45%, east 55%, north 50%, south 2.5 ns | in the SDC, against the mean clock arrival; sdc and clocks pass their port items | met |
