@@ -164,7 +164,10 @@ stage's start, time and result go to `build/ci/times.tsv`.
 
 On a clean clone of commit 6e6eaf7 at six threads, it took 16.5 minutes
 (988 s), with other builds and simulations beside it (load average 3.6 to
-11.2 on the 15 cores). The stages of the last sequential run (a clean clone
+11.2 on the 15 cores). On a clean clone of ac31f55 with `.ci/run` and all
+15 cores, beside a partial sign-off run at six threads, it took 13.9 minutes
+(836 s: sources 204, synthesis 189, placement 513, early check 134,
+floorplan check 4, layout check 100), and every stage passed. The stages of the last sequential run (a clean clone
 of 50b0b61 at four threads, 41 minutes) are given for comparison.
 
 | stage | 50b0b61, sequential (s) | 6e6eaf7, start (s) | 6e6eaf7, time (s) |
