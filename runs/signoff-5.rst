@@ -142,5 +142,9 @@ configuration counter's return registers behind their gate on the ungated
 branch. The run did not measure the ungated branch's own spread, which its
 padding does not bound.
 
-What was not run: ``make bench-cases`` (the bench's bad cases ran when they
-were written), and the sign-off command with the corrected pending list.
+With the corrected pending list, ``signoff run --only
+electrical,slack,clocks`` on the same layout gave electrical OPEN (its misses
+now listed), slack PASS and clocks PASS (16 of 16 items); routing was not run
+again. What was not run: ``make
+bench-cases`` (the bench's bad cases ran when they were written), and the
+whole sign-off command with the corrected pending list.
