@@ -40,8 +40,11 @@ set engine_gate [$block findInst $engine_gate]
 set clones [clone_clock_gates 16 30.0 {u_engine_gate*}]
 puts "clock gates split: [llength $clones]"
 puts "clock gates sized: [size_clock_gates {u_engine_gate*}]"
+# Wires over 80 um get a buffer: on signoff-5 one BUFx24 drove the test enable
+# of 15 gate copies over a 115 um span, which the estimates put within the
+# slew limit and the routed block 11% over it.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 80
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 

@@ -97,7 +97,15 @@ puts "eco: $upsized clock drivers upsized, $largest already at the largest size"
 # Setup before hold, with a margin, so that both modes keep positive slack at
 # SS on the rerouted block: eco-1 repaired hold alone and left -2.4 ps of
 # setup on three clock gate enables.
+# Nets that the repair makes carry no parasitics in this session, which times
+# the route's SPEF, so a buffer that it puts on a long net is sized for the
+# pins alone: on signoff-5 it put a BUFx3 on the test enable of 15 gate copies
+# spread over 115 um, and the rerouted net read 490 ps. Buffers below BUFx6f
+# stay out of this repair.
+set_dont_use [get_lib_cells {BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_*}]
 repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use [get_lib_cells {BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_*}]
+set_flow_dont_use
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 2
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin 12 -max_buffer_percent 2

@@ -42,7 +42,7 @@ set_placement_padding -global -left 1 -right 1
 # Slew and capacitance are repaired to a 20% margin: on signoff-2's route six
 # scan inputs read up to 0.3328 ns of slew at SS against the 0.32 ns limit,
 # where this stage's estimate had met it.
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 80
 # Setup is repaired to a margin of 35 ps: the stage-2 clock gate's enable read
 # -0.3 ps here and -34.5 ps at sign-off on the routed block, and the match
 # unit's waiting count, met here, read -25.0 ps there (grt-4, signoff-1).
