@@ -101,23 +101,68 @@ place_centred $ungated_first [expr {$pin_x - 4 * $units}] [expr {$pin_y + 2 * $u
 # that the builder balances clock gates alone. Each macro is then hung on
 # that tree at the flops' mean arrival (skew target 80 ps over flops and
 # macro clock pins), behind a chain of buffers from the nearest tree net that
-# arrives earlier. The clock gates' own delay is alike for all, so the
-# builder takes none into account. Clusters of up to 12 gates within 25 um
-# keep each leaf net light, since a gate's delay grows fast with the slew at
-# its clock pin.
+# arrives earlier. The builder takes no gate's own delay into account, and
+# the gates are sized for balance once the tree stands. Clusters of up to 16
+# gates within 35 um give 110 leaves and three levels, where 12 within 25 um
+# gave 155 leaves and four, and a mean arrival 9 ps later on the signoff-6
+# placement.
 set detached [detach_macro_clocks [$engine_net getName] {clk rclk wclk}]
 puts "macro clock pins detached: [llength $detached]"
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
     -clk_nets [list clock_engine_root reg_clk] -no_insertion_delay \
-    -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25 -repair_clock_nets
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 35 -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+puts "tree buffers centred on their loads: [centre_tree_buffers clock_engine_root]"
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# A gate copy that the builder hung on a branch above the leaves gets a leaf
+# stage of its own: on signoff-5 the map cache's buffer gate hung one level
+# up, and its 34 flops were the earliest of the block by 12 ps.
+puts "clock gates given a leaf stage: [add_leaf_stages [$engine_net getName] clock_engine_root BUFx16f_ASAP7_75t_L]"
 
 # The ungated branch's flops are brought to the engine side's mean arrival by
 # buffers at the branch's root.
 lassign [pad_branch $ungated_first $clock_net [list [$engine_net getName]] BUFx4_ASAP7_75t_L] padded engine_mean ungated_mean
 puts [format "ungated branch padded by %d buffers: mean flop arrival %.1f ps, engine side %.1f ps" $padded $ungated_mean $engine_mean]
+
+# Balance
+# Clock gates and the ungated branch's leaves whose flops arrive, on average,
+# outside the middle 80% of all flops step down or up a size, and those still
+# early get a buffer in front. On signoff-5 the gate copies' own delay ran
+# from 19 ps with two flops to 55 ps with eleven.
 estimate_parasitics -placement
+# A size step down stops where the slew at SS reaches 50 ps at the flops,
+# against the 60 ps limit at TT.
+set sink_slew 50.0
+set low [flop_arrival_percentile clk 0.1]
+set high [flop_arrival_percentile clk 0.9]
+set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set leaf_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set gates {}
+set ungated_leaves {}
+array unset clock_source_cache
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && $inst ne $engine_gate} {
+        lassign [clock_source_net [[$inst findITerm CLK] getNet]] top port
+        if {$port eq $clock_net} {
+            lappend gates $inst
+        }
+    } elseif {[string match clock_ungated_leaf_* [$inst getName]]} {
+        lappend ungated_leaves $inst
+    }
+}
+set steps [size_into_window $gates $gate_sizes $low $high 3 $sink_slew]
+incr steps [size_into_window $ungated_leaves $leaf_sizes $low $high 3 $sink_slew]
+set padded [pad_early_drivers [concat $gates $ungated_leaves] BUFx2_ASAP7_75t_L $low $high]
+incr steps [size_into_window $gates $gate_sizes $low $high 3 $sink_slew]
+incr steps [size_into_window $ungated_leaves $leaf_sizes $low $high 3 $sink_slew]
+lassign [flop_arrival_range clk] early_flop mean_flop late_flop
+puts [format "clock balance to %.1f to %.1f ps: %d size steps, %d buffers; flops at %.1f to %.1f ps" \
+    $low $high $steps $padded $early_flop $late_flop]
 set flop_mean [flop_arrival clk]
 puts [format "mean flop arrival of clk: %.1f ps" $flop_mean]
 set attached [attach_macro_clocks $detached $flop_mean BUFx4_ASAP7_75t_L]

@@ -110,6 +110,7 @@ proc attach_macro_clocks {detached target buffer} {
             error "no net of the tree of $net_name arrives before [format %.0f $target] ps"
         }
         $iterm connect $best
+        isolate_pin $iterm [net_driver_iterm $best] $buffer
         lappend entries [list $inst_name $pin [$best getName] $best_distance]
     }
 
@@ -141,6 +142,30 @@ proc attach_macro_clocks {detached target buffer} {
         lappend result [list $inst_name $pin $net_name [format %.1f $distance] $count [format %.0f $arrival]]
     }
     return $result
+}
+
+# A buffer beside the tree net's driver takes over the long wire to a macro
+# clock pin, so that the tree net keeps a short stub: on the signoff-6
+# placement three macro pins hung straight on one leaf net over 70 um, and the
+# eight gate copies on that leaf were the latest of the block by 40 ps.
+proc isolate_pin {iterm driver buffer} {
+    global macro_clock_buffers
+    if {![info exists macro_clock_buffers]} {
+        set macro_clock_buffers 0
+    }
+    set block [ord::get_db_block]
+    set name macro_clock_buffer_$macro_clock_buffers
+    incr macro_clock_buffers
+    set net [$iterm getNet]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
+    set out_net [odb::dbNet_create $block ${name}_net]
+    $out_net setSigType CLOCK
+    $iterm disconnect
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out_net
+    $iterm connect $out_net
+    lassign [iterm_centre $driver] x y
+    place_centred $inst [expr {$x + 2 * [$block getDbUnitsPerMicron]}] $y
 }
 
 # Puts buffers one after another in front of a macro pin, just outside the
@@ -455,4 +480,244 @@ proc pad_branch {driver port_net tree_net_names buffer} {
         incr added
     }
     return [list $added $inside_mean $outside_mean]
+}
+
+# Flop clock pins below a clock driver, through clock gates and buffers, as
+# timing pins
+proc flops_below {inst} {
+    set pins {}
+    lassign [clock_cell_pins [[$inst getMaster] getName]] input output
+    set net [[$inst findITerm $output] getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set sink [$iterm getInst]
+        set master_name [[$sink getMaster] getName]
+        if {[string match *DF* $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pins [sta::find_pin "[$sink getName]/CLK"]
+        } elseif {[regexp {^(ICG|BUF)} $master_name]} {
+            lappend pins {*}[flops_below $sink]
+        }
+    }
+    return $pins
+}
+
+# Mean late rising arrival and worst rising slew over timing pins, in ps
+proc pins_arrival {pins} {
+    set sum 0.0
+    set slew 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    }
+    return [list [expr {$sum / [llength $pins]}] $slew]
+}
+
+# Late arrival at each flop of a clock, as {min mean max} in ps
+proc flop_arrival_range {clock} {
+    set values {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        if {[string match *DF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend values [get_property $pin arrival_max_rise]
+        }
+    }
+    set values [lsort -real $values]
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + $value}]
+    }
+    return [list [lindex $values 0] [expr {$sum / [llength $values]}] [lindex $values end]]
+}
+
+# Late arrival at SS at the given fraction of a clock's flops, in ps
+proc flop_arrival_percentile {clock fraction} {
+    set values {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        if {[string match *DF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend values [get_property $pin arrival_max_rise]
+        }
+    }
+    set values [lsort -real $values]
+    return [lindex $values [expr {int($fraction * ([llength $values] - 1))}]]
+}
+
+# Clock gates of the engine side that hang on a tree buffer above the leaves
+# get a leaf stage of their own in front of their clock pin. Returns how many.
+proc add_leaf_stages {engine_net_name tree_net_name buffer} {
+    global clock_source_cache
+    array unset clock_source_cache
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set iterm [$inst findITerm CLK]
+        set upper [$iterm getNet]
+        lassign [clock_source_net $upper] top port
+        if {$top in {"" NULL} || [$top getName] ne $engine_net_name} {
+            continue
+        }
+        set driver [net_driver_iterm $upper]
+        if {$driver eq "NULL" || ![regexp "^clkbuf_\\d+_.*${tree_net_name}\$" [[$driver getInst] getName]]} {
+            continue
+        }
+        set name clock_leaf_stage_$added
+        set stage [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        $iterm disconnect
+        [$stage findITerm A] connect $upper
+        [$stage findITerm Y] connect $net
+        $iterm connect $net
+        lassign [iterm_centre $iterm] x y
+        place_centred $stage [expr {$x - 2 * [$block getDbUnitsPerMicron]}] $y
+        incr added
+    }
+    return $added
+}
+
+# Distance of an arrival outside a window, in ps
+proc window_distance {arrival low high} {
+    return [expr {$arrival < $low ? $low - $arrival : ($arrival > $high ? $arrival - $high : 0.0)}]
+}
+
+# Drivers whose flops arrive, on average, outside the window step one size
+# down or up their family, for a few passes on fresh estimates, and a step
+# that leaves a driver further outside is taken back. A driver stays at the
+# end of its family, and none steps down while the slew at its flops exceeds
+# max_slew. Returns the steps kept.
+proc size_into_window {drivers sizes low high passes max_slew} {
+    set db [ord::get_db]
+    set pinsets [lmap inst $drivers {flops_below $inst}]
+    set kept 0
+    estimate_parasitics -placement
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set moves {}
+        foreach inst $drivers pins $pinsets {
+            if {[llength $pins] == 0} {
+                continue
+            }
+            lassign [pins_arrival $pins] arrival slew
+            set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+            if {$index < 0} {
+                continue
+            }
+            set step 0
+            if {$arrival < $low && $index > 0 && $slew < $max_slew} {
+                set step -1
+            } elseif {$arrival > $high && $index < [llength $sizes] - 1} {
+                set step 1
+            }
+            if {$step != 0} {
+                lappend moves [list $inst $pins [lindex $sizes $index] [window_distance $arrival $low $high]]
+                $inst swapMaster [$db findMaster [lindex $sizes [expr {$index + $step}]]]
+            }
+        }
+        if {[llength $moves] == 0} {
+            break
+        }
+        estimate_parasitics -placement
+        set undone 0
+        foreach move $moves {
+            lassign $move inst pins before distance
+            if {[window_distance [lindex [pins_arrival $pins] 0] $low $high] >= $distance} {
+                $inst swapMaster [$db findMaster $before]
+                incr undone
+            }
+        }
+        incr kept [expr {[llength $moves] - $undone}]
+        if {$undone > 0} {
+            estimate_parasitics -placement
+        }
+        if {$undone == [llength $moves]} {
+            break
+        }
+    }
+    return $kept
+}
+
+# A driver whose flops arrive earlier than the window gets a buffer in front
+# of its clock input, and loses it again where that leaves it further
+# outside the window. Returns the buffers kept.
+proc pad_early_drivers {drivers buffer low high} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    set pads {}
+    estimate_parasitics -placement
+    foreach inst $drivers {
+        set pins [flops_below $inst]
+        if {[llength $pins] == 0} {
+            continue
+        }
+        set arrival [lindex [pins_arrival $pins] 0]
+        if {$arrival >= $low} {
+            continue
+        }
+        lassign [clock_cell_pins [[$inst getMaster] getName]] input
+        set iterm [$inst findITerm $input]
+        set upper [$iterm getNet]
+        set name clock_balance_pad_[llength $pads]
+        set pad [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        $iterm disconnect
+        [$pad findITerm A] connect $upper
+        [$pad findITerm Y] connect $net
+        $iterm connect $net
+        lassign [iterm_centre $iterm] x y
+        place_centred $pad [expr {$x - 2 * [$block getDbUnitsPerMicron]}] $y
+        lappend pads [list $pad $iterm $upper $pins [window_distance $arrival $low $high]]
+    }
+    estimate_parasitics -placement
+    set kept 0
+    foreach entry $pads {
+        lassign $entry pad iterm upper pins distance
+        if {[window_distance [lindex [pins_arrival $pins] 0] $low $high] < $distance} {
+            incr kept
+            continue
+        }
+        set net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $upper
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $net
+    }
+    if {$kept < [llength $pads]} {
+        estimate_parasitics -placement
+    }
+    return $kept
+}
+
+# The builder's buffers move, from the last level up, to the centre of the
+# pins that they drive: on the signoff-6 placement it set two fourth-level
+# buffers 80 um and 100 um from their leaves, beside the cache macros that
+# cover their region. Returns the buffers moved.
+proc centre_tree_buffers {tree_net_name} {
+    set block [ord::get_db_block]
+    set levels [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp "^clkbuf_(\\d+)_.*${tree_net_name}\$" [$inst getName] -> level] && $level > 0} {
+            dict lappend levels $level $inst
+        }
+    }
+    set moved 0
+    foreach level [lsort -integer -decreasing [dict keys $levels]] {
+        foreach inst [dict get $levels $level] {
+            set sinks {}
+            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend sinks [list $iterm {*}[iterm_centre $iterm]]
+                }
+            }
+            place_centred $inst {*}[sinks_centre $sinks]
+            incr moved
+        }
+    }
+    return $moved
 }
