@@ -123,10 +123,12 @@ detailed_placement
 # up, and its 34 flops were the earliest of the block by 12 ps.
 puts "clock gates given a leaf stage: [add_leaf_stages [$engine_net getName] clock_engine_root BUFx16f_ASAP7_75t_L]"
 
-# The ungated branch's flops are brought to the engine side's mean arrival by
-# buffers at the branch's root.
+# Buffers at the ungated branch's root bring the latest tenth of its flops to
+# those of the engine side. Its spread is twice the engine side's, so on
+# matching the means its tail arrived 21 ps after theirs (signoff-6
+# placement). Its early leaves are padded with the balance below.
 lassign [pad_branch $ungated_first $clock_net [list [$engine_net getName]] BUFx4_ASAP7_75t_L] padded engine_mean ungated_mean
-puts [format "ungated branch padded by %d buffers: mean flop arrival %.1f ps, engine side %.1f ps" $padded $ungated_mean $engine_mean]
+puts [format "ungated branch padded by %d buffers: 90th percentile of its flops %.1f ps, engine side %.1f ps" $padded $ungated_mean $engine_mean]
 
 # Balance
 # Clock gates and the ungated branch's leaves whose flops arrive, on average,

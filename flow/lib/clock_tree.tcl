@@ -379,11 +379,12 @@ proc group_flops {net max_sinks max_extent prefix} {
     return $others
 }
 
-# Mean rising arrival at the flops behind a clock port's net, split by
-# whether a flop's clock comes through one of the given nets or not
-proc side_arrivals {port_net tree_net_names} {
-    set inside {0.0 0}
-    set outside {0.0 0}
+# Rising arrival at the given fraction of the flops behind a clock port's
+# net, split by whether a flop's clock comes through one of the given nets or
+# not: {inside inside_count outside outside_count}
+proc side_arrivals {port_net tree_net_names fraction} {
+    set inside {}
+    set outside {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match *DF* [[$inst getMaster] getName]]} {
             continue
@@ -398,18 +399,20 @@ proc side_arrivals {port_net tree_net_names} {
         }
         set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
         if {[$top getName] in $tree_net_names} {
-            lset inside 0 [expr {[lindex $inside 0] + $arrival}]
-            lset inside 1 [expr {[lindex $inside 1] + 1}]
+            lappend inside $arrival
         } else {
-            lset outside 0 [expr {[lindex $outside 0] + $arrival}]
-            lset outside 1 [expr {[lindex $outside 1] + 1}]
+            lappend outside $arrival
         }
     }
-    if {[lindex $inside 1] == 0 || [lindex $outside 1] == 0} {
+    if {[llength $inside] == 0 || [llength $outside] == 0} {
         error "no flops on one side of the clock tree"
     }
-    return [list [expr {[lindex $inside 0] / [lindex $inside 1]}] [lindex $inside 1] \
-        [expr {[lindex $outside 0] / [lindex $outside 1]}] [lindex $outside 1]]
+    set result {}
+    foreach side [list $inside $outside] {
+        set side [lsort -real $side]
+        lappend result [lindex $side [expr {int($fraction * ([llength $side] - 1))}]] [llength $side]
+    }
+    return $result
 }
 
 # The net at the top of a clock net's tree, through buffers and clock gates,
@@ -449,9 +452,10 @@ proc clock_source_net {net} {
     return [list $top $port]
 }
 
-# Puts buffers in front of a driver until the flops on its side arrive no
-# earlier than the other side's mean less half a buffer's delay. Returns the
-# number of buffers and the two means at the end.
+# Puts buffers in front of a driver until the latest tenth of the flops on
+# its side arrive no earlier than the other side's, less half a buffer's
+# delay. Returns the number of buffers and the two 90th percentiles at the
+# end.
 proc pad_branch {driver port_net tree_net_names buffer} {
     global clock_source_cache
     set block [ord::get_db_block]
@@ -461,7 +465,7 @@ proc pad_branch {driver port_net tree_net_names buffer} {
     while {1} {
         estimate_parasitics -placement
         array unset clock_source_cache
-        lassign [side_arrivals $port_net $tree_net_names] inside_mean inside_count outside_mean outside_count
+        lassign [side_arrivals $port_net $tree_net_names 0.9] inside_mean inside_count outside_mean outside_count
         if {$outside_mean >= $inside_mean - 10.0 || $added >= 12} {
             break
         }
@@ -694,10 +698,11 @@ proc pad_early_drivers {drivers buffer low high} {
     return $kept
 }
 
-# The builder's buffers move, from the last level up, to the centre of the
-# pins that they drive: on the signoff-6 placement it set two fourth-level
-# buffers 80 um and 100 um from their leaves, beside the cache macros that
-# cover their region. Returns the buffers moved.
+# The builder's last-level buffers move to the centre of the leaves that they
+# drive: on the signoff-6 placement it set two of them 80 um and 100 um from
+# their leaves, beside the cache macros that cover their region. Moving the
+# levels above as well raised the mean arrival by 16 ps, since it undoes the
+# equal lengths of the builder's H-tree. Returns the buffers moved.
 proc centre_tree_buffers {tree_net_name} {
     set block [ord::get_db_block]
     set levels [dict create]
@@ -707,7 +712,7 @@ proc centre_tree_buffers {tree_net_name} {
         }
     }
     set moved 0
-    foreach level [lsort -integer -decreasing [dict keys $levels]] {
+    foreach level [lrange [lsort -integer -decreasing [dict keys $levels]] 0 0] {
         foreach inst [dict get $levels $level] {
             set sinks {}
             foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
