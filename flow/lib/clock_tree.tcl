@@ -454,7 +454,8 @@ proc clock_source_net {net} {
 
 # Puts buffers in front of a driver until the latest tenth of the flops on
 # its side arrive no earlier than the other side's, less half a buffer's
-# delay. Returns the number of buffers and the two 90th percentiles at the
+# delay, and takes the last one back if it overshoots by more than it was
+# short. Returns the number of buffers and the two 90th percentiles at the
 # end.
 proc pad_branch {driver port_net tree_net_names buffer} {
     global clock_source_cache
@@ -462,10 +463,23 @@ proc pad_branch {driver port_net tree_net_names buffer} {
     set master [[ord::get_db] findMaster $buffer]
     lassign [clock_cell_pins [[$driver getMaster] getName]] input
     set added 0
+    set last ""
     while {1} {
         estimate_parasitics -placement
         array unset clock_source_cache
         lassign [side_arrivals $port_net $tree_net_names 0.9] inside_mean inside_count outside_mean outside_count
+        if {$last ne "" && $outside_mean - $inside_mean > $inside_mean - $last_outside} {
+            lassign $last inst net iterm upper
+            $iterm disconnect
+            $iterm connect $upper
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr added -1
+            estimate_parasitics -placement
+            array unset clock_source_cache
+            lassign [side_arrivals $port_net $tree_net_names 0.9] inside_mean inside_count outside_mean outside_count
+            break
+        }
         if {$outside_mean >= $inside_mean - 10.0 || $added >= 12} {
             break
         }
@@ -481,6 +495,8 @@ proc pad_branch {driver port_net tree_net_names buffer} {
         $iterm connect $net
         lassign [iterm_centre $iterm] x y
         place_centred $inst [expr {$x - 2 * [$block getDbUnitsPerMicron]}] $y
+        set last [list $inst $net $iterm $upper]
+        set last_outside $outside_mean
         incr added
     }
     return [list $added $inside_mean $outside_mean]
