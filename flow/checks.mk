@@ -150,3 +150,28 @@ bench-cases:
 		THREADS=$(THREADS) scripts/bench_case.sh $$case $(CHECKS)/bench_cases/$$(basename $$case .patch) || failed="$$failed $$case"; \
 	done; \
 	[ -z "$$failed" ] || { echo "bench-cases: no expected failure from$$failed" >&2; exit 1; }
+
+# Hit bound with two reserved slots in a row
+# test=hit_bound puts two displacing UPDATEs, two displacing WRITEs and two
+# fill installs into consecutive stage-1 cycles among hits offered every
+# cycle. It is not one of the runs in design.json, because sign-off takes
+# twelve at most and all twelve are in use. It runs after its bad case.
+HIT_BOUND := $(CHECKS)/hit_bound
+
+.PHONY: hit-bound hit-bound-bad
+
+hit-bound-bad:
+	@THREADS=$(THREADS) scripts/bench_case.sh tests/cases/bench_hit_bound.patch $(CHECKS)/bench_cases/bench_hit_bound
+
+hit-bound: hit-bound-bad
+	@rm -rf $(HIT_BOUND) && mkdir -p $(HIT_BOUND)
+	@verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+		--top-module l2p_tb --prefix Vbench -o bench --Mdir $(HIT_BOUND)/obj \
+		$(ENGINE_GATE_MODELS) $(RTL) $(BENCH_FILES) > $(HIT_BOUND)/verilator.log 2>&1 || \
+		{ tail -20 $(HIT_BOUND)/verilator.log; exit 1; }
+	@$(MAKE) --no-print-directory -s -C $(HIT_BOUND)/obj -f Vbench.mk -j $(THREADS) OPT_FAST=-O0 OPT_GLOBAL=-O0 OBJCACHE= \
+		> $(HIT_BOUND)/build.log 2>&1 || { tail -20 $(HIT_BOUND)/build.log; exit 1; }
+	@$(HIT_BOUND)/obj/bench +test=hit_bound > $(HIT_BOUND)/run.log 2>&1; status=$$?; \
+		grep -E '^(FIGURE hit_bound|BENCH )' $(HIT_BOUND)/run.log; \
+		echo "  trace in $(HIT_BOUND)/run.log"; \
+		[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(HIT_BOUND)/run.log && ! grep -q '^BENCH FAIL' $(HIT_BOUND)/run.log

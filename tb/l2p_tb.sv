@@ -206,6 +206,11 @@ module l2p_tb;
   int hit_latency_max = 0;
   int write_latency_max = 0;
   bit strict_hits = 0;
+  int serial_latency[int];
+
+  bit log_beats = 0;
+  longint beat_cycles[$];
+  bit [27:0] beat_lines[$];
 
   //--------------------------------------------------------------------------
   // Operations
@@ -500,6 +505,7 @@ module l2p_tb;
         serial_done[o.serial] = cycle;
         serial_rsp[o.serial] = rsp_word_t'(rsp_data);
         latency = int'(rsp_first_cycle - o.accepted);
+        serial_latency[o.serial] = latency;
         if (o.expect_hit && !o.chained && o.word.opcode == OP_LOOKUP) begin
           if (latency > hit_latency_max) hit_latency_max = latency;
           if (strict_hits && latency > HIT_LATENCY_LIMIT)
@@ -535,6 +541,10 @@ module l2p_tb;
       check_ports();
       handle_ops();
       handle_responses();
+      if (log_beats && axi_rvalid && axi_rready) begin
+        beat_cycles.push_back(cycle);
+        beat_lines.push_back(u_axi.r_current.line);
+      end
       u_axi.sample();
       u_flash.sample();
     end
@@ -2167,6 +2177,232 @@ module l2p_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Hit bound with two reserved slots in a row
+
+  // A WRITE or UPDATE that displaces a committed record, and a fill install,
+  // each reserve the stage-1 slot four cycles after their own for a tag write,
+  // and no lookup may take that slot while the write is queued. Two of them in
+  // consecutive stage-1 cycles reserve two slots in a row. Hits are offered
+  // every cycle around each pair and judged together at the end, so that one
+  // run reports every case.
+  bit [29:0] bound_hits[$];
+  bit [29:0] bound_units[int];
+  int bound_hit_next = 0;
+  string bound_misses[$];
+
+  function int bound_hit();
+    int s;
+    s = lookup(bound_hits[bound_hit_next], 1);
+    bound_units[s] = bound_hits[bound_hit_next];
+    bound_hit_next = (bound_hit_next + 1) % bound_hits.size();
+    return s;
+  endfunction
+
+  function int line_fill_count(bit [29:0] iu);
+    bit [27:0] line;
+    line = 28'(iu >> 2);
+    return u_axi.line_fills.exists(line) ? u_axi.line_fills[line] : 0;
+  endfunction
+
+  // Lookups ahead of the pair must be taken when shown and keep their slots,
+  // or the pair does not reach stage 1 in the cycles planned
+  function void expect_clear_path(string name, int stream[$], longint pair_cycle);
+    foreach (stream[i]) begin
+      if (serial_accept[stream[i]] >= pair_cycle) continue;
+      expect_first_cycle(stream[i], $sformatf("hit bound, %s", name));
+      if (serial_latency[stream[i]] > 4)
+        bench_fail($sformatf("hit bound, %s: the lookup accepted at cycle %0d, ahead of the pair, responded after %0d cycles",
+                             name, serial_accept[stream[i]], serial_latency[stream[i]]));
+    end
+  endfunction
+
+  function void judge_stream(string name, string key, int stream[$], longint target);
+    int worst;
+    int worst_serial;
+    bit reached;
+    string note;
+    worst = 0;
+    worst_serial = stream[0];
+    reached = 0;
+    foreach (stream[i]) begin
+      note = "";
+      if (serial_accept[stream[i]] == target) begin
+        reached = 1;
+        note = ", accepted in the cycle before the first reserved slot";
+      end
+      $display("hit bound, %s: lookup of IU %h accepted at cycle %0d, response at cycle %0d, %0d cycles%s", name,
+               bound_units[stream[i]], serial_accept[stream[i]], serial_done[stream[i]], serial_latency[stream[i]], note);
+      if (serial_latency[stream[i]] > worst) begin
+        worst = serial_latency[stream[i]];
+        worst_serial = stream[i];
+      end
+    end
+    if (!reached)
+      $display("hit bound, %s: no lookup was accepted in cycle %0d, the cycle before the first reserved slot", name, target);
+    print_figure_int($sformatf("hit_bound_%s_max_cycles", key), worst);
+    if (worst > HIT_LATENCY_LIMIT)
+      bound_misses.push_back($sformatf("%s, %0d cycles for the hit on IU %h accepted at cycle %0d", name, worst,
+                                       bound_units[worst_serial], serial_accept[worst_serial]));
+  endfunction
+
+  // WRITEs or UPDATEs of IUs X that each take a merge slot whose record is
+  // committed for another IU Y with its line present, so each invalidates Y's
+  // line through the tag write buffer
+  task automatic displacing_case(string name, string key, bit [3:0] opcode, int count, int set);
+    bit [29:0] movers[$];
+    bit [29:0] displaced[$];
+    int mover_fills[$];
+    int stream[$];
+    int ops[$];
+    int prior;
+    int s;
+    longint stage;
+    longint target;
+    string kind;
+    kind = opcode == OP_WRITE ? "WRITE" : "UPDATE";
+    for (int n = 0; n < count; n++) begin
+      movers.push_back(unit_id(40, set + n, n));
+      displaced.push_back(unit_id(41, set + n, n));
+    end
+
+    // Committed records of the displaced IUs, and the lines that must hit
+    foreach (displaced[n]) begin
+      void'(lookup(displaced[n]));
+      if (opcode == OP_WRITE) void'(lookup(movers[n]));
+    end
+    wait_ops_idle();
+    prior = u_flash.requests;
+    foreach (displaced[n]) void'(write(displaced[n], 16'h0003 << (2 * n)));
+    wait_ops_idle();
+    wait_requests(prior + count);
+    foreach (displaced[n]) release_and_wait(displaced[n]);
+    idle_for(16);
+    foreach (movers[n]) mover_fills.push_back(line_fill_count(movers[n]));
+
+    // Hits every cycle, with the operations in consecutive cycles among them
+    for (int i = 0; i < 6; i++) stream.push_back(bound_hit());
+    foreach (movers[n]) ops.push_back(opcode == OP_WRITE ? write(movers[n], 16'h0100 << n) : update(movers[n]));
+    for (int i = 0; i < 16; i++) stream.push_back(bound_hit());
+    foreach (stream[i]) wait_done(stream[i]);
+    foreach (ops[n]) expect_status(ops[n], ST_OK);
+
+    // Slots and tag writes as the bench expects them
+    foreach (ops[n]) begin
+      expect_first_cycle(ops[n], $sformatf("hit bound, %s", name));
+      if (serial_accept[ops[n]] != serial_accept[ops[0]] + n)
+        bench_fail($sformatf("hit bound, %s: the operations were accepted at cycles %0d and %0d", name,
+                             serial_accept[ops[0]], serial_accept[ops[n]]));
+      stage = serial_accept[ops[n]] + 1;
+      $display("hit bound, %s: %s of IU %h accepted at cycle %0d, stage 1 in cycle %0d, tag write for IU %h in cycle %0d, reserved slot in cycle %0d",
+               name, kind, movers[n], serial_accept[ops[n]], stage, displaced[n], stage + 3, stage + 4);
+    end
+    target = serial_accept[ops[0]] + 4;
+    expect_clear_path(name, stream, serial_accept[ops[0]]);
+    judge_stream(name, key, stream, target);
+
+    // A WRITE that hit fetched no line, and every displaced line was dropped
+    if (opcode == OP_WRITE)
+      foreach (movers[n])
+        if (line_fill_count(movers[n]) != mover_fills[n])
+          bench_fail($sformatf("hit bound, %s: the WRITE of IU %h missed", name, movers[n]));
+    foreach (displaced[n]) begin
+      prior = line_fill_count(displaced[n]);
+      s = lookup(displaced[n]);
+      wait_done(s);
+      if (line_fill_count(displaced[n]) != prior + 1)
+        bench_fail($sformatf("hit bound, %s: the line of displaced IU %h is still present", name, displaced[n]));
+    end
+  endtask
+
+  // Two misses whose R beats arrive in consecutive cycles. The port is left
+  // empty in the cycle after the first beat, because a lookup that lost its
+  // slot to the first install would go ahead of the second.
+  task automatic install_case(string name, string key, int set);
+    bit [29:0] missed[$];
+    int stream[$];
+    int fills[$];
+    int first;
+    int second;
+    int s;
+    longint start;
+    longint beat;
+    longint target;
+    missed = '{unit_id(42, set, 0), unit_id(42, set + 1, 1)};
+    u_axi.read_latency_min = 16;
+    u_axi.read_latency_max = 16;
+    beat_cycles.delete();
+    beat_lines.delete();
+    log_beats = 1;
+    foreach (missed[n]) void'(lookup(missed[n]));
+    beat = -1;
+    start = cycle;
+    forever begin
+      step(1);
+      if (beat < 0 && beat_cycles.size() != 0) beat = beat_cycles[0];
+      if (beat >= 0 && cycle >= beat + 14) break;
+      if (cycle - start > 200) bench_fail($sformatf("hit bound, %s: no R beat within 200 cycles", name));
+      if (cycle == beat) continue;
+      if (op_queue.size() == 0 && !have_next) stream.push_back(bound_hit());
+    end
+    log_beats = 0;
+    foreach (stream[i]) wait_done(stream[i]);
+    wait_ops_idle();
+    u_axi.read_latency_min = 4;
+    u_axi.read_latency_max = 12;
+
+    // Beats, slots and tag writes as the bench expects them
+    first = -1;
+    second = -1;
+    foreach (beat_lines[i]) begin
+      if (beat_lines[i] == 28'(missed[0] >> 2)) first = i;
+      if (beat_lines[i] == 28'(missed[1] >> 2)) second = i;
+    end
+    if (first < 0 || second < 0 || beat_cycles.size() != 2 || beat_cycles[1] != beat_cycles[0] + 1)
+      bench_fail($sformatf("hit bound, %s: the R beats of lines %h and %h did not arrive in consecutive cycles", name,
+                           28'(missed[0] >> 2), 28'(missed[1] >> 2)));
+    foreach (beat_cycles[i])
+      $display("hit bound, %s: R beat of line %h at cycle %0d, install in stage 1 in cycle %0d, tag write in cycle %0d, reserved slot in cycle %0d",
+               name, beat_lines[i], beat_cycles[i], beat_cycles[i] + 2, beat_cycles[i] + 5, beat_cycles[i] + 6);
+    target = beat_cycles[0] + 5;
+    expect_clear_path(name, stream, beat_cycles[0] + 2);
+    judge_stream(name, key, stream, target);
+
+    // Both lines were installed
+    foreach (missed[n]) fills.push_back(line_fill_count(missed[n]));
+    foreach (missed[n]) begin
+      s = lookup(missed[n] ^ 30'd2);
+      wait_done(s);
+      if (line_fill_count(missed[n]) != fills[n])
+        bench_fail($sformatf("hit bound, %s: line %h was not installed", name, 28'(missed[n] >> 2)));
+    end
+  endtask
+
+  task automatic test_hit_bound();
+    start_engine();
+    u_flash.gate = 0;
+    u_flash.latency_min = 0;
+    u_flash.latency_max = 0;
+    for (int k = 0; k < 32; k++) bound_hits.push_back(unit_id(30, 60 + (k >> 2), k & 3));
+    foreach (bound_hits[i]) void'(lookup(bound_hits[i]));
+    wait_ops_idle();
+
+    displacing_case("one displacing UPDATE", "update_single", OP_UPDATE, 1, 100);
+    displacing_case("two displacing UPDATEs", "update_pair", OP_UPDATE, 2, 110);
+    displacing_case("two displacing WRITEs", "write_pair", OP_WRITE, 2, 120);
+    install_case("two installs", "install_pair", 130);
+
+    u_flash.release_all();
+    u_flash.gate = 1;
+    settle();
+    if (bound_misses.size() != 0) begin
+      string message;
+      message = "hit bound exceeded:";
+      foreach (bound_misses[i]) message = {message, i == 0 ? " " : "; ", bound_misses[i]};
+      bench_fail(message);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
   // Register reset alone during register accesses
 
   // Lookups shown every cycle from the rise of reg_rst_n until after the
@@ -2884,6 +3120,7 @@ module l2p_tb;
       "awready_hold": test_awready_hold();
       "core_reset": test_core_reset();
       "wake": test_wake();
+      "hit_bound": test_hit_bound();
       "reg_reset": test_reg_reset();
       "protocol": test_protocol();
       "murphi": test_murphi();

@@ -34,7 +34,11 @@ What is open:
   match-table entry's gate spread over 125 um (electrical);
 - clock skew 89.9 ps against 80, and insertion delay 382.8 ps against 350,
   at SS with the late derate (`make clock-report`);
-- the same-bank lookup rate, 89.2% against 100% (`test=same_bank`).
+- the same-bank lookup rate, 89.2% against 100% (`test=same_bank`);
+- the hit latency, 6 cycles against 5 for a hit accepted just before two
+  reserved slots in a row, which two displacing UPDATEs, two displacing
+  WRITEs or two fill installs in consecutive stage-1 cycles leave
+  (`make hit-bound`).
 
 Setup and hold at SS and FF in both modes, the clock slew at TT, routing,
 DRC, LVS, the drop, the idle power ratio (7.86% against 15%) and every
@@ -77,7 +81,7 @@ response. The layout figures below predate that change.
 | idle power | at most 15% of full load | 7.86% at TT, extracted parasitics (`make power-ratio`): 1.078 mW of 13.722 mW; 19.86% on eco-1 | met |
 | lookup rate | at least 100% | 100% (`test=workload`) | met |
 | write slots | at least 100% | 105.9% | met |
-| hit latency | at most 5 cycles | 5, and 5 on the first operation after idle (`test=wake`) | met |
+| hit latency | at most 5 cycles | 5 in the workload and on the first operation after idle (`test=wake`); 6 after two reserved slots in a row (`make hit-bound`) | open |
 | commit visibility | at most 6 cycles | 0 | met |
 | size | about 50,000 cells, 16 macros | 49,695 cells after synthesis (50,515 before the engine gate), 16 macros | met |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | coverage and mutants pass (signoff-5); the commit unit's map-read count mutant is now caught by `test=awready_hold` | met |
@@ -194,6 +198,7 @@ its repair.
 | `make handoff` | everything for chip integration in `build/handoff/`, listed in its `MANIFEST`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, clock and power reports, scan chains, pin and register maps (`doc/integration.rst`) |
 | `make checks`, `make power-ratio`, `make scan-sim` | the project's own checks on the final database |
 | `make engine-gate-bad` | the workload on a copy of the RTL without one term of the engine clock gate's enable, which must stop on the engine clock check (tests/cases/engine_busy_bad.patch) |
+| `make hit-bound` | the bench's run `test=hit_bound`, which is not among the twelve runs of `design.json` that sign-off takes, after its bad case |
 | `make bench-cases` | the bench's bad cases: each `tests/cases/bench_*.patch` breaks a copy of the sources, and the run that it names must fail with its message (about 2 minutes a case) |
 | `make register-map` | the register map from the RTL, checked against `doc/interface.rst` after its bad case has failed |
 | `make model` | both Murphi models (about 7 minutes, outside CI) |
