@@ -434,20 +434,36 @@ set both the slew at its flops and much of the skew, and the gated subtrees
 added two buffer stages below every gate. So every fine gate is now split
 into copies of at most 16 flops within 30 um (width plus height), placed at
 their centre and sized by load (ICGx5 above 8 flops, ICGx2 up to 8), and each
-copy drives its flops directly. The tree builder clusters at most 12 gates
-within 25 um on a leaf and takes no insertion delay into account, since all
-copies add about the same delay. Gated nets get no tree of their own.
+copy drives its flops directly. The tree builder clusters at most 16 gates
+within 35 um on a leaf, which gives three levels below its root, and takes
+no insertion delay into account. Gated nets get no tree of their own. Each
+last-level buffer is then moved to the centre of its leaves, since the
+builder sets some of them beside the macros that cover their region, up to
+100 um away (runs/cts-10.rst).
 
 The ungated branch, with the four gates and 250 flops that stay on ``clk``,
 is built by location in the flow's own script, from a BUFx12 beside the pin.
 Its flops get a leaf buffer for every group of at most 16 within 30 um, which
 stands in for the clock gate that every flop of the engine side sees, and the
 branch has as many stages as the engine side. BUFx4 cells at its root then
-bring its flops' mean arrival to within 10 ps of the engine side's.
+bring the latest tenth of its flops to those of the engine side. Its spread
+is twice the engine side's, so matching the means left its tail 21 ps late.
+
+The gates' own delay still differs with their load (19 ps for two flops on
+an ICGx2 to 55 ps for eleven on signoff-5), and so do the leaves' arrivals.
+So every clock gate on ``clk`` and every leaf of the ungated branch whose
+flops arrive, on average, outside the middle 80% of all flops steps one size
+down or up (ICGx1 to ICGx5, BUFx2 to BUFx16f). A step that leaves it further
+out is taken back, and drivers still early get a BUFx2 in front. Arrivals
+are read only after a full estimate of the parasitics, because a swapped
+cell's nets have none until then.
 
 The macros' clock pins come off ``engine_clk`` while the tree is built and are
 then hung on the engine tree at the flops' mean arrival, each from the nearest
-tree net that arrives earlier, with a chain of BUFx4 beside the pin. The
+tree net that arrives earlier, through a BUFx4 beside that net's driver and
+a chain of BUFx4 beside the pin. The first buffer keeps the macro's long
+wire off the tree net: on the signoff-6 placement three macro pins hung
+straight on one leaf net over 70 um, which loaded that leaf's eight gates. The
 flops' mean is the target because the skew limit counts flops and macro clock
 pins together.
 
