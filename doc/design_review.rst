@@ -340,3 +340,84 @@ The author of the change also found, by reasoning, a gap in the present
 plan: a commit that is short of buffer room holds only its own bank, so
 completions of other banks queued behind a long run on one bank could be
 passed by lookups of their own IUs. No run has shown it yet.
+
+Review of the same-bank bound
+-----------------------------
+
+A third change argued that no schedule can meet the rate with these macros
+and fields. A commit must read its record for the check and then write it,
+each macro allows one access per cycle, and a one-bank hit stream leaves
+one free cycle per commit. So a one-bank stream gives at most
+cycles - 2 x commits + 3 lookups, where 3 is the bank buffer's depth, and
+``test=same_bank`` gave exactly that (1,620 lookups in 2,017 cycles with
+400 commits). It also worked out the closest design, in which a final commit
+posts its address in the bitmap row under a flag per slot, and found it
+over the layout window (about 55.3% utilization) and outside the field
+assignment. The review checked every figure that it could recompute and
+found them right except one cost row, and found the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - A final commit's new row does not depend on the old one; only whether
+       it is written does. If the macros return the old row during a write,
+       the commit can write both macros speculatively in its own slot and
+       check the old row in stage 3, restoring it through the bank buffer
+       only when the check fails. That meets the rate with every field in
+       its macro, so "no schedule" is not shown.
+     - high
+     - The platform's behavioural models of both bank macros register the
+       read in the same clock as the write, so a read during a write returns
+       the old row. A fourth proposal works this schedule out.
+     - none yet
+   * - B2
+     - Two operations that each reserve a later slot with a tag write, in
+       consecutive stage-1 cycles (two displacing ``UPDATE`` or ``WRITE``
+       operations, or two fill installs), take both slots of a lookup
+       accepted just before them, which then responds 6 cycles after
+       acceptance.
+     - high
+     - Open. The ``op_ready`` rule must keep a second reserved slot from
+       following the first while a lookup can lose both.
+     - ``make hit-bound`` (6 cycles in all three cases; listed miss)
+   * - B3
+     - The plan's stage-1 priority list and its cycle table order a lookup
+       that lost its slot and a commit that lost its slot differently, and
+       under the list's order a hit can also respond at acceptance + 6.
+     - medium
+     - Text to be made to agree with the RTL.
+     - none
+   * - B4
+     - The plan says stage 5 is used only by a hit that lost its slot to a
+       commit, and a reserved slot comes three cycles after stage 1; hits
+       also lose slots to steals, installs, replays and reserved slots, and
+       the RTL reserves the slot four cycles after stage 1.
+     - medium
+     - Text to be corrected, with the ``op_ready`` rule stated.
+     - ``make hit-bound`` (prints the reserved slots)
+   * - B5
+     - The interface promises one operation per cycle less one per commit
+       with no same-bank exception, while the design gives 89.2% on that
+       stream.
+     - medium
+     - Open with S6.
+     - ``test=same_bank``
+   * - B6
+     - Smaller points: the fourth buffer place was costed for a bitmap-only
+       place, one cycle table left out a lookup, the buffer depth in the
+       bound was not named as such, the double-clocking argument cited no
+       source, and the plan's macro area (11,680 um2) disagrees with its
+       floorplan figure (11,893.4 um2).
+     - low
+     - Text to be corrected.
+     - none
+
+The change was not built, and S6 stays open with the schedule of B1 as the
+next proposal.
