@@ -421,3 +421,15 @@ found them right except one cost row, and found the following.
 
 The change was not built, and S6 stays open with the schedule of B1 as the
 next proposal.
+
+A fourth change worked out the schedule of B1: a final commit writes its
+record and bitmap rows in its own stage-1 slot unless a write to its slot is
+pending, a dropped completion writes the old rows back through the bank
+buffer, and a follow-up writes its new rows there, still at one extra cycle.
+Its review found the commit datapath sound if the macros are read-first, and
+three high faults: the stage-1 order lets an operation pass a commit that is
+already late, against the 6-cycle visibility; the read-first behaviour rests
+on the behavioural models alone, with no test that fails on a write-through
+memory and nothing in the integration notes; and the hit bound still needs
+two exceptions that the requirements do not allow. It was not built, so S6,
+B1 and B2 stay open.
