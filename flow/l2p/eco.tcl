@@ -94,6 +94,13 @@ foreach line [split [read $file] "\n"] {
 close $file
 puts "eco: $upsized clock drivers upsized, $largest already at the largest size"
 
+# The upsized cells' pins have moved off the route guides, so their nets are
+# routed again before the repair builds trees from the global routes: with
+# 110 drivers upsized, among them clock gates, the setup repair of signoff-7
+# stopped on an enable net whose guide reached 2 of its 26 pins (RSZ-0074).
+global_route -end_incremental -resistance_aware
+global_route -start_incremental
+
 # Setup before hold, with a margin, so that both modes keep positive slack at
 # SS on the rerouted block: eco-1 repaired hold alone and left -2.4 ps of
 # setup on three clock gate enables.
