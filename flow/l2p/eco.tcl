@@ -94,13 +94,6 @@ foreach line [split [read $file] "\n"] {
 close $file
 puts "eco: $upsized clock drivers upsized, $largest already at the largest size"
 
-# The upsized cells' pins have moved off the route guides, so their nets are
-# routed again before the repair builds trees from the global routes: with
-# 110 drivers upsized, among them clock gates, the setup repair of signoff-7
-# stopped on an enable net whose guide reached 2 of its 26 pins (RSZ-0074).
-global_route -end_incremental -resistance_aware
-global_route -start_incremental
-
 # Setup before hold, with a margin, so that both modes keep positive slack at
 # SS on the rerouted block: eco-1 repaired hold alone and left -2.4 ps of
 # setup on three clock gate enables.
@@ -113,7 +106,11 @@ set_dont_use [get_lib_cells {BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_*}]
 repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use [get_lib_cells {BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_*}]
 set_flow_dont_use
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 2
+# Setup is repaired by sizing alone: buffer removal and insertion build their
+# trees from the global routes read back from the route's guides, and on
+# signoff-7 one net's guide reached 2 of its 26 pins, which stopped the repair
+# (RSZ-0074).
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 2 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin 12 -max_buffer_percent 2
 set_flow_dont_use
