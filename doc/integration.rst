@@ -9,13 +9,13 @@ registers is in doc/interface.rst, and how it is built is in doc/plan.rst.
 This note gives what the chip needs to place, supply, clock, time and test
 it.
 
-The block is not signed off. The present layout is eco-2 of the whole run
-signoff-5 (runs/signoff-5.rst), on which the sign-off command failed on the
-slew at the test enables of some clock gate copies, and the clock skew and
-insertion delay miss their limits. Figures marked eco-1 come from the
-earlier layout (runs/signoff-3.rst) and ``make handoff`` on its database
-(runs/handoff-1.rst); the rest come from signoff-5. The open items are
-listed at the end.
+The block is not signed off. The present layout is eco-4 of the whole run
+signoff-7 (runs/signoff-7.rst). The sign-off command passes every check on
+it, and the clock skew and insertion delay, the same-bank lookup rate and
+the hit latency after two reserved slots miss their limits. Figures marked
+eco-1 come from an earlier layout (runs/signoff-3.rst) and ``make handoff``
+on its database (runs/handoff-1.rst); the rest come from signoff-7. The open
+items are listed at the end.
 
 Hand-off files
 --------------
@@ -133,8 +133,8 @@ signoff/l2p_power.toml, which is generated from the floorplan by ``make
 power-sources``. The drop was analysed for this arrangement only.
 
 With ideal supplies at those points and the power of the workload's load
-window, in which each macro counts at the specification's figure (85.4 mW
-for the block), signoff-5 found a static drop of 1.11% on VDD (7.79 mV) and
+window, in which each macro counts at the specification's figure (85.7 mW
+for the block), signoff-7 found a static drop of 1.11% on VDD (7.79 mV) and
 1.09% on VSS, against the specification's 3% per rail. The drop of the
 chip's own grid down to the feed points adds to these, so if 3% is to hold
 from the chip's supply to the cells, the chip's grid may drop at most 1.9%.
@@ -156,46 +156,46 @@ this note refers to it. The
 figures are the late arrivals on extracted parasitics, except the means,
 which lie midway between early and late.
 
-.. list-table:: Clock figures (eco-2, hand-off clock report of signoff-5)
+.. list-table:: Clock figures (eco-4, hand-off clock report of signoff-7)
    :header-rows: 1
 
    * - figure
      - SS
      - FF
    * - ``clk``, mean arrival at the flops (ps)
-     - 316.0
-     - 200.8
+     - 314.5
+     - 197.5
    * - ``clk``, flops, earliest to latest (ps)
-     - 292.9 to 382.8
-     - 184.9 to 242.7
+     - 308.5 to 382.6
+     - 190.5 to 233.6
    * - ``clk``, SRAM clock pins, earliest to latest (ps)
-     - 318.6 to 376.0
-     - 209.2 to 235.1
+     - 342.8 to 393.0
+     - 216.0 to 244.8
    * - ``clk``, insertion delay (ps), limit 350
-     - 382.8 (a flop of the ungated branch)
-     - 242.7
+     - 393.0 (merge bank 1's record macro)
+     - 244.8
    * - ``clk``, skew over flops and SRAM clock pins (ps), limit 80
-     - 89.9
-     - 57.8
+     - 84.5
+     - 54.3
    * - ``reg_clk``, mean arrival at the flops (ps)
-     - 114.1
-     - 71.5
+     - 106.0
+     - 66.3
    * - ``reg_clk``, flops, earliest to latest (ps)
-     - 109.0 to 156.8
-     - 66.5 to 97.7
+     - 103.7 to 147.0
+     - 64.2 to 90.7
    * - ``reg_clk``, insertion delay (ps), limit 350
-     - 156.8
-     - 97.7
+     - 147.0
+     - 90.7
    * - ``reg_clk``, skew (ps), limit 80
-     - 47.9
-     - 31.2
+     - 43.3
+     - 26.5
 
 For the chip's tree, the block's ``clk`` pin is one sink with the mean
 arrival of the table as its insertion delay. A chip register that exchanges
 data with the block is balanced with it when its own clock arrives that much
 later than the block's ``clk`` pin. For example, at SS a chip flop beside the
 west edge whose clock arrives at the same time as the block's ``clk`` pin
-leaves the response path 316.0 ps less of the period than the budget
+leaves the response path 314.5 ps less of the period than the budget
 assumes. The port budgets below count from the same mean, so a chip that
 balances this way can take them as they stand. The timing models carry the
 whole insertion delay in their arcs, so an STA run with the models needs no
@@ -282,7 +282,7 @@ acknowledge each pass a two-flop synchronizer while the payload is held, and
 such an access takes at most 16 ``reg_clk`` cycles. The ``STATUS`` bits
 reach ``reg_clk`` through synchronizers of their own. The constraints bound
 every path between the two clocks to one core period (1176 ps) with no hold
-check, and the sign-off command's crossing check passes on them (signoff-5).
+check, and the sign-off command's crossing check passes on them (signoff-7).
 ``maps/register_map.txt`` gives each register's clock domain.
 
 Scan
@@ -346,7 +346,7 @@ Open items
 ----------
 
 These misses stand in signoff/pending. They are not waived, and the figures
-are those of eco-2 (signoff-5).
+are those of eco-4 (signoff-7).
 
 .. list-table::
    :header-rows: 1
@@ -354,16 +354,15 @@ are those of eco-2 (signoff-5).
    * - item
      - figure
      - what it means for the chip
-   * - slew at test-enable pins
-     - 490 ps against 320 ps at SS on 59 test-enable pins of clock gate
-       copies, and 51 to 52 at TT and FF (signoff-5)
-     - internal to the block; ``scan_en`` is constant within each mode, but
-       its edge at a change of mode reaches these gates slowly
    * - clock skew and insertion delay
      - see Clock figures
      - the chip balances against the mean arrival, which moves whenever the
        tree is rebuilt
    * - same-bank lookup rate
      - 89.2% of one lookup per cycle when every lookup hits one merge bank
-       while its commits arrive (``test=same_bank``, signoff-5)
+       while its commits arrive (``test=same_bank``)
      - a throughput limit in one access pattern, not a fault
+   * - hit latency
+     - 6 cycles against 5 for a hit accepted just before two reserved slots
+       in a row (``make hit-bound``)
+     - one cycle more on a hit in that pattern; the response stays correct

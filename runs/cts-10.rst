@@ -169,3 +169,13 @@ at 397.5 ps, about 370 ps routed. The stages from the pin are the port, the
 engine gate, its drive, the trunk to the die's centre, three levels, a leaf
 and the gate copy, and none of the trials above took a stage out without
 slowing the next one as much.
+
+Routed
+------
+
+signoff-7 built r14's tree and routed it. On its extracted parasitics at SS
+with the late derate, the flops arrived between 308.5 and 382.6 ps (74.1 ps,
+against 89.9 ps on signoff-5), about 15 ps earlier than these estimates at
+the top and 29 ps at the bottom. The SRAM clock pins came out at 342.8 to
+393.0 ps, so the skew over flops and SRAM clock pins was 84.5 ps and the
+insertion 393.0 ps (runs/signoff-7.rst).

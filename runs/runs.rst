@@ -359,3 +359,75 @@ from the tree on; hold is the worst of SS and FF.
      - 0
      - 21,655 (with macros)
      - signoff-5.rst
+   * - cts-10
+     - clock tree trials on the signoff-5 and signoff-6 placements (sizes, levels, centring, macro pins, balance), estimates only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - cts-10.rst
+   * - place-6
+     - detailed placement of the response-queue fix (signoff-6, signoff-7)
+     - +0.0107
+     - 0
+     - not run
+     - not run
+     - not run
+     - 20,514 (with macros and taps: 50%)
+     - signoff-7.rst
+   * - cts-11
+     - three-level tree, all levels centred, macro pins behind a buffer, balance (signoff-6; stopped in detailed routing)
+     - +0.0003
+     - 0
+     - +0.0082
+     - not run
+     - not run
+     - not read
+     - signoff-7.rst
+   * - cts-12
+     - as cts-11, last level centred, ungated branch padded to the 90th percentile (signoff-7)
+     - +0.0036
+     - 0
+     - +0.0104
+     - not run
+     - not run
+     - 21,799 (with macros)
+     - signoff-7.rst
+   * - grt-10
+     - global routing with repair, wires over 80 um buffered (signoff-7)
+     - +0.0353
+     - 0
+     - +0.0100
+     - 0
+     - not run
+     - 21,892 (with macros)
+     - signoff-7.rst
+   * - route-12
+     - detailed routing to the router's end (signoff-7)
+     - -0.0075 (route SPEF)
+     - -0.0075
+     - +0.0042 at SS
+     - 0
+     - 0
+     - 21,892 (with macros)
+     - signoff-7.rst
+   * - eco-3
+     - repair on the routed block (signoff-7), stopped by RSZ-0074 in the setup repair
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - signoff-7.rst
+   * - eco-4
+     - repair on the routed block by sizing, GDS, hand-off (signoff-7)
+     - +0.0036 (flow), +0.0121 (sign-off)
+     - 0
+     - +0.0102 at FF
+     - 0
+     - 0
+     - 21,906 (with macros)
+     - signoff-7.rst

@@ -146,8 +146,8 @@ proc attach_macro_clocks {detached target buffer} {
 
 # A buffer beside the tree net's driver takes over the long wire to a macro
 # clock pin, so that the tree net keeps a short stub: on the signoff-6
-# placement three macro pins hung straight on one leaf net over 70 um, and the
-# eight gate copies on that leaf were the latest of the block by 40 ps.
+# placement three macro pins hung straight on one leaf net over 70 um, which
+# loaded the eight gate copies on that leaf.
 proc isolate_pin {iterm driver buffer} {
     global macro_clock_buffers
     if {![info exists macro_clock_buffers]} {
