@@ -78,11 +78,15 @@ signoff-5, and the earliest flop is 15.6 ps later than there. The balance
 thus met the skew limit over the flops. The SRAM clock pins did not follow:
 they arrive between 342.8 and 393.0 ps, and four of them after the latest
 flop (merge bank 1's record macro at 393.0 ps, bank 0's at 389.0, bank 1's
-bitmap at 387.6, data macro 0 at 386.8). Their chains are set in the tree
-stage on placement estimates, to within 12 ps of the flops' mean, and each
-now starts with a buffer beside its tree net's driver. Why the routed
-chains came out later than the flops was not traced; the chain targets and
-that first buffer are where to look next.
+bitmap at 387.6, data macro 0 at 386.8). The tree stage's own report
+(reports/macro_clocks.txt) shows why. Each macro pin is hung on the nearest
+tree net that arrives before the flops' mean (366.9 ps on estimates), and
+only then gets the buffer beside that net's driver, whose delay and long
+wire the choice did not count. Every macro then arrived after the target
+on estimates, at 387 to 459 ps, and the chains, which can only add delay,
+took no buffer. Four pins hung on the nets of the balance's BUFx2 pads. The
+choice of net must leave room for the first buffer, and pad nets should not
+be taps.
 
 .. list-table:: Clock report of signoff-7 (make clock-report, extracted SPEF), SS late (ps)
    :header-rows: 1
@@ -127,7 +131,11 @@ timing gave setup +12.1 ps and hold +10.2 ps at worst over both modes and
 corners (runs/signoff.csv), the drop 1.11% on VDD and 1.09% on VSS at
 85.7 mW, and coverage 99.88% of lines and 99.75% of branches.
 
-SECOND_RUN
+With the row taken out (8ff04b8), the whole run ran again on the same
+build folder, ``signoff run signoff/l2p.toml -j 12 --record``, in 29
+minutes, and gave ``SIGNOFF PASS l2p: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record``. Its figures are those in
+runs/signoff.csv.
 
 Own checks
 ----------

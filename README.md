@@ -7,43 +7,45 @@ partial writes into whole-unit merges at the flash back end, and commits the
 new addresses that come back. It is one flat ASAP7 block at 850 MHz with
 about 50,000 cells and 16 SRAM macros.
 
-![routed block: standard cells, macros, M7 supply straps and pins](runs/signoff-5/l2p.png)
+![routed block: standard cells, macros, M7 supply straps and pins](runs/signoff-7/l2p.png)
 
-The block is **not signed off**. Its last whole run, signoff-5
-(runs/signoff-5.rst), built every stage from an empty build folder on a
-clean clone: scan netlist, floorplan and power grid, placement (place-5),
-clock tree with repair (cts-9), global routing with repair (grt-9), detailed
-routing to the router's end (route-11, no violation left), the ECO stage on
-the routed block (eco-2), extraction, the GDS and the hand-off views, then
-the sign-off command and the project's own checks. The layout stages ran at
-commit d4c6b5b, and the hand-off and the sign-off command at e394354, whose
-stage inputs are the same, with the register map's bad case patched as in
-1ab0f36. Every figure below comes from signoff-5 unless its row names
-another run.
+The sign-off command passes the block, but it is **not released**: four of
+the project's own targets still miss. Its last whole run, signoff-7
+(runs/signoff-7.rst), is the first on the response-queue fix. Synthesis,
+the floorplan and placement ran on a clean clone of 8593a7e from an empty
+build folder. The clock tree, global and detailed routing ran on a clean
+clone of 8f66c5d, with those three stages copied in, since their input
+hashes are the same. The ECO stage, extraction, the GDS, the hand-off views,
+the sign-off command and the project's own checks ran at 8a502e3, which
+changes only the ECO stage. The stage inputs of the current commit are those
+of 8a502e3, apart from one comment in `flow/lib/clock_tree.tcl`. Every
+figure below comes from signoff-7 unless its row names another run.
 
-The sign-off command gave SIGNOFF FAIL on signoff-5, for three pending rows
-that nothing failed under any more (setup at SS, the clock slew at TT and
-the router violation, all now met) and for one new miss: the slew at the
-test-enable pins of some clock gate copies. `signoff/pending` now lists
-exactly what fails, with its figure.
+The sign-off command gave **SIGNOFF PASS** on signoff-7: `signoff run
+signoff/l2p.toml -j 12 --record` at 8ff04b8, 28 checks passed and none
+failed (runs/signoff-7.rst, runs/signoff.csv). A first whole run at 8a502e3
+had failed only on the pending row of the test-enable slew, which that
+layout meets, and 8ff04b8 takes the row out.
 
 What is open:
 
-- slew at the test-enable pins of 51 to 59 clock gate copies, worst 490 ps
-  against 320 ps: one repair buffer drives the test enable of 15 copies of a
-  match-table entry's gate spread over 125 um (electrical);
-- clock skew 89.9 ps against 80, and insertion delay 382.8 ps against 350,
-  at SS with the late derate (`make clock-report`);
+- clock skew 84.5 ps against 80, and insertion delay 393.0 ps against 350,
+  at SS with the late derate (`make clock-report`). The flops alone span
+  308.5 to 382.6 ps (74.1 ps); the latest sinks are SRAM clock pins, each
+  hung on a tree net chosen without counting the buffer that then goes
+  beside that net's driver, so they arrive up to 10.4 ps after the latest
+  flop (runs/signoff-7.rst);
 - the same-bank lookup rate, 89.2% against 100% (`test=same_bank`);
 - the hit latency, 6 cycles against 5 for a hit accepted just before two
   reserved slots in a row, which two displacing UPDATEs, two displacing
   WRITEs or two fill installs in consecutive stage-1 cycles leave
   (`make hit-bound`).
 
-Setup and hold at SS and FF in both modes, the clock slew at TT, routing,
-DRC, LVS, the drop, the idle power ratio (7.86% against 15%) and every
-function and logic check pass. No release has been declared: release 1.0
-follows once these items are closed or have met the limit on attempts.
+Setup and hold at SS and FF in both modes, the clock slew at TT, the slew
+at every other pin, routing, DRC, LVS, the drop, the idle power ratio
+(8.24% against 15%) and every function and logic check pass. No release has
+been declared: release 1.0 follows once the open items are closed or have
+met the limit on attempts.
 
 The RTL was frozen at commit 0a4b860. Three changes have followed, each
 with its reason. In eb6ed0b the stage-2 clock gate of the pipeline takes its
@@ -51,40 +53,39 @@ enable from the valid flags of the slot sources instead of the slot
 decision, which reached the gate 56.1 ps late at SS on the routed block
 (signoff-2). In c036be2 an engine clock gate at the clock root stops every
 clock gate and macro that needs work in flight, for the idle power of 19.86%
-on eco-1 (doc/plan.rst, Clock gating); signoff-5 is built on it. In 5a8347a,
-after signoff-5, the response queue keeps draining through a core reset: an
-UPDATE whose response waited behind a held one had already written its map
-entry, and the reset dropped the response (`test=core_reset` at seed 16, and
-now a directed case in that run). The specification now says that an
-operation answered before a core reset has taken effect and keeps its
-response. The layout figures below predate that change.
+on eco-1 (doc/plan.rst, Clock gating). In 5a8347a the response queue keeps
+draining through a core reset: an UPDATE whose response waited behind a held
+one had already written its map entry, and the reset dropped the response
+(`test=core_reset` at seed 16, and now a directed case in that run). The
+specification now says that an operation answered before a core reset has
+taken effect and keeps its response. signoff-7 is built on all three.
 
 ## Targets and results
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns), setup at SS | +15.8 ps at SS on the extracted route after the ECO (eco-2), both modes met at sign-off; +37.5 ps after global routing (grt-9) | met |
-| hold at SS and FF | met | met in both modes at SS and FF, worst +4.0 ps (signoff-5); +7.9 ps at FF and +18.6 ps at SS in the functional mode (eco-2) | met |
-| register clock, scan shift | 200 MHz asynchronous, 100 MHz | reg_clk and shift mode meet setup and hold (signoff-5) | met |
+| core clock | 850 MHz (1.176 ns), setup at SS | +3.6 ps at SS on the extracted route after the ECO (eco-4), both modes met at sign-off (slack passes); +35.3 ps after global routing (grt-10) | met |
+| hold at SS and FF | met | met in both modes at SS and FF (slack passes); +10.2 ps at FF and +24.4 ps at SS in the functional mode (eco-4) | met |
+| register clock, scan shift | 200 MHz asynchronous, 100 MHz | reg_clk and shift mode meet setup and hold (signoff-7) | met |
 | uncertainty, OCV | setup 35 ps, hold 10 ps, 5% | in the SDC (10% on the typical-only macros); sign-off's sdc check passes | met |
 | port budgets | west 45%, east 55%, north 50%, south 2.5 ns | in the SDC, against the mean clock arrival; sdc and clocks pass their port items | met |
-| clock slew | 60 ps at TT (sign-off's ASAP7 limit) | met: clocks passes its slew items (signoff-5) | met |
-| slew at other pins | 320 ps (Liberty) | 490 ps at SS on test-enable pins of clock gate copies, 51 to 59 pins in every mode and corner | open |
-| clock skew | 80 ps over flops and SRAM clock pins | 89.9 ps at SS late, extracted parasitics (`make clock-report`); 121.5 ps on eco-1 | open |
-| insertion delay | 350 ps | 382.8 ps at SS late, at a flop of the ungated branch; 455.8 ps on eco-1 | open |
-| outline | 1.6:1 at 52%, fixed at RTL freeze | core 255.744 x 159.840 um, die 262.656 x 164.160 um (the limits' goals); 52.97% of the core with macros (`make layout-metrics`) | met |
+| clock slew | 60 ps at TT (sign-off's ASAP7 limit) | met: clocks passes its slew items, after the ECO upsized 110 clock drivers (signoff-7) | met |
+| slew at other pins | 320 ps (Liberty) | met: electrical passes every slew item in every mode and corner; 490 ps on test-enable pins on signoff-5 | met |
+| clock skew | 80 ps over flops and SRAM clock pins | 84.5 ps at SS late, extracted parasitics (`make clock-report`), 74.1 ps over the flops alone; 89.9 ps on signoff-5 | open |
+| insertion delay | 350 ps | 393.0 ps at SS late, at merge bank 1's record macro; the latest flop at 382.6 ps; 382.8 ps on signoff-5 | open |
+| outline | 1.6:1 at 52%, fixed at RTL freeze | core 255.744 x 159.840 um, die 262.656 x 164.160 um (the limits' goals); 53.59% of the core with macros (`make layout-metrics`) | met |
 | layers | M1 to M7 | signal M2 to M7 (M1 for pins), clock M5 to M7, supply pins on M7 | met |
-| routing, DRC, LVS | clean | no router violation after the router's sixth iteration (route-11) or the ECO (eco-2); drc and lvs pass (signoff-5) | met |
-| static IR drop | 3% per rail | ir passes: 1.11% on VDD (7.79 mV) at 85.4 mW, fed at the chip straps' crossings (signoff-5) | met |
-| SLVT share | at most 32% of cells | 16.33% of logic cells (`make layout-metrics`) | met |
-| hold buffers | under 10% of cell area | 4.93% (472.95 um2 of HB cells) | met |
-| idle power | at most 15% of full load | 7.86% at TT, extracted parasitics (`make power-ratio`): 1.078 mW of 13.722 mW; 19.86% on eco-1 | met |
+| routing, DRC, LVS | clean | no router violation after the router's seventh iteration (route-12) or the ECO (eco-4); routing, drc and lvs pass (signoff-7) | met |
+| static IR drop | 3% per rail | ir passes: 1.11% on VDD (7.79 mV) and 1.09% on VSS at 85.7 mW, fed at the chip straps' crossings (signoff-7) | met |
+| SLVT share | at most 32% of cells | 17.63% of logic cells (`make layout-metrics`) | met |
+| hold buffers | under 10% of cell area | 5.56% (547.48 um2 of HB cells) | met |
+| idle power | at most 15% of full load | 8.24% at TT, extracted parasitics (`make power-ratio`): 1.160 mW of 14.084 mW; 7.86% on signoff-5 | met |
 | lookup rate | at least 100% | 100% (`test=workload`) | met |
 | write slots | at least 100% | 105.9% | met |
 | hit latency | at most 5 cycles | 5 in the workload and on the first operation after idle (`test=wake`); 6 after two reserved slots in a row (`make hit-bound`) | open |
 | commit visibility | at most 6 cycles | 0 | met |
-| size | about 50,000 cells, 16 macros | 49,695 cells after synthesis (50,515 before the engine gate), 16 macros | met |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | coverage and mutants pass (signoff-5); the commit unit's map-read count mutant is now caught by `test=awready_hold` | met |
+| size | about 50,000 cells, 16 macros | 49,746 cells after synthesis, 16 macros | met |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.88% of lines and 99.75% of branches; 30 of 30 mutants and 20 of 20 control mutants caught (signoff-7) | met |
 
 The block is one flat level with no hardened partitions, so the flat timing
 across a hierarchy that the requirements ask of partitioned designs does not
@@ -92,21 +93,26 @@ apply, and sign-off's timing is the block's own.
 
 Open beyond the targets: lookups that all hit one merge bank while its
 commits arrive reach 89.2% of the lookup rate (`test=same_bank`, listed in
-`signoff/pending`), because a single-port bank cannot give every commit a read
-and a write between back-to-back lookups. Two proposals that split each
-bank's fields across its two macros were reviewed and failed their reviews
-(doc/design_review.rst, T1 to T7), so neither was built.
+`signoff/pending`), because a commit reads and then writes its record in a
+single-port bank. Four proposals were reviewed and none was built
+(doc/design_review.rst, T1 to T7 and B1 to B6). The last writes a final
+commit speculatively in its own slot, which the macros allow if they return
+the old row during a write, as their behavioural models do; its review
+found that its stage-1 order could break commit visibility, that nothing
+outside the plan carries the read-first premise, and that the hit bound
+still needs two exceptions.
 
 The clock tree (doc/plan.rst, Clock tree) follows the engine gate: the gate
 and a BUFx24 stand at the `clk` pin, every fine gate is split into copies of
-at most 16 flops within 30 um that drive their flops directly, the tree
-builder balances the engine clock's gates alone, the ungated branch is built
-by location and padded to the engine side's mean, and the macros hang on the
-engine tree at the flops' mean (runs/cts-7.rst). On eco-2 the flops arrive
-between 292.9 and 382.8 ps at SS with the late derate, against 334.3 to
-444.5 ps on eco-1. The earliest sit behind the map cache's buffer gate, which
-the tree builder hung one level above the leaves, and the latest behind a
-gate of the ungated branch.
+at most 16 flops within 30 um that drive their flops directly, and the tree
+builder balances the engine clock's gates alone in three levels, the last
+one centred on its leaves. The ungated branch is built by location and
+padded to the engine side's 90th percentile, every clock gate and ungated
+leaf is sized or padded into the middle 80% of the flops' arrival, and the
+macros hang on the engine tree at the flops' mean through a buffer beside
+their tree net's driver (runs/cts-10.rst). On signoff-7 the flops arrive
+between 308.5 and 382.6 ps at SS with the late derate, against 292.9 to
+382.8 ps on signoff-5, and the SRAM clock pins at 342.8 to 393.0 ps.
 
 The bench's `test=core_reset` ends with a core reset taken with 129 map
 writes queued, while the DRAM controller holds every AW and W for 8 cycles and
@@ -171,7 +177,9 @@ On a clean clone of commit 6e6eaf7 at six threads, it took 16.5 minutes
 11.2 on the 15 cores). On a clean clone of ac31f55 with `.ci/run` and all
 15 cores, beside a partial sign-off run at six threads, it took 13.9 minutes
 (836 s: sources 204, synthesis 189, placement 513, early check 134,
-floorplan check 4, layout check 100), and every stage passed. The stages of the last sequential run (a clean clone
+floorplan check 4, layout check 100), and every stage passed. On a clean
+clone of 95130bf with `.ci/run` at five threads, beside a detailed routing
+run at twelve, it took 23.8 minutes (1,425 s), and every stage passed. The stages of the last sequential run (a clean clone
 of 50b0b61 at four threads, 41 minutes) are given for comparison.
 
 | stage | 50b0b61, sequential (s) | 6e6eaf7, start (s) | 6e6eaf7, time (s) |
@@ -208,6 +216,7 @@ its repair.
 of its inputs changes, not their dates. OpenROAD stages run at a fixed
 thread count (four, twelve for detailed routing and the ECO stage, which
 run alone), because their results repeat only at the same count. From an
-empty build folder, the layout stages take about three hours on 15 cores
-(detailed routing 64 minutes, the ECO stage 48), and the sign-off run
-about half an hour at twelve threads.
+empty build folder, the layout stages take about three and a half hours on
+15 cores (on signoff-7, detailed routing 58 minutes, part of it beside
+another routing run, and the ECO stage about 45), and the sign-off run 35
+minutes at ten threads beside the hand-off.
