@@ -3,9 +3,9 @@ Design review
 
 The plan was reviewed before design work began, against the requirements
 alone, by working concrete cases through it. A second review of the plan
-followed with six more cases. Two later changes were reviewed the same way:
-the engine clock gate with its tree, which was built, and a split of the
-merge banks' fields, which was not. Each row gives the failing case, its severity,
+followed with six more cases. Later changes were reviewed the same way: the
+engine clock gate with its tree, which was built, and the proposals for the
+same-bank rate and the hit bound, which were not. Each row gives the failing case, its severity,
 the fix that the design carries, and the test or run that covers it. Test
 names are runs of the testbench (``test=...``) unless they name a script or a
 flow run.
@@ -433,3 +433,92 @@ on the behavioural models alone, with no test that fails on a write-through
 memory and nothing in the integration notes; and the hit bound still needs
 two exceptions that the requirements do not allow. It was not built, so S6,
 B1 and B2 stay open.
+
+Review of an urgent rule for the hit bound (not adopted)
+--------------------------------------------------------
+
+To close B2, a change to stage 1 was proposed. An operation in the skid
+buffer is urgent when it is a lookup or a lookup waits behind it, and an
+urgent head goes ahead of every other source, reserved slots and queued tag
+writes included. A non-urgent ``WRITE`` or ``UPDATE`` never takes a
+reserved slot, the tag write buffer grows to four entries, and ``op_ready``
+falls after any cycle that ends with a completion taken 5 or more cycles
+earlier and still short of stage 1. On the two displacing ``UPDATE``
+operations of B2 its cycle table gives every hit 5 cycles. The review worked
+cases by hand and on a cycle model of the stated rules, searched over every
+short sequence of lookups, writes, installs, replays and completions, and
+found the faults below. The change was not built, and B2 stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - Hits offered as ``WRITE``, ``WRITE``, ``LOOKUP`` at the stated rate
+       leave no slot for a fill install or a replay: reserved slots are
+       closed to them, and the other slots go to a lost-slot ``WRITE`` and
+       to urgent operations. A lookup that missed is never answered.
+     - high
+     - Not built. Proposed: an install or replay that has waited 6 cycles
+       ranks above a non-urgent head and holds ``op_ready`` low.
+     - none
+   * - H2
+     - With commits kept out of reserved slots and ranked below lost-slot
+       writes, ``WRITE`` traffic with a completion every 8 cycles does 3,877
+       cycles of work in 4,000, short of one partial write every two cycles
+       less a cycle per commit.
+     - high
+     - Not built. Proposed: a commit, which reads no tags, may take a
+       reserved slot.
+     - none
+   * - H3
+     - A lookup accepted just after a ``WRITE`` of its IU and just before
+       that IU's completion waits behind the ``WRITE`` in the match table,
+       replays after the commit and returns the new address, where the
+       interface promises the old one. The case stands without the change.
+     - high
+     - Open. Proposed: a commit waits while a lookup of its IU accepted
+       before the completion is open.
+     - to be settled by a directed bench case
+   * - H4
+     - A ``WRITE`` or ``UPDATE`` accepted within 5 cycles after a completion
+       of its IU may pass the commit by design, and the interface's ordering
+       table gives no outcome for it.
+     - medium
+     - Not built. Proposed: an ordering row, either outcome in between and
+       the new address from 6 cycles.
+     - none
+   * - H5
+     - A hit queued behind a ``WRITE`` or ``UPDATE`` that waits for journal,
+       bank buffer or merge queue room takes more than 5 cycles, which the
+       interface does not except.
+     - medium
+     - Open. The exception is to be stated, or ``op_ready`` is to reserve
+       that room for every write in the intake.
+     - none
+   * - H6
+     - The tag buffer's bypass took the youngest match on a set, which may
+       hold the other tag macro's row or another way's line, so a lookup
+       could miss and fill a line that is already cached.
+     - medium
+     - Not built. Proposed: the youngest match per tag macro and per way.
+     - none
+   * - H7
+     - The pipeline model's three stages put writes into the buffer a cycle
+       early, so it cannot confirm a depth of four, and it has no progress
+       check for installs and replays, which would have found H1.
+     - medium
+     - Not built. Proposed: the RTL's stage-4 timing and progress checks.
+     - none
+   * - H8
+     - The buffer entry's size (the set and one 64-bit tag row already come
+       to 72 bits) and the added flop count did not follow from the fields.
+     - low
+     - Not built.
+     - none
+
