@@ -94,6 +94,62 @@ foreach line [split [read $file] "\n"] {
 close $file
 puts "eco: $upsized clock drivers upsized, $largest already at the largest size"
 
+# Macro clock pins
+# The skew limit of 80 ps spans flops and macro clock pins. On signoff-7 the
+# flops spanned 74.1 ps extracted, and four macro pins arrived after the
+# latest flop, up to 84.5 ps after the earliest, each behind a BUFx4 that
+# drives a wire of up to 65 um and the macro's 25 fF clock pin. The buffer in
+# front of a pin that arrives later than 70 ps after the earliest flop, at SS
+# with the late derate, takes the next size while that makes it earlier.
+proc clock_pin_arrival {pin} {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {$arrival eq "" || ![string is double -strict $arrival]} {
+        error "no clock arrival at $pin"
+    }
+    return $arrival
+}
+set earliest_flop 1e9
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[string match *DF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        set earliest_flop [expr {min($earliest_flop, [get_property $pin arrival_max_rise])}]
+    }
+}
+set macro_limit [expr {$earliest_flop + 70.0}]
+set macro_steps 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk} || [$iterm getNet] eq "NULL"} continue
+        set pin [$inst getName]/[[$iterm getMTerm] getName]
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "no driver on the clock net of $pin"
+        }
+        set arrival [clock_pin_arrival $pin]
+        set before $arrival
+        while {$arrival > $macro_limit && [string match macro_clock_buffer_* [$driver getName]]
+               && [dict exists $next_size [[$driver getMaster] getName]]} {
+            set master [[$driver getMaster] getName]
+            $driver swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
+            set after [clock_pin_arrival $pin]
+            if {$after >= $arrival} {
+                $driver swapMaster [[ord::get_db] findMaster $master]
+                break
+            }
+            set arrival $after
+            incr macro_steps
+        }
+        puts [format "eco: %s at %.1f ps, %.1f ps after the earliest flop (%.1f before), driven by %s" \
+            $pin $arrival [expr {$arrival - $earliest_flop}] [expr {$before - $earliest_flop}] [[$driver getMaster] getName]]
+    }
+}
+puts [format "eco: %d size steps on macro clock buffers, earliest flop %.1f ps" $macro_steps $earliest_flop]
+
 # Setup before hold, with a margin, so that both modes keep positive slack at
 # SS on the rerouted block: eco-1 repaired hold alone and left -2.4 ps of
 # setup on three clock gate enables.
