@@ -175,3 +175,32 @@ hit-bound: hit-bound-bad
 		grep -E '^(FIGURE hit_bound|BENCH )' $(HIT_BOUND)/run.log; \
 		echo "  trace in $(HIT_BOUND)/run.log"; \
 		[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(HIT_BOUND)/run.log && ! grep -q '^BENCH FAIL' $(HIT_BOUND)/run.log
+
+# Lookups accepted just before a completion of their IU
+# test=lookup_order holds a merge of IU X at the back end, shows a WRITE or
+# UPDATE of X and then one or two lookups of X in consecutive cycles, and has
+# the merge's completion taken one or two cycles after the last lookup, with
+# X's line present or displaced. Each lookup was accepted before the
+# completion, so it must return the old address. The reference model lets a
+# lookup that waits behind another operation of its IU see commits accepted
+# after it, so the runs in design.json do not judge this case. Like hit-bound,
+# it is not one of them, and it runs after its bad case.
+LOOKUP_ORDER := $(CHECKS)/lookup_order
+
+.PHONY: lookup-order lookup-order-bad
+
+lookup-order-bad:
+	@THREADS=$(THREADS) scripts/bench_case.sh tests/cases/bench_lookup_order.patch $(CHECKS)/bench_cases/bench_lookup_order
+
+lookup-order: lookup-order-bad
+	@rm -rf $(LOOKUP_ORDER) && mkdir -p $(LOOKUP_ORDER)
+	@verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+		--top-module l2p_tb --prefix Vbench -o bench --Mdir $(LOOKUP_ORDER)/obj \
+		$(ENGINE_GATE_MODELS) $(RTL) $(BENCH_FILES) > $(LOOKUP_ORDER)/verilator.log 2>&1 || \
+		{ tail -20 $(LOOKUP_ORDER)/verilator.log; exit 1; }
+	@$(MAKE) --no-print-directory -s -C $(LOOKUP_ORDER)/obj -f Vbench.mk -j $(THREADS) OPT_FAST=-O0 OPT_GLOBAL=-O0 OBJCACHE= \
+		> $(LOOKUP_ORDER)/build.log 2>&1 || { tail -20 $(LOOKUP_ORDER)/build.log; exit 1; }
+	@$(LOOKUP_ORDER)/obj/bench +test=lookup_order > $(LOOKUP_ORDER)/run.log 2>&1; status=$$?; \
+		grep -E '^(lookup order, .*(PASS|FAIL)$$|BENCH )' $(LOOKUP_ORDER)/run.log; \
+		echo "  trace in $(LOOKUP_ORDER)/run.log"; \
+		[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(LOOKUP_ORDER)/run.log && ! grep -q '^BENCH FAIL' $(LOOKUP_ORDER)/run.log

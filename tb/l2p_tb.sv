@@ -540,6 +540,7 @@ module l2p_tb;
       track_core_reset();
       check_ports();
       handle_ops();
+      watch_order();
       handle_responses();
       if (log_beats && axi_rvalid && axi_rready) begin
         beat_cycles.push_back(cycle);
@@ -2403,6 +2404,190 @@ module l2p_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Lookups accepted just before a completion of their IU
+
+  bit order_watch = 0;
+  bit [29:0] order_iu = 0;
+  string order_name = "";
+  string order_misses[$];
+  int order_lookups = 0;
+
+  function string opcode_name(bit [3:0] opcode);
+    case (opcode)
+      OP_LOOKUP: return "LOOKUP";
+      OP_WRITE: return "WRITE";
+      OP_UPDATE: return "UPDATE";
+      default: return "invalid operation";
+    endcase
+  endfunction
+
+  // Port events of the watched IU, one line each, in the cycle of the handshake
+  function void watch_order();
+    op_word_t o;
+    rsp_word_t r;
+    if (!order_watch) return;
+    o = op_word_t'(op_data);
+    r = rsp_word_t'(rsp_data);
+    if (op_valid && op_ready && o.iu == order_iu)
+      $display("lookup order, %s: cycle %0d: %s of IU %h accepted, tag %h", order_name, cycle, opcode_name(o.opcode),
+               o.iu, o.tag);
+    if (fbe_cpl_valid && fbe_cpl_ready && fbe_cpl_data[61:32] == order_iu)
+      $display("lookup order, %s: cycle %0d: completion of IU %h accepted, sequence %0d, new address %h", order_name,
+               cycle, order_iu, fbe_cpl_data[63:62], fbe_cpl_data[31:0]);
+    if (fbe_req_valid && fbe_req_ready && fbe_req_data[61:32] == order_iu)
+      $display("lookup order, %s: cycle %0d: merge request of IU %h taken, sequence %0d, mask %h, old address %h",
+               order_name, cycle, order_iu, fbe_req_data[79:78], fbe_req_data[77:62], fbe_req_data[31:0]);
+    if (axi_awvalid && axi_awready && axi_awaddr == model.map_base + {8'h0, order_iu, 2'b00})
+      $display("lookup order, %s: cycle %0d: map write of IU %h taken (AW)", order_name, cycle, order_iu);
+    if (rsp_valid && rsp_ready && !rsp_prejudged && model.open_ops.exists(r.tag) && model.open_ops[r.tag].word.iu == order_iu)
+      $display("lookup order, %s: cycle %0d: response to the %s with tag %h taken, status %0d, pending %h, address %h",
+               order_name, cycle, opcode_name(model.open_ops[r.tag].word.opcode), r.tag, r.status, r.pending, r.address);
+  endfunction
+
+  // The merge of IU X, with sub-unit 0, is held at the back end, and X's line
+  // is present or displaced by five other lines of its set. Either way X's
+  // operations find its merge in flight, so none of them fetches the line; a
+  // lookup of X's neighbour in the line shows afterwards which it was.
+  // FIRST (a WRITE of sub-unit 1, an UPDATE, or nothing) and then LOOKUPS
+  // lookups of X are shown in consecutive cycles, the last lookup taken in
+  // cycle a, and the merge's completion is shown so that it is taken in cycle
+  // a + OFFSET. Every lookup was accepted before the completion, so each must
+  // return the old address, and the pending sub-units as they were before the
+  // commit: sub-unit 0, and sub-unit 1 after the WRITE.
+  task automatic order_case(string name, bit [3:0] first, int lookups, int offset, bit present, int set);
+    bit [29:0] x;
+    bit [31:0] old;
+    bit [31:0] committed;
+    bit [15:0] pending;
+    int serials[$];
+    int first_serial;
+    int fills;
+    int s;
+    int prior;
+    bit found;
+    longint a;
+    longint planned;
+    rsp_word_t r;
+    string note;
+    x = unit_id(50, set, 1);
+    order_name = name;
+    order_iu = x;
+
+    // Merge of X held at the back end
+    s = lookup(x);
+    wait_done(s);
+    old = serial_rsp[s].address;
+    prior = u_flash.requests;
+    s = write(x, 16'h0001);
+    wait_done(s);
+    wait_requests(prior + 1);
+    if (!present) begin
+      for (int t = 51; t <= 55; t++) void'(lookup(unit_id(t, set, 1)));
+      wait_ops_idle();
+    end
+    found = 0;
+    foreach (u_flash.pending[i]) begin
+      if (u_flash.pending[i].iu == x) begin
+        committed = u_flash.pending[i].address;
+        found = 1;
+      end
+    end
+    if (!found) bench_fail($sformatf("lookup order, %s: no merge of IU %h is held at the back end", name, x));
+    idle_for(16);
+    fills = line_fill_count(x);
+
+    // Operations in consecutive cycles, then the completion
+    order_watch = 1;
+    first_serial = -1;
+    if (first == OP_WRITE) first_serial = queue_op(OP_WRITE, x, 16'h0002, 32'h0, 0, 1);
+    if (first == OP_UPDATE) first_serial = queue_op(OP_UPDATE, x, 16'h0, fresh_address(), 0, 1);
+    for (int i = 0; i < lookups; i++) serials.push_back(queue_op(OP_LOOKUP, x, 16'h0, 32'h0, 0, 1));
+    a = cycle + lookups + (first_serial >= 0 ? 1 : 0);
+    step(int'(a - cycle) + offset - 1);
+    if (!u_flash.release_unit(x)) bench_fail($sformatf("lookup order, %s: the merge of IU %h was not held", name, x));
+    wait_sent();
+    foreach (serials[i]) wait_done(serials[i]);
+    if (first_serial >= 0) wait_done(first_serial);
+    step(16);
+    order_watch = 0;
+
+    // The case must be the one planned
+    if (first_serial >= 0 && serial_accept[first_serial] != a - lookups)
+      bench_fail($sformatf("lookup order, %s: the %s was accepted at cycle %0d, planned %0d", name, opcode_name(first),
+                           serial_accept[first_serial], a - lookups));
+    foreach (serials[i]) begin
+      planned = a - lookups + 1 + i;
+      if (serial_accept[serials[i]] != planned)
+        bench_fail($sformatf("lookup order, %s: lookup %0d was accepted at cycle %0d, planned %0d", name, i,
+                             serial_accept[serials[i]], planned));
+    end
+    if (u_flash.last_accept_cycle != a + offset)
+      bench_fail($sformatf("lookup order, %s: the completion was accepted at cycle %0d, planned %0d", name,
+                           u_flash.last_accept_cycle, a + offset));
+    if (line_fill_count(x) != fills)
+      bench_fail($sformatf("lookup order, %s: the line of IU %h was fetched during the case", name, x));
+
+    // Old address and pending sub-units for every lookup
+    pending = first == OP_WRITE ? 16'h0003 : 16'h0001;
+    foreach (serials[i]) begin
+      r = serial_rsp[serials[i]];
+      order_lookups++;
+      note = r.address == committed ? " (the committed address)" : "";
+      if (r.status == ST_OK && r.address == old && r.pending == pending) begin
+        $display("lookup order, %s: lookup accepted at cycle %0d, completion at cycle %0d: address %h, pending %h, PASS",
+                 name, serial_accept[serials[i]], a + offset, r.address, r.pending);
+      end else begin
+        $display("lookup order, %s: lookup accepted at cycle %0d, completion at cycle %0d: status %0d, address %h%s, pending %h, where the old address %h, pending %h, is required, FAIL",
+                 name, serial_accept[serials[i]], a + offset, r.status, r.address, note, r.pending, old, pending);
+        order_misses.push_back($sformatf("%s: lookup accepted at cycle %0d returned %h%s, pending %h, not %h, pending %h",
+                                         name, serial_accept[serials[i]], r.address, note, r.pending, old, pending));
+      end
+    end
+
+    // Follow-up merge of the collected WRITE
+    u_flash.release_all();
+    wait_flash_quiet();
+    idle_for(16);
+
+    // The line was present or displaced as planned
+    s = lookup(x ^ 30'd1);
+    wait_done(s);
+    if (present && line_fill_count(x) != fills)
+      bench_fail($sformatf("lookup order, %s: the line of IU %h was not present", name, x));
+    if (!present && line_fill_count(x) == fills)
+      bench_fail($sformatf("lookup order, %s: the line of IU %h was not displaced", name, x));
+  endtask
+
+  task automatic test_lookup_order();
+    string message;
+    start_engine();
+    u_flash.gate = 0;
+    u_flash.latency_min = 0;
+    u_flash.latency_max = 0;
+
+    order_case("WRITE then lookup, line present, completion 1 cycle later", OP_WRITE, 1, 1, 1, 10);
+    order_case("WRITE then lookup, line present, completion 2 cycles later", OP_WRITE, 1, 2, 1, 11);
+    order_case("UPDATE then lookup, line present, completion 1 cycle later", OP_UPDATE, 1, 1, 1, 12);
+    order_case("UPDATE then lookup, line present, completion 2 cycles later", OP_UPDATE, 1, 2, 1, 13);
+    order_case("WRITE then two lookups, line present, completion 1 cycle later", OP_WRITE, 2, 1, 1, 14);
+    order_case("WRITE then two lookups, line present, completion 2 cycles later", OP_WRITE, 2, 2, 1, 15);
+    order_case("WRITE then lookup, line displaced, completion 1 cycle later", OP_WRITE, 1, 1, 0, 20);
+    order_case("WRITE then lookup, line displaced, completion 2 cycles later", OP_WRITE, 1, 2, 0, 21);
+    order_case("UPDATE then lookup, line displaced, completion 1 cycle later", OP_UPDATE, 1, 1, 0, 22);
+    order_case("WRITE then two lookups, line displaced, completion 1 cycle later", OP_WRITE, 2, 1, 0, 23);
+    order_case("lookup alone, line present, completion 1 cycle later", 4'h0, 1, 1, 1, 30);
+    order_case("lookup alone, line displaced, completion 1 cycle later", 4'h0, 1, 1, 0, 31);
+
+    settle();
+    if (order_misses.size() != 0) begin
+      message = $sformatf("lookup order: %0d of %0d lookups accepted before a completion did not return the old address:",
+                          order_misses.size(), order_lookups);
+      foreach (order_misses[i]) message = {message, i == 0 ? " " : "; ", order_misses[i]};
+      bench_fail(message);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
   // Register reset alone during register accesses
 
   // Lookups shown every cycle from the rise of reg_rst_n until after the
@@ -3121,6 +3306,7 @@ module l2p_tb;
       "core_reset": test_core_reset();
       "wake": test_wake();
       "hit_bound": test_hit_bound();
+      "lookup_order": test_lookup_order();
       "reg_reset": test_reg_reset();
       "protocol": test_protocol();
       "murphi": test_murphi();

@@ -39,11 +39,17 @@ What is open:
 - the hit latency, 6 cycles against 5 for a hit accepted just before two
   reserved slots in a row, which two displacing UPDATEs, two displacing
   WRITEs or two fill installs in consecutive stage-1 cycles leave
-  (`make hit-bound`).
+  (`make hit-bound`);
+- the order of a lookup and a completion of one IU: a lookup that waits in
+  the match table behind a WRITE or UPDATE of its IU replays after a commit
+  whose completion was accepted after the lookup, and returns the committed
+  address where the old one is required. All 13 such lookups of
+  `make lookup-order` do so, and the reference model does not judge the
+  case in the twelve runs.
 
 Setup and hold at SS and FF in both modes, the clock slew at TT, the slew
 at every other pin, routing, DRC, LVS, the drop, the idle power ratio
-(8.24% against 15%) and every function and logic check pass. No release has
+(8.24% against 15%) and every other function and logic check pass. No release has
 been declared: release 1.0 follows once the open items are closed or have
 met the limit on attempts.
 
@@ -207,6 +213,7 @@ its repair.
 | `make checks`, `make power-ratio`, `make scan-sim` | the project's own checks on the final database |
 | `make engine-gate-bad` | the workload on a copy of the RTL without one term of the engine clock gate's enable, which must stop on the engine clock check (tests/cases/engine_busy_bad.patch) |
 | `make hit-bound` | the bench's run `test=hit_bound`, which is not among the twelve runs of `design.json` that sign-off takes, after its bad case |
+| `make lookup-order` | the bench's run `test=lookup_order`, lookups accepted one or two cycles before a completion of their IU, also outside the twelve runs, after its bad case |
 | `make bench-cases` | the bench's bad cases: each `tests/cases/bench_*.patch` breaks a copy of the sources, and the run that it names must fail with its message (about 2 minutes a case) |
 | `make register-map` | the register map from the RTL, checked against `doc/interface.rst` after its bad case has failed |
 | `make model` | both Murphi models (about 7 minutes, outside CI) |
