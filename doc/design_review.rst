@@ -484,7 +484,8 @@ found the faults below. The change was not built, and B2 stays open.
      - high
      - Open. Proposed: a commit waits while a lookup of its IU accepted
        before the completion is open.
-     - to be settled by a directed bench case
+     - ``make lookup-order`` (13 of 15 lookups return the committed
+       address; listed miss)
    * - H4
      - A ``WRITE`` or ``UPDATE`` accepted within 5 cycles after a completion
        of its IU may pass the commit by design, and the interface's ordering
