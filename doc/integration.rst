@@ -9,12 +9,14 @@ registers is in doc/interface.rst, and how it is built is in doc/plan.rst.
 This note gives what the chip needs to place, supply, clock, time and test
 it.
 
-The block is not signed off. The present layout is eco-4 of the whole run
-signoff-7 (runs/signoff-7.rst). The sign-off command passes every check on
-it, and the clock skew and insertion delay, the same-bank lookup rate and
-the hit latency after two reserved slots miss their limits. Figures marked
+The present layout is release 1.0 (commit 4ecffa2, tag ``v1.0``), eco-5 of
+the run release-1 (runs/release-1.rst). The sign-off command passes every
+check on it, but it is not signed off at every target: the clock insertion
+delay, the same-bank lookup rate and the hit latency after two reserved
+slots miss their limits, and a lookup accepted just before a completion of
+its IU can return the new address (``make lookup-order``). Figures marked
 eco-1 come from an earlier layout (runs/signoff-3.rst) and ``make handoff``
-on its database (runs/handoff-1.rst); the rest come from signoff-7. The open
+on its database (runs/handoff-1.rst); the rest come from release-1. The open
 items are listed at the end.
 
 Hand-off files
@@ -133,8 +135,8 @@ signoff/l2p_power.toml, which is generated from the floorplan by ``make
 power-sources``. The drop was analysed for this arrangement only.
 
 With ideal supplies at those points and the power of the workload's load
-window, in which each macro counts at the specification's figure (85.7 mW
-for the block), signoff-7 found a static drop of 1.11% on VDD (7.79 mV) and
+window, in which each macro counts at the specification's figure (85.8 mW
+for the block), release-1 found a static drop of 1.11% on VDD (7.79 mV) and
 1.09% on VSS, against the specification's 3% per rail. The drop of the
 chip's own grid down to the feed points adds to these, so if 3% is to hold
 from the chip's supply to the cells, the chip's grid may drop at most 1.9%.
@@ -156,7 +158,7 @@ this note refers to it. The
 figures are the late arrivals on extracted parasitics, except the means,
 which lie midway between early and late.
 
-.. list-table:: Clock figures (eco-4, hand-off clock report of signoff-7)
+.. list-table:: Clock figures (eco-5, hand-off clock report of release-1)
    :header-rows: 1
 
    * - figure
@@ -164,19 +166,19 @@ which lie midway between early and late.
      - FF
    * - ``clk``, mean arrival at the flops (ps)
      - 314.5
-     - 197.5
+     - 197.4
    * - ``clk``, flops, earliest to latest (ps)
      - 308.5 to 382.6
-     - 190.5 to 233.6
+     - 190.5 to 233.7
    * - ``clk``, SRAM clock pins, earliest to latest (ps)
-     - 342.8 to 393.0
-     - 216.0 to 244.8
+     - 342.9 to 380.1
+     - 216.0 to 244.1
    * - ``clk``, insertion delay (ps), limit 350
-     - 393.0 (merge bank 1's record macro)
-     - 244.8
+     - 382.6 (a flop of the intake, ``u_intake.port_data[30]``)
+     - 244.1
    * - ``clk``, skew over flops and SRAM clock pins (ps), limit 80
-     - 84.5
-     - 54.3
+     - 74.1
+     - 53.6
    * - ``reg_clk``, mean arrival at the flops (ps)
      - 106.0
      - 66.3
@@ -282,7 +284,7 @@ acknowledge each pass a two-flop synchronizer while the payload is held, and
 such an access takes at most 16 ``reg_clk`` cycles. The ``STATUS`` bits
 reach ``reg_clk`` through synchronizers of their own. The constraints bound
 every path between the two clocks to one core period (1176 ps) with no hold
-check, and the sign-off command's crossing check passes on them (signoff-7).
+check, and the sign-off command's crossing check passes on them (release-1).
 ``maps/register_map.txt`` gives each register's clock domain.
 
 Scan
@@ -346,7 +348,7 @@ Open items
 ----------
 
 These misses stand in signoff/pending. They are not waived, and the figures
-are those of eco-4 (signoff-7).
+are those of eco-5 (release-1).
 
 .. list-table::
    :header-rows: 1
@@ -354,8 +356,9 @@ are those of eco-4 (signoff-7).
    * - item
      - figure
      - what it means for the chip
-   * - clock skew and insertion delay
-     - see Clock figures
+   * - clock insertion delay
+     - 382.6 ps at SS against 350 (see Clock figures); the skew meets its
+       limit
      - the chip balances against the mean arrival, which moves whenever the
        tree is rebuilt
    * - same-bank lookup rate
@@ -366,3 +369,9 @@ are those of eco-4 (signoff-7).
      - 6 cycles against 5 for a hit accepted just before two reserved slots
        in a row (``make hit-bound``)
      - one cycle more on a hit in that pattern; the response stays correct
+   * - order of a lookup and a completion
+     - 13 of 15 lookups in ``make lookup-order`` return the committed
+       address, where the specification requires the old one
+     - firmware that reads an IU just before its completion can see the new
+       address one or two cycles early; the new address is the one the
+       completion commits

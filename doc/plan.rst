@@ -467,6 +467,14 @@ straight on one leaf net over 70 um, which loaded that leaf's eight gates. The
 flops' mean is the target because the skew limit counts flops and macro clock
 pins together.
 
+The placement estimates read these long macro wires poorly, so the ECO stage
+corrects the macros on the route's extracted parasitics. Once the clock
+drivers are upsized for the slew at TT, the buffer in front of any macro pin
+that arrives more than 70 ps after the earliest flop at SS takes the next
+size, as long as each step makes the pin earlier. On the route of signoff-7
+this took seven steps, and the latest macro went from 85.7 to 72.7 ps after
+the earliest flop, inside the flops' own 74.9 ps.
+
 The budget below follows one flop of merge bank 3 through the tree of run
 cts-8, on placement estimates at SS without derate (falling edge, the slower
 one). The trunk from the pin to the die's centre costs one long stage, since

@@ -431,3 +431,12 @@ from the tree on; hold is the worst of SS and FF.
      - 0
      - 21,906 (with macros)
      - signoff-7.rst
+   * - eco-5
+     - repair on the routed block with the SRAM clock buffers upsized, GDS, hand-off (release-1; synthesis to detailed routing as signoff-7)
+     - +0.0009 (flow), +0.0108 (sign-off)
+     - 0
+     - +0.0105 at FF
+     - 0
+     - 0
+     - 21,902 (with macros)
+     - release-1.rst
