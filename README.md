@@ -193,25 +193,23 @@ threads and the layout check two, the source checks take the rest, and the
 early check takes what the source checks have given back by then. Each
 stage's start, time and result go to `build/ci/times.tsv`.
 
-On a clean clone of commit 6e6eaf7 at six threads, it took 16.5 minutes
-(988 s), with other builds and simulations beside it (load average 3.6 to
-11.2 on the 15 cores). On a clean clone of ac31f55 with `.ci/run` and all
-15 cores, beside a partial sign-off run at six threads, it took 13.9 minutes
-(836 s: sources 204, synthesis 189, placement 513, early check 134,
-floorplan check 4, layout check 100), and every stage passed. On a clean
-clone of 95130bf with `.ci/run` at five threads, beside a detailed routing
-run at twelve, it took 23.8 minutes (1,425 s), and every stage passed. The stages of the last sequential run (a clean clone
-of 50b0b61 at four threads, 41 minutes) are given for comparison.
+On a clean clone of a5eae68 with `.ci/run` and all 15 cores, alone on the
+machine, it took 13.0 minutes (778 s: sources 237, synthesis 200, placement
+470, early check 108, floorplan check 4, layout check 88), and every stage
+passed. Beside a detailed routing run at twelve threads, a clean clone of
+95130bf at five threads took 23.8 minutes. The stages of an earlier run at
+six threads (6e6eaf7) and of the last sequential run (a clean clone of
+50b0b61 at four threads, 41 minutes) are given for comparison.
 
-| stage | 50b0b61, sequential (s) | 6e6eaf7, start (s) | 6e6eaf7, time (s) |
-|---|---|---|---|
-| source checks | 581 | 0 | 763 |
-| synthesis | 238 | 0 | 203 |
-| floorplan and global placement | 618 | 203 | 624 |
-| early check | 178 | 827 | 161 |
-| floorplan and scan check | 5 | 827 | 5 |
-| layout check | 850 | 832 | 108 |
-| whole run | 2,470 | | 988 |
+| stage | 50b0b61, sequential (s) | 6e6eaf7, start (s) | 6e6eaf7, time (s) | a5eae68, start (s) | a5eae68, time (s) |
+|---|---|---|---|---|---|
+| source checks | 581 | 0 | 763 | 0 | 237 |
+| synthesis | 238 | 0 | 203 | 0 | 200 |
+| floorplan and global placement | 618 | 203 | 624 | 200 | 470 |
+| early check | 178 | 827 | 161 | 670 | 108 |
+| floorplan and scan check | 5 | 827 | 5 | 670 | 4 |
+| layout check | 850 | 832 | 108 | 674 | 88 |
+| whole run | 2,470 | | 988 | | 778 |
 
 Global placement sets the pace. In a profiled run of that step alone, about
 480 of its 590 s went to the repair inside the timing-driven placer, which
