@@ -56,14 +56,13 @@ What is open, each in `signoff/pending`:
 
 The clock skew now passes at 74.1 ps, the flops' own span: the ECO stage
 upsizes the buffers of late SRAM clock pins on the route's extracted
-parasitics, which took them from 342.8 to 393.0 ps on signoff-7 to 342.9 to
-380.1 ps. Setup and hold at SS and FF in both modes, the clock slew at TT,
+parasitics, which put them at 342.9 to 380.1 ps, against 342.8 to 393.0 ps
+on signoff-7. Setup and hold at SS and FF in both modes, the clock slew at TT,
 the slew at every other pin, routing, DRC, LVS, the drop, the idle power
 ratio (8.23% against 15%) and every other function and logic check pass.
 
-Since v1.0, main adds `make lookup-order` with its bench test, the review of
-the hit-bound proposal and the records of release-1. None of them changes a
-stage input of the layout. `make signoff` on main runs `lookup-order` as one
+Since v1.0, main adds `make lookup-order` with its bench test and the
+records of release-1. Neither changes a stage input of the layout. `make signoff` on main runs `lookup-order` as one
 of its own checks, which fails.
 
 The RTL was frozen at commit 0a4b860. Three changes have followed, each
@@ -150,7 +149,10 @@ before the reset and the completion window can close in between; the listed
 seed passes. In mixed traffic a hit's response waits behind fill waiters' for
 up to 16 cycles (`bench_mixed_hit_latency_max_cycles`), which the run prints
 without judging, since the specification's 5 cycles is read for hits without
-misses ahead of them.
+misses ahead of them. The reference model lets a lookup that waits behind
+another operation of its IU see commits accepted after it, which hides the
+lookup-order fault from the twelve runs; `make lookup-order` judges that
+case on its own.
 
 ## Layout of the repository
 
