@@ -14,8 +14,8 @@ It ran in two parts, on two clean clones.
    signoff-7's (below), as the flow runs at fixed thread counts. Its ECO
    stage was then killed by the kernel for lack of memory, at about 32 GB,
    while a trial of the ECO change below ran beside it on a copy of the
-   same route. The run's remaining items failed or were blocked, and it was
-   stopped.
+   same route. The items that need the layout were blocked, and the run was
+   stopped during the hit-bound check.
 2. The ECO change was committed (4ecffa2). Its stage inputs differ from
    9047a0f's only in ``flow/l2p/eco.tcl``, so the stages up to detailed
    routing keep their input hashes. The trial's build folder, which holds
