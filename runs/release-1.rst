@@ -105,6 +105,16 @@ On the route of release-1 (the same as signoff-7's) it gave:
 
 The other twelve pins were within 70 ps and kept their buffers.
 
+The fix sits in the ECO because neither earlier stage reads these pins well
+enough. A trial at the tree stage, on the same placement, tried the twelve
+nearest taps of each pin on estimates and hung the pin through a buffer at
+each end of its wire; it brought every pin within 8 ps of its target on
+estimates, but on signoff-7 the estimates of the macro pins had missed the
+extracted arrivals by 14 to 80 ps against the flops' 52 ps, so no target on
+estimates was safe. On the global route's parasitics of the same route the
+flops read 221 to 294 ps, about 65 ps earlier than extracted. The trial was
+not routed.
+
 .. list-table:: Clock report (make clock-report on the hand-off's SPEF), clk at SS, late (ps)
    :header-rows: 1
 
