@@ -108,8 +108,8 @@ The other twelve pins were within 70 ps and kept their buffers.
 The fix sits in the ECO because neither earlier stage reads these pins well
 enough. A trial at the tree stage, on the same placement, tried the twelve
 nearest taps of each pin on estimates and hung the pin through a buffer at
-each end of its wire; it brought every pin within 8 ps of its target on
-estimates, but on signoff-7 the estimates of the macro pins had missed the
+each end of its wire; it put the pins at 381 to 422 ps on estimates
+against a target of 387 ps, and on signoff-7 the estimates of the macro pins had missed the
 extracted arrivals by 14 to 80 ps against the flops' 52 ps, so no target on
 estimates was safe. On the global route's parasitics of the same route the
 flops read 221 to 294 ps, about 65 ps earlier than extracted. The trial was
