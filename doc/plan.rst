@@ -428,6 +428,17 @@ a BUFx24 beside it stand at the ``clk`` pin, so the port's assumed BUFx2
 driver sees only a short wire. The BUFx24 drives the engine tree, which the
 tree builder makes over the clock gates of ``engine_clk`` alone.
 
+Every cell of the tree is SLVT: the buffers, the clock gates, the pads and
+the macros' buffers. Ten stages of LVT cells came to 382.6 ps at the latest
+flop of release-1, over the 350 ps limit, and three different tree
+structures had not taken a stage out (runs/cts-10.rst). An SLVT buffer is
+about 15% faster at SS (a BUFx12 with a 5 ps input slew and a 5.76 fF load
+takes 20.1 ps against 23.3 ps) and leaks ten times as much. For the
+tree's 2,510 cells, 1,699 of them clock gates, that stays well inside the
+idle budget and adds about four points to the SLVT share. On the release-1
+placement this took the flops' mean arrival from 366.9 to 313.2 ps on
+estimates (runs/cts-13.rst).
+
 A clock gate's delay grows quickly with the slew at its clock pin and with
 its load. In runs cts-1 to cts-6 a gate with 32 flops spread over up to 77 um
 set both the slew at its flops and much of the skew, and the gated subtrees
@@ -454,7 +465,8 @@ an ICGx2 to 55 ps for eleven on signoff-5), and so do the leaves' arrivals.
 So every clock gate on ``clk`` and every leaf of the ungated branch whose
 flops arrive, on average, outside the middle 80% of all flops steps one size
 down or up (ICGx1 to ICGx5, BUFx2 to BUFx16f). A step that leaves it further
-out is taken back, and drivers still early get a BUFx2 in front. Arrivals
+out is taken back, and drivers still early get a BUFx2 in front, in up to
+three rounds, since an SLVT BUFx2 adds only about 12 ps. Arrivals
 are read only after a full estimate of the parasitics, because a swapped
 cell's nets have none until then.
 

@@ -59,9 +59,9 @@ set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {[$pin_box yMax] + 3 * $units}]
 set engine_net [[$engine_gate findITerm GCLK] getNet]
-$engine_gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+$engine_gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 place_centred $engine_gate $pin_x $pin_y
-set engine_drive [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clock_engine_drive]
+set engine_drive [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] clock_engine_drive]
 set engine_root [odb::dbNet_create $block clock_engine_root]
 $engine_root setSigType CLOCK
 foreach iterm [$engine_net getITerms] {
@@ -92,7 +92,7 @@ foreach sink [group_flops $clock_net 16 30.0 clock_ungated_leaf] {
 }
 puts "ungated branch: [llength $ungated] sinks"
 set ungated_first [lindex [build_branch $clock_net $ungated {
-    {1 BUFx12_ASAP7_75t_L} {4 BUFx12_ASAP7_75t_L} {2 BUFx12_ASAP7_75t_L} {2 BUFx8_ASAP7_75t_L}
+    {1 BUFx12_ASAP7_75t_SL} {4 BUFx12_ASAP7_75t_SL} {2 BUFx12_ASAP7_75t_SL} {2 BUFx8_ASAP7_75t_SL}
 } clock_ungated] 0]
 place_centred $ungated_first [expr {$pin_x - 4 * $units}] [expr {$pin_y + 2 * $units}]
 
@@ -108,8 +108,8 @@ place_centred $ungated_first [expr {$pin_x - 4 * $units}] [expr {$pin_y + 2 * $u
 # placement.
 set detached [detach_macro_clocks [$engine_net getName] {clk rclk wclk}]
 puts "macro clock pins detached: [llength $detached]"
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
     -clk_nets [list clock_engine_root reg_clk] -no_insertion_delay \
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 35 -repair_clock_nets
 set_propagated_clock [all_clocks]
@@ -121,13 +121,13 @@ detailed_placement
 # A gate copy that the builder hung on a branch above the leaves gets a leaf
 # stage of its own: on signoff-5 the map cache's buffer gate hung one level
 # up, and its 34 flops were the earliest of the block by 12 ps.
-puts "clock gates given a leaf stage: [add_leaf_stages [$engine_net getName] clock_engine_root BUFx16f_ASAP7_75t_L]"
+puts "clock gates given a leaf stage: [add_leaf_stages [$engine_net getName] clock_engine_root BUFx16f_ASAP7_75t_SL]"
 
 # Buffers at the ungated branch's root bring the latest tenth of its flops to
 # those of the engine side. Its spread is twice the engine side's, so on
 # matching the means its tail arrived 21 ps after theirs (signoff-6
 # placement). Its early leaves are padded with the balance below.
-lassign [pad_branch $ungated_first $clock_net [list [$engine_net getName]] BUFx4_ASAP7_75t_L] padded engine_mean ungated_mean
+lassign [pad_branch $ungated_first $clock_net [list [$engine_net getName]] BUFx4_ASAP7_75t_SL] padded engine_mean ungated_mean
 puts [format "ungated branch padded by %d buffers: 90th percentile of its flops %.1f ps, engine side %.1f ps" $padded $ungated_mean $engine_mean]
 
 # Balance
@@ -141,9 +141,9 @@ estimate_parasitics -placement
 set sink_slew 50.0
 set low [flop_arrival_percentile clk 0.1]
 set high [flop_arrival_percentile clk 0.9]
-set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-set leaf_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set gate_sizes {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+set leaf_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+    BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set gates {}
 set ungated_leaves {}
 array unset clock_source_cache
@@ -159,7 +159,17 @@ foreach inst [$block getInsts] {
 }
 set steps [size_into_window $gates $gate_sizes $low $high 3 $sink_slew]
 incr steps [size_into_window $ungated_leaves $leaf_sizes $low $high 3 $sink_slew]
-set padded [pad_early_drivers [concat $gates $ungated_leaves] BUFx2_ASAP7_75t_L $low $high]
+# With SLVT cells one BUFx2 adds about 12 ps, and the ungated leaves of the
+# synchronizers and counters near the pin arrived 30 ps before the window
+# after one round (cts-13), so padding runs up to three rounds.
+set padded 0
+foreach round {1 2 3} {
+    set added [pad_early_drivers [concat $gates $ungated_leaves] BUFx2_ASAP7_75t_SL $low $high clock_balance_pad$round]
+    incr padded $added
+    if {$added == 0} {
+        break
+    }
+}
 incr steps [size_into_window $gates $gate_sizes $low $high 3 $sink_slew]
 incr steps [size_into_window $ungated_leaves $leaf_sizes $low $high 3 $sink_slew]
 lassign [flop_arrival_range clk] early_flop mean_flop late_flop
@@ -167,7 +177,7 @@ puts [format "clock balance to %.1f to %.1f ps: %d size steps, %d buffers; flops
     $low $high $steps $padded $early_flop $late_flop]
 set flop_mean [flop_arrival clk]
 puts [format "mean flop arrival of clk: %.1f ps" $flop_mean]
-set attached [attach_macro_clocks $detached $flop_mean BUFx4_ASAP7_75t_L]
+set attached [attach_macro_clocks $detached $flop_mean BUFx4_ASAP7_75t_SL]
 set report [open $reports/macro_clocks.txt w]
 puts $report [format "mean flop arrival of clk at SS, placement estimate: %.1f ps\n" $flop_mean]
 puts $report [format "%-32s %-6s %-28s %-14s %-8s %s" macro pin net "distance (um)" buffers "arrival (ps)"]

@@ -361,7 +361,7 @@ proc group_flops {net max_sinks max_extent prefix} {
     }
     set index 0
     foreach group [split_sinks $flops $max_sinks $max_extent] {
-        set master_name [expr {[llength $group] > 12 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+        set master_name [expr {[llength $group] > 12 ? "BUFx8_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_SL"}]
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${prefix}_$index]
         set leaf [odb::dbNet_create $block ${prefix}_${index}_net]
         $leaf setSigType CLOCK
@@ -664,8 +664,9 @@ proc size_into_window {drivers sizes low high passes max_slew} {
 
 # A driver whose flops arrive earlier than the window gets a buffer in front
 # of its clock input, and loses it again where that leaves it further
-# outside the window. Returns the buffers kept.
-proc pad_early_drivers {drivers buffer low high} {
+# outside the window. Pads of each round get their own prefix. Returns the
+# buffers kept.
+proc pad_early_drivers {drivers buffer low high prefix} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer]
     set pads {}
@@ -682,7 +683,7 @@ proc pad_early_drivers {drivers buffer low high} {
         lassign [clock_cell_pins [[$inst getMaster] getName]] input
         set iterm [$inst findITerm $input]
         set upper [$iterm getNet]
-        set name clock_balance_pad_[llength $pads]
+        set name ${prefix}_[llength $pads]
         set pad [odb::dbInst_create $block $master $name]
         set net [odb::dbNet_create $block ${name}_net]
         $net setSigType CLOCK

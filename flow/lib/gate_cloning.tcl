@@ -145,7 +145,7 @@ proc size_clock_gates {keep} {
         }
         set sinks [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
         set size [expr {$sinks > 8 ? 5 : 2}]
-        $inst swapMaster [$db findMaster ICGx${size}_ASAP7_75t_L]
+        $inst swapMaster [$db findMaster ICGx${size}_ASAP7_75t_SL]
         incr sized
     }
     return $sized
