@@ -231,7 +231,39 @@ foreach vt $vt_plan {
 filler_placement $fill_masters
 check_placement -verbose
 connect_supplies
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+# Routing
+# On signoff-8 the router stopped in its second optimization pass with
+# DRT-1231, a scan input pin beside the new hold buffers without an access
+# point. Such a pin's nets lose their wires and the router runs again, up to
+# three times.
+set attempt 0
+while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    incr attempt
+    set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {set pin}]]
+    if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt > 3} {
+        error "detailed routing stopped: $message"
+    }
+    foreach pin $pins {
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+        if {$iterm eq "NULL"} {
+            error "detailed routing stopped on $pin, which the database does not hold"
+        }
+        foreach other [[$iterm getInst] getITerms] {
+            set net [$other getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "eco: no access point on $pin; the nets of its cell are routed again"
+    }
+}
 if {![design_is_routed]} {
     error "unrouted nets remain"
 }
