@@ -251,7 +251,8 @@ while 1 {
         error "detailed routing stopped: $message"
     }
     foreach pin $pins {
-        set iterm [$block findITerm [string map {\\ {}} $pin]]
+        # The log keeps the database's escapes in the name.
+        set iterm [$block findITerm $pin]
         if {$iterm eq "NULL"} {
             error "detailed routing stopped on $pin, which the database does not hold"
         }
