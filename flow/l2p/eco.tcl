@@ -233,10 +233,11 @@ check_placement -verbose
 connect_supplies
 
 # Routing
-# On signoff-8 the router stopped in its second optimization pass with
-# DRT-1231, a scan input pin beside the new hold buffers without an access
-# point. Such a pin's nets lose their wires and the router runs again, up to
-# three times.
+# The router can stop with DRT-1231 on a pin of a net that the ECO did not
+# touch, when it rips up that net's old wire and the pin has no access point
+# in this session (signoff-8, a scan input in the match table). That net
+# loses its wire inside a new incremental global route, so that it gets a
+# guide, and the router runs again, up to three times.
 set attempt 0
 while 1 {
     utl::teeStringBegin
@@ -250,20 +251,20 @@ while 1 {
     if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt > 3} {
         error "detailed routing stopped: $message"
     }
+    global_route -start_incremental
     foreach pin $pins {
         # The log keeps the database's escapes in the name.
         set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL"} {
-            error "detailed routing stopped on $pin, which the database does not hold"
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "detailed routing stopped on $pin, which has no net in the database"
         }
-        foreach other [[$iterm getInst] getITerms] {
-            set net [$other getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
-        puts "eco: no access point on $pin; the nets of its cell are routed again"
+        puts "eco: no access point on $pin; net [$net getName] is routed again"
     }
+    global_route -end_incremental -resistance_aware
 }
 if {![design_is_routed]} {
     error "unrouted nets remain"
