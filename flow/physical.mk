@@ -25,7 +25,7 @@ CTS_INPUTS := $(PNR)/place.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc fl
 GRT_INPUTS := $(PNR)/cts.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc flow/l2p/grt.tcl flow/l2p/setup.tcl \
 	flow/lib/libraries.tcl flow/lib/floorplan.tcl flow/lib/place.tcl flow/lib/timing.tcl flow/settings.mk
 ROUTE_INPUTS := $(PNR)/grt.sha flow/l2p/route.tcl flow/l2p/setup.tcl flow/lib/libraries.tcl flow/lib/place.tcl flow/settings.mk
-ECO_INPUTS := $(PNR)/route.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc flow/l2p/extract.tcl flow/l2p/clock_slew.tcl flow/l2p/eco.tcl \
+ECO_INPUTS := $(PNR)/route.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc flow/l2p/extract.tcl flow/l2p/clock_slew.tcl flow/l2p/eco.tcl flow/l2p/eco.sh \
 	flow/l2p/setup.tcl flow/lib/libraries.tcl flow/lib/floorplan.tcl flow/lib/place.tcl flow/lib/timing.tcl flow/settings.mk
 FINAL_INPUTS := $(PNR)/eco.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc flow/l2p/extract.tcl \
 	flow/l2p/setup.tcl flow/lib/libraries.tcl flow/lib/timing.tcl
@@ -83,7 +83,7 @@ eco: route
 	$(call stage,$(PNR)/eco.sha,$(ECO_INPUTS), \
 		$(PNR_ENV) CORNER=SS STAGE=route $(PNR_OPENROAD) -log $(PNR)/extract_route.log -exit flow/l2p/extract.tcl > $(PNR)/extract_route.out && \
 		$(PNR_ENV) $(PNR_OPENROAD) -log $(PNR)/clock_slew.log -exit flow/l2p/clock_slew.tcl > $(PNR)/clock_slew.out && \
-		$(PNR_ENV) THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) -log $(PNR)/eco.log -exit flow/l2p/eco.tcl > $(PNR)/eco.out && \
+		$(PNR_ENV) THREADS=$(ROUTE_THREADS) flow/l2p/eco.sh $(ROUTE_OPENROAD) && \
 		grep -h -E '^(routed|clock slew|eco:|\[INFO DRT-0199\])' $(PNR)/extract_route.out $(PNR)/clock_slew.out $(PNR)/eco.out)
 
 # Extraction and the timing of the final block, one corner a session

@@ -198,11 +198,29 @@ foreach inst [$block getInsts] {
         set changed($name) 1
     }
 }
+# Nets of the pins on which an earlier session of this stage stopped with
+# DRT-1231 (below) lose their wires too, so that the router finds access
+# points for their pins.
+array set forced {}
+set forced_file $out/eco_reroute.txt
+if {[file exists $forced_file]} {
+    set file [open $forced_file]
+    foreach pin [split [read $file] "\n"] {
+        if {$pin eq ""} continue
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "pin $pin of $forced_file has no net in the database"
+        }
+        set forced([[$iterm getNet] getName]) 1
+    }
+    close $file
+}
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
-    set reroute [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
+    set reroute [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]
+                       || [info exists forced($name)]}]
     if {!$reroute} {
         foreach iterm [$net getITerms] {
             if {[info exists changed([[$iterm getInst] getName])]} {
@@ -235,36 +253,28 @@ connect_supplies
 # Routing
 # The router can stop with DRT-1231 on a pin of a net that the ECO did not
 # touch, when it rips up that net's old wire and the pin has no access point
-# in this session (signoff-8, a scan input in the match table). That net
-# loses its wire inside a new incremental global route, so that it gets a
-# guide, and the router runs again, up to three times.
-set attempt 0
-while 1 {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    incr attempt
+# in this session (signoff-8, a scan input in the match table). A second
+# router run in the same session does not recover: on signoff-8 it left 37
+# violations with the net's wire taken off, and grew to 9,049 with the net
+# rerouted inside a new incremental global route. So the pin goes into
+# eco_reroute.txt and the session ends with status 3; the stage then runs
+# again from the routed block (flow/l2p/eco.sh), with that pin's net among
+# the nets to route.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+set log [utl::teeStringEnd]
+if {$failed} {
     set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {set pin}]]
-    if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt > 3} {
+    if {$message ne "DRT-1231" || [llength $pins] == 0} {
         error "detailed routing stopped: $message"
     }
-    global_route -start_incremental
+    set file [open $forced_file a]
     foreach pin $pins {
-        # The log keeps the database's escapes in the name.
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "detailed routing stopped on $pin, which has no net in the database"
-        }
-        set net [$iterm getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "eco: no access point on $pin; net [$net getName] is routed again"
+        puts $file $pin
+        puts "eco: no access point on $pin; its net is routed again in the next session"
     }
-    global_route -end_incremental -resistance_aware
+    close $file
+    exit 3
 }
 if {![design_is_routed]} {
     error "unrouted nets remain"
