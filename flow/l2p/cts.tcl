@@ -159,42 +159,12 @@ foreach inst [$block getInsts] {
 }
 set steps [size_into_window $gates $gate_sizes $low $high 3 $sink_slew]
 incr steps [size_into_window $ungated_leaves $leaf_sizes $low $high 3 $sink_slew]
-# A clock gate's enable is timed to the gate's own clock pin, one level above
-# the leaves, so a pad in front of a leaf that launches an enable path takes
-# its delay from that path. On signoff-8 three pads on the intake's skid-count
-# leaf (50 ps) left the match-table entry gates' enables 37.9 ps short on the
-# route's parasitics, 69 ps below their slack at global routing. Leaves and
-# gates with a flop that launches an enable path with less than 150 ps of
-# setup slack here get no pad.
-set enable_launch [dict create]
-foreach path [find_timing_paths -to [get_pins */ENA] -path_delay max -group_path_count 100000 \
-                  -endpoint_path_count 100 -unique_paths_to_endpoint -slack_max 150.0] {
-    dict set enable_launch [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
-}
-set pad_drivers {}
-set kept_early 0
-foreach inst [concat $gates $ungated_leaves] {
-    set launches 0
-    foreach pin [flops_below $inst] {
-        if {[dict exists $enable_launch [get_full_name [get_cells -of_objects $pin]]]} {
-            set launches 1
-            break
-        }
-    }
-    if {$launches} {
-        incr kept_early
-    } else {
-        lappend pad_drivers $inst
-    }
-}
-puts [format "enable paths under 150 ps of slack start at %d flops; %d leaves and gates get no pad" \
-    [dict size $enable_launch] $kept_early]
 # With SLVT cells one BUFx2 adds about 12 ps, and the ungated leaves of the
 # synchronizers and counters near the pin arrived 30 ps before the window
 # after one round (cts-13), so padding runs up to three rounds.
 set padded 0
 foreach round {1 2 3} {
-    set added [pad_early_drivers $pad_drivers BUFx2_ASAP7_75t_SL $low $high clock_balance_pad$round]
+    set added [pad_early_drivers [concat $gates $ungated_leaves] BUFx2_ASAP7_75t_SL $low $high clock_balance_pad$round]
     incr padded $added
     if {$added == 0} {
         break

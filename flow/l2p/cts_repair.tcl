@@ -28,6 +28,10 @@ report_flow_timing $reports/cts_before_repair.txt 0
 # Setup first, then hold at both corners. The margin covers the difference
 # between placement estimates and extracted routing. Hold buffers may be the
 # kit's delay cells, which do the job in less area than chains of buffers.
+# Clock gate enables are repaired with 50 ps more setup uncertainty, as in
+# flow/l2p/grt.tcl, where the reason is given.
+set gate_clocks [gate_clock_pins]
+set_clock_uncertainty -setup 85 $gate_clocks
 repair_timing -setup -repair_tns 100 -max_passes 4
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20
@@ -35,6 +39,7 @@ set_flow_dont_use
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_passes 2
+unset_clock_uncertainty -setup $gate_clocks
 detailed_placement
 check_placement -verbose
 connect_supplies

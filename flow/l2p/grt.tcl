@@ -46,7 +46,17 @@ repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 80
 # Setup is repaired to a margin of 35 ps: the stage-2 clock gate's enable read
 # -0.3 ps here and -34.5 ps at sign-off on the routed block, and the match
 # unit's waiting count, met here, read -25.0 ps there (grt-4, signoff-1).
+# Clock gate enables lose more: 43 ps from this stage to the route's
+# parasitics on signoff-7 and 69 ps on signoff-8 (grt-10 to route-12, grt-11
+# to route-13), where every failing endpoint was an entry gate's enable. Each
+# enable reaches up to 16 gate copies spread over its entry's flops, and the
+# gate's clock pin sits a level above the leaves. For this repair their
+# setup uncertainty is 85 ps, 50 ps over the clock's, so that they keep 85 ps
+# here.
+set gate_clocks [gate_clock_pins]
+set_clock_uncertainty -setup 85 $gate_clocks
 repair_timing -setup -setup_margin 35 -repair_tns 100 -max_passes 4
+unset_clock_uncertainty -setup $gate_clocks
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 # Hold is repaired to a 10 ps margin here, and again on the routed block's
 # parasitics by the ECO stage: at this margin the stage read hold +10.4 ps,

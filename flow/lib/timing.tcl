@@ -40,3 +40,9 @@ proc report_flow_timing {file {details 1}} {
     report_checks -path_delay min -fields {slew cap fanout} -format full_clock_expanded >> $file
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }
+
+# Clock gates' clock pins, whose setup uncertainty the repairs ahead of
+# detailed routing raise (flow/l2p/cts_repair.tcl, flow/l2p/grt.tcl)
+proc gate_clock_pins {} {
+    return [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"]
+}
