@@ -483,7 +483,8 @@ found the faults below. The change was not built, and B2 stays open.
        interface promises the old one. The case stands without the change.
      - high
      - Open. Proposed: a commit waits while a lookup of its IU accepted
-       before the completion is open.
+       before the completion is open. Two revisions of a fix failed their
+       reviews (L1 to L4, M1 to M6, below).
      - ``make lookup-order`` (13 of 15 lookups return the committed
        address; listed miss)
    * - H4
@@ -523,3 +524,90 @@ found the faults below. The change was not built, and B2 stays open.
      - Not built.
      - none
 
+
+Review of a fix for the lookup order (not adopted)
+--------------------------------------------------
+
+To close H3, a change to the match table and the commit path was proposed
+in two revisions. In the first, an operation that links to an issued
+operation of its IU follows it down the pipeline and waits only if that
+one waits, and the skid buffer holds a commit for an older operation of
+any kind. Its review found that a link to a released waiter brought the
+fault back (L1), among 17 findings. In the second, a commit also compares
+its merge slot with every table entry in its stage-1 cycle, marks the
+entries that have not yet run, and is cancelled in stage 2 and parked in a
+held-commit register until they have. The pipeline model was extended with
+these rules and passed (three runs, 446 k, 545 k and 104 k states), with
+one counterexample found and fixed on the way. Its review worked cases by
+hand and found six high faults (M1 to M6) and eight smaller ones. Neither
+revision was built, and H3 stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 7 49
+
+   * - id
+     - failing case
+     - severity
+     - proposed fix
+   * - L1
+     - First revision. A lookup of X that links to a released waiter of X
+       waits at once and replays after X's commit, though it was accepted
+       before the completion.
+     - high
+     - Mark the entries of the commit's IU in its own stage-1 compare and
+       hold the commit while a marked one can still run.
+   * - L2
+     - First revision. A ``WRITE`` or ``UPDATE`` behind another IU's claim
+       on its merge slot runs after its IU's commit, against the ordering
+       the revision promised.
+     - high
+     - State that operation's outcome in the interface exception.
+   * - L3
+     - First revision. A held ``WRITE`` issued without a credit collects
+       and creates a follow-up merge for which no place was reserved.
+     - high
+     - Reserve the follow-up place when the completion is admitted.
+   * - L4
+     - First revision. A hold stretched by a full response queue keeps
+       ``fbe_cpl_ready`` low with no cause that the interface allows.
+     - high
+     - Keep response places for held operations.
+   * - M1
+     - Second revision. With 49 entries waiting in chains of two merge
+       slots, an intake lookup that holds a commit cannot pass the wait
+       limit, and nothing is released (deadlock).
+     - high
+     - An operation that holds a commit may take any free entry.
+   * - M2
+     - Second revision. A commit reaching stage 1 six cycles after its
+       completion and cancelled in stage 2 lets a lookup accepted six
+       cycles after the completion read the old address.
+     - high
+     - Younger operations of the held IU wait, the port register's too.
+   * - M3
+     - Second revision. Completions queued behind a long hold reach stage 1
+       after lookups accepted 6 or more cycles after them.
+     - high
+     - No operation passes a queued completion 5 or more cycles old.
+   * - M4
+     - Second revision. The next commit enters stage 1 in the cancel cycle
+       and either commits past its own older waiter or is lost.
+     - high
+     - Cancel it together with the first.
+   * - M5
+     - Second revision. Marks made while the commit is in stage 2 cannot
+       cancel it, so a ``WRITE`` accepted before the completion can run
+       after the commit as a new merge.
+     - high
+     - Decide the cancel in stage 3.
+   * - M6
+     - Second revision. Two held commits, each with a waived ``WRITE`` of
+       its IU, need a sixth place in the five-place merge request queue.
+     - high
+     - Count a follow-up place for every completion owed a commit.
+
+The second review also priced the change at about 54.7% utilization with
+the netlist's own mean cell area, outside the layout window, and a full
+30-bit compare of every completion against every entry at about 2,200 more
+cells.

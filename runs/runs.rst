@@ -440,3 +440,57 @@ from the tree on; hold is the worst of SS and FF.
      - 0
      - 21,902 (with macros)
      - release-1.rst
+   * - cts-13
+     - SLVT clock tree on the release-1 placement, balance pads in one and then in three rounds (signoff-8)
+     - +0.0004
+     - 0
+     - +0.0140
+     - not run
+     - not run
+     - not read
+     - cts-13.rst
+   * - grt-11
+     - global routing with repair of the SLVT tree (signoff-8)
+     - +0.0315
+     - 0
+     - +0.0100
+     - 0
+     - not run
+     - not read
+     - signoff-8.rst
+   * - route-13
+     - detailed routing to the router's end (signoff-8)
+     - -0.0379 (route SPEF)
+     - -0.529
+     - +0.0026 at SS
+     - 0
+     - 0
+     - 21,873 (with macros)
+     - signoff-8.rst
+   * - eco-6
+     - repair on the routed block (signoff-8), router stopped by DRT-1231
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - signoff-8.rst
+   * - eco-7
+     - as eco-6 with a retry of the router, which stopped on the pin's name
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - signoff-8.rst
+   * - eco-8
+     - as eco-7, the retry's nets rerouted without guides, extraction (signoff-8)
+     - -0.0259 (flow)
+     - -0.491
+     - +0.0113 at FF
+     - 0
+     - 37
+     - 21,885 (with macros)
+     - signoff-8.rst

@@ -38,7 +38,10 @@ What is open, each in `signoff/pending`:
   Three different trees have missed it (signoff-3, signoff-5, and the
   balanced tree of signoff-7 and release-1), and none of the trials of
   runs/cts-10.rst took a stage out of the ten from the south-edge `clk` pin
-  without slowing the next as much. It stays open at this best figure;
+  without slowing the next as much. It stays open at this best figure. A
+  tree of SLVT cells (runs/cts-13.rst, signoff-8) reached 336.0 ps of
+  insertion and 68.4 ps of skew, but its ECO stage ended with 37 router
+  violations and -25.9 ps of setup, so it is not adopted yet;
 - the same-bank lookup rate, 89.2% against 100% (`test=same_bank`), where
   four proposals failed their reviews;
 - the hit latency, 6 cycles against 5 for a hit accepted just before two
@@ -53,6 +56,10 @@ What is open, each in `signoff/pending`:
   All 13 such lookups of `make lookup-order` do so. The bench's reference
   model lets such a lookup see later commits, so the twelve runs do not
   judge the case; with that allowance removed, 8 of the 12 runs stop on it.
+  Two revisions of a fix, which hold or cancel a commit for earlier
+  operations of its IU or merge slot, failed their reviews on deadlock,
+  visibility and queue places (doc/design_review.rst, L1 to L4 and M1 to
+  M6) and were not built.
 
 The clock skew now passes at 74.1 ps, the flops' own span: the ECO stage
 upsizes the buffers of late SRAM clock pins on the route's extracted
@@ -61,8 +68,9 @@ on signoff-7. Setup and hold at SS and FF in both modes, the clock slew at TT,
 the slew at every other pin, routing, DRC, LVS, the drop, the idle power
 ratio (8.23% against 15%) and every other function and logic check pass.
 
-Since v1.0, main adds `make lookup-order` with its bench test and the
-records of release-1. Neither changes a stage input of the layout. `make signoff` on main runs `lookup-order` as one
+Since v1.0, main adds `make lookup-order` with its bench test, the
+records of release-1 and signoff-8, and the reviews of the lookup-order
+fix. None of them changes a stage input of the layout. `make signoff` on main runs `lookup-order` as one
 of its own checks, which fails.
 
 The RTL was frozen at commit 0a4b860. Three changes have followed, each
@@ -90,7 +98,7 @@ taken effect and keeps its response. Release 1.0 is built on all three.
 | clock slew | 60 ps at TT (sign-off's ASAP7 limit) | met: clocks passes its slew items, after the ECO upsized 110 clock drivers (release-1) | met |
 | slew at other pins | 320 ps (Liberty) | met: electrical passes every slew item in every mode and corner; 490 ps on test-enable pins on signoff-5 | met |
 | clock skew | 80 ps over flops and SRAM clock pins | 74.1 ps at SS late, extracted parasitics (`make clock-report`), the flops' own span, with the SRAM clock pins at 342.9 to 380.1 ps inside it; 84.5 ps on signoff-7 | met |
-| insertion delay | 350 ps | 382.6 ps at SS late, at a flop of the intake's ungated branch; 393.0 ps on signoff-7 and 382.8 ps on signoff-5; missed by three trees, open at this figure | open |
+| insertion delay | 350 ps | 382.6 ps at SS late, at a flop of the intake's ungated branch; 393.0 ps on signoff-7 and 382.8 ps on signoff-5; missed by three trees, open at this figure; 336.0 ps with the SLVT tree of signoff-8, on a database with 37 router violations (not adopted) | open |
 | outline | 1.6:1 at 52%, fixed at RTL freeze | core 255.744 x 159.840 um, die 262.656 x 164.160 um (the limits' goals); 53.58% of the core with macros (`make layout-metrics`) | met |
 | layers | M1 to M7 | signal M2 to M7 (M1 for pins), clock M5 to M7, supply pins on M7 | met |
 | routing, DRC, LVS | clean | no router violation after the router's seventh iteration or the ECO (eco-5); routing, drc and lvs pass (release-1) | met |
