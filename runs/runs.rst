@@ -494,3 +494,12 @@ from the tree on; hold is the worst of SS and FF.
      - 37
      - 21,885 (with macros)
      - signoff-8.rst
+   * - eco-9
+     - as eco-8, the retry's net unrouted inside an incremental global route; stopped unfinished in the router's second run (9,049 violations at 90% of its first pass)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - signoff-8.rst

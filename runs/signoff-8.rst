@@ -7,7 +7,7 @@ THREADS=12`` on a clean clone of a commit that adds only that tree to
 main's flow (commit 09f5c37, outside main), with the synthesis, floorplan
 and placement stages of release-1 copied in (their input hashes are the
 same), so the run began at the clock tree. Its ECO stage stopped or ended
-unclean in three tries, and the run did not reach the hand-off or the
+unclean in four tries, and the run did not reach the hand-off or the
 sign-off command. The tree is not adopted, and main's flow keeps the LVT
 tree of release-1.
 
@@ -77,7 +77,13 @@ arrives at 304.3 ps, while the gate's clock pin arrives at 219.9 ps. The
 path crosses the area where the second try rerouted nets without guides,
 so part of the loss may come from those detours.
 
-Before the tree can be adopted, the ECO must recover from DRT-1231 without
-leaving violations, and the setup loss must be found and fixed. A fourth
-try unroutes only the net of the pin without an access point, inside a new
-incremental global route so that it gets a guide.
+A fourth try (eco-9) unrouted only the net of the pin without an access
+point, inside a new incremental global route so that it got a guide. The
+router stopped on the same pin at the same point, and its second run in
+the same session counted 3,846 violations at 40% of its first pass and
+9,049 at 90%, against 1,304 after the whole first pass of the first run. It
+was stopped unfinished when this record was written, and a router run
+after DRT-1231 in one session is not a way out. Before the tree can be
+adopted, the ECO must route that pin without the stop (for example with the
+net unrouted before the first router run) and the setup loss must be found
+and fixed.
