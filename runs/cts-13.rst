@@ -4,11 +4,14 @@ cts-13: an SLVT clock tree
 Release-1 met every clock target but insertion: its latest flop arrived at
 382.6 ps at SS with the late derate, against 350. Three tree structures had
 missed the limit, and no trial took one of the ten stages from the pin out
-without slowing the next one as much (runs/cts-10.rst). So the stages
-themselves are made faster. Every cell that the tree stage places or sizes
-is now SLVT instead of LVT: the engine gate and its drive, the tree
+without slowing the next one as much (runs/cts-10.rst). This trial makes
+the stages themselves faster. Every cell that the tree stage places or
+sizes is SLVT instead of LVT: the engine gate and its drive, the tree
 builder's buffers, the ungated branch, the clock gate copies, the balance
 pads and the macros' buffers, and the ECO's size ladder for clock drivers.
+An SLVT buffer is about 15% faster at SS (a BUFx12 with a 5 ps input slew
+and a 5.76 fF load takes 20.1 ps against 23.3 ps) and leaks ten times as
+much.
 
 Both trials below ran the tree stage on the release-1 placement, at SS on
 placement estimates.
@@ -45,7 +48,7 @@ The first SLVT trial left 65 flops of the ungated branch between 266 and
 290 ps, about 30 ps before the balance window (295.7 to 325.1 ps). They are
 the synchronizers and counters near the pin, on BUFx4 leaves with one to
 four flops each. A smaller leaf was no slower at that load, and one BUFx2
-pad in front of each added only about 12 ps. The balance now pads early
+pad in front of each added only about 12 ps. The second trial pads early
 drivers in up to three rounds, which brought the earliest flop to 295.6 ps
 and the spread from 67.2 to 37.8 ps.
 
@@ -59,4 +62,6 @@ hold repair changed the area by about as much as on release-1 (+2.4%
 against +2.5%). The tree has 2,510 cells, 1,699 of them clock gates, and
 the SLVT share of all cells rose from 17.5% to 21.7%.
 
-The routed result is signoff-8 (runs/signoff-8.rst).
+The second trial was routed as signoff-8 (runs/signoff-8.rst), and again
+with a larger setup margin on the clock gates' enables and a new recovery
+in the ECO stage as signoff-9 (runs/signoff-9.rst).
