@@ -570,7 +570,18 @@ gives their drivers the next drive strength, repairs slew and capacitance to
 a 10% margin and hold to 12 ps at SS and FF on the route's SPEF, and legalizes
 only the new and resized cells. The nets whose pins changed or moved lose
 their wires, and the router routes them again on the rest of the routed
-block. The final stage extracts the result and times it one corner a session
+block. The router can stop there on a pin of an untouched net that it rips
+up without an access point (DRT-1231); a second router run in the same
+session did not recover (signoff-8), so the stage then runs again from the
+routed block with that net among those to route (flow/l2p/eco.sh).
+
+Clock gate enables lose the most slack between the global route's estimate
+and the route's parasitics: 43 ps on signoff-7 and 69 ps on signoff-8,
+against the 35 ps setup margin of the global route's repair. An enable
+reaches up to 16 gate copies over its entry's flops, and the gate's clock
+pin sits a level above the leaves. The repairs of the tree stage and of the
+global route time the gates' clock pins with 85 ps of setup uncertainty,
+50 ps over the clock's. The final stage extracts the result and times it one corner a session
 on the SPEF read back.
 
 The block is one flat level with no hardened partitions, so its own timing
