@@ -503,3 +503,12 @@ from the tree on; hold is the worst of SS and FF.
      - not read
      - not read
      - signoff-8.rst
+   * - eco-10
+     - the ECO stage of 938af05 on signoff-8's route, the pin of eco-6 in the list of nets to route from the start; router ended with 0 violations in 28.7 min (not extracted)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - signoff-8.rst

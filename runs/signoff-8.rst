@@ -87,3 +87,14 @@ after DRT-1231 in one session is not a way out. Before the tree can be
 adopted, the ECO must route that pin without the stop (for example with the
 net unrouted before the first router run) and the setup loss must be found
 and fixed.
+
+A fifth try (eco-10, the ECO stage of commit 938af05) ran on the same
+routed block with ``u_match.gen_entry[13].entry_iu[8]``'s scan input in the
+stage's list of pins whose nets lose their wires before the incremental
+global route ends, as a session after the stop now starts
+(flow/l2p/eco.sh). Its repair made the same edits (137 cells new, resized
+or moved), and 314 nets were routed. The router ended with no violation
+after its first pass and three more iterations (1,309, 45, 25, then 0) in
+28.7 minutes at 12 threads, 33.2 GB at its peak. That database was not
+extracted; it ran to test the recovery, and signoff-9 (runs/signoff-9.rst)
+builds the block again with it.
