@@ -26,7 +26,7 @@ GRT_INPUTS := $(PNR)/cts.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc flow
 	flow/lib/libraries.tcl flow/lib/floorplan.tcl flow/lib/place.tcl flow/lib/timing.tcl flow/settings.mk
 ROUTE_INPUTS := $(PNR)/grt.sha flow/l2p/route.tcl flow/l2p/setup.tcl flow/lib/libraries.tcl flow/lib/place.tcl flow/settings.mk
 ECO_INPUTS := $(PNR)/route.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc flow/l2p/extract.tcl flow/l2p/clock_slew.tcl flow/l2p/eco.tcl flow/l2p/eco.sh \
-	flow/l2p/setup.tcl flow/lib/libraries.tcl flow/lib/floorplan.tcl flow/lib/place.tcl flow/lib/timing.tcl flow/settings.mk
+	flow/l2p/setup.tcl flow/lib/libraries.tcl flow/lib/floorplan.tcl flow/lib/place.tcl flow/lib/timing.tcl flow/lib/eco_sizing.tcl flow/settings.mk
 FINAL_INPUTS := $(PNR)/eco.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc flow/l2p/extract.tcl \
 	flow/l2p/setup.tcl flow/lib/libraries.tcl flow/lib/timing.tcl
 

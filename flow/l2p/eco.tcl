@@ -10,6 +10,7 @@ source flow/lib/libraries.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/place.tcl
 source flow/lib/timing.tcl
+source flow/lib/eco_sizing.tcl
 
 set out $::env(PNR_DIR)
 set reports $out/reports
@@ -165,8 +166,13 @@ set_flow_dont_use
 # Setup is repaired by sizing alone: buffer removal and insertion build their
 # trees from the global routes read back from the route's guides, and on
 # signoff-7 one net's guide reached 2 of its 26 pins, which stopped the repair
-# (RSZ-0074).
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 2 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+# (RSZ-0074). The sizing is the project's own (flow/lib/eco_sizing.tcl),
+# which times every trial on the route's parasitics: the resizer's own
+# repair drops the parasitics of each net that it changes, read +17.1 ps on
+# signoff-8's route after five cells, and left -25.9 ps once the block was
+# extracted again (eco-10).
+lassign [size_for_setup 10.0 100] moves slack
+puts [format "eco: %d sizing moves for setup, worst setup slack %.1f ps on the route's parasitics" $moves $slack]
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin 12 -max_buffer_percent 2
 set_flow_dont_use
