@@ -9,15 +9,16 @@ registers is in doc/interface.rst, and how it is built is in doc/plan.rst.
 This note gives what the chip needs to place, supply, clock, time and test
 it.
 
-The present layout is release 1.0 (commit 4ecffa2, tag ``v1.0``), eco-5 of
-the run release-1 (runs/release-1.rst). The sign-off command passes every
-check on it, but it is not signed off at every target: the clock insertion
-delay, the same-bank lookup rate and the hit latency after two reserved
-slots miss their limits, and a lookup accepted just before a completion of
-its IU can return the new address (``make lookup-order``). Figures marked
-eco-1 come from an earlier layout (runs/signoff-3.rst) and ``make handoff``
-on its database (runs/handoff-1.rst); the rest come from release-1. The open
-items are listed at the end.
+The present layout is release 1.1 (tag ``v1.1``), eco-11 of the run
+signoff-9 at commit 0abdcff (runs/signoff-9.rst), whose flow inputs the
+tagged commit keeps unchanged. The sign-off command passes every check on
+it, but it is not signed off at every target: the same-bank lookup rate and
+the hit latency after two reserved slots miss their limits, and a lookup
+accepted just before a completion of its IU can return the new address
+(``make lookup-order``). Figures marked eco-1 come from an earlier layout
+(runs/signoff-3.rst) and ``make handoff`` on its database
+(runs/handoff-1.rst); the rest come from signoff-9. The open items are listed
+at the end.
 
 Hand-off files
 --------------
@@ -135,8 +136,8 @@ signoff/l2p_power.toml, which is generated from the floorplan by ``make
 power-sources``. The drop was analysed for this arrangement only.
 
 With ideal supplies at those points and the power of the workload's load
-window, in which each macro counts at the specification's figure (85.8 mW
-for the block), release-1 found a static drop of 1.11% on VDD (7.79 mV) and
+window, in which each macro counts at the specification's figure (87.0 mW
+for the block), signoff-9 found a static drop of 1.11% on VDD (7.80 mV) and
 1.09% on VSS, against the specification's 3% per rail. The drop of the
 chip's own grid down to the feed points adds to these, so if 3% is to hold
 from the chip's supply to the cells, the chip's grid may drop at most 1.9%.
@@ -158,46 +159,46 @@ this note refers to it. The
 figures are the late arrivals on extracted parasitics, except the means,
 which lie midway between early and late.
 
-.. list-table:: Clock figures (eco-5, hand-off clock report of release-1)
+.. list-table:: Clock figures (eco-11, hand-off clock report of signoff-9)
    :header-rows: 1
 
    * - figure
      - SS
      - FF
    * - ``clk``, mean arrival at the flops (ps)
-     - 314.5
-     - 197.4
+     - 268.4
+     - 182.4
    * - ``clk``, flops, earliest to latest (ps)
-     - 308.5 to 382.6
-     - 190.5 to 233.7
+     - 263.3 to 311.9
+     - 180.1 to 213.3
    * - ``clk``, SRAM clock pins, earliest to latest (ps)
-     - 342.9 to 380.1
-     - 216.0 to 244.1
+     - 297.8 to 332.3
+     - 198.0 to 228.4
    * - ``clk``, insertion delay (ps), limit 350
-     - 382.6 (a flop of the intake, ``u_intake.port_data[30]``)
-     - 244.1
+     - 332.3 (merge bank 1's record macro, ``u_merge.u_record1``)
+     - 228.4
    * - ``clk``, skew over flops and SRAM clock pins (ps), limit 80
-     - 74.1
-     - 53.6
+     - 69.0
+     - 48.3
    * - ``reg_clk``, mean arrival at the flops (ps)
-     - 106.0
-     - 66.3
+     - 92.7
+     - 62.6
    * - ``reg_clk``, flops, earliest to latest (ps)
-     - 103.7 to 147.0
-     - 64.2 to 90.7
+     - 90.8 to 127.8
+     - 60.6 to 85.0
    * - ``reg_clk``, insertion delay (ps), limit 350
-     - 147.0
-     - 90.7
+     - 127.8
+     - 85.0
    * - ``reg_clk``, skew (ps), limit 80
-     - 43.3
-     - 26.5
+     - 37.0
+     - 24.4
 
 For the chip's tree, the block's ``clk`` pin is one sink with the mean
 arrival of the table as its insertion delay. A chip register that exchanges
 data with the block is balanced with it when its own clock arrives that much
 later than the block's ``clk`` pin. For example, at SS a chip flop beside the
 west edge whose clock arrives at the same time as the block's ``clk`` pin
-leaves the response path 314.5 ps less of the period than the budget
+leaves the response path 268.4 ps less of the period than the budget
 assumes. The port budgets below count from the same mean, so a chip that
 balances this way can take them as they stand. The timing models carry the
 whole insertion delay in their arcs, so an STA run with the models needs no
@@ -284,7 +285,7 @@ acknowledge each pass a two-flop synchronizer while the payload is held, and
 such an access takes at most 16 ``reg_clk`` cycles. The ``STATUS`` bits
 reach ``reg_clk`` through synchronizers of their own. The constraints bound
 every path between the two clocks to one core period (1176 ps) with no hold
-check, and the sign-off command's crossing check passes on them (release-1).
+check, and the sign-off command's crossing check passes on them (signoff-9).
 ``maps/register_map.txt`` gives each register's clock domain.
 
 Scan
@@ -348,7 +349,7 @@ Open items
 ----------
 
 These misses stand in signoff/pending. They are not waived, and the figures
-are those of eco-5 (release-1).
+are those of eco-11 (signoff-9).
 
 .. list-table::
    :header-rows: 1
@@ -356,11 +357,6 @@ are those of eco-5 (release-1).
    * - item
      - figure
      - what it means for the chip
-   * - clock insertion delay
-     - 382.6 ps at SS against 350 (see Clock figures); the skew meets its
-       limit
-     - the chip balances against the mean arrival, which moves whenever the
-       tree is rebuilt
    * - same-bank lookup rate
      - 89.2% of one lookup per cycle when every lookup hits one merge bank
        while its commits arrive (``test=same_bank``)

@@ -437,7 +437,10 @@ takes 20.1 ps against 23.3 ps) and leaks ten times as much. For the
 tree's 2,510 cells, 1,699 of them clock gates, that stays well inside the
 idle budget and adds about four points to the SLVT share. On the release-1
 placement this took the flops' mean arrival from 366.9 to 313.2 ps on
-estimates (runs/cts-13.rst).
+estimates (runs/cts-13.rst). Routed and extracted (signoff-9), the flops
+arrive at 263.3 to 311.9 ps and the SRAM clock pins at 297.8 to 332.3 ps,
+for 69.0 ps of skew and 332.3 ps of insertion, and the idle power ratio
+went from 8.23% to 9.22%.
 
 A clock gate's delay grows quickly with the slew at its clock pin and with
 its load. In runs cts-1 to cts-6 a gate with 32 flops spread over up to 77 um

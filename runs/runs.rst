@@ -512,3 +512,39 @@ from the tree on; hold is the worst of SS and FF.
      - 0
      - not read
      - signoff-8.rst
+   * - cts-14
+     - as cts-13, the repair timing the clock gates' clock pins with 85 ps of setup uncertainty (signoff-9)
+     - +0.0466
+     - 0
+     - -0.0082
+     - not run
+     - not run
+     - 21,525 (with macros)
+     - signoff-9.rst
+   * - grt-12
+     - global routing with repair, gate clock pins at 85 ps in the setup repair (signoff-9)
+     - +0.0408
+     - 0
+     - +0.0093
+     - 0
+     - not run
+     - 21,693 (with macros)
+     - signoff-9.rst
+   * - route-14
+     - detailed routing to the router's end (signoff-9)
+     - +0.0336 (route SPEF)
+     - 0
+     - -0.0080
+     - 0
+     - 0
+     - 21,693 (with macros)
+     - signoff-9.rst
+   * - eco-11
+     - repair on the routed block with the own setup sizing and the DRT-1231 recovery, GDS, hand-off (signoff-9)
+     - +0.0362 (flow), +0.0362 (sign-off)
+     - 0
+     - +0.0095 at FF
+     - 0
+     - 0
+     - 21,752 (with macros)
+     - signoff-9.rst

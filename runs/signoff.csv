@@ -11,16 +11,16 @@ l2p,bench_same_bank_lookup_rate_pct,89.158
 l2p,bench_wake_hit_latency_max_cycles,5
 l2p,bench_write_hit_latency_max_cycles,8
 l2p,bench_write_slot_pct,105.897
-l2p,cell_area_um2,9836.88
+l2p,cell_area_um2,9686.51
 l2p,core_area_um2,40878.1
 l2p,die_area_um2,43117.6
 l2p,excepted_endpoints,488
 l2p,exceptions,9
-l2p,hold_slack_ns,0.010536
+l2p,hold_slack_ns,0.009478
 l2p,max_delays_ns,1.176
 l2p,period_ns,1.176
-l2p,power_mw,85.7553
-l2p,setup_slack_ns,0.010806
+l2p,power_mw,86.9802
+l2p,setup_slack_ns,0.036196
 l2p,synth_cells,49746
 l2p,timed_endpoints,52370
-l2p,wire_length_um,616562
+l2p,wire_length_um,614186

@@ -7,41 +7,31 @@ partial writes into whole-unit merges at the flash back end, and commits the
 new addresses that come back. It is one flat ASAP7 block at 850 MHz with
 about 50,000 cells and 16 SRAM macros.
 
-![routed block of release 1.0: standard cells, macros, M7 supply straps and pins](runs/release-1/l2p.png)
+![routed block of release 1.1: standard cells, macros, M7 supply straps and pins](runs/signoff-9/l2p.png)
 
-**Release 1.0** is commit 4ecffa2, tagged `v1.0`. The sign-off command
-passes it, but it is **not signed off at every target**: the clock
-insertion delay, the hit latency in one pattern and the same-bank lookup
-rate still miss, and a lookup-ordering fault found after the release is
-open (below). The release is backed by release-1 (runs/release-1.rst), a
-`make signoff THREADS=12` in two parts. The first, on a clean clone of
-9047a0f from an empty build folder, built synthesis, the floorplan,
-placement, the clock tree and global and detailed routing, with every
-figure equal to signoff-7's, and its ECO stage was killed for lack of
-memory while a trial of the ECO change ran beside it. The second, on a clean
-clone of 4ecffa2, which changes only the ECO stage, took those stages as
-made, since their input hashes are the same, with the ECO stage from that
-trial at 4ecffa2, and ran the extraction, the GDS, the hand-off, the
-sign-off command and the project's own checks. Every figure below comes
-from release-1 unless its row names another run.
+**Release 1.1** is tagged `v1.1`. The sign-off command passes it, but it
+is **not signed off at every target**: the hit latency in one pattern and
+the same-bank lookup rate still miss, and a lookup-ordering fault is open
+(below). Its layout is signoff-9's (runs/signoff-9.rst). That run was `make
+signoff THREADS=12` on a clean clone of ed7e9ea, with the synthesis,
+floorplan and placement of release-1 copied in (their input hashes are the
+same), and it built the SLVT clock tree and the global and detailed routes.
+The same clone, moved to 0abdcff, whose changes reach only the ECO stage,
+then ran the ECO, the extraction, the GDS, the hand-off, the sign-off command
+and the project's own checks. The tagged commit adds records and documents
+to 0abdcff and leaves every stage input as it was. Every figure below comes
+from signoff-9 unless its row names another run. Release 1.0 (commit
+4ecffa2, tag `v1.0`, runs/release-1.rst) had an LVT clock tree and missed
+the clock insertion delay at 382.6 ps.
 
-The sign-off command gave **SIGNOFF PASS** on release-1: `signoff run
-signoff/l2p.toml -j 12 --record` at 4ecffa2, 28 checks passed and none
-failed, with setup +10.8 ps and hold +10.5 ps at worst over both modes and
+The sign-off command gave **SIGNOFF PASS** on signoff-9: `signoff run
+signoff/l2p.toml -j 12 --record` at 0abdcff, 28 checks passed and none
+failed, with setup +36.2 ps and hold +9.5 ps at worst over both modes and
 corners (runs/signoff.csv). Since not every own check passes, `signoff run
 signoff/l2p.toml --release` was not run.
 
 What is open, each in `signoff/pending`:
 
-- the clock insertion delay, 382.6 ps against 350 at SS with the late
-  derate (`make clock-report`), at a flop of the intake's ungated branch.
-  Three different trees have missed it (signoff-3, signoff-5, and the
-  balanced tree of signoff-7 and release-1), and none of the trials of
-  runs/cts-10.rst took a stage out of the ten from the south-edge `clk` pin
-  without slowing the next as much. It stays open at this best figure. A
-  tree of SLVT cells (runs/cts-13.rst, signoff-8) reached 336.0 ps of
-  insertion and 68.4 ps of skew, but its ECO stage ended with 37 router
-  violations and -25.9 ps of setup, so it is not adopted yet;
 - the same-bank lookup rate, 89.2% against 100% (`test=same_bank`), where
   four proposals failed their reviews;
 - the hit latency, 6 cycles against 5 for a hit accepted just before two
@@ -49,8 +39,8 @@ What is open, each in `signoff/pending`:
   WRITEs or two fill installs in consecutive stage-1 cycles leave
   (`make hit-bound`). One proposal failed its review (doc/design_review.rst,
   H1 to H8);
-- the order of a lookup and a completion of one IU, found after the release
-  commit: a lookup that waits in the match table behind a WRITE or UPDATE of
+- the order of a lookup and a completion of one IU, found after release
+  1.0: a lookup that waits in the match table behind a WRITE or UPDATE of
   its IU replays after a commit whose completion was accepted after the
   lookup, and returns the committed address where the old one is required.
   All 13 such lookups of `make lookup-order` do so. The bench's reference
@@ -61,17 +51,26 @@ What is open, each in `signoff/pending`:
   visibility and queue places (doc/design_review.rst, L1 to L4 and M1 to
   M6) and were not built.
 
-The clock skew now passes at 74.1 ps, the flops' own span: the ECO stage
-upsizes the buffers of late SRAM clock pins on the route's extracted
-parasitics, which put them at 342.9 to 380.1 ps, against 342.8 to 393.0 ps
-on signoff-7. Setup and hold at SS and FF in both modes, the clock slew at TT,
-the slew at every other pin, routing, DRC, LVS, the drop, the idle power
-ratio (8.23% against 15%) and every other function and logic check pass.
+Both clock limits now pass on the extracted route: skew 69.0 ps and
+insertion 332.3 ps at SS with the late derate (`make clock-report`). Every
+cell of the clock tree is SLVT (runs/cts-13.rst). Three flow changes let that
+tree route clean with setup met, where signoff-8 had left 37 router
+violations and -25.9 ps. The clock gates' enables, which lost up to 69 ps
+between the global route's estimate and the route's parasitics, are
+repaired with 85 ps of setup uncertainty at the gates' clock pins before
+routing. The ECO stage sizes for setup on the route's parasitics with the
+project's own script (flow/lib/eco_sizing.tcl), since the resizer's repair
+dropped the parasitics of the nets that it changed. The ECO stage also runs
+again from the routed block if its router stops on a pin without an access
+point (DRT-1231), with that pin's net rerouted. Setup and hold at SS and FF
+in both modes, the clock slew at TT, the slew at every other pin, routing,
+DRC, LVS, the drop, the idle power ratio (9.22% against 15%) and every
+other function and logic check pass.
 
-Since v1.0, main adds `make lookup-order` with its bench test, the
-records of release-1 and signoff-8, and the reviews of the lookup-order
-fix. None of them changes a stage input of the layout. `make signoff` on main runs `lookup-order` as one
-of its own checks, which fails.
+Since v1.0, main adds `make lookup-order` with its bench test, the SLVT
+clock tree and the flow changes above, the records of release-1, signoff-8
+and signoff-9, and the reviews of the lookup-order fix. `make signoff` on
+main runs `lookup-order` as one of its own checks, which fails.
 
 The RTL was frozen at commit 0a4b860. Three changes have followed, each
 with its reason. In eb6ed0b the stage-2 clock gate of the pipeline takes its
@@ -90,28 +89,28 @@ taken effect and keeps its response. Release 1.0 is built on all three.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns), setup at SS | +0.9 ps at SS on the extracted route after the ECO (eco-5, the flow's own timing), both modes met at sign-off with +10.8 ps (slack passes); +35.3 ps after global routing | met |
-| hold at SS and FF | met | met in both modes at SS and FF (slack passes); +10.5 ps at FF and +24.3 ps at SS in the functional mode (eco-5) | met |
-| register clock, scan shift | 200 MHz asynchronous, 100 MHz | reg_clk and shift mode meet setup and hold (release-1) | met |
+| core clock | 850 MHz (1.176 ns), setup at SS | +36.2 ps at SS on the extracted route after the ECO (eco-11), both modes met at sign-off with +36.2 ps (slack passes); +40.8 ps after global routing; +10.8 ps on release-1 | met |
+| hold at SS and FF | met | met in both modes at SS and FF (slack passes); +9.5 ps at FF and +24.0 ps at SS in the functional mode (eco-11) | met |
+| register clock, scan shift | 200 MHz asynchronous, 100 MHz | reg_clk and shift mode meet setup and hold (signoff-9) | met |
 | uncertainty, OCV | setup 35 ps, hold 10 ps, 5% | in the SDC (10% on the typical-only macros); sign-off's sdc check passes | met |
 | port budgets | west 45%, east 55%, north 50%, south 2.5 ns | in the SDC, against the mean clock arrival; sdc and clocks pass their port items | met |
-| clock slew | 60 ps at TT (sign-off's ASAP7 limit) | met: clocks passes its slew items, after the ECO upsized 110 clock drivers (release-1) | met |
+| clock slew | 60 ps at TT (sign-off's ASAP7 limit) | met: clocks passes its slew items, worst 54.9 ps, after the ECO upsized 25 clock drivers (signoff-9) | met |
 | slew at other pins | 320 ps (Liberty) | met: electrical passes every slew item in every mode and corner; 490 ps on test-enable pins on signoff-5 | met |
-| clock skew | 80 ps over flops and SRAM clock pins | 74.1 ps at SS late, extracted parasitics (`make clock-report`), the flops' own span, with the SRAM clock pins at 342.9 to 380.1 ps inside it; 84.5 ps on signoff-7 | met |
-| insertion delay | 350 ps | 382.6 ps at SS late, at a flop of the intake's ungated branch; 393.0 ps on signoff-7 and 382.8 ps on signoff-5; missed by three trees, open at this figure; 336.0 ps with the SLVT tree of signoff-8, on a database with 37 router violations (not adopted) | open |
-| outline | 1.6:1 at 52%, fixed at RTL freeze | core 255.744 x 159.840 um, die 262.656 x 164.160 um (the limits' goals); 53.58% of the core with macros (`make layout-metrics`) | met |
+| clock skew | 80 ps over flops and SRAM clock pins | 69.0 ps at SS late, extracted parasitics (`make clock-report`): flops at 263.3 to 311.9 ps, SRAM clock pins at 297.8 to 332.3 ps; 74.1 ps on release-1 | met |
+| insertion delay | 350 ps | 332.3 ps at SS late, at merge bank 1's record macro, with the SLVT tree (signoff-9); 382.6 ps with the LVT tree of release-1, and 393.0 and 382.8 ps with the trees of signoff-7 and signoff-5 | met |
+| outline | 1.6:1 at 52%, fixed at RTL freeze | core 255.744 x 159.840 um, die 262.656 x 164.160 um (the limits' goals); 53.21% of the core with macros (`make layout-metrics`) | met |
 | layers | M1 to M7 | signal M2 to M7 (M1 for pins), clock M5 to M7, supply pins on M7 | met |
-| routing, DRC, LVS | clean | no router violation after the router's seventh iteration or the ECO (eco-5); routing, drc and lvs pass (release-1) | met |
-| static IR drop | 3% per rail | ir passes: 1.11% on VDD (7.79 mV) and 1.09% on VSS at 85.8 mW, fed at the chip straps' crossings (release-1) | met |
-| SLVT share | at most 32% of cells | 17.64% of logic cells (`make layout-metrics`) | met |
-| hold buffers | under 10% of cell area | 5.52% (542.68 um2 of HB cells) | met |
-| idle power | at most 15% of full load | 8.23% at TT, extracted parasitics (`make power-ratio`): 1.160 mW of 14.095 mW; 8.24% on signoff-7 | met |
+| routing, DRC, LVS | clean | no router violation after the router's fifth iteration or the ECO (eco-11); routing, drc and lvs pass (signoff-9) | met |
+| static IR drop | 3% per rail | ir passes: 1.11% on VDD (7.80 mV) and 1.09% on VSS at 87.0 mW, fed at the chip straps' crossings (signoff-9) | met |
+| SLVT share | at most 32% of cells | 22.57% of logic cells (`make layout-metrics`), with the SLVT clock tree; 17.64% on release-1 | met |
+| hold buffers | under 10% of cell area | 3.90% (377.65 um2 of HB cells) | met |
+| idle power | at most 15% of full load | 9.22% at TT, extracted parasitics (`make power-ratio`): 1.412 mW of 15.320 mW; 8.23% on release-1 | met |
 | lookup rate | at least 100% | 100% (`test=workload`) | met |
 | write slots | at least 100% | 105.9% | met |
 | hit latency | at most 5 cycles | 5 in the workload and on the first operation after idle (`test=wake`); 6 after two reserved slots in a row (`make hit-bound`) | open |
 | commit visibility | at most 6 cycles | 0 | met |
 | size | about 50,000 cells, 16 macros | 49,746 cells after synthesis, 16 macros | met |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.88% of lines and 99.75% of branches; 30 of 30 mutants and 20 of 20 control mutants caught (release-1) | met |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.88% of lines and 99.75% of branches; 30 of 30 mutants and 20 of 20 control mutants caught (signoff-9) | met |
 
 The block is one flat level with no hardened partitions, so the flat timing
 across a hierarchy that the requirements ask of partitioned designs does not
@@ -136,11 +135,13 @@ one centred on its leaves. The ungated branch is built by location and
 padded to the engine side's 90th percentile, every clock gate and ungated
 leaf is sized or padded into the middle 80% of the flops' arrival, and the
 macros hang on the engine tree at the flops' mean through a buffer beside
-their tree net's driver (runs/cts-10.rst). The ECO stage upsizes the
+their tree net's driver (runs/cts-10.rst). Every cell that the tree stage
+places or sizes is SLVT (runs/cts-13.rst). The ECO stage upsizes the
 buffer of any SRAM clock pin that arrives more than 70 ps after the earliest
-flop on the route's extracted parasitics (runs/release-1.rst). On release-1
-the flops arrive between 308.5 and 382.6 ps at SS with the late derate, as
-on signoff-7, and the SRAM clock pins at 342.9 to 380.1 ps.
+flop on the route's extracted parasitics (runs/release-1.rst); on signoff-9
+no pin needed it. The flops arrive between 263.3 and 311.9 ps at SS with the
+late derate, and the SRAM clock pins at 297.8 to 332.3 ps (release-1, LVT:
+308.5 to 382.6 and 342.9 to 380.1 ps).
 
 The bench's `test=core_reset` ends with a core reset taken with 129 map
 writes queued, while the DRAM controller holds every AW and W for 8 cycles and
@@ -249,7 +250,8 @@ run alone), because their results repeat only at the same count. Two
 ECO stages or routing runs beside each other do not fit in 48 GB: the ECO
 stage alone takes about 32 GB at twelve threads. From an empty build folder,
 `make signoff` takes about four hours on 15 cores. On release-1 synthesis
-took 4 minutes, the floorplan and placement 12, the clock tree 23, global
-routing 29, detailed routing 60, the route's extraction and clock slew read
-4, the ECO 34, the final extraction 3, the hand-off 22, the sign-off run 31
-at twelve threads and the other own checks 10.
+took 4 minutes and the floorplan and placement 12. On signoff-9 the clock
+tree took 20, global routing 30, detailed routing 47, the route's
+extraction and clock slew read 4, the ECO 31, the final extraction 3, the
+hand-off 20, the sign-off run 24 at twelve threads and the other own checks
+10.
