@@ -204,23 +204,23 @@ threads and the layout check two, the source checks take the rest, and the
 early check takes what the source checks have given back by then. Each
 stage's start, time and result go to `build/ci/times.tsv`.
 
-On a clean clone of a5eae68 with `.ci/run` and all 15 cores, alone on the
-machine, it took 13.0 minutes (778 s: sources 237, synthesis 200, placement
-470, early check 108, floorplan check 4, layout check 88), and every stage
+On a clean clone of 203d5f6 with `.ci/run` and all 15 cores, alone on the
+machine, it took 10.9 minutes (655 s: sources 182, synthesis 150, placement
+412, early check 93, floorplan check 3, layout check 77), and every stage
 passed. Beside a detailed routing run at twelve threads, a clean clone of
 95130bf at five threads took 23.8 minutes. The stages of an earlier run at
 six threads (6e6eaf7) and of the last sequential run (a clean clone of
 50b0b61 at four threads, 41 minutes) are given for comparison.
 
-| stage | 50b0b61, sequential (s) | 6e6eaf7, start (s) | 6e6eaf7, time (s) | a5eae68, start (s) | a5eae68, time (s) |
+| stage | 50b0b61, sequential (s) | 6e6eaf7, start (s) | 6e6eaf7, time (s) | 203d5f6, start (s) | 203d5f6, time (s) |
 |---|---|---|---|---|---|
-| source checks | 581 | 0 | 763 | 0 | 237 |
-| synthesis | 238 | 0 | 203 | 0 | 200 |
-| floorplan and global placement | 618 | 203 | 624 | 200 | 470 |
-| early check | 178 | 827 | 161 | 670 | 108 |
-| floorplan and scan check | 5 | 827 | 5 | 670 | 4 |
-| layout check | 850 | 832 | 108 | 674 | 88 |
-| whole run | 2,470 | | 988 | | 778 |
+| source checks | 581 | 0 | 763 | 0 | 182 |
+| synthesis | 238 | 0 | 203 | 0 | 150 |
+| floorplan and global placement | 618 | 203 | 624 | 150 | 412 |
+| early check | 178 | 827 | 161 | 562 | 93 |
+| floorplan and scan check | 5 | 827 | 5 | 562 | 3 |
+| layout check | 850 | 832 | 108 | 565 | 77 |
+| whole run | 2,470 | | 988 | | 655 |
 
 Global placement sets the pace. In a profiled run of that step alone, about
 480 of its 590 s went to the repair inside the timing-driven placer, which
