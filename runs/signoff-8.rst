@@ -8,8 +8,9 @@ main's flow (commit 09f5c37, outside main), with the synthesis, floorplan
 and placement stages of release-1 copied in (their input hashes are the
 same), so the run began at the clock tree. Its ECO stage stopped or ended
 unclean in four tries, and the run did not reach the hand-off or the
-sign-off command. The tree is not adopted, and main's flow keeps the LVT
-tree of release-1.
+sign-off command. The tree was not adopted after this run. signoff-9
+(runs/signoff-9.rst) routed it again with the fixes that this run pointed
+to, and main's flow now has it.
 
 .. list-table:: Stages
    :header-rows: 1
