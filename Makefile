@@ -123,6 +123,7 @@ signoff-signoff:
 
 # Protocol models
 -include model/murphi/model.mk
+-include model/stage1/stage1.mk
 ifeq ($(wildcard model/murphi/model.mk),)
 model:
 	@echo "model: model/murphi/model.mk is missing" >&2; exit 1

@@ -525,6 +525,113 @@ found the faults below. The change was not built, and B2 stays open.
      - none
 
 
+Review of intake rules for the hit bound (not built)
+----------------------------------------------------
+
+A second change for B2 moves the hazard to the intake, where the reserved
+slots are known four cycles ahead. ``op_ready`` is low in every cycle whose
+next cycle is a reserved slot, so no operation meets a reserved slot as its
+first slot. When a reserved slot falls in one of the next two cycles, the
+operation in the port register goes ahead of commits, installs and replays,
+and an install or replay passed that way holds ``op_ready`` low until it has
+issued. An operation that lost its slot goes ahead of every commit, and in
+return ``op_ready`` is low after any cycle that ends with a completion taken
+five or more cycles earlier and still short of stage 1. The tag write
+buffer keeps its one entry. A cycle model of stage 1 with the present and
+the proposed rules (model/stage1/stage1_model.py, ``make stage1-model``, 30 s
+on one thread, outside CI) finds the 6-cycle hits of B2 and three more
+under the present rules and none under the proposed ones, in five searches
+of up to 337,436 states and 36 periodic streams for the rates.
+
+The review read the specification, the plan with the change and the model
+alone, and ran the model as delivered, with each rule taken out, with added
+searches, with 1.6 million cycles of random traffic and with four variants
+of its step function. Within the model's limits the change closes every
+reserved-slot case, and it was judged fit to build once R3, R4, R7 and R8
+are fixed. R1 and R2 are older than the change, and until they are fixed
+the hit bound and the lookup order still miss. The change was not built,
+and B2 stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 44 7 45
+
+   * - id
+     - failing case
+     - severity
+     - proposed fix
+   * - R1
+     - A lookup that waits in the match table behind a ``WRITE`` of its IU,
+       accepted one cycle before that IU's completion, replays after the
+       commit and returns the new address (H3). The model drops waiting
+       operations, so it cannot see the case.
+     - high
+     - Outside this change (see the lookup-order review below).
+   * - R2
+     - A hit behind a ``WRITE`` or ``UPDATE`` that waits in the skid buffer
+       for journal or bank-buffer room takes more than 5 cycles with
+       ``rsp_ready`` high (H5). The model leaves credits and room out.
+     - high
+     - Let a lookup of another IU pass a skid head that waits for room, and
+       enter a bank buffer's forced drain cycle into ``reserved``.
+   * - R3
+     - With completions every second cycle and lookups every cycle, an
+       install or replay starves under both rule sets once two completions
+       may be outstanding, which no search allowed.
+     - medium
+     - Hold ``op_ready`` low once an install or replay has waited 8 cycles;
+       in a copy of the model every search then passes (installs within 16
+       cycles, replays within 19).
+   * - R4
+     - The intake half of the last rule is untested: the model's commits are
+       never late enough to need it, and its counter form can fire a cycle
+       late.
+     - medium
+     - Define the counted signals by cycle, model the counter as built, and
+       add a commit-stall input for same-bank runs.
+   * - R5
+     - Commits reach stage 1 late also behind installs and replays, not
+       only in same-bank runs, at under 0.01% of cycles.
+     - low
+     - Reword.
+   * - R6
+     - An install in an alternating lookup and ``WRITE`` stream costs three
+       intake cycles, where the specification gives one.
+     - medium
+     - State or bound the cost, and add a rate case with installs.
+   * - R7
+     - The clear condition of the install and replay flag is not stated for
+       several waiting sources, and the new flops are not listed among those
+       that a core reset clears.
+     - medium
+     - State both, and let the model hold several pending replays.
+   * - R8
+     - The offset of the reserved slot (four cycles after the operation's
+       own) has no source beyond the model matching ``make hit-bound``.
+     - medium
+     - Compare a model trace with an RTL trace cycle by cycle.
+   * - R9
+     - Commits no longer share reserved slots, so a ``WRITE`` stream with a
+       completion every 5 cycles meets the write rate exactly, with no
+       margin.
+     - low
+     - State both throughput losses.
+   * - R10
+     - The cost (about 7 um2 added and 7 um2 removed) rests on a mean cell
+       area that includes flops, and the removed compare may stay.
+     - low
+     - Recount after synthesis.
+   * - R11
+     - The last rule's intake term adds a subtract and compare after the
+       slot decision into the ``op_ready`` flop, with no timing figure.
+     - low
+     - Compute both compares from flops and select after the decision.
+   * - R12
+     - Stage-1 order and the commit sequencer's text would be stale after
+       the change.
+     - low
+     - Write the full stage-1 order once.
+
 Review of a fix for the lookup order (not adopted)
 --------------------------------------------------
 

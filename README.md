@@ -38,7 +38,11 @@ What is open, each in `signoff/pending`:
   reserved slots in a row, which two displacing UPDATEs, two displacing
   WRITEs or two fill installs in consecutive stage-1 cycles leave
   (`make hit-bound`). One proposal failed its review (doc/design_review.rst,
-  H1 to H8);
+  H1 to H8). A second, intake rules that keep every operation out of a
+  reserved slot as its first slot, passes its cycle model (`make
+  stage1-model`) and was judged fit to build once four of its findings are
+  fixed (R1 to R12); it is not built, and two older faults (R1, R2) would
+  still stand;
 - the order of a lookup and a completion of one IU, found after release
   1.0: a lookup that waits in the match table behind a WRITE or UPDATE of
   its IU replays after a commit whose completion was accepted after the
@@ -170,6 +174,7 @@ case on its own.
 | `rtl/` | Verilog of the block, one module per file; `rtl/FILES` gives the order |
 | `tb/`, `model/l2p_model.sv` | self-checking testbench and its transaction-level reference model |
 | `model/murphi/` | Murphi models of the message protocol and of the pipeline |
+| `model/stage1/` | cycle model of stage 1 for the hit bound, present and proposed rules |
 | `model/fakeregfile_128x64.v`, `model/fakeram*.v` | SRAM models with the LEF's ports, whose writes replace the word |
 | `constraints/` | SDC by mode (`l2p_func.sdc`, `l2p_shift.sdc`) with the shared interface budgets |
 | `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, extraction, hand-off and checks; `flow/l2p/` holds the block's stages |
@@ -241,6 +246,7 @@ its repair.
 | `make bench-cases` | the bench's bad cases: each `tests/cases/bench_*.patch` breaks a copy of the sources, and the run that it names must fail with its message (about 2 minutes a case) |
 | `make register-map` | the register map from the RTL, checked against `doc/interface.rst` after its bad case has failed |
 | `make model` | both Murphi models (about 7 minutes, outside CI) |
+| `make stage1-model` | the cycle model of stage 1, which must find the 6-cycle hits under the present rules and none under the intake rules of doc/design_review.rst (30 s, outside CI) |
 | `make signoff` | everything above from a clean checkout, the whole sign-off run (recorded in `runs/signoff.csv`) and the own checks, with a summary in `build/signoff_summary/summary.tsv` |
 
 `build/` may be a link to a cache folder. Every stage reruns when the content
