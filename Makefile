@@ -129,6 +129,19 @@ model:
 	@echo "model: model/murphi/model.mk is missing" >&2; exit 1
 endif
 
+# Cycle model of the lookup history (not part of CI)
+# The present rules and the two weakened rule sets must fail.
+HISTORY_MODEL := python3 model/lookup_history.py
+.PHONY: model-history
+model-history:
+	$(HISTORY_MODEL) --rules current --ops 2 --foreign 1 --expect fault
+	$(HISTORY_MODEL) --rules proposed --ops 2 --foreign 1
+	$(HISTORY_MODEL) --rules current --ops 3 --foreign 0 --expect fault
+	$(HISTORY_MODEL) --rules proposed --ops 3 --foreign 0
+	$(HISTORY_MODEL) --rules proposed --ops 3 --foreign 0 --depth 1
+	$(HISTORY_MODEL) --rules proposed --ops 3 --foreign 0 --no-unfill --expect fault
+	$(HISTORY_MODEL) --rules proposed --ops 3 --foreign 0 --depth 1 --no-reserve --expect fault
+
 # Continuous integration
 # The source checks run beside synthesis and global placement. Once the block
 # is placed, the early check runs beside the floorplan and layout checks. A

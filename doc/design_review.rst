@@ -484,7 +484,8 @@ found the faults below. The change was not built, and B2 stays open.
      - high
      - Open. Proposed: a commit waits while a lookup of its IU accepted
        before the completion is open. Two revisions of a fix failed their
-       reviews (L1 to L4, M1 to M6, below).
+       reviews (L1 to L4, M1 to M6, below), and a third, a lookup
+       history, was judged fit with fixes (N1 to N7) and not built.
      - ``make lookup-order`` (13 of 15 lookups return the committed
        address; listed miss)
    * - H4
@@ -718,3 +719,82 @@ The second review also priced the change at about 54.7% utilization with
 the netlist's own mean cell area, outside the layout window, and a full
 30-bit compare of every completion against every entry at about 2,200 more
 cells.
+
+Review of a lookup history for the lookup order (not built)
+-----------------------------------------------------------
+
+A third change for H3 holds and cancels no commit. A lookup that has to
+wait behind an open operation of its IU takes one of four history entries.
+A commit of that IU fills each empty entry of the IU with the address and
+pending sub-units as they were before the commit, a ``WRITE`` or ``UPDATE``
+of the IU answered ``OK`` or ``BUSY`` clears them, and the replayed lookup
+answers from its entry when it is filled. ``op_ready`` stays high only while
+enough entries are free for every operation in the intake, so a waiting
+lookup always finds one. A history of recent commits instead would need at
+least 131 entries, since commits rank above replays. The change also states
+in the interface that a ``WRITE`` or ``UPDATE`` accepted before a completion
+answers and acts on the side of the commit that it ran on. Its cost was
+estimated at about 183 um2 (53.66% of the core against the 54.5% bound),
+without synthesis. A Python cycle model (model/lookup_history.py, ``make
+model-history``, about 2 minutes on one thread, outside CI) finds the fault
+under the present rules (12 of the 13 lookup-order cases, and faulty
+transitions in every search) and none under the proposed rules in searches
+of up to 2.5 million states with three operations.
+
+The review read the specification and the plan with the change and the
+model up to its checks, ran none of its searches, and worked cases by hand.
+It found no wrong answer in the orderings it traced on one IU, and judged
+the change fit to build once N1 to N3 and N7 are fixed. doc/plan.rst and
+doc/interface.rst describe the block as built, without the change, which
+was not built, and H3 stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 44 7 45
+
+   * - id
+     - failing case
+     - severity
+     - proposed fix
+   * - N1
+     - The interface says a lookup accepted before a completion returns
+       the old address also when it waits, and then that it returns the
+       committed state behind a ``WRITE`` or ``UPDATE`` that ran after the
+       commit. A testbench written from the first sentence flags the second.
+     - medium
+     - Put the exception into the rule and the ordering row.
+   * - N2
+     - The ``op_ready`` term counts this cycle's entry allocation, which
+       depends on the match table's wait decision, and this cycle's frees,
+       which depend on the macros, so both reach the ``op_ready`` flop.
+     - medium
+     - Count every lookup in stage 1 as taking an entry and free entries
+       from the registered stage-4 answer.
+   * - N3
+     - Nothing clears the entries on a core reset, so lookups abandoned by
+       the reset leak entries until ``op_ready`` stays low.
+     - medium
+     - Clear them with the match table, and test a reset with two waiting
+       lookups.
+   * - N4
+     - An ``INVALID`` ``WRITE`` that runs after the commit clears nothing,
+       against the new text that every later operation sees the commit.
+     - low
+     - Limit that sentence to ``OK`` and ``BUSY`` answers.
+   * - N5
+     - With three lookups waiting, ``op_ready`` alternates and the intake
+       runs at half rate, where the plan claims it stays high.
+     - low
+     - Correct the claims.
+   * - N6
+     - The plan picks the free entry a cycle ahead, the model in the same
+       cycle.
+     - low
+     - Specify the same-cycle pick.
+   * - N7
+     - No ordering row covers a completion followed within 6 cycles by a
+       ``WRITE`` or ``UPDATE`` of its IU, which can run on either side of
+       the commit. The gap may be older than the change.
+     - medium
+     - Add the row.
+

@@ -53,7 +53,10 @@ What is open, each in `signoff/pending`:
   Two revisions of a fix, which hold or cancel a commit for earlier
   operations of its IU or merge slot, failed their reviews on deadlock,
   visibility and queue places (doc/design_review.rst, L1 to L4 and M1 to
-  M6) and were not built.
+  M6) and were not built. A third, a four-entry lookup history that holds
+  no commit, passes its cycle model (`make model-history`) and was judged
+  fit to build once four of its findings are fixed (N1 to N7); it is not
+  built.
 
 Both clock limits now pass on the extracted route: skew 69.0 ps and
 insertion 332.3 ps at SS with the late derate (`make clock-report`). Every
@@ -175,6 +178,7 @@ case on its own.
 | `tb/`, `model/l2p_model.sv` | self-checking testbench and its transaction-level reference model |
 | `model/murphi/` | Murphi models of the message protocol and of the pipeline |
 | `model/stage1/` | cycle model of stage 1 for the hit bound, present and proposed rules |
+| `model/lookup_history.py` | cycle model of the lookup history for the lookup order, present and proposed rules |
 | `model/fakeregfile_128x64.v`, `model/fakeram*.v` | SRAM models with the LEF's ports, whose writes replace the word |
 | `constraints/` | SDC by mode (`l2p_func.sdc`, `l2p_shift.sdc`) with the shared interface budgets |
 | `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, extraction, hand-off and checks; `flow/l2p/` holds the block's stages |
@@ -246,6 +250,7 @@ its repair.
 | `make bench-cases` | the bench's bad cases: each `tests/cases/bench_*.patch` breaks a copy of the sources, and the run that it names must fail with its message (about 2 minutes a case) |
 | `make register-map` | the register map from the RTL, checked against `doc/interface.rst` after its bad case has failed |
 | `make model` | both Murphi models (about 7 minutes, outside CI) |
+| `make model-history` | the cycle model of the lookup history of doc/design_review.rst, which must find the lookup-order fault under the present rules and none under the proposed ones (about 2 minutes, outside CI) |
 | `make stage1-model` | the cycle model of stage 1, which must find the 6-cycle hits under the present rules and none under the intake rules of doc/design_review.rst (30 s, outside CI) |
 | `make signoff` | everything above from a clean checkout, the whole sign-off run (recorded in `runs/signoff.csv`) and the own checks, with a summary in `build/signoff_summary/summary.tsv` |
 
