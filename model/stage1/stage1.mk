@@ -1,12 +1,13 @@
-# Cycle model of the stage-1 rules for the hit bound (not part of CI)
-# It must find the 6-cycle hits under the RTL's present rules and pass under
-# the intake rules proposed for it (doc/design_review.rst, Review of intake
-# rules for the hit bound), which are not built. One thread.
+# Cycle model of the stage-1 rules for the hit bound (not part of CI, one thread)
+# The present rules must give a 6-cycle hit. The proposed rules are those of
+# l2p_pipe, l2p_intake and l2p_commit on branch hit3, and every search must
+# pass under them. stage1-model-ablations takes each rule out alone, and each
+# must then fail a search.
 
 STAGE1_BUILD := build/stage1
-STAGE1_TIMEOUT := 300
+STAGE1_TIMEOUT := 600
 
-.PHONY: stage1-model
+.PHONY: stage1-model stage1-model-ablations
 
 stage1-model:
 	@mkdir -p $(STAGE1_BUILD)
@@ -14,3 +15,9 @@ stage1-model:
 	grep -E '^(Current|Proposed|  case|  search|RESULT)' $(STAGE1_BUILD)/stage1.log; \
 	echo "  log in $(STAGE1_BUILD)/stage1.log"; \
 	[ $$status -eq 0 ] && grep -q '^RESULT PASS' $(STAGE1_BUILD)/stage1.log
+
+stage1-model-ablations:
+	@mkdir -p $(STAGE1_BUILD)
+	@status=0; timeout $(STAGE1_TIMEOUT) python3 model/stage1/stage1_model.py --ablations > $(STAGE1_BUILD)/ablations.log 2>&1 || status=$$?; \
+	cat $(STAGE1_BUILD)/ablations.log; \
+	[ $$status -eq 0 ] && grep -q '^RESULT PASS' $(STAGE1_BUILD)/ablations.log
