@@ -41,14 +41,86 @@ pipeline. A lookup that hits takes this path, counted from the cycle in which
        the match table update
    * - 5
      - the last cycle of the 5-cycle budget, used only by a hit that lost its
-       stage-1 slot to a commit
+       stage-1 slot
 
-Each cycle stage 1 issues one of: a commit that lost its slot earlier, an
-operation that lost its slot earlier, a commit, a fill install, a replay of a
-released waiter, or a new operation, in that order of priority. A ``WRITE``,
-``UPDATE`` or fill install also reserves the slot three cycles later for its
-macro writes, which is why these take two intake cycles. Lookups may still use
-that slot when the tag write buffer is empty.
+Each cycle stage 1 issues one of these, in this order of priority:
+
+#. an operation in the skid buffer, which has lost its slot once
+#. the operation in the port register, when a reserved slot comes in one of
+   the next two cycles
+#. a commit
+#. a fill install
+#. a replay of a released waiter
+#. the operation in the port register
+
+A ``WRITE``, ``UPDATE`` or fill install also reserves the slot four cycles
+after its own. In that slot the tag macros are not read, so the tag write
+buffer (one entry) writes the tag and, for an install, the data line. These
+operations therefore take two intake cycles. Lookups may still use a reserved
+slot when the tag write buffer is empty. The ``reserved`` shift register in
+``l2p_pipe`` marks them ahead, with ``reserved[k]`` set for the slot 3 - k
+cycles after this one, so ``reserved[3]`` is this cycle's.
+
+A hit accepted in cycle *a* meets the 5-cycle bound only if it issues in
+cycle *a* + 1 or *a* + 2, so it may lose one slot and never two. An
+operation that cannot issue in its first cycle moves to the skid buffer, and
+``op_ready`` falls while the skid buffer and the port register would hold two
+operations, so a new operation finds at most one operation ahead of it. Four
+rules keep an operation in the skid buffer from losing a second slot:
+
+#. ``op_ready`` is low in the cycle before each reserved slot (``reserved[1]``
+   feeds the ``op_ready`` flop), so no operation meets a reserved slot as its
+   first slot.
+#. Priority 2 above. Without it, a commit, install or replay would take the
+   port register's slot, and the operation would then meet the reserved slot
+   as the skid head.
+#. An install or replay passed under rule 2 holds ``op_ready`` low until an
+   install or replay issues, and so does one that has waited eight cycles
+   (``source_wait``). Without the second half a completion every other cycle
+   with lookups in every cycle starves installs and replays, since each commit
+   pushes a lookup into the skid buffer, which then goes first.
+#. An operation in the skid buffer goes ahead of every commit, also of a
+   commit of its own IU. To keep the 6-cycle visibility, ``op_ready`` is low
+   in the cycle after any cycle that ends with a completion four or more
+   cycles old still short of stage 1 (``completion_late``).
+
+The proof: an operation that loses its first slot *y* loses it, by rule 1,
+to an operation in the skid buffer, to a commit, to an install or to a
+replay. In the last three cases rule 2 has found *y* + 1 and *y* + 2 free of
+reserved slots. In the first case the operation ahead lost *y* - 1 in the
+same way, so *y* and *y* + 1 are free. Either way the operation is the skid
+head in a cycle that is not reserved, nothing goes ahead of it by rule 4, and
+it issues. The one behind it, if any, issues in the next cycle, and
+``op_ready`` has kept the port register empty for that one. A reserved slot
+issues only a commit, a lookup while the tag write buffer is empty, or
+nothing, so a queued tag write drains in its own reserved slot. The proof
+leaves out waits for credits (see Open items), which still let a hit behind a
+``WRITE`` or ``UPDATE`` waiting for room take longer.
+
+Commits leave in acceptance order, so for rule 4 the oldest waiting
+completion is four or more cycles old exactly when the completions still
+waiting after this cycle's commit outnumber those accepted at the completion
+port register in this cycle and the three before (``accepted_history``). Both
+compares are made from flops, and the commit decision only selects between
+them. An operation accepted in cycle *a* then finds every completion accepted
+in cycle *a* - 6 or earlier through stage 1 by the end of cycle *a* - 1. The
+term acts behind same-bank commit runs and, rarely, behind installs and
+replays.
+
+The rules cost throughput only where the requirements leave room. Each
+``WRITE`` and ``UPDATE`` still takes two intake cycles and each commit one.
+Lookups no longer use the reserved slot of a write that does not displace,
+and commits no longer share reserved slots with writes. Lookups alternating
+with such writes run at one lookup per cycle and one write every two cycles
+exactly, and a ``WRITE`` stream with a completion every 5 cycles meets the
+write rate with no margin. An install in an alternating lookup and ``WRITE``
+stream can cost three intake cycles instead of one.
+
+The rules are checked by a cycle model in Python,
+``model/stage1/stage1_model.py`` (``make stage1-model``, see the protocol
+models document), and by ``make hit-bound`` on the RTL, whose hits take at
+most 5 cycles (4 with two displacing ``WRITE`` or ``UPDATE`` operations in a
+row, 5 behind two fill installs in a row).
 
 Stage 3 takes the IU's address from the merge record when the record holds the
 IU (tag match, state in flight or committed), else from the data line on a hit.
@@ -145,8 +217,8 @@ Commit sequencer
 
 Completions enter the completion journal in arrival order (or go straight to
 the commit queue when the journal is empty) and are read ahead into a
-two-entry queue, from which each takes a pipeline slot with the highest
-priority. A commit is held only while an older lookup of its IU still waits in
+two-entry queue, from which each takes a pipeline slot behind the operations
+that have lost one (see Operation). A commit is held only while an older lookup of its IU still waits in
 the skid buffer, so a lookup accepted before a completion never sees its
 address. A commit checks the record (tag, sequence, in flight), writes the new
 address and state, and moves the collected mask to in flight when a follow-up
@@ -160,8 +232,9 @@ commit, so a stalled ``axi_awready`` or ``fbe_req_ready`` never delays one.
 
 Commits reach stage 1 within 7 cycles of acceptance, except in a run of four
 or more back-to-back completions to one bank, where each commit needs a read
-and a write of the single-port bank. No operation enters stage 1 between
-them, so a lookup still sees every commit in time.
+and a write of the single-port bank. The intake then stops taking operations
+once the oldest waiting completion is four cycles old, so a lookup still sees
+every commit in time.
 
 Fills
 ~~~~~

@@ -201,6 +201,8 @@ module l2p #(
   wire        commit_retire;
   wire [7:0]  completions_owed;
   wire        commit_coming;
+  wire        completion_late;
+  wire        intake_hold;
   wire        commit_hold;
   wire [7:0]  completions_waiting;
   wire        commit_valid;
@@ -298,6 +300,8 @@ module l2p #(
     .flush             (draining),
     .accepting         (running & enable & ~reset_request),
     .commit_coming     (commit_coming),
+    .completion_late   (completion_late),
+    .intake_hold       (intake_hold),
     .commit_iu         (commit_iu),
     .commit_take       (commit_take),
     .completions_waiting (completions_waiting),
@@ -394,6 +398,7 @@ module l2p #(
     .commit_seq         (commit_seq),
     .commit_address     (commit_address),
     .commit_take        (commit_take),
+    .intake_hold        (intake_hold),
     .install_valid      (install_valid),
     .install_id         (install_id),
     .install_line       (install_line),
@@ -594,6 +599,7 @@ module l2p #(
     .completions_owed  (completions_owed),
     .completions_waiting (completions_waiting),
     .commit_coming     (commit_coming),
+    .completion_late   (completion_late),
     .commit_valid      (commit_valid),
     .commit_iu         (commit_iu),
     .commit_seq        (commit_seq),

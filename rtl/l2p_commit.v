@@ -26,6 +26,7 @@ module l2p_commit (
   output reg  [7:0]   completions_waiting,
 
   output wire         commit_coming,
+  output wire         completion_late,
   output wire         commit_valid,
   output wire [29:0]  commit_iu,
   output wire [1:0]   commit_seq,
@@ -137,6 +138,26 @@ module l2p_commit (
       fbe_cpl_ready <= running & completion_room;
     end
   end
+
+  // Late completions
+  // Commits leave in acceptance order, so a completion taken four or more cycles
+  // before this one still waits after this cycle exactly when more wait than
+  // were taken in the last four cycles. Both compares come from flops, and the
+  // commit decision only selects between them.
+  reg  [2:0]  accepted_history;
+  wire [2:0]  accepted_recent;
+  wire [8:0]  waiting_after;
+
+  always @(posedge clk) begin
+    if (unit_reset)
+      accepted_history <= 3'd0;
+    else
+      accepted_history <= {accepted_history[1:0], cpl_accepted};
+  end
+
+  assign accepted_recent = {2'd0, cpl_accepted} + {2'd0, accepted_history[0]} + {2'd0, accepted_history[1]} + {2'd0, accepted_history[2]};
+  assign waiting_after = {1'b0, completions_waiting} + {8'd0, cpl_accepted};
+  assign completion_late = commit_take ? (waiting_after > {6'd0, accepted_recent} + 9'd1) : (waiting_after > {6'd0, accepted_recent});
 
   // Completions owed a commit, counting one taken now and one the port may take
   assign completions_owed = owed + {7'd0, cpl_accepted} + {7'd0, fbe_cpl_ready};

@@ -13,6 +13,8 @@ module l2p_intake (
   input  wire        flush,
   input  wire        accepting,
   input  wire        commit_coming,
+  input  wire        completion_late,
+  input  wire        intake_hold,
   input  wire [29:0] commit_iu,
   input  wire        commit_take,
   input  wire [7:0]  completions_waiting,
@@ -174,12 +176,14 @@ module l2p_intake (
   // An operation accepted now may need a skid entry two cycles on, so we assume
   // one arrives whenever op_ready is high. We also drop op_ready for one cycle
   // ahead of each commit that is about to reach stage 1, so the commit finds the
-  // port register empty instead of delaying an accepted operation.
+  // port register empty instead of delaying an accepted operation, and while a
+  // completion five or more cycles old still waits, since an operation that has
+  // lost a slot goes ahead of commits and must not pass one that it should see.
   always @(posedge clk) begin
     if (unit_reset || !accepting)
       op_ready <= 1'b0;
     else
-      op_ready <= (({1'b0, skid_count_next} + {1'b0, op_ready}) <= 3'd1) & ~commit_coming;
+      op_ready <= (({1'b0, skid_count_next} + {1'b0, op_ready}) <= 3'd1) & ~commit_coming & ~completion_late & ~intake_hold;
   end
 
   always @(posedge clk) begin

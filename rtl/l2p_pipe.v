@@ -46,6 +46,7 @@ module l2p_pipe #(
   input  wire [1:0]            commit_seq,
   input  wire [31:0]           commit_address,
   output wire                  commit_take,
+  output wire                  intake_hold,
 
   input  wire                  install_valid,
   input  wire [1:0]            install_id,
@@ -195,12 +196,18 @@ module l2p_pipe #(
   wire                 replay_allowed;
   wire                 install_allowed;
   wire                 delayed_first;
+  wire                 slot_near;
+  wire                 fresh_first;
+  wire                 source_waiting;
+  wire                 source_passed_next;
+  reg                  source_passed;
+  reg  [3:0]           source_wait;
+  wire [3:0]           source_wait_next;
   wire [3:0]           buffer_entries;
   wire                 commit_issuable;
   wire                 commit_steal;
   wire                 new_clear;
   wire                 replay_clear;
-  reg                  commit_waited;
   wire                 select_commit;
   wire                 select_install;
   wire                 select_replay;
@@ -291,11 +298,11 @@ module l2p_pipe #(
   assign replay_ready = kind_ready(replay_kind, replay_iu[1:0], buffer_full, response_ok, merge_ok_write, map_ok);
   assign new_ready = (can_alloc | hold_first) & kind_ready(candidate_kind, candidate_iu[1:0], buffer_full, response_ok, merge_ok_write, map_ok);
 
-  // An operation that already lost a slot goes ahead of a commit, so no operation
-  // waits more than one extra cycle, and a commit waits at most for the two skid
-  // entries. A commit that lost a slot still goes first when the operation is of
-  // its IU, because that operation may have been accepted after the completion.
-  // Lookups may also use a reserved slot when the tag write buffer is empty.
+  // An operation that already lost a slot goes ahead of every commit, install and
+  // replay, so no operation loses two. The port register's operation also goes
+  // first when a reserved slot comes in one of the next two cycles, since it would
+  // otherwise lose its slot now and meet the reserved one as the skid head.
+  // Lookups may still use a reserved slot when the tag write buffer is empty.
   assign bubble_open = ~bubble | ~tag_write_pending;
   assign new_allowed = candidate_valid & new_ready & (~bubble | (bubble_open & ~kind_writes(candidate_kind)));
   assign replay_allowed = replay_valid & replay_ready & (~bubble | (bubble_open & ~kind_writes(replay_kind)));
@@ -309,7 +316,9 @@ module l2p_pipe #(
   assign commit_steal = commit_wants_slot & ~commit_ready & buffer_entries[commit_iu[1:0]];
   assign new_clear = ~(commit_steal & (candidate_iu[1:0] == commit_iu[1:0]));
   assign replay_clear = ~(commit_steal & (replay_iu[1:0] == commit_iu[1:0]));
-  assign delayed_first = running & candidate_delayed & new_allowed & new_clear & ~(commit_issuable & commit_waited & (candidate_iu == commit_iu));
+  assign slot_near = reserved[2] | reserved[1];
+  assign delayed_first = running & new_allowed & new_clear & (candidate_delayed | slot_near);
+  assign fresh_first = delayed_first & ~candidate_delayed;
 
   assign select_commit = commit_issuable & ~delayed_first;
   assign select_install = ~select_commit & ~delayed_first & install_allowed;
@@ -322,6 +331,18 @@ module l2p_pipe #(
   assign issue_op = issue_replay | issue_new;
 
   assign commit_take = issue_commit;
+
+  // Intake hold
+  // The intake takes nothing in the cycle before a reserved slot, so no operation
+  // meets one as its first slot. An install or replay passed by the port register
+  // keeps the intake closed until it has issued, and so does one that has waited
+  // eight cycles behind operations and commits.
+  assign source_waiting = (install_valid & ~issue_install) | (replay_valid & ~issue_replay);
+  assign source_passed_next = (source_passed | (fresh_first & (install_allowed | replay_valid))) & source_waiting;
+  assign source_wait_next = (issue_install | issue_replay | ~(install_valid | replay_valid)) ? 4'd0 :
+                            (source_wait == 4'd15) ? source_wait :
+                            source_wait + 4'd1;
+  assign intake_hold = reserved[1] | source_passed_next | source_wait_next[3];
   assign install_take = issue_install;
   assign replay_take = issue_replay;
   assign candidate_issue = issue_new;
@@ -346,10 +367,12 @@ module l2p_pipe #(
       s3_valid <= 1'b0;
       s4_valid <= 1'b0;
       reserved <= 4'd0;
-      commit_waited <= 1'b0;
+      source_passed <= 1'b0;
+      source_wait <= 4'd0;
       head_credits <= 1'b0;
     end else begin
-      commit_waited <= commit_valid & ~issue_commit;
+      source_passed <= source_passed_next;
+      source_wait <= source_wait_next;
       head_credits <= kind_ready(candidate_kind, candidate_iu[1:0], buffer_full, 1'b1, merge_ok_write, map_ok);
       s2_valid <= s1_continues;
       s3_valid <= s2_valid;
