@@ -335,11 +335,12 @@ module l2p_pipe #(
   // Intake hold
   // The intake takes nothing in the cycle before a reserved slot, so no operation
   // meets one as its first slot. An install or replay passed by the port register
-  // keeps the intake closed until it has issued, and so does one that has waited
-  // eight cycles behind operations and commits.
+  // keeps the intake closed until it has issued. Once installs or replays have
+  // waited eight cycles in a row, the intake stays closed until none waits, since
+  // an install that issues would otherwise restart the count of a replay behind it.
   assign source_waiting = (install_valid & ~issue_install) | (replay_valid & ~issue_replay);
   assign source_passed_next = (source_passed | (fresh_first & (install_allowed | replay_valid))) & source_waiting;
-  assign source_wait_next = (issue_install | issue_replay | ~(install_valid | replay_valid)) ? 4'd0 :
+  assign source_wait_next = ~source_waiting ? 4'd0 :
                             (source_wait == 4'd15) ? source_wait :
                             source_wait + 4'd1;
   assign intake_hold = reserved[1] | source_passed_next | source_wait_next[3];
