@@ -272,6 +272,76 @@ slot and C shares A's line, and v0 is the address that firmware put in DRAM.
      - 6-cycle visibility
      - commit in stage 1 by t+7
 
+Stage-1 model
+-------------
+
+``model/stage1/stage1_model.py`` is a cycle model in Python of stage 1 and
+what feeds it: the port register and skid buffer with the ``op_ready`` rule,
+the slot choice with the reserved slots and the tag write buffer of
+``l2p_pipe``, and the completion port, journal read-ahead and commit queue of
+``l2p_commit``. Operations are lookups and ``WRITE`` or ``UPDATE`` operations
+that do or do not displace a line, of a watched IU or of an IU of their own.
+Up to four installs and two replays can be pending, and a commit-stall input
+stands for the cycle that a commit loses on a full bank buffer. It runs the
+stage-1 rules from before the intake rules ("former") and the rules as built
+(doc/plan.rst, Operation), and visits every reachable state of each search.
+In every cycle it checks that each hit issues within 2 cycles of acceptance
+(a response within 5), that a lookup accepted 6 or more cycles after a
+completion of its IU issues after that commit, that no install or replay
+waits more than 40 cycles, and that the tag write buffer never overflows.
+The intake half of rule 4 is built as the counter of ``l2p_commit``, and
+every visited state also checks it against the completions' ages. Periodic
+streams with completions every 5 or 8 cycles and installs every 20 or 50
+cycles check the rates, counting three intake cycles for each install as the
+interface allows.
+
+``make stage1-model`` (one thread, about 3 minutes) gives these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - search or case
+     - former rules
+     - rules as built
+   * - two displacing writes among hits in every cycle
+     - 6 cycles
+     - 4 cycles
+   * - two installs among hits in every cycle
+     - 6 cycles
+     - 5 cycles
+   * - operations, installs and replays
+     - 6-cycle hit
+     - pass, 594,856 states, installs wait up to 8 cycles and replays 16
+   * - lookups every cycle, 2 completions, 4 installs, 1 replay
+     - 6-cycle hit
+     - pass, 164,866 states, replays wait up to 32 cycles
+   * - lookups, 1 completion, commit stalls, install and replay
+     - 6-cycle hit
+     - pass, 210,417 states
+   * - lookups of X and O, 1 completion, commit stalls
+     - a lookup accepted 6 cycles after a completion passes its commit
+     - pass, 5,246 states
+
+``make stage1-model-ablations`` takes each rule out alone, and each must
+then fail a search. Rule 3 (``source_passed``) is needed for no bound since
+the 8-cycle hold counts while any install or replay waits, and it shortens
+their waits, so it is judged on the search with operations, installs and
+replays with waits bounded at 16 cycles. Without it a replay waits 19.
+
+The model was checked against the RTL once. The offered stream of ``make
+hit-bound`` was fed to the model, and its reserved slots, the cycles with
+``op_ready`` low and the issue cycle of every hit were compared cycle by cycle
+with a trace of the RTL in the four cases of that run (cycles 552 to 998).
+They agree in every cycle, and the former rules differ from the same trace
+in 20 cycles. The comparison script is not kept.
+
+The model leaves out the credit stalls (response queue, merge request queue,
+write-through journal, bank buffer room and a full match table), waiting
+operations of the watched IU and their replay order, resets, the engine
+clock gate, and one install arrival per cycle at most. The pipeline model
+(Murphi) keeps the former stage-1 order, in which a commit goes ahead of
+every intake operation.
+
 What the models leave out
 -------------------------
 

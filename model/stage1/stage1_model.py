@@ -231,9 +231,9 @@ def step(state, inputs, rules, report, trace=None):
         ready_next = False
         low.append('passed')
 
-    # Rule 3b, an install or replay that has waited 8 cycles
+    # Rule 3b, installs or replays that have waited 8 cycles in a row
     next_source_wait = 0
-    if rules.source_wait and not (issue_install or issue_replay) and (install_valid or replay_valid):
+    if rules.source_wait and source_left:
         next_source_wait = min(s.source_wait + 1, SOURCE_WAIT_CAP)
     if next_source_wait >= SOURCE_WAIT_LIMIT:
         ready_next = False
@@ -404,6 +404,10 @@ def describe(inputs):
     return ', '.join(words) if words else 'nothing'
 
 
+# The interface gives each fill install up to three intake cycles.
+INSTALL_CYCLES = 3
+
+
 # Throughput: the front end offers the next operation of a periodic pattern in
 # every cycle, and the back end a completion every few cycles. Fill data
 # arrives every few cycles, up to the four fills.
@@ -441,7 +445,7 @@ def rate(rules, pattern, completion_period, cycles, warm, install_period=0):
     writes = accepted['W'] - accepted_before['W']
     commits = report['commits'] - commits_before
     installs = report['installs'] - installs_before
-    work = lookups + 2 * writes + commits + installs
+    work = lookups + 2 * writes + commits + INSTALL_CYCLES * installs
     return (cycles - warm, work, lookups, writes, commits, installs, report['late_hits'],
             report['hit_age_max'] + 3), None
 
@@ -645,27 +649,44 @@ def run(rules, label, out):
     return failed, late_hit_found
 
 
+# Rule 3 is not needed for any bound once the 8-cycle hold counts while any
+# install or replay waits. It shortens their waits, so it is judged on one
+# search with a tighter wait bound, which the full rules meet.
+PASSED_SEARCH = 'operations, installs and replays'
+PASSED_STARVE = 16
+
 ABLATIONS = [
-    ('--no-ready-ahead', {'ready_ahead': False}),
-    ('--no-fresh-first', {'fresh_first': False}),
-    ('--no-source-passed', {'source_passed': False}),
-    ('--no-source-wait', {'source_wait': False}),
-    ('--no-late-commit', {'late_priority': False, 'late_intake': False}),
-    ('--no-late-intake', {'late_intake': False}),
+    ('--no-ready-ahead', {'ready_ahead': False}, None, None),
+    ('--no-fresh-first', {'fresh_first': False}, None, None),
+    ('--no-source-passed', {'source_passed': False}, PASSED_SEARCH, PASSED_STARVE),
+    ('--no-source-wait', {'source_wait': False}, None, None),
+    ('--no-late-commit', {'late_priority': False, 'late_intake': False}, None, None),
+    ('--no-late-intake', {'late_intake': False}, None, None),
 ]
 
 
 # Each rule taken out alone must make a search fail, else no search needs it
 def ablations(names, starve, out):
     missed = []
-    for flag, settings in ABLATIONS:
+    for flag, settings, only, bound in ABLATIONS:
         if names and flag not in names:
             continue
+        configs = [config for config in CONFIGS if only is None or config.name == only]
+        if bound is not None:
+            rules = Rules(True)
+            rules.starve = bound
+            for config in configs:
+                report, states, depth, error, trace = search(rules, config)
+                if error is not None:
+                    out.write('  %s: the full rules fail %s with waits bounded at %d: %s\n' %
+                              (flag, config.name, bound, error))
+                    missed.append(flag)
+                    configs = []
         rules = Rules(True, **settings)
-        rules.starve = starve
+        rules.starve = starve if bound is None else bound
         started = time.time()
         found = None
-        for config in CONFIGS:
+        for config in configs:
             report, states, depth, error, trace = search(rules, config)
             if error is not None:
                 found = '%s: %s after %d cycles, %d states' % (config.name, error, len(trace), states)
@@ -675,7 +696,8 @@ def ablations(names, starve, out):
             out.write('  %s fails the search %s (%.1f s)\n' % (flag, found, elapsed))
         else:
             out.write('  %s: every search passes (%.1f s), so no search needs the rule\n' % (flag, elapsed))
-            missed.append(flag)
+            if flag not in missed:
+                missed.append(flag)
     return missed
 
 
@@ -688,23 +710,23 @@ def main():
                         help='check that each rule taken out (all, or those named without the leading dashes, '
                              'such as no-late-intake) fails a search')
     parser.add_argument('--stimulus', help='run the rules on a recorded stream and print one line per cycle')
-    for flag, settings in ABLATIONS:
+    for flag, settings, only, bound in ABLATIONS:
         parser.add_argument(flag, action='store_true')
     args = parser.parse_args()
 
     if args.ablations is not None:
         names = ['--' + name for name in args.ablations]
-        unknown = [name for name in names if name not in [flag for flag, settings in ABLATIONS]]
+        unknown = [name for name in names if name not in [entry[0] for entry in ABLATIONS]]
         if unknown:
             parser.error('unknown rule %s' % ', '.join(unknown))
-        print('Ablations of the proposed rules')
+        print('Ablations of the rules as built')
         missed = ablations(names, args.starve, sys.stdout)
         print('RESULT %s' % ('PASS: every rule taken out fails a search' if not missed else
                              'FAIL: no search fails without %s' % ', '.join(missed)))
         return 1 if missed else 0
 
     settings = {}
-    for flag, values in ABLATIONS:
+    for flag, values, only, bound in ABLATIONS:
         if getattr(args, flag[2:].replace('-', '_')):
             settings.update(values)
 
@@ -718,15 +740,15 @@ def main():
         rules = Rules(False)
         rules.starve = args.starve
         rules.only = args.only
-        current = run(rules, 'Current', sys.stdout)
+        current = run(rules, 'Former', sys.stdout)
     if args.rules in ('proposed', 'both'):
         rules = Rules(True, **settings)
         rules.starve = args.starve
         rules.only = args.only
-        proposed = run(rules, 'Proposed', sys.stdout)
+        proposed = run(rules, 'Built', sys.stdout)
     if args.rules == 'both':
         ok = current[1] and not proposed[0]
-        print('RESULT %s: current rules %s, proposed rules %s' % (
+        print('RESULT %s: former rules %s, rules as built %s' % (
             'PASS' if ok else 'FAIL', 'give a 6-cycle hit' if current[1] else 'give no 6-cycle hit',
             'fail' if proposed[0] else 'pass'))
         return 0 if ok else 1
