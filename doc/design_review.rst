@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work began, against the requirements
 alone, by working concrete cases through it. A second review of the plan
 followed with six more cases. Later changes were reviewed the same way: the
-engine clock gate with its tree, which was built, and the proposals for the
-same-bank rate and the hit bound, which were not. Each row gives the failing case, its severity,
+engine clock gate with its tree and the intake rules for the hit bound,
+which were built, and the proposals for the same-bank rate and the lookup
+order, which were not. Each row gives the failing case, its severity,
 the fix that the design carries, and the test or run that covers it. Test
 names are runs of the testbench (``test=...``) unless they name a script or a
 flow run.
@@ -384,23 +385,26 @@ found them right except one cost row, and found the following.
        accepted just before them, which then responds 6 cycles after
        acceptance.
      - high
-     - Open. The ``op_ready`` rule must keep a second reserved slot from
-       following the first while a lookup can lose both.
-     - ``make hit-bound`` (6 cycles in all three cases; listed miss)
+     - The intake rules of the later review (R1 to R12): no operation meets
+       a reserved slot as its first slot, and none in the skid buffer loses
+       a second.
+     - ``make hit-bound`` (4 cycles after two displacing ``UPDATE`` or
+       ``WRITE`` operations, 5 after two installs)
    * - B3
      - The plan's stage-1 priority list and its cycle table order a lookup
        that lost its slot and a commit that lost its slot differently, and
        under the list's order a hit can also respond at acceptance + 6.
      - medium
-     - Text to be made to agree with the RTL.
-     - none
+     - The plan gives the stage-1 order of the intake rules once.
+     - text
    * - B4
      - The plan says stage 5 is used only by a hit that lost its slot to a
        commit, and a reserved slot comes three cycles after stage 1; hits
        also lose slots to steals, installs, replays and reserved slots, and
        the RTL reserves the slot four cycles after stage 1.
      - medium
-     - Text to be corrected, with the ``op_ready`` rule stated.
+     - Corrected, with the ``op_ready`` rules and the index of
+       ``reserved`` stated.
      - ``make hit-bound`` (prints the reserved slots)
    * - B5
      - The interface promises one operation per cycle less one per commit
@@ -526,8 +530,8 @@ found the faults below. The change was not built, and B2 stays open.
      - none
 
 
-Review of intake rules for the hit bound (not built)
-----------------------------------------------------
+Review of intake rules for the hit bound (built)
+------------------------------------------------
 
 A second change for B2 moves the hazard to the intake, where the reserved
 slots are known four cycles ahead. ``op_ready`` is low in every cycle whose
@@ -537,101 +541,111 @@ operation in the port register goes ahead of commits, installs and replays,
 and an install or replay passed that way holds ``op_ready`` low until it has
 issued. An operation that lost its slot goes ahead of every commit, and in
 return ``op_ready`` is low after any cycle that ends with a completion taken
-five or more cycles earlier and still short of stage 1. The tag write
-buffer keeps its one entry. A cycle model of stage 1 with the present and
-the proposed rules (model/stage1/stage1_model.py, ``make stage1-model``, 30 s
-on one thread, outside CI) finds the 6-cycle hits of B2 and three more
-under the present rules and none under the proposed ones, in five searches
-of up to 337,436 states and 36 periodic streams for the rates.
+four or more cycles earlier and still short of stage 1. A cycle model of
+stage 1 (model/stage1/stage1_model.py, ``make stage1-model``) checked the
+rules before they were built.
 
 The review read the specification, the plan with the change and the model
-alone, and ran the model as delivered, with each rule taken out, with added
-searches, with 1.6 million cycles of random traffic and with four variants
-of its step function. Within the model's limits the change closes every
-reserved-slot case, and it was judged fit to build once R3, R4, R7 and R8
-are fixed. R1 and R2 are older than the change, and until they are fixed
-the hit bound and the lookup order still miss. The change was not built,
-and B2 stays open.
+alone, and ran the model with each rule taken out, with added searches and
+with 1.6 million cycles of random traffic. It judged the change fit to build
+once R3, R4, R7 and R8 were fixed. The change was then built with those
+fixes (doc/plan.rst, Operation). After it was built, the model with the
+rules as built found that the first form of the R3 fix still let a replay
+starve behind installs that kept arriving, since each install restarted the
+count, and the count was changed to run while any install or replay waits.
+R1 and R2 are older than the change and stay open.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 44 7 45
+   :widths: 4 36 7 28 25
 
    * - id
      - failing case
      - severity
-     - proposed fix
+     - fix
+     - covered by
    * - R1
      - A lookup that waits in the match table behind a ``WRITE`` of its IU,
        accepted one cycle before that IU's completion, replays after the
-       commit and returns the new address (H3). The model drops waiting
-       operations, so it cannot see the case.
+       commit and returns the new address (H3).
      - high
-     - Outside this change (see the lookup-order review below).
+     - Outside this change (see the lookup-order reviews below).
+     - ``make lookup-order`` (listed miss)
    * - R2
      - A hit behind a ``WRITE`` or ``UPDATE`` that waits in the skid buffer
        for journal or bank-buffer room takes more than 5 cycles with
-       ``rsp_ready`` high (H5). The model leaves credits and room out.
+       ``rsp_ready`` high (H5).
      - high
-     - Let a lookup of another IU pass a skid head that waits for room, and
-       enter a bank buffer's forced drain cycle into ``reserved``.
+     - None built. A lookup of another IU could pass a skid head that waits
+       for room.
+     - none; listed as open in the README
    * - R3
      - With completions every second cycle and lookups every cycle, an
-       install or replay starves under both rule sets once two completions
-       may be outstanding, which no search allowed.
+       install or replay starves.
      - medium
-     - Hold ``op_ready`` low once an install or replay has waited 8 cycles;
-       in a copy of the model every search then passes (installs within 16
-       cycles, replays within 19).
+     - ``op_ready`` falls once installs or replays have waited 8 cycles in a
+       row (``source_wait``) and stays low until none waits.
+     - ``make stage1-model`` (install and replay searches with two
+       completions)
    * - R4
-     - The intake half of the last rule is untested: the model's commits are
-       never late enough to need it, and its counter form can fire a cycle
-       late.
+     - The intake half of the last rule was untested, and its counter form
+       could fire a cycle late.
      - medium
-     - Define the counted signals by cycle, model the counter as built, and
-       add a commit-stall input for same-bank runs.
+     - The counter counts the completion port register's transfers
+       (``completion_late`` in ``l2p_commit``), and the model builds the
+       same counter, checks it against completion ages in every state and
+       has a commit-stall input.
+     - ``make stage1-model`` (commit-stall searches)
    * - R5
-     - Commits reach stage 1 late also behind installs and replays, not
-       only in same-bank runs, at under 0.01% of cycles.
+     - Commits reach stage 1 late also behind installs and replays.
      - low
-     - Reword.
+     - Plan reworded.
+     - text
    * - R6
      - An install in an alternating lookup and ``WRITE`` stream costs three
-       intake cycles, where the specification gives one.
+       intake cycles, where the specification gave one.
      - medium
-     - State or bound the cost, and add a rate case with installs.
+     - The interface gives up to three cycles for each install and replay.
+     - ``make stage1-model`` (rate streams with installs)
    * - R7
-     - The clear condition of the install and replay flag is not stated for
-       several waiting sources, and the new flops are not listed among those
-       that a core reset clears.
+     - The clear condition of the install and replay flag was not stated,
+       and the new flops were not listed among those that a core reset
+       clears.
      - medium
-     - State both, and let the model hold several pending replays.
+     - The flag clears once no install or replay waits. ``source_passed``,
+       ``source_wait`` and the completion history clear on a core reset.
+     - ``test=core_reset`` (first operation after the reset); the model holds
+       up to four installs and two replays
    * - R8
-     - The offset of the reserved slot (four cycles after the operation's
-       own) has no source beyond the model matching ``make hit-bound``.
+     - The offset of the reserved slot had no source beyond the model
+       matching ``make hit-bound``.
      - medium
-     - Compare a model trace with an RTL trace cycle by cycle.
+     - The plan states the index convention. A model trace of the offered
+       stream of ``make hit-bound`` was compared cycle by cycle with the
+       RTL's: reserved slots, cycles with ``op_ready`` low and each hit's
+       issue cycle agree in all four cases.
+     - ``make hit-bound``
    * - R9
      - Commits no longer share reserved slots, so a ``WRITE`` stream with a
-       completion every 5 cycles meets the write rate exactly, with no
-       margin.
+       completion every 5 cycles meets the write rate exactly.
      - low
-     - State both throughput losses.
+     - Both losses are stated in the plan.
+     - ``test=workload`` (write slots 101.4%)
    * - R10
-     - The cost (about 7 um2 added and 7 um2 removed) rests on a mean cell
-       area that includes flops, and the removed compare may stay.
+     - The cost rested on a mean cell area that includes flops.
      - low
-     - Recount after synthesis.
+     - Recounted after synthesis: 49,806 cells against 49,746.
+     - ``make synth``
    * - R11
-     - The last rule's intake term adds a subtract and compare after the
-       slot decision into the ``op_ready`` flop, with no timing figure.
+     - The intake term put a subtract and a compare after the slot decision.
      - low
-     - Compute both compares from flops and select after the decision.
+     - Both compares come from flops, and the commit decision selects.
+     - routed timing
    * - R12
-     - Stage-1 order and the commit sequencer's text would be stale after
-       the change.
+     - Stage-1 order and the commit sequencer's text would be stale.
      - low
-     - Write the full stage-1 order once.
+     - The plan gives the full stage-1 order once.
+     - text
 
 Review of a fix for the lookup order (not adopted)
 --------------------------------------------------

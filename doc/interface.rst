@@ -346,9 +346,12 @@ engine accepts one operation per cycle, less one cycle for each completion that
 it commits. A ``WRITE`` or ``UPDATE`` takes two intake cycles. A hit's response
 is valid 4 cycles after its acceptance (at most 5) when ``rsp_ready`` is high.
 ``op_ready`` comes straight from a flip-flop. Besides the cycle that each
-commit takes, the intake gives one cycle to each fill install and to each
-replay of an operation that waited, and it stalls for a full match table, a
-full response queue or a full merge request queue. A ``WRITE`` or ``UPDATE``
+commit takes, the intake gives up to three cycles to each fill install and to
+each replay of an operation that waited (two for an install among lookups),
+and it stalls for a full match table, a full response queue or a full merge
+request queue. It also takes no operation while a completion accepted four or
+more cycles earlier still waits for its commit, which happens only behind
+runs of commits to one bank or behind installs and replays. A ``WRITE`` or ``UPDATE``
 also waits for room in the write-through journal and in its bank's record
 write buffer.
 
