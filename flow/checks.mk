@@ -204,3 +204,42 @@ lookup-order: lookup-order-bad
 		grep -E '^(lookup order, .*(PASS|FAIL)$$|BENCH )' $(LOOKUP_ORDER)/run.log; \
 		echo "  trace in $(LOOKUP_ORDER)/run.log"; \
 		[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(LOOKUP_ORDER)/run.log && ! grep -q '^BENCH FAIL' $(LOOKUP_ORDER)/run.log
+
+# Stage-1 priority and late completions
+# test=stage1_order offers hits every cycle around an install and a replay,
+# which must take stage 1 ahead of the port register's operation, and lets
+# sixteen completions of one bank fall behind a stream of lookups of that
+# bank. The build binds tb/l2p_stage1_check.sv into the engine. It follows
+# the order of stage 1 cycle by cycle, keeps the age of every completion from
+# its handshake to its commit in stage 1, and compares that with
+# completion_late and op_ready. The sign-off bench may not look inside the
+# engine, so the check runs only here, on test=stage1_order, same_bank and
+# random, after its four bad cases.
+STAGE1_ORDER := $(CHECKS)/stage1_order
+STAGE1_CASES := order choice late counter
+STAGE1_TESTS := stage1_order same_bank random
+
+.PHONY: stage1-order stage1-order-bad
+
+stage1-order-bad:
+	@for case in $(STAGE1_CASES); do \
+		THREADS=$(THREADS) scripts/bench_case.sh tests/cases/bench_stage1_$$case.patch $(CHECKS)/bench_cases/bench_stage1_$$case || exit 1; \
+	done
+
+stage1-order: stage1-order-bad
+	@rm -rf $(STAGE1_ORDER) && mkdir -p $(STAGE1_ORDER)
+	@verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+		--top-module l2p_tb --prefix Vbench -o bench --Mdir $(STAGE1_ORDER)/obj \
+		$(ENGINE_GATE_MODELS) $(RTL) $(BENCH_FILES) tb/l2p_stage1_check.sv > $(STAGE1_ORDER)/verilator.log 2>&1 || \
+		{ tail -20 $(STAGE1_ORDER)/verilator.log; exit 1; }
+	@$(MAKE) --no-print-directory -s -C $(STAGE1_ORDER)/obj -f Vbench.mk -j $(THREADS) OPT_FAST=-O0 OPT_GLOBAL=-O0 OBJCACHE= \
+		> $(STAGE1_ORDER)/build.log 2>&1 || { tail -20 $(STAGE1_ORDER)/build.log; exit 1; }
+	@failed=""; for test in $(STAGE1_TESTS); do \
+		$(STAGE1_ORDER)/obj/bench +test=$$test > $(STAGE1_ORDER)/$$test.log 2>&1; status=$$?; \
+		echo "test=$$test:"; \
+		grep -E '^(stage-1 (priority|check)|BENCH )' $(STAGE1_ORDER)/$$test.log | sed 's/^/  /'; \
+		[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(STAGE1_ORDER)/$$test.log && ! grep -q '^BENCH FAIL' $(STAGE1_ORDER)/$$test.log || \
+			failed="$$failed $$test"; \
+	done; \
+	echo "  logs in $(STAGE1_ORDER)"; \
+	[ -z "$$failed" ] || { echo "stage1-order: failed:$$failed" >&2; exit 1; }

@@ -205,6 +205,7 @@ module l2p_tb;
 
   int hit_latency_max = 0;
   int write_latency_max = 0;
+  int priority_misses = 0;
   bit strict_hits = 0;
   int serial_latency[int];
 
@@ -1228,6 +1229,13 @@ module l2p_tb;
         bench_fail($sformatf("%0d sets evicted the line they had used last", u_axi.ar_count - prior));
     end
     settle();
+
+    // An install and a replay among hits take stage 1 ahead of the port register
+    warm_hits(33);
+    install_priority_case("install and replay among hits", 142);
+    settle();
+    if (priority_misses != 0)
+      bench_fail($sformatf("stage-1 priority: %0d checks failed, an install or replay went behind the port register", priority_misses));
   endtask
 
   //--------------------------------------------------------------------------
@@ -2588,6 +2596,157 @@ module l2p_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Stage-1 priority and late completions
+
+  task automatic warm_hits(int tag);
+    bound_hits.delete();
+    bound_hit_next = 0;
+    for (int k = 0; k < 16; k++) bound_hits.push_back(unit_id(tag, 60 + (k >> 2), k & 3));
+    foreach (bound_hits[i]) void'(lookup(bound_hits[i]));
+    wait_ops_idle();
+  endtask
+
+  // Resident hits are offered every cycle and one lookup of another line
+  // misses. Nothing reserves a slot and no operation loses one before the R
+  // beat, so the install in stage 1 two cycles after the beat, and later the
+  // replay of the released lookup, each rank above the operation in the port
+  // register and take the slot of the hit that it holds. The intake then
+  // loses three cycles: the install's slot, the cycle before the install's
+  // reserved slot, and the replay's slot. An intake that let the port register
+  // go first would hold the install and the replay back until it next fell
+  // idle, and no hit would lose a slot.
+  task automatic install_priority_case(string name, int set);
+    bit [29:0] missed;
+    int stream[$];
+    int miss;
+    int stalls;
+    int loser;
+    int losers;
+    longint beat;
+    longint start;
+    longint window_end;
+    missed = unit_id(44, set, 2);
+    u_axi.read_latency_min = 16;
+    u_axi.read_latency_max = 16;
+    beat_cycles.delete();
+    beat_lines.delete();
+    log_beats = 1;
+    for (int i = 0; i < 4; i++) stream.push_back(bound_hit());
+    miss = lookup(missed);
+    beat = -1;
+    stalls = 0;
+    window_end = -1;
+    start = cycle;
+    forever begin
+      step(1);
+      if (beat < 0 && beat_cycles.size() != 0) begin
+        beat = beat_cycles[0];
+        window_end = beat + 24;
+      end
+      if (beat >= 0 && cycle > beat && op_valid && !op_ready) stalls++;
+      if (window_end >= 0 && cycle >= window_end) break;
+      if (cycle - start > 200) bench_fail($sformatf("stage-1 priority, %s: no R beat within 200 cycles", name));
+      if (op_queue.size() == 0 && !have_next) stream.push_back(bound_hit());
+    end
+    log_beats = 0;
+    foreach (stream[i]) wait_done(stream[i]);
+    wait_done(miss);
+    wait_ops_idle();
+    u_axi.read_latency_min = 4;
+    u_axi.read_latency_max = 12;
+
+    // The port register's hits in the install's and the replay's cycles lost
+    // their slots, and so did no other hit. Each lost slot also delays the hit
+    // behind, which issues from the skid buffer a cycle later, so four hits
+    // take 5 cycles.
+    loser = -1;
+    losers = 0;
+    foreach (stream[i]) begin
+      if (serial_accept[stream[i]] == beat + 1) loser = stream[i];
+      if (serial_accept[stream[i]] <= beat) expect_first_cycle(stream[i], $sformatf("stage-1 priority, %s", name));
+      if (serial_latency[stream[i]] == 5) losers++;
+      if (serial_latency[stream[i]] > 5 || (serial_accept[stream[i]] <= beat && serial_latency[stream[i]] != 4))
+        bench_fail($sformatf("stage-1 priority, %s: the hit accepted at cycle %0d responded after %0d cycles", name,
+                             serial_accept[stream[i]], serial_latency[stream[i]]));
+    end
+    if (beat_cycles.size() != 1 || beat_lines[0] != 28'(missed >> 2))
+      bench_fail($sformatf("stage-1 priority, %s: %0d R beats where one of line %h was expected", name, beat_cycles.size(),
+                           28'(missed >> 2)));
+    if (loser < 0) bench_fail($sformatf("stage-1 priority, %s: no hit was accepted in cycle %0d, after the R beat", name, beat + 1));
+    $display("stage-1 priority, %s: R beat at cycle %0d, hit accepted at cycle %0d responded after %0d cycles, %0d hits took 5 cycles, miss accepted at cycle %0d answered at cycle %0d, %0d intake cycles lost",
+             name, beat, serial_accept[loser], serial_latency[loser], losers, serial_accept[miss], serial_done[miss], stalls);
+    if (serial_latency[loser] != 5) begin
+      $display("stage-1 priority, %s: the install did not take the port register's slot in cycle %0d, FAIL", name, beat + 2);
+      priority_misses++;
+    end
+    if (losers != 4) begin
+      $display("stage-1 priority, %s: %0d hits took 5 cycles where the install and the replay delay two each, FAIL", name,
+               losers);
+      priority_misses++;
+    end
+    if (stalls != 3) begin
+      $display("stage-1 priority, %s: %0d intake cycles lost to one install and one replay where 3 are expected, FAIL", name,
+               stalls);
+      priority_misses++;
+    end
+    if (serial_rsp[miss].status != ST_OK) bench_fail($sformatf("stage-1 priority, %s: the missed lookup was not answered OK", name));
+  endtask
+
+  // Sixteen merges of bank 0 complete back to back while lookups of bank 0
+  // are offered every cycle. Each commit needs a read and a write of the bank,
+  // and the lookups keep its write buffer from draining, so commits fall
+  // behind and the intake must stop until the oldest waiting completion
+  // reaches stage 1. Lookups of the committed IUs are judged by the 6-cycle
+  // rule as they go.
+  task automatic late_completion_case();
+    bit [29:0] bank_units[$];
+    int prior;
+    int stalls;
+    longint start;
+    for (int k = 0; k < 32; k++) bank_units.push_back(unit_id(46, 150 + k, 0));
+    foreach (bank_units[i]) void'(lookup(bank_units[i]));
+    wait_ops_idle();
+    u_flash.latency_min = 0;
+    u_flash.latency_max = 0;
+    prior = u_flash.requests;
+    for (int k = 0; k < 16; k++) void'(write(bank_units[k], 16'h0010 << (k % 4)));
+    wait_ops_idle();
+    wait_requests(prior + 16);
+    idle_for(16);
+
+    prior = u_flash.accepted;
+    set_filler(FILL_LOOKUP, bank_units, 0);
+    step(12);
+    u_flash.cpl_gap = 0;
+    u_flash.release_all();
+    stalls = 0;
+    start = cycle;
+    while (u_flash.accepted < prior + 16 || cycle < start + 40) begin
+      step(1);
+      if (op_valid && !op_ready) stalls++;
+      if (cycle - start > 2000) bench_fail("stage-1 priority, late completions: the completions were not all accepted");
+    end
+    filler_kind = FILL_NONE;
+    wait_ops_idle();
+    $display("stage-1 priority, late completions: %0d completions of bank 0 among lookups of bank 0, %0d intake cycles lost in cycles %0d to %0d",
+             u_flash.accepted - prior, stalls, start, cycle);
+  endtask
+
+  task automatic test_stage1_order();
+    start_engine();
+    u_flash.gate = 0;
+    warm_hits(32);
+    install_priority_case("install and replay among hits", 140);
+    install_priority_case("install and replay among hits, second line", 141);
+    late_completion_case();
+    u_flash.release_all();
+    u_flash.gate = 1;
+    settle();
+    if (priority_misses != 0)
+      bench_fail($sformatf("stage-1 priority: %0d checks failed, an install or replay went behind the port register", priority_misses));
+  endtask
+
+  //--------------------------------------------------------------------------
   // Register reset alone during register accesses
 
   // Lookups shown every cycle from the rise of reg_rst_n until after the
@@ -3307,6 +3466,7 @@ module l2p_tb;
       "wake": test_wake();
       "hit_bound": test_hit_bound();
       "lookup_order": test_lookup_order();
+      "stage1_order": test_stage1_order();
       "reg_reset": test_reg_reset();
       "protocol": test_protocol();
       "murphi": test_murphi();
