@@ -20,6 +20,12 @@ accepted just before a completion of its IU can return the new address
 (runs/handoff-1.rst); the rest come from signoff-9. The open items are listed
 at the end.
 
+The RTL after release 1.1 carries intake rules that keep every hit of ``make
+hit-bound`` within 5 cycles. Its layout, signoff-10 (runs/signoff-10.rst),
+misses the clock insertion limit at 354.4 ps, so release 1.1 remains the
+hand-off to integrate. The open items below give release 1.1's figures, and
+the hit-latency row gives the RTL's.
+
 Hand-off files
 --------------
 
@@ -362,9 +368,12 @@ are those of eco-11 (signoff-9).
        while its commits arrive (``test=same_bank``)
      - a throughput limit in one access pattern, not a fault
    * - hit latency
-     - 6 cycles against 5 for a hit accepted just before two reserved slots
-       in a row (``make hit-bound``)
-     - one cycle more on a hit in that pattern; the response stays correct
+     - 5 cycles at most in ``make hit-bound``; a hit accepted behind a
+       ``WRITE`` or ``UPDATE`` that waits for room in the write-through
+       journal or its bank's record write buffer waits with it (not yet
+       tested)
+     - a hit can take longer than 5 cycles while the DRAM controller holds
+       ``axi_awready`` low with the journal full; the response stays correct
    * - order of a lookup and a completion
      - 13 of 15 lookups in ``make lookup-order`` return the committed
        address, where the specification requires the old one

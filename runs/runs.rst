@@ -548,3 +548,57 @@ from the tree on; hold is the worst of SS and FF.
      - 0
      - 21,752 (with macros)
      - signoff-9.rst
+   * - synth-10
+     - synthesis of the intake rules for the hit bound (signoff-10)
+     - +0.1477
+     - 0
+     - not run
+     - not run
+     - not run
+     - 49,806 cells
+     - signoff-10.rst
+   * - place-10
+     - detailed placement (signoff-10)
+     - +0.0072
+     - 0
+     - not run
+     - not run
+     - not run
+     - not read
+     - signoff-10.rst
+   * - cts-15
+     - as cts-14, on the netlist with the intake rules (signoff-10)
+     - +0.0479
+     - 0
+     - +0.0001
+     - not run
+     - not run
+     - not read
+     - signoff-10.rst
+   * - grt-13
+     - global routing with repair (signoff-10)
+     - +0.0802
+     - 0
+     - +0.0077
+     - 0
+     - not run
+     - not read
+     - signoff-10.rst
+   * - route-15
+     - detailed routing to the router's end (signoff-10)
+     - +0.0462 (route SPEF)
+     - 0
+     - +0.0030
+     - 0
+     - 0
+     - not read
+     - signoff-10.rst
+   * - eco-12
+     - repair on the routed block, GDS, hand-off (signoff-10)
+     - +0.0459 (flow), +0.0459 (sign-off)
+     - 0
+     - +0.0078 at FF
+     - 0
+     - 0
+     - 21,731 (with macros)
+     - signoff-10.rst

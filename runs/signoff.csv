@@ -1,26 +1,26 @@
 name,figure,value
 l2p,bench_commit_visible_max_cycles,0
 l2p,bench_hit_latency_max_cycles,5
-l2p,bench_idle_end_ns,21553.4
-l2p,bench_idle_start_ns,19202.1
-l2p,bench_load_end_ns,13935
+l2p,bench_idle_end_ns,21393.5
+l2p,bench_idle_start_ns,19042.1
+l2p,bench_load_end_ns,13936.2
 l2p,bench_load_start_ns,4480.27
 l2p,bench_lookup_rate_pct,100
-l2p,bench_mixed_hit_latency_max_cycles,16
+l2p,bench_mixed_hit_latency_max_cycles,12
 l2p,bench_same_bank_lookup_rate_pct,89.158
 l2p,bench_wake_hit_latency_max_cycles,5
 l2p,bench_write_hit_latency_max_cycles,8
-l2p,bench_write_slot_pct,105.897
-l2p,cell_area_um2,9686.51
+l2p,bench_write_slot_pct,101.393
+l2p,cell_area_um2,9665.55
 l2p,core_area_um2,40878.1
 l2p,die_area_um2,43117.6
 l2p,excepted_endpoints,488
 l2p,exceptions,9
-l2p,hold_slack_ns,0.009478
+l2p,hold_slack_ns,0.008072
 l2p,max_delays_ns,1.176
 l2p,period_ns,1.176
-l2p,power_mw,86.9802
-l2p,setup_slack_ns,0.036196
-l2p,synth_cells,49746
-l2p,timed_endpoints,52370
-l2p,wire_length_um,614186
+l2p,power_mw,86.7341
+l2p,setup_slack_ns,0.045919
+l2p,synth_cells,49724
+l2p,timed_endpoints,52436
+l2p,wire_length_um,599427

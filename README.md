@@ -7,7 +7,7 @@ partial writes into whole-unit merges at the flash back end, and commits the
 new addresses that come back. It is one flat ASAP7 block at 850 MHz with
 about 50,000 cells and 16 SRAM macros.
 
-![routed block of release 1.1: standard cells, macros, M7 supply straps and pins](runs/signoff-9/l2p.png)
+![routed block of signoff-10 (main): standard cells, macros, M7 supply straps and pins](runs/signoff-10/l2p.png)
 
 **Release 1.1** is tagged `v1.1`. The sign-off command passes it, but it
 is **not signed off at every target**: the hit latency in one pattern and
@@ -19,8 +19,8 @@ same), and it built the SLVT clock tree and the global and detailed routes.
 The same clone, moved to 0abdcff, whose changes reach only the ECO stage,
 then ran the ECO, the extraction, the GDS, the hand-off, the sign-off command
 and the project's own checks. The tagged commit adds records and documents
-to 0abdcff and leaves every stage input as it was. Every figure below comes
-from signoff-9 unless its row names another run. Release 1.0 (commit
+to 0abdcff and leaves every stage input as it was. Its figures are in
+runs/signoff-9.rst. Release 1.0 (commit
 4ecffa2, tag `v1.0`, runs/release-1.rst) had an LVT clock tree and missed
 the clock insertion delay at 382.6 ps.
 
@@ -30,19 +30,33 @@ failed, with setup +36.2 ps and hold +9.5 ps at worst over both modes and
 corners (runs/signoff.csv). Since not every own check passes, `signoff run
 signoff/l2p.toml --release` was not run.
 
+**Main after release 1.1** carries an RTL change: the intake rules for the
+hit bound (doc/plan.rst, Operation; commit 90d496b with fd1e69b). No
+operation now meets a slot reserved for a tag write as its first slot, and
+none that lost a slot loses a second, so `make hit-bound` gives at most
+5 cycles (4 after two displacing writes, 5 after two fill installs), where
+release 1.1 gave 6. The rules passed their cycle model (`make
+stage1-model`, which finds the 6-cycle hits under the former rules) and a
+bench check of every stage-1 choice (`make stage1-order`). signoff-10
+(runs/signoff-10.rst) laid this RTL out with the flow of release 1.1:
+the sign-off command gave **SIGNOFF PASS** (28 checks, setup +45.9 ps, hold
++8.1 ps, 86.7 mW; `signoff run signoff/l2p.toml -j 11 --record` at
+fd1e69b), and every own check but two passes. Its clock tree, however, misses the insertion delay at
+354.4 ps against 350 (skew 79.8 ps against 80), because the tree stage's
+long-wire repair put a buffer into the trunk above one group of leaves.
+Release 1.1 therefore stays the released layout, of the former RTL, and the
+figures of the table below are signoff-10's unless a row names another run.
+
 What is open, each in `signoff/pending`:
 
+- the clock insertion delay of signoff-10, 354.4 ps against 350 (above);
+  signoff-9 met it at 332.3 ps with the same flow and the former RTL;
 - the same-bank lookup rate, 89.2% against 100% (`test=same_bank`), where
   four proposals failed their reviews;
-- the hit latency, 6 cycles against 5 for a hit accepted just before two
-  reserved slots in a row, which two displacing UPDATEs, two displacing
-  WRITEs or two fill installs in consecutive stage-1 cycles leave
-  (`make hit-bound`). One proposal failed its review (doc/design_review.rst,
-  H1 to H8). A second, intake rules that keep every operation out of a
-  reserved slot as its first slot, passes its cycle model (`make
-  stage1-model`) and was judged fit to build once four of its findings are
-  fixed (R1 to R12); it is not built, and two older faults (R1, R2) would
-  still stand;
+- the hit latency in one case that no test drives yet: a hit accepted
+  behind a WRITE or UPDATE that waits in the skid buffer for room in the
+  write-through journal or its bank's record write buffer waits with it
+  (doc/design_review.rst, R2). `make hit-bound` meets 5 cycles;
 - the order of a lookup and a completion of one IU, found after release
   1.0: a lookup that waits in the match table behind a WRITE or UPDATE of
   its IU replays after a commit whose completion was accepted after the
@@ -76,10 +90,12 @@ other function and logic check pass.
 
 Since v1.0, main adds `make lookup-order` with its bench test, the SLVT
 clock tree and the flow changes above, the records of release-1, signoff-8
-and signoff-9, and the reviews of the lookup-order fix. `make signoff` on
-main runs `lookup-order` as one of its own checks, which fails.
+and signoff-9, and the reviews of the lookup-order fix. Since v1.1, main
+adds the intake rules for the hit bound with their model and bench check,
+and signoff-10. `make signoff` on main runs `lookup-order` as one of its
+own checks, which fails.
 
-The RTL was frozen at commit 0a4b860. Three changes have followed, each
+The RTL was frozen at commit 0a4b860. Four changes have followed, each
 with its reason. In eb6ed0b the stage-2 clock gate of the pipeline takes its
 enable from the valid flags of the slot sources instead of the slot
 decision, which reached the gate 56.1 ps late at SS on the routed block
@@ -91,33 +107,36 @@ one had already written its map entry, and the reset dropped the response
 (`test=core_reset` at seed 16, and now a directed case in that run). The
 specification now says that an operation answered before a core reset has
 taken effect and keeps its response. Release 1.0 is built on all three.
+In 90d496b and fd1e69b the intake rules for the hit bound change the
+stage-1 priority and the intake (doc/plan.rst, Operation), for the 6-cycle
+hits of `make hit-bound`; signoff-10 is built on them.
 
 ## Targets and results
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns), setup at SS | +36.2 ps at SS on the extracted route after the ECO (eco-11), both modes met at sign-off with +36.2 ps (slack passes); +40.8 ps after global routing; +10.8 ps on release-1 | met |
-| hold at SS and FF | met | met in both modes at SS and FF (slack passes); +9.5 ps at FF and +24.0 ps at SS in the functional mode (eco-11) | met |
-| register clock, scan shift | 200 MHz asynchronous, 100 MHz | reg_clk and shift mode meet setup and hold (signoff-9) | met |
+| core clock | 850 MHz (1.176 ns), setup at SS | +45.9 ps at SS on the extracted route after the ECO (eco-12), both modes met at sign-off with +45.9 ps (slack passes); +80.2 ps after global routing; +36.2 ps on signoff-9 | met |
+| hold at SS and FF | met | met in both modes at SS and FF (slack passes); +8.1 ps at sign-off, +7.8 ps at FF and +14.5 ps at SS in the functional mode (eco-12) | met |
+| register clock, scan shift | 200 MHz asynchronous, 100 MHz | reg_clk and shift mode meet setup and hold (signoff-10) | met |
 | uncertainty, OCV | setup 35 ps, hold 10 ps, 5% | in the SDC (10% on the typical-only macros); sign-off's sdc check passes | met |
 | port budgets | west 45%, east 55%, north 50%, south 2.5 ns | in the SDC, against the mean clock arrival; sdc and clocks pass their port items | met |
-| clock slew | 60 ps at TT (sign-off's ASAP7 limit) | met: clocks passes its slew items, worst 54.9 ps, after the ECO upsized 25 clock drivers (signoff-9) | met |
+| clock slew | 60 ps at TT (sign-off's ASAP7 limit) | met: clocks passes its slew items, after the ECO upsized 30 clock drivers (signoff-10) | met |
 | slew at other pins | 320 ps (Liberty) | met: electrical passes every slew item in every mode and corner; 490 ps on test-enable pins on signoff-5 | met |
-| clock skew | 80 ps over flops and SRAM clock pins | 69.0 ps at SS late, extracted parasitics (`make clock-report`): flops at 263.3 to 311.9 ps, SRAM clock pins at 297.8 to 332.3 ps; 74.1 ps on release-1 | met |
-| insertion delay | 350 ps | 332.3 ps at SS late, at merge bank 1's record macro, with the SLVT tree (signoff-9); 382.6 ps with the LVT tree of release-1, and 393.0 and 382.8 ps with the trees of signoff-7 and signoff-5 | met |
-| outline | 1.6:1 at 52%, fixed at RTL freeze | core 255.744 x 159.840 um, die 262.656 x 164.160 um (the limits' goals); 53.21% of the core with macros (`make layout-metrics`) | met |
+| clock skew | 80 ps over flops and SRAM clock pins | 79.8 ps at SS late, extracted parasitics (`make clock-report`): flops at 274.6 to 354.4 ps, SRAM clock pins at 309.4 to 345.7 ps; 69.0 ps on signoff-9 | met |
+| insertion delay | 350 ps | 354.4 ps at SS late, at a match-table flop under a trunk buffer that the tree stage's long-wire repair added (runs/signoff-10.rst); 332.3 ps on signoff-9 (release 1.1) | open |
+| outline | 1.6:1 at 52%, fixed at RTL freeze | core 255.744 x 159.840 um, die 262.656 x 164.160 um (the limits' goals); 53.16% of the core with macros (53.21% on signoff-9) (`make layout-metrics`) | met |
 | layers | M1 to M7 | signal M2 to M7 (M1 for pins), clock M5 to M7, supply pins on M7 | met |
-| routing, DRC, LVS | clean | no router violation after the router's fifth iteration or the ECO (eco-11); routing, drc and lvs pass (signoff-9) | met |
-| static IR drop | 3% per rail | ir passes: 1.11% on VDD (7.80 mV) and 1.09% on VSS at 87.0 mW, fed at the chip straps' crossings (signoff-9) | met |
-| SLVT share | at most 32% of cells | 22.57% of logic cells (`make layout-metrics`), with the SLVT clock tree; 17.64% on release-1 | met |
-| hold buffers | under 10% of cell area | 3.90% (377.65 um2 of HB cells) | met |
-| idle power | at most 15% of full load | 9.22% at TT, extracted parasitics (`make power-ratio`): 1.412 mW of 15.320 mW; 8.23% on release-1 | met |
+| routing, DRC, LVS | clean | no router violation after the router's fifth iteration or the ECO (eco-12); routing, drc and lvs pass (signoff-10) | met |
+| static IR drop | 3% per rail | ir passes: 1.11% on VDD (7.78 mV) at 86.7 mW, fed at the chip straps' crossings (signoff-10) | met |
+| SLVT share | at most 32% of cells | 24.11% of logic cells (`make layout-metrics`; 22.57% on signoff-9) | met |
+| hold buffers | under 10% of cell area | 3.93% (380.06 um2 of HB cells) | met |
+| idle power | at most 15% of full load | 9.35% at TT, extracted parasitics (`make power-ratio`): 1.416 mW of 15.148 mW; 9.22% on signoff-9 | met |
 | lookup rate | at least 100% | 100% (`test=workload`) | met |
-| write slots | at least 100% | 105.9% | met |
-| hit latency | at most 5 cycles | 5 in the workload and on the first operation after idle (`test=wake`); 6 after two reserved slots in a row (`make hit-bound`) | open |
+| write slots | at least 100% | 101.4% (105.9% on release 1.1, whose lookups could use the reserved slot of a non-displacing write) | met |
+| hit latency | at most 5 cycles | 5 in the workload and on the first operation after idle (`test=wake`); 5 in `make hit-bound` (6 on release 1.1); a hit behind a WRITE waiting for journal room is not tested (R2) | open (R2) |
 | commit visibility | at most 6 cycles | 0 | met |
-| size | about 50,000 cells, 16 macros | 49,746 cells after synthesis, 16 macros | met |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.88% of lines and 99.75% of branches; 30 of 30 mutants and 20 of 20 control mutants caught (signoff-9) | met |
+| size | about 50,000 cells, 16 macros | 49,724 cells after synthesis (sign-off's count), 16 macros | met |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.88% of lines and 99.75% of branches; 30 of 30 mutants and 20 of 20 control mutants caught (signoff-10) | met |
 
 The block is one flat level with no hardened partitions, so the flat timing
 across a hierarchy that the requirements ask of partitioned designs does not
@@ -163,7 +182,7 @@ Known weaknesses of the bench: `test=reg_reset` fails its own precondition
 at 10 of 20 seeds, since the condition is confirmed about 13 core cycles
 before the reset and the completion window can close in between; the listed
 seed passes. In mixed traffic a hit's response waits behind fill waiters' for
-up to 16 cycles (`bench_mixed_hit_latency_max_cycles`), which the run prints
+up to 12 cycles (`bench_mixed_hit_latency_max_cycles`; 16 on release 1.1), which the run prints
 without judging, since the specification's 5 cycles is read for hits without
 misses ahead of them. The reference model lets a lookup that waits behind
 another operation of its IU see commits accepted after it, which hides the
@@ -177,7 +196,7 @@ case on its own.
 | `rtl/` | Verilog of the block, one module per file; `rtl/FILES` gives the order |
 | `tb/`, `model/l2p_model.sv` | self-checking testbench and its transaction-level reference model |
 | `model/murphi/` | Murphi models of the message protocol and of the pipeline |
-| `model/stage1/` | cycle model of stage 1 for the hit bound, present and proposed rules |
+| `model/stage1/` | cycle model of stage 1 for the hit bound, former rules and rules as built |
 | `model/lookup_history.py` | cycle model of the lookup history for the lookup order, present and proposed rules |
 | `model/fakeregfile_128x64.v`, `model/fakeram*.v` | SRAM models with the LEF's ports, whose writes replace the word |
 | `constraints/` | SDC by mode (`l2p_func.sdc`, `l2p_shift.sdc`) with the shared interface budgets |
