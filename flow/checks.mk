@@ -176,6 +176,39 @@ hit-bound: hit-bound-bad
 		echo "  trace in $(HIT_BOUND)/run.log"; \
 		[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(HIT_BOUND)/run.log && ! grep -q '^BENCH FAIL' $(HIT_BOUND)/run.log
 
+# Hit bound behind an UPDATE that waits for room
+# test=hit_bound_room holds awready low until an UPDATE among hits offered
+# every cycle waits for room in the map write path, then releases it at
+# once, 8 and 32 cycles later. Every hit must respond within 5 cycles, the
+# intake must take operations again, and every operation taken must be
+# answered. Like hit-bound, it is not one of the runs in design.json, and it
+# runs after its bad case.
+HIT_BOUND_ROOM := $(CHECKS)/hit_bound_room
+
+.PHONY: hit-bound-room hit-bound-room-bad
+
+# Two bad cases: the bound taken at 3 cycles, which the hits before the wait
+# exceed, and an RTL copy that refuses UPDATEs for good once the path was full
+HIT_BOUND_ROOM_CASES := bench_hit_bound_room bench_hit_bound_room_stuck
+
+hit-bound-room-bad:
+	@for case in $(HIT_BOUND_ROOM_CASES); do \
+		THREADS=$(THREADS) scripts/bench_case.sh tests/cases/$$case.patch $(CHECKS)/bench_cases/$$case || exit 1; \
+	done
+
+hit-bound-room: hit-bound-room-bad
+	@rm -rf $(HIT_BOUND_ROOM) && mkdir -p $(HIT_BOUND_ROOM)
+	@verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+		--top-module l2p_tb --prefix Vbench -o bench --Mdir $(HIT_BOUND_ROOM)/obj \
+		$(ENGINE_GATE_MODELS) $(RTL) $(BENCH_FILES) > $(HIT_BOUND_ROOM)/verilator.log 2>&1 || \
+		{ tail -20 $(HIT_BOUND_ROOM)/verilator.log; exit 1; }
+	@$(MAKE) --no-print-directory -s -C $(HIT_BOUND_ROOM)/obj -f Vbench.mk -j $(THREADS) OPT_FAST=-O0 OPT_GLOBAL=-O0 OBJCACHE= \
+		> $(HIT_BOUND_ROOM)/build.log 2>&1 || { tail -20 $(HIT_BOUND_ROOM)/build.log; exit 1; }
+	@$(HIT_BOUND_ROOM)/obj/bench +test=hit_bound_room > $(HIT_BOUND_ROOM)/run.log 2>&1; status=$$?; \
+		grep -E '^(hit bound behind a waiting UPDATE, .*(waiting at|from it)|FIGURE hit_bound_room|BENCH )' $(HIT_BOUND_ROOM)/run.log; \
+		echo "  trace in $(HIT_BOUND_ROOM)/run.log"; \
+		[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(HIT_BOUND_ROOM)/run.log && ! grep -q '^BENCH FAIL' $(HIT_BOUND_ROOM)/run.log
+
 # Lookups accepted just before a completion of their IU
 # test=lookup_order holds a merge of IU X at the back end, shows a WRITE or
 # UPDATE of X and then one or two lookups of X in consecutive cycles, and has

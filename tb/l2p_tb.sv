@@ -185,6 +185,7 @@ module l2p_tb;
   int serial_next = 0;
   longint serial_shown[int];
   longint serial_accept[int];
+  bit [29:0] serial_iu[int];
   longint serial_done[int];
   rsp_word_t serial_rsp[int];
   int accepted_total = 0;
@@ -474,6 +475,7 @@ module l2p_tb;
     model.accept_op(o);
     op_taken = 1;
     serial_accept[o.serial] = cycle;
+    serial_iu[o.serial] = o.word.iu;
     accepted_total++;
     if (log_accepts) begin
       accept_cycles.push_back(cycle);
@@ -2412,6 +2414,179 @@ module l2p_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Hit bound behind an UPDATE that waits for room
+
+  // awready is held low while UPDATEs fill the map write path. The last 31
+  // places are filled one UPDATE at a time, with hits of other IUs offered in
+  // every cycle around them. An UPDATE that is not answered 8 cycles after its
+  // acceptance, or not accepted 16 cycles after it was shown, waits for room.
+  // awready is then held for a chosen number of cycles more and released, and
+  // the hits accepted behind the waiting UPDATE are judged against the bound
+  // like every other. The intake must take operations again and answer every
+  // one that it took, so an intake that stops for good fails too.
+  localparam int ROOM_BULK = 100;
+  localparam int ROOM_PLACES = 131;
+
+  bit [29:0] room_movers[$];
+  string room_misses[$];
+
+  function longint map_writes_queued();
+    return model.journal_writes - (u_axi.aw_count - aw_base);
+  endfunction
+
+  task automatic room_case(string name, string key, int hold_cycles);
+    int updates[$];
+    bit is_update[int];
+    int first_serial;
+    int last_serial;
+    int waiting;
+    int s;
+    int worst_before;
+    int worst_behind;
+    int worst_serial;
+    int behind;
+    int waiting_index;
+    longint queued_at_wait;
+    longint shown;
+    longint accepted;
+    longint found;
+    longint released;
+    longint ready_back;
+    longint start;
+    string note;
+
+    // Map write path filled short of the limit, with no hit in the way
+    u_axi.awready_hold = 1;
+    for (int i = 0; i < ROOM_BULK; i++) updates.push_back(update(room_movers[i]));
+    wait_ops_idle(2000);
+    foreach (updates[i]) expect_status(updates[i], ST_OK);
+    if (map_writes_queued() != ROOM_BULK)
+      bench_fail($sformatf("hit bound behind a waiting UPDATE, %s: %0d map writes queued after %0d UPDATEs with awready low",
+                           name, map_writes_queued(), ROOM_BULK));
+
+    // One UPDATE at a time among hits until one waits
+    first_serial = serial_next;
+    set_filler(FILL_LOOKUP, bound_hits, 1);
+    step(8);
+    waiting = -1;
+    waiting_index = -1;
+    for (int i = ROOM_BULK; i < room_movers.size() && waiting < 0; i++) begin
+      s = update(room_movers[i]);
+      updates.push_back(s);
+      is_update[s] = 1;
+      queued_at_wait = map_writes_queued();
+      start = cycle;
+      while (!serial_shown.exists(s)) begin
+        step(1);
+        if (cycle - start > 64) bench_fail($sformatf("hit bound behind a waiting UPDATE, %s: UPDATE not shown", name));
+      end
+      shown = serial_shown[s];
+      while (!serial_accept.exists(s) && cycle < shown + 16) step(1);
+      if (!serial_accept.exists(s)) begin
+        waiting = s;
+        waiting_index = i;
+        break;
+      end
+      accepted = serial_accept[s];
+      while (!serial_done.exists(s) && cycle < accepted + 8) step(1);
+      if (!serial_done.exists(s)) begin
+        waiting = s;
+        waiting_index = i;
+        break;
+      end
+      if (map_writes_queued() > ROOM_PLACES)
+        bench_fail($sformatf("hit bound behind a waiting UPDATE, %s: %0d map writes queued with awready low", name,
+                             map_writes_queued()));
+      step(2);
+    end
+    if (waiting < 0)
+      bench_fail($sformatf("hit bound behind a waiting UPDATE, %s: %0d UPDATEs answered with awready low, and none waited",
+                           name, updates.size()));
+    found = cycle;
+
+    // Release, then hits for 40 cycles more
+    step(hold_cycles);
+    u_axi.awready_hold = 0;
+    released = cycle;
+    ready_back = -1;
+    while (cycle < released + 40) begin
+      step(1);
+      if (ready_back < 0 && op_ready) ready_back = cycle;
+    end
+    if (ready_back < 0)
+      bench_fail($sformatf("hit bound behind a waiting UPDATE, %s: op_ready still low 40 cycles after awready rose", name));
+    filler_kind = FILL_NONE;
+    start = cycle;
+    while (!ops_idle()) begin
+      step(1);
+      if (cycle - start > 2000)
+        bench_fail($sformatf("hit bound behind a waiting UPDATE, %s: %0d operations still open 2,000 cycles after awready rose",
+                             name, model.open_ops.size()));
+    end
+    last_serial = serial_next - 1;
+    expect_status(waiting, ST_OK);
+    if (serial_done[waiting] <= released)
+      bench_fail($sformatf("hit bound behind a waiting UPDATE, %s: the UPDATE found waiting was answered at cycle %0d, before awready rose at cycle %0d",
+                           name, serial_done[waiting], released));
+    $display("hit bound behind a waiting UPDATE, %s: UPDATE %0d of IU %h shown at cycle %0d with %0d map writes queued, accepted at cycle %0d, found waiting at cycle %0d, awready high from cycle %0d, answered at cycle %0d, op_ready back at cycle %0d",
+             name, waiting_index + 1, room_movers[waiting_index], serial_shown[waiting], queued_at_wait,
+             serial_accept[waiting], found, released + 1, serial_done[waiting], ready_back);
+
+    // Hits before the wait and behind it
+    worst_before = 0;
+    worst_behind = 0;
+    worst_serial = -1;
+    behind = 0;
+    for (int n = first_serial; n <= last_serial; n++) begin
+      if (is_update.exists(n)) continue;
+      if (!serial_latency.exists(n))
+        bench_fail($sformatf("hit bound behind a waiting UPDATE, %s: operation %0d was not answered", name, n));
+      if (serial_accept[n] < serial_accept[waiting]) begin
+        if (serial_latency[n] > worst_before) worst_before = serial_latency[n];
+        continue;
+      end
+      if (serial_accept[n] <= released + 8) begin
+        note = serial_accept[n] <= released ? ", accepted while the UPDATE waited" : "";
+        if (serial_accept[n] <= released) behind++;
+        $display("hit bound behind a waiting UPDATE, %s: lookup of IU %h accepted at cycle %0d, response at cycle %0d, %0d cycles%s",
+                 name, serial_iu[n], serial_accept[n], serial_done[n], serial_latency[n], note);
+      end
+      if (serial_latency[n] > worst_behind) begin
+        worst_behind = serial_latency[n];
+        worst_serial = n;
+      end
+    end
+    $display("hit bound behind a waiting UPDATE, %s: %0d hits accepted while the UPDATE waited, at most %0d cycles before the wait and %0d from it",
+             name, behind, worst_before, worst_behind);
+    print_figure_int($sformatf("hit_bound_room_%s_max_cycles", key), worst_behind > worst_before ? worst_behind : worst_before);
+    if (worst_before > HIT_LATENCY_LIMIT)
+      room_misses.push_back($sformatf("%s, before the wait, %0d cycles", name, worst_before));
+    if (worst_behind > HIT_LATENCY_LIMIT)
+      room_misses.push_back($sformatf("%s, behind the waiting UPDATE, %0d cycles for the hit accepted at cycle %0d",
+                                      name, worst_behind, serial_accept[worst_serial]));
+    settle();
+  endtask
+
+  task automatic test_hit_bound_room();
+    start_engine();
+    for (int k = 0; k < 32; k++) bound_hits.push_back(unit_id(30, 60 + (k >> 2), k & 3));
+    for (int k = 0; k < 140; k++) room_movers.push_back(unit_id(50, 100 + (k >> 2), k & 3));
+    foreach (bound_hits[i]) void'(lookup(bound_hits[i]));
+    wait_ops_idle();
+
+    room_case("released at once", "release_0", 0);
+    room_case("released 8 cycles later", "release_8", 8);
+    room_case("released 32 cycles later", "release_32", 32);
+
+    if (room_misses.size() != 0) begin
+      string message;
+      message = "hit bound behind a waiting UPDATE exceeded:";
+      foreach (room_misses[i]) message = {message, i == 0 ? " " : "; ", room_misses[i]};
+      bench_fail(message);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
   // Lookups accepted just before a completion of their IU
 
   bit order_watch = 0;
@@ -3465,6 +3640,7 @@ module l2p_tb;
       "core_reset": test_core_reset();
       "wake": test_wake();
       "hit_bound": test_hit_bound();
+      "hit_bound_room": test_hit_bound_room();
       "lookup_order": test_lookup_order();
       "stage1_order": test_stage1_order();
       "reg_reset": test_reg_reset();
