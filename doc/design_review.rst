@@ -507,7 +507,8 @@ found the faults below. The change was not built, and B2 stays open.
      - medium
      - Open. The exception is to be stated, or ``op_ready`` is to reserve
        that room for every write in the intake.
-     - none
+     - ``make hit-bound-room`` (fails: 14 to 46 cycles, listed miss); journal
+       room only, not the bank buffer or the merge queue
    * - H6
      - The tag buffer's bypass took the youngest match on a set, which may
        hold the other tag macro's row or another way's line, so a lookup
@@ -553,7 +554,8 @@ fixes (doc/plan.rst, Operation). After it was built, the model with the
 rules as built found that the first form of the R3 fix still let a replay
 starve behind installs that kept arriving, since each install restarted the
 count, and the count was changed to run while any install or replay waits.
-R1 and R2 are older than the change and stay open.
+R1 and R2 are older than the change and stay open, each with a bench
+target that fails on it.
 
 .. list-table::
    :header-rows: 1
@@ -578,7 +580,8 @@ R1 and R2 are older than the change and stay open.
      - high
      - None built. A lookup of another IU could pass a skid head that waits
        for room.
-     - none; listed as open in the README
+     - ``make hit-bound-room`` (fails: 14 to 46 cycles, listed miss); it
+       drives the journal case with an ``UPDATE``, not the bank buffer
    * - R3
      - With completions every second cycle and lookups every cycle, an
        install or replay starves.

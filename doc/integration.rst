@@ -370,8 +370,8 @@ are those of eco-11 (signoff-9).
    * - hit latency
      - 5 cycles at most in ``make hit-bound``; a hit accepted behind a
        ``WRITE`` or ``UPDATE`` that waits for room in the write-through
-       journal or its bank's record write buffer waits with it (not yet
-       tested)
+       journal or its bank's record write buffer waits with it, and takes
+       14 to 46 cycles behind an ``UPDATE`` in ``make hit-bound-room``
      - a hit can take longer than 5 cycles while the DRAM controller holds
        ``axi_awready`` low with the journal full; the response stays correct
    * - order of a lookup and a completion

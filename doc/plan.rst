@@ -95,7 +95,10 @@ it issues. The one behind it, if any, issues in the next cycle, and
 issues only a commit, a lookup while the tag write buffer is empty, or
 nothing, so a queued tag write drains in its own reserved slot. The proof
 leaves out waits for credits (see Open items), which still let a hit behind a
-``WRITE`` or ``UPDATE`` waiting for room take longer.
+``WRITE`` or ``UPDATE`` waiting for room take longer. ``make hit-bound-room``
+holds ``axi_awready`` low until an ``UPDATE`` waits for journal room, and the
+hit behind it takes 14 cycles when ``axi_awready`` rises at once and 46 when
+it rises 32 cycles later.
 
 Commits leave in acceptance order, so for rule 4 the oldest waiting
 completion is four or more cycles old exactly when the completions still

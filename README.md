@@ -53,10 +53,12 @@ What is open, each in `signoff/pending`:
   signoff-9 met it at 332.3 ps with the same flow and the former RTL;
 - the same-bank lookup rate, 89.2% against 100% (`test=same_bank`), where
   four proposals failed their reviews;
-- the hit latency in one case that no test drives yet: a hit accepted
-  behind a WRITE or UPDATE that waits in the skid buffer for room in the
-  write-through journal or its bank's record write buffer waits with it
-  (doc/design_review.rst, R2). `make hit-bound` meets 5 cycles;
+- the hit latency behind a WRITE or UPDATE that waits in the skid buffer
+  for room in the write-through journal or its bank's record write buffer:
+  the hit waits with it (doc/design_review.rst, R2). In `make
+  hit-bound-room` an UPDATE waits for journal room with `axi_awready` held
+  low, and the hit behind it takes 14, 22 and 46 cycles when `axi_awready`
+  rises at once, 8 and 32 cycles later. `make hit-bound` meets 5 cycles;
 - the order of a lookup and a completion of one IU, found after release
   1.0: a lookup that waits in the match table behind a WRITE or UPDATE of
   its IU replays after a commit whose completion was accepted after the
@@ -92,8 +94,8 @@ Since v1.0, main adds `make lookup-order` with its bench test, the SLVT
 clock tree and the flow changes above, the records of release-1, signoff-8
 and signoff-9, and the reviews of the lookup-order fix. Since v1.1, main
 adds the intake rules for the hit bound with their model and bench check,
-and signoff-10. `make signoff` on main runs `lookup-order` as one of its
-own checks, which fails.
+and signoff-10. `make signoff` on main runs `lookup-order` and
+`hit-bound-room` among its own checks, and both fail.
 
 The RTL was frozen at commit 0a4b860. Four changes have followed, each
 with its reason. In eb6ed0b the stage-2 clock gate of the pipeline takes its
@@ -133,7 +135,7 @@ hits of `make hit-bound`; signoff-10 is built on them.
 | idle power | at most 15% of full load | 9.35% at TT, extracted parasitics (`make power-ratio`): 1.416 mW of 15.148 mW; 9.22% on signoff-9 | met |
 | lookup rate | at least 100% | 100% (`test=workload`) | met |
 | write slots | at least 100% | 101.4% (105.9% on release 1.1, whose lookups could use the reserved slot of a non-displacing write) | met |
-| hit latency | at most 5 cycles | 5 in the workload and on the first operation after idle (`test=wake`); 5 in `make hit-bound` (6 on release 1.1); a hit behind a WRITE waiting for journal room is not tested (R2) | open (R2) |
+| hit latency | at most 5 cycles | 5 in the workload and on the first operation after idle (`test=wake`); 5 in `make hit-bound` (6 on release 1.1); 14 to 46 behind an UPDATE waiting for journal room in `make hit-bound-room` (R2) | open (R2) |
 | commit visibility | at most 6 cycles | 0 | met |
 | size | about 50,000 cells, 16 macros | 49,724 cells after synthesis (sign-off's count), 16 macros | met |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.88% of lines and 99.75% of branches; 30 of 30 mutants and 20 of 20 control mutants caught (signoff-10) | met |
@@ -265,6 +267,7 @@ its repair.
 | `make checks`, `make power-ratio`, `make scan-sim` | the project's own checks on the final database |
 | `make engine-gate-bad` | the workload on a copy of the RTL without one term of the engine clock gate's enable, which must stop on the engine clock check (tests/cases/engine_busy_bad.patch) |
 | `make hit-bound` | the bench's run `test=hit_bound`, which is not among the twelve runs of `design.json` that sign-off takes, after its bad case |
+| `make hit-bound-room` | the bench's run `test=hit_bound_room`, hits behind an UPDATE that waits for room in the map write path while `axi_awready` is low, also outside the twelve runs, after its two bad cases |
 | `make lookup-order` | the bench's run `test=lookup_order`, lookups accepted one or two cycles before a completion of their IU, also outside the twelve runs, after its bad case |
 | `make bench-cases` | the bench's bad cases: each `tests/cases/bench_*.patch` breaks a copy of the sources, and the run that it names must fail with its message (about 2 minutes a case) |
 | `make register-map` | the register map from the RTL, checked against `doc/interface.rst` after its bad case has failed |
