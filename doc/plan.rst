@@ -94,7 +94,7 @@ it issues. The one behind it, if any, issues in the next cycle, and
 ``op_ready`` has kept the port register empty for that one. A reserved slot
 issues only a commit, a lookup while the tag write buffer is empty, or
 nothing, so a queued tag write drains in its own reserved slot. The proof
-leaves out waits for credits (see Open items), which still let a hit behind a
+leaves out waits for credits (design review, R2), which still let a hit behind a
 ``WRITE`` or ``UPDATE`` waiting for room take longer. ``make hit-bound-room``
 holds ``axi_awready`` low until an ``UPDATE`` waits for journal room, and the
 hit behind it takes 14 cycles when ``axi_awready`` rises at once and 46 when
@@ -212,8 +212,8 @@ stage earlier. The protocol models showed that a compare made only in stage 3
 loses a write that drains between the read and its use. A
 commit needs one read (in its intake slot) and one write of its bank. When all
 lookups hit one bank, the buffer gets no free cycle, and a full buffer takes an
-intake cycle to drain. That stream alone falls below one lookup per cycle (see
-Open items).
+intake cycle to drain. That stream alone falls below one lookup per cycle, a
+miss that signoff/pending lists with its figure.
 
 Commit sequencer
 ~~~~~~~~~~~~~~~~
