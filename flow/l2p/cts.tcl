@@ -103,18 +103,28 @@ place_centred $ungated_first [expr {$pin_x - 4 * $units}] [expr {$pin_y + 2 * $u
 # macro clock pins), behind a chain of buffers from the nearest tree net that
 # arrives earlier. The builder takes no gate's own delay into account, and
 # the gates are sized for balance once the tree stands. Clusters of up to 16
-# gates within 35 um give 110 leaves and three levels, where 12 within 25 um
-# gave 155 leaves and four, and a mean arrival 9 ps later on the signoff-6
-# placement.
+# gates within 40 um give about 110 leaves and three levels. The builder adds
+# a fourth level from about 113 leaves on: 35 um gave 113 leaves, four levels
+# and a mean arrival 9 ps later on the signoff-10 placement (cts-16), as 12
+# gates within 25 um did with 155 leaves on the signoff-6 placement.
 set detached [detach_macro_clocks [$engine_net getName] {clk rclk wclk}]
 puts "macro clock pins detached: [llength $detached]"
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
     -clk_nets [list clock_engine_root reg_clk] -no_insertion_delay \
-    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 35 -repair_clock_nets
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40
 set_propagated_clock [all_clocks]
 
+# The lowest level of the engine tree stands where the builder's H-tree put
+# it, up to 100 um from the leaves that it drives, so each of its buffers
+# moves to the centre of its loads first and only the wires still long after
+# that get repair buffers. With the repair inside the tree builder, ahead of
+# the move, on signoff-10 a repair buffer at the level-4 buffer's old place
+# drove six leaves 30 to 110 um away, and their flops arrived 40 ps after
+# the rest (insertion 354.4 ps, against the limit of 350).
 puts "tree buffers centred on their loads: [centre_tree_buffers clock_engine_root]"
+estimate_parasitics -placement
+repair_clock_nets
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
