@@ -9,22 +9,19 @@ registers is in doc/interface.rst, and how it is built is in doc/plan.rst.
 This note gives what the chip needs to place, supply, clock, time and test
 it.
 
-The present layout is release 1.1 (tag ``v1.1``), eco-11 of the run
-signoff-9 at commit 0abdcff (runs/signoff-9.rst), whose flow inputs the
-tagged commit keeps unchanged. The sign-off command passes every check on
-it, but it is not signed off at every target: the same-bank lookup rate and
-the hit latency after two reserved slots miss their limits, and a lookup
+The present layout is release 1.2 (tag ``v1.2``), eco-13 of the run
+signoff-11 at commit 3e4dd71 (runs/signoff-11.rst), whose flow inputs the
+tagged commit keeps unchanged. It carries the intake rules that keep every
+hit of ``make hit-bound`` within 5 cycles. The sign-off command passes every
+check on it, and both clock limits pass, but it is not signed off at every
+target: the same-bank lookup rate misses its limit, a hit behind a write
+that waits for journal room can take longer than 5 cycles, and a lookup
 accepted just before a completion of its IU can return the new address
 (``make lookup-order``). Figures marked eco-1 come from an earlier layout
 (runs/signoff-3.rst) and ``make handoff`` on its database
-(runs/handoff-1.rst); the rest come from signoff-9. The open items are listed
-at the end.
-
-The RTL after release 1.1 carries intake rules that keep every hit of ``make
-hit-bound`` within 5 cycles. Its layout, signoff-10 (runs/signoff-10.rst),
-misses the clock insertion limit at 354.4 ps, so release 1.1 remains the
-hand-off to integrate. The open items below give release 1.1's figures, and
-the hit-latency row gives the RTL's.
+(runs/handoff-1.rst). Figures marked eco-11 come from release 1.1
+(signoff-9), and the rest from signoff-11. The open items are listed at the
+end.
 
 Hand-off files
 --------------
@@ -142,11 +139,12 @@ signoff/l2p_power.toml, which is generated from the floorplan by ``make
 power-sources``. The drop was analysed for this arrangement only.
 
 With ideal supplies at those points and the power of the workload's load
-window, in which each macro counts at the specification's figure (87.0 mW
-for the block), signoff-9 found a static drop of 1.11% on VDD (7.80 mV) and
-1.09% on VSS, against the specification's 3% per rail. The drop of the
-chip's own grid down to the feed points adds to these, so if 3% is to hold
-from the chip's supply to the cells, the chip's grid may drop at most 1.9%.
+window, in which each macro counts at the specification's figure (86.8 mW
+for the block), signoff-11 found a static drop of 1.54% on VDD (10.7 mV, at
+a macro clock buffer) and 1.08% on VSS, against the specification's 3% per
+rail (signoff-9: 1.11% and 1.09%). The drop of the chip's own grid down to
+the feed points adds to these, so if 3% is to hold from the chip's supply
+to the cells, the chip's grid may drop at most 1.4%.
 
 Clocks
 ------
@@ -165,46 +163,46 @@ this note refers to it. The
 figures are the late arrivals on extracted parasitics, except the means,
 which lie midway between early and late.
 
-.. list-table:: Clock figures (eco-11, hand-off clock report of signoff-9)
+.. list-table:: Clock figures (eco-13, hand-off clock report of signoff-11)
    :header-rows: 1
 
    * - figure
      - SS
      - FF
    * - ``clk``, mean arrival at the flops (ps)
-     - 268.4
-     - 182.4
+     - 269.7
+     - 183.5
    * - ``clk``, flops, earliest to latest (ps)
-     - 263.3 to 311.9
-     - 180.1 to 213.3
+     - 264.5 to 321.6
+     - 174.6 to 224.8
    * - ``clk``, SRAM clock pins, earliest to latest (ps)
-     - 297.8 to 332.3
-     - 198.0 to 228.4
+     - 298.2 to 335.7
+     - 195.0 to 233.4
    * - ``clk``, insertion delay (ps), limit 350
-     - 332.3 (merge bank 1's record macro, ``u_merge.u_record1``)
-     - 228.4
+     - 335.7 (cache data macro 0, ``u_cache.u_data0``)
+     - 233.4
    * - ``clk``, skew over flops and SRAM clock pins (ps), limit 80
-     - 69.0
-     - 48.3
+     - 71.3
+     - 58.8
    * - ``reg_clk``, mean arrival at the flops (ps)
-     - 92.7
-     - 62.6
+     - 94.7
+     - 63.7
    * - ``reg_clk``, flops, earliest to latest (ps)
-     - 90.8 to 127.8
-     - 60.6 to 85.0
+     - 92.2 to 129.0
+     - 61.5 to 86.3
    * - ``reg_clk``, insertion delay (ps), limit 350
-     - 127.8
-     - 85.0
+     - 129.0
+     - 86.3
    * - ``reg_clk``, skew (ps), limit 80
-     - 37.0
-     - 24.4
+     - 36.8
+     - 24.8
 
 For the chip's tree, the block's ``clk`` pin is one sink with the mean
 arrival of the table as its insertion delay. A chip register that exchanges
 data with the block is balanced with it when its own clock arrives that much
 later than the block's ``clk`` pin. For example, at SS a chip flop beside the
 west edge whose clock arrives at the same time as the block's ``clk`` pin
-leaves the response path 268.4 ps less of the period than the budget
+leaves the response path 269.7 ps less of the period than the budget
 assumes. The port budgets below count from the same mean, so a chip that
 balances this way can take them as they stand. The timing models carry the
 whole insertion delay in their arcs, so an STA run with the models needs no
@@ -275,6 +273,10 @@ arcs, as the block's sign-off applied 5% to its cells and nets. Each arc of a
 model holds one table, taken from the slowest path. At FF, the fastest path
 to ``rsp_valid`` is 12.3 ps quicker than its arc (runs/handoff-1.rst), so a
 chip flop that captures a block output should keep that much hold margin.
+The tightest input hold at sign-off is ``fbe_cpl_valid`` to the enable of a
+copy of the completion port's clock gate, +1.8 ps at FF (signoff-11), so
+the chip should not deliver that input earlier than the budget's 0 ps
+minimum delay.
 In shift mode the same shares apply to the 10 ns shift clock. Scan inputs
 have no setup check in the functional mode, where ``scan_en`` is 0 and the
 flops ignore them.
@@ -291,7 +293,7 @@ acknowledge each pass a two-flop synchronizer while the payload is held, and
 such an access takes at most 16 ``reg_clk`` cycles. The ``STATUS`` bits
 reach ``reg_clk`` through synchronizers of their own. The constraints bound
 every path between the two clocks to one core period (1176 ps) with no hold
-check, and the sign-off command's crossing check passes on them (signoff-9).
+check, and the sign-off command's crossing check passes on them (signoff-11).
 ``maps/register_map.txt`` gives each register's clock domain.
 
 Scan
@@ -355,7 +357,7 @@ Open items
 ----------
 
 These misses stand in signoff/pending. They are not waived, and the figures
-are those of eco-11 (signoff-9).
+are those of eco-13 (signoff-11).
 
 .. list-table::
    :header-rows: 1

@@ -522,11 +522,14 @@ added two buffer stages below every gate. So every fine gate is now split
 into copies of at most 16 flops within 30 um (width plus height), placed at
 their centre and sized by load (ICGx5 above 8 flops, ICGx2 up to 8), and each
 copy drives its flops directly. The tree builder clusters at most 16 gates
-within 35 um on a leaf, which gives three levels below its root, and takes
-no insertion delay into account. Gated nets get no tree of their own. Each
-last-level buffer is then moved to the centre of its leaves, since the
-builder sets some of them beside the macros that cover their region, up to
-100 um away (runs/cts-10.rst).
+within 40 um on a leaf, which gives about 110 leaves and three levels below
+its root, and takes no insertion delay into account. From about 113 leaves
+it adds a fourth level, which cost signoff-10 about 13 ps of mean arrival
+and its insertion limit (runs/cts-16.rst). Gated nets get no tree of their
+own. Each last-level buffer is then moved to the centre of its leaves, since
+the builder sets some of them beside the macros that cover their region, up
+to 100 um away (runs/cts-10.rst), and only then are the clock wires that are
+still long given repair buffers.
 
 The ungated branch, with the four gates and 250 flops that stay on ``clk``,
 is built by location in the flow's own script, from a BUFx12 beside the pin.

@@ -602,3 +602,48 @@ from the tree on; hold is the worst of SS and FF.
      - 0
      - 21,731 (with macros)
      - signoff-10.rst
+   * - cts-16
+     - tree stage trials on the signoff-10 placement: repair after the last level moves, builder options, cluster settings
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - cts-16.rst
+   * - cts-17
+     - as cts-16's built setting, clusters within 40 um and three levels (signoff-11)
+     - +0.0395
+     - 0
+     - +0.0011
+     - not run
+     - not run
+     - not read
+     - signoff-11.rst
+   * - grt-14
+     - global routing with repair (signoff-11)
+     - +0.0668
+     - 0
+     - +0.0060
+     - 0
+     - not run
+     - not read
+     - signoff-11.rst
+   * - route-16
+     - detailed routing to the router's end (signoff-11)
+     - +0.0216 (route SPEF)
+     - 0
+     - -0.0098
+     - 0
+     - 0
+     - not read
+     - signoff-11.rst
+   * - eco-13
+     - repair on the routed block, GDS, hand-off (signoff-11)
+     - +0.0223 (flow), +0.0223 (sign-off)
+     - 0
+     - +0.0071 at FF (flow), +0.0018 (sign-off)
+     - 0
+     - 0
+     - 9,650 (sign-off)
+     - signoff-11.rst

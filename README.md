@@ -7,56 +7,54 @@ partial writes into whole-unit merges at the flash back end, and commits the
 new addresses that come back. It is one flat ASAP7 block at 850 MHz with
 about 50,000 cells and 16 SRAM macros.
 
-![routed block of signoff-10 (main): standard cells, macros, M7 supply straps and pins](runs/signoff-10/l2p.png)
+![routed block of signoff-11 (release 1.2): standard cells, macros, M7 supply straps and pins](runs/signoff-11/l2p.png)
 
-**Release 1.1** is tagged `v1.1`. The sign-off command passes it, but it
-is **not signed off at every target**: the hit latency in one pattern and
-the same-bank lookup rate still miss, and a lookup-ordering fault is open
-(below). Its layout is signoff-9's (runs/signoff-9.rst). That run was `make
-signoff THREADS=12` on a clean clone of ed7e9ea, with the synthesis,
-floorplan and placement of release-1 copied in (their input hashes are the
-same), and it built the SLVT clock tree and the global and detailed routes.
-The same clone, moved to 0abdcff, whose changes reach only the ECO stage,
-then ran the ECO, the extraction, the GDS, the hand-off, the sign-off command
-and the project's own checks. The tagged commit adds records and documents
-to 0abdcff and leaves every stage input as it was. Its figures are in
-runs/signoff-9.rst. Release 1.0 (commit
-4ecffa2, tag `v1.0`, runs/release-1.rst) had an LVT clock tree and missed
-the clock insertion delay at 382.6 ps.
+**Release 1.2** is tagged `v1.2`. The sign-off command passes it, and
+both clock limits pass, but it is **not signed off at every target**: the
+same-bank lookup rate misses, a hit behind a write that waits for journal
+room can take longer than 5 cycles, and a lookup-ordering fault is open
+(below). Its layout is signoff-11's (runs/signoff-11.rst), of the RTL with
+the intake rules for the hit bound (doc/plan.rst, Operation; commits 90d496b
+and fd1e69b), under which `make hit-bound` gives at most 5 cycles where
+release 1.1 gave 6. That run was `make signoff THREADS=11` on a clean clone
+of 3e4dd71, with signoff-10's synthesis, floorplan and placement reused
+(their input hashes are the same). The tagged commit adds records and
+documents to 3e4dd71 and leaves every stage input as it was. Release 1.1
+(tag `v1.1`, runs/signoff-9.rst) is the same flow on the former RTL, and
+release 1.0 (tag `v1.0`, runs/release-1.rst) had an LVT clock tree and
+missed the clock insertion delay at 382.6 ps.
 
-The sign-off command gave **SIGNOFF PASS** on signoff-9: `signoff run
-signoff/l2p.toml -j 12 --record` at 0abdcff, 28 checks passed and none
-failed, with setup +36.2 ps and hold +9.5 ps at worst over both modes and
+The sign-off command gave **SIGNOFF PASS** on signoff-11: `signoff run
+signoff/l2p.toml -j 11 --record` at 3e4dd71, 28 checks passed and none
+failed, with setup +22.3 ps and hold +1.8 ps at worst over both modes and
 corners (runs/signoff.csv). Since not every own check passes, `signoff run
 signoff/l2p.toml --release` was not run.
 
-**Main after release 1.1** carries an RTL change: the intake rules for the
-hit bound (doc/plan.rst, Operation; commit 90d496b with fd1e69b). No
-operation now meets a slot reserved for a tag write as its first slot, and
-none that lost a slot loses a second, so `make hit-bound` gives at most
-5 cycles (4 after two displacing writes, 5 after two fill installs), where
-release 1.1 gave 6. The rules passed their cycle model (`make
-stage1-model`, which finds the 6-cycle hits under the former rules) and a
-bench check of every stage-1 choice (`make stage1-order`). signoff-10
-(runs/signoff-10.rst) laid this RTL out with the flow of release 1.1:
-the sign-off command gave **SIGNOFF PASS** (28 checks, setup +45.9 ps, hold
-+8.1 ps, 86.7 mW; `signoff run signoff/l2p.toml -j 11 --record` at
-fd1e69b), and every own check but two passes. Its clock tree, however, misses the insertion delay at
-354.4 ps against 350 (skew 79.8 ps against 80), because the tree stage's
-long-wire repair put a buffer into the trunk above one group of leaves.
-Release 1.1 therefore stays the released layout, of the former RTL, and the
-figures of the table below are signoff-10's unless a row names another run.
+The clock limits pass on the extracted route: skew 71.3 ps and insertion
+335.7 ps at SS with the late derate (`make clock-report`). signoff-10, the
+first layout of the intake rules, had missed insertion at 354.4 ps: on its
+placement the tree builder made a fourth tree level, and its long-wire
+repair put a buffer in front of six leaves before the stage moved that
+level to its loads. The tree stage now repairs long clock wires after the
+move and clusters the engine sinks within 40 um, which keeps three levels
+(runs/cts-16.rst). Every cell of the clock tree is SLVT (runs/cts-13.rst).
+The clock gates' enables are repaired with 85 ps of setup uncertainty at
+the gates' clock pins before routing, the ECO stage sizes for setup on the
+route's parasitics with the project's own script (flow/lib/eco_sizing.tcl),
+and it runs again from the routed block if its router stops on a pin
+without an access point (DRT-1231). Setup and hold at SS and FF in both
+modes, the clock slew at TT, the slew at every other pin, routing, DRC,
+LVS, the drop, the idle power ratio and every other function and logic
+check pass.
 
 What is open, each in `signoff/pending`:
 
-- the clock insertion delay of signoff-10, 354.4 ps against 350 (above);
-  signoff-9 met it at 332.3 ps with the same flow and the former RTL;
 - the same-bank lookup rate, 89.2% against 100% (`test=same_bank`), where
   four proposals failed their reviews;
-- the hit latency in one case that no test drives yet: a hit accepted
-  behind a WRITE or UPDATE that waits in the skid buffer for room in the
-  write-through journal or its bank's record write buffer waits with it
-  (doc/design_review.rst, R2). `make hit-bound` meets 5 cycles;
+- the hit latency in one case that no test drives on this RTL: a hit
+  accepted behind a WRITE or UPDATE that waits in the skid buffer for room
+  in the write-through journal or its bank's record write buffer waits with
+  it (doc/design_review.rst, R2). `make hit-bound` meets 5 cycles;
 - the order of a lookup and a completion of one IU, found after release
   1.0: a lookup that waits in the match table behind a WRITE or UPDATE of
   its IU replays after a commit whose completion was accepted after the
@@ -72,28 +70,14 @@ What is open, each in `signoff/pending`:
   fit to build once four of its findings are fixed (N1 to N7); it is not
   built.
 
-Both clock limits now pass on the extracted route: skew 69.0 ps and
-insertion 332.3 ps at SS with the late derate (`make clock-report`). Every
-cell of the clock tree is SLVT (runs/cts-13.rst). Three flow changes let that
-tree route clean with setup met, where signoff-8 had left 37 router
-violations and -25.9 ps. The clock gates' enables, which lost up to 69 ps
-between the global route's estimate and the route's parasitics, are
-repaired with 85 ps of setup uncertainty at the gates' clock pins before
-routing. The ECO stage sizes for setup on the route's parasitics with the
-project's own script (flow/lib/eco_sizing.tcl), since the resizer's repair
-dropped the parasitics of the nets that it changed. The ECO stage also runs
-again from the routed block if its router stops on a pin without an access
-point (DRT-1231), with that pin's net rerouted. Setup and hold at SS and FF
-in both modes, the clock slew at TT, the slew at every other pin, routing,
-DRC, LVS, the drop, the idle power ratio (9.22% against 15%) and every
-other function and logic check pass.
+The thinnest margins of release 1.2 are hold at the input `fbe_cpl_valid`,
++1.8 ps at FF at sign-off (+7.1 ps in the flow's timing), and setup, +22.3
+ps at SS on the match table's waiting count (signoff-10: +45.9 ps).
 
-Since v1.0, main adds `make lookup-order` with its bench test, the SLVT
-clock tree and the flow changes above, the records of release-1, signoff-8
-and signoff-9, and the reviews of the lookup-order fix. Since v1.1, main
-adds the intake rules for the hit bound with their model and bench check,
-and signoff-10. `make signoff` on main runs `lookup-order` as one of its
-own checks, which fails.
+Since v1.1, main adds the intake rules for the hit bound with their model
+and bench check, the tree stage of cts-16, and the records of signoff-10 and
+signoff-11. `make signoff` on main runs `lookup-order` as one of its own
+checks, which fails.
 
 The RTL was frozen at commit 0a4b860. Four changes have followed, each
 with its reason. In eb6ed0b the stage-2 clock gate of the pipeline takes its
@@ -109,34 +93,34 @@ specification now says that an operation answered before a core reset has
 taken effect and keeps its response. Release 1.0 is built on all three.
 In 90d496b and fd1e69b the intake rules for the hit bound change the
 stage-1 priority and the intake (doc/plan.rst, Operation), for the 6-cycle
-hits of `make hit-bound`; signoff-10 is built on them.
+hits of `make hit-bound`; signoff-10 and release 1.2 are built on them.
 
 ## Targets and results
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns), setup at SS | +45.9 ps at SS on the extracted route after the ECO (eco-12), both modes met at sign-off with +45.9 ps (slack passes); +80.2 ps after global routing; +36.2 ps on signoff-9 | met |
-| hold at SS and FF | met | met in both modes at SS and FF (slack passes); +8.1 ps at sign-off, +7.8 ps at FF and +14.5 ps at SS in the functional mode (eco-12) | met |
-| register clock, scan shift | 200 MHz asynchronous, 100 MHz | reg_clk and shift mode meet setup and hold (signoff-10) | met |
+| core clock | 850 MHz (1.176 ns), setup at SS | +22.3 ps at SS on the extracted route after the ECO (eco-13), both modes met at sign-off with +22.3 ps (slack passes); +66.8 ps after global routing; +45.9 ps on signoff-10, +36.2 ps on signoff-9 | met |
+| hold at SS and FF | met | met in both modes at SS and FF (slack passes); +1.8 ps at sign-off, at the input `fbe_cpl_valid` at FF; +7.1 ps at FF and +16.2 ps at SS in the functional mode (eco-13) | met |
+| register clock, scan shift | 200 MHz asynchronous, 100 MHz | reg_clk and shift mode meet setup and hold (signoff-11) | met |
 | uncertainty, OCV | setup 35 ps, hold 10 ps, 5% | in the SDC (10% on the typical-only macros); sign-off's sdc check passes | met |
 | port budgets | west 45%, east 55%, north 50%, south 2.5 ns | in the SDC, against the mean clock arrival; sdc and clocks pass their port items | met |
-| clock slew | 60 ps at TT (sign-off's ASAP7 limit) | met: clocks passes its slew items, after the ECO upsized 30 clock drivers (signoff-10) | met |
+| clock slew | 60 ps at TT (sign-off's ASAP7 limit) | 54.6 ps: clocks passes its slew items, after the ECO upsized 33 clock drivers (signoff-11) | met |
 | slew at other pins | 320 ps (Liberty) | met: electrical passes every slew item in every mode and corner; 490 ps on test-enable pins on signoff-5 | met |
-| clock skew | 80 ps over flops and SRAM clock pins | 79.8 ps at SS late, extracted parasitics (`make clock-report`): flops at 274.6 to 354.4 ps, SRAM clock pins at 309.4 to 345.7 ps; 69.0 ps on signoff-9 | met |
-| insertion delay | 350 ps | 354.4 ps at SS late, at a match-table flop under a trunk buffer that the tree stage's long-wire repair added (runs/signoff-10.rst); 332.3 ps on signoff-9 (release 1.1) | open |
-| outline | 1.6:1 at 52%, fixed at RTL freeze | core 255.744 x 159.840 um, die 262.656 x 164.160 um (the limits' goals); 53.16% of the core with macros (53.21% on signoff-9) (`make layout-metrics`) | met |
+| clock skew | 80 ps over flops and SRAM clock pins | 71.3 ps at SS late, extracted parasitics (`make clock-report`): flops at 264.5 to 321.6 ps, SRAM clock pins at 298.2 to 335.7 ps (signoff-11); 79.8 ps on signoff-10 | met |
+| insertion delay | 350 ps | 335.7 ps at SS late, at cache data macro 0's clock pin (signoff-11); 354.4 ps on signoff-10, whose tree had a fourth level (runs/cts-16.rst) | met |
+| outline | 1.6:1 at 52%, fixed at RTL freeze | core 255.744 x 159.840 um, die 262.656 x 164.160 um (the limits' goals); 53.12% of the core with macros (signoff-11; 53.16% on signoff-10) (`make layout-metrics`) | met |
 | layers | M1 to M7 | signal M2 to M7 (M1 for pins), clock M5 to M7, supply pins on M7 | met |
-| routing, DRC, LVS | clean | no router violation after the router's fifth iteration or the ECO (eco-12); routing, drc and lvs pass (signoff-10) | met |
-| static IR drop | 3% per rail | ir passes: 1.11% on VDD (7.78 mV) at 86.7 mW, fed at the chip straps' crossings (signoff-10) | met |
-| SLVT share | at most 32% of cells | 24.11% of logic cells (`make layout-metrics`; 22.57% on signoff-9) | met |
-| hold buffers | under 10% of cell area | 3.93% (380.06 um2 of HB cells) | met |
-| idle power | at most 15% of full load | 9.35% at TT, extracted parasitics (`make power-ratio`): 1.416 mW of 15.148 mW; 9.22% on signoff-9 | met |
+| routing, DRC, LVS | clean | no router violation after the router's fifth iteration or the ECO (eco-13); routing, drc and lvs pass (signoff-11) | met |
+| static IR drop | 3% per rail | ir passes: 1.54% on VDD (10.7 mV, at a macro clock buffer) and 1.08% on VSS at 86.8 mW, fed at the chip straps' crossings (signoff-11) | met |
+| SLVT share | at most 32% of cells | 24.72% of logic cells (`make layout-metrics`, signoff-11; 24.11% on signoff-10) | met |
+| hold buffers | under 10% of cell area | 3.88% of cell area in HB cells (signoff-11) | met |
+| idle power | at most 15% of full load | 9.55% at TT, extracted parasitics (`make power-ratio`): 1.455 mW of 15.230 mW (signoff-11); 9.35% on signoff-10 | met |
 | lookup rate | at least 100% | 100% (`test=workload`) | met |
 | write slots | at least 100% | 101.4% (105.9% on release 1.1, whose lookups could use the reserved slot of a non-displacing write) | met |
 | hit latency | at most 5 cycles | 5 in the workload and on the first operation after idle (`test=wake`); 5 in `make hit-bound` (6 on release 1.1); a hit behind a WRITE waiting for journal room is not tested (R2) | open (R2) |
 | commit visibility | at most 6 cycles | 0 | met |
 | size | about 50,000 cells, 16 macros | 49,724 cells after synthesis (sign-off's count), 16 macros | met |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.88% of lines and 99.75% of branches; 30 of 30 mutants and 20 of 20 control mutants caught (signoff-10) | met |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.88% of lines and 99.75% of branches; 30 of 30 mutants and 20 of 20 control mutants caught (signoff-11) | met |
 
 The block is one flat level with no hardened partitions, so the flat timing
 across a hierarchy that the requirements ask of partitioned designs does not
