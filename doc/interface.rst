@@ -351,9 +351,22 @@ each replay of an operation that waited (two for an install among lookups),
 and it stalls for a full match table, a full response queue or a full merge
 request queue. It also takes no operation while a completion accepted four or
 more cycles earlier still waits for its commit, which happens only behind
-runs of commits to one bank or behind installs and replays. A ``WRITE`` or ``UPDATE``
-also waits for room in the write-through journal and in its bank's record
-write buffer.
+runs of commits to one bank or behind installs and replays.
+
+A ``WRITE`` or ``UPDATE`` also waits for room in its bank's record write
+buffer (bank IU[1:0]), and an ``UPDATE`` in the write-through journal. So that
+no hit waits behind one, ``op_ready`` is low from the cycle after the
+transfer of a ``WRITE`` or ``UPDATE`` that might wait, and stays low until
+that operation and any operation ahead of it have left the intake. This
+happens when three record writes of its bank are queued, in
+flight or about to issue (from the commit queue, a replay or the intake),
+and for an ``UPDATE`` while more than 122 map writes are queued or owed to
+accepted completions. With ``axi_awready`` held low and the journal full,
+for example, the cycle after an ``UPDATE`` is taken ``op_ready`` stays low
+until AW transfers have made room for its map write. A hit accepted behind a
+``WRITE`` that waits for room in the merge request queue (while
+``fbe_req_ready`` is low) can still respond later than 5 cycles after
+acceptance.
 
 Registers
 ---------

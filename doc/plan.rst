@@ -47,7 +47,8 @@ Each cycle stage 1 issues one of these, in this order of priority:
 
 #. an operation in the skid buffer, which has lost its slot once
 #. the operation in the port register, when a reserved slot comes in one of
-   the next two cycles
+   the next two cycles, or when it is a ``WRITE`` or ``UPDATE`` marked at its
+   transfer (``port_first``, rule 5)
 #. a commit
 #. a fill install
 #. a replay of a released waiter
@@ -65,8 +66,8 @@ A hit accepted in cycle *a* meets the 5-cycle bound only if it issues in
 cycle *a* + 1 or *a* + 2, so it may lose one slot and never two. An
 operation that cannot issue in its first cycle moves to the skid buffer, and
 ``op_ready`` falls while the skid buffer and the port register would hold two
-operations, so a new operation finds at most one operation ahead of it. Four
-rules keep an operation in the skid buffer from losing a second slot:
+operations, so a new operation finds at most one operation ahead of it. Five
+rules keep an operation in the intake from losing a second slot:
 
 #. ``op_ready`` is low in the cycle before each reserved slot (``reserved[1]``
    feeds the ``op_ready`` flop), so no operation meets a reserved slot as its
@@ -83,6 +84,18 @@ rules keep an operation in the skid buffer from losing a second slot:
    commit of its own IU. To keep the 6-cycle visibility, ``op_ready`` is low
    in the cycle after any cycle that ends with a completion four or more
    cycles old still short of stage 1 (``completion_late``).
+#. No operation is accepted behind a ``WRITE`` or ``UPDATE`` that may wait for
+   room. At the transfer of a ``WRITE`` or ``UPDATE`` the intake takes the
+   load of its bank (IU[1:0]): the places held in the bank's record write
+   buffer, which are its entries and the slots in stages 2 to 4 that will
+   write the bank, plus one for each of these that may take a place of the
+   bank next: a ``WRITE`` or ``UPDATE`` already in the intake, the commit at
+   the head of the commit queue, and a replay of a ``WRITE`` or ``UPDATE``.
+   With a load of three or more, or for an ``UPDATE`` while the map writes
+   queued or in flight and the completions owed a commit come to more than
+   122, ``op_ready`` is low from the next cycle until the intake has been
+   empty for a cycle (``room_hold``). With a load of two the operation is
+   marked (``port_first``) and takes its first slot under priority 2.
 
 The proof: an operation that loses its first slot *y* loses it, by rule 1,
 to an operation in the skid buffer, to a commit, to an install or to a
@@ -93,9 +106,44 @@ head in a cycle that is not reserved, nothing goes ahead of it by rule 4, and
 it issues. The one behind it, if any, issues in the next cycle, and
 ``op_ready`` has kept the port register empty for that one. A reserved slot
 issues only a commit, a lookup while the tag write buffer is empty, or
-nothing, so a queued tag write drains in its own reserved slot. The proof
-leaves out waits for credits (see Open items), which still let a hit behind a
-``WRITE`` or ``UPDATE`` waiting for room take longer.
+nothing, so a queued tag write drains in its own reserved slot.
+
+Rule 5 covers the room that a ``WRITE`` or ``UPDATE`` needs in its bank's
+record write buffer and in the write-through journal. Every slot that will
+write a bank holds one of the buffer's three places, and such a slot issues
+only while at most two are held, so at most one place is taken in each cycle
+and none is given back except by a drain. A write taken in cycle *a* first
+meets stage 1 in cycle *a* + 1, and the rules above issue it in *a* + 1 or
+*a* + 2. Only the sources counted in the load can take a place of its bank
+in cycle *a*. If the write issues in *a* + 1, at most the places of the load
+are held. If it loses *a* + 1 to a skid head, that operation lost *a* to a
+commit or replay, and the two took at most the places that the load counts
+for them. If it loses *a* + 1 to a commit, install or replay, it was not
+marked, so its load was at most one, and at most two places are held in
+*a* + 2. The journal term leaves six places, for the write, an ``UPDATE``
+ahead of it and the completions that the port can take in the meantime.
+
+For example, a ``WRITE`` of bank 2 taken while a ``WRITE`` of bank 2 is in
+stage 2 and another in stage 4 has a load of two. It is marked, goes ahead
+of any commit in *a* + 1, and finds at most two places held, since nothing
+counted could take one in *a*. Taken with a commit of bank 2 at the head of
+the commit queue as well, its load is three, so it holds ``op_ready`` low
+instead, and the lookup offered in *a* + 1 is taken only after the ``WRITE``
+has left the intake.
+
+``op_ready`` for cycle *a* + 1 is set in cycle *a*, before the operation
+reaches the port register, so the term decodes the opcode and the bank bits
+(IU[1:0]) from ``op_data`` itself. A term from the port register would close
+the port a cycle late, when the lookup behind the write is already taken.
+The bank counts are sums of the buffers' valid flops and the stage flags, and
+the journal term compares flopped counts, so only ``op_data`` with its 45%
+input delay and a few gates reach the ``op_ready`` flop. Only the opcode is
+decoded, so a ``WRITE`` with mask 0 counts as a write.
+
+The proof still leaves out three waits. A ``WRITE`` that waits for a place
+in the merge request queue (``fbe_req_ready`` low, or completions owed a
+follow-up) can delay a hit behind it, and so can a full match table or a
+full response queue.
 
 Commits leave in acceptance order, so for rule 4 the oldest waiting
 completion is four or more cycles old exactly when the completions still
@@ -114,7 +162,10 @@ and commits no longer share reserved slots with writes. Lookups alternating
 with such writes run at one lookup per cycle and one write every two cycles
 exactly, and a ``WRITE`` stream with a completion every 5 cycles meets the
 write rate with no margin. An install in an alternating lookup and ``WRITE``
-stream can cost three intake cycles instead of one.
+stream can cost three intake cycles instead of one. Rule 5 closes the port
+only at a load of three. A stream of one write every two cycles to one bank
+reaches a load of two (the writes ahead in stages 2 and 4) and is marked, and
+a marked write delays a commit by one cycle.
 
 The rules are checked by a cycle model in Python,
 ``model/stage1/stage1_model.py`` (``make stage1-model``, see the protocol
