@@ -505,9 +505,10 @@ found the faults below. The change was not built, and B2 stays open.
        bank buffer or merge queue room takes more than 5 cycles, which the
        interface does not except.
      - medium
-     - Open. The exception is to be stated, or ``op_ready`` is to reserve
-       that room for every write in the intake.
-     - none
+     - Journal and bank-buffer room fixed by rule 5 (see R2 of the intake
+       rules). A ``WRITE`` that waits for merge request queue room can still
+       delay a hit, and the interface states that exception.
+     - as for R2 below; no test of the merge queue case
    * - H6
      - The tag buffer's bypass took the youngest match on a set, which may
        hold the other tag macro's row or another way's line, so a lookup
@@ -553,7 +554,9 @@ fixes (doc/plan.rst, Operation). After it was built, the model with the
 rules as built found that the first form of the R3 fix still let a replay
 starve behind installs that kept arriving, since each install restarted the
 count, and the count was changed to run while any install or replay waits.
-R1 and R2 are older than the change and stay open.
+R1 and R2 are older than the change. R1 stays open. R2 was fixed later by a
+fifth rule and an exception to the commit's bank steal, which the cycle model
+checked and no separate review has read.
 
 .. list-table::
    :header-rows: 1
@@ -576,9 +579,19 @@ R1 and R2 are older than the change and stay open.
        for journal or bank-buffer room takes more than 5 cycles with
        ``rsp_ready`` high (H5).
      - high
-     - None built. A lookup of another IU could pass a skid head that waits
-       for room.
-     - none; listed as open in the README
+     - Rule 5. ``op_ready`` is low from the cycle after the transfer of a
+       ``WRITE`` or ``UPDATE`` whose bank load is three or more, or of an
+       ``UPDATE`` with more than 122 journal places claimed, until the intake
+       has issued what it holds, and a load of two marks the write to go
+       first. A commit's bank steal no longer holds back an operation that
+       goes first, since the model found two 6-cycle hits through it. A pass
+       of the skid head was not taken, because its select would sit before
+       the key broadcast.
+     - ``make stage1-model`` (four room searches pass, and fail with rule 5
+       or the steal exception taken out); ``make stage1-order`` (rule 5's
+       term and mark, and nothing waits behind a write short of room; bad
+       cases bench_stage1_room and bench_stage1_room_wait); no test drives
+       the journal case at the ports yet
    * - R3
      - With completions every second cycle and lookups every cycle, an
        install or replay starves.

@@ -88,14 +88,24 @@ rules keep an operation in the intake from losing a second slot:
    room. At the transfer of a ``WRITE`` or ``UPDATE`` the intake takes the
    load of its bank (IU[1:0]): the places held in the bank's record write
    buffer, which are its entries and the slots in stages 2 to 4 that will
-   write the bank, plus one for each of these that may take a place of the
-   bank next: a ``WRITE`` or ``UPDATE`` already in the intake, the commit at
-   the head of the commit queue, and a replay of a ``WRITE`` or ``UPDATE``.
-   With a load of three or more, or for an ``UPDATE`` while the map writes
-   queued or in flight and the completions owed a commit come to more than
-   122, ``op_ready`` is low from the next cycle until the intake has been
-   empty for a cycle (``room_hold``). With a load of two the operation is
-   marked (``port_first``) and takes its first slot under priority 2.
+   write the bank, plus one if a ``WRITE`` or ``UPDATE`` of the bank is
+   already in the intake, and one if the commit at the head of the commit
+   queue or a replayed ``WRITE`` or ``UPDATE`` belongs to the bank. With a
+   load of three or more, or for an ``UPDATE`` while the map writes queued or
+   in flight and the completions owed a commit come to more than 122,
+   ``op_ready`` is low from the next cycle until a cycle ends with the intake
+   empty (``room_hold``). With a load of two the operation is marked
+   (``port_first``) and takes its first slot under priority 2.
+
+A commit that finds its bank's buffer full while the buffer holds entries
+keeps the bank unread in its cycle (the steal), so that an entry drains, and
+no operation of that bank issues then. The steal never holds back an
+operation that goes first under priorities 1 and 2, or that operation could
+lose a second slot. Without this exception a lookup that lost its first slot
+to a commit of its bank loses the next one to the steal of the following
+commit, and a fresh lookup held back by a steal can meet a reserved slot as
+the skid head. The cycle model found both, each answered 6 cycles after
+acceptance.
 
 The proof: an operation that loses its first slot *y* loses it, by rule 1,
 to an operation in the skid buffer, to a commit, to an install or to a
@@ -115,7 +125,7 @@ only while at most two are held, so at most one place is taken in each cycle
 and none is given back except by a drain. A write taken in cycle *a* first
 meets stage 1 in cycle *a* + 1, and the rules above issue it in *a* + 1 or
 *a* + 2. Only the sources counted in the load can take a place of its bank
-in cycle *a*. If the write issues in *a* + 1, at most the places of the load
+in cycle *a*, and only one of them issues in a cycle. If the write issues in *a* + 1, at most the places of the load
 are held. If it loses *a* + 1 to a skid head, that operation lost *a* to a
 commit or replay, and the two took at most the places that the load counts
 for them. If it loses *a* + 1 to a commit, install or replay, it was not
@@ -171,7 +181,11 @@ The rules are checked by a cycle model in Python,
 ``model/stage1/stage1_model.py`` (``make stage1-model``, see the protocol
 models document), and by ``make hit-bound`` on the RTL, whose hits take at
 most 5 cycles (4 with two displacing ``WRITE`` or ``UPDATE`` operations in a
-row, 5 behind two fill installs in a row).
+row, 5 behind two fill installs in a row). The model holds one merge bank's
+record write buffer and a level for the journal places claimed, and its four
+room searches give a 6-cycle hit with rule 5 or the steal exception taken
+out. ``make stage1-order`` rebuilds each write's load in the RTL runs and
+fails when anything waits in the intake behind a write short of room.
 
 Stage 3 takes the IU's address from the merge record when the record holds the
 IU (tag match, state in flight or committed), else from the data line on a hit.

@@ -282,7 +282,15 @@ the slot choice with the reserved slots and the tag write buffer of
 ``l2p_commit``. Operations are lookups and ``WRITE`` or ``UPDATE`` operations
 that do or do not displace a line, of a watched IU or of an IU of their own.
 Up to four installs and two replays can be pending, and a commit-stall input
-stands for the cycle that a commit loses on a full bank buffer. It runs the
+stands for any cycle that a commit loses. One merge bank (B) is modelled with
+its record write buffer: each slot of a commit or write of bank B holds a
+place from stage 2 on, stage 4 leaves an entry, one entry drains in a cycle
+in which stage 1 does not read the bank, and a commit short of room steals
+the bank. The other banks always have room. A level stands for the journal
+places claimed above 121, moved by -1 to +2 a cycle by the environment, since
+one ``UPDATE`` issued and one completion are the most it can grow by, and
+every ``WRITE`` or ``UPDATE`` of the model is refused at the level that
+refuses an ``UPDATE``. It runs the
 stage-1 rules from before the intake rules ("former") and the rules as built
 (doc/plan.rst, Operation), and visits every reachable state of each search.
 In every cycle it checks that each hit issues within 2 cycles of acceptance
@@ -295,7 +303,7 @@ streams with completions every 5 or 8 cycles and installs every 20 or 50
 cycles check the rates, counting three intake cycles for each install as the
 interface allows.
 
-``make stage1-model`` (one thread, about 3 minutes) gives these results:
+``make stage1-model`` (one thread, about 5 minutes) gives these results:
 
 .. list-table::
    :header-rows: 1
@@ -322,6 +330,36 @@ interface allows.
      - a lookup accepted 6 cycles after a completion passes its commit
      - pass, 5,246 states
 
+The same run repeats the four room searches with rule 5 taken out, and each
+of them then finds a 6-cycle hit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - room search
+     - without rule 5
+     - rules as built
+   * - operations of bank B and other banks, 2 completions of bank B
+     - 6-cycle hit
+     - pass, 12,792 states
+   * - operations of bank B, 1 completion, replays of bank B
+     - 6-cycle hit
+     - pass, 265,110 states, replays wait up to 17 cycles
+   * - lookups and writes, journal filling
+     - 6-cycle hit
+     - pass, 950 states
+   * - lookups and writes of bank B, journal filling, 1 completion
+     - 6-cycle hit
+     - pass, 10,032 states
+
+The first two searches also found, before the steal exception was built,
+that a commit's bank steal took a second slot from a lookup of its bank (a
+skid head, and a fresh lookup that then met a reserved slot). The rate
+streams include writes all to bank B, which meet the rates as built. With
+the first form of rule 5, which held ``op_ready`` low until the intake had
+been seen empty for a cycle, a write stream to bank B with a completion every
+5 cycles and an install every 20 fell 150 cycles short in 3,000.
+
 ``make stage1-model-ablations`` takes each rule out alone, and each must
 then fail a search. Rule 3 (``source_passed``) is needed for no bound since
 the 8-cycle hold counts while any install or replay waits, and it shortens
@@ -335,8 +373,9 @@ with a trace of the RTL in the four cases of that run (cycles 552 to 998).
 They agree in every cycle, and the former rules differ from the same trace
 in 20 cycles. The comparison script is not kept.
 
-The model leaves out the credit stalls (response queue, merge request queue,
-write-through journal, bank buffer room and a full match table), waiting
+The model leaves out the other credit stalls (response queue, merge request
+queue and a full match table), record writes that combine in the bank buffer
+(each one takes its own place, which can only make room shorter), waiting
 operations of the watched IU and their replay order, resets, the engine
 clock gate, and one install arrival per cycle at most. The pipeline model
 (Murphi) keeps the former stage-1 order, in which a commit goes ahead of

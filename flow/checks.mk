@@ -212,11 +212,13 @@ lookup-order: lookup-order-bad
 # bank. The build binds tb/l2p_stage1_check.sv into the engine. It follows
 # the order of stage 1 cycle by cycle, keeps the age of every completion from
 # its handshake to its commit in stage 1, and compares that with
-# completion_late and op_ready. The sign-off bench may not look inside the
-# engine, so the check runs only here, on test=stage1_order, same_bank and
-# random, after its four bad cases.
+# completion_late and op_ready, and rebuilds the bank load of every WRITE and
+# UPDATE taken, to check the room rule's op_ready term and that nothing waits
+# in the intake behind a write short of room. The sign-off bench may not look
+# inside the engine, so the check runs only here, on test=stage1_order,
+# same_bank and random, after its six bad cases.
 STAGE1_ORDER := $(CHECKS)/stage1_order
-STAGE1_CASES := order choice late counter
+STAGE1_CASES := order choice late counter room room_wait
 STAGE1_TESTS := stage1_order same_bank random
 
 .PHONY: stage1-order stage1-order-bad

@@ -109,6 +109,7 @@ module l2p #(
   // Intake and match table
   wire                  candidate_valid;
   wire                  candidate_delayed;
+  wire                  candidate_first;
   wire [1:0]            candidate_kind;
   wire [13:0]           candidate_tag;
   wire [29:0]           candidate_iu;
@@ -198,6 +199,11 @@ module l2p #(
   wire        merge_empty;
   wire        merge_busy;
   wire        completion_room;
+  wire        journal_near;
+  wire [2:0]  bank_load0;
+  wire [2:0]  bank_load1;
+  wire [2:0]  bank_load2;
+  wire [2:0]  bank_load3;
   wire        commit_retire;
   wire [7:0]  completions_owed;
   wire        commit_coming;
@@ -305,12 +311,18 @@ module l2p #(
     .commit_iu         (commit_iu),
     .commit_take       (commit_take),
     .completions_waiting (completions_waiting),
+    .journal_near      (journal_near),
+    .bank_load0        (bank_load0),
+    .bank_load1        (bank_load1),
+    .bank_load2        (bank_load2),
+    .bank_load3        (bank_load3),
     .commit_hold       (commit_hold),
     .op_valid          (op_valid),
     .op_ready          (op_ready),
     .op_data           (op_data),
     .candidate_valid   (candidate_valid),
     .candidate_delayed (candidate_delayed),
+    .candidate_first   (candidate_first),
     .candidate_kind    (candidate_kind),
     .candidate_tag     (candidate_tag),
     .candidate_iu      (candidate_iu),
@@ -375,6 +387,7 @@ module l2p #(
     .armed              (armed),
     .candidate_valid    (candidate_valid),
     .candidate_delayed  (candidate_delayed),
+    .candidate_first    (candidate_first),
     .candidate_kind     (candidate_kind),
     .candidate_tag      (candidate_tag),
     .candidate_iu       (candidate_iu),
@@ -409,6 +422,11 @@ module l2p #(
     .map_count          (map_count),
     .completions_owed   (completions_owed),
     .completion_room    (completion_room),
+    .journal_near       (journal_near),
+    .bank_load0         (bank_load0),
+    .bank_load1         (bank_load1),
+    .bank_load2         (bank_load2),
+    .bank_load3         (bank_load3),
     .buffer_count0      (buffer_count0),
     .buffer_count1      (buffer_count1),
     .buffer_count2      (buffer_count2),

@@ -18,12 +18,18 @@ module l2p_intake (
   input  wire [29:0] commit_iu,
   input  wire        commit_take,
   input  wire [7:0]  completions_waiting,
+  input  wire        journal_near,
+  input  wire [2:0]  bank_load0,
+  input  wire [2:0]  bank_load1,
+  input  wire [2:0]  bank_load2,
+  input  wire [2:0]  bank_load3,
   output wire        commit_hold,
   input  wire        op_valid,
   output reg         op_ready,
   input  wire [95:0] op_data,
   output wire        candidate_valid,
   output wire        candidate_delayed,
+  output wire        candidate_first,
   output wire [1:0]  candidate_kind,
   output wire [13:0] candidate_tag,
   output wire [29:0] candidate_iu,
@@ -173,6 +179,55 @@ module l2p_intake (
     end
   end
 
+  // Room for writes
+  // A WRITE or UPDATE taken now is checked against its bank's load before it
+  // reaches the port register, so the opcode and bank come from op_data. At a
+  // load of three the port stays closed until the intake has issued all that it
+  // holds, and at two the write takes its first slot ahead of commits, installs
+  // and replays. The opcode alone is decoded, so a WRITE with mask 0 counts too.
+  wire [3:0] intake_writes;
+  wire [2:0] transfer_load;
+  wire [2:0] bank_load;
+  wire       transfer_write;
+  wire       transfer_update;
+  wire       room_short;
+  wire       room_hold_next;
+  reg        room_hold;
+  reg        port_first;
+
+  genvar w;
+  generate
+    for (w = 0; w < 4; w = w + 1) begin : gen_intake_writes
+      localparam [1:0] BANK = w;
+
+      assign intake_writes[w] = (port_accepted && (port_kind == KIND_WRITE || port_kind == KIND_UPDATE) && port_data[33:32] == BANK) ||
+                                (skid_live[0] && (skid_data[0][77:76] == KIND_WRITE || skid_data[0][77:76] == KIND_UPDATE) && skid_data[0][33:32] == BANK) ||
+                                (skid_live[1] && (skid_data[1][77:76] == KIND_WRITE || skid_data[1][77:76] == KIND_UPDATE) && skid_data[1][33:32] == BANK);
+    end
+  endgenerate
+
+  assign bank_load = (op_data[33:32] == 2'd0) ? bank_load0 :
+                     (op_data[33:32] == 2'd1) ? bank_load1 :
+                     (op_data[33:32] == 2'd2) ? bank_load2 :
+                     bank_load3;
+  assign transfer_load = bank_load + {2'd0, intake_writes[op_data[33:32]]};
+  assign transfer_update = op_valid & op_ready & (op_data[95:92] == 4'h3);
+  assign transfer_write = (op_valid & op_ready & (op_data[95:92] == 4'h2)) | transfer_update;
+  assign room_short = (transfer_write & (transfer_load >= 3'd3)) | (transfer_update & journal_near);
+  assign room_hold_next = room_short | (room_hold & (skid_count_next != 2'd0));
+
+  always @(posedge clk) begin
+    if (unit_reset || flush) begin
+      room_hold <= 1'b0;
+      port_first <= 1'b0;
+    end else begin
+      room_hold <= room_hold_next;
+      port_first <= transfer_write & (transfer_load == 3'd2);
+    end
+  end
+
+  assign candidate_first = port_first & port_accepted & (skid_count == 2'd0);
+
   // An operation accepted now may need a skid entry two cycles on, so we assume
   // one arrives whenever op_ready is high. We also drop op_ready for one cycle
   // ahead of each commit that is about to reach stage 1, so the commit finds the
@@ -183,7 +238,7 @@ module l2p_intake (
     if (unit_reset || !accepting)
       op_ready <= 1'b0;
     else
-      op_ready <= (({1'b0, skid_count_next} + {1'b0, op_ready}) <= 3'd1) & ~commit_coming & ~completion_late & ~intake_hold;
+      op_ready <= (({1'b0, skid_count_next} + {1'b0, op_ready}) <= 3'd1) & ~commit_coming & ~completion_late & ~intake_hold & ~room_hold_next;
   end
 
   always @(posedge clk) begin

@@ -20,6 +20,7 @@ module l2p_pipe #(
 
   input  wire                  candidate_valid,
   input  wire                  candidate_delayed,
+  input  wire                  candidate_first,
   input  wire [1:0]            candidate_kind,
   input  wire [13:0]           candidate_tag,
   input  wire [29:0]           candidate_iu,
@@ -59,6 +60,11 @@ module l2p_pipe #(
   input  wire [7:0]            map_count,
   input  wire [7:0]            completions_owed,
   output wire                  completion_room,
+  output wire                  journal_near,
+  output wire [2:0]            bank_load0,
+  output wire [2:0]            bank_load1,
+  output wire [2:0]            bank_load2,
+  output wire [2:0]            bank_load3,
   input  wire [1:0]            buffer_count0,
   input  wire [1:0]            buffer_count1,
   input  wire [1:0]            buffer_count2,
@@ -165,6 +171,8 @@ module l2p_pipe #(
   wire                 operational;
   wire                 bubble;
   wire [3:0]           buffer_full;
+  wire [2:0]           buffer_held [0:3];
+  wire [3:0]           bank_next;
   wire [3:0]           s2_buffer_use;
   wire [3:0]           s3_buffer_use;
   wire [3:0]           s4_buffer_use;
@@ -256,10 +264,33 @@ module l2p_pipe #(
 
   // A bank write buffer has three slots, and every slot in flight that may write
   // the bank holds one of them.
-  assign buffer_full[0] = ({1'b0, buffer_count0} + {2'b0, s2_buffer_use[0]} + {2'b0, s3_buffer_use[0]} + {2'b0, s4_buffer_use[0]}) >= 3'd3;
-  assign buffer_full[1] = ({1'b0, buffer_count1} + {2'b0, s2_buffer_use[1]} + {2'b0, s3_buffer_use[1]} + {2'b0, s4_buffer_use[1]}) >= 3'd3;
-  assign buffer_full[2] = ({1'b0, buffer_count2} + {2'b0, s2_buffer_use[2]} + {2'b0, s3_buffer_use[2]} + {2'b0, s4_buffer_use[2]}) >= 3'd3;
-  assign buffer_full[3] = ({1'b0, buffer_count3} + {2'b0, s2_buffer_use[3]} + {2'b0, s3_buffer_use[3]} + {2'b0, s4_buffer_use[3]}) >= 3'd3;
+  assign buffer_held[0] = {1'b0, buffer_count0} + {2'b0, s2_buffer_use[0]} + {2'b0, s3_buffer_use[0]} + {2'b0, s4_buffer_use[0]};
+  assign buffer_held[1] = {1'b0, buffer_count1} + {2'b0, s2_buffer_use[1]} + {2'b0, s3_buffer_use[1]} + {2'b0, s4_buffer_use[1]};
+  assign buffer_held[2] = {1'b0, buffer_count2} + {2'b0, s2_buffer_use[2]} + {2'b0, s3_buffer_use[2]} + {2'b0, s4_buffer_use[2]};
+  assign buffer_held[3] = {1'b0, buffer_count3} + {2'b0, s2_buffer_use[3]} + {2'b0, s3_buffer_use[3]} + {2'b0, s4_buffer_use[3]};
+
+  assign buffer_full[0] = buffer_held[0] >= 3'd3;
+  assign buffer_full[1] = buffer_held[1] >= 3'd3;
+  assign buffer_full[2] = buffer_held[2] >= 3'd3;
+  assign buffer_full[3] = buffer_held[3] >= 3'd3;
+
+  // Bank load for the intake's room rule
+  // Places held, plus the commit queue head and a replayed WRITE or UPDATE that
+  // could take the next one. All of it comes from flops, because the sum goes
+  // on to the op_ready flop.
+  genvar n;
+  generate
+    for (n = 0; n < 4; n = n + 1) begin : gen_bank_next
+      localparam [1:0] BANK = n;
+
+      assign bank_next[n] = (commit_valid && commit_iu[1:0] == BANK) || (replay_valid && kind_writes(replay_kind) && replay_iu[1:0] == BANK);
+    end
+  endgenerate
+
+  assign bank_load0 = buffer_held[0] + {2'b0, bank_next[0]};
+  assign bank_load1 = buffer_held[1] + {2'b0, bank_next[1]};
+  assign bank_load2 = buffer_held[2] + {2'b0, bank_next[2]};
+  assign bank_load3 = buffer_held[3] + {2'b0, bank_next[3]};
 
   // Queue credits
   // Completions that are owed a commit hold one write-through place each, and
@@ -282,6 +313,7 @@ module l2p_pipe #(
   assign response_ok = ({1'b0, response_occupancy} + {3'd0, s2_response} + {3'd0, s3_response}) < {1'b0, RESPONSE_CAPACITY};
   assign merge_ok_write = ({5'd0, merge_claims} + owed + 9'd2 <= {5'd0, MERGE_CAPACITY}) | ({8'd0, merge_claims} + {1'b0, collected_slots} + 12'd1 <= {8'd0, MERGE_CAPACITY});
   assign map_ok = map_claims + owed + 9'd2 <= JOURNAL_CAPACITY;
+  assign journal_near = map_claims + owed > 9'd122;
   assign completion_room = (({5'd0, merge_claims} + owed + 9'd1 <= {5'd0, MERGE_CAPACITY}) | ({8'd0, merge_claims} + {1'b0, collected_slots} <= {8'd0, MERGE_CAPACITY})) &
                            (map_claims + owed + 9'd1 <= JOURNAL_CAPACITY);
 
@@ -310,14 +342,16 @@ module l2p_pipe #(
 
   // A commit held back by a bank buffer that holds entries keeps its bank unread
   // in this cycle, so that buffer drains. When only slots in flight hold the
-  // buffer, the commit simply waits.
+  // buffer, the commit simply waits. The steal never holds back an operation
+  // that goes first, since that one may already have lost a slot or be about
+  // to meet a reserved one, and a second loss would break the hit bound.
   assign buffer_entries = {buffer_count3 != 2'd0, buffer_count2 != 2'd0, buffer_count1 != 2'd0, buffer_count0 != 2'd0};
   assign commit_issuable = commit_wants_slot & commit_ready;
   assign commit_steal = commit_wants_slot & ~commit_ready & buffer_entries[commit_iu[1:0]];
-  assign new_clear = ~(commit_steal & (candidate_iu[1:0] == commit_iu[1:0]));
+  assign new_clear = ~(commit_steal & (candidate_iu[1:0] == commit_iu[1:0]) & ~(candidate_delayed | slot_near | candidate_first));
   assign replay_clear = ~(commit_steal & (replay_iu[1:0] == commit_iu[1:0]));
   assign slot_near = reserved[2] | reserved[1];
-  assign delayed_first = running & new_allowed & new_clear & (candidate_delayed | slot_near);
+  assign delayed_first = running & new_allowed & new_clear & (candidate_delayed | slot_near | candidate_first);
   assign fresh_first = delayed_first & ~candidate_delayed;
 
   assign select_commit = commit_issuable & ~delayed_first;

@@ -11,11 +11,15 @@ VISIBLE_CYCLES = 6
 AGE_CAP = 15
 SOURCE_WAIT_LIMIT = 8
 SOURCE_WAIT_CAP = 15
+BANK_PLACES = 3
+JOURNAL_NEAR = 2
+JOURNAL_FULL = 6
+JOURNAL_CAP = 7
 
 
 class Rules:
     def __init__(self, proposed, ready_ahead=True, fresh_first=True, source_passed=True, source_wait=True,
-                 late_priority=True, late_intake=True):
+                 late_priority=True, late_intake=True, room=True, steal_first=True):
         self.proposed = proposed
         self.tag_depth = 1
         self.ready_ahead = proposed and ready_ahead
@@ -24,18 +28,28 @@ class Rules:
         self.source_wait = proposed and source_wait
         self.late_priority = proposed and late_priority
         self.late_intake = proposed and late_intake
+        self.room = proposed and room
+        self.steal_first = proposed and steal_first
         self.starve = 40
         self.only = None
 
 
 # An operation is (kind, unit, displaces, age, before).
-# kind is 'L' (lookup) or 'W' (WRITE or UPDATE), unit is 'X' (the watched IU)
-# or 'O' (an IU of its own that meets nothing), displaces says whether its
+# kind is 'L' (lookup) or 'W' (WRITE or UPDATE), unit is 'X' (the watched IU),
+# 'O' (an IU of its own that meets nothing) or 'B' (an IU of its own in the
+# watched merge bank, whose record write buffer is modelled), displaces says whether its
 # stage 4 queues a tag write, age counts cycles since acceptance and before is
 # the count of completions ahead of it that have not reached stage 1.
 #
 # reserved[3] is the reserved slot of this cycle and reserved[k] the one 3 - k
-# cycles ahead. pipe[k] is the slot in stage k + 2 as (tag write, unit).
+# cycles ahead. pipe[k] is the slot in stage k + 2 as (tag write, unit, writes
+# bank B). entries counts the bank B buffer's entries, which drain one a cycle
+# while the bank is not read. Every other bank has room. map_level stands for
+# the journal places claimed less 121, capped: at JOURNAL_NEAR the room rule's
+# term is set, and at JOURNAL_FULL a WRITE or UPDATE, which the model takes as
+# an UPDATE for the journal, is refused. The environment moves it by -1 to +2
+# a cycle, one UPDATE issued and one completion being the most it can grow.
+# marked is port_first and room_hold the room rule's flag.
 # installs holds the wait of each fill with data, oldest first, and replays
 # holds (kind, unit, displaces, wait) for each released waiter in the order the
 # match table offers them. Completions are (unit, age), where age 1 is the
@@ -44,15 +58,17 @@ class Rules:
 State = namedtuple('State', [
     'op_ready', 'port', 'skid', 'reserved', 'pipe', 'tag_buffer', 'installs', 'replays',
     'completion_port', 'journal', 'reading', 'queue', 'commit_waited', 'recent_x',
-    'installs_left', 'replays_left', 'stalls_left', 'passed', 'source_wait', 'accepted'])
+    'installs_left', 'replays_left', 'stalls_left', 'passed', 'source_wait', 'accepted',
+    'entries', 'map_level', 'marked', 'room_hold'])
 
-Inputs = namedtuple('Inputs', ['offered', 'completion', 'install', 'replay', 'stall'])
+Inputs = namedtuple('Inputs', ['offered', 'completion', 'install', 'replay', 'stall', 'map_step'])
+Inputs.__new__.__defaults__ = (0,)
 
 
 def initial_state(installs=0, replays=0, stalls=0):
     return State(True, None, (), (False, False, False, False), (None, None, None), 0, (), (),
                  None, (), None, (), False, (False, False, False), installs, replays, stalls, False, 0,
-                 (False, False, False))
+                 (False, False, False), 0, 0, False, False)
 
 
 def cap(value):
@@ -61,7 +77,7 @@ def cap(value):
 
 def step(state, inputs, rules, report, trace=None):
     s = state
-    offered, completion, install_arrives, replay_arrives, stall = inputs
+    offered, completion, install_arrives, replay_arrives, stall, map_step = inputs
 
     installs = s.installs
     installs_left = s.installs_left
@@ -99,19 +115,36 @@ def step(state, inputs, rules, report, trace=None):
     for entry in skid:
         if entry[4] == 0 and entry[0] == 'L' and entry[1] == 'X' and commit_unit == 'X':
             commit_hold = True
-    commit_issuable = commit_valid and not commit_hold and not stall
+    # Bank B buffer and journal room
+    places = s.entries + sum(1 for slot in s.pipe if slot is not None and slot[2])
+    bank_full = places >= BANK_PLACES
+    journal_full = s.map_level >= JOURNAL_FULL
+
+    def room(kind, unit):
+        return kind != 'W' or not ((unit == 'B' and bank_full) or journal_full)
+
+    commit_wants = commit_valid and not commit_hold and not stall
+    commit_issuable = commit_wants and not (commit_unit == 'B' and bank_full)
+    commit_steal = commit_wants and commit_unit == 'B' and bank_full and s.entries != 0
 
     def allowed(kind):
         return (not bubble) or (bubble_open and kind != 'W')
 
-    new_allowed = candidate_valid and allowed(candidate[0])
-    replay_allowed = replay_valid and allowed(replay[0])
+    # A commit short of bank room keeps its bank unread (the steal), except
+    # against an operation that goes first
+    near_reserved = reserved[2] or reserved[1]
+    marked = rules.room and s.marked and not delayed and port is not None
+    claims_first = delayed or (rules.fresh_first and (near_reserved or marked))
+    steal_blocks = commit_steal and candidate_valid and candidate[1] == 'B' and not (rules.steal_first and claims_first)
+    new_allowed = (candidate_valid and allowed(candidate[0]) and room(candidate[0], candidate[1]) and
+                   not steal_blocks)
+    replay_allowed = (replay_valid and allowed(replay[0]) and room(replay[0], replay[1]) and
+                      not (commit_steal and replay[1] == 'B'))
     install_allowed = install_valid and not bubble
 
     same_unit_commit = (commit_issuable and s.commit_waited and candidate_valid and
                         candidate[1] == 'X' and commit_unit == 'X' and not rules.late_priority)
-    near_reserved = reserved[2] or reserved[1]
-    fresh = rules.fresh_first and not delayed and near_reserved and new_allowed
+    fresh = rules.fresh_first and not delayed and (near_reserved or marked) and new_allowed
     first = new_allowed and (delayed or fresh) and not same_unit_commit
 
     select_commit = commit_issuable and not first
@@ -167,7 +200,23 @@ def step(state, inputs, rules, report, trace=None):
     else:
         tag_write = False
     continues = issue_commit or issue_install or issue_replay or (issue_new and not must_wait)
-    slot = (tag_write, 'X' if (issue_new and candidate[1] == 'X') else 'O') if continues else None
+    writes_bank = ((issue_commit and commit_unit == 'B') or
+                   (issue_new and candidate[0] == 'W' and candidate[1] == 'B' and not must_wait) or
+                   (issue_replay and replay[0] == 'W' and replay[1] == 'B'))
+    slot = (tag_write, 'X' if (issue_new and candidate[1] == 'X') else 'O', writes_bank) if continues else None
+
+    # Bank B buffer: the slot leaving stage 4 enters it, and one entry drains
+    # in a cycle in which stage 1 does not read the bank
+    read_bank = ((issue_commit and commit_unit == 'B') or (issue_new and candidate[1] == 'B') or
+                 (issue_replay and replay[1] == 'B'))
+    next_entries = s.entries
+    if s.entries != 0 and not read_bank:
+        next_entries -= 1
+    if s.pipe[2] is not None and s.pipe[2][2]:
+        next_entries += 1
+    if next_entries > BANK_PLACES:
+        return None, 'bank buffer overflows'
+    next_map_level = max(0, min(JOURNAL_CAP, s.map_level + map_step))
 
     # Tag write buffer, which stage 4 enters at the end of the cycle
     next_buffer = s.tag_buffer - (1 if drain else 0)
@@ -259,6 +308,26 @@ def step(state, inputs, rules, report, trace=None):
             report['late_closes'] += 1
         next_accepted = (cpl_accepted == 1, s.accepted[0], s.accepted[1])
 
+    # Rule 5, the load of a WRITE or UPDATE taken in this cycle
+    next_marked = False
+    next_room_hold = False
+    if rules.room:
+        room_short = False
+        if s.op_ready and offered is not None and offered[0] == 'W':
+            load = 0
+            if offered[1] == 'B':
+                load = places
+                if any(entry[0] == 'W' and entry[1] == 'B' for entry in ([port] if port is not None else []) + list(skid)):
+                    load += 1
+                if (commit_valid and commit_unit == 'B') or (replay_valid and replay[0] == 'W' and replay[1] == 'B'):
+                    load += 1
+            room_short = load >= 3 or s.map_level >= JOURNAL_NEAR
+            next_marked = load == 2
+        next_room_hold = room_short or (s.room_hold and len(next_skid) != 0)
+        if next_room_hold:
+            ready_next = False
+            low.append('room')
+
     next_port = None
     if s.op_ready and offered is not None:
         kind, unit, displaces = offered
@@ -316,7 +385,7 @@ def step(state, inputs, rules, report, trace=None):
     next_state = State(ready_next, next_port, next_skid, next_reserved, next_pipe, next_buffer, tuple(next_installs),
                        tuple(next_replays), next_completion_port, next_journal, next_reading, next_queue,
                        commit_waited, next_recent_x, installs_left, replays_left, stalls_left, next_passed,
-                       next_source_wait, next_accepted)
+                       next_source_wait, next_accepted, next_entries, next_map_level, next_marked, next_room_hold)
     return next_state, None
 
 
@@ -345,12 +414,14 @@ def input_choices(state, config):
     stalls = [False]
     if state.stalls_left > 0 and len(state.queue) != 0:
         stalls.append(True)
+    map_steps = [-1, 0, 1, 2] if config.journal else [0]
     for op in ops:
         for completion in completions:
             for install in installs:
                 for replay in replays:
                     for stall in stalls:
-                        yield Inputs(op, completion, install, replay, stall)
+                        for map_step in map_steps:
+                            yield Inputs(op, completion, install, replay, stall, map_step)
 
 
 def new_report():
@@ -391,16 +462,19 @@ def describe(inputs):
     if inputs.offered is not None:
         kind, unit, displaces = inputs.offered
         name = {'L': 'lookup', 'W': 'displacing write' if displaces else 'write'}[kind]
-        words.append('%s of %s offered' % (name, unit))
+        words.append('%s of %s offered' % (name, unit if unit != 'B' else 'an IU in bank B'))
     if inputs.completion is not None:
         words.append('completion of %s' % inputs.completion)
     if inputs.install:
         words.append('install ready')
     if inputs.replay is not None:
         kind, unit, displaces = inputs.replay
-        words.append('replay of a %s' % {'L': 'lookup', 'W': 'displacing write' if displaces else 'write'}[kind])
+        words.append('replay of a %s%s' % ({'L': 'lookup', 'W': 'displacing write' if displaces else 'write'}[kind],
+                                            ' in bank B' if unit == 'B' else ''))
     if inputs.stall:
         words.append('commit stalled')
+    if inputs.map_step:
+        words.append('map writes claimed %+d' % inputs.map_step)
     return ', '.join(words) if words else 'nothing'
 
 
@@ -452,7 +526,8 @@ def rate(rules, pattern, completion_period, cycles, warm, install_period=0):
 
 class Config:
     def __init__(self, name, ops, completions=0, completion_units=(), installs=0, replays=0, depth=0,
-                 install_depth=1, replay_depth=1, stalls=0, always_offer=False, replay_kinds=None):
+                 install_depth=1, replay_depth=1, stalls=0, always_offer=False, replay_kinds=None, journal=False,
+                 room=False):
         self.name = name
         self.ops = ops
         self.completions = completions
@@ -465,11 +540,14 @@ class Config:
         self.stalls = stalls
         self.always_offer = always_offer
         self.replay_kinds = replay_kinds or [('L', 'O', False), ('W', 'O', False), ('W', 'O', True)]
+        self.journal = journal
+        self.room = room
 
 
 ALL_OPS = [('L', 'X', False), ('L', 'O', False), ('W', 'X', False), ('W', 'O', False), ('W', 'X', True), ('W', 'O', True)]
 OTHER_OPS = [('L', 'O', False), ('W', 'O', False), ('W', 'O', True)]
 LOOKUP = [('L', 'O', False)]
+BANK_OPS = [('L', 'O', False), ('L', 'B', False), ('W', 'B', False), ('W', 'B', True)]
 
 # installs and replays give the number that may arrive in one sequence, and
 # stalls the number of cycles in which the commit queue head may not issue
@@ -496,18 +574,28 @@ CONFIGS = [
     Config('lookups every cycle, 2 completions, 4 installs, 1 replay', LOOKUP, completions=2,
            completion_units=['O'], installs=4, replays=1, install_depth=4, always_offer=True,
            replay_kinds=[('L', 'O', False)]),
+    Config('room: operations of bank B and other banks, 2 completions of bank B', BANK_OPS, completions=2,
+           completion_units=['B'], room=True),
+    Config('room: operations of bank B, 1 completion, replays of bank B', BANK_OPS, completions=1,
+           completion_units=['B', 'O'], replays=2, replay_kinds=[('W', 'B', False), ('L', 'B', False)], room=True),
+    Config('room: lookups and writes, journal filling', [('L', 'O', False), ('W', 'O', False)], journal=True,
+           room=True),
+    Config('room: lookups and writes of bank B, journal filling, 1 completion', [('L', 'O', False), ('W', 'B', False)],
+           completions=1, completion_units=['B'], journal=True, room=True),
 ]
+ROOM_SEARCHES = [config.name for config in CONFIGS if config.room]
 
 PATTERNS = [
     ('W',), ('Wd',), ('L', 'W'), ('L', 'Wd'), ('W', 'W', 'L'), ('Wd', 'Wd', 'L'), ('Wd', 'L', 'L'),
     ('W', 'L', 'L', 'L'), ('Wd', 'Wd', 'L', 'L'), ('W', 'Wd', 'L', 'W', 'L'), ('Wd', 'L', 'Wd', 'L', 'L', 'L'),
-    ('L',),
+    ('L',), ('Wb',), ('L', 'Wb'), ('Lb', 'Wb'), ('Lb', 'Wb', 'Lb', 'W'),
 ]
 INSTALL_PERIODS = (0, 50, 20)
 
 
 def pattern_ops(pattern):
-    table = {'L': ('L', 'O', False), 'W': ('W', 'O', False), 'Wd': ('W', 'O', True)}
+    table = {'L': ('L', 'O', False), 'W': ('W', 'O', False), 'Wd': ('W', 'O', True), 'Lb': ('L', 'B', False),
+             'Wb': ('W', 'B', False)}
     return [table[name] for name in pattern]
 
 
@@ -662,6 +750,8 @@ ABLATIONS = [
     ('--no-source-wait', {'source_wait': False}, None, None),
     ('--no-late-commit', {'late_priority': False, 'late_intake': False}, None, None),
     ('--no-late-intake', {'late_intake': False}, None, None),
+    ('--no-room', {'room': False}, None, None),
+    ('--no-steal-first', {'steal_first': False}, None, None),
 ]
 
 
@@ -747,10 +837,16 @@ def main():
         rules.only = args.only
         proposed = run(rules, 'Built', sys.stdout)
     if args.rules == 'both':
-        ok = current[1] and not proposed[0]
-        print('RESULT %s: former rules %s, rules as built %s' % (
+        # The room searches again, with rule 5 taken out, must find a late hit
+        rules = Rules(True, room=False)
+        rules.starve = args.starve
+        rules.only = [name for name in ROOM_SEARCHES if not args.only or name in args.only]
+        without_room = run(rules, 'Without rule 5, built', sys.stdout) if rules.only else (True, True)
+        ok = current[1] and not proposed[0] and without_room[1]
+        print('RESULT %s: former rules %s, rules as built %s, without rule 5 %s' % (
             'PASS' if ok else 'FAIL', 'give a 6-cycle hit' if current[1] else 'give no 6-cycle hit',
-            'fail' if proposed[0] else 'pass'))
+            'fail' if proposed[0] else 'pass',
+            'a room search gives a 6-cycle hit' if without_room[1] else 'no room search gives a 6-cycle hit'))
         return 0 if ok else 1
     failed = current[0] if args.rules == 'current' else proposed[0]
     return 1 if failed else 0

@@ -53,10 +53,12 @@ What is open, each in `signoff/pending`:
   signoff-9 met it at 332.3 ps with the same flow and the former RTL;
 - the same-bank lookup rate, 89.2% against 100% (`test=same_bank`), where
   four proposals failed their reviews;
-- the hit latency in one case that no test drives yet: a hit accepted
-  behind a WRITE or UPDATE that waits in the skid buffer for room in the
-  write-through journal or its bank's record write buffer waits with it
-  (doc/design_review.rst, R2). `make hit-bound` meets 5 cycles;
+- the hit latency behind a WRITE or UPDATE that waits for room: the rule
+  for journal and bank-buffer room (doc/plan.rst, Operation, rule 5) is
+  checked by `make stage1-model` and `make stage1-order` but by no test at
+  the ports yet, a WRITE that waits for merge request queue room can still
+  delay a hit, and the RTL with the rule has not been laid out
+  (doc/design_review.rst, R2 and H5). `make hit-bound` meets 5 cycles;
 - the order of a lookup and a completion of one IU, found after release
   1.0: a lookup that waits in the match table behind a WRITE or UPDATE of
   its IU replays after a commit whose completion was accepted after the
@@ -133,7 +135,7 @@ hits of `make hit-bound`; signoff-10 is built on them.
 | idle power | at most 15% of full load | 9.35% at TT, extracted parasitics (`make power-ratio`): 1.416 mW of 15.148 mW; 9.22% on signoff-9 | met |
 | lookup rate | at least 100% | 100% (`test=workload`) | met |
 | write slots | at least 100% | 101.4% (105.9% on release 1.1, whose lookups could use the reserved slot of a non-displacing write) | met |
-| hit latency | at most 5 cycles | 5 in the workload and on the first operation after idle (`test=wake`); 5 in `make hit-bound` (6 on release 1.1); a hit behind a WRITE waiting for journal room is not tested (R2) | open (R2) |
+| hit latency | at most 5 cycles | 5 in the workload and on the first operation after idle (`test=wake`); 5 in `make hit-bound` (6 on release 1.1); the room rule (R2) is checked in the cycle model and `make stage1-order`, not yet at the ports | open (R2) |
 | commit visibility | at most 6 cycles | 0 | met |
 | size | about 50,000 cells, 16 macros | 49,724 cells after synthesis (sign-off's count), 16 macros | met |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.88% of lines and 99.75% of branches; 30 of 30 mutants and 20 of 20 control mutants caught (signoff-10) | met |
