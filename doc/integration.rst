@@ -368,12 +368,17 @@ are those of eco-11 (signoff-9).
        while its commits arrive (``test=same_bank``)
      - a throughput limit in one access pattern, not a fault
    * - hit latency
-     - 5 cycles at most in ``make hit-bound``; a hit accepted behind a
-       ``WRITE`` or ``UPDATE`` that waits for room in the write-through
-       journal or its bank's record write buffer waits with it (not yet
-       tested)
-     - a hit can take longer than 5 cycles while the DRAM controller holds
-       ``axi_awready`` low with the journal full; the response stays correct
+     - 5 cycles at most in ``make hit-bound``; the RTL after signoff-10
+       keeps hits out of the intake behind a ``WRITE`` or ``UPDATE`` short
+       of journal or bank-buffer room (doc/plan.rst, Operation, rule 5),
+       checked in the cycle model and ``make stage1-order`` and not yet laid
+       out; a hit behind a ``WRITE`` that waits for merge request queue room
+       still waits with it
+     - on release 1.1 and signoff-10 a hit can take longer than 5 cycles
+       while the DRAM controller holds ``axi_awready`` low with the journal
+       full; with rule 5 ``op_ready`` falls after such an ``UPDATE`` instead,
+       and a hit waits only while the flash back end holds ``fbe_req_ready``
+       low; the response stays correct
    * - order of a lookup and a completion
      - 13 of 15 lookups in ``make lookup-order`` return the committed
        address, where the specification requires the old one

@@ -108,9 +108,9 @@ the skid head. The cycle model found both, each answered 6 cycles after
 acceptance.
 
 The proof: an operation that loses its first slot *y* loses it, by rule 1,
-to an operation in the skid buffer, to a commit, to an install or to a
-replay. In the last three cases rule 2 has found *y* + 1 and *y* + 2 free of
-reserved slots. In the first case the operation ahead lost *y* - 1 in the
+to an operation in the skid buffer, to a commit or the steal of one, to an
+install or to a replay. In the last three cases rule 2 has found *y* + 1 and
+*y* + 2 free of reserved slots. In the first case the operation ahead lost *y* - 1 in the
 same way, so *y* and *y* + 1 are free. Either way the operation is the skid
 head in a cycle that is not reserved, nothing goes ahead of it by rule 4, and
 it issues. The one behind it, if any, issues in the next cycle, and
