@@ -358,7 +358,7 @@ buffer (bank IU[1:0]), and an ``UPDATE`` in the write-through journal. So that
 no hit waits behind one, ``op_ready`` is low from the cycle after the
 transfer of a ``WRITE`` or ``UPDATE`` that might wait, and stays low until
 that operation and any operation ahead of it have left the intake. This
-happens when three record writes of its bank are queued, in
+happens when three or more record writes of its bank are queued, in
 flight or about to issue (from the commit queue, a replay or the intake),
 and for an ``UPDATE`` while more than 122 map writes are queued or owed to
 accepted completions. With ``axi_awready`` held low and the journal full,
