@@ -53,12 +53,12 @@ What is open, each in `signoff/pending`:
   signoff-9 met it at 332.3 ps with the same flow and the former RTL;
 - the same-bank lookup rate, 89.2% against 100% (`test=same_bank`), where
   four proposals failed their reviews;
-- the hit latency behind a WRITE or UPDATE that waits in the skid buffer
-  for room in the write-through journal or its bank's record write buffer:
-  the hit waits with it (doc/design_review.rst, R2). In `make
-  hit-bound-room` an UPDATE waits for journal room with `axi_awready` held
-  low, and the hit behind it takes 14, 22 and 46 cycles when `axi_awready`
-  rises at once, 8 and 32 cycles later. `make hit-bound` meets 5 cycles;
+- the hit latency behind a WRITE that waits for merge request queue room
+  (`fbe_req_ready` low), which no test drives; the rule for journal and
+  bank-buffer room (doc/plan.rst, Operation, rule 5) brings the hits of
+  `make hit-bound-room` from 14 to 46 cycles down to 4, but the RTL with
+  the rule has not been laid out (doc/design_review.rst, R2 and H5).
+  `make hit-bound` meets 5 cycles;
 - the order of a lookup and a completion of one IU, found after release
   1.0: a lookup that waits in the match table behind a WRITE or UPDATE of
   its IU replays after a commit whose completion was accepted after the
@@ -94,8 +94,10 @@ Since v1.0, main adds `make lookup-order` with its bench test, the SLVT
 clock tree and the flow changes above, the records of release-1, signoff-8
 and signoff-9, and the reviews of the lookup-order fix. Since v1.1, main
 adds the intake rules for the hit bound with their model and bench check,
-and signoff-10. `make signoff` on main runs `lookup-order` and
-`hit-bound-room` among its own checks, and both fail.
+and signoff-10. Rule 5 of the intake follows signoff-10 and is not
+laid out. `make signoff` on main runs `lookup-order` and `hit-bound-room`
+among its own checks. The first fails, and the second passes on the RTL
+with rule 5.
 
 The RTL was frozen at commit 0a4b860. Four changes have followed, each
 with its reason. In eb6ed0b the stage-2 clock gate of the pipeline takes its
@@ -135,7 +137,7 @@ hits of `make hit-bound`; signoff-10 is built on them.
 | idle power | at most 15% of full load | 9.35% at TT, extracted parasitics (`make power-ratio`): 1.416 mW of 15.148 mW; 9.22% on signoff-9 | met |
 | lookup rate | at least 100% | 100% (`test=workload`) | met |
 | write slots | at least 100% | 101.4% (105.9% on release 1.1, whose lookups could use the reserved slot of a non-displacing write) | met |
-| hit latency | at most 5 cycles | 5 in the workload and on the first operation after idle (`test=wake`); 5 in `make hit-bound` (6 on release 1.1); 14 to 46 behind an UPDATE waiting for journal room in `make hit-bound-room` (R2) | open (R2) |
+| hit latency | at most 5 cycles | 5 in the workload and on the first operation after idle (`test=wake`); 5 in `make hit-bound` (6 on release 1.1); 14 to 46 in `make hit-bound-room` on the laid-out RTL, 4 with rule 5, which is not laid out | open (R2) |
 | commit visibility | at most 6 cycles | 0 | met |
 | size | about 50,000 cells, 16 macros | 49,724 cells after synthesis (sign-off's count), 16 macros | met |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.88% of lines and 99.75% of branches; 30 of 30 mutants and 20 of 20 control mutants caught (signoff-10) | met |
