@@ -209,6 +209,45 @@ hit-bound-room: hit-bound-room-bad
 		echo "  trace in $(HIT_BOUND_ROOM)/run.log"; \
 		[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(HIT_BOUND_ROOM)/run.log && ! grep -q '^BENCH FAIL' $(HIT_BOUND_ROOM)/run.log
 
+# Hit bound beside commits and replays of a WRITE's bank
+# test=room_replay releases completions of bank 2 among hits offered every
+# cycle, in some cases with a WRITE waiting for each of their merge slots,
+# and shows one or two WRITEs of bank 2 from 0 to 19 cycles after the
+# release. Every hit must respond within 5 cycles. The build binds
+# tb/l2p_stage1_check.sv, which rebuilds each write's load, so a wrong mark or
+# room term fails the run, and the run must reach a load that only a write
+# replay of the bank raises to two or more and a marked write that meets a
+# commit, install or replay in its first slot. Like hit-bound, it is not one
+# of the runs in design.json, and it runs after its two bad cases, the write
+# replay term of the bank load and the mark each stuck at 0.
+ROOM_REPLAY := $(CHECKS)/room_replay
+ROOM_REPLAY_CASES := bench_room_replay_term bench_room_replay_mark
+
+.PHONY: room-replay room-replay-bad
+
+room-replay-bad:
+	@for case in $(ROOM_REPLAY_CASES); do \
+		THREADS=$(THREADS) scripts/bench_case.sh tests/cases/$$case.patch $(CHECKS)/bench_cases/$$case || exit 1; \
+	done
+
+room-replay: room-replay-bad
+	@rm -rf $(ROOM_REPLAY) && mkdir -p $(ROOM_REPLAY)
+	@verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+		--top-module l2p_tb --prefix Vbench -o bench --Mdir $(ROOM_REPLAY)/obj \
+		$(ENGINE_GATE_MODELS) $(RTL) $(BENCH_FILES) tb/l2p_stage1_check.sv > $(ROOM_REPLAY)/verilator.log 2>&1 || \
+		{ tail -20 $(ROOM_REPLAY)/verilator.log; exit 1; }
+	@$(MAKE) --no-print-directory -s -C $(ROOM_REPLAY)/obj -f Vbench.mk -j $(THREADS) OPT_FAST=-O0 OPT_GLOBAL=-O0 OBJCACHE= \
+		> $(ROOM_REPLAY)/build.log 2>&1 || { tail -20 $(ROOM_REPLAY)/build.log; exit 1; }
+	@$(ROOM_REPLAY)/obj/bench +test=room_replay > $(ROOM_REPLAY)/run.log 2>&1; status=$$?; \
+		grep -E '^(hit bound beside replays, .*worst hit [6-9]|stage-1 check|BENCH )' $(ROOM_REPLAY)/run.log; \
+		echo "  trace in $(ROOM_REPLAY)/run.log"; \
+		reached=$$(sed -n 's/^stage-1 check, room: \([0-9]*\) loads .*, \([0-9]*\) marked writes .*/\1 \2/p' $(ROOM_REPLAY)/run.log); \
+		[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(ROOM_REPLAY)/run.log && ! grep -q '^BENCH FAIL' $(ROOM_REPLAY)/run.log || exit 1; \
+		case "$$reached" in \
+			[1-9]*\ [1-9]*) ;; \
+			*) echo "room-replay: the run did not reach both cases of the load (counts: '$$reached')" >&2; exit 1;; \
+		esac
+
 # Lookups accepted just before a completion of their IU
 # test=lookup_order holds a merge of IU X at the back end, shows a WRITE or
 # UPDATE of X and then one or two lookups of X in consecutive cycles, and has

@@ -78,6 +78,10 @@ module l2p_stage1_check (
   longint room_closes = 0;
   longint room_marks = 0;
   longint room_waits = 0;
+  longint room_replays = 0;
+  longint marked_beside = 0;
+  bit  commit_bank;
+  bit  replay_bank;
 
   function automatic logic [1:0] op_kind(logic [95:0] data);
     case (data[95:92])
@@ -132,6 +136,8 @@ module l2p_stage1_check (
       if (issue_new && skid_ops == 0 && port_held && (slot_near || marked) && other_issue == 0 && (commit_issuable || install_allowed))
         port_passed++;
       if (issue_new && skid_ops > 0 && commit_issuable) skid_first++;
+      if (skid_ops == 0 && port_held && marked && !slot_near && (commit_issuable || install_allowed || replay_valid))
+        marked_beside++;
     end
 
     // Commits in stage 1, then the age of the oldest completion still short
@@ -190,8 +196,11 @@ module l2p_stage1_check (
         load++;
         break;
       end
-    if ((commit_valid && commit_iu[1:0] == bank) || (replay_valid && (replay_kind == 2'd1 || replay_kind == 2'd2) && replay_iu[1:0] == bank))
+    commit_bank = commit_valid && commit_iu[1:0] == bank;
+    replay_bank = replay_valid && (replay_kind == 2'd1 || replay_kind == 2'd2) && replay_iu[1:0] == bank;
+    if (commit_bank || replay_bank)
       load++;
+    if (transfer_write && replay_bank && !commit_bank && load >= 2) room_replays++;
     room_hold = (transfer_write && load >= 3) || (transfer_update && map_claims + owed > 9'd122) ||
                 (room_hold && intake.size() - (issue_new ? 1 : 0) != 0);
     marked = transfer_write && load == 2;
@@ -222,6 +231,8 @@ module l2p_stage1_check (
              cycle, late_cycles, late_stalls, port_passed, skid_first, failures);
     $display("stage-1 check, room: %0d writes taken at a load of three or more, %0d marked at a load of two, %0d cycles with the intake head waiting for room",
              room_closes, room_marks, room_waits);
+    $display("stage-1 check, room: %0d loads of two or more that a write replay of the bank completes, %0d marked writes offered stage 1 beside a commit, install or replay",
+             room_replays, marked_beside);
   end
 
 endmodule

@@ -2587,6 +2587,135 @@ module l2p_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Hit bound beside commits and replays of a WRITE's bank
+
+  // Holders Y take merge slots of bank 2 and stay at the back end, and in
+  // some cases a WRITE of X waits for each slot. Y's completions are released
+  // among hits offered every cycle, and one or two WRITEs of other IUs of
+  // bank 2 are shown a chosen number of cycles later. Over the offsets the
+  // WRITEs meet Y's commits and X's replays at every distance, with one to
+  // three places of the bank's record write buffer taken, and every hit
+  // around them must respond within 5 cycles.
+  localparam int REPLAY_OFFSETS = 20;
+  localparam int REPLAY_BANK = 2;
+
+  string replay_misses[$];
+  int replay_set = 70;
+
+  function int replay_next_set();
+    int set;
+    set = replay_set;
+    replay_set = replay_set == 255 ? 70 : replay_set + 1;
+    return set;
+  endfunction
+
+  task automatic replay_case(int variant, int slots, bit waiting, int writes, int offset);
+    bit [29:0] holders[$];
+    bit [29:0] waiters[$];
+    bit [29:0] writers[$];
+    int waits[$];
+    int shown[$];
+    int first_serial;
+    int last_serial;
+    int prior;
+    int worst;
+    int worst_serial;
+    int set;
+    bit own;
+    longint released;
+    string name;
+    for (int n = 0; n < slots; n++) begin
+      set = replay_next_set();
+      holders.push_back(unit_id(70 + 4 * variant, set, REPLAY_BANK));
+      if (waiting) waiters.push_back(unit_id(71 + 4 * variant, set, REPLAY_BANK));
+    end
+    for (int n = 0; n < writes; n++) writers.push_back(unit_id(72 + 4 * variant, replay_next_set(), REPLAY_BANK));
+    name = slots == 1 ? "one completion" : $sformatf("%0d completions", slots);
+    if (waiting) name = {name, " releasing a waiting WRITE"};
+    name = {name, writes == 1 ? ", a WRITE" : $sformatf(", %0d WRITEs", writes)};
+    name = {name, $sformatf(" shown %0d cycles after the release", offset)};
+
+    // Lines present, Y's merges held and X's WRITEs waiting
+    foreach (holders[n]) void'(lookup(holders[n]));
+    foreach (waiters[n]) void'(lookup(waiters[n]));
+    foreach (writers[n]) void'(lookup(writers[n]));
+    wait_ops_idle();
+    prior = u_flash.requests;
+    foreach (holders[n]) void'(write(holders[n], 16'h0001 << n));
+    wait_ops_idle();
+    wait_requests(prior + slots);
+    foreach (waiters[n]) waits.push_back(write(waiters[n], 16'h0010 << n));
+    step(16);
+    foreach (waits[n])
+      if (serial_done.exists(waits[n]))
+        bench_fail($sformatf("hit bound beside replays, %s: the WRITE of IU %h did not wait for its slot", name, waiters[n]));
+
+    // Completions among hits, then the WRITEs in consecutive cycles
+    first_serial = serial_next;
+    set_filler(FILL_LOOKUP, bound_hits, 1);
+    step(8);
+    foreach (holders[n])
+      if (!u_flash.release_unit(holders[n])) bench_fail($sformatf("no merge of IU %h is pending", holders[n]));
+    released = cycle;
+    step(offset);
+    foreach (writers[n]) shown.push_back(write(writers[n], 16'h0100 << n));
+    step(40);
+    filler_kind = FILL_NONE;
+    wait_ops_idle();
+    last_serial = serial_next - 1;
+    foreach (waits[n]) expect_status(waits[n], ST_OK);
+    foreach (shown[n]) expect_status(shown[n], ST_OK);
+
+    // Hits around the WRITEs
+    worst = 0;
+    worst_serial = -1;
+    for (int s = first_serial; s <= last_serial; s++) begin
+      own = 0;
+      foreach (shown[n]) if (s == shown[n]) own = 1;
+      if (own) continue;
+      if (!serial_latency.exists(s))
+        bench_fail($sformatf("hit bound beside replays, %s: operation %0d was not answered", name, s));
+      if (serial_latency[s] > worst) begin
+        worst = serial_latency[s];
+        worst_serial = s;
+      end
+    end
+    $display("hit bound beside replays, %s: completions released at cycle %0d, first WRITE accepted at cycle %0d, worst hit %0d cycles (accepted at cycle %0d)",
+             name, released, serial_accept[shown[0]], worst, serial_accept[worst_serial]);
+    if (worst > HIT_LATENCY_LIMIT)
+      replay_misses.push_back($sformatf("%s, %0d cycles for the hit on IU %h accepted at cycle %0d", name, worst,
+                                        serial_iu[worst_serial], serial_accept[worst_serial]));
+
+    // Merges of X and of the WRITEs back
+    u_flash.release_all();
+    wait_flash_quiet();
+  endtask
+
+  task automatic test_room_replay();
+    start_engine();
+    u_flash.gate = 0;
+    u_flash.latency_min = 0;
+    u_flash.latency_max = 0;
+    for (int k = 0; k < 32; k++) bound_hits.push_back(unit_id(30, 60 + (k >> 2), k & 3));
+    foreach (bound_hits[i]) void'(lookup(bound_hits[i]));
+    wait_ops_idle();
+
+    for (int offset = 0; offset < REPLAY_OFFSETS; offset++) replay_case(0, 1, 1, 1, offset);
+    for (int offset = 0; offset < REPLAY_OFFSETS; offset++) replay_case(1, 2, 1, 1, offset);
+    for (int offset = 0; offset < REPLAY_OFFSETS; offset++) replay_case(2, 2, 0, 2, offset);
+    for (int offset = 0; offset < REPLAY_OFFSETS; offset++) replay_case(3, 2, 1, 2, offset);
+
+    u_flash.gate = 1;
+    settle();
+    if (replay_misses.size() != 0) begin
+      string message;
+      message = "hit bound beside replays exceeded:";
+      foreach (replay_misses[i]) message = {message, i == 0 ? " " : "; ", replay_misses[i]};
+      bench_fail(message);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
   // Lookups accepted just before a completion of their IU
 
   bit order_watch = 0;
@@ -3641,6 +3770,7 @@ module l2p_tb;
       "wake": test_wake();
       "hit_bound": test_hit_bound();
       "hit_bound_room": test_hit_bound_room();
+      "room_replay": test_room_replay();
       "lookup_order": test_lookup_order();
       "stage1_order": test_stage1_order();
       "reg_reset": test_reg_reset();
