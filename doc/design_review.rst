@@ -508,7 +508,8 @@ found the faults below. The change was not built, and B2 stays open.
      - Journal and bank-buffer room fixed by rule 5 (see R2 of the intake
        rules). A ``WRITE`` that waits for merge request queue room can still
        delay a hit, and the interface states that exception.
-     - as for R2 below; no test of the bank-buffer or merge queue case
+     - as for R2 below, where ``make room-replay`` drives the bank-buffer
+       case; no test of the merge queue case
    * - H6
      - The tag buffer's bypass took the youngest match on a set, which may
        hold the other tag macro's row or another way's line, so a lookup
@@ -592,8 +593,16 @@ checked and no separate review has read.
        term and mark, and nothing waits behind a write short of room; bad
        cases bench_stage1_room and bench_stage1_room_wait); ``make
        hit-bound-room`` (hits behind an ``UPDATE`` that waits for journal
-       room take 4 cycles, 14 to 46 before rule 5); no test drives the bank
-       buffer case at the ports
+       room take 4 cycles, 14 to 46 before rule 5); ``make room-replay``
+       (``WRITE`` operations of one bank shown 0 to 19 cycles after
+       completions of that bank, some of which release a waiting ``WRITE``,
+       with the stage-1 check bound in; the hits of its 80 cases take at
+       most 5 cycles, and the bad cases bench_room_replay_term and
+       bench_room_replay_mark, with the write replay term of the load or the
+       mark stuck at 0, fail on the check). Neither stuck term gave a hit
+       over 5 cycles at the ports in that run, so the check catches them and
+       the bound does not. The run is not among the runs of design.json, so
+       the sign-off mutant check does not count it
    * - R3
      - With completions every second cycle and lookups every cycle, an
        install or replay starves.

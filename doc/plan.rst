@@ -186,6 +186,9 @@ record write buffer and a level for the journal places claimed, and its four
 room searches give a 6-cycle hit with rule 5 or the steal exception taken
 out. ``make stage1-order`` rebuilds each write's load in the RTL runs and
 fails when anything waits in the intake behind a write short of room.
+``make room-replay`` shows writes of one bank next to commits and replays of
+that bank with the same check bound in, so a lost replay term of the load or
+a lost mark fails it.
 ``make hit-bound-room`` holds ``axi_awready`` low until an ``UPDATE`` waits
 for journal room, and the hits around it take 4 cycles, where they took 14
 to 46 before rule 5.

@@ -137,7 +137,7 @@ hits of `make hit-bound`; signoff-10 is built on them.
 | idle power | at most 15% of full load | 9.35% at TT, extracted parasitics (`make power-ratio`): 1.416 mW of 15.148 mW; 9.22% on signoff-9 | met |
 | lookup rate | at least 100% | 100% (`test=workload`) | met |
 | write slots | at least 100% | 101.4% (105.9% on release 1.1, whose lookups could use the reserved slot of a non-displacing write) | met |
-| hit latency | at most 5 cycles | 5 in the workload and on the first operation after idle (`test=wake`); 5 in `make hit-bound` (6 on release 1.1); 14 to 46 in `make hit-bound-room` on the laid-out RTL, 4 with rule 5, which is not laid out | open (R2) |
+| hit latency | at most 5 cycles | 5 in the workload and on the first operation after idle (`test=wake`); 5 in `make hit-bound` (6 on release 1.1); 14 to 46 in `make hit-bound-room` on the laid-out RTL, 4 with rule 5, which is not laid out; 5 in `make room-replay` with rule 5 | open (R2) |
 | commit visibility | at most 6 cycles | 0 | met |
 | size | about 50,000 cells, 16 macros | 49,724 cells after synthesis (sign-off's count), 16 macros | met |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.88% of lines and 99.75% of branches; 30 of 30 mutants and 20 of 20 control mutants caught (signoff-10) | met |
@@ -270,6 +270,7 @@ its repair.
 | `make engine-gate-bad` | the workload on a copy of the RTL without one term of the engine clock gate's enable, which must stop on the engine clock check (tests/cases/engine_busy_bad.patch) |
 | `make hit-bound` | the bench's run `test=hit_bound`, which is not among the twelve runs of `design.json` that sign-off takes, after its bad case |
 | `make hit-bound-room` | the bench's run `test=hit_bound_room`, hits behind an UPDATE that waits for room in the map write path while `axi_awready` is low, also outside the twelve runs, after its two bad cases |
+| `make room-replay` | the bench's run `test=room_replay`, WRITEs of one bank among hits next to commits and replays of that bank, with the stage-1 check bound in, also outside the twelve runs, after its two bad cases |
 | `make lookup-order` | the bench's run `test=lookup_order`, lookups accepted one or two cycles before a completion of their IU, also outside the twelve runs, after its bad case |
 | `make bench-cases` | the bench's bad cases: each `tests/cases/bench_*.patch` breaks a copy of the sources, and the run that it names must fail with its message (about 2 minutes a case) |
 | `make register-map` | the register map from the RTL, checked against `doc/interface.rst` after its bad case has failed |
