@@ -601,8 +601,9 @@ checked and no separate review has read.
        bench_room_replay_mark, with the write replay term of the load or the
        mark stuck at 0, fail on the check). Neither stuck term gave a hit
        over 5 cycles at the ports in that run, so the check catches them and
-       the bound does not. The run is not among the runs of design.json, so
-       the sign-off mutant check does not count it
+       the bound does not. ``test=random`` under ``make stage1-order`` fails
+       on both as well. Neither run is among the runs of design.json, so the
+       sign-off mutant check does not count them
    * - R3
      - With completions every second cycle and lookups every cycle, an
        install or replay starves.
