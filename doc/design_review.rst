@@ -505,10 +505,11 @@ found the faults below. The change was not built, and B2 stays open.
        bank buffer or merge queue room takes more than 5 cycles, which the
        interface does not except.
      - medium
-     - Open. The exception is to be stated, or ``op_ready`` is to reserve
-       that room for every write in the intake.
-     - ``make hit-bound-room`` (fails: 14 to 46 cycles, listed miss); journal
-       room only, not the bank buffer or the merge queue
+     - Journal and bank-buffer room fixed by rule 5 (see R2 of the intake
+       rules). A ``WRITE`` that waits for merge request queue room can still
+       delay a hit, and the interface states that exception.
+     - as for R2 below, where ``make room-replay`` drives the bank-buffer
+       case; no test of the merge queue case
    * - H6
      - The tag buffer's bypass took the youngest match on a set, which may
        hold the other tag macro's row or another way's line, so a lookup
@@ -554,8 +555,9 @@ fixes (doc/plan.rst, Operation). After it was built, the model with the
 rules as built found that the first form of the R3 fix still let a replay
 starve behind installs that kept arriving, since each install restarted the
 count, and the count was changed to run while any install or replay waits.
-R1 and R2 are older than the change and stay open, each with a bench
-target that fails on it.
+R1 and R2 are older than the change. R1 stays open. R2 was fixed later by a
+fifth rule and an exception to the commit's bank steal, which the cycle model
+checked and no separate review has read.
 
 .. list-table::
    :header-rows: 1
@@ -578,10 +580,30 @@ target that fails on it.
        for journal or bank-buffer room takes more than 5 cycles with
        ``rsp_ready`` high (H5).
      - high
-     - None built. A lookup of another IU could pass a skid head that waits
-       for room.
-     - ``make hit-bound-room`` (fails: 14 to 46 cycles, listed miss); it
-       drives the journal case with an ``UPDATE``, not the bank buffer
+     - Rule 5. ``op_ready`` is low from the cycle after the transfer of a
+       ``WRITE`` or ``UPDATE`` whose bank load is three or more, or of an
+       ``UPDATE`` with more than 122 journal places claimed, until the intake
+       has issued what it holds, and a load of two marks the write to go
+       first. A commit's bank steal no longer holds back an operation that
+       goes first, since the model found two 6-cycle hits through it. A pass
+       of the skid head was not taken, because its select would sit before
+       the key broadcast.
+     - ``make stage1-model`` (four room searches pass, and fail with rule 5
+       or the steal exception taken out); ``make stage1-order`` (rule 5's
+       term and mark, and nothing waits behind a write short of room; bad
+       cases bench_stage1_room and bench_stage1_room_wait); ``make
+       hit-bound-room`` (hits behind an ``UPDATE`` that waits for journal
+       room take 4 cycles, 14 to 46 before rule 5); ``make room-replay``
+       (``WRITE`` operations of one bank shown 0 to 19 cycles after
+       completions of that bank, some of which release a waiting ``WRITE``,
+       with the stage-1 check bound in; the hits of its 80 cases take at
+       most 5 cycles, and the bad cases bench_room_replay_term and
+       bench_room_replay_mark, with the write replay term of the load or the
+       mark stuck at 0, fail on the check). Neither stuck term gave a hit
+       over 5 cycles at the ports in that run, so the check catches them and
+       the bound does not. ``test=random`` under ``make stage1-order`` fails
+       on both as well. Neither run is among the runs of design.json, so the
+       sign-off mutant check does not count them
    * - R3
      - With completions every second cycle and lookups every cycle, an
        install or replay starves.

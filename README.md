@@ -51,12 +51,12 @@ What is open, each in `signoff/pending`:
 
 - the same-bank lookup rate, 89.2% against 100% (`test=same_bank`), where
   four proposals failed their reviews;
-- the hit latency behind a WRITE or UPDATE that waits in the skid buffer
-  for room in the write-through journal or its bank's record write buffer:
-  the hit waits with it (doc/design_review.rst, R2). In `make
-  hit-bound-room` an UPDATE waits for journal room with `axi_awready` held
-  low, and the hit behind it takes 14, 22 and 46 cycles when `axi_awready`
-  rises at once, 8 and 32 cycles later. `make hit-bound` meets 5 cycles;
+- the hit latency behind a WRITE that waits for merge request queue room
+  (`fbe_req_ready` low), which no test drives; the rule for journal and
+  bank-buffer room (doc/plan.rst, Operation, rule 5) brings the hits of
+  `make hit-bound-room` from 14 to 46 cycles down to 4, but the RTL with
+  the rule has not been laid out (doc/design_review.rst, R2 and H5).
+  `make hit-bound` meets 5 cycles;
 - the order of a lookup and a completion of one IU, found after release
   1.0: a lookup that waits in the match table behind a WRITE or UPDATE of
   its IU replays after a commit whose completion was accepted after the
@@ -76,9 +76,13 @@ The thinnest margins of release 1.2 are hold at the input `fbe_cpl_valid`,
 +1.8 ps at FF at sign-off (+7.1 ps in the flow's timing), and setup, +22.3
 ps at SS on the match table's waiting count (signoff-10: +45.9 ps).
 
-Since v1.2, main adds `make hit-bound-room`, a bench test of hits behind an
-UPDATE that waits for journal room. `make signoff` on main runs
-`lookup-order` and `hit-bound-room` among its own checks, and both fail.
+Since v1.2, main adds rule 5 of the intake (doc/plan.rst, Operation), which
+keeps hits out of the intake behind a WRITE or UPDATE short of journal or
+bank-buffer room, with `make hit-bound-room` and `make room-replay`. Rule 5
+is not laid out, so release 1.2's figures above are of the RTL before it.
+`make signoff` on main runs `lookup-order`, `hit-bound-room` and
+`room-replay` among its own checks. The first fails, and the other two pass
+on the RTL with rule 5.
 
 The RTL was frozen at commit 0a4b860. Four changes have followed, each
 with its reason. In eb6ed0b the stage-2 clock gate of the pipeline takes its
@@ -118,7 +122,7 @@ hits of `make hit-bound`; signoff-10 and release 1.2 are built on them.
 | idle power | at most 15% of full load | 9.55% at TT, extracted parasitics (`make power-ratio`): 1.455 mW of 15.230 mW (signoff-11); 9.35% on signoff-10 | met |
 | lookup rate | at least 100% | 100% (`test=workload`) | met |
 | write slots | at least 100% | 101.4% (105.9% on release 1.1, whose lookups could use the reserved slot of a non-displacing write) | met |
-| hit latency | at most 5 cycles | 5 in the workload and on the first operation after idle (`test=wake`); 5 in `make hit-bound` (6 on release 1.1); 14 to 46 behind an UPDATE waiting for journal room in `make hit-bound-room` (R2) | open (R2) |
+| hit latency | at most 5 cycles | 5 in the workload and on the first operation after idle (`test=wake`); 5 in `make hit-bound` (6 on release 1.1); 14 to 46 in `make hit-bound-room` on the laid-out RTL, 4 with rule 5, which is not laid out; 5 in `make room-replay` with rule 5 | open (R2) |
 | commit visibility | at most 6 cycles | 0 | met |
 | size | about 50,000 cells, 16 macros | 49,724 cells after synthesis (sign-off's count), 16 macros | met |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.88% of lines and 99.75% of branches; 30 of 30 mutants and 20 of 20 control mutants caught (signoff-11) | met |
@@ -251,6 +255,7 @@ its repair.
 | `make engine-gate-bad` | the workload on a copy of the RTL without one term of the engine clock gate's enable, which must stop on the engine clock check (tests/cases/engine_busy_bad.patch) |
 | `make hit-bound` | the bench's run `test=hit_bound`, which is not among the twelve runs of `design.json` that sign-off takes, after its bad case |
 | `make hit-bound-room` | the bench's run `test=hit_bound_room`, hits behind an UPDATE that waits for room in the map write path while `axi_awready` is low, also outside the twelve runs, after its two bad cases |
+| `make room-replay` | the bench's run `test=room_replay`, WRITEs of one bank among hits next to commits and replays of that bank, with the stage-1 check bound in, also outside the twelve runs, after its two bad cases |
 | `make lookup-order` | the bench's run `test=lookup_order`, lookups accepted one or two cycles before a completion of their IU, also outside the twelve runs, after its bad case |
 | `make bench-cases` | the bench's bad cases: each `tests/cases/bench_*.patch` breaks a copy of the sources, and the run that it names must fail with its message (about 2 minutes a case) |
 | `make register-map` | the register map from the RTL, checked against `doc/interface.rst` after its bad case has failed |
