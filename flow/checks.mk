@@ -317,3 +317,36 @@ stage1-order: stage1-order-bad
 	done; \
 	echo "  logs in $(STAGE1_ORDER)"; \
 	[ -z "$$failed" ] || { echo "stage1-order: failed:$$failed" >&2; exit 1; }
+
+# Hit bound behind a WRITE that waits for merge request queue room
+# test=hit_bound_stall holds fbe_req_ready low until the merge request queue
+# is full, shows a WRITE that must wait for a place with hits of other IUs
+# behind it, and raises fbe_req_ready 1, 4, 16 or 64 cycles after the WRITE
+# was taken. The first hit follows the WRITE at once, 1 or 3 cycles later, or
+# behind a second WRITE. Every hit must respond within 5 cycles, and the
+# WRITE must have waited. Like hit-bound, it is not one of the runs in
+# design.json, and it runs after its two bad cases: the bound taken at 3
+# cycles, which hits away from the stall exceed, and fbe_req_ready raised
+# before the WRITE is shown, so that it does not wait.
+HIT_BOUND_STALL := $(CHECKS)/hit_bound_stall
+HIT_BOUND_STALL_CASES := bench_hit_bound_stall bench_hit_bound_stall_early
+
+.PHONY: hit-bound-stall hit-bound-stall-bad
+
+hit-bound-stall-bad:
+	@for case in $(HIT_BOUND_STALL_CASES); do \
+		THREADS=$(THREADS) scripts/bench_case.sh tests/cases/$$case.patch $(CHECKS)/bench_cases/$$case || exit 1; \
+	done
+
+hit-bound-stall: hit-bound-stall-bad
+	@rm -rf $(HIT_BOUND_STALL) && mkdir -p $(HIT_BOUND_STALL)
+	@verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+		--top-module l2p_tb --prefix Vbench -o bench --Mdir $(HIT_BOUND_STALL)/obj \
+		$(ENGINE_GATE_MODELS) $(RTL) $(BENCH_FILES) > $(HIT_BOUND_STALL)/verilator.log 2>&1 || \
+		{ tail -20 $(HIT_BOUND_STALL)/verilator.log; exit 1; }
+	@$(MAKE) --no-print-directory -s -C $(HIT_BOUND_STALL)/obj -f Vbench.mk -j $(THREADS) OPT_FAST=-O0 OPT_GLOBAL=-O0 OBJCACHE= \
+		> $(HIT_BOUND_STALL)/build.log 2>&1 || { tail -20 $(HIT_BOUND_STALL)/build.log; exit 1; }
+	@$(HIT_BOUND_STALL)/obj/bench +test=hit_bound_stall > $(HIT_BOUND_STALL)/run.log 2>&1; status=$$?; \
+		grep -E '^(hit bound behind a stalled merge queue(, .*WRITE answered|: worst)|FIGURE hit_bound_stall_max|BENCH )' $(HIT_BOUND_STALL)/run.log; \
+		echo "  trace in $(HIT_BOUND_STALL)/run.log"; \
+		[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(HIT_BOUND_STALL)/run.log && ! grep -q '^BENCH FAIL' $(HIT_BOUND_STALL)/run.log

@@ -2716,6 +2716,202 @@ module l2p_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Hit bound behind a WRITE that waits for merge request queue room
+
+  // fbe_req_ready is held low while WRITEs of IUs on free merge slots are
+  // shown one at a time among hits, until the five places of the merge
+  // request queue (four queued and one at the port) hold requests. One more
+  // WRITE is then shown with hits of other IUs behind it, the first of them
+  // a chosen number of cycles after it or behind a second WRITE, and
+  // fbe_req_ready rises a chosen number of cycles after that WRITE's
+  // acceptance. Every hit of the case is judged against the bound, and the
+  // WRITE must have waited.
+  localparam int STALL_PLACES = 5;
+
+  bit [29:0] stall_hits[$];
+  string stall_misses[$];
+  int stall_worst = 0;
+  string stall_worst_case = "none";
+  int stall_set = 140;
+
+  // A lookup taken while an older operation of its IU is open may wait for
+  // it, so it is not held to the bound.
+  function bit stall_chained(int serial, int first_serial);
+    for (int m = first_serial; m < serial; m++)
+      if (serial_iu.exists(m) && serial_iu[m] == serial_iu[serial] && serial_accept[m] <= serial_accept[serial] &&
+          (!serial_done.exists(m) || serial_done[m] >= serial_accept[serial]))
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic stall_case(int hold, int position);
+    bit [29:0] writers[$];
+    bit is_write[int];
+    int fills[$];
+    int probes[$];
+    int first_serial;
+    int last_serial;
+    int s;
+    int fill_worst;
+    int worst;
+    int worst_serial;
+    int behind;
+    int chained;
+    bit write_open;
+    longint accepted;
+    longint released;
+    longint start;
+    string name;
+    string key;
+    string note;
+
+    if (position < 0) begin
+      name = $sformatf("held %0d cycles, hits behind a second WRITE", hold);
+      key = $sformatf("hold_%0d_second_write", hold);
+    end else begin
+      name = $sformatf("held %0d cycles, hits from %0d cycles behind the WRITE", hold, position);
+      key = $sformatf("hold_%0d_gap_%0d", hold, position);
+    end
+    for (int n = 0; n < STALL_PLACES + 2; n++) writers.push_back(unit_id(60, stall_set + (n >> 2), n & 3));
+    stall_set += 2;
+
+    // Writers' lines present, so that every WRITE hits
+    foreach (writers[n]) void'(lookup(writers[n]));
+    wait_ops_idle();
+
+    // Queue filled among hits with fbe_req_ready low
+    u_flash.req_ready_pct = 0;
+    first_serial = serial_next;
+    set_filler(FILL_LOOKUP, bound_hits, 1);
+    step(8);
+    for (int n = 0; n < STALL_PLACES; n++) begin
+      s = write(writers[n], 16'h0001 << n);
+      fills.push_back(s);
+      is_write[s] = 1;
+      start = cycle;
+      while (!serial_done.exists(s)) begin
+        step(1);
+        if (cycle - start > 64)
+          bench_fail($sformatf("hit bound behind a stalled merge queue, %s: WRITE %0d of IU %h waited with %0d requests queued",
+                               name, n + 1, writers[n], n));
+      end
+      expect_status(s, ST_OK);
+      step(2);
+    end
+    if (!fbe_req_valid)
+      bench_fail($sformatf("hit bound behind a stalled merge queue, %s: no merge request at the port after %0d WRITEs",
+                           name, STALL_PLACES));
+
+    // The WRITE that waits, and hits behind it
+    s = write(writers[STALL_PLACES], 16'h0001 << STALL_PLACES);
+    probes.push_back(s);
+    is_write[s] = 1;
+    if (position < 0) begin
+      s = write(writers[STALL_PLACES + 1], 16'h0001 << (STALL_PLACES + 1));
+      probes.push_back(s);
+      is_write[s] = 1;
+    end
+    foreach (stall_hits[i]) void'(queue_op(OP_LOOKUP, stall_hits[i], 16'h0, 32'h0, 1, 0, (i == 0 && position > 0) ? position : 0));
+
+    // Release
+    wait_accepted(probes[0], 200);
+    accepted = serial_accept[probes[0]];
+    while (cycle < accepted + hold - 1) step(1);
+    u_flash.req_ready_pct = 100;
+    step(1);
+    released = cycle;
+    if (!fbe_req_ready || released != accepted + hold)
+      bench_fail($sformatf("hit bound behind a stalled merge queue, %s: fbe_req_ready %0d at cycle %0d, %0d cycles after the WRITE",
+                           name, fbe_req_ready, released, released - accepted));
+    step(40);
+    filler_kind = FILL_NONE;
+    wait_ops_idle(2000);
+    last_serial = serial_next - 1;
+    foreach (probes[n]) expect_status(probes[n], ST_OK);
+
+    // The WRITE waited
+    fill_worst = 0;
+    foreach (fills[n]) if (serial_latency[fills[n]] > fill_worst) fill_worst = serial_latency[fills[n]];
+    if (serial_latency[probes[0]] <= fill_worst)
+      bench_fail($sformatf("hit bound behind a stalled merge queue, %s: the WRITE of IU %h took %0d cycles, no more than the %0d of the WRITEs before it, so it did not wait",
+                           name, writers[STALL_PLACES], serial_latency[probes[0]], fill_worst));
+
+    // Hits of the case
+    worst = 0;
+    worst_serial = -1;
+    behind = 0;
+    chained = 0;
+    for (int n = first_serial; n <= last_serial; n++) begin
+      if (is_write.exists(n)) continue;
+      if (!serial_latency.exists(n))
+        bench_fail($sformatf("hit bound behind a stalled merge queue, %s: operation %0d was not answered", name, n));
+      if (stall_chained(n, first_serial)) begin
+        chained++;
+        continue;
+      end
+      write_open = serial_accept[n] > accepted && serial_accept[n] < serial_done[probes[0]];
+      if (serial_accept[n] > accepted && serial_accept[n] <= released + 8) begin
+        note = write_open ? ", accepted while the WRITE was open" : "";
+        $display("hit bound behind a stalled merge queue, %s: lookup of IU %h accepted at cycle %0d, response at cycle %0d, %0d cycles%s",
+                 name, serial_iu[n], serial_accept[n], serial_done[n], serial_latency[n], note);
+      end
+      if (write_open) behind++;
+      if (serial_latency[n] > worst) begin
+        worst = serial_latency[n];
+        worst_serial = n;
+      end
+    end
+    $display("hit bound behind a stalled merge queue, %s: WRITE of IU %h accepted at cycle %0d, fbe_req_ready high from cycle %0d, WRITE answered after %0d cycles (%0d at most before it), %0d hits accepted while it was open, %0d chained, worst hit %0d cycles (IU %h accepted at cycle %0d)",
+             name, writers[STALL_PLACES], accepted, released, serial_latency[probes[0]], fill_worst, behind, chained, worst,
+             serial_iu[worst_serial], serial_accept[worst_serial]);
+    if (position == 0 && behind == 0)
+      bench_fail($sformatf("hit bound behind a stalled merge queue, %s: no hit was accepted behind the waiting WRITE", name));
+    print_figure_int($sformatf("hit_bound_stall_%s_max_cycles", key), worst);
+    if (worst > HIT_LATENCY_LIMIT)
+      stall_misses.push_back($sformatf("%s, %0d cycles for the hit on IU %h accepted at cycle %0d", name, worst,
+                                       serial_iu[worst_serial], serial_accept[worst_serial]));
+    if (worst > stall_worst) begin
+      stall_worst = worst;
+      stall_worst_case = name;
+    end
+
+    // Merges back
+    u_flash.release_all();
+    wait_flash_quiet();
+  endtask
+
+  task automatic test_hit_bound_stall();
+    int holds[$];
+    int positions[$];
+    string message;
+    holds = '{1, 4, 16, 64};
+    positions = '{0, 1, 3, -1};
+    start_engine();
+    u_flash.gate = 0;
+    u_flash.latency_min = 0;
+    u_flash.latency_max = 0;
+    for (int k = 0; k < 32; k++) bound_hits.push_back(unit_id(30, 60 + (k >> 2), k & 3));
+    for (int k = 0; k < 16; k++) stall_hits.push_back(unit_id(31, 60 + (k >> 2), k & 3));
+    foreach (bound_hits[i]) void'(lookup(bound_hits[i]));
+    foreach (stall_hits[i]) void'(lookup(stall_hits[i]));
+    wait_ops_idle();
+
+    foreach (holds[h])
+      foreach (positions[p]) stall_case(holds[h], positions[p]);
+
+    u_flash.gate = 1;
+    settle();
+    $display("hit bound behind a stalled merge queue: worst hit %0d cycles, %s (limit %0d)", stall_worst, stall_worst_case,
+             HIT_LATENCY_LIMIT);
+    print_figure_int("hit_bound_stall_max_cycles", stall_worst);
+    if (stall_misses.size() != 0) begin
+      message = "hit bound behind a stalled merge queue exceeded:";
+      foreach (stall_misses[i]) message = {message, i == 0 ? " " : "; ", stall_misses[i]};
+      bench_fail(message);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
   // Lookups accepted just before a completion of their IU
 
   bit order_watch = 0;
@@ -3771,6 +3967,7 @@ module l2p_tb;
       "hit_bound": test_hit_bound();
       "hit_bound_room": test_hit_bound_room();
       "room_replay": test_room_replay();
+      "hit_bound_stall": test_hit_bound_stall();
       "lookup_order": test_lookup_order();
       "stage1_order": test_stage1_order();
       "reg_reset": test_reg_reset();
