@@ -509,7 +509,8 @@ found the faults below. The change was not built, and B2 stays open.
        rules). A ``WRITE`` that waits for merge request queue room can still
        delay a hit, and the interface states that exception.
      - as for R2 below, where ``make room-replay`` drives the bank-buffer
-       case; no test of the merge queue case
+       case; ``make hit-bound-stall`` drives the merge queue case and fails
+       (a hit behind a ``WRITE`` that waits k cycles takes k + 4, at most 68)
    * - H6
      - The tag buffer's bypass took the youngest match on a set, which may
        hold the other tag macro's row or another way's line, so a lookup
