@@ -78,7 +78,7 @@ PLACED_ODB ?= $(BUILD)/pnr/placed.odb
 # summary goes to $(SIGNOFF_DIR)/summary.tsv.
 SIGNOFF_DIR := $(BUILD)/signoff_summary
 SIGNOFF_ITEMS := synth final:synth handoff:final signoff:handoff scan-sim:final scan-sim-bad:final \
-	four-state engine-gate-bad hit-bound hit-bound-room room-replay stage1-order lookup-order layout-metrics:final clock-report:final power-ratio:final
+	four-state engine-gate-bad hit-bound hit-bound-room hit-bound-stall room-replay stage1-order lookup-order layout-metrics:final clock-report:final power-ratio:final
 
 signoff:
 	@mkdir -p $(SIGNOFF_DIR); printf 'item\tseconds\tresult\n' > $(SIGNOFF_DIR)/summary.tsv; failed=""; \
@@ -104,6 +104,7 @@ signoff-four-state: four-state
 signoff-engine-gate-bad: engine-gate-bad
 signoff-hit-bound: hit-bound
 signoff-hit-bound-room: hit-bound-room
+signoff-hit-bound-stall: hit-bound-stall
 signoff-room-replay: room-replay
 signoff-stage1-order: stage1-order
 signoff-lookup-order: lookup-order

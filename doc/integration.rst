@@ -9,18 +9,19 @@ registers is in doc/interface.rst, and how it is built is in doc/plan.rst.
 This note gives what the chip needs to place, supply, clock, time and test
 it.
 
-The present layout is release 1.2 (tag ``v1.2``), eco-13 of the run
-signoff-11 at commit 3e4dd71 (runs/signoff-11.rst), whose flow inputs the
+The present layout is release 1.3 (tag ``v1.3``), eco-14 of the run
+signoff-12 at commit 68de8b3 (runs/signoff-12.rst), whose flow inputs the
 tagged commit keeps unchanged. It carries the intake rules that keep every
-hit of ``make hit-bound`` within 5 cycles. The sign-off command passes every
-check on it, and both clock limits pass, but it is not signed off at every
-target: the same-bank lookup rate misses its limit, a hit behind a write
-that waits for journal room can take longer than 5 cycles, and a lookup
-accepted just before a completion of its IU can return the new address
-(``make lookup-order``). Figures marked eco-1 come from an earlier layout
-(runs/signoff-3.rst) and ``make handoff`` on its database
-(runs/handoff-1.rst). Figures marked eco-11 come from release 1.1
-(signoff-9), and the rest from signoff-11. The open items are listed at the
+hit of ``make hit-bound``, ``make hit-bound-room`` and ``make room-replay``
+within 5 cycles. The sign-off command passes every check on it, and both
+clock limits pass, but it is not signed off at every target: the same-bank
+lookup rate misses its limit, a hit behind a write that waits for a merge
+request queue place can take longer than 5 cycles (``make
+hit-bound-stall``), and a lookup accepted just before a completion of its
+IU can return the new address (``make lookup-order``). Figures marked eco-1
+come from an earlier layout (runs/signoff-3.rst) and ``make handoff`` on its
+database (runs/handoff-1.rst). Figures marked eco-11 come from release 1.1
+(signoff-9), and the rest from signoff-12. The open items are listed at the
 end.
 
 Hand-off files
@@ -139,12 +140,12 @@ signoff/l2p_power.toml, which is generated from the floorplan by ``make
 power-sources``. The drop was analysed for this arrangement only.
 
 With ideal supplies at those points and the power of the workload's load
-window, in which each macro counts at the specification's figure (86.8 mW
-for the block), signoff-11 found a static drop of 1.54% on VDD (10.7 mV, at
-a macro clock buffer) and 1.08% on VSS, against the specification's 3% per
-rail (signoff-9: 1.11% and 1.09%). The drop of the chip's own grid down to
+window, in which each macro counts at the specification's figure (86.2 mW
+for the block), signoff-12 found a static drop of 1.11% on VDD (7.8 mV, at
+the write-through journal) and 1.09% on VSS, against the specification's 3%
+per rail (signoff-11: 1.54% and 1.08%). The drop of the chip's own grid down to
 the feed points adds to these, so if 3% is to hold from the chip's supply
-to the cells, the chip's grid may drop at most 1.4%.
+to the cells, the chip's grid may drop at most 1.8%.
 
 Clocks
 ------
@@ -163,39 +164,39 @@ this note refers to it. The
 figures are the late arrivals on extracted parasitics, except the means,
 which lie midway between early and late.
 
-.. list-table:: Clock figures (eco-13, hand-off clock report of signoff-11)
+.. list-table:: Clock figures (eco-14, hand-off clock report of signoff-12)
    :header-rows: 1
 
    * - figure
      - SS
      - FF
    * - ``clk``, mean arrival at the flops (ps)
-     - 269.7
-     - 183.5
+     - 263.5
+     - 179.4
    * - ``clk``, flops, earliest to latest (ps)
-     - 264.5 to 321.6
-     - 174.6 to 224.8
+     - 257.7 to 318.2
+     - 168.6 to 220.1
    * - ``clk``, SRAM clock pins, earliest to latest (ps)
-     - 298.2 to 335.7
-     - 195.0 to 233.4
+     - 288.7 to 324.9
+     - 187.1 to 222.8
    * - ``clk``, insertion delay (ps), limit 350
-     - 335.7 (cache data macro 0, ``u_cache.u_data0``)
-     - 233.4
+     - 324.9 (merge record macro 1, ``u_merge.u_record1``)
+     - 222.8
    * - ``clk``, skew over flops and SRAM clock pins (ps), limit 80
-     - 71.3
-     - 58.8
+     - 67.1
+     - 54.2
    * - ``reg_clk``, mean arrival at the flops (ps)
-     - 94.7
-     - 63.7
+     - 91.3
+     - 61.2
    * - ``reg_clk``, flops, earliest to latest (ps)
-     - 92.2 to 129.0
-     - 61.5 to 86.3
+     - 90.0 to 124.6
+     - 59.4 to 82.4
    * - ``reg_clk``, insertion delay (ps), limit 350
-     - 129.0
-     - 86.3
+     - 124.6
+     - 82.4
    * - ``reg_clk``, skew (ps), limit 80
-     - 36.8
-     - 24.8
+     - 34.6
+     - 23.0
 
 For the chip's tree, the block's ``clk`` pin is one sink with the mean
 arrival of the table as its insertion delay. A chip register that exchanges
@@ -273,10 +274,11 @@ arcs, as the block's sign-off applied 5% to its cells and nets. Each arc of a
 model holds one table, taken from the slowest path. At FF, the fastest path
 to ``rsp_valid`` is 12.3 ps quicker than its arc (runs/handoff-1.rst), so a
 chip flop that captures a block output should keep that much hold margin.
-The tightest input hold at sign-off is ``fbe_cpl_valid`` to the enable of a
-copy of the completion port's clock gate, +1.8 ps at FF (signoff-11), so
-the chip should not deliver that input earlier than the budget's 0 ps
-minimum delay.
+The tightest hold at sign-off is inside the block, +5.8 ps at FF into the
+completion journal's write data (signoff-12). Inputs such as
+``fbe_cpl_valid``, which held +1.8 ps on signoff-11, rest on the budget's
+0 ps minimum delay, so the chip should not deliver an input earlier than
+that.
 In shift mode the same shares apply to the 10 ns shift clock. Scan inputs
 have no setup check in the functional mode, where ``scan_en`` is 0 and the
 flops ignore them.
@@ -293,7 +295,7 @@ acknowledge each pass a two-flop synchronizer while the payload is held, and
 such an access takes at most 16 ``reg_clk`` cycles. The ``STATUS`` bits
 reach ``reg_clk`` through synchronizers of their own. The constraints bound
 every path between the two clocks to one core period (1176 ps) with no hold
-check, and the sign-off command's crossing check passes on them (signoff-11).
+check, and the sign-off command's crossing check passes on them (signoff-12).
 ``maps/register_map.txt`` gives each register's clock domain.
 
 Scan
@@ -357,7 +359,7 @@ Open items
 ----------
 
 These misses stand in signoff/pending. They are not waived, and the figures
-are those of eco-13 (signoff-11).
+are those of eco-14 (signoff-12).
 
 .. list-table::
    :header-rows: 1
@@ -370,17 +372,13 @@ are those of eco-13 (signoff-11).
        while its commits arrive (``test=same_bank``)
      - a throughput limit in one access pattern, not a fault
    * - hit latency
-     - 5 cycles at most in ``make hit-bound``; the RTL after signoff-10
-       keeps hits out of the intake behind a ``WRITE`` or ``UPDATE`` short
-       of journal or bank-buffer room (doc/plan.rst, Operation, rule 5),
-       where hits take 4 cycles in ``make hit-bound-room`` (14 to 46 before),
-       not yet laid out; a hit behind a ``WRITE`` that waits for merge request queue room
-       still waits with it
-     - on release 1.1 and signoff-10 a hit can take longer than 5 cycles
-       while the DRAM controller holds ``axi_awready`` low with the journal
-       full; with rule 5 ``op_ready`` falls after such an ``UPDATE`` instead,
-       and a hit waits only while the flash back end holds ``fbe_req_ready``
-       low; the response stays correct
+     - 5 cycles at most in ``make hit-bound``, ``make hit-bound-room`` and
+       ``make room-replay``; in ``make hit-bound-stall`` a hit right behind
+       a ``WRITE`` that waits k cycles for a merge request queue place
+       responds k + 4 cycles after acceptance (68 at worst)
+     - a hit can take longer than 5 cycles only while the flash back end
+       holds ``fbe_req_ready`` low with the merge request queue full; the
+       response stays correct
    * - order of a lookup and a completion
      - 13 of 15 lookups in ``make lookup-order`` return the committed
        address, where the specification requires the old one

@@ -647,3 +647,57 @@ from the tree on; hold is the worst of SS and FF.
      - 0
      - 9,650 (sign-off)
      - signoff-11.rst
+   * - synth-11
+     - synthesis of the RTL with rule 5 (signoff-12)
+     - +0.0786
+     - 0
+     - not run
+     - not run
+     - not run
+     - 49,801 cells
+     - signoff-12.rst
+   * - place-11
+     - detailed placement (signoff-12)
+     - +0.0107
+     - 0
+     - not run
+     - not run
+     - not run
+     - not read
+     - signoff-12.rst
+   * - cts-18
+     - clock tree of the RTL with rule 5, three engine levels (signoff-12)
+     - +0.0405
+     - 0
+     - +0.0038
+     - not run
+     - not run
+     - not read
+     - signoff-12.rst
+   * - grt-15
+     - global routing with repair (signoff-12)
+     - +0.0392
+     - 0
+     - +0.0070
+     - 0
+     - not run
+     - not read
+     - signoff-12.rst
+   * - route-17
+     - detailed routing to the router's end (signoff-12)
+     - +0.0092 (route SPEF)
+     - 0
+     - -0.0028
+     - 0
+     - 0
+     - not read
+     - signoff-12.rst
+   * - eco-14
+     - repair on the routed block, GDS, hand-off (signoff-12)
+     - +0.0139 (flow), +0.0139 (sign-off)
+     - 0
+     - +0.0058 at FF (flow), +0.0058 (sign-off)
+     - 0
+     - 0
+     - 9,646 (sign-off)
+     - signoff-12.rst

@@ -7,56 +7,55 @@ partial writes into whole-unit merges at the flash back end, and commits the
 new addresses that come back. It is one flat ASAP7 block at 850 MHz with
 about 50,000 cells and 16 SRAM macros.
 
-![routed block of signoff-11 (release 1.2): standard cells, macros, M7 supply straps and pins](runs/signoff-11/l2p.png)
+![routed block of signoff-12 (release 1.3): standard cells, macros, M7 supply straps and pins](runs/signoff-12/l2p.png)
 
-**Release 1.2** is tagged `v1.2`. The sign-off command passes it, and
-both clock limits pass, but it is **not signed off at every target**: the
-same-bank lookup rate misses, a hit behind a write that waits for journal
-room can take longer than 5 cycles, and a lookup-ordering fault is open
-(below). Its layout is signoff-11's (runs/signoff-11.rst), of the RTL with
-the intake rules for the hit bound (doc/plan.rst, Operation; commits 90d496b
-and fd1e69b), under which `make hit-bound` gives at most 5 cycles where
-release 1.1 gave 6. That run was `make signoff THREADS=11` on a clean clone
-of 3e4dd71, with signoff-10's synthesis, floorplan and placement reused
-(their input hashes are the same). The tagged commit adds records and
-documents to 3e4dd71 and leaves every stage input as it was. Release 1.1
-(tag `v1.1`, runs/signoff-9.rst) is the same flow on the former RTL, and
-release 1.0 (tag `v1.0`, runs/release-1.rst) had an LVT clock tree and
-missed the clock insertion delay at 382.6 ps.
+**Release 1.3** is tagged `v1.3`. The sign-off command passes it, and both
+clock limits pass, but it is **not signed off at every target**: the
+same-bank lookup rate misses, a hit behind a WRITE that waits for a merge
+request queue place can take longer than 5 cycles, and a lookup-ordering
+fault is open (below). Its layout is signoff-12's (runs/signoff-12.rst), the
+first of the RTL with rule 5 of the intake (doc/plan.rst, Operation), which
+keeps hits out of the intake behind a WRITE or UPDATE short of bank-buffer
+or journal room. That run was `make signoff THREADS=11` on a clean clone of
+68de8b3 with an empty build folder, so every stage ran from synthesis. The
+tagged commit adds records and documents to 68de8b3 and leaves every stage
+input as it was. Release 1.2 (tag `v1.2`, commit 848618c, runs/signoff-11.rst)
+is the same flow on the RTL before rule 5, release 1.1 (`v1.1`, 203d5f6,
+runs/signoff-9.rst) the RTL before the intake rules, and release 1.0 (`v1.0`,
+4ecffa2, runs/release-1.rst) had an LVT clock tree and missed the clock
+insertion delay at 382.6 ps.
 
-The sign-off command gave **SIGNOFF PASS** on signoff-11: `signoff run
-signoff/l2p.toml -j 11 --record` at 3e4dd71, 28 checks passed and none
-failed, with setup +22.3 ps and hold +1.8 ps at worst over both modes and
+The sign-off command gave **SIGNOFF PASS** on signoff-12: `signoff run
+signoff/l2p.toml -j 11 --record` at 68de8b3, 28 checks passed and none
+failed, with setup +13.9 ps and hold +5.8 ps at worst over both modes and
 corners (runs/signoff.csv). Since not every own check passes, `signoff run
 signoff/l2p.toml --release` was not run.
 
-The clock limits pass on the extracted route: skew 71.3 ps and insertion
-335.7 ps at SS with the late derate (`make clock-report`). signoff-10, the
-first layout of the intake rules, had missed insertion at 354.4 ps: on its
-placement the tree builder made a fourth tree level, and its long-wire
-repair put a buffer in front of six leaves before the stage moved that
-level to its loads. The tree stage now repairs long clock wires after the
-move and clusters the engine sinks within 40 um, which keeps three levels
-(runs/cts-16.rst). Every cell of the clock tree is SLVT (runs/cts-13.rst).
-The clock gates' enables are repaired with 85 ps of setup uncertainty at
-the gates' clock pins before routing, the ECO stage sizes for setup on the
-route's parasitics with the project's own script (flow/lib/eco_sizing.tcl),
-and it runs again from the routed block if its router stops on a pin
-without an access point (DRT-1231). Setup and hold at SS and FF in both
-modes, the clock slew at TT, the slew at every other pin, routing, DRC,
-LVS, the drop, the idle power ratio and every other function and logic
-check pass.
+The clock limits pass on the extracted route: skew 67.1 ps and insertion
+324.9 ps at SS with the late derate (`make clock-report`). The tree stage
+repairs long clock wires after the last tree level moves to its leaves and
+clusters the engine sinks within 40 um, which keeps the engine tree at three
+levels (runs/cts-16.rst). Every cell of the clock tree is SLVT
+(runs/cts-13.rst). The clock gates' enables are repaired with 85 ps of setup
+uncertainty at the gates' clock pins before routing, the ECO stage sizes for
+setup on the route's parasitics with the project's own script
+(flow/lib/eco_sizing.tcl), and it runs again from the routed block if its
+router stops on a pin without an access point (DRT-1231). Setup and hold at
+SS and FF in both modes, the clock slew at TT, the slew at every other pin,
+routing, DRC, LVS, the drop, the idle power ratio and every other function
+and logic check pass.
 
 What is open, each in `signoff/pending`:
 
 - the same-bank lookup rate, 89.2% against 100% (`test=same_bank`), where
   four proposals failed their reviews;
-- the hit latency behind a WRITE that waits for merge request queue room
-  (`fbe_req_ready` low), which no test drives; the rule for journal and
-  bank-buffer room (doc/plan.rst, Operation, rule 5) brings the hits of
-  `make hit-bound-room` from 14 to 46 cycles down to 4, but the RTL with
-  the rule has not been laid out (doc/design_review.rst, R2 and H5).
-  `make hit-bound` meets 5 cycles;
+- the hit latency behind a WRITE that waits for a place in the merge
+  request queue (`fbe_req_ready` low). `make hit-bound-stall` holds
+  `fbe_req_ready` low for 1 to 64 cycles behind such a WRITE, and a hit
+  accepted right behind it responds k + 4 cycles after acceptance for a
+  wait of k cycles, 68 at worst, on the RTL of release 1.3. `make
+  hit-bound`, `make hit-bound-room` and `make room-replay` meet 5 cycles on
+  the laid-out RTL (doc/design_review.rst, R2 and H5);
 - the order of a lookup and a completion of one IU, found after release
   1.0: a lookup that waits in the match table behind a WRITE or UPDATE of
   its IU replays after a commit whose completion was accepted after the
@@ -72,19 +71,14 @@ What is open, each in `signoff/pending`:
   fit to build once four of its findings are fixed (N1 to N7); it is not
   built.
 
-The thinnest margins of release 1.2 are hold at the input `fbe_cpl_valid`,
-+1.8 ps at FF at sign-off (+7.1 ps in the flow's timing), and setup, +22.3
-ps at SS on the match table's waiting count (signoff-10: +45.9 ps).
+The thinnest margins of release 1.3 are setup, +13.9 ps at SS on the match
+table's waiting count behind the ungated branch's padded leaf (+22.3 ps on
+release 1.2), and hold, +5.8 ps at FF into the completion journal's write
+data, where the flow and the sign-off command agree. The input
+`fbe_cpl_valid`, which limited hold on release 1.2 at +1.8 ps, is no longer
+the worst.
 
-Since v1.2, main adds rule 5 of the intake (doc/plan.rst, Operation), which
-keeps hits out of the intake behind a WRITE or UPDATE short of journal or
-bank-buffer room, with `make hit-bound-room` and `make room-replay`. Rule 5
-is not laid out, so release 1.2's figures above are of the RTL before it.
-`make signoff` on main runs `lookup-order`, `hit-bound-room` and
-`room-replay` among its own checks. The first fails, and the other two pass
-on the RTL with rule 5.
-
-The RTL was frozen at commit 0a4b860. Four changes have followed, each
+The RTL was frozen at commit 0a4b860. Five changes have followed, each
 with its reason. In eb6ed0b the stage-2 clock gate of the pipeline takes its
 enable from the valid flags of the slot sources instead of the slot
 decision, which reached the gate 56.1 ps late at SS on the routed block
@@ -99,33 +93,36 @@ taken effect and keeps its response. Release 1.0 is built on all three.
 In 90d496b and fd1e69b the intake rules for the hit bound change the
 stage-1 priority and the intake (doc/plan.rst, Operation), for the 6-cycle
 hits of `make hit-bound`; signoff-10 and release 1.2 are built on them.
+In baf09fe rule 5 of the intake drops `op_ready` behind a WRITE or UPDATE
+short of bank-buffer or journal room, for the 14 to 46-cycle hits of `make
+hit-bound-room`; signoff-12 and release 1.3 are built on it.
 
 ## Targets and results
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns), setup at SS | +22.3 ps at SS on the extracted route after the ECO (eco-13), both modes met at sign-off with +22.3 ps (slack passes); +66.8 ps after global routing; +45.9 ps on signoff-10, +36.2 ps on signoff-9 | met |
-| hold at SS and FF | met | met in both modes at SS and FF (slack passes); +1.8 ps at sign-off, at the input `fbe_cpl_valid` at FF; +7.1 ps at FF and +16.2 ps at SS in the functional mode (eco-13) | met |
-| register clock, scan shift | 200 MHz asynchronous, 100 MHz | reg_clk and shift mode meet setup and hold (signoff-11) | met |
+| core clock | 850 MHz (1.176 ns), setup at SS | +13.9 ps at SS on the extracted route after the ECO (eco-14), both modes met at sign-off with +13.9 ps (slack passes); +39.2 ps after global routing; +22.3 ps on signoff-11 | met |
+| hold at SS and FF | met | met in both modes at SS and FF (slack passes); +5.8 ps at sign-off and in the flow, into the completion journal's write data at FF; +25.9 ps at SS (eco-14); +1.8 ps on signoff-11 | met |
+| register clock, scan shift | 200 MHz asynchronous, 100 MHz | reg_clk and shift mode meet setup and hold (signoff-12) | met |
 | uncertainty, OCV | setup 35 ps, hold 10 ps, 5% | in the SDC (10% on the typical-only macros); sign-off's sdc check passes | met |
 | port budgets | west 45%, east 55%, north 50%, south 2.5 ns | in the SDC, against the mean clock arrival; sdc and clocks pass their port items | met |
-| clock slew | 60 ps at TT (sign-off's ASAP7 limit) | 54.6 ps: clocks passes its slew items, after the ECO upsized 33 clock drivers (signoff-11) | met |
+| clock slew | 60 ps at TT (sign-off's ASAP7 limit) | 54.8 ps: clocks passes its slew items, after the ECO upsized 32 clock drivers (signoff-12) | met |
 | slew at other pins | 320 ps (Liberty) | met: electrical passes every slew item in every mode and corner; 490 ps on test-enable pins on signoff-5 | met |
-| clock skew | 80 ps over flops and SRAM clock pins | 71.3 ps at SS late, extracted parasitics (`make clock-report`): flops at 264.5 to 321.6 ps, SRAM clock pins at 298.2 to 335.7 ps (signoff-11); 79.8 ps on signoff-10 | met |
-| insertion delay | 350 ps | 335.7 ps at SS late, at cache data macro 0's clock pin (signoff-11); 354.4 ps on signoff-10, whose tree had a fourth level (runs/cts-16.rst) | met |
-| outline | 1.6:1 at 52%, fixed at RTL freeze | core 255.744 x 159.840 um, die 262.656 x 164.160 um (the limits' goals); 53.12% of the core with macros (signoff-11; 53.16% on signoff-10) (`make layout-metrics`) | met |
+| clock skew | 80 ps over flops and SRAM clock pins | 67.1 ps at SS late, extracted parasitics (`make clock-report`): flops at 257.7 to 318.2 ps, SRAM clock pins at 288.7 to 324.9 ps (signoff-12); 71.3 ps on signoff-11 | met |
+| insertion delay | 350 ps | 324.9 ps at SS late, at merge record macro 1's clock pin (signoff-12); 335.7 ps on signoff-11, 354.4 ps on signoff-10, whose tree had a fourth level (runs/cts-16.rst) | met |
+| outline | 1.6:1 at 52%, fixed at RTL freeze | core 255.744 x 159.840 um, die 262.656 x 164.160 um (the limits' goals); 53.11% of the core with macros (signoff-12; 53.12% on signoff-11) (`make layout-metrics`) | met |
 | layers | M1 to M7 | signal M2 to M7 (M1 for pins), clock M5 to M7, supply pins on M7 | met |
-| routing, DRC, LVS | clean | no router violation after the router's fifth iteration or the ECO (eco-13); routing, drc and lvs pass (signoff-11) | met |
-| static IR drop | 3% per rail | ir passes: 1.54% on VDD (10.7 mV, at a macro clock buffer) and 1.08% on VSS at 86.8 mW, fed at the chip straps' crossings (signoff-11) | met |
-| SLVT share | at most 32% of cells | 24.72% of logic cells (`make layout-metrics`, signoff-11; 24.11% on signoff-10) | met |
-| hold buffers | under 10% of cell area | 3.88% of cell area in HB cells (signoff-11) | met |
-| idle power | at most 15% of full load | 9.55% at TT, extracted parasitics (`make power-ratio`): 1.455 mW of 15.230 mW (signoff-11); 9.35% on signoff-10 | met |
+| routing, DRC, LVS | clean | no router violation after the router's seventh iteration or the ECO (eco-14); routing, drc and lvs pass (signoff-12) | met |
+| static IR drop | 3% per rail | ir passes: 1.11% on VDD (7.8 mV, at the write-through journal) and 1.09% on VSS at 86.2 mW, fed at the chip straps' crossings (signoff-12) | met |
+| SLVT share | at most 32% of cells | 21.28% of logic cells (`make layout-metrics`, signoff-12; 24.72% on signoff-11) | met |
+| hold buffers | under 10% of cell area | 3.75% of cell area in HB cells (signoff-12) | met |
+| idle power | at most 15% of full load | 9.62% at TT, extracted parasitics (`make power-ratio`): 1.406 mW of 14.604 mW (signoff-12); 9.55% on signoff-11 | met |
 | lookup rate | at least 100% | 100% (`test=workload`) | met |
 | write slots | at least 100% | 101.4% (105.9% on release 1.1, whose lookups could use the reserved slot of a non-displacing write) | met |
-| hit latency | at most 5 cycles | 5 in the workload and on the first operation after idle (`test=wake`); 5 in `make hit-bound` (6 on release 1.1); 14 to 46 in `make hit-bound-room` on the laid-out RTL, 4 with rule 5, which is not laid out; 5 in `make room-replay` with rule 5 | open (R2) |
+| hit latency | at most 5 cycles | 5 in the workload and on the first operation after idle (`test=wake`); 5 in `make hit-bound`, 4 in `make hit-bound-room` and 5 in `make room-replay` on the laid-out RTL (signoff-12); up to 68 in `make hit-bound-stall`, behind a WRITE that waits for a merge request queue place while `fbe_req_ready` is low | open (H5) |
 | commit visibility | at most 6 cycles | 0 | met |
-| size | about 50,000 cells, 16 macros | 49,724 cells after synthesis (sign-off's count), 16 macros | met |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.88% of lines and 99.75% of branches; 30 of 30 mutants and 20 of 20 control mutants caught (signoff-11) | met |
+| size | about 50,000 cells, 16 macros | 49,801 cells after synthesis (sign-off's count), 16 macros (signoff-12) | met |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.88% of lines and 99.76% of branches; 29 of 30 mutants and 19 of 20 control mutants caught (signoff-12; the survivors, the write replay term of the bank load and the intake's `candidate_first`, are caught by `make room-replay` through its stage-1 check) | met |
 
 The block is one flat level with no hardened partitions, so the flat timing
 across a hierarchy that the requirements ask of partitioned designs does not
@@ -255,6 +252,7 @@ its repair.
 | `make engine-gate-bad` | the workload on a copy of the RTL without one term of the engine clock gate's enable, which must stop on the engine clock check (tests/cases/engine_busy_bad.patch) |
 | `make hit-bound` | the bench's run `test=hit_bound`, which is not among the twelve runs of `design.json` that sign-off takes, after its bad case |
 | `make hit-bound-room` | the bench's run `test=hit_bound_room`, hits behind an UPDATE that waits for room in the map write path while `axi_awready` is low, also outside the twelve runs, after its two bad cases |
+| `make hit-bound-stall` | the bench's run `test=hit_bound_stall`, hits behind a WRITE that waits for a merge request queue place while `fbe_req_ready` is held low for 1 to 64 cycles, also outside the twelve runs, after its two bad cases |
 | `make room-replay` | the bench's run `test=room_replay`, WRITEs of one bank among hits next to commits and replays of that bank, with the stage-1 check bound in, also outside the twelve runs, after its two bad cases |
 | `make lookup-order` | the bench's run `test=lookup_order`, lookups accepted one or two cycles before a completion of their IU, also outside the twelve runs, after its bad case |
 | `make bench-cases` | the bench's bad cases: each `tests/cases/bench_*.patch` breaks a copy of the sources, and the run that it names must fail with its message (about 2 minutes a case) |
@@ -270,7 +268,7 @@ thread count (four, twelve for detailed routing and the ECO stage, which
 run alone), because their results repeat only at the same count. Two
 ECO stages or routing runs beside each other do not fit in 48 GB: the ECO
 stage alone takes about 32 GB at twelve threads. From an empty build folder,
-`make signoff` takes about four hours on 15 cores. On release-1 synthesis
+`make signoff` took two hours and 25 minutes on 15 cores for signoff-12. On release-1 synthesis
 took 4 minutes and the floorplan and placement 12. On signoff-9 the clock
 tree took 20, global routing 30, detailed routing 47, the route's
 extraction and clock slew read 4, the ECO 31, the final extraction 3, the
