@@ -265,11 +265,46 @@ a cycle only if, in that cycle or one of the 8 before it, a completion was
 accepted, ``fbe_req_valid`` was high, or more than 120 map writes were queued
 (commits and answered ``UPDATE`` operations less AW transfers).
 
-A lookup accepted 6 or more cycles after a completion was accepted returns the
-committed address. A lookup accepted before the completion returns the old
-one. A lookup accepted in between may return either, but once a lookup of the
-IU has returned the new address, no later one returns the old. The pending
-field follows the same rule.
+Operations on one IU execute in acceptance order, and a commit of the IU
+takes effect between two of them. Every operation of the IU that runs before
+the commit answers from the old state (the old address, and the pending
+sub-units as they were before the commit), and every one that runs after it
+answers from the committed state, in which a follow-up merge, if one was
+sent, is pending. So once an operation of the IU has answered from the
+committed state, no later one answers from the old state. Where the commit
+falls depends on when each operation was accepted, counted from the cycle in
+which the completion was accepted:
+
+- A lookup, ``WRITE`` or ``UPDATE`` accepted 6 or more cycles after the
+  completion runs after the commit.
+- A lookup accepted 0 to 5 cycles after the completion may run on either side.
+- A ``WRITE`` or ``UPDATE`` accepted before the completion or 0 to 5 cycles
+  after it may run on either side.
+- A lookup accepted before the completion runs before the commit, unless a
+  ``WRITE`` or ``UPDATE`` of the IU that was accepted before the lookup and
+  answered ``OK`` or ``BUSY`` ran after the commit. The lookup then runs after
+  that operation, so it sees the commit and that operation's effect.
+
+The response of a ``WRITE`` or ``UPDATE`` shows its side, since the old and
+the committed address differ. Before the commit, a ``WRITE`` is collected
+into the merge in flight and answered with the old address, and an
+``UPDATE`` is answered ``BUSY`` with the old address. After the commit, a
+``WRITE`` is answered with the committed address and either joins the
+follow-up merge or starts a new merge with the committed address as its old
+address, and an ``UPDATE`` is answered ``BUSY`` with the committed address
+while the follow-up is in flight and ``OK`` otherwise. A ``WRITE`` answered
+``INVALID`` or ``REFUSED`` has no effect, so a lookup behind it is not
+affected by it.
+
+For example, IU X has a merge in flight from address A with sub-unit 0
+pending. A ``WRITE`` of X with sub-unit 1 is accepted in cycle 10, a lookup of
+X in cycle 11, and X's completion with address B in cycle 12. If the
+``WRITE`` runs before the commit, it is answered ``OK`` with A and pending
+sub-units 0x0003, the lookup returns A and 0x0003, and the commit sends a
+follow-up merge of sub-unit 1 from B. If the ``WRITE`` runs after the commit,
+it is answered ``OK`` with B and 0x0002 as the first write of a new merge, and
+the lookup returns B and 0x0002. A lookup of X accepted in cycle 18 returns B
+with 0x0002 in either case, as long as that merge is in flight.
 
 Map in DRAM
 -----------
@@ -323,7 +358,18 @@ Ordering where requests meet
    * - ``UPDATE`` of an IU with a merge in flight
      - answered ``BUSY``; nothing changes
    * - completion and lookup of one IU
-     - as in Merges: old before acceptance, new from 6 cycles after it, either in between
+     - as in Merges: old state when accepted before the completion, unless a
+       ``WRITE`` or ``UPDATE`` of the IU accepted before the lookup ran after
+       the commit (its response carries the committed address, or it is an
+       ``UPDATE`` answered ``OK``), in which case the state after that
+       operation; committed state from 6 cycles after the completion; either
+       in between
+   * - completion and a ``WRITE`` or ``UPDATE`` of one IU accepted before the
+       completion or 0 to 5 cycles after it
+     - runs before or after the commit, and its response shows which (as in
+       Merges). If it ran after the commit, every operation of the IU accepted
+       after it sees the commit. Accepted 6 or more cycles after the
+       completion, it runs after the commit
    * - completion that matches no merge in flight (wrong IU, sequence or state)
      - dropped and counted
    * - two completions for one merge
@@ -352,6 +398,23 @@ and it stalls for a full match table, a full response queue or a full merge
 request queue. It also takes no operation while a completion accepted four or
 more cycles earlier still waits for its commit, which happens only behind
 runs of commits to one bank or behind installs and replays.
+
+A lookup waits for an operation of its IU accepted before it while that
+operation is still in the engine, which is the case for two cycles after it
+is first issued and for as long as it waits itself (for a fill, for its
+merge slot or for an operation ahead of it). Each lookup that waits this way
+holds one of four places from the cycle in which it would have issued until
+it is answered, and the intake takes an operation only while a place is left
+for it and for every operation ahead of it in the intake. So the intake loses
+no cycle to these places while one lookup waits, takes at most two
+operations in three cycles while two wait and one in three while three
+wait, and takes none while four wait. Two lookups of one IU
+accepted in consecutive cycles are an example, since the second waits for
+the first. While four lookups wait behind a ``WRITE`` or ``UPDATE`` that
+waits for its merge slot, ``op_ready`` stays low until the merge that holds
+the slot, and a follow-up already collected for it, has committed, so the
+flash back end's merge time then bounds the stall. Behind a fill it is the
+DRAM read.
 
 A ``WRITE`` or ``UPDATE`` also waits for room in its bank's record write
 buffer (bank IU[1:0]), and an ``UPDATE`` in the write-through journal. So that

@@ -211,6 +211,8 @@ Units
      - port capture, skid buffer, opcode decode
    * - ``l2p_match_table``
      - ``MATCH_DEPTH`` entries of open operations with their waits and replays
+   * - ``l2p_lookup_history``
+     - four history entries of lookups that wait behind an operation of their IU
    * - ``l2p_pipe``
      - stage-1 arbitration, stage registers and the stage-3 decision table
    * - ``l2p_map_cache``
@@ -252,6 +254,131 @@ decision. The intake stalls while ``MATCH_DEPTH`` - 8 or more entries wait, so
 eight entries are always kept for operations that do not wait and a hit never
 stalls on a full table.
 
+Lookup history
+~~~~~~~~~~~~~~
+
+A lookup that meets an open entry of its IU at match and reserve waits in the
+match table, and it is replayed only after that operation has left. A commit
+of the IU can reach stage 1 in the meantime, although the lookup was accepted
+before the completion. So such a lookup takes one of four history entries
+(``l2p_lookup_history``), and the entry keeps the state that the lookup must
+answer with if a commit passes it. Take IU X with a merge in flight, a
+``WRITE`` of X accepted in cycle *a*, a lookup of X in *a* + 1 and X's
+completion in *a* + 2. The lookup issues in *a* + 2 behind the ``WRITE``,
+which still holds its entry, and waits. The commit issues in *a* + 4, reads
+the record with the ``WRITE``'s collected sub-unit and fills the lookup's
+entry with the old address and both pending sub-units, and the replayed
+lookup answers from the entry. Without the entry it answered with the
+committed address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - ``taken``
+     - 1
+     - held by a waiting lookup
+   * - ``owner``
+     - ``INDEX_BITS``
+     - the lookup's match table entry
+   * - ``iu``
+     - 30
+     - the lookup's IU
+   * - ``filled``
+     - 1
+     - ``address`` and ``pending`` hold the state that the lookup answers with
+   * - ``address``, ``pending``
+     - 32, 16
+     - the IU's address and pending sub-units before the commit that filled
+       the entry
+
+The entry goes through these steps:
+
+#. Take. In a stage-1 cycle in which a new lookup is allocated and must wait,
+   it takes the lowest entry whose ``taken`` is clear, picked in the same
+   cycle from the ``taken`` flops. ``owner`` is the allocated match table
+   entry, and ``filled`` is cleared. Only ``must_wait`` comes late, and it
+   sets only ``taken``, so ``owner`` and ``iu`` load whenever a new lookup
+   is allocated.
+#. Compare. Every slot compares its IU with the ``iu`` of each taken entry,
+   and its match table entry with each ``owner``, at the stage-2 edge. An
+   entry taken in the same stage-1 cycle as the slot's own stage-2 cycle is
+   not yet taken and so is not matched, which leaves out exactly the commits
+   that issued ahead of the lookup.
+#. Fill. A commit that matches its merge in stage 3 (``commit_match``) sets
+   ``filled`` in every matched entry that is still taken and not filled, and
+   the entry takes the record's address and the in-flight and collected
+   sub-units as they were before the commit. An entry already filled keeps
+   its contents, so a second commit leaves the state before the first.
+#. Unfill. A ``WRITE`` or ``UPDATE`` answered ``OK`` or ``BUSY`` in stage 3
+   clears ``filled`` in every matched entry. It ran after the commit, so the
+   lookups behind it must see the commit and its effect, which the record
+   then holds. A ``WRITE`` answered ``INVALID`` or ``REFUSED`` changes
+   nothing and clears nothing. An entry unfilled this way can be filled
+   again by a later commit.
+#. Answer. A lookup in stage 3 whose own entry is filled answers from it with
+   status ``OK`` and never misses. Otherwise it answers from the record or
+   the data line as usual, or misses and waits for its fill, keeping its
+   entry.
+#. Free. The answer is registered into stage 4 (``release``), and the entry's
+   ``taken`` clears at the end of that cycle, together with the match table
+   entry that the lookup frees. A core reset clears every ``taken`` with the
+   match table, so no lookup abandoned in the drain keeps an entry.
+
+A commit fills an entry only after the lookup has taken it in stage 1, and
+every lookup accepted before a completion reaches stage 1 ahead of the
+commit (rule 4 of the intake and the commit hold). The fill is written at
+the end of the commit's stage-3 cycle, so a replay in stage 3 in the next
+cycle already sees ``filled``. A replay that ran in stage 3 ahead of the
+commit answered from the record before the commit. In both cases the lookup
+answers with the state before the commit. Lookups and writes behind it in the
+match table run only after it has been answered, so no ``WRITE`` unfills an
+entry of a lookup accepted before it.
+
+``op_ready`` keeps an entry for every operation that could still need one.
+The term is made only from flops, since the allocation depends on
+``must_wait`` and the free depends on the stage-3 decision, and both come
+too late for the ``op_ready`` flop. Every operation held in the intake
+counts as a lookup that takes an entry in stage 1, and an entry counts as
+free in the cycle in which ``release`` frees it. ``op_ready`` for the next
+cycle is then high only if
+
+  free entries + ``release`` >= operations in the port register and the skid
+  buffer + ``op_ready`` + 1
+
+where ``op_ready`` counts the operation that may be taken in this cycle and
+the 1 the one that may be taken in the next. If the free entries at the start
+of a cycle are at least the operations in the intake plus ``op_ready``, the
+same holds in the next cycle, because an allocation needs an issue, which
+takes an operation out of the intake, and the term keeps the sum for the
+next cycle. After a reset four entries are free and the intake is empty, so
+a lookup that must wait always finds an entry. In a stream offered in every
+cycle the port register holds one operation, so the term closes the port
+once two lookups wait: with two waiting ``op_ready`` is high in two cycles
+of three, with three in one of three, and with four it stays low until a
+waiting lookup is answered. One waiting lookup costs nothing.
+
+The last case can last a long time. Four lookups of X behind a ``WRITE`` of
+X that waits for its merge slot hold ``op_ready`` low until the merge of the
+other IU in that slot, and a follow-up already collected for it, has
+committed, which the flash back end's merge time bounds, and behind a fill
+the DRAM read bounds it. Lookups of every other IU are held back meanwhile.
+
+The history leaves the hit path as it was: the fill and the answer select
+come from flops at the stage-2 edge and from ``filled``, and the stage-3
+decision only adds the entry as a source of the response. A hit therefore
+still responds 4 cycles after acceptance (at most 5), and commits keep the
+6-cycle visibility, since no commit waits for the history.
+
+The lookup-history model (``model/lookup_history.py``, ``make
+model-history``) checks these rules cycle by cycle on one merge slot shared
+by two IUs with up to three operations. It frees an entry in the answer's
+own cycle and counts the same cycle's allocation in its ``op_ready`` term.
+The RTL frees one cycle later and uses the term above, which is never high
+where the model's term is low.
+
 Merge records and bitmaps
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -289,9 +416,10 @@ Commit sequencer
 Completions enter the completion journal in arrival order (or go straight to
 the commit queue when the journal is empty) and are read ahead into a
 two-entry queue, from which each takes a pipeline slot behind the operations
-that have lost one (see Operation). A commit is held only while an older lookup of its IU still waits in
-the skid buffer, so a lookup accepted before a completion never sees its
-address. A commit checks the record (tag, sequence, in flight), writes the new
+that have lost one (see Operation). A commit is held only while an older
+lookup of its IU still waits in the skid buffer, so a lookup accepted before
+a completion reaches stage 1 ahead of its commit. A lookup that then waits in
+the match table answers from its history entry (see Lookup history). A commit checks the record (tag, sequence, in flight), writes the new
 address and state, and moves the collected mask to in flight when a follow-up
 merge is needed. Its map write enters the write-through journal in commit
 order, gets its DRAM address on the way into a two-entry staging queue, and
