@@ -277,6 +277,42 @@ lookup-order: lookup-order-bad
 		echo "  trace in $(LOOKUP_ORDER)/run.log"; \
 		[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(LOOKUP_ORDER)/run.log && ! grep -q '^BENCH FAIL' $(LOOKUP_ORDER)/run.log
 
+# Lookup history
+# test=lookup_history holds a merge of one IU at the back end and shows a
+# lookup of it from 7 cycles before to 7 after the merge's completion, behind
+# nothing, one or two WRITE or UPDATE operations or a WRITE of mask 0, then
+# two to four lookups that wait for one another, two to four that wait behind
+# a WRITE or UPDATE held back by another IU's claim on the merge slot, and a
+# core reset while two wait. Every response must follow from one commit point
+# among the IU's operations that the ordering rules allow, and the intake must
+# take at most two, one or no operation in three cycles while two, three or
+# four lookups wait. A case whose handshakes miss their planned cycles counts
+# as a failure. Like hit-bound, it is not one of the runs in design.json, and
+# it runs after its bad case, in which the old address expected is off by one.
+LOOKUP_HISTORY := $(CHECKS)/lookup_history
+LOOKUP_HISTORY_CASES := bench_lookup_history
+
+.PHONY: lookup-history lookup-history-bad
+
+lookup-history-bad:
+	@for case in $(LOOKUP_HISTORY_CASES); do \
+		THREADS=$(THREADS) scripts/bench_case.sh tests/cases/$$case.patch $(CHECKS)/bench_cases/$$case || exit 1; \
+	done
+
+lookup-history: lookup-history-bad
+	@rm -rf $(LOOKUP_HISTORY) && mkdir -p $(LOOKUP_HISTORY)
+	@verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+		--top-module l2p_tb --prefix Vbench -o bench --Mdir $(LOOKUP_HISTORY)/obj \
+		$(ENGINE_GATE_MODELS) $(RTL) $(BENCH_FILES) > $(LOOKUP_HISTORY)/verilator.log 2>&1 || \
+		{ tail -20 $(LOOKUP_HISTORY)/verilator.log; exit 1; }
+	@$(MAKE) --no-print-directory -s -C $(LOOKUP_HISTORY)/obj -f Vbench.mk -j $(THREADS) OPT_FAST=-O0 OPT_GLOBAL=-O0 OBJCACHE= \
+		> $(LOOKUP_HISTORY)/build.log 2>&1 || { tail -20 $(LOOKUP_HISTORY)/build.log; exit 1; }
+	@$(LOOKUP_HISTORY)/obj/bench +test=lookup_history > $(LOOKUP_HISTORY)/run.log 2>&1; status=$$?; \
+		grep -E '^(lookup history|BENCH )' $(LOOKUP_HISTORY)/run.log; \
+		echo "  trace in $(LOOKUP_HISTORY)/run.log"; \
+		[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(LOOKUP_HISTORY)/run.log && ! grep -q '^BENCH FAIL' $(LOOKUP_HISTORY)/run.log && \
+			grep -q '^lookup history: [0-9]* cases, [0-9]* pass, 0 fail, 0 not run as planned, 0 kinds' $(LOOKUP_HISTORY)/run.log
+
 # Stage-1 priority and late completions
 # test=stage1_order offers hits every cycle around an install and a replay,
 # which must take stage 1 ahead of the port register's operation, and lets

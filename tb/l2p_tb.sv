@@ -2900,6 +2900,589 @@ module l2p_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Lookup history: operations of one IU around its completion
+
+  typedef struct {
+    bit [3:0] opcode;
+    bit [15:0] mask;
+    bit [31:0] address;
+    int offset;
+    int serial;
+    longint accepted;
+    rsp_word_t response;
+  } history_op_t;
+
+  int history_cases = 0;
+  int history_wrong = 0;
+  int history_unrun = 0;
+  string history_misses[$];
+  int history_next = 0;
+  longint history_offset = 0;
+  int history_seen[string];
+  bit [29:0] history_hits[$];
+
+  function string history_name(history_op_t o);
+    if (o.opcode == OP_WRITE && o.mask == 0) return "WRITE of mask 0";
+    return opcode_name(o.opcode);
+  endfunction
+
+  function string status_name(bit [1:0] status);
+    case (status)
+      ST_OK: return "OK";
+      ST_BUSY: return "BUSY";
+      ST_REFUSED: return "REFUSED";
+      default: return "INVALID";
+    endcase
+  endfunction
+
+  function string history_text(rsp_word_t r);
+    return $sformatf("%s %h/%h", status_name(r.status), r.address, r.pending);
+  endfunction
+
+  // Response of one operation from the IU's state, which the operation then
+  // changes as the interface's response table and Merges say
+  function automatic rsp_word_t history_answer(inout unit_state_t s, input history_op_t o);
+    rsp_word_t r;
+    r = '0;
+    r.status = ST_OK;
+    if (o.opcode == OP_LOOKUP) begin
+      r.address = s.current;
+      r.pending = s.inflight ? s.inflight_mask | s.collected : 16'h0;
+    end else if (o.opcode == OP_WRITE && o.mask != 0) begin
+      if (s.inflight) begin
+        s.collected |= o.mask;
+      end else begin
+        s.inflight = 1;
+        s.inflight_mask = o.mask;
+      end
+      r.address = s.current;
+      r.pending = s.inflight_mask | s.collected;
+    end else if (o.opcode == OP_UPDATE && s.inflight) begin
+      r.status = ST_BUSY;
+      r.address = s.current;
+      r.pending = s.inflight_mask | s.collected;
+    end else if (o.opcode == OP_UPDATE) begin
+      s.current = o.address;
+      r.address = o.address;
+    end else begin
+      r.status = ST_INVALID;
+    end
+    return r;
+  endfunction
+
+  // Commit: the completion's address, and a follow-up merge of what was collected
+  function automatic void history_commit(inout unit_state_t s, input bit [31:0] address);
+    s.current = address;
+    s.inflight = s.collected != 0;
+    s.inflight_mask = s.collected;
+    s.collected = 0;
+  endfunction
+
+  // Looks for the commit point among the operations, in acceptance order,
+  // that the ordering rules allow and that gives every response seen. Returns
+  // it, or -1, and lays the operations out against the allowed point that
+  // matches the most responses.
+  function automatic int history_point(ref history_op_t ops[$], input unit_state_t start, input bit [31:0] committed,
+                                       input longint completion, output string detail);
+    unit_state_t s;
+    rsp_word_t e;
+    longint offset;
+    bit allowed;
+    bit passed;
+    bit same;
+    int agreeing;
+    int best_agreeing;
+    string text;
+    best_agreeing = -1;
+    detail = "";
+    for (int point = 0; point <= ops.size(); point++) begin
+      s = start;
+      allowed = 1;
+      passed = 0;
+      agreeing = 0;
+      text = "";
+      for (int i = 0; i < ops.size(); i++) begin
+        offset = ops[i].accepted - completion;
+        if (i == point) history_commit(s, committed);
+        e = history_answer(s, ops[i]);
+
+        // Accepted 6 or more cycles after the completion: after the commit
+        if (i < point && offset >= 6) allowed = 0;
+
+        // Accepted before it, a lookup runs after the commit only behind a
+        // WRITE or UPDATE that ran after it and was answered OK or BUSY
+        if (i >= point && ops[i].opcode == OP_LOOKUP && offset < 0 && !passed) allowed = 0;
+        if (i >= point && ops[i].opcode != OP_LOOKUP && (e.status == ST_OK || e.status == ST_BUSY)) passed = 1;
+
+        same = e.status == ops[i].response.status && e.address == ops[i].response.address &&
+               e.pending == ops[i].response.pending;
+        if (same) agreeing++;
+        text = {text, $sformatf("; %s at %0d: %s", history_name(ops[i]), offset, history_text(ops[i].response))};
+        if (!same) text = {text, $sformatf(" where %s is required", history_text(e))};
+        else if (e.status != ST_INVALID) text = {text, i < point ? " (before)" : " (after)"};
+      end
+      if (!allowed) continue;
+      if (agreeing == ops.size()) begin
+        detail = text;
+        return point;
+      end
+      if (agreeing >= best_agreeing) begin
+        best_agreeing = agreeing;
+        detail = text;
+      end
+    end
+    return -1;
+  endfunction
+
+  function void history_outcome(string name, longint completion, bit right, bit ran, string detail, string reason);
+    string verdict;
+    history_cases++;
+    verdict = right ? "PASS" : "FAIL";
+    if (!ran) begin
+      history_unrun++;
+      verdict = $sformatf("NOT RUN (%s), %s", reason, verdict);
+    end
+    if (ran && !right) history_wrong++;
+    if (!ran) history_misses.push_back({name, ": not run (", reason, ")"});
+    else if (!right) history_misses.push_back({name, ": FAIL"});
+    $display("lookup history, %s: %s%s, %s", name, completion >= 0 ? $sformatf("completion at cycle %0d", completion) : "no completion",
+             detail, verdict);
+  endfunction
+
+  // Holds a merge of sub-unit 0 of IU X at the back end and returns the state
+  // it leaves, with the address that the merge's completion will carry
+  task automatic history_hold(bit [29:0] x, output unit_state_t start, output bit [31:0] committed, output bit found);
+    int s;
+    int prior;
+    s = lookup(x);
+    wait_done(s);
+    start = '0;
+    start.current = serial_rsp[s].address;
+    prior = u_flash.requests;
+    s = write(x, 16'h0001);
+    wait_done(s);
+    wait_requests(prior + 1);
+    start.inflight = 1;
+    start.inflight_mask = 16'h0001;
+    found = 0;
+    committed = 0;
+    foreach (u_flash.pending[i]) begin
+      if (u_flash.pending[i].iu == x) begin
+        committed = u_flash.pending[i].address;
+        found = 1;
+      end
+    end
+  endtask
+
+  // Sends every merge still at the back end and waits until all is quiet
+  task automatic history_drain();
+    u_flash.gate = 1;
+    wait_flash_quiet();
+    idle_for(16);
+    u_flash.gate = 0;
+  endtask
+
+  function history_op_t history_op(byte kind, int writes);
+    history_op_t o;
+    o = '{default: 0};
+    o.serial = -1;
+    case (kind)
+      "L": o.opcode = OP_LOOKUP;
+      "W": begin
+        o.opcode = OP_WRITE;
+        o.mask = 16'h0002 << writes;
+      end
+      "Z": o.opcode = OP_WRITE;
+      default: begin
+        o.opcode = OP_UPDATE;
+        o.address = fresh_address();
+      end
+    endcase
+    return o;
+  endfunction
+
+  // The merge of IU X, with sub-unit 0, is held at the back end, and X's line
+  // is present or displaced by five other lines of its set. The operations
+  // KINDS (L lookup, W WRITE of the next sub-unit, U UPDATE, Z WRITE of mask 0)
+  // are shown so that each is accepted OFFSETS cycles after the cycle in
+  // which the merge's completion is shown to be accepted. With EXACT, the
+  // case runs only when every handshake lands in its planned cycle; without
+  // it, the completion must fall within 7 cycles of the operations.
+  task automatic history_case(string name, string kinds, int offsets[$], bit present = 1, bit exact = 1);
+    bit [29:0] x;
+    unit_state_t start;
+    bit [31:0] committed;
+    history_op_t ops[$];
+    longint planned;
+    longint completion;
+    int fills;
+    int point;
+    int next;
+    int writes;
+    longint late;
+    longint slip;
+    bit found;
+    bit released;
+    bit ran;
+    string detail;
+    string text;
+    string reason;
+    x = unit_id(80 + history_next / 240, 8 + history_next % 240, 2);
+    history_next++;
+
+    history_hold(x, start, committed, found);
+    if (!present) begin
+      for (int t = 100; t < 105; t++) void'(lookup(unit_id(t, int'(x[9:2]), 2)));
+      wait_ops_idle();
+    end
+    idle_for(16);
+    fills = line_fill_count(x);
+
+    // Operations and completion in their planned cycles
+    writes = 0;
+    for (int i = 0; i < kinds.len(); i++) begin
+      ops.push_back(history_op(kinds[i], writes));
+      if (kinds[i] == "W") writes++;
+      ops[i].offset = offsets[i];
+    end
+    planned = cycle + 2 + (offsets[0] < 0 ? -offsets[0] : 0);
+    next = 0;
+    released = !found;
+    while (next < ops.size() || !released) begin
+      while (next < ops.size() && planned + ops[next].offset - 1 <= cycle) begin
+        ops[next].serial = queue_op(ops[next].opcode, x, ops[next].mask, ops[next].address, 0, 1);
+        next++;
+      end
+      if (!released && planned - 1 <= cycle) begin
+        void'(u_flash.release_unit(x));
+        released = 1;
+      end
+      step(1);
+    end
+    if (found) wait_sent();
+    foreach (ops[i]) wait_done(ops[i].serial);
+    step(16);
+
+    completion = found ? u_flash.last_accept_cycle : -1;
+    foreach (ops[i]) begin
+      ops[i].accepted = serial_accept[ops[i].serial];
+      ops[i].response = serial_rsp[ops[i].serial];
+    end
+
+    // The case must be the one planned
+    ran = 1;
+    reason = "";
+    detail = "";
+    if (!found) begin
+      ran = 0;
+      reason = "no merge held at the back end";
+    end else if (present && line_fill_count(x) != fills) begin
+      ran = 0;
+      reason = "the line was fetched during the case";
+    end else if (exact) begin
+      // The commit takes one intake cycle, so one operation planned from 0
+      // to 5 cycles after the completion may be taken a cycle late, and the
+      // operations behind it with it
+      slip = 0;
+      if (completion != planned) begin
+        ran = 0;
+        reason = $sformatf("completion planned at cycle %0d", planned);
+      end
+      foreach (ops[i]) begin
+        late = ops[i].accepted - (planned + ops[i].offset);
+        if (late < slip || late > 1 || (late > slip && (ops[i].offset < 0 || ops[i].offset > 5))) begin
+          ran = 0;
+          reason = $sformatf("%s planned at %0d, taken at %0d", history_name(ops[i]), ops[i].offset,
+                             ops[i].accepted - completion);
+        end
+        slip = late;
+      end
+      if (ran && slip != 0) detail = "; taken one cycle late from the commit's intake cycle";
+    end else if (completion < ops[0].accepted - 7 || completion > ops[ops.size() - 1].accepted + 7) begin
+      ran = 0;
+      reason = "completion more than 7 cycles from the operations";
+    end
+
+    point = history_point(ops, start, committed, completion, text);
+    detail = {detail, text};
+    history_offset = ops[ops.size() - 1].accepted - completion;
+    foreach (ops[i])
+      if (ops[i].opcode != OP_LOOKUP) history_seen[{history_name(ops[i]), " ", status_name(ops[i].response.status)}]++;
+    history_outcome(name, completion, point >= 0, ran, detail, reason);
+    history_drain();
+  endtask
+
+  // The lookup at each offset from -7 to 7 behind the operations of KINDS,
+  // all in consecutive cycles
+  task automatic history_sweep(string name, string kinds, bit present = 1, int first = -7, int last = 7);
+    int offsets[$];
+    bit reached[int];
+    string missing;
+    for (int d = first; d <= last; d++) begin
+      offsets.delete();
+      for (int i = 0; i < kinds.len(); i++) offsets.push_back(d - kinds.len() + 1 + i);
+      history_case($sformatf("%s, lookup at %0d", name, d), kinds, offsets, present, 1);
+      reached[int'(history_offset)] = 1;
+    end
+    missing = "";
+    for (int d = first; d <= last; d++) if (!reached.exists(d)) missing = {missing, $sformatf(" %0d", d)};
+    $display("lookup history, %s: lookups taken at %0d to %0d cycles from the completion, except%s", name, first, last,
+             missing == "" ? " none" : missing);
+  endtask
+
+  // Accepted operations in the cycles from FIRST to LAST: the most in any
+  // three consecutive cycles, and the total
+  function void history_rate(longint first, longint last, output int most, output int total);
+    int n;
+    most = 0;
+    total = count_between(accept_cycles, first, last);
+    for (longint t = first; t + 2 <= last; t++) begin
+      n = count_between(accept_cycles, t, t + 2);
+      if (n > most) most = n;
+    end
+  endfunction
+
+  // Hits offered every cycle with nothing waiting must each be taken when shown
+  task automatic history_full_rate(string name);
+    int serials[$];
+    int late;
+    for (int i = 0; i < 48; i++)
+      serials.push_back(queue_op(OP_LOOKUP, history_hits[i % history_hits.size()], 16'h0, 32'h0, 1, 1));
+    wait_ops_idle();
+    late = 0;
+    foreach (serials[i]) if (serial_accept[serials[i]] != serial_shown[serials[i]]) late++;
+    history_outcome(name, -1, late == 0, 1, $sformatf("; 48 hits offered every cycle, %0d taken late", late), "");
+  endtask
+
+  // IU Y's merge holds its merge slot at the back end. A WRITE of X, another
+  // IU of that slot, waits for the slot, and a WRITE or UPDATE of Y (KIND)
+  // then waits behind X's claim, so the SHOWN lookups of Y that follow wait
+  // as well, WAITING of them at once. Hits of other IUs are offered every
+  // cycle throughout and must respond within 5 cycles. While two or three
+  // lookups wait, the intake takes at most two or one operation in any three
+  // cycles, and takes some. While four wait it takes none until X's merge,
+  // sent after Y's commit, has committed too. The WRITE or UPDATE of Y runs
+  // after Y's commit, so the lookups behind it see the commit and its effect.
+  // With RESET, a core reset ends the case while the lookups wait, and every
+  // operation of X and Y must be abandoned.
+  task automatic history_claim_case(string name, byte kind, int waiting, int shown, bit reset = 0);
+    bit [29:0] x;
+    bit [29:0] y;
+    unit_state_t start;
+    bit [31:0] committed;
+    bit [31:0] x_address;
+    history_op_t ops[$];
+    rsp_word_t x_expected;
+    int x_write;
+    int s;
+    int prior;
+    int point;
+    int most;
+    int total;
+    int resumed;
+    int answered;
+    longint waited;
+    longint y_completion;
+    longint x_completion;
+    bit found;
+    bit right;
+    bit ran;
+    string detail;
+    string reason;
+    y = unit_id(80 + history_next / 240, 8 + history_next % 240, 2);
+    x = y ^ (30'd40 << 10);
+    history_next++;
+
+    s = lookup(x);
+    wait_done(s);
+    x_address = serial_rsp[s].address;
+    history_hold(y, start, committed, found);
+    idle_for(16);
+
+    // X, then Y behind X's claim, then Y's lookups, among hits
+    accept_cycles.delete();
+    accept_opcodes.delete();
+    accept_ns.delete();
+    log_accepts = 1;
+    strict_hits = 1;
+    set_filler(FILL_LOOKUP, history_hits, 1);
+    x_write = queue_op(OP_WRITE, x, 16'h0004, 32'h0, 0, 1);
+    ops.push_back(history_op(kind, 2));
+    for (int i = 0; i < shown; i++) ops.push_back(history_op("L", 0));
+    foreach (ops[i]) ops[i].serial = queue_op(ops[i].opcode, y, ops[i].mask, ops[i].address, 0, 1);
+    wait_accepted(ops[waiting].serial);
+    waited = serial_accept[ops[waiting].serial] + 6;
+    step(40);
+    right = 1;
+    ran = found;
+    reason = found ? "" : "no merge held at the back end";
+
+    if (reset) begin
+      history_rate(waited, cycle, most, total);
+      detail = $sformatf("; %0d operations taken in the %0d cycles before the reset, at most %0d in 3", total,
+                         cycle - waited + 1, most);
+      if (total == 0 || most > 2) right = 0;
+
+      // The lookups wait behind the WRITE, which waits for the slot, so none is answered
+      filler_kind = FILL_NONE;
+      core_reset_pulse(12);
+      op_queue.delete();
+      op_urgent.delete();
+      have_next = 0;
+      while (core_phase != 0) step(1);
+      strict_hits = 0;
+      log_accepts = 0;
+      answered = serial_done.exists(x_write) ? 1 : 0;
+      foreach (ops[i]) if (serial_done.exists(ops[i].serial)) answered++;
+      detail = {detail, $sformatf("; %0d of the %0d operations of X and Y answered across the reset", answered,
+                                  ops.size() + 1)};
+      if (answered != 0) right = 0;
+      history_outcome(name, -1, right, ran, detail, reason);
+
+      // Merges from before the reset leave the back end before merges are armed
+      history_drain();
+      settle();
+      arm_merges();
+      foreach (history_hits[i]) void'(lookup(history_hits[i]));
+      wait_ops_idle();
+      history_full_rate("hits after the core reset");
+      return;
+    end
+
+    // Y's commit lets X take the slot, and Y's operations go on waiting for it
+    prior = u_flash.requests;
+    void'(u_flash.release_unit(y));
+    wait_sent();
+    y_completion = u_flash.last_accept_cycle;
+    wait_requests(prior + 1);
+    step(30);
+    if (!u_flash.release_unit(x)) begin
+      ran = 0;
+      reason = "no merge of X after Y's commit";
+    end
+    wait_sent();
+    x_completion = u_flash.last_accept_cycle;
+    wait_done(x_write);
+    foreach (ops[i]) wait_done(ops[i].serial);
+    step(30);
+    history_rate(waited, x_completion - 1, most, total);
+    resumed = count_between(accept_cycles, x_completion, x_completion + 30);
+    filler_kind = FILL_NONE;
+    wait_ops_idle();
+    strict_hits = 0;
+    log_accepts = 0;
+
+    foreach (ops[i]) begin
+      ops[i].accepted = serial_accept[ops[i].serial];
+      ops[i].response = serial_rsp[ops[i].serial];
+      if (i <= waiting && ops[i].accepted >= y_completion) begin
+        ran = 0;
+        reason = "Y's operations not all taken before its completion";
+      end
+    end
+
+    // Y's lookups, and the WRITE or UPDATE ahead of them after the commit
+    point = history_point(ops, start, committed, y_completion, detail);
+    if (point != 0) right = 0;
+    if (point > 0) detail = {detail, $sformatf("; the %s of Y ran before Y's commit, ahead of X", history_name(ops[0]))};
+
+    // X's WRITE as the first of a new merge
+    x_expected = '0;
+    x_expected.status = ST_OK;
+    x_expected.address = x_address;
+    x_expected.pending = 16'h0004;
+    x_expected.tag = serial_rsp[x_write].tag;
+    detail = {detail, $sformatf("; WRITE of X: %s", history_text(serial_rsp[x_write]))};
+    if (serial_rsp[x_write] != x_expected) begin
+      right = 0;
+      detail = {detail, $sformatf(" where %s is required", history_text(x_expected))};
+    end
+
+    // Intake while the lookups waited, and after X's commit
+    detail = {detail, $sformatf("; %0d operations taken in the %0d cycles from %0d to X's completion at %0d, at most %0d in 3, %0d in the 30 cycles after it",
+                                total, x_completion - waited, waited, x_completion, most, resumed)};
+    if (waiting == 4 && total != 0) right = 0;
+    if (waiting < 4 && (total == 0 || most > 4 - waiting)) right = 0;
+    if (resumed == 0) right = 0;
+
+    history_outcome(name, y_completion, right, ran, detail, reason);
+    history_drain();
+  endtask
+
+  task automatic test_lookup_history();
+    string kinds;
+    string message;
+    string answers[$];
+    int offsets[$];
+    int unseen;
+    start_engine();
+    u_flash.gate = 0;
+    u_flash.latency_min = 0;
+    u_flash.latency_max = 0;
+    for (int k = 0; k < 16; k++) history_hits.push_back(unit_id(90, k >> 2, k & 3));
+    foreach (history_hits[i]) void'(lookup(history_hits[i]));
+    wait_ops_idle();
+
+    // A lookup 7 cycles before to 7 after the completion, behind nothing or
+    // one or two WRITE or UPDATE operations
+    history_sweep("lookup alone", "L");
+    history_sweep("WRITE then lookup", "WL");
+    history_sweep("UPDATE then lookup", "UL");
+    history_sweep("WRITE, UPDATE, lookup", "WUL");
+    history_sweep("UPDATE, WRITE, lookup", "UWL");
+    history_sweep("WRITE then lookup, line displaced", "WL", 0, -3, 3);
+    history_sweep("UPDATE then lookup, line displaced", "UL", 0, -3, 3);
+
+    // Two to four lookups in consecutive cycles behind a WRITE, each waiting
+    // for the one before it
+    for (int n = 2; n <= 4; n++) begin
+      kinds = "W";
+      for (int i = 0; i < n; i++) kinds = {kinds, "L"};
+      for (int d = -4; d <= 2; d++) begin
+        offsets.delete();
+        for (int i = 0; i <= n; i++) offsets.push_back(d - 1 + i);
+        history_case($sformatf("WRITE then %0d lookups, first lookup at %0d", n, d), kinds, offsets, 1, 0);
+      end
+    end
+
+    // Two, three and four lookups waiting at once
+    history_claim_case("two lookups wait behind a WRITE", "W", 2, 2);
+    history_claim_case("three lookups wait behind a WRITE", "W", 3, 3);
+    history_claim_case("four lookups wait behind a WRITE, a fifth shown", "W", 4, 5);
+    history_claim_case("four lookups wait behind an UPDATE, a fifth shown", "U", 4, 5);
+
+    // Core reset while two lookups wait, then traffic
+    history_claim_case("core reset while two lookups wait", "W", 2, 2, 1);
+    history_claim_case("four lookups wait behind a WRITE after the core reset", "W", 4, 5);
+    history_full_rate("hits after the core reset and four waiting lookups");
+
+    // A WRITE of mask 0 ahead has no effect
+    history_sweep("WRITE of mask 0 then lookup", "ZL");
+
+    // Each kind of answer ahead of a lookup was seen
+    answers = '{"WRITE OK", "UPDATE BUSY", "UPDATE OK", "WRITE of mask 0 INVALID"};
+    unseen = 0;
+    foreach (answers[i]) begin
+      if (!history_seen.exists(answers[i])) begin
+        unseen++;
+        history_misses.push_back($sformatf("no operation ahead of a lookup answered %s", answers[i]));
+      end
+      $display("lookup history: %0d operations ahead of a lookup answered %s",
+               history_seen.exists(answers[i]) ? history_seen[answers[i]] : 0, answers[i]);
+    end
+
+    settle();
+    $display("lookup history: %0d cases, %0d pass, %0d fail, %0d not run as planned, %0d kinds of answer not seen",
+             history_cases, history_cases - history_wrong - history_unrun, history_wrong, history_unrun, unseen);
+    if (history_misses.size() != 0) begin
+      message = $sformatf("lookup history: %0d of %0d cases failed or did not run, %0d kinds of answer not seen:",
+                          history_wrong + history_unrun, history_cases, unseen);
+      foreach (history_misses[i]) message = {message, i == 0 ? " " : "; ", history_misses[i]};
+      bench_fail(message);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
   // Stage-1 priority and late completions
 
   task automatic warm_hits(int tag);
@@ -3772,6 +4355,7 @@ module l2p_tb;
       "hit_bound_room": test_hit_bound_room();
       "room_replay": test_room_replay();
       "lookup_order": test_lookup_order();
+      "lookup_history": test_lookup_history();
       "stage1_order": test_stage1_order();
       "reg_reset": test_reg_reset();
       "protocol": test_protocol();
