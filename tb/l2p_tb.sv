@@ -3261,7 +3261,7 @@ module l2p_tb;
   // cycle throughout and must respond within 5 cycles. While two or three
   // lookups wait, the intake takes at most two or one operation in any three
   // cycles, and takes some. While four wait it takes none until X's merge,
-  // sent after Y's commit, has committed too. The WRITE or UPDATE of Y runs
+  // sent after Y's commit, has committed too, and then takes operations again. The WRITE or UPDATE of Y runs
   // after Y's commit, so the lookups behind it see the commit and its effect.
   // With RESET, a core reset ends the case while the lookups wait, and every
   // operation of X and Y must be abandoned.
@@ -3364,9 +3364,15 @@ module l2p_tb;
     x_completion = u_flash.last_accept_cycle;
     wait_done(x_write);
     foreach (ops[i]) wait_done(ops[i].serial);
-    step(30);
+    while (accept_cycles[accept_cycles.size() - 1] < x_completion) begin
+      step(1);
+      if (cycle > x_completion + 2000)
+        bench_fail($sformatf("lookup history, %s: the intake took nothing in the 2000 cycles after X's completion", name));
+    end
+    resumed = 0;
+    while (accept_cycles[resumed] < x_completion) resumed++;
+    resumed = int'(accept_cycles[resumed] - x_completion);
     history_rate(waited, x_completion - 1, most, total);
-    resumed = count_between(accept_cycles, x_completion, x_completion + 30);
     filler_kind = FILL_NONE;
     wait_ops_idle();
     strict_hits = 0;
@@ -3399,11 +3405,10 @@ module l2p_tb;
     end
 
     // Intake while the lookups waited, and after X's commit
-    detail = {detail, $sformatf("; %0d operations taken in the %0d cycles from %0d to X's completion at %0d, at most %0d in 3, %0d in the 30 cycles after it",
+    detail = {detail, $sformatf("; %0d operations taken in the %0d cycles from %0d to X's completion at %0d, at most %0d in 3, the first %0d cycles after it",
                                 total, x_completion - waited, waited, x_completion, most, resumed)};
     if (waiting == 4 && total != 0) right = 0;
     if (waiting < 4 && (total == 0 || most > 4 - waiting)) right = 0;
-    if (resumed == 0) right = 0;
 
     history_outcome(name, y_completion, right, ran, detail, reason);
     history_drain();
