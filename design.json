@@ -11,6 +11,7 @@
     "rtl/l2p_reset_ctrl.v",
     "rtl/l2p_intake.v",
     "rtl/l2p_match_table.v",
+    "rtl/l2p_lookup_history.v",
     "rtl/l2p_pipe.v",
     "rtl/l2p_map_cache.v",
     "rtl/l2p_fill.v",

@@ -139,6 +139,21 @@ module l2p #(
   wire                  slot_release_valid;
   wire [9:0]            slot_release;
 
+  // Lookup history
+  wire                  s2_valid;
+  wire [29:0]           s2_iu;
+  wire [INDEX_BITS-1:0] s2_index;
+  wire                  s3_commit;
+  wire                  history_fill;
+  wire                  history_unfill;
+  wire                  history_answered;
+  wire [31:0]           history_record_address;
+  wire [15:0]           history_record_pending;
+  wire                  history_valid;
+  wire [31:0]           history_address;
+  wire [15:0]           history_pending;
+  wire [2:0]            history_spare;
+
   // Pipeline
   wire        s1_read_tags;
   wire        s1_read_data;
@@ -307,7 +322,7 @@ module l2p #(
     .accepting         (running & enable & ~reset_request),
     .commit_coming     (commit_coming),
     .completion_late   (completion_late),
-    .intake_hold       (intake_hold),
+    .stage_hold        (intake_hold),
     .commit_iu         (commit_iu),
     .commit_take       (commit_take),
     .completions_waiting (completions_waiting),
@@ -316,6 +331,7 @@ module l2p #(
     .bank_load1        (bank_load1),
     .bank_load2        (bank_load2),
     .bank_load3        (bank_load3),
+    .history_spare     (history_spare),
     .commit_hold       (commit_hold),
     .op_valid          (op_valid),
     .op_ready          (op_ready),
@@ -436,7 +452,11 @@ module l2p #(
     .s1_read_merge      (s1_read_merge),
     .s1_slot            (s1_slot),
     .s2_slot            (s2_slot),
+    .s2_valid           (s2_valid),
+    .s2_iu              (s2_iu),
+    .s2_index           (s2_index),
     .s3_active          (s3_active),
+    .s3_commit          (s3_commit),
     .s3_install         (s3_install),
     .s3_iu              (s3_iu),
     .s3_slot_forward    (s3_slot_forward),
@@ -456,6 +476,14 @@ module l2p #(
     .displaced_fill_id     (displaced_fill_id),
     .fill_free          (fill_free),
     .fill_free_id       (fill_free_id),
+    .history_fill       (history_fill),
+    .history_unfill     (history_unfill),
+    .history_answered   (history_answered),
+    .history_record_address (history_record_address),
+    .history_record_pending (history_record_pending),
+    .history_valid      (history_valid),
+    .history_address    (history_address),
+    .history_pending    (history_pending),
     .cache_touch        (cache_touch),
     .cache_invalidate   (cache_invalidate),
     .fill_alloc         (fill_alloc),
@@ -483,6 +511,34 @@ module l2p #(
     .count_commit       (count_commit),
     .count_drop         (count_drop),
     .busy               (pipe_busy)
+  );
+
+  l2p_lookup_history #(
+    .INDEX_BITS (INDEX_BITS)
+  ) u_history (
+    .clk             (clk),
+    .engine_clk      (engine_clk),
+    .engine_stopped  (engine_stopped),
+    .scan_en         (scan_en),
+    .unit_reset      (unit_reset),
+    .lookup_alloc    (alloc & (candidate_kind == 2'd0)),
+    .must_wait       (must_wait),
+    .alloc_index     (alloc_index),
+    .alloc_iu        (candidate_iu),
+    .s2_valid        (s2_valid),
+    .s2_iu           (s2_iu),
+    .s2_index        (s2_index),
+    .s3_active       (s3_active),
+    .s3_commit       (s3_commit),
+    .commit_match    (history_fill),
+    .write_answered  (history_unfill),
+    .lookup_answered (history_answered),
+    .record_address  (history_record_address),
+    .record_pending  (history_record_pending),
+    .answer_valid    (history_valid),
+    .answer_address  (history_address),
+    .answer_pending  (history_pending),
+    .spare           (history_spare)
   );
 
   l2p_map_cache u_cache (

@@ -14,7 +14,7 @@ module l2p_intake (
   input  wire        accepting,
   input  wire        commit_coming,
   input  wire        completion_late,
-  input  wire        intake_hold,
+  input  wire        stage_hold,
   input  wire [29:0] commit_iu,
   input  wire        commit_take,
   input  wire [7:0]  completions_waiting,
@@ -23,6 +23,7 @@ module l2p_intake (
   input  wire [2:0]  bank_load1,
   input  wire [2:0]  bank_load2,
   input  wire [2:0]  bank_load3,
+  input  wire [2:0]  history_spare,
   output wire        commit_hold,
   input  wire        op_valid,
   output reg         op_ready,
@@ -227,6 +228,20 @@ module l2p_intake (
   end
 
   assign candidate_first = port_first & port_accepted & (skid_count == 2'd0);
+
+  // History room
+  // Every operation in the intake counts as a lookup that takes a history entry
+  // in stage 1, and so does the one that may be taken now and the one after it.
+  // The allocation hangs on must_wait and the free on the stage-3 decision, both
+  // too late for op_ready, so the term stays one of flops. It holds the intake
+  // together with the stage-1 holds.
+  wire [2:0] intake_count;
+  wire       history_room;
+  wire       intake_hold;
+
+  assign intake_count = {1'b0, skid_count} + {2'd0, port_accepted};
+  assign history_room = {1'b0, history_spare} >= {1'b0, intake_count} + {3'd0, op_ready} + 4'd1;
+  assign intake_hold = stage_hold | ~history_room;
 
   // An operation accepted now may need a skid entry two cycles on, so we assume
   // one arrives whenever op_ready is high. We also drop op_ready for one cycle

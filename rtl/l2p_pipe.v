@@ -2,8 +2,8 @@
 // Each cycle one slot issues at stage 1: a commit, a fill install, a replay or a
 // new operation, in that order of priority, and a WRITE, UPDATE or install also
 // reserves the slot four cycles later for its tag macro write. Stage 2 is the macro
-// read, and stage 3 combines the cache, merge record and fill state into the
-// decision, the response and the merge request of the operation. Stage 4 carries
+// read, and stage 3 combines the cache, merge record, fill state and lookup history
+// into the decision, the response and the merge request of the operation. Stage 4 carries
 // out the rest (record and tag writes, map write, fill and match table updates),
 // and stage 3 sees those writes through bypasses.
 module l2p_pipe #(
@@ -75,7 +75,11 @@ module l2p_pipe #(
   output wire                  s1_read_merge,
   output wire [9:0]            s1_slot,
   output wire [9:0]            s2_slot,
+  output reg                   s2_valid,
+  output reg  [29:0]           s2_iu,
+  output reg  [INDEX_BITS-1:0] s2_index,
   output wire                  s3_active,
+  output wire                  s3_commit,
   output wire                  s3_install,
   output reg  [29:0]           s3_iu,
   output reg                   s3_slot_forward,
@@ -96,6 +100,15 @@ module l2p_pipe #(
   input  wire [1:0]            displaced_fill_id,
   input  wire                  fill_free,
   input  wire [1:0]            fill_free_id,
+
+  output wire                  history_fill,
+  output wire                  history_unfill,
+  output wire                  history_answered,
+  output wire [31:0]           history_record_address,
+  output wire [15:0]           history_record_pending,
+  input  wire                  history_valid,
+  input  wire [31:0]           history_address,
+  input  wire [15:0]           history_pending,
 
   output reg                   cache_touch,
   output reg                   cache_invalidate,
@@ -147,15 +160,12 @@ module l2p_pipe #(
   localparam [2:0] FILL_ANY = 3'd4;
 
   // Stage registers
-  reg                   s2_valid;
   wire [29:0]           s1_iu;
-  reg  [29:0]           s2_iu;
   reg  [1:0]            s2_type;
   reg  [1:0]            s2_kind;
   reg  [13:0]           s2_tag;
   reg  [31:0]           s2_operand;
   reg  [1:0]            s2_seq;
-  reg  [INDEX_BITS-1:0] s2_index;
   reg                   s3_valid;
   reg  [1:0]            s3_type;
   reg  [1:0]            s3_kind;
@@ -473,6 +483,7 @@ module l2p_pipe #(
   end
 
   assign s3_active = s3_valid;
+  assign s3_commit = s3_valid & (s3_type == SLOT_COMMIT);
   assign s3_install = s3_valid & (s3_type == SLOT_FILL);
 
   // Stage 3 record state
@@ -522,6 +533,7 @@ module l2p_pipe #(
   wire slot_wait;
   wire displaced_wait;
   wire write_from_cache;
+  wire lookup_from_history;
   wire lookup_from_record;
   wire lookup_from_cache;
   wire miss;
@@ -545,15 +557,16 @@ module l2p_pipe #(
   assign is_update = op_slot & (s3_kind == KIND_UPDATE);
   assign is_invalid = op_slot & (s3_kind == KIND_INVALID);
 
-  assign lookup_from_record = is_lookup & own;
-  assign lookup_from_cache = is_lookup & ~own & cache_hit;
+  assign lookup_from_history = is_lookup & history_valid;
+  assign lookup_from_record = is_lookup & ~history_valid & own;
+  assign lookup_from_cache = is_lookup & ~history_valid & ~own & cache_hit;
   assign write_refused = is_write & ~armed;
   assign write_collect = is_write & armed & own_in_flight;
   assign write_from_record = is_write & armed & own_committed;
   assign slot_wait = ((is_write & armed) | is_update) & other_in_flight;
   assign displaced_wait = ((is_write & armed & ~own) | (is_update & ~own)) & other_committed & displaced_fill_hit;
   assign write_from_cache = is_write & armed & ~own & ~other_in_flight & ~displaced_wait & cache_hit;
-  assign miss = (is_lookup & ~own & ~cache_hit) | (is_write & armed & ~own & ~other_in_flight & ~displaced_wait & ~cache_hit);
+  assign miss = (is_lookup & ~history_valid & ~own & ~cache_hit) | (is_write & armed & ~own & ~other_in_flight & ~displaced_wait & ~cache_hit);
   assign update_busy = is_update & own_in_flight;
   assign update_set = is_update & ~own_in_flight & ~other_in_flight & ~displaced_wait;
   assign commit_match = commit_slot & armed & own_in_flight & record_seq == s3_seq;
@@ -568,6 +581,9 @@ module l2p_pipe #(
     address = 32'd0;
     if (is_invalid) begin
       status = STATUS_INVALID;
+    end else if (lookup_from_history) begin
+      pending = history_pending;
+      address = history_address;
     end else if (write_refused) begin
       status = STATUS_REFUSED;
     end else if (update_busy) begin
@@ -602,13 +618,23 @@ module l2p_pipe #(
   wire [33:0] written_bitmap;
 
   assign op_effects = ~draining;
-  assign answered = is_invalid | write_refused | update_busy | update_set | write_collect | new_merge | lookup_from_record | lookup_from_cache;
+  assign answered = is_invalid | write_refused | update_busy | update_set | write_collect | new_merge | lookup_from_history | lookup_from_record | lookup_from_cache;
   assign waits = slot_wait | displaced_wait | miss;
 
   assign response_push = answered & op_effects;
   assign response = {status, s3_tag, pending, address};
   assign merge_push = (new_merge & op_effects) | commit_follow;
   assign merge_request = commit_follow ? {follow_seq, collected, s3_iu, s3_operand} : {next_seq, write_mask, s3_iu, old_address};
+
+  // Lookup history
+  // A commit fills the empty entries of its IU with the state before it, and a
+  // WRITE or UPDATE that takes effect empties them, since the lookups behind it
+  // must see the commit and its effect.
+  assign history_fill = commit_match;
+  assign history_unfill = (write_collect | new_merge | update_busy | update_set) & op_effects;
+  assign history_answered = lookup_from_history | lookup_from_record | lookup_from_cache;
+  assign history_record_address = record_address;
+  assign history_record_pending = collected | in_flight;
 
   // The record passed on is the whole record of the slot, written or not, so it
   // can stand in for the bank buffer in the bypass.
