@@ -287,17 +287,41 @@ lookup-order: lookup-order-bad
 # among the IU's operations that the ordering rules allow, and the intake must
 # take at most two, one or no operation in three cycles while two, three or
 # four lookups wait. A case whose handshakes miss their planned cycles counts
-# as a failure. Like hit-bound, it is not one of the runs in design.json, and
-# it runs after its bad case, in which the old address expected is off by one.
+# as a failure. It is not one of the runs in design.json, which has all twelve
+# that sign-off takes, but signoff/l2p.toml runs it as an extra bench for the
+# mutant check. It runs after its two bad cases: the old address expected off
+# by one bit, and an RTL copy whose history room counts the port register the
+# wrong way round, on which the intake takes two operations in three cycles
+# while three lookups wait. That copy also trips the history's entry_for_wait
+# assertion later in the run, which ends it without a BENCH FAIL line, so the
+# case is judged here rather than by scripts/bench_case.sh.
 LOOKUP_HISTORY := $(CHECKS)/lookup_history
-LOOKUP_HISTORY_CASES := bench_lookup_history
+LOOKUP_HISTORY_ROOM := $(CHECKS)/lookup_history_room
 
-.PHONY: lookup-history lookup-history-bad
+.PHONY: lookup-history lookup-history-bad lookup-history-room-bad
 
-lookup-history-bad:
-	@for case in $(LOOKUP_HISTORY_CASES); do \
-		THREADS=$(THREADS) scripts/bench_case.sh tests/cases/$$case.patch $(CHECKS)/bench_cases/$$case || exit 1; \
-	done
+lookup-history-bad: lookup-history-room-bad
+	@THREADS=$(THREADS) scripts/bench_case.sh tests/cases/bench_lookup_history.patch $(CHECKS)/bench_cases/bench_lookup_history
+
+lookup-history-room-bad:
+	@rm -rf $(LOOKUP_HISTORY_ROOM) && mkdir -p $(LOOKUP_HISTORY_ROOM)/rtl
+	@cp $(RTL) $(LOOKUP_HISTORY_ROOM)/rtl/
+	@patch -s -p1 -d $(LOOKUP_HISTORY_ROOM) < tests/cases/lookup_history_room_bad.patch
+	@verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+		--top-module l2p_tb --prefix Vbench -o bench --Mdir $(LOOKUP_HISTORY_ROOM)/obj \
+		$(ENGINE_GATE_MODELS) $(addprefix $(LOOKUP_HISTORY_ROOM)/,$(RTL)) $(BENCH_FILES) > $(LOOKUP_HISTORY_ROOM)/verilator.log 2>&1 || \
+		{ tail -20 $(LOOKUP_HISTORY_ROOM)/verilator.log; exit 1; }
+	@$(MAKE) --no-print-directory -s -C $(LOOKUP_HISTORY_ROOM)/obj -f Vbench.mk -j $(THREADS) OPT_FAST=-O0 OPT_GLOBAL=-O0 OBJCACHE= \
+		> $(LOOKUP_HISTORY_ROOM)/build.log 2>&1 || { tail -20 $(LOOKUP_HISTORY_ROOM)/build.log; exit 1; }
+	@if $(LOOKUP_HISTORY_ROOM)/obj/bench +test=lookup_history > $(LOOKUP_HISTORY_ROOM)/run.log 2>&1 && \
+		grep -qx 'BENCH PASS' $(LOOKUP_HISTORY_ROOM)/run.log; then \
+		echo "lookup-history-room-bad: the run passed with the port register counted the wrong way round" >&2; exit 1; \
+	fi
+	@grep -E '^lookup history, three lookups wait behind a WRITE: .*, FAIL$$' $(LOOKUP_HISTORY_ROOM)/run.log | \
+		sed 's/.*; \([0-9]* operations taken\)/lookup history, three lookups wait behind a WRITE: \1/' || \
+		{ echo "lookup-history-room-bad: the case with three lookups waiting did not fail" >&2; exit 1; }
+	@grep -m 1 'Assertion failed' $(LOOKUP_HISTORY_ROOM)/run.log || true
+	@echo "lookup-history-room-bad: failed as expected"
 
 lookup-history: lookup-history-bad
 	@rm -rf $(LOOKUP_HISTORY) && mkdir -p $(LOOKUP_HISTORY)

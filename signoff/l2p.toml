@@ -27,6 +27,12 @@ workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
+# The lookup history's directed cases, which the twelve runs of design.json leave out
+[[extra_bench]]
+top = "l2p_tb"
+files = ["model/l2p_model.sv", "tb/l2p_axi_slave.sv", "tb/l2p_flash_model.sv", "tb/l2p_tb.sv"]
+plusargs = ["+test=lookup_history"]
+
 # Macros
 
 [[macro]]
