@@ -1643,6 +1643,27 @@ module l2p_tb;
     end
     settle();
 
+    // Once more with WRITE and UPDATE operations alone, two of each IU, since
+    // the lookups that may wait at once stop at four and no longer fill the
+    // table above
+    u_flash.gate = 0;
+    prior = u_flash.requests;
+    for (int k = 0; k < 12; k++) void'(write(unit_id(54, 140 + k, 3), 16'h0001 << k));
+    wait_ops_idle();
+    wait_requests(prior + 12);
+    for (int r = 0; r < 5; r++)
+      for (int k = 0; k < 12; k++) begin
+        void'(write(unit_id(55 + r, 140 + k, 3), random_mask()));
+        if (r % 2 == 0) void'(update(unit_id(55 + r, 140 + k, 3)));
+        else void'(write(unit_id(55 + r, 140 + k, 3), random_mask()));
+      end
+    step(300);
+    while (!ops_idle()) begin
+      u_flash.release_all();
+      step(25);
+    end
+    settle();
+
     // Waiter and chained WRITE at every depth of the table
     slot_chain_sweep(TABLE_WAIT_LIMIT - 2);
     table_top_chain();
