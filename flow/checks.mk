@@ -289,19 +289,23 @@ lookup-order: lookup-order-bad
 # four lookups wait. A case whose handshakes miss their planned cycles counts
 # as a failure. It is not one of the runs in design.json, which has all twelve
 # that sign-off takes, but signoff/l2p.toml runs it as an extra bench for the
-# mutant check. It runs after its two bad cases: the old address expected off
-# by one bit, and an RTL copy whose history room counts the port register the
-# wrong way round, on which the intake takes two operations in three cycles
-# while three lookups wait. That copy also trips the history's entry_for_wait
+# mutant check. It runs after its three bad cases: the old address expected
+# off by one bit, an RTL copy whose core reset leaves the history's entries
+# taken, and one whose history room counts the port register the wrong way
+# round, on which the intake takes two operations in three cycles while three
+# lookups wait. That last copy also trips the history's entry_for_wait
 # assertion later in the run, which ends it without a BENCH FAIL line, so the
 # case is judged here rather than by scripts/bench_case.sh.
 LOOKUP_HISTORY := $(CHECKS)/lookup_history
 LOOKUP_HISTORY_ROOM := $(CHECKS)/lookup_history_room
+LOOKUP_HISTORY_CASES := bench_lookup_history bench_lookup_history_reset
 
 .PHONY: lookup-history lookup-history-bad lookup-history-room-bad
 
 lookup-history-bad: lookup-history-room-bad
-	@THREADS=$(THREADS) scripts/bench_case.sh tests/cases/bench_lookup_history.patch $(CHECKS)/bench_cases/bench_lookup_history
+	@for case in $(LOOKUP_HISTORY_CASES); do \
+		THREADS=$(THREADS) scripts/bench_case.sh tests/cases/$$case.patch $(CHECKS)/bench_cases/$$case || exit 1; \
+	done
 
 lookup-history-room-bad:
 	@rm -rf $(LOOKUP_HISTORY_ROOM) && mkdir -p $(LOOKUP_HISTORY_ROOM)/rtl

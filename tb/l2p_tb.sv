@@ -3285,7 +3285,12 @@ module l2p_tb;
   // sent after Y's commit, has committed too, and then takes operations again. The WRITE or UPDATE of Y runs
   // after Y's commit, so the lookups behind it see the commit and its effect.
   // With RESET, a core reset ends the case while the lookups wait, and every
-  // operation of X and Y must be abandoned.
+  // operation of X and Y must be abandoned. Twelve other slots are held first,
+  // with two WRITE operations of other IUs waiting on each, so that the
+  // lookups of Y take match table entries that the traffic after the reset
+  // does not reach. An entry of the history that the reset leaves taken then
+  // stays taken, and the four waiting lookups after the reset cannot all be
+  // taken.
   task automatic history_claim_case(string name, byte kind, int waiting, int shown, bit reset = 0);
     bit [29:0] x;
     bit [29:0] y;
@@ -3303,6 +3308,7 @@ module l2p_tb;
     int resumed;
     int answered;
     longint waited;
+    longint start_cycle;
     longint y_completion;
     longint x_completion;
     bit found;
@@ -3319,6 +3325,16 @@ module l2p_tb;
     x_address = serial_rsp[s].address;
     history_hold(y, start, committed, found);
     idle_for(16);
+    if (reset) begin
+      prior = u_flash.requests;
+      for (int k = 0; k < 12; k++) void'(write(unit_id(70, 200 + k, 1), 16'h0001));
+      wait_ops_idle();
+      wait_requests(prior + 12);
+      for (int r = 0; r < 2; r++)
+        for (int k = 0; k < 12; k++) void'(write(unit_id(71 + r, 200 + k, 1), 16'h0002));
+      while (op_queue.size() != 0 || have_next || op_valid) step(1);
+      step(16);
+    end
 
     // X, then Y behind X's claim, then Y's lookups, among hits
     accept_cycles.delete();
@@ -3331,7 +3347,12 @@ module l2p_tb;
     ops.push_back(history_op(kind, 2));
     for (int i = 0; i < shown; i++) ops.push_back(history_op("L", 0));
     foreach (ops[i]) ops[i].serial = queue_op(ops[i].opcode, y, ops[i].mask, ops[i].address, 0, 1);
-    wait_accepted(ops[waiting].serial);
+    start_cycle = cycle;
+    while (!serial_accept.exists(ops[waiting].serial)) begin
+      step(1);
+      if (cycle - start_cycle > 2000)
+        bench_fail($sformatf("lookup history, %s: lookup %0d of Y was not taken within 2000 cycles", name, waiting));
+    end
     waited = serial_accept[ops[waiting].serial] + 6;
     step(40);
     right = 1;
