@@ -4,9 +4,10 @@ Design review
 The plan was reviewed before design work began, against the requirements
 alone, by working concrete cases through it. A second review of the plan
 followed with six more cases. Later changes were reviewed the same way: the
-engine clock gate with its tree and the intake rules for the hit bound,
-which were built, and the proposals for the same-bank rate and the lookup
-order, which were not. Each row gives the failing case, its severity,
+engine clock gate with its tree, the intake rules for the hit bound and the
+lookup history for the lookup order, which were built, and the proposals for
+the same-bank rate and two earlier fixes of the lookup order, which were
+not. Each row gives the failing case, its severity,
 the fix that the design carries, and the test or run that covers it. Test
 names are runs of the testbench (``test=...``) unless they name a script or a
 flow run.
@@ -486,20 +487,19 @@ found the faults below. The change was not built, and B2 stays open.
        replays after the commit and returns the new address, where the
        interface promises the old one. The case stands without the change.
      - high
-     - Open. Proposed: a commit waits while a lookup of its IU accepted
-       before the completion is open. Two revisions of a fix failed their
-       reviews (L1 to L4, M1 to M6, below), and a third, a lookup
-       history, was judged fit with fixes (N1 to N7) and not built.
-     - ``make lookup-order`` (13 of 15 lookups return the committed
-       address; listed miss)
+     - The lookup history (N1 to N7, below). Two revisions of an earlier
+       fix failed their reviews (L1 to L4, M1 to M6).
+     - ``make lookup-order`` (15 of 15 lookups return the old state, 2 of
+       15 before the history); ``make lookup-history``
    * - H4
      - A ``WRITE`` or ``UPDATE`` accepted within 5 cycles after a completion
        of its IU may pass the commit by design, and the interface's ordering
        table gives no outcome for it.
      - medium
-     - Not built. Proposed: an ordering row, either outcome in between and
-       the new address from 6 cycles.
-     - none
+     - The ordering row of the lookup history (N7): either side of the
+       commit up to 5 cycles after the completion, the response showing
+       which, and after it from 6 cycles.
+     - ``make lookup-history``
    * - H5
      - A hit queued behind a ``WRITE`` or ``UPDATE`` that waits for journal,
        bank buffer or merge queue room takes more than 5 cycles, which the
@@ -573,8 +573,9 @@ checked and no separate review has read.
        accepted one cycle before that IU's completion, replays after the
        commit and returns the new address (H3).
      - high
-     - Outside this change (see the lookup-order reviews below).
-     - ``make lookup-order`` (listed miss)
+     - Outside this change. Fixed later by the lookup history (N1 to N7,
+       below).
+     - ``make lookup-order``
    * - R2
      - A hit behind a ``WRITE`` or ``UPDATE`` that waits in the skid buffer
        for journal or bank-buffer room takes more than 5 cycles with
@@ -687,7 +688,7 @@ held-commit register until they have. The pipeline model was extended with
 these rules and passed (three runs, 446 k, 545 k and 104 k states), with
 one counterexample found and fixed on the way. Its review worked cases by
 hand and found six high faults (M1 to M6) and eight smaller ones. Neither
-revision was built, and H3 stays open.
+revision was built, and H3 stayed open until the lookup history below.
 
 .. list-table::
    :header-rows: 1
@@ -759,81 +760,187 @@ the netlist's own mean cell area, outside the layout window, and a full
 30-bit compare of every completion against every entry at about 2,200 more
 cells.
 
-Review of a lookup history for the lookup order (not built)
------------------------------------------------------------
+Lookup history for the lookup order (built)
+-------------------------------------------
 
 A third change for H3 holds and cancels no commit. A lookup that has to
 wait behind an open operation of its IU takes one of four history entries.
 A commit of that IU fills each empty entry of the IU with the address and
 pending sub-units as they were before the commit, a ``WRITE`` or ``UPDATE``
-of the IU answered ``OK`` or ``BUSY`` clears them, and the replayed lookup
+of the IU answered ``OK`` or ``BUSY`` empties them, and the replayed lookup
 answers from its entry when it is filled. ``op_ready`` stays high only while
 enough entries are free for every operation in the intake, so a waiting
 lookup always finds one. A history of recent commits instead would need at
-least 131 entries, since commits rank above replays. The change also states
-in the interface that a ``WRITE`` or ``UPDATE`` accepted before a completion
-answers and acts on the side of the commit that it ran on. Its cost was
-estimated at about 183 um2 (53.66% of the core against the 54.5% bound),
-without synthesis. A Python cycle model (model/lookup_history.py, ``make
-model-history``, about 2 minutes on one thread, outside CI) finds the fault
-under the present rules (12 of the 13 lookup-order cases, and faulty
-transitions in every search) and none under the proposed rules in searches
-of up to 2.5 million states with three operations.
+least 131 entries, since commits rank above replays. A Python cycle model
+(model/lookup_history.py, ``make model-history``, outside CI) finds the
+fault under the present rules (12 of the 13 lookup-order cases, and faulty
+transitions in every search) and none under the proposed rules.
 
 The review read the specification and the plan with the change and the
 model up to its checks, ran none of its searches, and worked cases by hand.
 It found no wrong answer in the orderings it traced on one IU, and judged
-the change fit to build once N1 to N3 and N7 are fixed. doc/plan.rst and
-doc/interface.rst describe the block as built, without the change, which
-was not built, and H3 stays open.
+the change fit to build once N1 to N3 and N7 were fixed. The specification
+took the fixes first, and the RTL followed them (``l2p_lookup_history``,
+with small changes in the pipeline and the intake; doc/plan.rst, Lookup
+history). The match table is unchanged: an entry finds its lookup by the
+lookup's match table entry, which both hold until the answer.
+
+The built change passed these runs:
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 44 7 45
+
+   * - run
+     - result
+   * - ``make lookup-order``
+     - 15 of 15 lookups return the old address and pending sub-units (2 of
+       15 before)
+   * - sign-off ``lock``, ``design``, ``bench``
+     - 16 of 16 bench items, with the same figures as before (lookup rate
+       100%, write slots 101.39%, hit latency at most 5 cycles)
+   * - ``make hit-bound``, ``make hit-bound-room``
+     - hits at most 4, 4, 4 and 5 cycles, and 4 cycles behind a waiting
+       ``UPDATE``, as before
+   * - ``make room-replay``, ``make stage1-order``
+     - pass, with their bad cases failing as before
+   * - ``make model-history``
+     - the present rules and both weakened rule sets fail, the proposed
+       rules pass (seven searches of 80 k to 247 k states)
+   * - ``make synth``
+     - 50,808 cells (49,724 in signoff-10), 8,286 um2 of standard cells,
+       worst setup slack +79.9 ps with ideal clocks; the ``op_ready`` flop
+       has +276.3 ps and the history's state flops at least +285.8 ps
+
+The bench's cases for N1 to N7 are in ``make lookup-history``, written from
+the specification, and no result of them is given here. These weak points
+remain:
+
+- ``op_ready`` stays low while four lookups wait, and that lasts as long as
+  the operation that they wait behind. Behind a ``WRITE`` or ``UPDATE`` that
+  waits for its merge slot it is the round trip of the other IU's merge at
+  the flash back end, and of a follow-up already collected for it, and
+  behind a fill the DRAM read. Operations of every other IU wait meanwhile.
+  Two or three waiting lookups leave at most two or one intake cycles in
+  three. Two lookups of one IU accepted in consecutive cycles already make
+  one wait.
+- The model frees an entry in the answer's own cycle and counts the same
+  cycle's allocation in its ``op_ready`` term. The RTL frees it a cycle
+  later and uses the term of N2, which is never high where the model's is
+  low, but the model does not run the RTL's timing.
+- Lookups of one IU that wait behind a miss of that IU now stop at four, so
+  ``test=slot_share`` no longer fills the match table to its wait limit: its
+  fillers are lookups of one IU behind a 3,000-cycle fill. A monitor bound
+  into the bench for this count (not kept) saw at most 21 waiting entries
+  there against 54 before the change, with ``op_ready`` low in 25,842
+  cycles against 2,758, and at most 43 against 52 in ``test=random``. The
+  run still passes, but it no longer reaches the limit that it is named for.
+- The sign-off mutant check fails on this RTL: 24 of 30 caught in the draw
+  over all modules, where 26 are needed, and 19 of 20 in control logic.
+  Five survivors were caught before the change, three of them by
+  ``test=slot_share`` and two by ``test=random``, which is the loss above.
+  Before it the draws gave 29 of 30 and 19 of 20.
+  The survivors are listed below, and the design is not changed for them.
+
+.. list-table:: Mutants that survive on the built change
+   :header-rows: 1
+
+   * - draw
+     - place and change
+     - before the change
+   * - all
+     - rtl/l2p_intake.v:242, ``port_accepted`` inverted in the intake count
+       of the history term
+     - not drawn (new line)
+   * - all
+     - rtl/l2p_match_table.v:381, ``wu_tail_hit[39]`` stuck at 0 in entry
+       52's ``entry_pred2_valid``
+     - caught by ``test=slot_share``
+   * - all
+     - rtl/l2p_match_table.v:396, ``entry_pred2 == free_index`` stuck at 1
+       in entry 28
+     - caught by ``test=slot_share``
+   * - all
+     - rtl/l2p_match_table.v:134, key bit 7 inverted in ``wu_match``
+     - caught by ``test=slot_share``
+   * - all
+     - rtl/l2p_fill.v:138, bit 26 of ``line[f]`` inverted in
+       ``displaced_match``
+     - caught by ``test=random``
+   * - all
+     - rtl/l2p_pipe.v:296, the write replay term of ``bank_next`` stuck at 0
+     - survived (``make room-replay`` catches it outside the sign-off runs)
+   * - control
+     - rtl/l2p_match_table.v:377, ``alloc_select[34]`` stuck at 1 in entry
+       34's ``entry_pred1``
+     - caught by ``test=random``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
 
    * - id
      - failing case
      - severity
-     - proposed fix
+     - fix
+     - covered by
    * - N1
      - The interface says a lookup accepted before a completion returns
        the old address also when it waits, and then that it returns the
        committed state behind a ``WRITE`` or ``UPDATE`` that ran after the
        commit. A testbench written from the first sentence flags the second.
      - medium
-     - Put the exception into the rule and the ordering row.
+     - The rule in Merges places the commit between two operations of the
+       IU in acceptance order, and a lookup accepted before the completion
+       answers from the old state unless a ``WRITE`` or ``UPDATE`` ahead of
+       it ran after the commit. The ordering row says the same.
+     - ``make lookup-order`` (lookups before a completion);
+       ``make lookup-history``
    * - N2
      - The ``op_ready`` term counts this cycle's entry allocation, which
        depends on the match table's wait decision, and this cycle's frees,
        which depend on the macros, so both reach the ``op_ready`` flop.
      - medium
-     - Count every lookup in stage 1 as taking an entry and free entries
-       from the registered stage-4 answer.
+     - Every operation in the intake counts as a lookup that takes an
+       entry, and an entry counts as free from the registered stage-4
+       answer, so the term comes from flops. It is folded into the intake
+       hold.
+     - ``make synth`` (the ``op_ready`` flop at +276.3 ps);
+       ``make lookup-history``
    * - N3
      - Nothing clears the entries on a core reset, so lookups abandoned by
        the reset leak entries until ``op_ready`` stays low.
      - medium
-     - Clear them with the match table, and test a reset with two waiting
-       lookups.
+     - The unit reset that clears the match table clears every entry.
+     - ``make lookup-history`` (a core reset with two waiting lookups)
    * - N4
      - An ``INVALID`` ``WRITE`` that runs after the commit clears nothing,
        against the new text that every later operation sees the commit.
      - low
-     - Limit that sentence to ``OK`` and ``BUSY`` answers.
+     - The exception names only a ``WRITE`` or ``UPDATE`` answered ``OK``
+       or ``BUSY``, and the interface says that one answered ``INVALID`` or
+       ``REFUSED`` does not affect a lookup behind it.
+     - text; ``make lookup-history``
    * - N5
      - With three lookups waiting, ``op_ready`` alternates and the intake
        runs at half rate, where the plan claims it stays high.
      - low
-     - Correct the claims.
+     - With the term of N2, one waiting lookup costs nothing, two leave
+       at most two intake cycles in three, three one in three, and four
+       none. The plan and the interface say so.
+     - text; ``make lookup-history``
    * - N6
      - The plan picks the free entry a cycle ahead, the model in the same
        cycle.
      - low
-     - Specify the same-cycle pick.
+     - The lowest free entry is picked in the same cycle from the entries'
+       flops, as in the model.
+     - text
    * - N7
      - No ordering row covers a completion followed within 6 cycles by a
        ``WRITE`` or ``UPDATE`` of its IU, which can run on either side of
        the commit. The gap may be older than the change.
      - medium
-     - Add the row.
-
+     - A row for a ``WRITE`` or ``UPDATE`` accepted before the completion
+       or up to 5 cycles after it: either side, its response shows which,
+       and after the commit from 6 cycles. It also closes H4.
+     - ``make lookup-history``

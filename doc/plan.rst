@@ -322,7 +322,7 @@ The entry goes through these steps:
    status ``OK`` and never misses. Otherwise it answers from the record or
    the data line as usual, or misses and waits for its fill, keeping its
    entry.
-#. Free. The answer is registered into stage 4 (``release``), and the entry's
+#. Free. The answer is registered into stage 4 (``freeing``), and the entry's
    ``taken`` clears at the end of that cycle, together with the match table
    entry that the lookup frees. A core reset clears every ``taken`` with the
    match table, so no lookup abandoned in the drain keeps an entry.
@@ -342,10 +342,10 @@ The term is made only from flops, since the allocation depends on
 ``must_wait`` and the free depends on the stage-3 decision, and both come
 too late for the ``op_ready`` flop. Every operation held in the intake
 counts as a lookup that takes an entry in stage 1, and an entry counts as
-free in the cycle in which ``release`` frees it. ``op_ready`` for the next
+free in the cycle in which ``freeing`` frees it. ``op_ready`` for the next
 cycle is then high only if
 
-  free entries + ``release`` >= operations in the port register and the skid
+  free entries + ``freeing`` >= operations in the port register and the skid
   buffer + ``op_ready`` + 1
 
 where ``op_ready`` counts the operation that may be taken in this cycle and
@@ -356,9 +356,10 @@ takes an operation out of the intake, and the term keeps the sum for the
 next cycle. After a reset four entries are free and the intake is empty, so
 a lookup that must wait always finds an entry. In a stream offered in every
 cycle the port register holds one operation, so the term closes the port
-once two lookups wait: with two waiting ``op_ready`` is high in two cycles
-of three, with three in one of three, and with four it stays low until a
-waiting lookup is answered. One waiting lookup costs nothing.
+once two lookups wait. The intake then takes at most two operations in three
+cycles with two waiting and one in three with three, and with four
+``op_ready`` stays low until a waiting lookup is answered. One waiting lookup
+costs nothing.
 
 The last case can last a long time. Four lookups of X behind a ``WRITE`` of
 X that waits for its merge slot hold ``op_ready`` low until the merge of the
@@ -470,7 +471,10 @@ pipeline and by waiters:
   of 100 cycles the engine installs at most one line every 25 cycles, and a
   lookup stream that misses more often is bound by DRAM, not by the table.
   The 47 entries that may wait (55 less the 8 kept) hold every operation that
-  joins those four lines and still leave the hit stream untouched.
+  joins those four lines and still leave the hit stream untouched. Lookups of
+  the missing IU itself are the exception: each of them waits behind the
+  miss with a history entry, so once four wait ``op_ready`` stays low until
+  the fill returns.
 - IU and slot conflicts wait one behind another, in arrival order, and are
   outside the stated rates.
 
@@ -498,6 +502,13 @@ register and no cycle at the ports, and the bench's figures are the same as
 before. Its scan netlist has 49,695 cells and 11,413 flops (``make synth``).
 The mapper's choices moved with the new logic, and the logic cells before
 scan replacement take 7,256 um2 against 7,299 um2 for eb6ed0b.
+
+The lookup history (see Lookup history) was added because lookups accepted
+before a completion returned the committed address (``make lookup-order``).
+Its scan netlist has 50,808 cells and 11,778 flops, against 49,724 cells in
+signoff-10, and 8,286 um2 of standard cells. With the derivation under
+Floorplan (15% growth, taps and macros) that plans the core at 52.9%, inside
+the same outline.
 
 Memories
 --------
