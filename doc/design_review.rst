@@ -490,7 +490,7 @@ found the faults below. The change was not built, and B2 stays open.
      - The lookup history (N1 to N7, below). Two revisions of an earlier
        fix failed their reviews (L1 to L4, M1 to M6).
      - ``make lookup-order`` (15 of 15 lookups return the old state, 2 of
-       15 before the history); ``make lookup-history``
+       15 before the history); ``make lookup-history`` (133 of 133 cases)
    * - H4
      - A ``WRITE`` or ``UPDATE`` accepted within 5 cycles after a completion
        of its IU may pass the commit by design, and the interface's ordering
@@ -911,7 +911,8 @@ remain:
        the reset leak entries until ``op_ready`` stays low.
      - medium
      - The unit reset that clears the match table clears every entry.
-     - ``make lookup-history`` (a core reset with two waiting lookups)
+     - ``make lookup-history`` (a core reset with two waiting lookups,
+       failing with the clear taken out)
    * - N4
      - An ``INVALID`` ``WRITE`` that runs after the commit clears nothing,
        against the new text that every later operation sees the commit.
