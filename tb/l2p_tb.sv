@@ -1321,6 +1321,25 @@ module l2p_tb;
   //--------------------------------------------------------------------------
   // Two and three IUs on one merge slot
 
+  // Lookups of IUs that no other lookup shares wait for their fills without
+  // taking a history place, so they can hold any number of match table
+  // entries. Four IUs share a line, and the lines spread over every key bit,
+  // away from sets 76 to 80 and the small tags cached elsewhere. A new group
+  // starts on a fresh line, since the last group's line would hit.
+  int filler_count = 0;
+
+  function bit [29:0] next_filler(bit new_line = 0);
+    bit [27:0] line;
+    if (new_line) filler_count = (filler_count + 3) / 4 * 4;
+    forever begin
+      line = 28'(28'(filler_count / 4 + 1) * 28'h9E3_779B) ^ 28'hA5A_5A5A;
+      if ((line[7:0] < 76 || line[7:0] > 80) && line[27:8] >= 256) break;
+      filler_count += 4;
+    end
+    filler_count++;
+    return {line, 2'(filler_count - 1)};
+  endfunction
+
   // X holds one slot with a chain of follow-ups while Y and Z wait for it
   task automatic slot_scenario(int set);
     bit [29:0] x;
@@ -1413,13 +1432,12 @@ module l2p_tb;
   endtask
 
   // A waiter for a held slot, with the holder's next WRITE chained behind it,
-  // placed at every depth of the match table. Lookups of a line whose fill is
+  // placed at every depth of the match table. Lookups of lines whose fills are
   // held in DRAM take the entries below them and wait there.
   task automatic slot_chain_sweep(int deepest);
     bit [29:0] holder;
     bit [29:0] waiter;
     bit [29:0] neighbour;
-    bit [29:0] filler;
     int prior;
     int from;
     int waiter_write;
@@ -1445,10 +1463,9 @@ module l2p_tb;
 
       // Entries below the waiter, then the waiter, the holder's WRITE and
       // lookups that free entries while the two wait
-      filler = unit_id(100 + depth, 140 + depth, 3);
       u_axi.read_latency_min = 300;
       u_axi.read_latency_max = 300;
-      for (int i = 0; i < depth; i++) void'(lookup(filler));
+      for (int i = 0; i < depth; i++) void'(lookup(next_filler(i == 0)));
       waiter_write = write(waiter, 16'h0100);
       holder_write = write(holder, 16'h8000 >> (depth % 8));
       for (int i = 0; i < 4; i++) void'(lookup(neighbour));
@@ -1487,11 +1504,11 @@ module l2p_tb;
   // An operation may take an entry past the wait limit while a commit of the
   // IU of a lookup behind it is held for that lookup. Completions that match no
   // merge let the bench stack waiters on the table's top entries that way.
-  task automatic push_past_limit(bit [29:0] first, bit [29:0] second, int count);
+  task automatic push_past_limit(bit [29:0] first, bit [29:0] second, int count, bit first_writes = 0);
     int serials[$];
     int prior;
     bit [1:0] seq;
-    if (count > 1) serials.push_back(queue_op(first == second ? OP_LOOKUP : OP_WRITE, first, 16'h0040));
+    if (count > 1) serials.push_back(queue_op(first_writes ? OP_WRITE : OP_LOOKUP, first, 16'h0040));
     serials.push_back(lookup(second));
     foreach (serials[i]) wait_accepted(serials[i]);
     step(10);
@@ -1505,14 +1522,12 @@ module l2p_tb;
   task automatic table_top_chain();
     bit [29:0] holder;
     bit [29:0] waiter;
-    bit [29:0] filler;
     int prior;
     int from;
     int waiter_write;
     int holder_write;
     holder = unit_id(63, 79, 1);
     waiter = unit_id(64, 79, 1);
-    filler = unit_id(65, 90, 0);
     u_flash.gate = 0;
     u_flash.latency_min = 0;
     u_flash.latency_max = 0;
@@ -1530,20 +1545,20 @@ module l2p_tb;
     // Waiters up to the limit, with the slot waiter among them
     u_axi.read_latency_min = 3000;
     u_axi.read_latency_max = 3000;
-    for (int i = 0; i < TABLE_WAIT_LIMIT - 8; i++) void'(lookup(filler));
+    for (int i = 0; i < TABLE_WAIT_LIMIT - 8; i++) void'(lookup(next_filler(i == 0)));
     waiter_write = write(waiter, 16'h0022);
-    for (int i = 0; i < 7; i++) void'(lookup(filler));
+    for (int i = 0; i < 7; i++) void'(lookup(next_filler()));
     wait_accepted(serial_next - 1);
     step(20);
     u_axi.read_latency_min = 2;
     u_axi.read_latency_max = 12;
 
     // Past the limit, then the holder's WRITE
-    push_past_limit(filler, filler, 2);
-    push_past_limit(filler, filler, 2);
-    push_past_limit(filler, filler, 1);
+    push_past_limit(next_filler(), next_filler(), 2);
+    push_past_limit(next_filler(), next_filler(), 2);
+    push_past_limit(0, next_filler(), 1);
     holder_write = serial_next;
-    push_past_limit(holder, filler, 2);
+    push_past_limit(holder, next_filler(), 2, 1);
     step(40);
     if (serial_done.exists(waiter_write))
       bench_fail($sformatf("a WRITE of %h ran while %h held its merge slot", waiter, holder));
