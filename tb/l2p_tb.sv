@@ -1786,6 +1786,39 @@ module l2p_tb;
     void'(lookup(a));
     wait_ops_idle();
     settle();
+
+    // Both races again behind one to three fills of other lines, so that the
+    // fill of A's line holds each of the other fill entries. B's line is
+    // cached first, so that B's WRITE needs no fill of its own.
+    for (int others = 1; others <= 3; others++)
+      for (int kind = 0; kind < 2; kind++) begin
+        void'(write(a, 16'h1000 << others));
+        wait_ops_idle();
+        for (int t = 11; t <= 15; t++) void'(lookup(unit_id(t, 200, 1)));
+        void'(lookup(b));
+        wait_ops_idle();
+        u_axi.read_latency_min = 200;
+        u_axi.read_latency_max = 200;
+        for (int k = 0; k < others; k++) void'(lookup(unit_id(20 + 8 * others + 4 * kind + k, 210 + k, 2)));
+        prior = u_axi.line_fills.exists(line) ? u_axi.line_fills[line] : 0;
+        void'(lookup(a2));
+        wait_line_fill(line, prior);
+        release_and_wait(a);
+        step(20);
+        if (kind == 0) void'(write(b, 16'h0001 << others));
+        else void'(update(b));
+        wait_ops_idle();
+        u_axi.read_latency_min = 2;
+        u_axi.read_latency_max = 12;
+        void'(lookup(a));
+        void'(lookup(a2));
+        wait_ops_idle();
+        u_flash.release_all();
+        wait_flash_quiet();
+        void'(lookup(a));
+        void'(lookup(b));
+        settle();
+      end
   endtask
 
   //--------------------------------------------------------------------------
