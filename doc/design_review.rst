@@ -833,13 +833,22 @@ remain:
   into the bench for this count (not kept) saw at most 21 waiting entries
   there against 54 before the change, with ``op_ready`` low in 25,842
   cycles against 2,758, and at most 43 against 52 in ``test=random``. The
-  run still passes, but it no longer reaches the limit that it is named for.
+  run still passed, but it no longer reached the limit that it is named
+  for. Its fillers are now lookups of IUs that share no open operation,
+  which wait for their fills without a history entry, and the same kind of
+  monitor saw 54 waiting entries, with the sweep's waiter at every depth
+  and, above the wait limit, the holder's ``WRITE`` at entry 52 behind its
+  waiter at entry 39.
 - The sign-off mutant check fails on this RTL: 24 of 30 caught in the draw
   over all modules, where 26 are needed, and 19 of 20 in control logic.
   Five survivors were caught before the change, three of them by
   ``test=slot_share`` and two by ``test=random``, which is the loss above.
   Before it the draws gave 29 of 30 and 19 of 20.
   The survivors are listed below, and the design is not changed for them.
+  With the fillers above, and the displacement races also run behind one
+  to three fills of other lines, the draws give 29 of 30 and 20 of 20. Only
+  the write replay term of ``bank_next`` survives, as it did before the
+  change.
 
 .. list-table:: Mutants that survive on the built change
    :header-rows: 1
