@@ -510,7 +510,9 @@ found the faults below. The change was not built, and B2 stays open.
        delay a hit, and the interface states that exception.
      - as for R2 below, where ``make room-replay`` drives the bank-buffer
        case; ``make hit-bound-stall`` drives the merge queue case and fails
-       (a hit behind a ``WRITE`` that waits k cycles takes k + 4, at most 68)
+       (a hit behind a ``WRITE`` that waits k cycles takes k + 4, at most 68);
+       the reviewed forms of a merge term are in the review of the merge
+       place rule below
    * - H6
      - The tag buffer's bypass took the youngest match on a set, which may
        hold the other tag macro's row or another way's line, so a lookup
@@ -955,3 +957,103 @@ remain:
        or up to 5 cycles after it: either side, its response shows which,
        and after the commit from 6 cycles. It also closes H4.
      - ``make lookup-history``
+
+Review of the merge place rule (not merged)
+-------------------------------------------
+
+``make hit-bound-stall`` shows the one wait that rule 5 of the intake leaves
+open (H5): a hit accepted right behind a ``WRITE`` that waits k cycles for a
+merge request queue place, while ``fbe_req_ready`` is low, responds k + 4
+cycles after acceptance. A merge term for rule 5 has had three forms. Each
+was reviewed from the requirements, the interface, the plan and the change
+alone, by cases worked cycle by cycle and on a rough cycle model of the
+stated rules.
+
+The first form closed ``op_ready`` at a merge level of four places claimed
+and slots owed a follow-up. It was not built. The second form gives each
+``WRITE`` its place at its transfer and holds it in the intake. Built on the
+RTL of release 1.3, it passed ``make hit-bound-stall`` with every hit at 4
+cycles and the bench at 101.19% of the write slots. The third form counts
+the completion that the port may take in each cycle from the
+``fbe_cpl_ready`` flop in every place check and gives the queue seven places
+(six queued and the port). Built together with the lookup history, it
+passed ``make hit-bound-stall`` at 4 cycles, ``make lookup-history``, ``make
+hit-bound``, ``make hit-bound-room``, ``make room-replay``, ``make
+stage1-order`` and the bench (102.79% of the write slots) with 51,559 cells
+after synthesis. Its sign-off mutant check caught 25 of 30, short of 26,
+because the tests that reach the match table's depth under the lookup
+history were not yet merged with it, and its bench for the rate of mixed
+lookups and ``WRITE`` operations no longer tells a port that closes behind
+every ``WRITE`` from the design. Neither built form is in this release, and
+H5 stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 55 8 32
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+   * - P1
+     - First form: with four slots holding collected writes, every ``WRITE``
+       closes the port and the write rate falls to 0.4 per cycle with the
+       back end ready.
+     - high
+     - Second form: a ``WRITE`` takes its own place at its transfer.
+   * - P2
+     - First form: the interface's wording of the merge level differs from
+       the plan's, so a testbench written from the interface predicts
+       ``op_ready`` wrongly both ways.
+     - medium
+     - Interface text written in the plan's terms.
+   * - Q1
+     - Second form: a completion taken in the ``WRITE``'s transfer cycle is
+       not counted, so with ``fbe_req_ready`` low three waiting requests,
+       the ``WRITE`` and two follow-ups need six places of five.
+     - high
+     - Third form: the ``fbe_cpl_ready`` flop counts that completion.
+   * - Q2
+     - Second form: counting the completion from ``fbe_cpl_valid`` would feed
+       the ``op_ready`` flop from an east-edge input across the block.
+     - medium
+     - Third form: only flops feed the check.
+   * - Q3
+     - Second form: with a completion every 8 cycles and three slots holding
+       collected writes, 3 ``WRITE`` operations in 8 cycles where 3.5 are
+       required.
+     - high
+     - Third form: seven places; the reviewer's model shows 4 in 8.
+   * - Q4
+     - Second form: the fourth ``WRITE`` of a burst finds three places
+       claimed and closes the port.
+     - medium
+     - Third form: seven places remove the closure.
+   * - Q5
+     - Second form: the interface holds a place until the request is taken
+       or collected, which ``WRITE`` operations answered ``INVALID`` or
+       ``REFUSED`` never are.
+     - low
+     - Third form: a place is held until the ``WRITE`` leaves stage 3.
+   * - F1
+     - Third form: with ``fbe_req_ready`` low, a ``WRITE`` that got its place
+       at its transfer still fails its issue check two cycles later because
+       a ``WRITE`` behind it without a place is counted, and waits for the
+       rest of the stall. No hit is delayed, since the second ``WRITE``
+       closed the port.
+     - medium
+     - Open. Proposed: a ``WRITE`` that got its place issues without the
+       check.
+   * - F2
+     - Third form: a replayed ``WRITE`` without a place holds ``op_ready``
+       low through the replay wait for the rest of a back-end stall, a
+       stall that the interface no longer lists.
+     - medium
+     - Open. Proposed: list the stall again, or count the replay wait only
+       while the replay's place check passes.
+   * - F3
+     - Third form: the derivation of seven places is wrong as written; with
+       completions 5 cycles apart a transfer can find eight, which closes
+       the port inside rule 1's closed cycles and costs no cycle.
+     - low
+     - Open. Proposed: rewrite the argument and measure it in the bench.

@@ -9,19 +9,19 @@ registers is in doc/interface.rst, and how it is built is in doc/plan.rst.
 This note gives what the chip needs to place, supply, clock, time and test
 it.
 
-The present layout is release 1.3 (tag ``v1.3``), eco-14 of the run
-signoff-12 at commit 68de8b3 (runs/signoff-12.rst), whose flow inputs the
+The present layout is release 1.4 (tag ``v1.4``), eco-15 of the run
+signoff-13 at commit fbfd0a3 (runs/signoff-13.rst), whose flow inputs the
 tagged commit keeps unchanged. It carries the intake rules that keep every
 hit of ``make hit-bound``, ``make hit-bound-room`` and ``make room-replay``
-within 5 cycles. The sign-off command passes every check on it, and both
-clock limits pass, but it is not signed off at every target: the same-bank
-lookup rate misses its limit, a hit behind a write that waits for a merge
-request queue place can take longer than 5 cycles (``make
-hit-bound-stall``), and a lookup accepted just before a completion of its
-IU can return the new address (``make lookup-order``). Figures marked eco-1
+within 5 cycles, and the lookup history, under which ``make lookup-order``
+and ``make lookup-history`` pass. The sign-off command passes every check on
+it, and both clock limits pass, but it is not signed off at every target:
+the same-bank lookup rate misses its limit, and a hit behind a write that
+waits for a merge request queue place can take longer than 5 cycles
+(``make hit-bound-stall``). Figures marked eco-1
 come from an earlier layout (runs/signoff-3.rst) and ``make handoff`` on its
 database (runs/handoff-1.rst). Figures marked eco-11 come from release 1.1
-(signoff-9), and the rest from signoff-12. The open items are listed at the
+(signoff-9), and the rest from signoff-13. The open items are listed at the
 end.
 
 Hand-off files
@@ -140,10 +140,10 @@ signoff/l2p_power.toml, which is generated from the floorplan by ``make
 power-sources``. The drop was analysed for this arrangement only.
 
 With ideal supplies at those points and the power of the workload's load
-window, in which each macro counts at the specification's figure (86.2 mW
-for the block), signoff-12 found a static drop of 1.11% on VDD (7.8 mV, at
+window, in which each macro counts at the specification's figure (86.7 mW
+for the block), signoff-13 found a static drop of 1.11% on VDD (7.8 mV, at
 the write-through journal) and 1.09% on VSS, against the specification's 3%
-per rail (signoff-11: 1.54% and 1.08%). The drop of the chip's own grid down to
+per rail (signoff-12: the same, signoff-11: 1.54% and 1.08%). The drop of the chip's own grid down to
 the feed points adds to these, so if 3% is to hold from the chip's supply
 to the cells, the chip's grid may drop at most 1.8%.
 
@@ -164,39 +164,39 @@ this note refers to it. The
 figures are the late arrivals on extracted parasitics, except the means,
 which lie midway between early and late.
 
-.. list-table:: Clock figures (eco-14, hand-off clock report of signoff-12)
+.. list-table:: Clock figures (eco-15, hand-off clock report of signoff-13)
    :header-rows: 1
 
    * - figure
      - SS
      - FF
    * - ``clk``, mean arrival at the flops (ps)
-     - 263.5
-     - 179.4
+     - 270.8
+     - 185.5
    * - ``clk``, flops, earliest to latest (ps)
-     - 257.7 to 318.2
-     - 168.6 to 220.1
+     - 257.8 to 326.5
+     - 170.3 to 232.8
    * - ``clk``, SRAM clock pins, earliest to latest (ps)
-     - 288.7 to 324.9
-     - 187.1 to 222.8
+     - 282.6 to 331.0
+     - 187.9 to 228.9
    * - ``clk``, insertion delay (ps), limit 350
-     - 324.9 (merge record macro 1, ``u_merge.u_record1``)
-     - 222.8
+     - 331.0 (cache data macro 2, ``u_cache.u_data2``)
+     - 232.8
    * - ``clk``, skew over flops and SRAM clock pins (ps), limit 80
-     - 67.1
-     - 54.2
+     - 73.2
+     - 62.5
    * - ``reg_clk``, mean arrival at the flops (ps)
-     - 91.3
-     - 61.2
+     - 100.2
+     - 66.2
    * - ``reg_clk``, flops, earliest to latest (ps)
-     - 90.0 to 124.6
-     - 59.4 to 82.4
+     - 98.5 to 134.0
+     - 64.0 to 88.2
    * - ``reg_clk``, insertion delay (ps), limit 350
-     - 124.6
-     - 82.4
+     - 134.0
+     - 88.2
    * - ``reg_clk``, skew (ps), limit 80
-     - 34.6
-     - 23.0
+     - 35.5
+     - 24.2
 
 For the chip's tree, the block's ``clk`` pin is one sink with the mean
 arrival of the table as its insertion delay. A chip register that exchanges
@@ -274,8 +274,8 @@ arcs, as the block's sign-off applied 5% to its cells and nets. Each arc of a
 model holds one table, taken from the slowest path. At FF, the fastest path
 to ``rsp_valid`` is 12.3 ps quicker than its arc (runs/handoff-1.rst), so a
 chip flop that captures a block output should keep that much hold margin.
-The tightest hold at sign-off is inside the block, +5.8 ps at FF into the
-completion journal's write data (signoff-12). Inputs such as
+The tightest hold at sign-off is inside the block, +7.6 ps at FF into the
+write data of cache data macro 2 (signoff-13). Inputs such as
 ``fbe_cpl_valid``, which held +1.8 ps on signoff-11, rest on the budget's
 0 ps minimum delay, so the chip should not deliver an input earlier than
 that.
@@ -295,7 +295,7 @@ acknowledge each pass a two-flop synchronizer while the payload is held, and
 such an access takes at most 16 ``reg_clk`` cycles. The ``STATUS`` bits
 reach ``reg_clk`` through synchronizers of their own. The constraints bound
 every path between the two clocks to one core period (1176 ps) with no hold
-check, and the sign-off command's crossing check passes on them (signoff-12).
+check, and the sign-off command's crossing check passes on them (signoff-13).
 ``maps/register_map.txt`` gives each register's clock domain.
 
 Scan
@@ -359,7 +359,7 @@ Open items
 ----------
 
 These misses stand in signoff/pending. They are not waived, and the figures
-are those of eco-14 (signoff-12).
+are those of eco-15 (signoff-13).
 
 .. list-table::
    :header-rows: 1
@@ -379,9 +379,3 @@ are those of eco-14 (signoff-12).
      - a hit can take longer than 5 cycles only while the flash back end
        holds ``fbe_req_ready`` low with the merge request queue full; the
        response stays correct
-   * - order of a lookup and a completion
-     - 13 of 15 lookups in ``make lookup-order`` return the committed
-       address, where the specification requires the old one
-     - firmware that reads an IU just before its completion can see the new
-       address one or two cycles early; the new address is the one the
-       completion commits

@@ -701,3 +701,57 @@ from the tree on; hold is the worst of SS and FF.
      - 0
      - 9,646 (sign-off)
      - signoff-12.rst
+   * - synth-12
+     - synthesis of the RTL with the lookup history (signoff-13)
+     - +0.0799
+     - 0
+     - not run
+     - not run
+     - not run
+     - 50,808 cells
+     - signoff-13.rst
+   * - place-12
+     - detailed placement (signoff-13)
+     - +0.0273
+     - 0
+     - not run
+     - not run
+     - not run
+     - not read
+     - signoff-13.rst
+   * - cts-19
+     - clock tree of the RTL with the lookup history, three engine levels (signoff-13)
+     - +0.0165
+     - 0
+     - +0.0036
+     - not run
+     - not run
+     - not read
+     - signoff-13.rst
+   * - grt-16
+     - global routing with repair (signoff-13)
+     - +0.0388
+     - 0
+     - +0.0073
+     - 0
+     - not run
+     - not read
+     - signoff-13.rst
+   * - route-18
+     - detailed routing to the router's end (signoff-13)
+     - +0.0600 (route SPEF)
+     - 0
+     - +0.0011
+     - 0
+     - 0
+     - not read
+     - signoff-13.rst
+   * - eco-15
+     - repair on the routed block, GDS, hand-off (signoff-13)
+     - +0.0588 (flow), +0.0588 (sign-off)
+     - 0
+     - +0.0076 at FF (flow), +0.0076 (sign-off)
+     - 0
+     - 0
+     - 9,896 (sign-off)
+     - signoff-13.rst

@@ -11,16 +11,16 @@ l2p,bench_same_bank_lookup_rate_pct,89.158
 l2p,bench_wake_hit_latency_max_cycles,5
 l2p,bench_write_hit_latency_max_cycles,8
 l2p,bench_write_slot_pct,101.393
-l2p,cell_area_um2,9646.36
+l2p,cell_area_um2,9895.91
 l2p,core_area_um2,40878.1
 l2p,die_area_um2,43117.6
 l2p,excepted_endpoints,488
 l2p,exceptions,9
-l2p,hold_slack_ns,0.005763
+l2p,hold_slack_ns,0.00762
 l2p,max_delays_ns,1.176
 l2p,period_ns,1.176
-l2p,power_mw,86.1927
-l2p,setup_slack_ns,0.013903
-l2p,synth_cells,49801
-l2p,timed_endpoints,52268
-l2p,wire_length_um,606210
+l2p,power_mw,86.6993
+l2p,setup_slack_ns,0.058792
+l2p,synth_cells,50808
+l2p,timed_endpoints,53778
+l2p,wire_length_um,604887

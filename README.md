@@ -7,32 +7,35 @@ partial writes into whole-unit merges at the flash back end, and commits the
 new addresses that come back. It is one flat ASAP7 block at 850 MHz with
 about 50,000 cells and 16 SRAM macros.
 
-![routed block of signoff-12 (release 1.3): standard cells, macros, M7 supply straps and pins](runs/signoff-12/l2p.png)
+![routed block of signoff-13 (release 1.4): standard cells, macros, M7 supply straps and pins](runs/signoff-13/l2p.png)
 
-**Release 1.3** is tagged `v1.3`. The sign-off command passes it, and both
+**Release 1.4** is tagged `v1.4`. The sign-off command passes it, and both
 clock limits pass, but it is **not signed off at every target**: the
-same-bank lookup rate misses, a hit behind a WRITE that waits for a merge
-request queue place can take longer than 5 cycles, and a lookup-ordering
-fault is open (below). Its layout is signoff-12's (runs/signoff-12.rst), the
-first of the RTL with rule 5 of the intake (doc/plan.rst, Operation), which
-keeps hits out of the intake behind a WRITE or UPDATE short of bank-buffer
-or journal room. That run was `make signoff THREADS=11` on a clean clone of
-68de8b3 with an empty build folder, so every stage ran from synthesis. The
-tagged commit adds records and documents to 68de8b3 and leaves every stage
-input as it was. Release 1.2 (tag `v1.2`, commit 848618c, runs/signoff-11.rst)
-is the same flow on the RTL before rule 5, release 1.1 (`v1.1`, 203d5f6,
-runs/signoff-9.rst) the RTL before the intake rules, and release 1.0 (`v1.0`,
-4ecffa2, runs/release-1.rst) had an LVT clock tree and missed the clock
-insertion delay at 382.6 ps.
+same-bank lookup rate misses, and a hit behind a WRITE that waits for a
+merge request queue place can take longer than 5 cycles (below). Its layout
+is signoff-13's (runs/signoff-13.rst), the first of the RTL with the lookup
+history (doc/plan.rst, Lookup history), which closes the lookup-ordering
+fault that releases 1.0 to 1.3 carried: `make lookup-order` now passes 15
+of 15, and `make lookup-history` passes its 133 cases. That run was `make
+signoff THREADS=11` on a clean clone of fbfd0a3 with an empty build folder,
+so every stage ran from synthesis; the tests of 216d04d, which change no
+stage input, were merged in before the sign-off command ran. The tagged
+commit adds records and documents to 216d04d. Release 1.3 (tag `v1.3`,
+commit c1aa4da, runs/signoff-12.rst) is the same flow on the RTL before the
+lookup history, release 1.2 (`v1.2`, 848618c, runs/signoff-11.rst) the RTL
+before rule 5 of the intake, release 1.1 (`v1.1`, 203d5f6,
+runs/signoff-9.rst) the RTL before the intake rules, and release 1.0
+(`v1.0`, 4ecffa2, runs/release-1.rst) had an LVT clock tree and missed the
+clock insertion delay at 382.6 ps.
 
-The sign-off command gave **SIGNOFF PASS** on signoff-12: `signoff run
-signoff/l2p.toml -j 11 --record` at 68de8b3, 28 checks passed and none
-failed, with setup +13.9 ps and hold +5.8 ps at worst over both modes and
+The sign-off command gave **SIGNOFF PASS** on signoff-13: `signoff run
+signoff/l2p.toml -j 11 --record` at 216d04d, 28 checks passed and none
+failed, with setup +58.8 ps and hold +7.6 ps at worst over both modes and
 corners (runs/signoff.csv). Since not every own check passes, `signoff run
 signoff/l2p.toml --release` was not run.
 
-The clock limits pass on the extracted route: skew 67.1 ps and insertion
-324.9 ps at SS with the late derate (`make clock-report`). The tree stage
+The clock limits pass on the extracted route: skew 73.2 ps and insertion
+331.0 ps at SS with the late derate (`make clock-report`). The tree stage
 repairs long clock wires after the last tree level moves to its leaves and
 clusters the engine sinks within 40 um, which keeps the engine tree at three
 levels (runs/cts-16.rst). Every cell of the clock tree is SLVT
@@ -53,32 +56,21 @@ What is open, each in `signoff/pending`:
   request queue (`fbe_req_ready` low). `make hit-bound-stall` holds
   `fbe_req_ready` low for 1 to 64 cycles behind such a WRITE, and a hit
   accepted right behind it responds k + 4 cycles after acceptance for a
-  wait of k cycles, 68 at worst, on the RTL of release 1.3. `make
+  wait of k cycles, 68 at worst, on the RTL of release 1.4. `make
   hit-bound`, `make hit-bound-room` and `make room-replay` meet 5 cycles on
-  the laid-out RTL (doc/design_review.rst, R2 and H5);
-- the order of a lookup and a completion of one IU, found after release
-  1.0: a lookup that waits in the match table behind a WRITE or UPDATE of
-  its IU replays after a commit whose completion was accepted after the
-  lookup, and returns the committed address where the old one is required.
-  All 13 such lookups of `make lookup-order` do so. The bench's reference
-  model lets such a lookup see later commits, so the twelve runs do not
-  judge the case; with that allowance removed, 8 of the 12 runs stop on it.
-  Two revisions of a fix, which hold or cancel a commit for earlier
-  operations of its IU or merge slot, failed their reviews on deadlock,
-  visibility and queue places (doc/design_review.rst, L1 to L4 and M1 to
-  M6) and were not built. A third, a four-entry lookup history that holds
-  no commit, passes its cycle model (`make model-history`) and was judged
-  fit to build once four of its findings are fixed (N1 to N7); it is not
-  built.
+  the laid-out RTL (doc/design_review.rst, R2 and H5). Three forms of a
+  merge place term for rule 5 of the intake were reviewed, and the second
+  and third brought `make hit-bound-stall` to 4 cycles when built, but the
+  third still has open review findings and neither is in this release
+  (doc/design_review.rst, Review of the merge place rule).
 
-The thinnest margins of release 1.3 are setup, +13.9 ps at SS on the match
-table's waiting count behind the ungated branch's padded leaf (+22.3 ps on
-release 1.2), and hold, +5.8 ps at FF into the completion journal's write
-data, where the flow and the sign-off command agree. The input
-`fbe_cpl_valid`, which limited hold on release 1.2 at +1.8 ps, is no longer
-the worst.
+The thinnest margin of release 1.4 is hold, +7.6 ps at FF into the write
+data of cache data macro 2, where the flow and the sign-off command agree.
+Setup has +58.8 ps at SS, on the response queue's write pointer; the path
+from the intake to the match table's waiting count, which limited releases
+1.1 to 1.3 (+13.9 ps on release 1.3), is no longer the worst.
 
-The RTL was frozen at commit 0a4b860. Five changes have followed, each
+The RTL was frozen at commit 0a4b860. Six changes have followed, each
 with its reason. In eb6ed0b the stage-2 clock gate of the pipeline takes its
 enable from the valid flags of the slot sources instead of the slot
 decision, which reached the gate 56.1 ps late at SS on the routed block
@@ -96,33 +88,37 @@ hits of `make hit-bound`; signoff-10 and release 1.2 are built on them.
 In baf09fe rule 5 of the intake drops `op_ready` behind a WRITE or UPDATE
 short of bank-buffer or journal room, for the 14 to 46-cycle hits of `make
 hit-bound-room`; signoff-12 and release 1.3 are built on it.
+In cf8807a the lookup history answers a lookup that waits behind a WRITE
+or UPDATE of its IU from the state before a later commit, for the 13 of 15
+lookups of `make lookup-order` that returned the committed address;
+signoff-13 and release 1.4 are built on it.
 
 ## Targets and results
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns), setup at SS | +13.9 ps at SS on the extracted route after the ECO (eco-14), both modes met at sign-off with +13.9 ps (slack passes); +39.2 ps after global routing; +22.3 ps on signoff-11 | met |
-| hold at SS and FF | met | met in both modes at SS and FF (slack passes); +5.8 ps at sign-off and in the flow, into the completion journal's write data at FF; +25.9 ps at SS (eco-14); +1.8 ps on signoff-11 | met |
-| register clock, scan shift | 200 MHz asynchronous, 100 MHz | reg_clk and shift mode meet setup and hold (signoff-12) | met |
+| core clock | 850 MHz (1.176 ns), setup at SS | +58.8 ps at SS on the extracted route after the ECO (eco-15), both modes met at sign-off with +58.8 ps (slack passes); +38.8 ps after global routing; +13.9 ps on signoff-12 | met |
+| hold at SS and FF | met | met in both modes at SS and FF (slack passes); +7.6 ps at sign-off and in the flow, into cache data macro 2's write data at FF; +20.6 ps at SS (eco-15); +5.8 ps on signoff-12 | met |
+| register clock, scan shift | 200 MHz asynchronous, 100 MHz | reg_clk and shift mode meet setup and hold (signoff-13) | met |
 | uncertainty, OCV | setup 35 ps, hold 10 ps, 5% | in the SDC (10% on the typical-only macros); sign-off's sdc check passes | met |
 | port budgets | west 45%, east 55%, north 50%, south 2.5 ns | in the SDC, against the mean clock arrival; sdc and clocks pass their port items | met |
-| clock slew | 60 ps at TT (sign-off's ASAP7 limit) | 54.8 ps: clocks passes its slew items, after the ECO upsized 32 clock drivers (signoff-12) | met |
+| clock slew | 60 ps at TT (sign-off's ASAP7 limit) | 56.0 ps: clocks passes its slew items, after the ECO upsized 39 clock drivers (signoff-13) | met |
 | slew at other pins | 320 ps (Liberty) | met: electrical passes every slew item in every mode and corner; 490 ps on test-enable pins on signoff-5 | met |
-| clock skew | 80 ps over flops and SRAM clock pins | 67.1 ps at SS late, extracted parasitics (`make clock-report`): flops at 257.7 to 318.2 ps, SRAM clock pins at 288.7 to 324.9 ps (signoff-12); 71.3 ps on signoff-11 | met |
-| insertion delay | 350 ps | 324.9 ps at SS late, at merge record macro 1's clock pin (signoff-12); 335.7 ps on signoff-11, 354.4 ps on signoff-10, whose tree had a fourth level (runs/cts-16.rst) | met |
-| outline | 1.6:1 at 52%, fixed at RTL freeze | core 255.744 x 159.840 um, die 262.656 x 164.160 um (the limits' goals); 53.11% of the core with macros (signoff-12; 53.12% on signoff-11) (`make layout-metrics`) | met |
+| clock skew | 80 ps over flops and SRAM clock pins | 73.2 ps at SS late, extracted parasitics (`make clock-report`): flops at 257.8 to 326.5 ps, SRAM clock pins at 282.6 to 331.0 ps (signoff-13); 67.1 ps on signoff-12 | met |
+| insertion delay | 350 ps | 331.0 ps at SS late, at cache data macro 2's clock pin (signoff-13); 324.9 ps on signoff-12, 354.4 ps on signoff-10, whose tree had a fourth level (runs/cts-16.rst) | met |
+| outline | 1.6:1 at 52%, fixed at RTL freeze | core 255.744 x 159.840 um, die 262.656 x 164.160 um (the limits' goals); 53.72% of the core with macros (signoff-13; 53.11% on signoff-12) (`make layout-metrics`) | met |
 | layers | M1 to M7 | signal M2 to M7 (M1 for pins), clock M5 to M7, supply pins on M7 | met |
-| routing, DRC, LVS | clean | no router violation after the router's seventh iteration or the ECO (eco-14); routing, drc and lvs pass (signoff-12) | met |
-| static IR drop | 3% per rail | ir passes: 1.11% on VDD (7.8 mV, at the write-through journal) and 1.09% on VSS at 86.2 mW, fed at the chip straps' crossings (signoff-12) | met |
-| SLVT share | at most 32% of cells | 21.28% of logic cells (`make layout-metrics`, signoff-12; 24.72% on signoff-11) | met |
-| hold buffers | under 10% of cell area | 3.75% of cell area in HB cells (signoff-12) | met |
-| idle power | at most 15% of full load | 9.62% at TT, extracted parasitics (`make power-ratio`): 1.406 mW of 14.604 mW (signoff-12); 9.55% on signoff-11 | met |
+| routing, DRC, LVS | clean | no router violation after the router's fifth iteration or the ECO (eco-15); routing, drc and lvs pass (signoff-13) | met |
+| static IR drop | 3% per rail | ir passes: 1.11% on VDD (7.8 mV, at the write-through journal) and 1.09% on VSS at 86.7 mW, fed at the chip straps' crossings (signoff-13) | met |
+| SLVT share | at most 32% of cells | 21.89% of logic cells (`make layout-metrics`, signoff-13; 21.28% on signoff-12) | met |
+| hold buffers | under 10% of cell area | 3.82% of cell area in HB cells (signoff-13) | met |
+| idle power | at most 15% of full load | 9.52% at TT, extracted parasitics (`make power-ratio`): 1.439 mW of 15.116 mW (signoff-13); 9.62% on signoff-12 | met |
 | lookup rate | at least 100% | 100% (`test=workload`) | met |
 | write slots | at least 100% | 101.4% (105.9% on release 1.1, whose lookups could use the reserved slot of a non-displacing write) | met |
-| hit latency | at most 5 cycles | 5 in the workload and on the first operation after idle (`test=wake`); 5 in `make hit-bound`, 4 in `make hit-bound-room` and 5 in `make room-replay` on the laid-out RTL (signoff-12); up to 68 in `make hit-bound-stall`, behind a WRITE that waits for a merge request queue place while `fbe_req_ready` is low | open (H5) |
+| hit latency | at most 5 cycles | 5 in the workload and on the first operation after idle (`test=wake`); 5 in `make hit-bound`, 4 in `make hit-bound-room` and 5 in `make room-replay` on the laid-out RTL (signoff-13); up to 68 in `make hit-bound-stall`, behind a WRITE that waits for a merge request queue place while `fbe_req_ready` is low | open (H5) |
 | commit visibility | at most 6 cycles | 0 | met |
-| size | about 50,000 cells, 16 macros | 49,801 cells after synthesis (sign-off's count), 16 macros (signoff-12) | met |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.88% of lines and 99.76% of branches; 29 of 30 mutants and 19 of 20 control mutants caught (signoff-12; the survivors, the write replay term of the bank load and the intake's `candidate_first`, are caught by `make room-replay` through its stage-1 check) | met |
+| size | about 50,000 cells, 16 macros | 50,808 cells after synthesis (sign-off's count), 16 macros (signoff-13) | met |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.89% of lines and 99.76% of branches; 29 of 30 mutants and 20 of 20 control mutants caught, with `test=lookup_history` as an extra bench (signoff-13; the survivor, the write replay term of the bank load, is caught by `make room-replay` through its stage-1 check) | met |
 
 The block is one flat level with no hardened partitions, so the flat timing
 across a hierarchy that the requirements ask of partitioned designs does not
@@ -172,8 +168,8 @@ up to 12 cycles (`bench_mixed_hit_latency_max_cycles`; 16 on release 1.1), which
 without judging, since the specification's 5 cycles is read for hits without
 misses ahead of them. The reference model lets a lookup that waits behind
 another operation of its IU see commits accepted after it, which hides the
-lookup-order fault from the twelve runs; `make lookup-order` judges that
-case on its own.
+lookup-order fault from the twelve runs; `make lookup-order` and `make
+lookup-history` judge those cases on their own.
 
 ## Layout of the repository
 
@@ -255,6 +251,7 @@ its repair.
 | `make hit-bound-stall` | the bench's run `test=hit_bound_stall`, hits behind a WRITE that waits for a merge request queue place while `fbe_req_ready` is held low for 1 to 64 cycles, also outside the twelve runs, after its two bad cases |
 | `make room-replay` | the bench's run `test=room_replay`, WRITEs of one bank among hits next to commits and replays of that bank, with the stage-1 check bound in, also outside the twelve runs, after its two bad cases |
 | `make lookup-order` | the bench's run `test=lookup_order`, lookups accepted one or two cycles before a completion of their IU, also outside the twelve runs, after its bad case |
+| `make lookup-history` | the bench's run `test=lookup_history`, 133 cases of one IU's lookups, WRITEs and UPDATEs around its completion, judged against the commit points that doc/interface.rst allows, also outside the twelve runs (and an extra bench of the mutant check), after its three bad cases |
 | `make bench-cases` | the bench's bad cases: each `tests/cases/bench_*.patch` breaks a copy of the sources, and the run that it names must fail with its message (about 2 minutes a case) |
 | `make register-map` | the register map from the RTL, checked against `doc/interface.rst` after its bad case has failed |
 | `make model` | both Murphi models (about 7 minutes, outside CI) |
@@ -268,7 +265,7 @@ thread count (four, twelve for detailed routing and the ECO stage, which
 run alone), because their results repeat only at the same count. Two
 ECO stages or routing runs beside each other do not fit in 48 GB: the ECO
 stage alone takes about 32 GB at twelve threads. From an empty build folder,
-`make signoff` took two hours and 25 minutes on 15 cores for signoff-12. On release-1 synthesis
+`make signoff` took two hours and 25 minutes on 15 cores for signoff-12, whose own checks ran one after another. On release-1 synthesis
 took 4 minutes and the floorplan and placement 12. On signoff-9 the clock
 tree took 20, global routing 30, detailed routing 47, the route's
 extraction and clock slew read 4, the ECO 31, the final extraction 3, the
