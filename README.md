@@ -220,7 +220,11 @@ machine, it took 10.9 minutes (655 s: sources 182, synthesis 150, placement
 passed. Beside a detailed routing run at twelve threads, a clean clone of
 95130bf at five threads took 23.8 minutes. The stages of an earlier run at
 six threads (6e6eaf7) and of the last sequential run (a clean clone of
-50b0b61 at four threads, 41 minutes) are given for comparison.
+50b0b61 at four threads, 41 minutes) are given for comparison. On the
+machine of signoff-12 and signoff-13, `.ci/run` on a clean clone of 0f7331f
+at fifteen threads took 7.4 minutes (442 s: sources 335, synthesis 95,
+placement 279, early check 68, floorplan check 3, layout check 56), and
+every stage passed.
 
 | stage | 50b0b61, sequential (s) | 6e6eaf7, start (s) | 6e6eaf7, time (s) | 203d5f6, start (s) | 203d5f6, time (s) |
 |---|---|---|---|---|---|
