@@ -258,9 +258,11 @@ committed would need more places than are free on the map write path (131 map
 writes: the 128-entry write-through journal, a two-entry staging queue and the
 AW register) or in the merge request queue (five follow-ups: four queued and
 one at the port). It is also low
-while the core is in reset or not yet configured. A stalled ``axi_awready`` or
+while the core is in reset or not yet configured, and while ``CTRL.ENABLE``
+is 0. A stalled ``axi_awready`` or
 ``fbe_req_ready`` therefore holds completions back at the port rather than
-delaying commits. Seen at the ports, outside reset, ``fbe_cpl_ready`` is low in
+delaying commits. Seen at the ports, outside reset and with ``CTRL.ENABLE``
+at 1, ``fbe_cpl_ready`` is low in
 a cycle only if, in that cycle or one of the 8 before it, a completion was
 accepted, ``fbe_req_valid`` was high, or more than 120 map writes were queued
 (commits and answered ``UPDATE`` operations less AW transfers).
@@ -325,7 +327,9 @@ zero.
 
 At most four fills and sixteen map writes are outstanding. Map writes are issued
 in commit order (commits and ``UPDATE`` operations together), and a W beat is
-never presented before its AW. An error response (``RRESP`` or ``BRESP`` not
+never presented before its AW. Neither waits for ``axi_awready`` or
+``axi_wready``: the W beat is presented from the cycle after its AW at the
+latest. An error response (``RRESP`` or ``BRESP`` not
 OKAY) is counted in ``AXI_ERRORS``; the data of a read is used as returned.
 
 The engine never writes a map entry except through a commit or an ``UPDATE``,
@@ -335,7 +339,10 @@ always returns the latest committed address. Only one fill of a line is in
 flight at a time.
 
 Firmware fills the map in DRAM before it enables the engine. The map base must
-change only while ``CTRL.ENABLE`` is 0 and ``STATUS.IDLE`` is 1.
+change only while ``CTRL.ENABLE`` is 0 and ``STATUS.IDLE`` is 1. Completions
+wait at the port while ``CTRL.ENABLE`` is 0, so a merge that the flash back
+end finishes during the change commits into the map at the new base once the
+engine is enabled again.
 
 Ordering where requests meet
 ----------------------------
@@ -464,7 +471,7 @@ most 16 ``reg_clk`` cycles; while the core is in reset they read 0.
      - ``CTRL``
      - RW
      - 0
-     - [0] ``ENABLE``: the intake accepts operations only while 1
+     - [0] ``ENABLE``: the intake accepts operations, and the completion port completions, only while 1
    * - 0x008
      - ``MAP_BASE_LO``
      - RW
@@ -567,7 +574,8 @@ Steps 1 to 4 end within 600 cycles when the DRAM controller takes every AW
 and W transfer in the cycle it is presented and answers each request within 8
 cycles. Map writes leave one at a time, so every cycle in which the controller
 holds ``axi_awready`` or ``axi_wready`` low against a queued map write adds a
-cycle to that bound. The core leaves reset no
+cycle to that bound, and so does every cycle in which the flash back end holds
+``fbe_req_ready`` low against a valid merge request. The core leaves reset no
 earlier than the later of the end of step 5 and the end of ``rst_n``. It then
 accepts an operation and a completion in its first ready cycle.
 

@@ -424,7 +424,9 @@ the match table answers from its history entry (see Lookup history). A commit ch
 address and state, and moves the collected mask to in flight when a follow-up
 merge is needed. Its map write enters the write-through journal in commit
 order, gets its DRAM address on the way into a two-entry staging queue, and
-leaves as one AXI write; AW may run up to four writes ahead of W.
+leaves as one AXI write. Its W beat is presented from the cycle after its AW,
+without waiting for ``axi_awready``, and up to four W beats can wait behind
+their AW.
 ``fbe_cpl_ready`` is a credit: it admits a completion only when the map write
 path (131 places) and the merge request queue (five places, counted only for
 slots that hold collected writes) still have room for every completion owed a

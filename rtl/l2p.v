@@ -284,7 +284,7 @@ module l2p #(
     .clear_row           (clear_row)
   );
 
-  assign drain_done = completions_empty & map_writes_empty & ~pipe_busy & ~reads_outstanding;
+  assign drain_done = completions_empty & map_writes_empty & ~pipe_busy & ~reads_outstanding & ~fbe_req_valid;
 
   always @(posedge clk) begin
     idle <= intake_empty & table_empty & ~pipe_busy & fill_empty & merge_empty & completions_empty & map_writes_empty & (response_occupancy == 3'd0);
@@ -663,7 +663,7 @@ module l2p #(
     .engine_stopped    (engine_stopped),
     .scan_en           (scan_en),
     .unit_reset        (unit_reset),
-    .running           (running & ~reset_request),
+    .accepting         (running & enable & ~reset_request),
     .map_base          (map_base),
     .fbe_cpl_valid     (fbe_cpl_valid),
     .fbe_cpl_ready     (fbe_cpl_ready),

@@ -13,7 +13,7 @@ module l2p_commit (
   input  wire         engine_stopped,
   input  wire         scan_en,
   input  wire         unit_reset,
-  input  wire         running,
+  input  wire         accepting,
   input  wire [35:0]  map_base,
 
   input  wire         fbe_cpl_valid,
@@ -135,7 +135,7 @@ module l2p_commit (
       cpl_reading <= cpl_read;
       owed <= owed + {7'd0, cpl_accepted} - {7'd0, commit_retire};
       completions_waiting <= completions_waiting + {7'd0, cpl_accepted} - {7'd0, commit_take};
-      fbe_cpl_ready <= running & completion_room;
+      fbe_cpl_ready <= accepting & completion_room;
     end
   end
 
@@ -262,14 +262,14 @@ module l2p_commit (
   assign staged_word = staged[33:32];
   assign staged_address = staged[31:0];
 
-  // W data waits in its own queue from the AW load until the AW has been taken
-  wire        aw_taken;
+  // W data queue
+  // A beat enters with its AW load and is presented from the next cycle, without
+  // waiting for awready, because a controller may hold awready until it sees both
+  // valids.
   wire        w_load;
   wire [33:0] w_head;
-  reg  [2:0]  aw_ahead;
 
-  assign aw_taken = axi_awvalid & axi_awready;
-  assign w_load = (aw_ahead != 3'd0) & (~axi_wvalid | axi_wready);
+  assign w_load = (w_count != 3'd0) & (~axi_wvalid | axi_wready);
 
   l2p_fifo #(
     .WIDTH        (34),
@@ -292,7 +292,6 @@ module l2p_commit (
     if (unit_reset) begin
       axi_awvalid <= 1'b0;
       axi_wvalid <= 1'b0;
-      aw_ahead <= 3'd0;
     end else begin
       if (aw_load)
         axi_awvalid <= 1'b1;
@@ -302,7 +301,6 @@ module l2p_commit (
         axi_wvalid <= 1'b1;
       else if (axi_wready)
         axi_wvalid <= 1'b0;
-      aw_ahead <= aw_ahead + {2'd0, aw_taken} - {2'd0, w_load};
     end
   end
 

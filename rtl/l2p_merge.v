@@ -314,7 +314,7 @@ module l2p_merge (
 
   assign port_load = ~fbe_req_valid | fbe_req_ready;
   assign from_queue = port_load & (count != 3'd0) & running;
-  assign from_push = port_load & (count == 3'd0) & merge_push;
+  assign from_push = port_load & (count == 3'd0) & merge_push & running;
   assign queue_push = merge_push & ~from_push;
 
   l2p_fifo #(

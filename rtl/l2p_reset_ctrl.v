@@ -1,8 +1,9 @@
 // Core reset sequencing: drain, clear pass, hold and configuration copy.
-// A core reset alone lets the block finish every started handshake and commit
-// what it accepted before the state is cleared, while a reset with the register
-// domain also in reset clears at once. The clear pass writes zeros to every row of
-// the tag, bitmap and record macros, and the core then waits for a configuration copy.
+// A core reset lets the block finish every started handshake and commit what it
+// accepted before the state is cleared, also while the register domain is in
+// reset. Only both resets held low together for 128 cycles, as at power-on,
+// clear at once from any state. The clear pass writes zeros to every row of the
+// tag, bitmap and record macros, and the core then waits for a configuration copy.
 module l2p_reset_ctrl (
   input  wire       clk,
   input  wire       rst_n,
@@ -30,6 +31,9 @@ module l2p_reset_ctrl (
   wire core_reset_n;
   wire register_reset_n;
   wire both_in_reset;
+  wire power_on;
+
+  reg [6:0] overlap_cycles;
 
   reg [2:0] state;
   reg [2:0] state_next;
@@ -48,6 +52,20 @@ module l2p_reset_ctrl (
 
   assign reset_request = ~core_reset_n;
   assign both_in_reset = reset_request & ~register_reset_n;
+  assign power_on = overlap_cycles == 7'd127;
+
+  // Power-on detection
+  // A register reset that overlaps a core reset for less than 128 cycles leaves
+  // the drain alone, because the far ends may still hold its handshakes. The
+  // count saturates, so it gets there from any start value.
+  always @(posedge clk) begin
+    if (both_in_reset) begin
+      if (!power_on)
+        overlap_cycles <= overlap_cycles + 7'd1;
+    end else begin
+      overlap_cycles <= 7'd0;
+    end
+  end
 
   // Next state
   always @* begin
@@ -77,7 +95,7 @@ module l2p_reset_ctrl (
       end
       default: state_next = STATE_CLEAR;
     endcase
-    if (both_in_reset)
+    if (power_on)
       state_next = STATE_CLEAR;
   end
 
@@ -86,7 +104,7 @@ module l2p_reset_ctrl (
   // rows actually written.
   always @(posedge clk) begin
     state <= state_next;
-    if (both_in_reset || state != STATE_CLEAR || !clear_active)
+    if (power_on || state != STATE_CLEAR || !clear_active)
       clear_row <= 8'd0;
     else
       clear_row <= clear_row + 8'd1;
@@ -95,13 +113,13 @@ module l2p_reset_ctrl (
   // Registered controls
   always @(posedge clk) begin
     unit_reset <= state_next == STATE_CLEAR || state_next == STATE_HOLD;
-    full_reset <= both_in_reset;
+    full_reset <= power_on;
     running <= state_next == STATE_RUN;
     draining <= state_next == STATE_DRAIN;
     link_up <= state_next == STATE_RUN || state_next == STATE_CONFIG;
     config_wanted <= state_next == STATE_CONFIG;
     register_reset_seen <= ~register_reset_n;
-    clear_active <= state_next == STATE_CLEAR && !both_in_reset;
+    clear_active <= state_next == STATE_CLEAR && !power_on;
   end
 
 endmodule

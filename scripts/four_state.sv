@@ -5,7 +5,7 @@ module four_state;
 
   localparam real CLK_PERIOD = 1.176;
   localparam real REG_CLK_PERIOD = 5.0;
-  localparam int RESET_REG_CYCLES = 4;
+  localparam int RESET_REG_CYCLES = 40;
   localparam int RUN_LIMIT = 6000;
   localparam int IDLE_TAIL = 100;
   localparam int OUTPUTS = 12;
@@ -328,7 +328,7 @@ module four_state;
     logic [31:0] value;
     int waited;
 
-    // Power-on reset, both resets low together for four register clock cycles
+    // Power-on reset, both resets low together for 40 register clock cycles (170 core cycles)
     #(RESET_REG_CYCLES * REG_CLK_PERIOD + 0.3);
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
