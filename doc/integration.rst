@@ -221,7 +221,9 @@ synchronizer of its own clock (``u_reset.u_core_reset_sync`` and
 effect two to three cycles of its clock after the pin falls and ends two to
 three cycles after it rises, and a pulse must last at least four cycles of its
 clock. The chip may assert either reset alone, and doc/interface.rst (Resets)
-gives what each does. The constraints bound each reset pin to one core period
+gives what each does. At power-on both must be low together for at least 132
+``clk`` cycles, because only an overlap of 128 synchronized cycles clears the
+core at once. A shorter overlap leaves a core reset's drain running. The constraints bound each reset pin to one core period
 (1176 ps) with no hold check, in place of a port budget.
 
 Port budgets

@@ -543,10 +543,11 @@ configuration copy below.
 Resets
 ------
 
-Power-on reset holds ``rst_n`` and ``reg_rst_n`` low together. The whole block
-is then cleared at once, and port handshakes in progress are abandoned, since
-the far ends are in reset too. The 256-cycle clear pass of step 5 below starts
-once both resets have ended.
+Power-on reset holds ``rst_n`` and ``reg_rst_n`` low together for at least 132
+``clk`` cycles. Once both have been low together for 128 cycles after their
+synchronizers, the whole block is cleared at once from any state, and port
+handshakes in progress are abandoned, since the far ends are in reset too. The
+256-cycle clear pass of step 5 below starts once either reset has ended.
 
 A core reset alone (``rst_n`` low, ``reg_rst_n`` high) proceeds in order:
 
@@ -593,3 +594,10 @@ holds, and keeps its counters. A configuration transfer or counter fetch in
 progress is abandoned on both sides, so none is half done or repeated. A
 configuration write caught by the reset may already have reached the core. The
 first access after the reset ends is acknowledged normally.
+
+The two resets may overlap. An overlap of less than 128 ``clk`` cycles leaves
+each reset doing what it does alone: a register reset during a core reset's
+drain lets the drain finish its handshakes and queued map writes, and a core
+reset that begins during a register reset drains as above. Both resets low
+together for 128 cycles is a power-on reset, wherever the core is in its
+sequence.

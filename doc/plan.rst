@@ -561,10 +561,13 @@ transfer.
 
 No ASAP7 scan flop has an asynchronous reset, so every flop that needs a reset
 takes a synchronous one from its domain's reset synchronizer. A core reset
-alone drains before it clears (doc/interface.rst, Resets), because committed
-addresses still in the write-through journal would otherwise be lost. The
-drain is entered only from the running state and only while the register
-domain is out of reset, so random power-on state can never start one.
+drains before it clears (doc/interface.rst, Resets), because committed
+addresses still in the write-through journal would otherwise be lost, and a
+register reset that arrives meanwhile does not stop it. Only a saturating
+count of 128 cycles with both resets low (``overlap_cycles``) clears the core
+at once. The flops are random at power-on, so the state register can start in
+the drain with random port valids; the count reaches 128 from any start value,
+and the far ends are in reset for that long too.
 
 Clock gating
 ------------
