@@ -1,9 +1,9 @@
 # Constraints and timing reports of the stages after placement
 
 # The functional constraints, with scan_en left free so that its paths and
-# those of scan_out get hold repair as well. The shift mode times them against
-# a 10 ns clock; here their 2.5 ns budgets would be held to the 1.176 ns core
-# clock, so their setup is left to the shift mode.
+# those of scan_out get hold repair as well. The shift mode, where scan_en is
+# free too, times their setup against the 10 ns shift clock; here their 2.5 ns
+# budgets would be held to the 1.176 ns core clock.
 # A warning from reading or checking the constraints stops the run.
 proc read_flow_constraints {sdc} {
     utl::teeStringBegin

@@ -14,9 +14,11 @@ read_verilog $out/$design.v
 link_design $design
 read_sdc constraints/${design}_$mode.sdc
 
-# High-fanout nets are buffered in this session only, as placement will buffer
-# them, so that the reports show logic depth rather than unbuffered loads.
+# High-fanout nets, scan_en among them, are buffered in this session only, as
+# placement will buffer them, so that the reports show logic depth rather than
+# unbuffered loads.
 set_dont_use [get_lib_cells $dont_use]
+buffer_ports -inputs
 repair_design -pre_placement
 
 # Reports
