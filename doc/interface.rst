@@ -88,6 +88,10 @@ port is synchronous to ``reg_clk``, which is asynchronous to ``clk``.
      - 1, 8, 8
      - scan shift enable and the eight chains; ``scan_out`` is 0 while ``scan_en`` is 0
 
+A sender may drop ``op_valid`` or ``fbe_cpl_valid`` before its transfer.
+``fbe_req_valid``, once high, stays high with ``fbe_req_data`` unchanged until
+the request is taken.
+
 Both resets are active low and asynchronous at the pins. Each is synchronized
 inside the block to its own clock, so it takes effect two to three cycles after
 the pin falls and ends two to three cycles after the pin rises. A reset pulse
@@ -140,7 +144,8 @@ Operations
      - no effect, answered with status ``INVALID``
 
 A ``WRITE`` with a mask of zero is also answered with ``INVALID`` and has no
-effect. Fields that an opcode does not use are ignored.
+effect. Fields that an opcode does not use are ignored. An operation answered
+``INVALID`` is still ordered with the operations of the IU in its IU field.
 
 Responses
 ---------
@@ -193,7 +198,7 @@ Every accepted operation gets exactly one response.
      - ``BUSY``
      - current address
      - pending sub-units
-   * - invalid opcode, or ``WRITE`` with mask 0
+   * - invalid opcode, or ``WRITE`` with mask 0, whether or not merges are armed
      - ``INVALID``
      - 0
      - 0
@@ -312,6 +317,7 @@ Map in DRAM
 The map entry of IU *n* is the 32-bit little-endian word at byte address
 ``MAP_BASE + 4n``. ``MAP_BASE`` is a 40-bit byte address with its low four bits
 zero.
+Addresses wrap modulo 2\ :sup:`40`.
 
 .. list-table::
    :header-rows: 1
@@ -336,6 +342,9 @@ flight at a time.
 
 Firmware fills the map in DRAM before it enables the engine. The map base must
 change only while ``CTRL.ENABLE`` is 0 and ``STATUS.IDLE`` is 1.
+Cached entries are kept when the map base changes, so the map at the new base
+must hold the same entries (a copy), or a core reset must follow to clear the
+cache.
 
 Ordering where requests meet
 ----------------------------
@@ -387,10 +396,14 @@ Ordering where requests meet
 Throughput and latency
 ----------------------
 
-With every lookup a map-cache hit on an IU that no open operation holds, the
-engine accepts one operation per cycle, less one cycle for each completion that
-it commits. A ``WRITE`` or ``UPDATE`` takes two intake cycles. A hit's response
-is valid 4 cycles after its acceptance (at most 5) when ``rsp_ready`` is high.
+A hit is a ``LOOKUP`` that needs no fill, because its line is cached or its
+merge record holds the IU. With every lookup a hit on an IU that no open
+operation holds, the engine accepts one operation per cycle, less one cycle for
+each completion that it commits. A ``WRITE`` or ``UPDATE`` takes two intake
+cycles. The response of such a hit is valid 4 cycles after its acceptance (at
+most 5) when ``rsp_ready`` has stayed high since the hit was accepted and no
+older response waits in the block. ``WRITE`` and ``UPDATE`` responses have no
+latency bound.
 ``op_ready`` comes straight from a flip-flop. Besides the cycle that each
 commit takes, the intake gives up to three cycles to each fill install and to
 each replay of an operation that waited (two for an install among lookups),
@@ -440,7 +453,9 @@ until ``reg_ack`` is high for one ``reg_clk`` cycle, which completes the
 access. A read returns its data on ``reg_rdata`` in that cycle. The requester
 may start the next access in the cycle after the acknowledge. Addresses are
 byte addresses of 32-bit registers. An unmapped address reads 0 and ignores
-writes, and a write to a read-only register is ignored.
+writes, and a write to a read-only register is ignored. An address that is not
+a multiple of 4 reads 0 and ignores writes, except from 0x020 to 0x03F, where
+it reads the counter of its word.
 
 Registers in the register block raise ``reg_ack`` two cycles after the first
 cycle of ``reg_req``.
@@ -479,7 +494,7 @@ most 16 ``reg_clk`` cycles; while the core is in reset they read 0.
      - ``CMD``
      - WO
      - 
-     - [0] ``ARM``: writing 1 arms merges (see Resets); reads 0
+     - [0] ``ARM``: writing 1 arms merges (see Resets and below); reads 0
    * - 0x014
      - ``STATUS``
      - RO
@@ -494,12 +509,12 @@ most 16 ``reg_clk`` cycles; while the core is in reset they read 0.
      - ``WRITES``
      - RO
      - 0
-     - ``WRITE`` operations answered ``OK`` or ``REFUSED``
+     - ``WRITE`` operations with a mask other than 0 accepted
    * - 0x028
      - ``UPDATES``
      - RO
      - 0
-     - map updates accepted
+     - ``UPDATE`` operations accepted, ``BUSY`` ones included
    * - 0x02C
      - ``FILLS``
      - RO
@@ -526,12 +541,21 @@ most 16 ``reg_clk`` cycles; while the core is in reset they read 0.
      - 0
      - AXI read and write error responses
 
-Counters are 32 bits wide, wrap, and are cleared by a core reset. A write of
-``CTRL``, ``MAP_BASE_LO`` or ``MAP_BASE_HI`` is passed to the core, and its
-acknowledge waits until the core holds the new value (at most 16 ``reg_clk``
-cycles), so an operation issued after the acknowledge sees it. While the core
-is in reset the write is acknowledged at once and reaches the core through the
-configuration copy below.
+Bits that the table does not list read 0 and ignore writes.
+
+Counters are 32 bits wide, wrap, and are cleared by a core reset. Each counter
+counts within 4 cycles of the transfer that defines it (the operation, the AR,
+the merge request, R or B), and ``COMMITS`` and ``CPL_DROPPED`` within 4 cycles
+of the commit or drop.
+
+A write of ``CTRL``, ``MAP_BASE_LO`` or ``MAP_BASE_HI``, or of 1 to
+``CMD.ARM``, is passed to the core, and its acknowledge waits until the core
+holds the new value (at most 16 ``reg_clk`` cycles), so an operation issued
+after the acknowledge sees it. While the core is in reset, until it asks for
+the configuration copy below, the write is acknowledged three ``reg_clk``
+cycles after the first cycle of ``reg_req``. A write of ``CTRL`` or the map base
+then reaches the core through that copy, but ``CMD.ARM`` is not part of the
+copy, so an ``ARM`` written before ``STATUS.READY`` is 1 may be lost.
 
 Resets
 ------
@@ -539,7 +563,7 @@ Resets
 Power-on reset holds ``rst_n`` and ``reg_rst_n`` low together. The whole block
 is then cleared at once, and port handshakes in progress are abandoned, since
 the far ends are in reset too. The 256-cycle clear pass of step 5 below starts
-once both resets have ended.
+once either reset has ended.
 
 A core reset alone (``rst_n`` low, ``reg_rst_n`` high) proceeds in order:
 
@@ -571,12 +595,16 @@ cycle to that bound. The core leaves reset no
 earlier than the later of the end of step 5 and the end of ``rst_n``. It then
 accepts an operation and a completion in its first ready cycle.
 
+A second ``rst_n`` pulse during the drain or the clear pass does not restart
+them. One during the configuration copy repeats the clear pass.
+
 After every core reset, merges are not armed. Until firmware writes
 ``CMD.ARM``, a ``WRITE`` is answered ``REFUSED`` and every completion is
 dropped and counted, because a completion from before the reset can carry the
 same IU and sequence as a new merge. Firmware arms merges once the flash back
 end holds no merge from before the reset. Lookups and ``UPDATE`` operations are
 served while merges are not armed.
+``STATUS.ARMED`` falls in step 5, so it can still read 1 while ``READY`` reads 0.
 
 A register reset alone (``reg_rst_n`` low, ``rst_n`` high) returns the
 registers of the register block to their reset values and never acknowledges
@@ -585,3 +613,4 @@ holds, and keeps its counters. A configuration transfer or counter fetch in
 progress is abandoned on both sides, so none is half done or repeated. A
 configuration write caught by the reset may already have reached the core. The
 first access after the reset ends is acknowledged normally.
+A request held through the reset is taken as the first access after it.
