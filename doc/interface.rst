@@ -467,7 +467,9 @@ it reads the counter of its word.
 Registers in the register block raise ``reg_ack`` two cycles after the first
 cycle of ``reg_req``.
 Counters live in the core and are fetched through a handshake, which takes at
-most 16 ``reg_clk`` cycles; while the core is in reset they read 0.
+most 16 ``reg_clk`` cycles. A fetch that reaches the core while it is in
+reset reads 0, and one that the core took in the last cycles before its reset
+took effect returns the count from before the reset or 0.
 
 .. list-table::
    :header-rows: 1
@@ -593,7 +595,10 @@ A core reset alone (``rst_n`` low, ``reg_rst_n`` high) proceeds in order:
 5. The core clears its state, including the valid bits of all 256 rows of the
    cache tags, sub-unit bitmaps and merge records (256 cycles).
 6. Once ``rst_n`` is high, the core asks the register block for a copy of
-   ``CTRL`` and the map base, and becomes ready when the copy arrives.
+   ``CTRL`` and the map base, and becomes ready when the copy arrives. With
+   no register access waiting for the core, the copy takes at most 16
+   ``reg_clk`` cycles and 8 ``clk`` cycles. An access that waits for the core
+   goes ahead of the copy, so register traffic can delay it.
 
 Steps 1 to 4 end within 600 cycles when the DRAM controller takes every AW
 and W transfer in the cycle it is presented and answers each request within 8
@@ -601,8 +606,9 @@ cycles. Map writes leave one at a time, so every cycle in which the controller
 holds ``axi_awready`` or ``axi_wready`` low against a queued map write adds a
 cycle to that bound, and so does every cycle in which the flash back end holds
 ``fbe_req_ready`` low against a valid merge request. The core leaves reset no
-earlier than the later of the end of step 5 and the end of ``rst_n``. It then
-accepts an operation and a completion in its first ready cycle.
+earlier than the later of the end of step 5 and the end of ``rst_n``. With
+``CTRL.ENABLE`` at 1 it then accepts an operation and a completion in its
+first ready cycle.
 
 A second ``rst_n`` pulse during the drain or the clear pass does not restart
 them. One during the configuration copy repeats the clear pass.
