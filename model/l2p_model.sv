@@ -537,6 +537,35 @@ package l2p_model_pkg;
       in_reset = 0;
     endfunction
 
+    // Power-on reset: open operations, queued map writes and merges are all
+    // dropped, and each IU's address is what DRAM holds
+    function void power_on_clear();
+      unit_record u;
+      open_ops.delete();
+      open_updates = 0;
+      foreach (units[iu]) begin
+        u = units[iu];
+        u.open_tags.delete();
+        u.commit_cycle.delete();
+        u.commit_address.delete();
+        u.expected_requests.delete();
+        u.observed_requests.delete();
+        u.expected_writes.delete();
+        u.observed_writes.delete();
+        u.abandoned_updates.delete();
+        u.state = '0;
+        u.state.current = u.written ? u.last_written : map_initial(iu);
+        u.port_inflight = 0;
+        u.port_seq = 0;
+      end
+      slot_seq.delete();
+      slot_busy.delete();
+      armed = 0;
+      foreach (count[i]) count[i] = 0;
+      journal_writes = 0;
+      in_reset = 1;
+    endfunction
+
     function bit idle();
       return open_ops.size() == 0;
     endfunction

@@ -37,6 +37,8 @@ module l2p_axi_slave (
   bit judge = 0;
   bit quiet_required = 0;
   bit no_new_reads = 0;
+  // Handshakes dropped by a power-on reset are not judged
+  bit abandoned = 0;
 
   // Knobs
   int read_latency_min = 4;
@@ -50,6 +52,10 @@ module l2p_axi_slave (
   // Cycles from showing an AW or W to taking it, for the slowest controller allowed
   int accept_delay = 0;
   int w_delay_after_aw = 0;
+  // A controller that raises awready and wready only after a cycle in which
+  // both valids were high, which AXI4 allows a slave to do
+  bit ready_after_both = 0;
+  int aw_alone_limit = 256;
   bit read_out_of_order = 0;
   int read_error_pct = 0;
   int write_error_pct = 0;
@@ -108,6 +114,8 @@ module l2p_axi_slave (
   bit [144:0] w_prev = 0;
   int aw_age = 0;
   int w_age = 0;
+  bit both_seen = 0;
+  int aw_alone = 0;
 
   initial begin
     axi_arready = 0;
@@ -177,6 +185,40 @@ module l2p_axi_slave (
     i = base_below({word, 2'b00});
     offset = i < 0 ? {word, 2'b00} : {word, 2'b00} - bases[i];
     return map_initial(offset[31:2]);
+  endfunction
+
+  // Firmware's copy of the map to a new base: the words written so far, since
+  // the rest reads as the initial map at any base
+  function void copy_map(bit [39:0] from, bit [39:0] to);
+    bit [31:0] copied[bit [37:0]];
+    bit [39:0] offset;
+    foreach (memory[word]) begin
+      offset = {word, 2'b00} - from;
+      if ({word, 2'b00} >= from && offset < 40'h1_0000_0000) copied[38'((to + offset) >> 2)] = memory[word];
+    end
+    foreach (copied[word]) memory[word] = copied[word];
+  endfunction
+
+  // Power-on reset: the controller drops its transfers in flight, and a W
+  // beat already taken still lands
+  function void power_on_clear();
+    foreach (b_queue[i]) memory[b_queue[i].word] = b_queue[i].value;
+    if (b_active) memory[b_current.word] = b_current.value;
+    reads.delete();
+    r_active = 0;
+    r_taken = 0;
+    aw_waiting.delete();
+    w_early.delete();
+    b_queue.delete();
+    b_active = 0;
+    b_taken = 0;
+    writes_outstanding = 0;
+    ar_hold = 0;
+    aw_hold = 0;
+    w_hold = 0;
+    both_seen = 0;
+    aw_alone = 0;
+    abandoned = 1;
   endfunction
 
   function bit idle();
@@ -276,6 +318,11 @@ module l2p_axi_slave (
       bench_fail("AXI valid high while the block is in power-on reset");
 
     // Payloads hold until taken
+    if (abandoned) begin
+      ar_hold = 0;
+      aw_hold = 0;
+      w_hold = 0;
+    end
     if (ar_hold && (!axi_arvalid || {axi_araddr, axi_arid, axi_arlen, axi_arsize, axi_arburst} != ar_prev))
       bench_fail($sformatf("AR changed or fell before it was accepted: %b %h after %h", axi_arvalid,
                            {axi_araddr, axi_arid, axi_arlen, axi_arsize, axi_arburst}, ar_prev));
@@ -283,12 +330,16 @@ module l2p_axi_slave (
       bench_fail("AW changed or fell before it was accepted");
     if (w_hold && (!axi_wvalid || {axi_wdata, axi_wstrb, axi_wlast} != w_prev))
       bench_fail("W changed or fell before it was accepted");
-    if (no_new_reads && axi_arvalid && !ar_hold)
+    if (no_new_reads && axi_arvalid && !ar_hold && !abandoned)
       bench_fail("a fill read started while the core is in reset");
     if (axi_wvalid && aw_waiting.size() == 0 && !axi_awvalid)
       bench_fail("W beat presented before its AW");
     if (axi_wvalid && w_early.size() != 0)
       bench_fail("a second W beat presented before the AW of the first");
+    aw_alone = axi_awvalid && !axi_wvalid ? aw_alone + 1 : 0;
+    if (ready_after_both && aw_alone > aw_alone_limit)
+      bench_fail($sformatf("map write stuck: axi_awvalid high for %0d cycles with axi_wvalid low, and the DRAM controller raises awready and wready only after a cycle with both valids high",
+                           aw_alone));
 
     if (axi_arvalid && axi_arready) accept_read();
     if (axi_rvalid && axi_rready) begin
@@ -308,6 +359,7 @@ module l2p_axi_slave (
       end
     end
     aw_half_done = aw_waiting.size() != 0;
+    both_seen = axi_awvalid && axi_wvalid && !(axi_awvalid && axi_awready) && !(axi_wvalid && axi_wready);
 
     if (axi_awvalid && axi_awready) aw_age = 0;
     if (axi_wvalid && axi_wready) w_age = 0;
@@ -368,10 +420,10 @@ module l2p_axi_slave (
     // Ages count the cycles each transfer has been shown
     aw_age = axi_awvalid ? aw_age + 1 : 0;
     w_age = axi_wvalid ? w_age + 1 : 0;
-    axi_awready = !awready_hold && chance(awready_pct) && aw_age >= accept_delay;
+    axi_awready = !awready_hold && chance(awready_pct) && aw_age >= accept_delay && (!ready_after_both || both_seen);
     // With a delay set, each beat waits that long after its own AW
     axi_wready = (w_delay_after_aw == 0 || (aw_waiting.size() != 0 && cycle >= aw_waiting[0].accepted + w_delay_after_aw))
-                 && chance(wready_pct) && w_age >= accept_delay;
+                 && chance(wready_pct) && w_age >= accept_delay && (!ready_after_both || both_seen);
   endfunction
 
 endmodule

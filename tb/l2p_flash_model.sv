@@ -14,6 +14,8 @@ module l2p_flash_model (
   bit judge = 0;
   bit quiet_required = 0;
   bit no_new_requests = 0;
+  // Handshakes dropped by a power-on reset are not judged
+  bit abandoned = 0;
 
   // Knobs
   int latency_min = 20;
@@ -77,6 +79,18 @@ module l2p_flash_model (
 
   function bit chance(int pct);
     return int'(next_random() % 100) < pct;
+  endfunction
+
+  // Power-on reset: the back end drops its merges and completions
+  function void power_on_clear();
+    pending.delete();
+    manual.delete();
+    recent.delete();
+    active = 0;
+    taken = 0;
+    gap_left = 0;
+    req_hold = 0;
+    abandoned = 1;
   endfunction
 
   function bit idle();
@@ -161,9 +175,10 @@ module l2p_flash_model (
     if (!judge) return;
 
     if (quiet_required && fbe_req_valid) bench_fail("fbe_req_valid high while the block is in power-on reset");
+    if (abandoned) req_hold = 0;
     if (req_hold && (!fbe_req_valid || fbe_req_data != req_prev))
       bench_fail("merge request changed or fell before it was accepted");
-    if (no_new_requests && fbe_req_valid && !req_hold)
+    if (no_new_requests && fbe_req_valid && !req_hold && !abandoned)
       bench_fail("a merge request started while the core is in reset");
 
     if (fbe_req_valid && fbe_req_ready) begin

@@ -22,6 +22,10 @@ module l2p_tb;
   localparam int REG_CORE_LATENCY = 16;
   localparam int CLEAR_CYCLES = 256;
   localparam int DRAIN_CYCLES = 600;
+  // Both resets low together for this long is a power-on reset
+  localparam int POWER_ON_CYCLES = 128;
+  // Cycles by which a STATUS read can trail the core's first ready cycle
+  localparam int STATUS_LAG_CYCLES = 40;
   // MATCH_DEPTH less the eight entries kept for operations that do not wait
   localparam int TABLE_WAIT_LIMIT = 47;
 
@@ -137,8 +141,10 @@ module l2p_tb;
   longint core_act_cycle = 4;
   longint core_rise_cycle = -1;
   longint ready_bound = 0;
-  int map_write_stalls = 0;
+  int held_port_cycles = 0;
   bit power_on_reset = 1;
+  int both_low_cycles = 0;
+  bit abandoned = 0;
   bit core_enable = 0;
   bit enable_changing = 0;
   int aw_base = 0;
@@ -351,7 +357,7 @@ module l2p_tb;
   //--------------------------------------------------------------------------
   // Core reset tracking
 
-  function void core_ready_now();
+  function void core_ready_now(int lag = 0);
     if (core_rise_cycle < 0 || cycle < core_rise_cycle + 2)
       bench_fail("the core became ready less than two cycles after rst_n rose");
     if (cycle < core_act_cycle + CLEAR_CYCLES)
@@ -359,13 +365,16 @@ module l2p_tb;
                            cycle - core_act_cycle));
     if (power_on_reset && (reg_rise_cycle < 0 || cycle < reg_rise_cycle + CLEAR_CYCLES || cycle < core_rise_cycle + CLEAR_CYCLES))
       bench_fail("the core became ready less than 256 cycles after both power-on resets ended");
-    if (ready_bound != 0 && cycle > ready_bound)
-      bench_fail($sformatf("the core became ready at cycle %0d, after the bound of cycle %0d with %0d map write stall cycles",
-                           cycle, ready_bound, map_write_stalls));
+    if (ready_bound != 0 && cycle - lag > ready_bound)
+      bench_fail($sformatf("the core became ready at cycle %0d, after the bound of cycle %0d with %0d held port cycles",
+                           cycle, ready_bound, held_port_cycles));
     if (ready_bound != 0)
-      $display("core ready at cycle %0d, bound cycle %0d with %0d map write stall cycles", cycle, ready_bound,
-               map_write_stalls);
-    if (!fbe_cpl_ready) bench_fail("op_ready rose before fbe_cpl_ready when the core became ready");
+      $display("core ready at cycle %0d, bound cycle %0d with %0d held port cycles", cycle, ready_bound,
+               held_port_cycles);
+    if (op_ready && !fbe_cpl_ready) bench_fail("op_ready rose before fbe_cpl_ready when the core became ready");
+    if (fbe_req_valid)
+      bench_fail($sformatf("the core became ready with fbe_req_valid high, a merge request from before its reset still at the port (%h)",
+                           fbe_req_data));
     if (!enable_changing && op_ready != reg_ctrl_enable)
       bench_fail($sformatf("op_ready is %0d in the first ready cycle with CTRL.ENABLE %0d", op_ready, reg_ctrl_enable));
     model.core_reset_done();
@@ -383,14 +392,36 @@ module l2p_tb;
     u_axi.quiet_required = 0;
     u_flash.no_new_requests = 0;
     u_flash.quiet_required = 0;
+    abandoned = 0;
+    u_axi.abandoned = 0;
+    u_flash.abandoned = 0;
+  endfunction
+
+  // Power-on reset: every handshake in progress is dropped, with the far ends
+  // and the answered work
+  function void abandon_handshakes();
+    abandoned = 1;
+    rsp_prejudged = 0;
+    rsp_prev_valid = 0;
+    ready_bound = 0;
+    model.power_on_clear();
+    u_axi.power_on_clear();
+    u_flash.power_on_clear();
+  endfunction
+
+  // The configuration copy sets CTRL.ENABLE 1, so the ports show the core's
+  // first ready cycle. Otherwise only STATUS.READY does.
+  function bit ports_show_ready();
+    return reg_ctrl_enable && !enable_changing && reg_phase == 0;
   endfunction
 
   function void track_core_reset();
     op_t held;
-    // A map write held back by the controller moves the bound a cycle, once
-    // even when its AW and W both wait
-    if (ready_bound != 0 && ((axi_awvalid && !axi_awready) || (axi_wvalid && !axi_wready))) begin
-      map_write_stalls++;
+    // A transfer held back by a far end moves the bound a cycle, once even
+    // when several wait
+    if (ready_bound != 0 && ((axi_awvalid && !axi_awready) || (axi_wvalid && !axi_wready) ||
+                             (axi_arvalid && !axi_arready) || (fbe_req_valid && !fbe_req_ready))) begin
+      held_port_cycles++;
       ready_bound++;
     end
     if (core_phase == 0 && !rst_n) begin
@@ -403,7 +434,7 @@ module l2p_tb;
         core_phase = 2;
         core_act_cycle = cycle;
         core_rise_cycle = -1;
-        if (rsp_valid) begin
+        if (rsp_valid && !abandoned) begin
           held = model.take_response(rsp_word_t'(rsp_data));
           serial_done[held.serial] = cycle;
           serial_rsp[held.serial] = rsp_word_t'(rsp_data);
@@ -423,19 +454,20 @@ module l2p_tb;
       if (rst_n && core_rise_cycle < 0) core_rise_cycle = cycle;
       if (!rst_n) core_rise_cycle = -1;
       if (op_ready || fbe_cpl_ready) core_ready_now();
-      else if (ready_bound != 0 && cycle > ready_bound)
-        bench_fail($sformatf("the core was still not ready at cycle %0d, the bound for its reset with %0d map write stall cycles",
-                             ready_bound, map_write_stalls));
+      else if (ready_bound != 0 && cycle > ready_bound && ports_show_ready())
+        bench_fail($sformatf("the core was still not ready at cycle %0d, the bound for its reset with %0d held port cycles",
+                             ready_bound, held_port_cycles));
     end
   endfunction
 
   //--------------------------------------------------------------------------
   // Per-cycle checks at the rising edge
 
-  // Completions are taken only when they can commit at once, so a completion
-  // is never taken with the 131 places of the map write path full, and
-  // fbe_cpl_ready may be low only within 8 cycles of an accepted completion,
-  // a merge request at the port or more than 120 queued map writes. When
+  // Completions are taken only when they can commit at once and CTRL.ENABLE
+  // is 1, so a completion is never taken with the 131 places of the map write
+  // path full, and fbe_cpl_ready may be low only within 8 cycles of an
+  // accepted completion, a merge request at the port, more than 120 queued
+  // map writes or CTRL.ENABLE at 0. When
   // nothing but queued map writes has moved for that long, and no UPDATE is
   // open, the places are known exactly: ready must be low with all 131 taken
   // and must not stay low for two cycles with one free. The engine has been
@@ -443,13 +475,17 @@ module l2p_tb;
   function void check_ports();
     longint queued;
     bit steady;
+    bit disabled;
     if (scan_out !== 8'h00) bench_fail($sformatf("scan_out is %h while scan_en is 0", scan_out));
     if (core_phase == 0) begin
       queued = model.journal_writes - (u_axi.aw_count - aw_base);
       if (fbe_cpl_valid && fbe_cpl_ready && queued >= 131)
         bench_fail($sformatf("completion accepted while %0d map writes are queued", queued));
-      cpl_reasons = {cpl_reasons[7:0], (fbe_cpl_valid && fbe_cpl_ready) || fbe_req_valid || queued > 120};
-      cpl_traffic = {cpl_traffic[7:0], (fbe_cpl_valid && fbe_cpl_ready) || fbe_req_valid};
+      if (fbe_cpl_valid && fbe_cpl_ready && !core_enable && !enable_changing)
+        bench_fail($sformatf("completion %h accepted while CTRL.ENABLE is 0", fbe_cpl_data));
+      disabled = !core_enable || enable_changing;
+      cpl_reasons = {cpl_reasons[7:0], (fbe_cpl_valid && fbe_cpl_ready) || fbe_req_valid || queued > 120 || disabled};
+      cpl_traffic = {cpl_traffic[7:0], (fbe_cpl_valid && fbe_cpl_ready) || fbe_req_valid || disabled};
       if (!fbe_cpl_ready && cpl_reasons == 0)
         bench_fail($sformatf("fbe_cpl_ready low with %0d map writes queued and no completion or merge request for 8 cycles",
                              queued));
@@ -488,7 +524,7 @@ module l2p_tb;
     op_t o;
     bit continuing;
     int latency;
-    continuing = rsp_prev_valid && !rsp_prev_taken;
+    continuing = rsp_prev_valid && !rsp_prev_taken && !abandoned;
     if (continuing) begin
       if (!rsp_valid) bench_fail("rsp_valid fell before the response was taken");
       if (rsp_data != rsp_prev_data)
@@ -496,7 +532,7 @@ module l2p_tb;
     end
     if (rsp_valid && !continuing) begin
       rsp_first_cycle = cycle;
-      if (core_phase == 2 && model.idle())
+      if (core_phase == 2 && model.idle() && !abandoned)
         bench_fail("a new response appeared while the core is in reset, with no operation open from before it");
     end
     if (rsp_valid && rsp_ready) begin
@@ -529,7 +565,15 @@ module l2p_tb;
     bench_cycle = cycle;
     u_axi.cycle = cycle;
     u_flash.cycle = cycle;
-    if (!judge && cycle >= 5) begin
+    // The block may show anything until a power-on reset has cleared it
+    both_low_cycles = !rst_n && !reg_rst_n ? both_low_cycles + 1 : 0;
+    if (both_low_cycles == POWER_ON_CYCLES) abandon_handshakes();
+    if (both_low_cycles == POWER_ON_CYCLES + 16) begin
+      power_on_reset = 1;
+      u_axi.quiet_required = 1;
+      u_flash.quiet_required = 1;
+    end
+    if (!judge && cycle >= 5 && both_low_cycles >= POWER_ON_CYCLES + 16) begin
       judge = 1;
       u_axi.judge = 1;
       u_flash.judge = 1;
@@ -558,7 +602,7 @@ module l2p_tb;
 
   always @(negedge clk) begin
     drive_ops();
-    rsp_ready = judge && !rsp_hold && chance(rsp_ready_pct);
+    rsp_ready = judge && !rsp_hold && !abandoned && chance(rsp_ready_pct);
     u_axi.drive();
     u_flash.drive();
   end
@@ -676,6 +720,12 @@ module l2p_tb;
     reg_grace = 0;
     reg_access(0, address, 0, value, latency, aborted);
     if (aborted) bench_fail($sformatf("read of register %h cut short", address));
+    if (address == REG_STATUS && judge && core_phase == 2 && reg_start_cycle >= core_act_cycle + CLEAR_CYCLES) begin
+      if (value[0]) core_ready_now(STATUS_LAG_CYCLES);
+      else if (ready_bound != 0 && reg_start_cycle > ready_bound + STATUS_LAG_CYCLES)
+        bench_fail($sformatf("STATUS.READY still 0 at cycle %0d, after the bound of cycle %0d with %0d held port cycles",
+                             reg_start_cycle, ready_bound, held_port_cycles));
+    end
     if (in_register_block(address) && (latency < REG_BLOCK_LATENCY || latency > REG_BLOCK_LATENCY + grace))
       bench_fail($sformatf("read of register %h acknowledged after %0d reg_clk cycles, not 2", address, latency));
     if (latency > REG_CORE_LATENCY + grace)
@@ -879,7 +929,8 @@ module l2p_tb;
   task automatic power_on();
     rst_n = 0;
     reg_rst_n = 0;
-    #(60.0);
+    abandon_handshakes();
+    #(200.0);
     reg_rst_n = 1;
     #(3.3);
     rst_n = 1;
@@ -919,7 +970,7 @@ module l2p_tb;
     #(period_ns * 0.3);
     rst_n = 0;
     ready_bound = cycle + 4 + DRAIN_CYCLES + CLEAR_CYCLES + 200 + low_cycles;
-    map_write_stalls = 0;
+    held_port_cycles = 0;
     step(low_cycles);
     #(period_ns * 0.4);
     rst_n = 1;
