@@ -27,11 +27,12 @@ workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
-# The lookup history's directed cases, which the twelve runs of design.json leave out
+# Directed runs that the twelve of design.json leave out: the lookup history,
+# and the AXI write, map base change and reset overlap cases
 [[extra_bench]]
 top = "l2p_tb"
 files = ["model/l2p_model.sv", "tb/l2p_axi_slave.sv", "tb/l2p_flash_model.sv", "tb/l2p_tb.sv"]
-plusargs = ["+test=lookup_history"]
+plusargs = ["+test=lookup_history", "+test=axi_w_first", "+test=base_change", "+test=reset_request", "+test=reset_overlap"]
 
 # Macros
 

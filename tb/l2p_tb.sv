@@ -41,6 +41,8 @@ module l2p_tb;
   longint max_cycles = 300000;
   longint trace_from = -1;
   longint trace_to = -1;
+  // One case of a directed run alone, by its index
+  int only_case = -1;
 
   // Ports
   logic clk = 0;
@@ -4584,6 +4586,323 @@ module l2p_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Map writes to a DRAM controller that raises awready and wready only after
+  // a cycle in which both valids were high
+
+  task automatic test_axi_w_first();
+    bit [29:0] working[$];
+    int prior;
+    start_engine();
+    u_axi.ready_after_both = 1;
+    for (int k = 0; k < 64; k++) working.push_back(unit_id(5, k >> 2, k & 3));
+    foreach (working[i]) void'(lookup(working[i]));
+    wait_ops_idle();
+
+    // WRITEs, UPDATEs and lookups of cached IUs, with merges completing
+    u_flash.latency_min = 10;
+    u_flash.latency_max = 40;
+    prior = u_axi.w_count;
+    for (int round = 0; round < 4; round++)
+      foreach (working[i]) begin
+        case ((i + round) % 4)
+          0: void'(write(working[i], random_mask()));
+          1: void'(update(working[i]));
+          default: void'(lookup(working[i], 1));
+        endcase
+      end
+    wait_ops_idle();
+    settle();
+    if (u_axi.w_count - prior < 64) bench_fail($sformatf("only %0d map writes completed", u_axi.w_count - prior));
+
+    // The map in DRAM, read back through fills after a core reset
+    core_reset_pulse(8);
+    while (core_phase != 0) step(1);
+    arm_merges();
+    foreach (working[i]) void'(lookup(working[i]));
+    wait_ops_idle();
+    settle();
+    print_figure_int("map_writes", u_axi.w_count);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Map base change by the documented firmware sequence while the flash back
+  // end holds a merge, whose completion arrives 0 to 9 reg_clk cycles into
+  // the write of MAP_BASE_LO
+
+  localparam bit [39:0] MOVE_BASE_A = 40'h5D_BD50_B070;
+  localparam bit [39:0] MOVE_BASE_B = 40'h7A_B8B5_29C0;
+
+  task automatic base_change_case(int offset, bit [39:0] from, bit [39:0] to);
+    bit [29:0] x;
+    bit [31:0] committed;
+    bit [31:0] held;
+    int prior;
+    int prior_commits;
+    int s;
+    x = 30'h2539_2413 + 30'(offset << 12);
+    void'(lookup(x));
+    wait_ops_idle();
+    u_flash.gate = 0;
+    prior = u_flash.requests;
+    s = write(x, 16'h0F0F);
+    expect_status(s, ST_OK);
+    wait_requests(prior + 1);
+    step(20);
+
+    // Firmware: disable, wait for idle, copy the map, move the base
+    reg_set(REG_CTRL, 32'h0);
+    wait_status(2, 1);
+    u_axi.copy_map(from, to);
+    u_axi.bases = '{to};
+    prior = u_flash.accepted;
+    prior_commits = u_flash.committed;
+    fork
+      begin
+        bit aborted;
+        reg_write(REG_MAP_BASE_LO, to[31:0], aborted);
+        if (aborted) bench_fail("write of MAP_BASE_LO cut short");
+        u_axi.bases = '{to};
+      end
+      begin
+        @(negedge reg_clk);
+        repeat (offset) @(posedge reg_clk);
+        if (!u_flash.release_unit(x)) bench_fail($sformatf("no merge of IU %h is held by the flash model", x));
+      end
+    join
+    reg_set(REG_MAP_BASE_HI, {24'h0, to[39:32]});
+    if (u_flash.accepted != prior) bench_fail("the completion was accepted before CTRL.ENABLE returned to 1");
+    reg_set(REG_CTRL, 32'h1);
+    wait_sent();
+    committed = u_flash.recent.size() != 0 ? u_flash.recent[u_flash.recent.size() - 1].address : 0;
+    if (u_flash.committed != prior_commits + 1 || u_flash.recent[u_flash.recent.size() - 1].iu != x)
+      bench_fail($sformatf("the completion of IU %h held through the base change did not commit", x));
+    u_flash.gate = 1;
+    settle();
+    held = u_axi.read_word(38'((to + 40'(4 * x)) >> 2));
+    if (held != committed)
+      bench_fail($sformatf("the map at the new base %h holds %h for IU %h, not its committed address %h", to, held, x,
+                           committed));
+
+    // After a core reset the cache is empty and the lookup reads the new map
+    core_reset_pulse(8);
+    while (core_phase != 0) step(1);
+    s = lookup(x);
+    wait_done(s);
+    if (serial_rsp[s].address != committed)
+      bench_fail($sformatf("lookup of IU %h after the base change and a core reset returned %h, not %h", x,
+                           serial_rsp[s].address, committed));
+    arm_merges();
+    settle();
+    $display("base change with the completion %0d reg_clk cycles into MAP_BASE_LO: IU %h at %h", offset, x, committed);
+  endtask
+
+  task automatic test_base_change();
+    start_engine(MOVE_BASE_A);
+    u_flash.latency_min = 0;
+    u_flash.latency_max = 0;
+    for (int offset = 0; offset < 10; offset++)
+      if (only_case < 0 || only_case == offset) base_change_case(offset, offset % 2 ? MOVE_BASE_B : MOVE_BASE_A, offset % 2 ? MOVE_BASE_A : MOVE_BASE_B);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Core reset with a merge request held at the port by fbe_req_ready
+
+  task automatic test_reset_request();
+    bit [29:0] units[$];
+    bit [95:0] held;
+    bit [95:0] fresh;
+    bit [31:0] old_address;
+    int prior;
+    int s;
+    start_engine();
+    for (int k = 0; k < 3; k++) units.push_back(unit_id(21, 30 + k, k));
+    foreach (units[i]) void'(lookup(units[i]));
+    wait_ops_idle();
+
+    // Three WRITEs start merges while the back end takes none
+    u_flash.gate = 0;
+    u_flash.req_ready_pct = 0;
+    prior = u_flash.requests;
+    s = write(units[0], 16'h00FF);
+    void'(write(units[1], 16'h0003));
+    void'(write(units[2], 16'h0030));
+    wait_ops_idle();
+    step(20);
+    if (!fbe_req_valid) bench_fail("no merge request waits at the port before the core reset");
+    held = fbe_req_data;
+    old_address = serial_rsp[s].address;
+    $display("merge request held at the port: %h", held);
+
+    // The request must be taken before the core becomes ready
+    core_reset_pulse(6);
+    step(400);
+    if (core_phase == 0) bench_fail("the core became ready while a merge request was held at the port");
+    u_flash.req_ready_pct = 100;
+    while (core_phase != 0) step(1);
+    if (u_flash.requests != prior + 1)
+      bench_fail($sformatf("%0d merge requests were taken across the core reset, only the one at the port expected",
+                           u_flash.requests - prior));
+
+    // The back end returns the old merge, which is dropped, and then holds none
+    u_flash.gate = 1;
+    u_flash.release_all();
+    wait_flash_quiet();
+    settle();
+    arm_merges();
+
+    // A new merge of the IU has sequence 1 and only its own sub-units
+    u_flash.log_requests = 1;
+    u_flash.request_log.delete();
+    u_flash.gate = 0;
+    s = write(held[61:32], 16'hFF00);
+    expect_status(s, ST_OK);
+    wait_requests(prior + 2);
+    fresh = u_flash.request_log[0];
+    if (fresh[79:78] != 2'd1 || fresh[77:62] != 16'hFF00 || fresh[61:32] != held[61:32])
+      bench_fail($sformatf("the first merge after the reset is %h, not IU %h with sequence 1 and mask ff00", fresh,
+                           held[61:32]));
+    release_and_wait(held[61:32]);
+    s = lookup(held[61:32]);
+    wait_done(s);
+    if (serial_rsp[s].address != u_flash.recent[u_flash.recent.size() - 1].address)
+      bench_fail($sformatf("IU %h reads %h after its new merge committed at %h", held[61:32], serial_rsp[s].address,
+                           u_flash.recent[u_flash.recent.size() - 1].address));
+    u_flash.log_requests = 0;
+    u_flash.gate = 1;
+    settle();
+    if (old_address == serial_rsp[s].address) bench_fail("the new merge did not change the address");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // A register reset that overlaps a core reset's drain, in both orders, and
+  // a power-on reset in mid-traffic
+
+  bit [29:0] overlap_updates[$];
+  int overlap_held[$];
+
+  // Six UPDATEs answered with their map writes held at AW, a merge request
+  // held at the port and three responses waiting inside the block
+  task automatic overlap_setup(int index);
+    int s;
+    overlap_updates.delete();
+    overlap_held.delete();
+    for (int k = 0; k < 6; k++) overlap_updates.push_back(unit_id(50 + index, 10 + k, k & 3));
+    foreach (overlap_updates[i]) void'(lookup(overlap_updates[i]));
+    for (int k = 0; k < 4; k++) void'(lookup(unit_id(60 + index, 20 + k, k & 3)));
+    wait_ops_idle();
+    u_axi.awready_hold = 1;
+    foreach (overlap_updates[i]) begin
+      s = update(overlap_updates[i]);
+      expect_status(s, ST_OK);
+    end
+    u_flash.req_ready_pct = 0;
+    s = write(unit_id(60 + index, 23, 3), 16'h0401);
+    expect_status(s, ST_OK);
+    rsp_hold = 1;
+    for (int k = 0; k < 3; k++) overlap_held.push_back(lookup(unit_id(60 + index, 20 + k, k & 3), 1));
+    step(30);
+    if (!axi_awvalid || !fbe_req_valid || !rsp_valid)
+      bench_fail($sformatf("before the resets: axi_awvalid %0d, fbe_req_valid %0d, rsp_valid %0d, all should be high",
+                           axi_awvalid, fbe_req_valid, rsp_valid));
+  endtask
+
+  // The far ends move again, and the core comes out of reset with the
+  // register block's reset values
+  task automatic overlap_finish(string name, bit cleared);
+    int s;
+    bit [31:0] expected;
+    step(20);
+    rsp_hold = 0;
+    u_axi.awready_hold = 0;
+    u_flash.req_ready_pct = 100;
+    reg_grace = 3;
+    wait_status(0, 1, 2000);
+    if (!cleared)
+      foreach (overlap_held[i])
+        if (!serial_done.exists(overlap_held[i]))
+          bench_fail($sformatf("%s: the response of a lookup answered before the resets was dropped", name));
+    configure(MAP_BASE_A, 0);
+    wait_flash_quiet();
+    arm_merges();
+    foreach (overlap_updates[i]) begin
+      expected = model.unit(overlap_updates[i]).state.current;
+      s = lookup(overlap_updates[i]);
+      wait_done(s);
+      if (serial_rsp[s].address != expected)
+        bench_fail($sformatf("%s: IU %h reads %h after the resets, %h expected", name, overlap_updates[i],
+                             serial_rsp[s].address, expected));
+    end
+    settle();
+    $display("%s: passed", name);
+  endtask
+
+  // Core reset first, then a register reset of some reg_clk cycles while the
+  // core drains
+  task automatic overlap_core_first(int index, int core_low, int register_delay, int register_cycles);
+    string name;
+    name = $sformatf("core reset of %0d cycles, register reset of %0d reg_clk cycles from cycle %0d", core_low,
+                     register_cycles, register_delay);
+    overlap_setup(index);
+    fork
+      core_reset_pulse(core_low);
+      begin
+        step(register_delay);
+        if (core_phase != 2) bench_fail($sformatf("%s: the core reset has not acted", name));
+        #(period_ns * 0.45);
+        $display("%s: reg_rst_n falls at cycle %0d, during the drain", name, cycle);
+        reg_rst_n = 0;
+        repeat (register_cycles) @(posedge reg_clk);
+        #(1.3);
+        reg_rst_n = 1;
+      end
+    join
+    overlap_finish(name, 0);
+  endtask
+
+  // Register reset first, then a core reset that begins during it
+  task automatic overlap_register_first(int index, int register_cycles, int core_delay, int core_low);
+    string name;
+    name = $sformatf("register reset of %0d reg_clk cycles, core reset of %0d cycles from cycle %0d", register_cycles,
+                     core_low, core_delay);
+    overlap_setup(index);
+    fork
+      begin
+        $display("%s: reg_rst_n falls at cycle %0d", name, cycle);
+        reg_rst_n = 0;
+        repeat (register_cycles) @(posedge reg_clk);
+        #(1.3);
+        reg_rst_n = 1;
+      end
+      begin
+        step(core_delay);
+        core_reset_pulse(core_low);
+      end
+    join
+    overlap_finish(name, 0);
+  endtask
+
+  task automatic test_reset_overlap();
+    start_engine();
+    u_flash.latency_min = 10;
+    u_flash.latency_max = 30;
+    if (only_case < 0 || only_case == 0) overlap_core_first(0, 80, 30, 4);
+    if (only_case < 0 || only_case == 1) overlap_core_first(1, 80, 30, 8);
+    if (only_case < 0 || only_case == 2) overlap_core_first(2, 80, 30, 12);
+    if (only_case < 0 || only_case == 3) overlap_core_first(3, 20, 12, 8);
+    if (only_case < 0 || only_case == 4) overlap_register_first(4, 12, 10, 12);
+    if (only_case < 0 || only_case == 5) overlap_register_first(5, 4, 5, 40);
+    if (only_case < 0 || only_case == 6) overlap_register_first(6, 8, 20, 6);
+
+    // Power-on in mid-traffic clears the block, and the held map writes are lost
+    if (only_case < 0 || only_case == 7) begin
+      overlap_setup(7);
+      $display("power-on reset from cycle %0d", cycle);
+      power_on();
+      overlap_finish("power-on reset of 200 ns", 1);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
   // Constrained-random traffic with collisions on IUs, lines and merge slots
 
   task automatic test_random();
@@ -4668,6 +4987,7 @@ module l2p_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
+    void'($value$plusargs("case=%d", only_case));
     if ($test$plusargs("verbose")) model.verbose = 1;
     rng = 32'h2F6E_2B1D ^ (seed * 32'h9E37_79B9);
     if (rng == 0) rng = 1;
@@ -4704,6 +5024,10 @@ module l2p_tb;
       "protocol": test_protocol();
       "murphi": test_murphi();
       "random": test_random();
+      "axi_w_first": test_axi_w_first();
+      "base_change": test_base_change();
+      "reset_request": test_reset_request();
+      "reset_overlap": test_reset_overlap();
       default: bench_fail($sformatf("unknown test %s", test));
     endcase
 
