@@ -4654,6 +4654,7 @@ module l2p_tb;
     wait_status(2, 1);
     u_axi.copy_map(from, to);
     u_axi.bases = '{to};
+    model.map_base = to;
     prior = u_flash.accepted;
     prior_commits = u_flash.committed;
     fork
@@ -4662,6 +4663,7 @@ module l2p_tb;
         reg_write(REG_MAP_BASE_LO, to[31:0], aborted);
         if (aborted) bench_fail("write of MAP_BASE_LO cut short");
         u_axi.bases = '{to};
+        model.map_base = to;
       end
       begin
         @(negedge reg_clk);
