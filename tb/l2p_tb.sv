@@ -22,6 +22,10 @@ module l2p_tb;
   localparam int REG_CORE_LATENCY = 16;
   localparam int CLEAR_CYCLES = 256;
   localparam int DRAIN_CYCLES = 600;
+  // Both resets low together for this long is a power-on reset
+  localparam int POWER_ON_CYCLES = 128;
+  // Cycles by which a STATUS read can trail the core's first ready cycle
+  localparam int STATUS_LAG_CYCLES = 40;
   // MATCH_DEPTH less the eight entries kept for operations that do not wait
   localparam int TABLE_WAIT_LIMIT = 47;
 
@@ -37,6 +41,8 @@ module l2p_tb;
   longint max_cycles = 300000;
   longint trace_from = -1;
   longint trace_to = -1;
+  // One case of a directed run alone, by its index
+  int only_case = -1;
 
   // Ports
   logic clk = 0;
@@ -137,8 +143,10 @@ module l2p_tb;
   longint core_act_cycle = 4;
   longint core_rise_cycle = -1;
   longint ready_bound = 0;
-  int map_write_stalls = 0;
+  int held_port_cycles = 0;
   bit power_on_reset = 1;
+  int both_low_cycles = 0;
+  bit abandoned = 0;
   bit core_enable = 0;
   bit enable_changing = 0;
   int aw_base = 0;
@@ -351,7 +359,7 @@ module l2p_tb;
   //--------------------------------------------------------------------------
   // Core reset tracking
 
-  function void core_ready_now();
+  function void core_ready_now(int lag = 0);
     if (core_rise_cycle < 0 || cycle < core_rise_cycle + 2)
       bench_fail("the core became ready less than two cycles after rst_n rose");
     if (cycle < core_act_cycle + CLEAR_CYCLES)
@@ -359,13 +367,16 @@ module l2p_tb;
                            cycle - core_act_cycle));
     if (power_on_reset && (reg_rise_cycle < 0 || cycle < reg_rise_cycle + CLEAR_CYCLES || cycle < core_rise_cycle + CLEAR_CYCLES))
       bench_fail("the core became ready less than 256 cycles after both power-on resets ended");
-    if (ready_bound != 0 && cycle > ready_bound)
-      bench_fail($sformatf("the core became ready at cycle %0d, after the bound of cycle %0d with %0d map write stall cycles",
-                           cycle, ready_bound, map_write_stalls));
+    if (ready_bound != 0 && cycle - lag > ready_bound)
+      bench_fail($sformatf("the core became ready at cycle %0d, after the bound of cycle %0d with %0d held port cycles",
+                           cycle, ready_bound, held_port_cycles));
     if (ready_bound != 0)
-      $display("core ready at cycle %0d, bound cycle %0d with %0d map write stall cycles", cycle, ready_bound,
-               map_write_stalls);
-    if (!fbe_cpl_ready) bench_fail("op_ready rose before fbe_cpl_ready when the core became ready");
+      $display("core ready at cycle %0d, bound cycle %0d with %0d held port cycles", cycle, ready_bound,
+               held_port_cycles);
+    if (op_ready && !fbe_cpl_ready) bench_fail("op_ready rose before fbe_cpl_ready when the core became ready");
+    if (fbe_req_valid)
+      bench_fail($sformatf("the core became ready with fbe_req_valid high, a merge request from before its reset still at the port (%h)",
+                           fbe_req_data));
     if (!enable_changing && op_ready != reg_ctrl_enable)
       bench_fail($sformatf("op_ready is %0d in the first ready cycle with CTRL.ENABLE %0d", op_ready, reg_ctrl_enable));
     model.core_reset_done();
@@ -383,14 +394,36 @@ module l2p_tb;
     u_axi.quiet_required = 0;
     u_flash.no_new_requests = 0;
     u_flash.quiet_required = 0;
+    abandoned = 0;
+    u_axi.abandoned = 0;
+    u_flash.abandoned = 0;
+  endfunction
+
+  // Power-on reset: every handshake in progress is dropped, with the far ends
+  // and the answered work
+  function void abandon_handshakes();
+    abandoned = 1;
+    rsp_prejudged = 0;
+    rsp_prev_valid = 0;
+    ready_bound = 0;
+    model.power_on_clear();
+    u_axi.power_on_clear();
+    u_flash.power_on_clear();
+  endfunction
+
+  // The configuration copy sets CTRL.ENABLE 1, so the ports show the core's
+  // first ready cycle. Otherwise only STATUS.READY does.
+  function bit ports_show_ready();
+    return reg_ctrl_enable && !enable_changing && reg_phase == 0;
   endfunction
 
   function void track_core_reset();
     op_t held;
-    // A map write held back by the controller moves the bound a cycle, once
-    // even when its AW and W both wait
-    if (ready_bound != 0 && ((axi_awvalid && !axi_awready) || (axi_wvalid && !axi_wready))) begin
-      map_write_stalls++;
+    // A transfer held back by a far end moves the bound a cycle, once even
+    // when several wait
+    if (ready_bound != 0 && ((axi_awvalid && !axi_awready) || (axi_wvalid && !axi_wready) ||
+                             (axi_arvalid && !axi_arready) || (fbe_req_valid && !fbe_req_ready))) begin
+      held_port_cycles++;
       ready_bound++;
     end
     if (core_phase == 0 && !rst_n) begin
@@ -403,7 +436,7 @@ module l2p_tb;
         core_phase = 2;
         core_act_cycle = cycle;
         core_rise_cycle = -1;
-        if (rsp_valid) begin
+        if (rsp_valid && !abandoned) begin
           held = model.take_response(rsp_word_t'(rsp_data));
           serial_done[held.serial] = cycle;
           serial_rsp[held.serial] = rsp_word_t'(rsp_data);
@@ -423,19 +456,20 @@ module l2p_tb;
       if (rst_n && core_rise_cycle < 0) core_rise_cycle = cycle;
       if (!rst_n) core_rise_cycle = -1;
       if (op_ready || fbe_cpl_ready) core_ready_now();
-      else if (ready_bound != 0 && cycle > ready_bound)
-        bench_fail($sformatf("the core was still not ready at cycle %0d, the bound for its reset with %0d map write stall cycles",
-                             ready_bound, map_write_stalls));
+      else if (ready_bound != 0 && cycle > ready_bound && ports_show_ready())
+        bench_fail($sformatf("the core was still not ready at cycle %0d, the bound for its reset with %0d held port cycles",
+                             ready_bound, held_port_cycles));
     end
   endfunction
 
   //--------------------------------------------------------------------------
   // Per-cycle checks at the rising edge
 
-  // Completions are taken only when they can commit at once, so a completion
-  // is never taken with the 131 places of the map write path full, and
-  // fbe_cpl_ready may be low only within 8 cycles of an accepted completion,
-  // a merge request at the port or more than 120 queued map writes. When
+  // Completions are taken only when they can commit at once and CTRL.ENABLE
+  // is 1, so a completion is never taken with the 131 places of the map write
+  // path full, and fbe_cpl_ready may be low only within 8 cycles of an
+  // accepted completion, a merge request at the port, more than 120 queued
+  // map writes or CTRL.ENABLE at 0. When
   // nothing but queued map writes has moved for that long, and no UPDATE is
   // open, the places are known exactly: ready must be low with all 131 taken
   // and must not stay low for two cycles with one free. The engine has been
@@ -443,13 +477,17 @@ module l2p_tb;
   function void check_ports();
     longint queued;
     bit steady;
+    bit disabled;
     if (scan_out !== 8'h00) bench_fail($sformatf("scan_out is %h while scan_en is 0", scan_out));
     if (core_phase == 0) begin
       queued = model.journal_writes - (u_axi.aw_count - aw_base);
       if (fbe_cpl_valid && fbe_cpl_ready && queued >= 131)
         bench_fail($sformatf("completion accepted while %0d map writes are queued", queued));
-      cpl_reasons = {cpl_reasons[7:0], (fbe_cpl_valid && fbe_cpl_ready) || fbe_req_valid || queued > 120};
-      cpl_traffic = {cpl_traffic[7:0], (fbe_cpl_valid && fbe_cpl_ready) || fbe_req_valid};
+      if (fbe_cpl_valid && fbe_cpl_ready && !core_enable && !enable_changing)
+        bench_fail($sformatf("completion %h accepted while CTRL.ENABLE is 0", fbe_cpl_data));
+      disabled = !core_enable || enable_changing;
+      cpl_reasons = {cpl_reasons[7:0], (fbe_cpl_valid && fbe_cpl_ready) || fbe_req_valid || queued > 120 || disabled};
+      cpl_traffic = {cpl_traffic[7:0], (fbe_cpl_valid && fbe_cpl_ready) || fbe_req_valid || disabled};
       if (!fbe_cpl_ready && cpl_reasons == 0)
         bench_fail($sformatf("fbe_cpl_ready low with %0d map writes queued and no completion or merge request for 8 cycles",
                              queued));
@@ -488,7 +526,7 @@ module l2p_tb;
     op_t o;
     bit continuing;
     int latency;
-    continuing = rsp_prev_valid && !rsp_prev_taken;
+    continuing = rsp_prev_valid && !rsp_prev_taken && !abandoned;
     if (continuing) begin
       if (!rsp_valid) bench_fail("rsp_valid fell before the response was taken");
       if (rsp_data != rsp_prev_data)
@@ -496,7 +534,7 @@ module l2p_tb;
     end
     if (rsp_valid && !continuing) begin
       rsp_first_cycle = cycle;
-      if (core_phase == 2 && model.idle())
+      if (core_phase == 2 && model.idle() && !abandoned)
         bench_fail("a new response appeared while the core is in reset, with no operation open from before it");
     end
     if (rsp_valid && rsp_ready) begin
@@ -529,7 +567,15 @@ module l2p_tb;
     bench_cycle = cycle;
     u_axi.cycle = cycle;
     u_flash.cycle = cycle;
-    if (!judge && cycle >= 5) begin
+    // The block may show anything until a power-on reset has cleared it
+    both_low_cycles = !rst_n && !reg_rst_n ? both_low_cycles + 1 : 0;
+    if (both_low_cycles == POWER_ON_CYCLES) abandon_handshakes();
+    if (both_low_cycles == POWER_ON_CYCLES + 16) begin
+      power_on_reset = 1;
+      u_axi.quiet_required = 1;
+      u_flash.quiet_required = 1;
+    end
+    if (!judge && cycle >= 5 && both_low_cycles >= POWER_ON_CYCLES + 16) begin
       judge = 1;
       u_axi.judge = 1;
       u_flash.judge = 1;
@@ -558,7 +604,7 @@ module l2p_tb;
 
   always @(negedge clk) begin
     drive_ops();
-    rsp_ready = judge && !rsp_hold && chance(rsp_ready_pct);
+    rsp_ready = judge && !rsp_hold && !abandoned && chance(rsp_ready_pct);
     u_axi.drive();
     u_flash.drive();
   end
@@ -676,6 +722,12 @@ module l2p_tb;
     reg_grace = 0;
     reg_access(0, address, 0, value, latency, aborted);
     if (aborted) bench_fail($sformatf("read of register %h cut short", address));
+    if (address == REG_STATUS && judge && core_phase == 2 && reg_start_cycle >= core_act_cycle + CLEAR_CYCLES) begin
+      if (value[0]) core_ready_now(STATUS_LAG_CYCLES);
+      else if (ready_bound != 0 && reg_start_cycle > ready_bound + STATUS_LAG_CYCLES)
+        bench_fail($sformatf("STATUS.READY still 0 at cycle %0d, after the bound of cycle %0d with %0d held port cycles",
+                             reg_start_cycle, ready_bound, held_port_cycles));
+    end
     if (in_register_block(address) && (latency < REG_BLOCK_LATENCY || latency > REG_BLOCK_LATENCY + grace))
       bench_fail($sformatf("read of register %h acknowledged after %0d reg_clk cycles, not 2", address, latency));
     if (latency > REG_CORE_LATENCY + grace)
@@ -879,7 +931,8 @@ module l2p_tb;
   task automatic power_on();
     rst_n = 0;
     reg_rst_n = 0;
-    #(60.0);
+    abandon_handshakes();
+    #(200.0);
     reg_rst_n = 1;
     #(3.3);
     rst_n = 1;
@@ -919,7 +972,7 @@ module l2p_tb;
     #(period_ns * 0.3);
     rst_n = 0;
     ready_bound = cycle + 4 + DRAIN_CYCLES + CLEAR_CYCLES + 200 + low_cycles;
-    map_write_stalls = 0;
+    held_port_cycles = 0;
     step(low_cycles);
     #(period_ns * 0.4);
     rst_n = 1;
@@ -4533,6 +4586,325 @@ module l2p_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Map writes to a DRAM controller that raises awready and wready only after
+  // a cycle in which both valids were high
+
+  task automatic test_axi_w_first();
+    bit [29:0] working[$];
+    int prior;
+    start_engine();
+    u_axi.ready_after_both = 1;
+    for (int k = 0; k < 64; k++) working.push_back(unit_id(5, k >> 2, k & 3));
+    foreach (working[i]) void'(lookup(working[i]));
+    wait_ops_idle();
+
+    // WRITEs, UPDATEs and lookups of cached IUs, with merges completing
+    u_flash.latency_min = 10;
+    u_flash.latency_max = 40;
+    prior = u_axi.w_count;
+    for (int round = 0; round < 4; round++)
+      foreach (working[i]) begin
+        case ((i + round) % 4)
+          0: void'(write(working[i], random_mask()));
+          1: void'(update(working[i]));
+          default: void'(lookup(working[i], 1));
+        endcase
+      end
+    wait_ops_idle();
+    settle();
+    if (u_axi.w_count - prior < 64) bench_fail($sformatf("only %0d map writes completed", u_axi.w_count - prior));
+
+    // The map in DRAM, read back through fills after a core reset
+    core_reset_pulse(8);
+    while (core_phase != 0) step(1);
+    arm_merges();
+    foreach (working[i]) void'(lookup(working[i]));
+    wait_ops_idle();
+    settle();
+    print_figure_int("map_writes", u_axi.w_count);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Map base change by the documented firmware sequence while the flash back
+  // end holds a merge, whose completion arrives 0 to 9 reg_clk cycles into
+  // the write of MAP_BASE_LO
+
+  localparam bit [39:0] MOVE_BASE_A = 40'h5D_BD50_B070;
+  localparam bit [39:0] MOVE_BASE_B = 40'h7A_B8B5_29C0;
+
+  task automatic base_change_case(int offset, bit [39:0] from, bit [39:0] to);
+    bit [29:0] x;
+    bit [31:0] committed;
+    bit [31:0] held;
+    int prior;
+    int prior_commits;
+    int s;
+    x = 30'h2539_2413 + 30'(offset << 12);
+    void'(lookup(x));
+    wait_ops_idle();
+    u_flash.gate = 0;
+    prior = u_flash.requests;
+    s = write(x, 16'h0F0F);
+    expect_status(s, ST_OK);
+    wait_requests(prior + 1);
+    step(20);
+
+    // Firmware: disable, wait for idle, copy the map, move the base
+    reg_set(REG_CTRL, 32'h0);
+    wait_status(2, 1);
+    u_axi.copy_map(from, to);
+    u_axi.bases = '{to};
+    model.map_base = to;
+    prior = u_flash.accepted;
+    prior_commits = u_flash.committed;
+    fork
+      begin
+        bit aborted;
+        reg_write(REG_MAP_BASE_LO, to[31:0], aborted);
+        if (aborted) bench_fail("write of MAP_BASE_LO cut short");
+        u_axi.bases = '{to};
+        model.map_base = to;
+      end
+      begin
+        @(negedge reg_clk);
+        repeat (offset) @(posedge reg_clk);
+        if (!u_flash.release_unit(x)) bench_fail($sformatf("no merge of IU %h is held by the flash model", x));
+      end
+    join
+    reg_set(REG_MAP_BASE_HI, {24'h0, to[39:32]});
+    if (u_flash.accepted != prior) bench_fail("the completion was accepted before CTRL.ENABLE returned to 1");
+    reg_set(REG_CTRL, 32'h1);
+    wait_sent();
+    committed = u_flash.recent.size() != 0 ? u_flash.recent[u_flash.recent.size() - 1].address : 0;
+    if (u_flash.committed != prior_commits + 1 || u_flash.recent[u_flash.recent.size() - 1].iu != x)
+      bench_fail($sformatf("the completion of IU %h held through the base change did not commit", x));
+    u_flash.gate = 1;
+    settle();
+    held = u_axi.read_word(38'((to + 40'(4 * x)) >> 2));
+    if (held != committed)
+      bench_fail($sformatf("the map at the new base %h holds %h for IU %h, not its committed address %h", to, held, x,
+                           committed));
+
+    // After a core reset the cache is empty and the lookup reads the new map
+    core_reset_pulse(8);
+    while (core_phase != 0) step(1);
+    s = lookup(x);
+    wait_done(s);
+    if (serial_rsp[s].address != committed)
+      bench_fail($sformatf("lookup of IU %h after the base change and a core reset returned %h, not %h", x,
+                           serial_rsp[s].address, committed));
+    arm_merges();
+    settle();
+    $display("base change with the completion %0d reg_clk cycles into MAP_BASE_LO: IU %h at %h", offset, x, committed);
+  endtask
+
+  task automatic test_base_change();
+    start_engine(MOVE_BASE_A);
+    u_flash.latency_min = 0;
+    u_flash.latency_max = 0;
+    for (int offset = 0; offset < 10; offset++)
+      if (only_case < 0 || only_case == offset) base_change_case(offset, offset % 2 ? MOVE_BASE_B : MOVE_BASE_A, offset % 2 ? MOVE_BASE_A : MOVE_BASE_B);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Core reset with a merge request held at the port by fbe_req_ready
+
+  task automatic test_reset_request();
+    bit [29:0] units[$];
+    bit [95:0] held;
+    bit [95:0] fresh;
+    bit [31:0] old_address;
+    int prior;
+    int s;
+    start_engine();
+    for (int k = 0; k < 3; k++) units.push_back(unit_id(21, 30 + k, k));
+    foreach (units[i]) void'(lookup(units[i]));
+    wait_ops_idle();
+
+    // Three WRITEs start merges while the back end takes none
+    u_flash.gate = 0;
+    u_flash.req_ready_pct = 0;
+    prior = u_flash.requests;
+    s = write(units[0], 16'h00FF);
+    void'(write(units[1], 16'h0003));
+    void'(write(units[2], 16'h0030));
+    wait_ops_idle();
+    step(20);
+    if (!fbe_req_valid) bench_fail("no merge request waits at the port before the core reset");
+    held = fbe_req_data;
+    old_address = serial_rsp[s].address;
+    $display("merge request held at the port: %h", held);
+
+    // The request must be taken before the core becomes ready
+    core_reset_pulse(6);
+    step(400);
+    if (core_phase == 0) bench_fail("the core became ready while a merge request was held at the port");
+    u_flash.req_ready_pct = 100;
+    while (core_phase != 0) step(1);
+    if (u_flash.requests != prior + 1)
+      bench_fail($sformatf("%0d merge requests were taken across the core reset, only the one at the port expected",
+                           u_flash.requests - prior));
+
+    // The back end returns the old merge, which is dropped, and then holds none
+    u_flash.gate = 1;
+    u_flash.release_all();
+    wait_flash_quiet();
+    settle();
+    arm_merges();
+
+    // A new merge of the IU has sequence 1 and only its own sub-units
+    u_flash.log_requests = 1;
+    u_flash.request_log.delete();
+    u_flash.gate = 0;
+    s = write(held[61:32], 16'hFF00);
+    expect_status(s, ST_OK);
+    wait_requests(prior + 2);
+    fresh = u_flash.request_log[0];
+    if (fresh[79:78] != 2'd1 || fresh[77:62] != 16'hFF00 || fresh[61:32] != held[61:32])
+      bench_fail($sformatf("the first merge after the reset is %h, not IU %h with sequence 1 and mask ff00", fresh,
+                           held[61:32]));
+    release_and_wait(held[61:32]);
+    s = lookup(held[61:32]);
+    wait_done(s);
+    if (serial_rsp[s].address != u_flash.recent[u_flash.recent.size() - 1].address)
+      bench_fail($sformatf("IU %h reads %h after its new merge committed at %h", held[61:32], serial_rsp[s].address,
+                           u_flash.recent[u_flash.recent.size() - 1].address));
+    u_flash.log_requests = 0;
+    u_flash.gate = 1;
+    settle();
+    if (old_address == serial_rsp[s].address) bench_fail("the new merge did not change the address");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // A register reset that overlaps a core reset's drain, in both orders, and
+  // a power-on reset in mid-traffic
+
+  bit [29:0] overlap_updates[$];
+  int overlap_held[$];
+
+  // Six UPDATEs answered with their map writes held at AW, a merge request
+  // held at the port and three responses waiting inside the block
+  task automatic overlap_setup(int index);
+    int s;
+    overlap_updates.delete();
+    overlap_held.delete();
+    for (int k = 0; k < 6; k++) overlap_updates.push_back(unit_id(50 + index, 10 + k, k & 3));
+    foreach (overlap_updates[i]) void'(lookup(overlap_updates[i]));
+    for (int k = 0; k < 4; k++) void'(lookup(unit_id(60 + index, 20 + k, k & 3)));
+    wait_ops_idle();
+    u_axi.awready_hold = 1;
+    foreach (overlap_updates[i]) begin
+      s = update(overlap_updates[i]);
+      expect_status(s, ST_OK);
+    end
+    u_flash.req_ready_pct = 0;
+    s = write(unit_id(60 + index, 23, 3), 16'h0401);
+    expect_status(s, ST_OK);
+    rsp_hold = 1;
+    for (int k = 0; k < 3; k++) overlap_held.push_back(lookup(unit_id(60 + index, 20 + k, k & 3), 1));
+    step(30);
+    if (!axi_awvalid || !fbe_req_valid || !rsp_valid)
+      bench_fail($sformatf("before the resets: axi_awvalid %0d, fbe_req_valid %0d, rsp_valid %0d, all should be high",
+                           axi_awvalid, fbe_req_valid, rsp_valid));
+  endtask
+
+  // The far ends move again, and the core comes out of reset with the
+  // register block's reset values
+  task automatic overlap_finish(string name, bit cleared);
+    int s;
+    bit [31:0] expected;
+    step(20);
+    rsp_hold = 0;
+    u_axi.awready_hold = 0;
+    u_flash.req_ready_pct = 100;
+    reg_grace = 3;
+    wait_status(0, 1, 2000);
+    if (!cleared)
+      foreach (overlap_held[i])
+        if (!serial_done.exists(overlap_held[i]))
+          bench_fail($sformatf("%s: the response of a lookup answered before the resets was dropped", name));
+    configure(MAP_BASE_A, 0);
+    wait_flash_quiet();
+    arm_merges();
+    foreach (overlap_updates[i]) begin
+      expected = model.unit(overlap_updates[i]).state.current;
+      s = lookup(overlap_updates[i]);
+      wait_done(s);
+      if (serial_rsp[s].address != expected)
+        bench_fail($sformatf("%s: IU %h reads %h after the resets, %h expected", name, overlap_updates[i],
+                             serial_rsp[s].address, expected));
+    end
+    settle();
+    $display("%s: passed", name);
+  endtask
+
+  // Core reset first, then a register reset of some reg_clk cycles while the
+  // core drains
+  task automatic overlap_core_first(int index, int core_low, int register_delay, int register_cycles);
+    string name;
+    name = $sformatf("core reset of %0d cycles, register reset of %0d reg_clk cycles from cycle %0d", core_low,
+                     register_cycles, register_delay);
+    overlap_setup(index);
+    fork
+      core_reset_pulse(core_low);
+      begin
+        step(register_delay);
+        if (core_phase != 2) bench_fail($sformatf("%s: the core reset has not acted", name));
+        #(period_ns * 0.45);
+        $display("%s: reg_rst_n falls at cycle %0d, during the drain", name, cycle);
+        reg_rst_n = 0;
+        repeat (register_cycles) @(posedge reg_clk);
+        #(1.3);
+        reg_rst_n = 1;
+      end
+    join
+    overlap_finish(name, 0);
+  endtask
+
+  // Register reset first, then a core reset that begins during it
+  task automatic overlap_register_first(int index, int register_cycles, int core_delay, int core_low);
+    string name;
+    name = $sformatf("register reset of %0d reg_clk cycles, core reset of %0d cycles from cycle %0d", register_cycles,
+                     core_low, core_delay);
+    overlap_setup(index);
+    fork
+      begin
+        $display("%s: reg_rst_n falls at cycle %0d", name, cycle);
+        reg_rst_n = 0;
+        repeat (register_cycles) @(posedge reg_clk);
+        #(1.3);
+        reg_rst_n = 1;
+      end
+      begin
+        step(core_delay);
+        core_reset_pulse(core_low);
+      end
+    join
+    overlap_finish(name, 0);
+  endtask
+
+  task automatic test_reset_overlap();
+    start_engine();
+    u_flash.latency_min = 10;
+    u_flash.latency_max = 30;
+    if (only_case < 0 || only_case == 0) overlap_core_first(0, 80, 30, 4);
+    if (only_case < 0 || only_case == 1) overlap_core_first(1, 80, 30, 8);
+    if (only_case < 0 || only_case == 2) overlap_core_first(2, 80, 30, 12);
+    if (only_case < 0 || only_case == 3) overlap_core_first(3, 20, 12, 8);
+    if (only_case < 0 || only_case == 4) overlap_register_first(4, 12, 10, 12);
+    if (only_case < 0 || only_case == 5) overlap_register_first(5, 4, 5, 40);
+    if (only_case < 0 || only_case == 6) overlap_register_first(6, 8, 20, 6);
+
+    // Power-on in mid-traffic clears the block, and the held map writes are lost
+    if (only_case < 0 || only_case == 7) begin
+      overlap_setup(7);
+      $display("power-on reset from cycle %0d", cycle);
+      power_on();
+      overlap_finish("power-on reset of 200 ns", 1);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
   // Constrained-random traffic with collisions on IUs, lines and merge slots
 
   task automatic test_random();
@@ -4617,6 +4989,7 @@ module l2p_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
+    void'($value$plusargs("case=%d", only_case));
     if ($test$plusargs("verbose")) model.verbose = 1;
     rng = 32'h2F6E_2B1D ^ (seed * 32'h9E37_79B9);
     if (rng == 0) rng = 1;
@@ -4653,6 +5026,10 @@ module l2p_tb;
       "protocol": test_protocol();
       "murphi": test_murphi();
       "random": test_random();
+      "axi_w_first": test_axi_w_first();
+      "base_change": test_base_change();
+      "reset_request": test_reset_request();
+      "reset_overlap": test_reset_overlap();
       default: bench_fail($sformatf("unknown test %s", test));
     endcase
 
