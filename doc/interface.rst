@@ -402,7 +402,8 @@ runs of commits to one bank or behind installs and replays.
 A lookup waits for an operation of its IU accepted before it while that
 operation is still in the engine, which is the case for two cycles after it
 is first issued and for as long as it waits itself (for a fill, for its
-merge slot or for an operation ahead of it). Each lookup that waits this way
+merge slot, for a merge request or journal place, or for an operation ahead
+of it). Each lookup that waits this way
 holds one of four places from the cycle in which it would have issued until
 it is answered, and the intake takes an operation only while a place is left
 for it and for every operation ahead of it in the intake. So the intake loses
@@ -426,10 +427,17 @@ flight or about to issue (from the commit queue, a replay or the intake),
 and for an ``UPDATE`` while more than 122 map writes are queued or owed to
 accepted completions. With ``axi_awready`` held low and the journal full,
 for example, the cycle after an ``UPDATE`` is taken ``op_ready`` stays low
-until AW transfers have made room for its map write. A hit accepted behind a
-``WRITE`` that waits for room in the merge request queue (while
-``fbe_req_ready`` is low) can still respond later than 5 cycles after
-acceptance.
+until AW transfers have made room for its map write.
+
+A ``WRITE`` that finds no place in the merge request queue, or an ``UPDATE``
+that finds none in the write-through journal, steps aside and waits, and the
+operations of other IUs behind it go on, so every hit still responds within
+5 cycles. This happens while ``fbe_req_ready`` is low and the queue is full,
+and also with ``fbe_req_ready`` high, because a place is kept for every
+accepted completion that is owed a follow-up merge. Operations of the same
+IU wait for it as for any operation ahead of them. While it waits the intake
+takes fewer operations, and after eight cycles none, until the place is
+free.
 
 Registers
 ---------

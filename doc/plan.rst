@@ -150,10 +150,28 @@ the journal term compares flopped counts, so only ``op_data`` with its 45%
 input delay and a few gates reach the ``op_ready`` flop. Only the opcode is
 decoded, so a ``WRITE`` with mask 0 counts as a write.
 
-The proof still leaves out three waits. A ``WRITE`` that waits for a place
-in the merge request queue (``fbe_req_ready`` low, or completions owed a
-follow-up) can delay a hit behind it, and so can a full match table or a
-full response queue.
+A ``WRITE`` that finds no merge request place at match and reserve, or an
+``UPDATE`` that finds no journal place, does not wait in the intake. It takes
+its match table entry as a waiter (``room_wait``), so it leaves the intake in
+its slot like any other operation, and the operations behind it go on. The
+entry is ready at once and replays when the place is there, since a replay
+checks the same credits. A place can be short with ``fbe_req_ready`` high
+too, because the credit keeps one for every completion owed a follow-up.
+While the replay waits it is chosen under priority 5 without issuing, so a
+fresh operation in the port register loses its first slot to it and issues
+from the skid buffer in the next, which the proof allows for any replay.
+Rule 3 closes ``op_ready`` once the replay has waited eight cycles, and it
+then stays closed until the place is free.
+
+For example, with ``fbe_req_ready`` low and the merge request queue full, a
+``WRITE`` of IU Y taken in cycle *a* takes an entry in *a* + 1 and waits. A
+lookup of IU X taken in *a* + 1 issues in *a* + 2 and responds in *a* + 5, 4
+cycles after its acceptance, however long the back end holds the queue. A
+lookup of Y taken in *a* + 1 chains behind the ``WRITE`` instead and waits
+for it.
+
+The proof still leaves out two waits, a full match table and a full
+response queue.
 
 Commits leave in acceptance order, so for rule 4 the oldest waiting
 completion is four or more cycles old exactly when the completions still
@@ -241,7 +259,9 @@ Match table
 An operation holds an entry from match and reserve until it leaves the
 pipeline: a lookup when its response is queued, a ``WRITE`` or ``UPDATE`` when
 its record write and merge request are queued. An operation that waits keeps
-its entry until it is released and runs again. Merges in flight hold no entry,
+its entry until it is released and runs again. A ``WRITE`` or ``UPDATE``
+short of a queue place at match and reserve (``room_wait``) is entered as a
+waiter that is released at once. Merges in flight hold no entry,
 because they live in the 1,024 merge records. Each entry holds the IU, kind,
 tag, mask, address, state and two predecessor links, about 100 bits.
 
@@ -420,7 +440,25 @@ two-entry queue, from which each takes a pipeline slot behind the operations
 that have lost one (see Operation). A commit is held only while an older
 lookup of its IU still waits in the skid buffer, so a lookup accepted before
 a completion reaches stage 1 ahead of its commit. A lookup that then waits in
-the match table answers from its history entry (see Lookup history). A commit checks the record (tag, sequence, in flight), writes the new
+the match table answers from its history entry (see Lookup history).
+
+The hold cannot close a loop of waits. It lasts until the lookup, and
+whatever is ahead of it in the intake, has issued, and an operation in the
+intake waits only for a free match table entry, for room in the response
+queue or, as a ``WRITE`` or ``UPDATE``, for room in its bank's record write
+buffer. No commit frees the last two. The response queue drains through the
+port. A bank buffer drains in every cycle in which its bank is not read, and
+while the commit is held and the intake waits, the bank is read only by
+replays of lookups that already wait in the table, which are finite. The
+merge request and journal places, which commits do free, are never waited
+for in the intake (see Operation). For entries, the held commit lets the
+intake take a free entry beyond the wait limit, and the hold gives way only
+when no entry is free. Every hold can put at most the intake's three
+operations beyond the limit, so only holds that repeat while those waiters
+stay could fill the table. We have not shown that this never happens, and
+in that case the commit passes the lookup.
+
+A commit checks the record (tag, sequence, in flight), writes the new
 address and state, and moves the collected mask to in flight when a follow-up
 merge is needed. Its map write enters the write-through journal in commit
 order, gets its DRAM address on the way into a two-entry staging queue, and

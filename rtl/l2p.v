@@ -118,6 +118,7 @@ module l2p #(
   wire                  intake_empty;
   wire                  alloc;
   wire                  must_wait;
+  wire                  room_wait;
   wire [INDEX_BITS-1:0] alloc_index;
   wire                  can_alloc;
   wire                  entry_free;
@@ -366,6 +367,7 @@ module l2p #(
     .alloc_kind         (candidate_kind),
     .alloc_tag          (candidate_tag),
     .alloc_operand      (candidate_operand),
+    .alloc_room_wait    (room_wait),
     .must_wait          (must_wait),
     .alloc_index        (alloc_index),
     .can_alloc          (can_alloc),
@@ -411,6 +413,7 @@ module l2p #(
     .candidate_issue    (candidate_issue),
     .alloc              (alloc),
     .must_wait          (must_wait),
+    .room_wait          (room_wait),
     .alloc_index        (alloc_index),
     .can_alloc          (can_alloc),
     .entry_free         (entry_free),

@@ -22,6 +22,7 @@ module l2p_match_table #(
   input  wire [1:0]            alloc_kind,
   input  wire [13:0]           alloc_tag,
   input  wire [31:0]           alloc_operand,
+  input  wire                  alloc_room_wait,
   output wire                  must_wait,
   output wire [INDEX_BITS-1:0] alloc_index,
   output reg                   can_alloc,
@@ -138,7 +139,7 @@ module l2p_match_table #(
 
   assign iu_tail_hit = iu_match & iu_tail;
   assign wu_tail_hit = wu_match & wu_tail;
-  assign must_wait = (iu_tail_hit != {DEPTH{1'b0}}) | (wu_tail_hit != {DEPTH{1'b0}});
+  assign must_wait = (iu_tail_hit != {DEPTH{1'b0}}) | (wu_tail_hit != {DEPTH{1'b0}}) | alloc_room_wait;
 
   // Predecessor indices; at most one tail of each kind matches
   generate

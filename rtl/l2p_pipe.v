@@ -29,6 +29,7 @@ module l2p_pipe #(
 
   output wire                  alloc,
   input  wire                  must_wait,
+  output wire                  room_wait,
   input  wire [INDEX_BITS-1:0] alloc_index,
   input  wire                  can_alloc,
   input  wire                  entry_free,
@@ -199,7 +200,6 @@ module l2p_pipe #(
   wire                 merge_ok_write;
   wire                 map_ok;
   wire                 hold_first;
-  reg                  head_credits;
   wire                 commit_wants_slot;
   wire                 commit_ready;
   wire                 replay_ready;
@@ -327,18 +327,23 @@ module l2p_pipe #(
   assign completion_room = (({5'd0, merge_claims} + owed + 9'd1 <= {5'd0, MERGE_CAPACITY}) | ({8'd0, merge_claims} + {1'b0, collected_slots} <= {8'd0, MERGE_CAPACITY})) &
                            (map_claims + owed + 9'd1 <= JOURNAL_CAPACITY);
 
+  // Writes short of a queue place
+  // A new WRITE short of a merge request place, or UPDATE short of a journal
+  // place, takes its match table entry as a waiter and replays once the place
+  // is there. Commits free these places, so the intake must never wait for them
+  // behind a lookup that holds a commit back, and the hits behind the write go on.
+  assign room_wait = (candidate_kind == KIND_WRITE & ~merge_ok_write) | (candidate_kind == KIND_UPDATE & ~map_ok);
+
   // Commit held for an older lookup
   // The head of the intake may then take a free entry past the wait limit. The
-  // commit goes ahead anyway when the head is refused for want of an entry or of
-  // a queue credit, since those may be waiting for this very commit. Only the
-  // response queue, which the port drains, keeps it held. The head's credits are
-  // taken from the cycle before, to keep the counters off the commit's path, so a
-  // hold lasts at most one cycle too long or ends one cycle early.
-  assign hold_first = commit_hold & entry_free & head_credits;
+  // head now waits only for a free entry, response queue room or bank buffer
+  // room, and no commit frees the last two, so the commit goes ahead only when
+  // no entry is free.
+  assign hold_first = commit_hold & entry_free;
   assign commit_wants_slot = commit_valid & ~hold_first;
   assign commit_ready = ~buffer_full[commit_iu[1:0]];
   assign replay_ready = kind_ready(replay_kind, replay_iu[1:0], buffer_full, response_ok, merge_ok_write, map_ok);
-  assign new_ready = (can_alloc | hold_first) & kind_ready(candidate_kind, candidate_iu[1:0], buffer_full, response_ok, merge_ok_write, map_ok);
+  assign new_ready = (can_alloc | hold_first) & kind_ready(candidate_kind, candidate_iu[1:0], buffer_full, response_ok, 1'b1, 1'b1);
 
   // An operation that already lost a slot goes ahead of every commit, install and
   // replay, so no operation loses two. The port register's operation also goes
@@ -414,11 +419,9 @@ module l2p_pipe #(
       reserved <= 4'd0;
       source_passed <= 1'b0;
       source_wait <= 4'd0;
-      head_credits <= 1'b0;
     end else begin
       source_passed <= source_passed_next;
       source_wait <= source_wait_next;
-      head_credits <= kind_ready(candidate_kind, candidate_iu[1:0], buffer_full, 1'b1, merge_ok_write, map_ok);
       s2_valid <= s1_continues;
       s3_valid <= s2_valid;
       s4_valid <= s3_valid;
