@@ -506,13 +506,14 @@ found the faults below. The change was not built, and B2 stays open.
        interface does not except.
      - medium
      - Journal and bank-buffer room fixed by rule 5 (see R2 of the intake
-       rules). A ``WRITE`` that waits for merge request queue room can still
-       delay a hit, and the interface states that exception.
+       rules). A ``WRITE`` short of a merge request place, or an ``UPDATE``
+       short of a journal place, now waits in the match table instead of the
+       intake (``room_wait``, doc/plan.rst, Operation). That change has not
+       been through a separate review.
      - as for R2 below, where ``make room-replay`` drives the bank-buffer
-       case; ``make hit-bound-stall`` drives the merge queue case and fails
-       (a hit behind a ``WRITE`` that waits k cycles takes k + 4, at most 68);
-       the reviewed forms of a merge term are in the review of the merge
-       place rule below
+       case; ``make hit-bound-stall`` drives the merge queue case and passes
+       with every hit within 5 cycles (k + 4, at most 68, before
+       ``room_wait``)
    * - H6
      - The tag buffer's bypass took the youngest match on a set, which may
        hold the other tag macro's row or another way's line, so a lookup
@@ -984,8 +985,9 @@ after synthesis. Its sign-off mutant check caught 25 of 30, short of 26,
 because the tests that reach the match table's depth under the lookup
 history were not yet merged with it, and its bench for the rate of mixed
 lookups and ``WRITE`` operations no longer tells a port that closes behind
-every ``WRITE`` from the design. Neither built form is in this release, and
-H5 stays open.
+every ``WRITE`` from the design. Neither built form was merged. The fix
+that was built instead moves the wait out of the intake (H5), so it adds no
+term to ``op_ready``.
 
 .. list-table::
    :header-rows: 1

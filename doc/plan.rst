@@ -161,7 +161,12 @@ While the replay waits it is chosen under priority 5 without issuing, so a
 fresh operation in the port register loses its first slot to it and issues
 from the skid buffer in the next, which the proof allows for any replay.
 Rule 3 closes ``op_ready`` once the replay has waited eight cycles, and it
-then stays closed until the place is free.
+then stays closed until the place is free. The place comes back without any
+help from the replay or the intake: the merge request queue drains to the
+back end and the journal to DRAM, and commits, which free the places kept
+for their completions, go ahead of replays. Once the intake is closed and
+empty, no new ``WRITE`` or ``UPDATE`` can take the place first, so the
+replay cannot be passed for ever.
 
 For example, with ``fbe_req_ready`` low and the merge request queue full, a
 ``WRITE`` of IU Y taken in cycle *a* takes an entry in *a* + 1 and waits. A
