@@ -336,9 +336,9 @@ module l2p_pipe #(
 
   // Commit held for an older lookup
   // The head of the intake may then take a free entry past the wait limit. The
-  // head now waits only for a free entry, response queue room or bank buffer
-  // room, and no commit frees the last two, so the commit goes ahead only when
-  // no entry is free.
+  // head waits only for a free entry, response queue room or bank buffer room,
+  // and no commit frees the last two, so the commit goes ahead only when no
+  // entry is free.
   assign hold_first = commit_hold & entry_free;
   assign commit_wants_slot = commit_valid & ~hold_first;
   assign commit_ready = ~buffer_full[commit_iu[1:0]];
