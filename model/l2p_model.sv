@@ -121,6 +121,9 @@ package l2p_model_pkg;
     int open_updates;
     int visible_max;
     bit verbose;
+    // Lookups that a test judges itself against the ordering rules; the
+    // model then lets them see any commit, so that the test can report them all
+    bit judged_by_test[int];
 
     function new();
       armed = 0;
@@ -304,7 +307,7 @@ package l2p_model_pkg;
       // Operations that may wait behind others (chained on the IU, or for a merge
       // slot) execute later than their acceptance, so they may see commits
       // accepted after them.
-      relaxed = op.chained || op.word.opcode != OP_LOOKUP;
+      relaxed = op.chained || op.word.opcode != OP_LOOKUP || judged_by_test.exists(op.serial);
       n = u.commit_cycle.size();
       kmin = 0;
       while (kmin < n && u.commit_cycle[kmin] + VISIBLE_CYCLES <= op.accepted) kmin++;

@@ -209,6 +209,7 @@ module l2p_tb;
   int priority_misses = 0;
   bit strict_hits = 0;
   int serial_latency[int];
+  bit serial_chained[int];
 
   bit log_beats = 0;
   longint beat_cycles[$];
@@ -509,6 +510,7 @@ module l2p_tb;
         serial_rsp[o.serial] = rsp_word_t'(rsp_data);
         latency = int'(rsp_first_cycle - o.accepted);
         serial_latency[o.serial] = latency;
+        serial_chained[o.serial] = o.chained;
         if (o.expect_hit && !o.chained && o.word.opcode == OP_LOOKUP) begin
           if (latency > hit_latency_max) hit_latency_max = latency;
           if (strict_hits && latency > HIT_LATENCY_LIMIT)
@@ -544,6 +546,7 @@ module l2p_tb;
       check_ports();
       handle_ops();
       watch_order();
+      watch_foreign();
       handle_responses();
       if (log_beats && axi_rvalid && axi_rready) begin
         beat_cycles.push_back(cycle);
@@ -767,7 +770,8 @@ module l2p_tb;
     start = cycle;
     while (!serial_done.exists(serial)) begin
       step(1);
-      if (cycle - start > limit) bench_fail($sformatf("operation %0d not answered within %0d cycles", serial, limit));
+      if (cycle - start > limit)
+        bench_fail($sformatf("operation %0d (IU %h) not answered within %0d cycles", serial, serial_iu.exists(serial) ? serial_iu[serial] : 30'h0, limit));
     end
   endtask
 
@@ -4533,6 +4537,500 @@ module l2p_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Lookups held behind another IU's operation across a completion
+
+  int foreign_set = 100;
+  int foreign_cases = 0;
+  int foreign_unrun = 0;
+  string foreign_misses[$];
+
+  typedef struct {
+    bit [29:0] iu;
+    bit [31:0] address;
+    longint cycle;
+  } foreign_completion_t;
+
+  foreign_completion_t foreign_completions[$];
+  bit foreign_watch = 0;
+
+  function void watch_foreign();
+    if (foreign_watch && fbe_cpl_valid && fbe_cpl_ready)
+      foreign_completions.push_back('{iu: fbe_cpl_data[61:32], address: fbe_cpl_data[31:0], cycle: cycle});
+  endfunction
+
+  // Sets for the cases, away from the sets that the hits use
+  function int next_foreign_set(int count = 1);
+    if (foreign_set + count > 250) foreign_set = 100;
+    foreign_set += count;
+    return foreign_set - count;
+  endfunction
+
+  // Puts the held merge of one IU at the front of the completions to send
+  function bit release_first(bit [29:0] iu);
+    foreach (u_flash.pending[i]) begin
+      if (u_flash.pending[i].iu == iu) begin
+        u_flash.manual.push_front(u_flash.pending[i]);
+        u_flash.pending.delete(i);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function longint completion_cycle(bit [29:0] iu, longint after);
+    foreach (foreign_completions[i])
+      if (foreign_completions[i].iu == iu && foreign_completions[i].cycle >= after) return foreign_completions[i].cycle;
+    return -1;
+  endfunction
+
+  // The lookup of X was accepted before X's completion, so it must answer
+  // with the old address and the merge's pending sub-unit 0. A case in which
+  // the lookup was not accepted before the completion did not run as planned
+  // and fails too.
+  function void foreign_outcome(string name, int serial, bit [31:0] old, bit [31:0] committed, longint completion,
+                                string detail);
+    rsp_word_t r;
+    string note;
+    foreign_cases++;
+    r = serial_rsp[serial];
+    note = r.address == committed ? " (the committed address)" : "";
+    if (completion < 0 || serial_accept[serial] >= completion) begin
+      foreign_unrun++;
+      $display("lookup order behind another IU, %s: lookup accepted at cycle %0d, completion at cycle %0d, %s: not as planned, FAIL",
+               name, serial_accept[serial], completion, detail);
+      foreign_misses.push_back($sformatf("%s: not run as planned (%s)", name, detail));
+    end else if (r.status == ST_OK && r.address == old && r.pending == 16'h0001) begin
+      $display("lookup order behind another IU, %s: lookup accepted at cycle %0d, completion at cycle %0d, answered at cycle %0d with address %h, pending %h, %s, PASS",
+               name, serial_accept[serial], completion, serial_done[serial], r.address, r.pending, detail);
+    end else begin
+      $display("lookup order behind another IU, %s: lookup accepted at cycle %0d, completion at cycle %0d, answered at cycle %0d with status %0d, address %h%s, pending %h, where %h, pending 0001, is required, %s, FAIL",
+               name, serial_accept[serial], completion, serial_done[serial], r.status, r.address, note, r.pending, old,
+               detail);
+      foreign_misses.push_back($sformatf("%s: lookup accepted at cycle %0d, completion at cycle %0d, returned %h%s, pending %h, not %h, pending 0001",
+                                         name, serial_accept[serial], completion, r.address, note, r.pending, old));
+    end
+  endfunction
+
+  // Caches the lines of the IUs given
+  task automatic cache_units(bit [29:0] units[$]);
+    foreach (units[i]) void'(lookup(units[i]));
+    wait_ops_idle();
+  endtask
+
+  // X's merge of sub-unit 0 is held at the back end. fbe_req_ready falls,
+  // five WRITEs of other IUs fill the merge request queue, and a WRITE of Y,
+  // an IU on a free slot of bank Y_BANK, is shown with a lookup of X GAP
+  // cycles behind it, so that the lookup waits in the intake behind a WRITE
+  // short of a merge place. X's completion is released DELAY cycles after the
+  // lookup is taken, and fbe_req_ready rises RISE cycles after the completion
+  // is taken.
+  task automatic foreign_place_case(int gap, int delay, int rise, bit present, int y_bank);
+    bit [29:0] x;
+    bit [29:0] y;
+    bit [29:0] fillers[$];
+    bit [29:0] units[$];
+    unit_state_t start;
+    bit [31:0] committed;
+    bit found;
+    int base;
+    int s;
+    int w;
+    int l;
+    longint completion;
+    longint begin_cycle;
+    string name;
+    string detail;
+    string line_state;
+    line_state = present ? "present" : "displaced";
+    name = $sformatf("WRITE short of a merge place, lookup %0d cycles behind, completion %0d cycles after it, fbe_req_ready %0d cycles later, line %s, WRITE of bank %0d",
+                     gap, delay, rise, line_state, y_bank);
+    base = next_foreign_set(4);
+    x = unit_id(110, base, 1);
+    y = unit_id(110, base + 1, y_bank);
+    for (int n = 0; n < 5; n++) fillers.push_back(unit_id(111, base + 2 + (n >> 2), n & 3));
+    units = fillers;
+    units.push_back(y);
+    cache_units(units);
+
+    // X's merge held, X's line displaced by five others of its set if asked
+    history_hold(x, start, committed, found);
+    if (!found) bench_fail($sformatf("lookup order behind another IU, %s: no merge of IU %h is held", name, x));
+    if (!present)
+      for (int t = 112; t <= 116; t++) void'(lookup(unit_id(t, base, 1)));
+    wait_ops_idle();
+    idle_for(16);
+
+    // Merge request queue full
+    u_flash.req_ready_pct = 0;
+    step(2);
+    for (int n = 0; n < 5; n++) begin
+      s = write(fillers[n], 16'h0001 << n);
+      wait_done(s, 64);
+      expect_status(s, ST_OK);
+    end
+    if (!fbe_req_valid) bench_fail($sformatf("lookup order behind another IU, %s: no merge request at the port", name));
+
+    // WRITE of Y and the lookup of X behind it
+    foreign_completions.delete();
+    foreign_watch = 1;
+    begin_cycle = cycle;
+    w = queue_op(OP_WRITE, y, 16'h0010, 32'h0, 0, 1);
+    l = queue_op(OP_LOOKUP, x, 16'h0, 32'h0, 1, 1, gap);
+    model.judged_by_test[l] = 1;
+    wait_accepted(l, 200);
+    step(delay);
+    if (!u_flash.release_unit(x)) bench_fail($sformatf("lookup order behind another IU, %s: X's merge was released early", name));
+
+    // The port may hold the completion back while a merge request waits at
+    // fbe_req_ready, so the queue is let go after 64 cycles at most
+    for (int t = 0; t < 64 && (u_flash.manual.size() != 0 || u_flash.active); t++) step(1);
+    if (u_flash.manual.size() == 0 && !u_flash.active) step(rise);
+    u_flash.req_ready_pct = 100;
+    wait_sent();
+    completion = completion_cycle(x, begin_cycle);
+    wait_done(l, 2000);
+    wait_done(w, 2000);
+    foreign_watch = 0;
+    expect_status(w, ST_OK);
+    detail = $sformatf("WRITE accepted at cycle %0d and answered at cycle %0d", serial_accept[w], serial_done[w]);
+    if (serial_done[w] < completion) detail = {detail, ", before the completion"};
+    foreign_outcome(name, l, start.current, committed, completion, detail);
+    history_drain();
+  endtask
+
+  // Four merges of bank 0 are held at the back end, each with a collected
+  // WRITE, so that each completion owes a follow-up merge, and so are X's
+  // merge of sub-unit 0 and six merges of banks 1 to 3 with collected WRITEs.
+  // fbe_req_ready stays high. WRITES WRITEs of other IUs of bank 0 are shown
+  // with a lookup of X right behind them, and the four completions of bank 0
+  // are released LEAD cycles after the first WRITE is shown, one every two
+  // cycles. X's completion goes to the port DELAY cycles after the lookup is
+  // taken, ahead of those still to send.
+  task automatic foreign_commit_case(int writes, int lead, int delay, int x_bank, int commits = 4);
+    bit [29:0] x;
+    bit [29:0] writers[$];
+    bit [29:0] held[$];
+    bit [29:0] others[$];
+    bit [29:0] units[$];
+    unit_state_t start;
+    bit [31:0] committed;
+    bit found;
+    int prior;
+    int base;
+    int w[$];
+    int l;
+    int tag;
+    longint completion;
+    longint begin_cycle;
+    string name;
+    string detail;
+    name = $sformatf("%0d WRITEs of bank 0 and a lookup of X of bank %0d, %0d completions of bank 0 owing follow-ups from %0d cycles later, X's completion %0d cycles after the lookup",
+                     writes, x_bank, commits, lead, delay);
+    tag = 120 + 4 * (foreign_cases % 16);
+    base = next_foreign_set(writes + commits + 3);
+    for (int n = 0; n < writes; n++) writers.push_back(unit_id(tag + 1, base + n, 0));
+    for (int n = 0; n < commits; n++) held.push_back(unit_id(tag + 2, base + writes + n, 0));
+    x = unit_id(tag, base + writes + commits, x_bank);
+    for (int n = 0; n < 6; n++) others.push_back(unit_id(tag + 3, base + writes + commits + 1 + n / 3, 1 + n % 3));
+    units = held;
+    foreach (writers[n]) units.push_back(writers[n]);
+    foreach (others[n]) units.push_back(others[n]);
+    cache_units(units);
+
+    // Merges with collected WRITEs
+    history_hold(x, start, committed, found);
+    if (!found) bench_fail($sformatf("lookup order behind another IU, %s: no merge of IU %h is held", name, x));
+    prior = u_flash.requests;
+    foreach (held[n]) void'(write(held[n], 16'h0001));
+    foreach (others[n]) void'(write(others[n], 16'h0001));
+    wait_ops_idle();
+    wait_requests(prior + commits + others.size());
+    foreach (held[n]) void'(write(held[n], 16'h0002));
+    foreach (others[n]) void'(write(others[n], 16'h0002));
+    wait_ops_idle();
+    idle_for(16);
+
+    // WRITEs and the lookup, then the completions of bank 0
+    foreign_completions.delete();
+    foreign_watch = 1;
+    begin_cycle = cycle;
+    foreach (writers[n]) w.push_back(queue_op(OP_WRITE, writers[n], 16'h0010, 32'h0, 0, 1));
+    l = queue_op(OP_LOOKUP, x, 16'h0, 32'h0, 1, 1);
+    model.judged_by_test[l] = 1;
+    step(lead);
+    u_flash.cpl_gap = 1;
+    foreach (held[n])
+      if (!u_flash.release_unit(held[n])) bench_fail($sformatf("lookup order behind another IU, %s: no merge of IU %h is held", name, held[n]));
+    wait_accepted(l, 200);
+    step(delay);
+    if (!release_first(x)) bench_fail($sformatf("lookup order behind another IU, %s: X's merge was released early", name));
+    wait_sent();
+    u_flash.cpl_gap = 0;
+    completion = completion_cycle(x, begin_cycle);
+    wait_done(l, 2000);
+    foreach (w[n]) wait_done(w[n], 2000);
+    foreign_watch = 0;
+    detail = "";
+    foreach (w[n]) begin
+      expect_status(w[n], ST_OK);
+      detail = {detail, $sformatf("%sWRITE accepted at cycle %0d and answered at cycle %0d", n == 0 ? "" : ", ",
+                                  serial_accept[w[n]], serial_done[w[n]])};
+    end
+    foreign_outcome(name, l, start.current, committed, completion, detail);
+    history_drain();
+  endtask
+
+  task automatic test_order_foreign();
+    string message;
+    start_engine();
+    u_flash.gate = 0;
+    u_flash.latency_min = 0;
+    u_flash.latency_max = 0;
+
+    // Behind a WRITE that waits for a merge place
+    foreign_place_case(0, 1, 1, 1, 2);
+    foreign_place_case(0, 20, 16, 1, 2);
+    foreign_place_case(0, 4, 40, 1, 1);
+    foreign_place_case(1, 2, 8, 1, 3);
+    foreign_place_case(2, 1, 4, 1, 0);
+    foreign_place_case(0, 20, 16, 0, 2);
+    foreign_place_case(1, 6, 2, 0, 1);
+    foreign_place_case(0, 0, 30, 1, 1);
+
+    // Behind WRITEs of bank 0 held up among commits of their bank
+    for (int writes = 2; writes <= 4; writes++)
+      for (int x_bank = 0; x_bank <= 1; x_bank++)
+        for (int lead = 0; lead <= 4; lead++)
+          for (int delay = 0; delay <= 2; delay++) foreign_commit_case(writes, lead, delay, x_bank);
+    for (int commits = 5; commits <= 6; commits++)
+      for (int x_bank = 0; x_bank <= 1; x_bank++) foreign_commit_case(3, 2, 0, x_bank, commits);
+
+    u_flash.gate = 1;
+    settle();
+    $display("lookup order behind another IU: %0d cases, %0d pass, %0d fail, %0d not run as planned", foreign_cases,
+             foreign_cases - foreign_misses.size(), foreign_misses.size() - foreign_unrun, foreign_unrun);
+    if (foreign_misses.size() != 0) begin
+      message = $sformatf("lookup order behind another IU: %0d of %0d cases failed or did not run:", foreign_misses.size(),
+                          foreign_cases);
+      foreach (foreign_misses[i]) message = {message, i == 0 ? " " : "; ", foreign_misses[i]};
+      bench_fail(message);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Hit bound among WRITEs and completions with fbe_req_ready high
+
+  bit [29:0] mixed_hits[$];
+  int mixed_worst = 0;
+  string mixed_worst_case = "none";
+  string mixed_misses[$];
+
+  // Every lookup in SERIALS was offered as a hit, so each one taken while no
+  // operation of its IU was open must respond within 5 cycles
+  function void judge_mixed(string name, int serials[$], int fills_before);
+    int worst;
+    int worst_serial;
+    int judged;
+    int late;
+    worst = 0;
+    worst_serial = -1;
+    judged = 0;
+    late = 0;
+    foreach (serials[i]) begin
+      if (!serial_latency.exists(serials[i]))
+        bench_fail($sformatf("hit bound among WRITEs and completions, %s: operation %0d was not answered", name, serials[i]));
+      if (serial_chained[serials[i]]) continue;
+      judged++;
+      if (serial_latency[serials[i]] > HIT_LATENCY_LIMIT) late++;
+      if (serial_latency[serials[i]] > worst) begin
+        worst = serial_latency[serials[i]];
+        worst_serial = serials[i];
+      end
+    end
+    if (worst_serial < 0) bench_fail($sformatf("hit bound among WRITEs and completions, %s: no hit was judged", name));
+    if (u_axi.ar_count != fills_before)
+      bench_fail($sformatf("hit bound among WRITEs and completions, %s: %0d lines were filled, so not every lookup hit", name,
+                           u_axi.ar_count - fills_before));
+    $display("hit bound among WRITEs and completions, %s: %0d hits judged, %0d over %0d cycles, worst %0d cycles (IU %h accepted at cycle %0d, response at cycle %0d)",
+             name, judged, late, HIT_LATENCY_LIMIT, worst, serial_iu[worst_serial], serial_accept[worst_serial],
+             serial_done[worst_serial]);
+    if (worst > HIT_LATENCY_LIMIT)
+      mixed_misses.push_back($sformatf("%s, %0d cycles for the hit on IU %h accepted at cycle %0d", name, worst,
+                                       serial_iu[worst_serial], serial_accept[worst_serial]));
+    if (worst > mixed_worst) begin
+      mixed_worst = worst;
+      mixed_worst_case = name;
+    end
+  endfunction
+
+  // Holds a merge of each IU given at the back end with a collected WRITE,
+  // so that its completion owes a follow-up merge
+  task automatic hold_with_follow_up(bit [29:0] units[$]);
+    int prior;
+    prior = u_flash.requests;
+    foreach (units[n]) void'(write(units[n], 16'h0001));
+    wait_ops_idle();
+    wait_requests(prior + units.size());
+    foreach (units[n]) void'(write(units[n], 16'h0002));
+    wait_ops_idle();
+    idle_for(16);
+  endtask
+
+  // Hits are offered every cycle. WRITES WRITEs of free IUs of bank 0 go to
+  // the port among them, and LEAD cycles after the first is shown, completions
+  // of three IUs of bank 0 that owe follow-up merges are released, one every
+  // two cycles. Six merges of banks 1 to 3 with collected WRITEs are held
+  // throughout.
+  task automatic mixed_write_case(int writes, int lead);
+    bit [29:0] writers[$];
+    bit [29:0] held[$];
+    bit [29:0] units[$];
+    int hits[$];
+    int base;
+    int fills;
+    string name;
+    name = $sformatf("%0d WRITEs of bank 0, completions of bank 0 owing follow-ups from %0d cycles later", writes, lead);
+    base = next_foreign_set(writes + 6);
+    for (int n = 0; n < writes; n++) writers.push_back(unit_id(152, base + n, 0));
+    for (int n = 0; n < 3; n++) held.push_back(unit_id(153, base + writes + n, 0));
+    for (int n = 0; n < 6; n++) units.push_back(unit_id(154, base + writes + 3 + n / 3, 1 + n % 3));
+    foreach (held[n]) units.push_back(held[n]);
+    foreach (writers[n]) units.push_back(writers[n]);
+    cache_units(units);
+    units.delete();
+    for (int n = 0; n < 6; n++) units.push_back(unit_id(154, base + writes + 3 + n / 3, 1 + n % 3));
+    foreach (held[n]) units.push_back(held[n]);
+    hold_with_follow_up(units);
+
+    fills = u_axi.ar_count;
+    for (int i = 0; i < 40; i++) hits.push_back(lookup(mixed_hits[i % mixed_hits.size()], 1));
+    step(12);
+    foreach (writers[n]) void'(queue_op(OP_WRITE, writers[n], 16'h0010, 32'h0, 0, 1));
+    step(lead);
+    u_flash.cpl_gap = 1;
+    foreach (held[n]) if (!u_flash.release_unit(held[n])) bench_fail($sformatf("no merge of IU %h is held", held[n]));
+    wait_ops_idle();
+    wait_sent();
+    u_flash.cpl_gap = 0;
+    judge_mixed(name, hits, fills);
+    history_drain();
+  endtask
+
+  // Lookups, WRITEs and completions over IUs of banks 0 to 2 whose lines are
+  // cached, with op_valid always high. With BURST the merges of half the IUs
+  // are first held with collected WRITEs and released back to back as the
+  // stream starts.
+  task automatic mixed_stream(string name, int length, int lookup_pct, bit burst);
+    bit [29:0] units[$];
+    bit [29:0] held[$];
+    int hits[$];
+    int tag;
+    int fills;
+    tag = 160 + 2 * mixed_misses.size() + (burst ? 1 : 0);
+    for (int k = 0; k < 48; k++) units.push_back(unit_id(tag, 10 + k / 3, k % 3));
+    cache_units(units);
+    if (burst) begin
+      for (int k = 0; k < 24; k++) held.push_back(units[2 * k]);
+      hold_with_follow_up(held);
+    end
+    u_flash.latency_min = 30;
+    u_flash.latency_max = 150;
+    u_flash.gate = 1;
+    fills = u_axi.ar_count;
+    for (int n = 0; n < length; n++) begin
+      if (pick(0, 99) < lookup_pct) hits.push_back(lookup(units[pick(0, units.size() - 1)], 1));
+      else void'(write(units[pick(0, units.size() - 1)], random_mask()));
+    end
+    if (burst) u_flash.release_all();
+    wait_ops_idle();
+    judge_mixed(name, hits, fills);
+    u_flash.latency_min = 0;
+    u_flash.latency_max = 0;
+    u_flash.gate = 0;
+    history_drain();
+  endtask
+
+  task automatic test_hit_mixed();
+    string message;
+    start_engine();
+    u_flash.gate = 0;
+    u_flash.latency_min = 0;
+    u_flash.latency_max = 0;
+    for (int k = 0; k < 32; k++) mixed_hits.push_back(unit_id(150, 60 + (k >> 2), k & 3));
+    cache_units(mixed_hits);
+
+    for (int writes = 1; writes <= 3; writes++)
+      for (int lead = -1; lead <= 3; lead++) mixed_write_case(writes, lead);
+    mixed_stream("sustained stream, 60% lookups", 4000, 60, 0);
+    mixed_stream("sustained stream, 40% lookups", 4000, 40, 0);
+    mixed_stream("burst of 24 completions owing follow-ups, 60% lookups", 400, 60, 1);
+    mixed_stream("burst of 24 completions owing follow-ups, 40% lookups", 400, 40, 1);
+
+    u_flash.gate = 1;
+    settle();
+    $display("hit bound among WRITEs and completions: worst hit %0d cycles, %s (limit %0d)", mixed_worst, mixed_worst_case,
+             HIT_LATENCY_LIMIT);
+    print_figure_int("hit_mixed worst", mixed_worst);
+    if (mixed_misses.size() != 0) begin
+      message = "hit bound among WRITEs and completions exceeded:";
+      foreach (mixed_misses[i]) message = {message, i == 0 ? " " : "; ", mixed_misses[i]};
+      bench_fail(message);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // WRITE rate on one merge bank while its commits arrive
+
+  // 3000 WRITEs over 256 cached IUs of bank 0, each on its own merge slot
+  // and line, with op_valid always high and fbe_req_ready high. Merges take
+  // 300 to 900 cycles and DRAM answers in 2 to 8. Each WRITE takes two intake
+  // cycles and each commit one, so the stream must take no more than 2W + K
+  // cycles, counted from the first WRITE's transfer to the cycle after the
+  // last, with K the commits in that window.
+  task automatic test_write_same_bank();
+    bit [29:0] units[$];
+    longint first;
+    longint last;
+    int writes;
+    int commits;
+    int cycles;
+    int bound;
+    start_engine();
+    u_axi.read_latency_min = 2;
+    u_axi.read_latency_max = 8;
+    u_axi.write_latency_min = 2;
+    u_axi.write_latency_max = 8;
+    for (int k = 0; k < 256; k++) units.push_back(unit_id(9, k, 0));
+    cache_units(units);
+
+    u_flash.latency_min = 300;
+    u_flash.latency_max = 900;
+    u_flash.gate = 1;
+    accept_cycles.delete();
+    accept_opcodes.delete();
+    log_accepts = 1;
+    for (int n = 0; n < 3000; n++) void'(write(units[n % units.size()], random_mask()));
+    wait_ops_idle(100000);
+    log_accepts = 0;
+    foreach (accept_opcodes[i])
+      if (accept_opcodes[i] != OP_WRITE) bench_fail("write rate on one merge bank: an operation other than a WRITE was taken");
+
+    first = accept_cycles[0];
+    last = accept_cycles[accept_cycles.size() - 1];
+    writes = accept_cycles.size();
+    commits = count_between(u_flash.commit_cycles, first, last + 1);
+    cycles = int'(last - first + 2);
+    bound = 2 * writes + commits;
+    $display("write rate on one merge bank: %0d WRITEs and %0d commits in cycles %0d to %0d, %0d cycles against a bound of %0d",
+             writes, commits, first, last + 1, cycles, bound);
+    $display("FIGURE write_same_bank cycles %0d writes %0d commits %0d bound %0d", cycles, writes, commits, bound);
+    settle();
+    if (cycles > bound)
+      bench_fail($sformatf("write rate on one merge bank: %0d WRITEs and %0d commits took %0d cycles, more than 2 x %0d + %0d = %0d",
+                           writes, commits, cycles, writes, commits, bound));
+  endtask
+
+  //--------------------------------------------------------------------------
   // Constrained-random traffic with collisions on IUs, lines and merge slots
 
   task automatic test_random();
@@ -4648,6 +5146,9 @@ module l2p_tb;
       "hit_bound_stall": test_hit_bound_stall();
       "lookup_order": test_lookup_order();
       "lookup_history": test_lookup_history();
+      "order_foreign": test_order_foreign();
+      "hit_mixed": test_hit_mixed();
+      "write_same_bank": test_write_same_bank();
       "stage1_order": test_stage1_order();
       "reg_reset": test_reg_reset();
       "protocol": test_protocol();
