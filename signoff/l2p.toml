@@ -27,11 +27,13 @@ workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
-# The lookup history's directed cases, which the twelve runs of design.json leave out
+# Directed runs that the twelve runs of design.json leave out: the lookup
+# history, lookups held behind another IU's operation across a completion, the
+# hit bound among WRITEs and completions, and the WRITE rate on one merge bank
 [[extra_bench]]
 top = "l2p_tb"
 files = ["model/l2p_model.sv", "tb/l2p_axi_slave.sv", "tb/l2p_flash_model.sv", "tb/l2p_tb.sv"]
-plusargs = ["+test=lookup_history"]
+plusargs = ["+test=lookup_history", "+test=order_foreign", "+test=hit_mixed", "+test=write_same_bank"]
 
 # Macros
 
