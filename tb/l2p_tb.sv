@@ -4981,28 +4981,18 @@ module l2p_tb;
   //--------------------------------------------------------------------------
   // WRITE rate on one merge bank while its commits arrive
 
-  // 3000 WRITEs over 256 cached IUs of bank 0, each on its own merge slot
-  // and line, with op_valid always high and fbe_req_ready high. Merges take
-  // 300 to 900 cycles and DRAM answers in 2 to 8. Each WRITE takes two intake
-  // cycles and each commit one, so the stream must take no more than 2W + K
-  // cycles, counted from the first WRITE's transfer to the cycle after the
-  // last, with K the commits in that window.
-  task automatic test_write_same_bank();
-    bit [29:0] units[$];
+  // 3000 WRITEs over 256 cached IUs, each on its own merge slot and line,
+  // with op_valid always high and fbe_req_ready high. Merges take 300 to 900
+  // cycles and DRAM answers in 2 to 8. Each WRITE takes two intake cycles
+  // and each commit one, so the stream must take no more than 2W + K cycles,
+  // counted from the first WRITE's transfer to the cycle after the last, with
+  // K the commits in that window.
+  task automatic write_stream(string key, bit [29:0] units[$], output int cycles, output int bound);
     longint first;
     longint last;
     int writes;
     int commits;
-    int cycles;
-    int bound;
-    start_engine();
-    u_axi.read_latency_min = 2;
-    u_axi.read_latency_max = 8;
-    u_axi.write_latency_min = 2;
-    u_axi.write_latency_max = 8;
-    for (int k = 0; k < 256; k++) units.push_back(unit_id(9, k, 0));
     cache_units(units);
-
     u_flash.latency_min = 300;
     u_flash.latency_max = 900;
     u_flash.gate = 1;
@@ -5013,7 +5003,7 @@ module l2p_tb;
     wait_ops_idle(100000);
     log_accepts = 0;
     foreach (accept_opcodes[i])
-      if (accept_opcodes[i] != OP_WRITE) bench_fail("write rate on one merge bank: an operation other than a WRITE was taken");
+      if (accept_opcodes[i] != OP_WRITE) bench_fail("write rate: an operation other than a WRITE was taken");
 
     first = accept_cycles[0];
     last = accept_cycles[accept_cycles.size() - 1];
@@ -5021,13 +5011,36 @@ module l2p_tb;
     commits = count_between(u_flash.commit_cycles, first, last + 1);
     cycles = int'(last - first + 2);
     bound = 2 * writes + commits;
-    $display("write rate on one merge bank: %0d WRITEs and %0d commits in cycles %0d to %0d, %0d cycles against a bound of %0d",
+    $display("write rate, %s: %0d WRITEs and %0d commits in cycles %0d to %0d, %0d cycles against a bound of %0d", key,
              writes, commits, first, last + 1, cycles, bound);
-    $display("FIGURE write_same_bank cycles %0d writes %0d commits %0d bound %0d", cycles, writes, commits, bound);
+    $display("FIGURE %s cycles %0d writes %0d commits %0d bound %0d", key, cycles, writes, commits, bound);
     settle();
-    if (cycles > bound)
-      bench_fail($sformatf("write rate on one merge bank: %0d WRITEs and %0d commits took %0d cycles, more than 2 x %0d + %0d = %0d",
-                           writes, commits, cycles, writes, commits, bound));
+  endtask
+
+  // The stream on one merge bank, and the same stream spread over all four
+  task automatic test_write_same_bank();
+    bit [29:0] units[$];
+    int cycles[2];
+    int bound[2];
+    string keys[2];
+    string message;
+    start_engine();
+    u_axi.read_latency_min = 2;
+    u_axi.read_latency_max = 8;
+    u_axi.write_latency_min = 2;
+    u_axi.write_latency_max = 8;
+    keys = '{"write_four_banks", "write_same_bank"};
+    for (int k = 0; k < 256; k++) units.push_back(unit_id(8, k >> 2, k & 3));
+    write_stream(keys[0], units, cycles[0], bound[0]);
+    units.delete();
+    for (int k = 0; k < 256; k++) units.push_back(unit_id(9, k, 0));
+    write_stream(keys[1], units, cycles[1], bound[1]);
+    message = "";
+    foreach (keys[i])
+      if (cycles[i] > bound[i])
+        message = {message, message == "" ? "" : "; ", $sformatf("%s took %0d cycles, more than its bound of %0d", keys[i],
+                                                                  cycles[i], bound[i])};
+    if (message != "") bench_fail({"write rate: ", message});
   endtask
 
   //--------------------------------------------------------------------------
