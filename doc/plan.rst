@@ -411,6 +411,33 @@ lookups hit one bank, the buffer gets no free cycle, and a full buffer takes an
 intake cycle to drain. That stream alone falls below one lookup per cycle, a
 miss that signoff/pending lists with its figure.
 
+Partial writes of one bank meet the same limit. A ``WRITE`` reads its bank in
+its own slot and writes it back through the buffer, which drains in a cycle in
+which the bank is not read, so a ``WRITE`` uses the bank in both of its intake
+cycles. A commit of that bank needs a read and a write as well, where the
+stated rate gives it one intake cycle. Behind a stream of such writes the
+commits queue, ``completion_late`` closes ``op_ready``, and each commit costs
+two intake cycles. For example, 3,000 ``WRITE`` operations on 256 IUs of bank 0
+with 2,850 commits need 2 x 3,000 + 2 x 2,850 = 11,700 bank cycles, where the
+rate allows 2 x 3,000 + 2,850 = 8,850 cycles.
+
+No schedule of these macros closes the gap while a bank reads and writes in
+separate cycles. Every ``WRITE`` answered ``OK`` reads its bitmap row and
+writes it back, and every commit reads the row for its collected mask, so the
+bitmap macro is busy for 2 x writes + commits cycles before any commit writes
+it, and a follow-up commit has to write it. Every commit also reads its record
+to check it and writes it back, and a ``WRITE`` that starts a merge writes the
+record too, so the record macro needs 2 x writes + commits + (commits -
+collecting writes) cycles. Both fit the rate only with no follow-up and at
+least as many collecting writes as commits, while outside a drain every
+collecting write leads to a follow-up. A commit could save its second record
+cycle only by reading and writing the row in the same cycle, which needs a
+macro that returns the old row during a write. The kit's Liberty does not
+state that, and its behavioural model even ORs the write data into the word
+(the bench replaces it with a plain write). Even then a follow-up commit takes
+its state and its new in-flight mask from what it reads, so it needs a second
+cycle of each macro.
+
 Commit sequencer
 ~~~~~~~~~~~~~~~~
 
