@@ -414,3 +414,26 @@ hit-bound-stall: hit-bound-stall-bad
 		grep -E '^(hit bound behind a stalled merge queue(, .*WRITE answered|: worst)|FIGURE hit_bound_stall_max|BENCH )' $(HIT_BOUND_STALL)/run.log; \
 		echo "  trace in $(HIT_BOUND_STALL)/run.log"; \
 		[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(HIT_BOUND_STALL)/run.log && ! grep -q '^BENCH FAIL' $(HIT_BOUND_STALL)/run.log
+
+# WRITE rate
+# test=write_same_bank offers 3,000 WRITEs of cached IUs with op_valid always
+# high and merges completing in 300 to 900 cycles, first over the four merge
+# banks and then over one, and each stream must take at most two cycles per
+# WRITE and one per commit. The one-bank stream misses (signoff/pending,
+# write_rate_pct), so this target fails on the present RTL.
+WRITE_RATE := $(CHECKS)/write_rate
+
+.PHONY: write-rate
+
+write-rate:
+	@rm -rf $(WRITE_RATE) && mkdir -p $(WRITE_RATE)
+	@verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+		--top-module l2p_tb --prefix Vbench -o bench --Mdir $(WRITE_RATE)/obj \
+		$(ENGINE_GATE_MODELS) $(RTL) $(BENCH_FILES) > $(WRITE_RATE)/verilator.log 2>&1 || \
+		{ tail -20 $(WRITE_RATE)/verilator.log; exit 1; }
+	@$(MAKE) --no-print-directory -s -C $(WRITE_RATE)/obj -f Vbench.mk -j $(THREADS) OPT_FAST=-O0 OPT_GLOBAL=-O0 OBJCACHE= \
+		> $(WRITE_RATE)/build.log 2>&1 || { tail -20 $(WRITE_RATE)/build.log; exit 1; }
+	@$(WRITE_RATE)/obj/bench +test=write_same_bank > $(WRITE_RATE)/run.log 2>&1; status=$$?; \
+		grep -E '^(FIGURE write_|BENCH )' $(WRITE_RATE)/run.log; \
+		echo "  trace in $(WRITE_RATE)/run.log"; \
+		[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(WRITE_RATE)/run.log && ! grep -q '^BENCH FAIL' $(WRITE_RATE)/run.log
