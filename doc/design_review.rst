@@ -1059,3 +1059,69 @@ term to ``op_ready``.
        the port inside rule 1's closed cycles and costs no cycle.
      - low
      - Open. Proposed: rewrite the argument and measure it in the bench.
+
+Faults found in release 1.4
+---------------------------
+
+These faults were found at the ports of release 1.4, after its layout. Each
+has a directed run that fails on the release 1.4 RTL and passes on the RTL
+of release 1.5, and, where a bad case exists, a patch in ``tests/cases/``
+that brings the fault back and must fail the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - severity
+     - fix
+     - test or run
+   * - A DRAM controller that raises ``axi_awready`` and ``axi_wready`` only
+       after a cycle with both valids high: the W beat waited for the AW
+       transfer, so the map write hung (AXI4 write dependencies).
+     - high
+     - The W beat is loaded from the cycle after its AW is loaded, without
+       waiting for ``axi_awready``.
+     - ``test=axi_w_first``
+   * - A completion accepted during a map base change committed with the old
+       base, or with the new low half and the old high half.
+     - high
+     - ``fbe_cpl_ready`` needs ``CTRL.ENABLE``, so completions wait at the
+       port until the engine is enabled again.
+     - ``test=base_change``
+   * - A core reset ended with a merge request from before it still valid
+       at the port, which the back end later took as the new merge.
+     - high
+     - The drain waits for a valid merge request to be taken, and no new
+       request is loaded while the core is not running.
+     - ``test=reset_request``
+   * - A register reset during a core reset's drain cleared the port valids
+       and the queued map writes.
+     - high
+     - Only both resets low together for 128 cycles is a power-on clear.
+     - ``test=reset_overlap``
+   * - A lookup held behind another IU's ``WRITE`` short of a merge place or
+       of bank room answered from a later commit of its IU.
+     - medium
+     - The commit hold no longer depends on the intake head's queue credits
+       (room_wait below).
+     - ``test=order_foreign``
+   * - Hits of 6 to 31 cycles behind a ``WRITE`` refused for a merge place
+       held for completions owed a follow-up, with ``fbe_req_ready`` high, and
+       up to 68 cycles with it low (H5).
+     - medium
+     - A ``WRITE`` or ``UPDATE`` without its queue place becomes a match table
+       waiter that replays when the place is there (room_wait), so it never
+       waits in the intake.
+     - ``test=hit_mixed``, ``make hit-bound-stall``
+   * - 3,000 ``WRITE`` operations of one merge bank with their commits take
+       two bank cycles per commit, where the requirements allow one.
+     - medium
+     - None within the four single-port record macros (doc/plan.rst, Merge
+       records and bitmaps); listed in signoff/pending.
+     - ``make write-rate`` (fails)
+   * - ``scan_en`` was held constant in both modes, so its 2.5 ns budget was
+       never timed.
+     - medium
+     - The shift mode leaves ``scan_en`` free, and its paths into the
+       register block get the shift period.
+     - sign-off's timing of the shift mode
