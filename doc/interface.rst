@@ -445,9 +445,7 @@ that operation and any operation ahead of it have left the intake. This
 happens when three or more record writes of its bank are queued, in
 flight or about to issue (from the commit queue, a replay or the intake),
 and for an ``UPDATE`` while more than 122 map writes are queued or owed to
-accepted completions. With ``axi_awready`` held low and the journal full,
-for example, the cycle after an ``UPDATE`` is taken ``op_ready`` stays low
-until AW transfers have made room for its map write.
+accepted completions.
 
 A ``WRITE`` that finds no place in the merge request queue, or an ``UPDATE``
 that finds none in the write-through journal, steps aside and waits, and the
@@ -455,7 +453,9 @@ operations of other IUs behind it go on, so every hit still responds within
 5 cycles. This happens while ``fbe_req_ready`` is low and the queue is full,
 and also with ``fbe_req_ready`` high, because a place is kept for every
 accepted completion that is owed a follow-up merge. Operations of the same
-IU wait for it as for any operation ahead of them. While it waits the intake
+IU, and ``WRITE`` and ``UPDATE`` operations of other IUs in the same merge
+slot, wait for it as for any operation ahead of them. A ``WRITE`` that waits
+this way takes three stage-1 cycles instead of two. While it waits the intake
 takes fewer operations, and after eight cycles none, until the place is
 free.
 

@@ -582,13 +582,13 @@ signoff-10, and 8,286 um2 of standard cells. With the derivation under
 Floorplan (15% growth, taps and macros) that plans the core at 52.9%, inside
 the same outline.
 
-The queue-place waiter (``room_wait``, see Operation) was added because hits
-behind a ``WRITE`` short of a merge request place took up to 68 cycles
-(``make hit-bound-stall``), and because a commit could pass an older lookup
-of its IU held behind such a ``WRITE``. Its scan netlist has 50,241 cells and
-11,777 flops. The worst setup slack after synthesis is +81.3 ps with ideal
-clocks, and the ``op_ready`` flop has +339.0 ps, since the merge and journal
-credits left the stage-1 issue term that feeds it.
+The queue-place waiter (``room_wait``, see Operation) moves the wait for a
+merge request or journal place out of the intake, so that no hit waits
+behind it and no commit passes an older lookup of its IU held behind it. On
+its own it gave a scan netlist of 50,241 cells and 11,777 flops, with +81.3
+ps of setup slack after synthesis with ideal clocks and +339.0 ps at the
+``op_ready`` flop. The merge and journal credits still reach that flop, but
+only through the replay path and the eight-cycle replay wait.
 
 Memories
 --------
