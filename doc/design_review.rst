@@ -1060,6 +1060,55 @@ term to ``op_ready``.
      - low
      - Open. Proposed: rewrite the argument and measure it in the bench.
 
+Review of the queue-place waiter (built)
+----------------------------------------
+
+The queue-place waiter (``room_wait``, doc/plan.rst, Operation) was reviewed
+after it was built, from the requirements, the interface, the plan, the RTL
+change and the pipeline modules, by cases worked cycle by cycle and not
+simulated. The deadlock and livelock of a waiting replay, the order of one
+IU's operations around a waiter, response order, the counters, a core reset
+with a waiter and the hit bound beside a waiting replay were found sound.
+The modules outside the pipeline, the throughput rates, timing and power
+were not part of the review.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - severity
+     - fix or reason for none
+   * - W1: with ``axi_arready`` held low, about 50 misses fill the match table
+       to its wait limit while ``op_ready`` stays high. A commit held for an
+       older lookup of its IU then gives way once no entry is free
+       (``hold_first`` needs ``entry_free``), and the lookup answers the
+       committed address. The table-full case comes from before the change.
+     - high
+     - Open. Proposed: close ``op_ready`` from flops when the waiting count
+       with the operations in flight could reach the wait limit, and drop
+       ``entry_free`` from the hold.
+   * - W2: a hit accepted while the table is at its wait limit responds
+       only after fills install, beyond 5 cycles with ``rsp_ready`` high.
+     - medium
+     - Open, with W1's proposal.
+   * - W3: a ``WRITE`` that waits for a place takes three stage-1 cycles, and
+       arrivals lose a cycle while its replay waits. The check also stops
+       ``WRITE`` operations that only collect or will be refused.
+     - medium
+     - The interface states the third cycle. The workload keeps 101.0% of the
+       write slots; the stream of the finding was not measured.
+   * - W4: the interface's example of an ``UPDATE`` that holds ``op_ready`` low
+       until AW transfers make room no longer holds.
+     - low
+     - The example is removed.
+   * - W5: the plan gave the wrong reason for the ``op_ready`` slack.
+     - low
+     - Corrected.
+   * - W6: ``WRITE`` and ``UPDATE`` operations of other IUs in the same merge
+       slot also wait behind a waiter; the interface named only the same IU.
+     - low
+     - The interface names them.
+
 Faults found in release 1.4
 ---------------------------
 
