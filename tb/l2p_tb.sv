@@ -4887,6 +4887,15 @@ module l2p_tb;
     overlap_finish(name, 0);
   endtask
 
+  // A core reset alone, held for longer than a power-on's overlap, still drains
+  task automatic overlap_core_alone(int index, int core_low);
+    string name;
+    name = $sformatf("core reset alone of %0d cycles", core_low);
+    overlap_setup(index);
+    core_reset_pulse(core_low);
+    overlap_finish(name, 0);
+  endtask
+
   task automatic test_reset_overlap();
     start_engine();
     u_flash.latency_min = 10;
@@ -4898,6 +4907,7 @@ module l2p_tb;
     if (only_case < 0 || only_case == 4) overlap_register_first(4, 12, 10, 12);
     if (only_case < 0 || only_case == 5) overlap_register_first(5, 4, 5, 40);
     if (only_case < 0 || only_case == 6) overlap_register_first(6, 8, 20, 6);
+    if (only_case < 0 || only_case == 8) overlap_core_alone(8, 300);
 
     // Power-on in mid-traffic clears the block, and the held map writes are lost
     if (only_case < 0 || only_case == 7) begin
