@@ -437,3 +437,32 @@ write-rate:
 		grep -E '^(FIGURE write_|BENCH )' $(WRITE_RATE)/run.log; \
 		echo "  trace in $(WRITE_RATE)/run.log"; \
 		[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(WRITE_RATE)/run.log && ! grep -q '^BENCH FAIL' $(WRITE_RATE)/run.log
+
+# Lookups and hits against a full match table
+# test=full_table holds axi_arready low so that lookups of lines of their own
+# fill the match table to its wait limit while op_ready stays high. A hit on
+# an IU with nothing open is then offered after 46 to 48 such misses, and
+# must respond within 5 cycles with rsp_ready high. In two passes of up to
+# eight rounds, a miss and a lookup of an IU whose merge is in flight are
+# offered in consecutive cycles, and the merge's completion follows the
+# lookup, so each lookup must answer the old address and its pending
+# sub-unit. The present RTL misses both: the hits respond only after the
+# fills, and the lookup of the round that takes the last free entry answers
+# from the committed state, so this target fails. It is not one of the runs
+# in design.json.
+FULL_TABLE := $(CHECKS)/full_table
+
+.PHONY: full-table
+
+full-table:
+	@rm -rf $(FULL_TABLE) && mkdir -p $(FULL_TABLE)
+	@verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+		--top-module l2p_tb --prefix Vbench -o bench --Mdir $(FULL_TABLE)/obj \
+		$(ENGINE_GATE_MODELS) $(RTL) $(BENCH_FILES) > $(FULL_TABLE)/verilator.log 2>&1 || \
+		{ tail -20 $(FULL_TABLE)/verilator.log; exit 1; }
+	@$(MAKE) --no-print-directory -s -C $(FULL_TABLE)/obj -f Vbench.mk -j $(THREADS) OPT_FAST=-O0 OPT_GLOBAL=-O0 OBJCACHE= \
+		> $(FULL_TABLE)/build.log 2>&1 || { tail -20 $(FULL_TABLE)/build.log; exit 1; }
+	@$(FULL_TABLE)/obj/bench +test=full_table > $(FULL_TABLE)/run.log 2>&1; status=$$?; \
+		grep -E '^(full table|FIGURE full_table|BENCH )' $(FULL_TABLE)/run.log; \
+		echo "  trace in $(FULL_TABLE)/run.log"; \
+		[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(FULL_TABLE)/run.log && ! grep -q '^BENCH FAIL' $(FULL_TABLE)/run.log

@@ -5416,6 +5416,194 @@ module l2p_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Lookups and hits against a full match table
+
+  // With axi_arready held low, lookups of lines of their own wait for fills
+  // that cannot start, and each one keeps its match table entry. op_ready has
+  // no term of the table, so the port goes on taking operations after the
+  // table has reached its wait limit.
+  int full_hit_worst = 0;
+  int full_committed = 0;
+  int full_cases = 0;
+  string full_misses[$];
+
+  task automatic full_wait_accepted(int serial, int limit, string what);
+    longint start;
+    start = cycle;
+    while (!serial_accept.exists(serial)) begin
+      step(1);
+      if (cycle - start > limit) bench_fail($sformatf("full table: %s not accepted within %0d cycles", what, limit));
+    end
+  endtask
+
+  // Lookups of COUNT lines of their own, one per cycle
+  task automatic full_misses_shown(int count);
+    int last;
+    for (int i = 0; i < count; i++) last = lookup(next_filler(1));
+    full_wait_accepted(last, 200, $sformatf("the last of %0d misses", count));
+  endtask
+
+  // COUNT misses, then, 12 cycles after the last is taken, a hit H on a line
+  // that is cached and an IU with nothing open. axi_arready rises HOLD
+  // cycles after H is taken, and rsp_ready stays high, so H must respond
+  // within 5 cycles.
+  task automatic full_hit_case(int count, int hold, bit [29:0] h);
+    int s;
+    int latency;
+    longint released;
+    string name;
+    name = $sformatf("hit after %0d misses, axi_arready low for %0d cycles after it", count, hold);
+    full_cases++;
+    u_axi.arready_pct = 0;
+    full_misses_shown(count);
+    step(12);
+    s = lookup(h, 1);
+    full_wait_accepted(s, 200, {"the hit, ", name});
+    step(hold);
+    released = cycle;
+    u_axi.arready_pct = 100;
+    wait_done(s, 20000);
+    wait_ops_idle();
+    latency = serial_latency[s];
+    if (serial_chained[s]) bench_fail($sformatf("full table, %s: an operation of the hit's IU was open", name));
+    if (latency > full_hit_worst) full_hit_worst = latency;
+    $display("full table, %s: hit accepted at cycle %0d, response at cycle %0d, %0d cycles, axi_arready high from cycle %0d, %s",
+             name, serial_accept[s], serial_accept[s] + latency, latency, released,
+             latency > HIT_LATENCY_LIMIT ? "FAIL" : "PASS");
+    if (latency > HIT_LATENCY_LIMIT)
+      full_misses.push_back($sformatf("%s: %0d cycles for the hit accepted at cycle %0d", name, latency, serial_accept[s]));
+    idle_for(16);
+  endtask
+
+  // IUs X1 to X8 each have a merge of sub-unit 0 held at the back end, and
+  // their lines are cached. With axi_arready low, COUNT misses take the table
+  // to its wait limit. Each round then shows a miss M and a lookup L of Xi in
+  // consecutive cycles and releases Xi's completion once L is taken. L was
+  // accepted before the completion, and no WRITE or UPDATE of Xi is open, so
+  // it must answer the old address with pending 0001. Rounds stop when the
+  // intake no longer takes L, and axi_arready then rises.
+  task automatic full_lookup_pass(int count, int tag, int set);
+    bit [29:0] x[$];
+    bit [31:0] old[$];
+    bit [31:0] committed[$];
+    int lookups[$];
+    int rounds;
+    int m;
+    int l;
+    int prior;
+    unit_state_t start;
+    bit [31:0] address;
+    bit found;
+    longint begin_cycle;
+    longint completion;
+    longint released;
+    rsp_word_t r;
+    string name;
+    string state;
+    string taken;
+
+    for (int i = 0; i < 8; i++) begin
+      x.push_back(unit_id(tag, set + i / 4, i % 4));
+      history_hold(x[i], start, address, found);
+      if (!found) bench_fail($sformatf("full table: no merge of IU %h is held", x[i]));
+      old.push_back(start.current);
+      committed.push_back(address);
+    end
+    idle_for(16);
+
+    u_axi.arready_pct = 0;
+    full_misses_shown(count);
+    step(12);
+    foreign_completions.delete();
+    foreign_watch = 1;
+    begin_cycle = cycle;
+    rounds = 0;
+    for (int i = 0; i < 8; i++) begin
+      m = lookup(next_filler(1));
+      l = lookup(x[i], 1);
+      model.judged_by_test[l] = 1;
+      for (int t = 0; t < 40 && !serial_accept.exists(l); t++) step(1);
+      if (!serial_accept.exists(l)) begin
+        taken = serial_accept.exists(m) ? "M" : "neither M";
+        $display("full table, %0d misses, round %0d: the intake took %s and not L in 40 cycles, so the rounds end",
+                 count, i + 1, taken);
+        break;
+      end
+      lookups.push_back(l);
+      step(2);
+      prior = u_flash.accepted;
+      if (!u_flash.release_unit(x[i])) bench_fail($sformatf("full table: the merge of IU %h was released early", x[i]));
+      for (int t = 0; t < 200 && u_flash.accepted == prior; t++) step(1);
+      if (u_flash.accepted == prior)
+        bench_fail($sformatf("full table, %0d misses, round %0d: the completion of IU %h was not accepted in 200 cycles",
+                             count, i + 1, x[i]));
+      step(20);
+      rounds++;
+    end
+    released = cycle;
+    u_axi.arready_pct = 100;
+    wait_ops_idle();
+    foreign_watch = 0;
+
+    for (int i = 0; i < rounds; i++) begin
+      l = lookups[i];
+      name = $sformatf("%0d misses, round %0d", count, i + 1);
+      full_cases++;
+      completion = completion_cycle(x[i], begin_cycle);
+      r = serial_rsp[l];
+      state = serial_done[l] < released ? "before axi_arready rose" : $sformatf("after axi_arready rose at cycle %0d", released);
+      if (completion < 0 || serial_accept[l] >= completion) begin
+        $display("full table, %s: L accepted at cycle %0d, completion at cycle %0d: not as planned, FAIL", name,
+                 serial_accept[l], completion);
+        full_misses.push_back($sformatf("%s: not run as planned", name));
+      end else if (r.status == ST_OK && r.address == old[i] && r.pending == 16'h0001) begin
+        $display("full table, %s: L accepted at cycle %0d, completion at cycle %0d, L answered at cycle %0d %s with the old address %h, pending 0001, PASS",
+                 name, serial_accept[l], completion, serial_done[l], state, r.address);
+      end else begin
+        if (r.address == committed[i] && r.pending == 16'h0) full_committed++;
+        $display("full table, %s: L accepted at cycle %0d, completion at cycle %0d, L answered at cycle %0d %s with status %0d, address %h%s, pending %h, where %h, pending 0001, is required, FAIL",
+                 name, serial_accept[l], completion, serial_done[l], state, r.status, r.address,
+                 r.address == committed[i] ? " (the committed address)" : "", r.pending, old[i]);
+        full_misses.push_back($sformatf("%s: L accepted at cycle %0d before the completion at cycle %0d returned %h, pending %h, not %h, pending 0001",
+                                        name, serial_accept[l], completion, r.address, r.pending, old[i]));
+      end
+    end
+    history_drain();
+  endtask
+
+  task automatic test_full_table();
+    bit [29:0] h;
+    string message;
+    start_engine();
+    u_flash.gate = 0;
+    u_flash.latency_min = 0;
+    u_flash.latency_max = 0;
+    h = unit_id(30, 80, 3);
+    cache_units('{h});
+
+    // A hit below the wait limit, at it and one past it
+    full_hit_case(TABLE_WAIT_LIMIT - 1, 200, h);
+    full_hit_case(TABLE_WAIT_LIMIT, 200, h);
+    full_hit_case(TABLE_WAIT_LIMIT, 1000, h);
+    full_hit_case(TABLE_WAIT_LIMIT + 1, 200, h);
+
+    // Lookups held against their IU's commit while no entry is free
+    full_lookup_pass(TABLE_WAIT_LIMIT + 3, 31, 76);
+    full_lookup_pass(TABLE_WAIT_LIMIT, 32, 78);
+
+    u_flash.gate = 1;
+    settle();
+    print_figure_int("full_table_hit_max_cycles", full_hit_worst);
+    print_figure_int("full_table_lookups_committed", full_committed);
+    $display("full table: %0d cases, %0d pass, %0d fail", full_cases, full_cases - full_misses.size(), full_misses.size());
+    if (full_misses.size() != 0) begin
+      message = $sformatf("full table: %0d of %0d cases failed:", full_misses.size(), full_cases);
+      foreach (full_misses[i]) message = {message, i == 0 ? " " : "; ", full_misses[i]};
+      bench_fail(message);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
   // Constrained-random traffic with collisions on IUs, lines and merge slots
 
   task automatic test_random();
@@ -5535,6 +5723,7 @@ module l2p_tb;
       "order_foreign": test_order_foreign();
       "hit_mixed": test_hit_mixed();
       "write_same_bank": test_write_same_bank();
+      "full_table": test_full_table();
       "stage1_order": test_stage1_order();
       "reg_reset": test_reg_reset();
       "protocol": test_protocol();
