@@ -78,7 +78,7 @@ PLACED_ODB ?= $(BUILD)/pnr/placed.odb
 # summary goes to $(SIGNOFF_DIR)/summary.tsv.
 SIGNOFF_DIR := $(BUILD)/signoff_summary
 SIGNOFF_ITEMS := synth final:synth handoff:final signoff:handoff scan-sim:final scan-sim-bad:final \
-	four-state engine-gate-bad hit-bound hit-bound-room hit-bound-stall room-replay stage1-order lookup-order lookup-history write-rate layout-metrics:final clock-report:final power-ratio:final
+	four-state engine-gate-bad hit-bound hit-bound-room hit-bound-stall room-replay stage1-order lookup-order lookup-history write-rate full-table layout-metrics:final clock-report:final power-ratio:final
 
 signoff:
 	@mkdir -p $(SIGNOFF_DIR); printf 'item\tseconds\tresult\n' > $(SIGNOFF_DIR)/summary.tsv; failed=""; \
@@ -110,6 +110,7 @@ signoff-stage1-order: stage1-order
 signoff-lookup-order: lookup-order
 signoff-lookup-history: lookup-history
 signoff-write-rate: write-rate
+signoff-full-table: full-table
 signoff-layout-metrics: layout-metrics
 # The clock and power figures of the routed block come from its extracted
 # parasitics. Without SPEF, both read placement estimates: signoff-2's clock
