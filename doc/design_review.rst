@@ -1084,13 +1084,15 @@ were not part of the review.
        (``hold_first`` needs ``entry_free``), and the lookup answers the
        committed address. The table-full case comes from before the change.
      - high
-     - Open. Proposed: close ``op_ready`` from flops when the waiting count
-       with the operations in flight could reach the wait limit, and drop
-       ``entry_free`` from the hold.
+     - Open, and seen in ``make full-table`` (two lookups answered the
+       committed address). Proposed: close ``op_ready`` from flops when the
+       waiting count with the operations in flight could reach the wait
+       limit, and drop ``entry_free`` from the hold.
    * - W2: a hit accepted while the table is at its wait limit responds
        only after fills install, beyond 5 cycles with ``rsp_ready`` high.
      - medium
-     - Open, with W1's proposal.
+     - Open, with W1's proposal, and seen in ``make full-table`` (1017
+       cycles with ``axi_arready`` held low for 1000).
    * - W3: a ``WRITE`` that waits for a place takes three stage-1 cycles, and
        arrivals lose a cycle while its replay waits. The check also stops
        ``WRITE`` operations that only collect or will be refused.
