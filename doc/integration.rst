@@ -281,9 +281,10 @@ write data of cache data macro 2 (signoff-13). Inputs such as
 ``fbe_cpl_valid``, which held +1.8 ps on signoff-11, rest on the budget's
 0 ps minimum delay, so the chip should not deliver an input earlier than
 that.
-In shift mode the same shares apply to the 10 ns shift clock. Scan inputs
-have no setup check in the functional mode, where ``scan_en`` is 0 and the
-flops ignore them.
+In shift mode the same shares apply to the 10 ns shift clock, and
+``scan_en`` is timed there against its 2.5 ns budget to every SE pin and
+clock-gate test enable. Scan inputs have no setup check in the functional
+mode, where ``scan_en`` is 0 and the flops ignore them.
 
 Register port and the crossing
 ------------------------------
@@ -373,11 +374,16 @@ are those of eco-15 (signoff-13).
      - 89.2% of one lookup per cycle when every lookup hits one merge bank
        while its commits arrive (``test=same_bank``)
      - a throughput limit in one access pattern, not a fault
-   * - hit latency
-     - 5 cycles at most in ``make hit-bound``, ``make hit-bound-room`` and
-       ``make room-replay``; in ``make hit-bound-stall`` a hit right behind
-       a ``WRITE`` that waits k cycles for a merge request queue place
-       responds k + 4 cycles after acceptance (68 at worst)
-     - a hit can take longer than 5 cycles only while the flash back end
-       holds ``fbe_req_ready`` low with the merge request queue full; the
-       response stays correct
+   * - ``WRITE`` rate on one merge bank
+     - 75.6% of one ``WRITE`` every two cycles less a cycle per commit when
+       every ``WRITE`` hits one merge bank while its commits arrive
+       (``make write-rate``); 96.6% when the same stream is spread over the
+       four banks
+     - a throughput limit in one access pattern, not a fault
+   * - lookups and hits against a full match table
+     - with ``axi_arready`` held low and about 50 lookups that miss waiting,
+       two lookups accepted before a completion of their IU answered the
+       committed address, and a hit took 1017 cycles (``make full-table``)
+     - a fault of the lookup order and of the hit bound, seen only while
+       the DRAM controller holds fills back with 47 or more misses waiting
+       in the block
