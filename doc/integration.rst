@@ -9,19 +9,19 @@ registers is in doc/interface.rst, and how it is built is in doc/plan.rst.
 This note gives what the chip needs to place, supply, clock, time and test
 it.
 
-The present layout is release 1.4 (tag ``v1.4``), eco-15 of the run
-signoff-13 at commit fbfd0a3 (runs/signoff-13.rst), whose flow inputs the
-tagged commit keeps unchanged. It carries the intake rules that keep every
-hit of ``make hit-bound``, ``make hit-bound-room`` and ``make room-replay``
-within 5 cycles, and the lookup history, under which ``make lookup-order``
-and ``make lookup-history`` pass. The sign-off command passes every check on
-it, and both clock limits pass, but it is not signed off at every target:
-the same-bank lookup rate misses its limit, and a hit behind a write that
-waits for a merge request queue place can take longer than 5 cycles
-(``make hit-bound-stall``). Figures marked eco-1
-come from an earlier layout (runs/signoff-3.rst) and ``make handoff`` on its
-database (runs/handoff-1.rst). Figures marked eco-11 come from release 1.1
-(signoff-9), and the rest from signoff-13. The open items are listed at the
+The present layout is release 1.5 (tag ``v1.5``), eco-16 of the run
+signoff-14 at commit 1f24b55 (runs/signoff-14.rst), whose flow inputs the
+tagged commit keeps unchanged. It carries the mends of the faults found at
+the ports of release 1.4: the map write's W beat no longer waits for
+``axi_awready``, ``fbe_cpl_ready`` is low while ``CTRL.ENABLE`` is 0, a core
+reset drains until a valid merge request is taken, and only both resets low
+together for 128 cycles clear at once (see Resets). The sign-off command passes every check on it, and both clock limits pass. It is not
+signed off at every target: the same-bank lookup rate and the ``WRITE`` rate
+on one merge bank miss, and lookups and hits against a full match table
+break the lookup order and the hit bound. Figures marked eco-1 come from an
+earlier layout (runs/signoff-3.rst) and ``make handoff`` on its database
+(runs/handoff-1.rst). Figures marked eco-11 come from release 1.1
+(signoff-9), and the rest from signoff-14. The open items are listed at the
 end.
 
 Hand-off files
@@ -164,39 +164,39 @@ this note refers to it. The
 figures are the late arrivals on extracted parasitics, except the means,
 which lie midway between early and late.
 
-.. list-table:: Clock figures (eco-15, hand-off clock report of signoff-13)
+.. list-table:: Clock figures (eco-16, hand-off clock report of signoff-14)
    :header-rows: 1
 
    * - figure
      - SS
      - FF
    * - ``clk``, mean arrival at the flops (ps)
-     - 270.8
-     - 185.5
+     - 267.7
+     - 182.2
    * - ``clk``, flops, earliest to latest (ps)
-     - 257.8 to 326.5
-     - 170.3 to 232.8
+     - 262.7 to 314.9
+     - 174.7 to 219.8
    * - ``clk``, SRAM clock pins, earliest to latest (ps)
-     - 282.6 to 331.0
-     - 187.9 to 228.9
+     - 300.4 to 336.6
+     - 197.0 to 236.1
    * - ``clk``, insertion delay (ps), limit 350
-     - 331.0 (cache data macro 2, ``u_cache.u_data2``)
-     - 232.8
+     - 336.6 (cache data macro 0, ``u_cache.u_data0``)
+     - 236.1
    * - ``clk``, skew over flops and SRAM clock pins (ps), limit 80
-     - 73.2
-     - 62.5
+     - 73.9
+     - 61.4
    * - ``reg_clk``, mean arrival at the flops (ps)
-     - 100.2
-     - 66.2
+     - 93.9
+     - 62.8
    * - ``reg_clk``, flops, earliest to latest (ps)
-     - 98.5 to 134.0
-     - 64.0 to 88.2
+     - 92.0 to 128.1
+     - 60.6 to 85.5
    * - ``reg_clk``, insertion delay (ps), limit 350
-     - 134.0
-     - 88.2
+     - 128.1
+     - 85.5
    * - ``reg_clk``, skew (ps), limit 80
-     - 35.5
-     - 24.2
+     - 36.1
+     - 24.9
 
 For the chip's tree, the block's ``clk`` pin is one sink with the mean
 arrival of the table as its insertion delay. A chip register that exchanges
@@ -277,7 +277,7 @@ model holds one table, taken from the slowest path. At FF, the fastest path
 to ``rsp_valid`` is 12.3 ps quicker than its arc (runs/handoff-1.rst), so a
 chip flop that captures a block output should keep that much hold margin.
 The tightest hold at sign-off is inside the block, +7.6 ps at FF into the
-write data of cache data macro 2 (signoff-13). Inputs such as
+write data of merge record macro 3 (+7.1 ps, signoff-14). Inputs such as
 ``fbe_cpl_valid``, which held +1.8 ps on signoff-11, rest on the budget's
 0 ps minimum delay, so the chip should not deliver an input earlier than
 that.
@@ -362,7 +362,7 @@ Open items
 ----------
 
 These misses stand in signoff/pending. They are not waived, and the figures
-are those of eco-15 (signoff-13).
+are those of the RTL of eco-16 (signoff-14).
 
 .. list-table::
    :header-rows: 1

@@ -755,3 +755,57 @@ from the tree on; hold is the worst of SS and FF.
      - 0
      - 9,896 (sign-off)
      - signoff-13.rst
+   * - synth-13
+     - synthesis of the RTL with the port, reset and room_wait mends (signoff-14)
+     - +0.1671
+     - 0
+     - not run
+     - not run
+     - not run
+     - 50,953 cells
+     - signoff-14.rst
+   * - place-13
+     - detailed placement (signoff-14)
+     - +0.0094
+     - 0
+     - not run
+     - not run
+     - not run
+     - not read
+     - signoff-14.rst
+   * - cts-20
+     - clock tree, three engine levels (signoff-14)
+     - +0.0462
+     - 0
+     - +0.0017
+     - not run
+     - not run
+     - not read
+     - signoff-14.rst
+   * - grt-17
+     - global routing with repair (signoff-14)
+     - +0.0351
+     - 0
+     - +0.0076
+     - 0
+     - not run
+     - not read
+     - signoff-14.rst
+   * - route-19
+     - detailed routing to the router's end (signoff-14)
+     - +0.0392 (route SPEF)
+     - 0
+     - -0.0017
+     - 0
+     - 0
+     - not read
+     - signoff-14.rst
+   * - eco-16
+     - repair on the routed block, GDS, hand-off (signoff-14)
+     - +0.0431 (flow), +0.0271 (sign-off)
+     - 0
+     - +0.0071 at FF (flow), +0.0071 (sign-off)
+     - 0
+     - 0
+     - 9,895 (sign-off)
+     - signoff-14.rst

@@ -7,70 +7,79 @@ partial writes into whole-unit merges at the flash back end, and commits the
 new addresses that come back. It is one flat ASAP7 block at 850 MHz with
 about 50,000 cells and 16 SRAM macros.
 
-![routed block of signoff-13 (release 1.4): standard cells, macros, M7 supply straps and pins](runs/signoff-13/l2p.png)
+![routed block of signoff-14 (release 1.5): standard cells, macros, M7 supply straps and pins](runs/signoff-14/l2p.png)
 
-**Release 1.4** is tagged `v1.4`. The sign-off command passes it, and both
-clock limits pass, but it is **not signed off at every target**: the
-same-bank lookup rate misses, and a hit behind a WRITE that waits for a
-merge request queue place can take longer than 5 cycles (below). Its layout
-is signoff-13's (runs/signoff-13.rst), the first of the RTL with the lookup
-history (doc/plan.rst, Lookup history), which closes the lookup-ordering
-fault that releases 1.0 to 1.3 carried: `make lookup-order` now passes 15
-of 15, and `make lookup-history` passes its 133 cases. That run was `make
-signoff THREADS=11` on a clean clone of fbfd0a3 with an empty build folder,
-so every stage ran from synthesis; the tests of 216d04d, which change no
-stage input, were merged in before the sign-off command ran. The tagged
-commit adds records and documents to 216d04d. Release 1.3 (tag `v1.3`,
-commit c1aa4da, runs/signoff-12.rst) is the same flow on the RTL before the
-lookup history, release 1.2 (`v1.2`, 848618c, runs/signoff-11.rst) the RTL
-before rule 5 of the intake, release 1.1 (`v1.1`, 203d5f6,
-runs/signoff-9.rst) the RTL before the intake rules, and release 1.0
-(`v1.0`, 4ecffa2, runs/release-1.rst) had an LVT clock tree and missed the
-clock insertion delay at 382.6 ps.
+**Release 1.5** is tagged `v1.5`. The sign-off command passes it, and both clock limits pass. It is **not signed
+off at every target**: the same-bank lookup rate and the `WRITE` rate on
+one merge bank miss, and lookups and hits against a full match table break
+the lookup order and the hit bound (below). Its layout is signoff-14's
+(runs/signoff-14.rst), on the RTL that mends the faults found at the ports
+of release 1.4 (doc/design_review.rst, Faults found in release 1.4): the
+W beat of a map write no longer waits for `axi_awready`, completions wait
+at the port while `CTRL.ENABLE` is 0, a core reset drains until a valid
+merge request is taken, only both resets low together for 128 cycles clear
+at once, and a `WRITE` or `UPDATE` without its queue place waits in the
+match table (room_wait) instead of the intake, so that `make
+hit-bound-stall` and `test=hit_mixed` keep every hit within 5 cycles and
+`test=order_foreign` answers every lookup from the state before a later
+commit. The shift mode now times `scan_en`. That run was `make signoff
+THREADS=10` on a clean clone of 1f24b55 with an empty build folder, so
+every stage ran from synthesis; the tests and documents up to 98c2dfa,
+which change no stage input, were merged into the clone before the sign-off
+command ran. Release 1.4 (tag `v1.4`, commit 0f7331f, runs/signoff-13.rst)
+is the same flow on the RTL before these mends, release 1.3 (`v1.3`,
+c1aa4da, runs/signoff-12.rst) the RTL before the lookup history, release
+1.2 (`v1.2`, 848618c, runs/signoff-11.rst) the RTL before rule 5 of the
+intake, release 1.1 (`v1.1`, 203d5f6, runs/signoff-9.rst) the RTL before
+the intake rules, and release 1.0 (`v1.0`, 4ecffa2, runs/release-1.rst) had
+an LVT clock tree and missed the clock insertion delay at 382.6 ps.
 
-The sign-off command gave **SIGNOFF PASS** on signoff-13: `signoff run
-signoff/l2p.toml -j 11 --record` at 216d04d, 28 checks passed and none
-failed, with setup +58.8 ps and hold +7.6 ps at worst over both modes and
-corners (runs/signoff.csv). Since not every own check passes, `signoff run
-signoff/l2p.toml --release` was not run.
+The sign-off command gave **SIGNOFF PASS** on signoff-14: `signoff run
+signoff/l2p.toml -j 8 --record` in the clone at 98c2dfa, 28 checks passed
+and none failed, with setup +27.1 ps and hold +7.1 ps at worst over both
+modes and corners (runs/signoff.csv), and the shift mode timing `scan_en`.
+Since not every own check passes, `signoff run signoff/l2p.toml --release`
+was not run.
 
-The clock limits pass on the extracted route: skew 73.2 ps and insertion
-331.0 ps at SS with the late derate (`make clock-report`). The tree stage
-repairs long clock wires after the last tree level moves to its leaves and
-clusters the engine sinks within 40 um, which keeps the engine tree at three
-levels (runs/cts-16.rst). Every cell of the clock tree is SLVT
-(runs/cts-13.rst). The clock gates' enables are repaired with 85 ps of setup
-uncertainty at the gates' clock pins before routing, the ECO stage sizes for
-setup on the route's parasitics with the project's own script
+The clock limits pass on the extracted route: skew 73.9 ps and
+insertion 336.6 ps at SS with the late derate (`make clock-report`). The
+tree stage repairs long clock wires after the last tree level moves to its
+leaves and clusters the engine sinks within 40 um, which keeps the engine
+tree at three levels (runs/cts-16.rst). Every cell of the clock tree is
+SLVT (runs/cts-13.rst). The clock gates' enables are repaired with 85 ps of
+setup uncertainty at the gates' clock pins before routing, the ECO stage
+sizes for setup on the route's parasitics with the project's own script
 (flow/lib/eco_sizing.tcl), and it runs again from the routed block if its
-router stops on a pin without an access point (DRT-1231). Setup and hold at
-SS and FF in both modes, the clock slew at TT, the slew at every other pin,
-routing, DRC, LVS, the drop, the idle power ratio and every other function
-and logic check pass.
+router stops on a pin without an access point (DRT-1231).
 
 What is open, each in `signoff/pending`:
 
 - the same-bank lookup rate, 89.2% against 100% (`test=same_bank`), where
   four proposals failed their reviews;
-- the hit latency behind a WRITE that waits for a place in the merge
-  request queue (`fbe_req_ready` low). `make hit-bound-stall` holds
-  `fbe_req_ready` low for 1 to 64 cycles behind such a WRITE, and a hit
-  accepted right behind it responds k + 4 cycles after acceptance for a
-  wait of k cycles, 68 at worst, on the RTL of release 1.4. `make
-  hit-bound`, `make hit-bound-room` and `make room-replay` meet 5 cycles on
-  the laid-out RTL (doc/design_review.rst, R2 and H5). Three forms of a
-  merge place term for rule 5 of the intake were reviewed, and the second
-  and third brought `make hit-bound-stall` to 4 cycles when built, but the
-  third still has open review findings and neither is in this release
-  (doc/design_review.rst, Review of the merge place rule).
+- the `WRITE` rate on one merge bank, 75.6% (`make write-rate`: 3,000
+  `WRITE` operations of one bank with 2,854 commits take 11,718 cycles
+  against 8,854), and 96.6% for the same stream over four banks (9,125
+  against 8,811). It has the same cause as the lookup rate: every `WRITE`
+  reads and writes its bitmap and record rows, and a commit reads and then
+  writes its record in the same single-port bank. The bank-cycle account in
+  doc/plan.rst (Merge records and bitmaps) finds no schedule within the
+  four record macros;
+- lookups and hits against a full match table (`make full-table`). With
+  `axi_arready` held low, about 50 lookups that miss fill the table to its
+  wait limit while `op_ready` stays high. A commit held for an older lookup
+  of its IU then gives way once no entry is free, and two lookups answered
+  the committed address; a hit accepted then took 1017 cycles. The
+  proposed fix, an `op_ready` term that closes the port before the waiting
+  count can reach the limit, needs a new layout and is not in this release
+  (doc/design_review.rst, W1 and W2).
 
-The thinnest margin of release 1.4 is hold, +7.6 ps at FF into the write
-data of cache data macro 2, where the flow and the sign-off command agree.
-Setup has +58.8 ps at SS, on the response queue's write pointer; the path
-from the intake to the match table's waiting count, which limited releases
-1.1 to 1.3 (+13.9 ps on release 1.3), is no longer the worst.
+The thinnest margin of release 1.5 is hold, +7.1 ps at FF into the write
+data of merge record macro 3, where the flow and the sign-off command agree.
+Setup has +27.1 ps at SS at sign-off (+43.1 ps in the flow), from the input
+`op_data[32]` through the intake to `op_ready` on the west budget of 45% of
+the period.
 
-The RTL was frozen at commit 0a4b860. Six changes have followed, each
+The RTL was frozen at commit 0a4b860. Seven changes have followed, each
 with its reason. In eb6ed0b the stage-2 clock gate of the pipeline takes its
 enable from the valid flags of the slot sources instead of the slot
 decision, which reached the gate 56.1 ps late at SS on the routed block
@@ -91,34 +100,37 @@ hit-bound-room`; signoff-12 and release 1.3 are built on it.
 In cf8807a the lookup history answers a lookup that waits behind a WRITE
 or UPDATE of its IU from the state before a later commit, for the 13 of 15
 lookups of `make lookup-order` that returned the committed address;
-signoff-13 and release 1.4 are built on it.
+signoff-13 and release 1.4 are built on it. In b5d4f16 and 99ce8ea the
+port, reset and pipeline mends above follow faults found at the ports of
+release 1.4, each with a directed run that failed on it; signoff-14 and
+release 1.5 are built on them.
 
 ## Targets and results
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns), setup at SS | +58.8 ps at SS on the extracted route after the ECO (eco-15), both modes met at sign-off with +58.8 ps (slack passes); +38.8 ps after global routing; +13.9 ps on signoff-12 | met |
-| hold at SS and FF | met | met in both modes at SS and FF (slack passes); +7.6 ps at sign-off and in the flow, into cache data macro 2's write data at FF; +20.6 ps at SS (eco-15); +5.8 ps on signoff-12 | met |
-| register clock, scan shift | 200 MHz asynchronous, 100 MHz | reg_clk and shift mode meet setup and hold (signoff-13) | met |
+| core clock | 850 MHz (1.176 ns), setup at SS | +43.1 ps at SS on the extracted route after the ECO (eco-16), from `op_data[32]` to `op_ready`; +27.1 ps at sign-off, on the same path (slack passes in both modes); +35.1 ps after global routing; +58.8 ps on signoff-13 | met |
+| hold at SS and FF | met | met in both modes at SS and FF (slack passes); +7.1 ps at sign-off at FF; +7.1 ps in the flow at FF, into merge record macro 3; +15.4 ps at SS (eco-16); +7.6 ps on signoff-13 | met |
+| register clock, scan shift | 200 MHz asynchronous, 100 MHz | reg_clk and shift mode meet setup and hold (signoff-14); the shift mode now times `scan_en` to every SE pin and clock-gate test enable | met |
 | uncertainty, OCV | setup 35 ps, hold 10 ps, 5% | in the SDC (10% on the typical-only macros); sign-off's sdc check passes | met |
 | port budgets | west 45%, east 55%, north 50%, south 2.5 ns | in the SDC, against the mean clock arrival; sdc and clocks pass their port items | met |
-| clock slew | 60 ps at TT (sign-off's ASAP7 limit) | 56.0 ps: clocks passes its slew items, after the ECO upsized 39 clock drivers (signoff-13) | met |
+| clock slew | 60 ps at TT (sign-off's ASAP7 limit) | clocks passes its slew items, after the ECO upsized 48 clock drivers (signoff-14) | met |
 | slew at other pins | 320 ps (Liberty) | met: electrical passes every slew item in every mode and corner; 490 ps on test-enable pins on signoff-5 | met |
-| clock skew | 80 ps over flops and SRAM clock pins | 73.2 ps at SS late, extracted parasitics (`make clock-report`): flops at 257.8 to 326.5 ps, SRAM clock pins at 282.6 to 331.0 ps (signoff-13); 67.1 ps on signoff-12 | met |
-| insertion delay | 350 ps | 331.0 ps at SS late, at cache data macro 2's clock pin (signoff-13); 324.9 ps on signoff-12, 354.4 ps on signoff-10, whose tree had a fourth level (runs/cts-16.rst) | met |
-| outline | 1.6:1 at 52%, fixed at RTL freeze | core 255.744 x 159.840 um, die 262.656 x 164.160 um (the limits' goals); 53.72% of the core with macros (signoff-13; 53.11% on signoff-12) (`make layout-metrics`) | met |
+| clock skew | 80 ps over flops and SRAM clock pins | 73.9 ps at SS late, extracted parasitics (`make clock-report`): flops at 262.7 to 314.9 ps, SRAM clock pins at 300.4 to 336.6 ps (signoff-14); 73.2 ps on signoff-13 | met |
+| insertion delay | 350 ps | 336.6 ps at SS late, at cache data macro 0's clock pin (signoff-14); 331.0 ps on signoff-13, 354.4 ps on signoff-10, whose tree had a fourth level (runs/cts-16.rst) | met |
+| outline | 1.6:1 at 52%, fixed at RTL freeze | core 255.744 x 159.840 um, die 262.656 x 164.160 um (the limits' goals); 53.72% of the core with macros (signoff-14, as on signoff-13) (`make layout-metrics`) | met |
 | layers | M1 to M7 | signal M2 to M7 (M1 for pins), clock M5 to M7, supply pins on M7 | met |
-| routing, DRC, LVS | clean | no router violation after the router's fifth iteration or the ECO (eco-15); routing, drc and lvs pass (signoff-13) | met |
-| static IR drop | 3% per rail | ir passes: 1.11% on VDD (7.8 mV, at the write-through journal) and 1.09% on VSS at 86.7 mW, fed at the chip straps' crossings (signoff-13) | met |
-| SLVT share | at most 32% of cells | 21.89% of logic cells (`make layout-metrics`, signoff-13; 21.28% on signoff-12) | met |
-| hold buffers | under 10% of cell area | 3.82% of cell area in HB cells (signoff-13) | met |
-| idle power | at most 15% of full load | 9.52% at TT, extracted parasitics (`make power-ratio`): 1.439 mW of 15.116 mW (signoff-13); 9.62% on signoff-12 | met |
+| routing, DRC, LVS | clean | no router violation after the router's seventh iteration or the ECO (eco-16); routing and lvs pass (signoff-14) | met |
+| static IR drop | 3% per rail | ir passes: 1.11% on VDD (7.8 mV) and 1.09% on VSS at 86.3 mW, fed at the chip straps' crossings (signoff-14) | met |
+| SLVT share | at most 32% of cells | 20.94% of logic cells (`make layout-metrics`, signoff-14; 21.89% on signoff-13) | met |
+| hold buffers | under 10% of cell area | 3.79% of cell area in HB cells (signoff-14) | met |
+| idle power | at most 15% of full load | 9.15% at TT, extracted parasitics (`make power-ratio`): 1.347 mW of 14.717 mW (signoff-14); 9.52% on signoff-13 | met |
 | lookup rate | at least 100% | 100% (`test=workload`) | met |
-| write slots | at least 100% | 101.4% (105.9% on release 1.1, whose lookups could use the reserved slot of a non-displacing write) | met |
-| hit latency | at most 5 cycles | 5 in the workload and on the first operation after idle (`test=wake`); 5 in `make hit-bound`, 4 in `make hit-bound-room` and 5 in `make room-replay` on the laid-out RTL (signoff-13); up to 68 in `make hit-bound-stall`, behind a WRITE that waits for a merge request queue place while `fbe_req_ready` is low | open (H5) |
+| write slots | at least 100% | 101.0% in the workload (`test=workload`); 75.6% for `WRITE` operations of one merge bank and 96.6% for the same stream over four banks (`make write-rate`) | open |
+| hit latency | at most 5 cycles | 5 in the workload, on the first operation after idle (`test=wake`), in `make hit-bound`, `make hit-bound-room`, `make hit-bound-stall` and `make room-replay`, and among `WRITE` operations and completions (`test=hit_mixed`) on the laid-out RTL (signoff-14); 1017 with the match table at its wait limit (`make full-table`) | open (W2) |
 | commit visibility | at most 6 cycles | 0 | met |
-| size | about 50,000 cells, 16 macros | 50,808 cells after synthesis (sign-off's count), 16 macros (signoff-13) | met |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.89% of lines and 99.76% of branches; 29 of 30 mutants and 20 of 20 control mutants caught, with `test=lookup_history` as an extra bench (signoff-13; the survivor, the write replay term of the bank load, is caught by `make room-replay` through its stage-1 check) | met |
+| size | about 50,000 cells, 16 macros | 50,953 cells after synthesis, 16 macros (signoff-14) | met |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.89% of lines and 99.77% of branches; 29 of 30 mutants and 20 of 20 control mutants caught, with the lookup history, port, reset, lookup-order and hit runs as extra benches (signoff-14; the survivor, the write replay term of the bank load, is caught by `make room-replay` through its stage-1 check) | met |
 
 The block is one flat level with no hardened partitions, so the flat timing
 across a hierarchy that the requirements ask of partitioned designs does not
@@ -164,12 +176,21 @@ Known weaknesses of the bench: `test=reg_reset` fails its own precondition
 at 10 of 20 seeds, since the condition is confirmed about 13 core cycles
 before the reset and the completion window can close in between; the listed
 seed passes. In mixed traffic a hit's response waits behind fill waiters' for
-up to 12 cycles (`bench_mixed_hit_latency_max_cycles`; 16 on release 1.1), which the run prints
+up to 20 cycles (`bench_mixed_hit_latency_max_cycles` on the RTL of release
+1.5; 5 on release 1.4 with the same bench, 16 on release 1.1), which the run prints
 without judging, since the specification's 5 cycles is read for hits without
 misses ahead of them. The reference model lets a lookup that waits behind
 another operation of its IU see commits accepted after it, which hides the
 lookup-order fault from the twelve runs; `make lookup-order` and `make
-lookup-history` judge those cases on their own.
+lookup-history` judge those cases on their own. `test=order_foreign` fails
+on a copy without room_wait and the old commit hold, but not on one that
+restores only the old commit hold, because room_wait alone no longer lets
+the head of the intake wait for a queue place. When the core leaves a reset
+with `CTRL.ENABLE` at 0, no port shows the ready cycle, so the bench takes
+it from `STATUS.READY` within about 40 cycles. Writes of `CTRL` back to back
+keep the configuration copy from starting, since a waiting access goes
+ahead of it (doc/interface.rst, Resets), and no run measures how long
+register traffic can delay the copy.
 
 ## Layout of the repository
 
@@ -256,6 +277,8 @@ its repair.
 | `make room-replay` | the bench's run `test=room_replay`, WRITEs of one bank among hits next to commits and replays of that bank, with the stage-1 check bound in, also outside the twelve runs, after its two bad cases |
 | `make lookup-order` | the bench's run `test=lookup_order`, lookups accepted one or two cycles before a completion of their IU, also outside the twelve runs, after its bad case |
 | `make lookup-history` | the bench's run `test=lookup_history`, 133 cases of one IU's lookups, WRITEs and UPDATEs around its completion, judged against the commit points that doc/interface.rst allows, also outside the twelve runs (and an extra bench of the mutant check), after its three bad cases |
+| `make write-rate` | the bench's run `test=write_same_bank`, 3,000 `WRITE` operations over four banks and then over one, each stream judged against two cycles a `WRITE` and one a commit; it fails on the one-bank stream (signoff/pending) |
+| `make full-table` | the bench's run `test=full_table`, lookups and hits while about 50 misses wait with `axi_arready` held low; it fails (signoff/pending) |
 | `make bench-cases` | the bench's bad cases: each `tests/cases/bench_*.patch` breaks a copy of the sources, and the run that it names must fail with its message (about 2 minutes a case) |
 | `make register-map` | the register map from the RTL, checked against `doc/interface.rst` after its bad case has failed |
 | `make model` | both Murphi models (about 7 minutes, outside CI) |
