@@ -121,7 +121,7 @@ module l2p #(
   wire                  room_wait;
   wire [INDEX_BITS-1:0] alloc_index;
   wire                  can_alloc;
-  wire                  entry_free;
+  wire [2:0]            table_spare;
   wire                  replay_valid;
   wire [1:0]            replay_kind;
   wire [13:0]           replay_tag;
@@ -333,6 +333,7 @@ module l2p #(
     .bank_load2        (bank_load2),
     .bank_load3        (bank_load3),
     .history_spare     (history_spare),
+    .table_spare       (table_spare),
     .commit_hold       (commit_hold),
     .op_valid          (op_valid),
     .op_ready          (op_ready),
@@ -371,7 +372,7 @@ module l2p #(
     .must_wait          (must_wait),
     .alloc_index        (alloc_index),
     .can_alloc          (can_alloc),
-    .entry_free         (entry_free),
+    .table_spare        (table_spare),
     .free_valid         (table_free),
     .free_index         (table_index),
     .wait_valid         (table_wait),
@@ -416,7 +417,6 @@ module l2p #(
     .room_wait          (room_wait),
     .alloc_index        (alloc_index),
     .can_alloc          (can_alloc),
-    .entry_free         (entry_free),
     .replay_valid       (replay_valid),
     .replay_kind        (replay_kind),
     .replay_tag         (replay_tag),

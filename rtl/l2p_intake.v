@@ -24,6 +24,7 @@ module l2p_intake (
   input  wire [2:0]  bank_load2,
   input  wire [2:0]  bank_load3,
   input  wire [2:0]  history_spare,
+  input  wire [2:0]  table_spare,
   output wire        commit_hold,
   input  wire        op_valid,
   output reg         op_ready,
@@ -237,11 +238,20 @@ module l2p_intake (
   // together with the stage-1 holds.
   wire [2:0] intake_count;
   wire       history_room;
+  wire       table_room;
   wire       intake_hold;
 
   assign intake_count = {1'b0, skid_count} + {2'd0, port_accepted};
   assign history_room = {1'b0, history_spare} >= {1'b0, intake_count} + {3'd0, op_ready} + 4'd1;
-  assign intake_hold = stage_hold | ~history_room;
+
+  // Match table room
+  // Each operation in the intake, the one that may be taken now and the one
+  // after it count as match table entries, with the entries held, against the
+  // table's limit. Only a new operation takes an entry, so every operation
+  // accepted finds a free entry in its first stage-1 cycle, and a commit held
+  // for a lookup in the intake never waits for the table to drain.
+  assign table_room = {1'b0, table_spare} >= {1'b0, intake_count} + {3'd0, op_ready} + 4'd1;
+  assign intake_hold = stage_hold | ~history_room | ~table_room;
 
   // An operation accepted now may need a skid entry two cycles on, so we assume
   // one arrives whenever op_ready is high. We also drop op_ready for one cycle

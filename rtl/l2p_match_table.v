@@ -26,7 +26,7 @@ module l2p_match_table #(
   output wire                  must_wait,
   output wire [INDEX_BITS-1:0] alloc_index,
   output reg                   can_alloc,
-  output wire                  entry_free,
+  output wire [2:0]            table_spare,
 
   input  wire                  free_valid,
   input  wire [INDEX_BITS-1:0] free_index,
@@ -55,7 +55,7 @@ module l2p_match_table #(
   localparam [1:0] STATE_SLOT = 2'd2;
   localparam [1:0] STATE_READY = 2'd3;
   localparam [2:0] FILL_ANY = 3'd4;
-  localparam integer WAIT_LIMIT = DEPTH - 8;
+  localparam integer TABLE_LIMIT = DEPTH - 1;
   localparam [1:0] KIND_WRITE = 2'd1;
   localparam [1:0] KIND_UPDATE = 2'd2;
 
@@ -79,7 +79,6 @@ module l2p_match_table #(
   reg  [DEPTH-1:0]      pick;
   reg                   pick_valid;
   reg  [INDEX_BITS:0]   valid_count;
-  reg  [INDEX_BITS:0]   waiting_count;
 
   wire [DEPTH-1:0]      freeing;
   wire [DEPTH-1:0]      wait_select;
@@ -106,10 +105,7 @@ module l2p_match_table #(
   reg  [13:0]           pick_tag;
   reg  [29:0]           pick_iu;
   reg  [31:0]           pick_operand;
-  reg  [INDEX_BITS:0]   waiting_count_next;
   reg  [INDEX_BITS:0]   valid_count_next;
-  wire [INDEX_BITS:0]   waiting_base;
-  wire                  waiting_room;
   wire                  has_slot_next;
   integer               i;
 
@@ -262,7 +258,6 @@ module l2p_match_table #(
 
   assign take_free = alloc | ~free_held;
   assign alloc_index = free_slot_index;
-  assign entry_free = free_held;
   assign take_pick = load | ~pick_valid;
 
   always @(posedge table_clk) begin
@@ -288,11 +283,6 @@ module l2p_match_table #(
   end
 
   // Occupancy
-  // The wait limit is compared for each outcome of the late alloc and load.
-  assign waiting_base = waiting_count + {{INDEX_BITS{1'b0}}, wait_valid};
-  assign waiting_room = (alloc & must_wait & ~load) ? (waiting_base + 1'b1 < WAIT_LIMIT[INDEX_BITS:0]) :
-                        (load & ~(alloc & must_wait)) ? (waiting_base < WAIT_LIMIT[INDEX_BITS:0] + 1'b1) :
-                        (waiting_base < WAIT_LIMIT[INDEX_BITS:0]);
   assign has_slot_next = take_free ? free_any : 1'b1;
 
   always @* begin
@@ -301,18 +291,15 @@ module l2p_match_table #(
       valid_count_next = valid_count + 1'b1;
     else if (free_valid && !alloc)
       valid_count_next = valid_count - 1'b1;
-    waiting_count_next = waiting_base + {{INDEX_BITS{1'b0}}, alloc & must_wait} - {{INDEX_BITS{1'b0}}, load};
   end
 
   always @(posedge table_clk) begin
     if (unit_reset) begin
       valid_count <= {(INDEX_BITS+1){1'b0}};
-      waiting_count <= {(INDEX_BITS+1){1'b0}};
       can_alloc <= 1'b0;
     end else begin
       valid_count <= valid_count_next;
-      waiting_count <= waiting_count_next;
-      can_alloc <= has_slot_next & waiting_room;
+      can_alloc <= has_slot_next;
     end
   end
 
@@ -408,6 +395,18 @@ module l2p_match_table #(
   endgenerate
 
   assign empty = valid_count == {(INDEX_BITS+1){1'b0}};
+
+  // Entries below the limit of DEPTH - 1, up to seven, for the intake's room
+  // rule. Only a new operation takes an entry, and the intake keeps the entries
+  // held and the operations that it holds within the limit, so an operation
+  // always finds a free entry in its first stage-1 cycle, where the search that
+  // keeps the next free entry a cycle ahead still finds one.
+  wire [INDEX_BITS:0] table_gap;
+
+  assign table_gap = TABLE_LIMIT[INDEX_BITS:0] - valid_count;
+  assign table_spare = (valid_count >= TABLE_LIMIT[INDEX_BITS:0]) ? 3'd0 :
+                       (table_gap >= 7) ? 3'd7 :
+                       table_gap[2:0];
 
   // Engine clock check
   always @(posedge clk) begin

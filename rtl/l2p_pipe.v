@@ -32,7 +32,6 @@ module l2p_pipe #(
   output wire                  room_wait,
   input  wire [INDEX_BITS-1:0] alloc_index,
   input  wire                  can_alloc,
-  input  wire                  entry_free,
 
   input  wire                  replay_valid,
   input  wire [1:0]            replay_kind,
@@ -335,15 +334,14 @@ module l2p_pipe #(
   assign room_wait = (candidate_kind == KIND_WRITE & ~merge_ok_write) | (candidate_kind == KIND_UPDATE & ~map_ok);
 
   // Commit held for an older lookup
-  // The head of the intake may then take a free entry past the wait limit. The
-  // head waits only for a free entry, response queue room or bank buffer room,
-  // and no commit frees the last two, so the commit goes ahead only when no
-  // entry is free.
-  assign hold_first = commit_hold & entry_free;
+  // The intake keeps a match table entry for every operation that it holds, so
+  // the head waits only for response queue room or bank buffer room, and no
+  // commit frees either. The commit therefore waits for the lookup in every case.
+  assign hold_first = commit_hold;
   assign commit_wants_slot = commit_valid & ~hold_first;
   assign commit_ready = ~buffer_full[commit_iu[1:0]];
   assign replay_ready = kind_ready(replay_kind, replay_iu[1:0], buffer_full, response_ok, merge_ok_write, map_ok);
-  assign new_ready = (can_alloc | hold_first) & kind_ready(candidate_kind, candidate_iu[1:0], buffer_full, response_ok, 1'b1, 1'b1);
+  assign new_ready = can_alloc & kind_ready(candidate_kind, candidate_iu[1:0], buffer_full, response_ok, 1'b1, 1'b1);
 
   // An operation that already lost a slot goes ahead of every commit, install and
   // replay, so no operation loses two. The port register's operation also goes
@@ -709,6 +707,12 @@ module l2p_pipe #(
   end
 
   assign busy = s2_valid | s3_valid | s4_valid;
+
+  // Match table room: the intake's room rule leaves an entry and room to wait
+  // for every operation that it holds, so a new operation never waits for one.
+  always @(posedge clk) begin
+    candidate_entry: assert (unit_reset || !candidate_valid || can_alloc);
+  end
 
   // Engine clock check
   always @(posedge clk) begin
