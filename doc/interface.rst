@@ -416,11 +416,14 @@ commit takes, the intake gives up to three cycles to each fill install and to
 each replay of an operation that waited (two for an install among lookups),
 and it stalls for a full match table, a full response queue or a full merge
 request queue. An operation holds one of the 55 match table entries from its
-first issue until its response is queued, or for a ``WRITE`` or ``UPDATE``
-until its record write and merge request are queued, and it waits in the table
-if it has to wait. The intake counts the operations that it holds as entries
-too, so at most 54 operations are accepted and not yet out of the table at
-once, and an accepted hit never waits for an entry. It also takes no operation while a completion accepted four or
+first issue to the end of the cycle after its response is queued, or for a
+``WRITE`` or ``UPDATE`` after its record write and merge request are queued,
+and it waits in the table if it has to wait. The intake counts the operations
+that it holds as entries too, so at most 54 operations are accepted and not
+yet out of the table at once, and an accepted hit never waits for an entry.
+For example, with ``axi_arready`` held low and lookups that miss on lines of
+their own, the intake takes exactly 54 and then holds ``op_ready`` low until
+fills return. It also takes no operation while a completion accepted four or
 more cycles earlier still waits for its commit, which happens only behind
 runs of commits to one bank or behind installs and replays.
 

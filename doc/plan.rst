@@ -175,8 +175,9 @@ cycles after its acceptance, however long the back end holds the queue. A
 lookup of Y taken in *a* + 1 chains behind the ``WRITE`` instead and waits
 for it.
 
-The proof still leaves out two waits, a full match table and a full
-response queue.
+The proof still leaves out a full response queue. A full match table cannot
+hold the intake, since the intake keeps an entry for each operation that it
+holds (see Match table).
 
 Commits leave in acceptance order, so for rule 4 the oldest waiting
 completion is four or more cycles old exactly when the completions still
@@ -185,8 +186,8 @@ port register in this cycle and the three before (``accepted_history``). Both
 compares are made from flops, and the commit decision only selects between
 them. An operation accepted in cycle *a* then finds every completion accepted
 in cycle *a* - 6 or earlier through stage 1 by the end of cycle *a* - 1. The
-term acts behind same-bank commit runs and, rarely, behind installs and
-replays.
+term acts behind same-bank commit runs, behind a held commit and, rarely,
+behind installs and replays.
 
 The rules cost throughput only where the requirements leave room. Each
 ``WRITE`` and ``UPDATE`` still takes two intake cycles and each commit one.
@@ -275,9 +276,13 @@ A new operation chains behind the youngest open entry of its IU. A ``WRITE`` or
 claim on its merge slot. Youngest-entry bits replace any age compare. An entry
 runs once its predecessors have left the table. The free entry and the next
 replay are chosen a cycle ahead, so the compare of cycle 1 feeds only the wait
-decision. The intake stalls while ``MATCH_DEPTH`` - 8 or more entries wait, so
-eight entries are always kept for operations that do not wait and a hit never
-stalls on a full table.
+decision. The intake counts each operation that it holds as an entry, and
+``op_ready`` falls before the open entries, the operations in the intake, the
+one that may be taken now and the next one would pass ``MATCH_DEPTH`` - 1 (the
+``table_spare`` term, from the valid count's flops). Only a new operation takes
+an entry, so every accepted operation finds a free entry in its first stage-1
+cycle, and a hit never waits for the table. An assertion in the pipeline
+(``candidate_entry``) checks this in every bench run.
 
 Lookup history
 ~~~~~~~~~~~~~~
@@ -475,20 +480,16 @@ a completion reaches stage 1 ahead of its commit. A lookup that then waits in
 the match table answers from its history entry (see Lookup history).
 
 The hold cannot close a loop of waits. It lasts until the lookup, and
-whatever is ahead of it in the intake, has issued, and an operation in the
-intake waits only for a free match table entry, for room in the response
-queue or, as a ``WRITE`` or ``UPDATE``, for room in its bank's record write
-buffer. No commit frees the last two. The response queue drains through the
+whatever is ahead of it in the intake, has issued. An operation in the intake
+always has its match table entry (see Match table), so it waits only for room
+in the response queue or, as a ``WRITE`` or ``UPDATE``, for room in its bank's
+record write buffer, and no commit frees either. The response queue drains through the
 port. A bank buffer drains in every cycle in which its bank is not read, and
 while the commit is held and the intake waits, the bank is read only by
 replays of lookups that already wait in the table, which are finite. The
 merge request and journal places, which commits do free, are never waited
-for in the intake (see Operation). For entries, the held commit lets the
-intake take a free entry beyond the wait limit, and the hold gives way only
-when no entry is free. Every hold can put at most the intake's three
-operations beyond the limit, so only holds that repeat while those waiters
-stay could fill the table. We have not shown that this never happens, and
-in that case the commit passes the lookup.
+for in the intake (see Operation). The commit therefore waits for the lookup
+in every case.
 
 A commit checks the record (tag, sequence, in flight), writes the new
 address and state, and moves the collected mask to in flight when a follow-up
@@ -504,7 +505,9 @@ commit, so a stalled ``axi_awready`` or ``fbe_req_ready`` never delays one.
 
 Commits reach stage 1 within 7 cycles of acceptance, except in a run of four
 or more back-to-back completions to one bank, where each commit needs a read
-and a write of the single-port bank. The intake then stops taking operations
+and a write of the single-port bank, and behind a commit held for an older
+lookup of its IU that waits for response queue room while ``rsp_ready`` is
+low. The intake then stops taking operations
 once the oldest waiting completion is four cycles old, so a lookup still sees
 every commit in time.
 
@@ -534,16 +537,18 @@ pipeline and by waiters:
 
 - A hit holds its entry from cycle 1 to the end of cycle 3, so a lookup per
   cycle keeps three entries busy, and a ``WRITE`` or ``UPDATE`` every two
-  cycles keeps two. The eight entries kept for operations that do not wait
-  cover both, with room for the replays that share stage 1.
+  cycles keeps two. With the hit in the port register, the one taken at the
+  edge and the next one counted too, a lookup per cycle needs six entries
+  below the limit of 54, so it runs at full rate while up to 48 entries
+  wait.
 - Merges in flight hold no entry. With merges of 1 us (850 cycles) and a
   partial write every two cycles, 425 merges are in flight at once, all in the
   1,024 merge records.
 - Misses wait for fills. Four fills are in flight, so with a DRAM round trip
   of 100 cycles the engine installs at most one line every 25 cycles, and a
   lookup stream that misses more often is bound by DRAM, not by the table.
-  The 47 entries that may wait (55 less the 8 kept) hold every operation that
-  joins those four lines and still leave the hit stream untouched. Lookups of
+  Those 48 waiting entries hold every operation that joins those four lines
+  and still leave the hit stream untouched. Lookups of
   the missing IU itself are the exception: each of them waits behind the
   miss with a history entry, so once four wait ``op_ready`` stays low until
   the fill returns.
