@@ -1084,15 +1084,14 @@ were not part of the review.
        (``hold_first`` needs ``entry_free``), and the lookup answers the
        committed address. The table-full case comes from before the change.
      - high
-     - Open, and seen in ``make full-table`` (two lookups answered the
-       committed address). Proposed: close ``op_ready`` from flops when the
-       waiting count with the operations in flight could reach the wait
-       limit, and drop ``entry_free`` from the hold.
+     - Fixed by the match table room rule (below): the intake keeps an
+       entry for every operation that it holds, and the commit waits for the
+       older lookup in every case. ``make full-table`` passes.
    * - W2: a hit accepted while the table is at its wait limit responds
        only after fills install, beyond 5 cycles with ``rsp_ready`` high.
      - medium
-     - Open, with W1's proposal, and seen in ``make full-table`` (1017
-       cycles with ``axi_arready`` held low for 1000).
+     - Fixed with W1: a hit is accepted only with an entry for it, and
+       ``make full-table`` passes.
    * - W3: a ``WRITE`` that waits for a place takes three stage-1 cycles, and
        arrivals lose a cycle while its replay waits. The check also stops
        ``WRITE`` operations that only collect or will be refused.
@@ -1110,6 +1109,56 @@ were not part of the review.
        slot also wait behind a waiter; the interface named only the same IU.
      - low
      - The interface names them.
+
+Review of the match table room rule (built)
+-------------------------------------------
+
+The rule that mends W1 and W2 was reviewed after it was built, from the
+requirements, the interface, the plan, the RTL change and the pipeline
+modules, by cases worked cycle by cycle and not simulated. The intake now
+holds ``op_ready`` low unless the table's valid entries, the operations in
+the intake, the one that may be taken at the edge and one more fit in 54 of
+the 55 entries. The wait limit of 47 waiting entries is gone, and a commit
+waits for an older lookup of its IU in the skid buffer in every case. The
+review found that the sum of valid entries, intake operations and the
+``op_ready`` flop never exceeds 54, so an allocation leaves at least two
+entries free and the search a cycle ahead always finds one, and that a
+limit of 55 would fail when an allocation and a free fall in one cycle with
+54 entries held. It found no loop of waits through the unconditional hold:
+the skid head waits only for response queue room, bank buffer room or a
+reserved slot, and no commit frees any of them. The timing of the new term,
+the modules outside the pipeline and start-up with unknown values were not
+part of the review.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - severity
+     - fix or reason for none
+   * - R1: with ``rsp_ready`` held low and the response queue full, a lookup
+       of IU X waits in the skid buffer, X's completion is held behind it,
+       and the completions that follow queue behind the held commit until
+       ``fbe_cpl_ready`` falls with none of the causes that the interface
+       lists at the ports. The hold behaves the same way on release 1.5.
+     - high (the stated port rule is untrue)
+     - The hold is what keeps the lookup order, so the RTL stays. The
+       interface rule is amended, and a directed run checks it.
+   * - R2: the interface freed an entry when the response is queued, a cycle
+       early, and stated the 54-entry bound in terms the ports cannot see.
+     - low
+     - The interface gives the cycle after, and an example that the ports
+       show (54 misses accepted with ``axi_arready`` low).
+   * - R3: a completion four or more cycles old can also wait behind a held
+       commit, which the interface and the plan did not name.
+     - low
+     - Both name it.
+   * - R4: the plan still described the wait limit, and the pipeline's
+       comment on the hold leaves out the wait for a reserved slot, which is
+       finite because a queued tag write drains in its own reserved slot.
+     - low
+     - The plan is rewritten. The comment was left as it is, because the
+       laid-out RTL of release 1.6 carries it.
 
 Faults found in release 1.4
 ---------------------------
