@@ -1023,10 +1023,22 @@ module l2p_tb;
   endtask
 
   // Traffic in flight: open operations, a fill, merges at the back end, and a
-  // completion taken in the last 16 cycles
-  function bit mid_traffic();
-    return model.open_ops.size() != 0 && u_axi.reads_outstanding() != 0 && u_flash.pending.size() != 0 &&
-           u_flash.last_accept_cycle >= 0 && cycle - u_flash.last_accept_cycle <= 16;
+  // completion taken in the last 16 cycles. A reset that lands LEAD cycles
+  // from now needs a fill and a merge due later than that, and a completion
+  // fresher by as much.
+  function bit mid_traffic(int lead = 0);
+    bit fill_due;
+    bit merge_due;
+    fill_due = u_axi.reads_outstanding() != 0;
+    merge_due = u_flash.pending.size() != 0;
+    if (lead > 0) begin
+      fill_due = 0;
+      merge_due = 0;
+      foreach (u_axi.reads[i]) if (u_axi.reads[i].due > cycle + lead) fill_due = 1;
+      foreach (u_flash.pending[i]) if (u_flash.pending[i].due > cycle + lead) merge_due = 1;
+    end
+    return model.open_ops.size() != 0 && fill_due && merge_due && u_flash.last_accept_cycle >= 0 &&
+           cycle - u_flash.last_accept_cycle <= 16 - lead;
   endfunction
 
   function void expect_mid_traffic(string reset_name);
@@ -1037,10 +1049,10 @@ module l2p_tb;
       bench_fail($sformatf("%s asserted without operations, fills, merges and commits all in flight", reset_name));
   endfunction
 
-  task automatic wait_mid_traffic(int limit = 5000);
+  task automatic wait_mid_traffic(int limit = 5000, int lead = 0);
     longint start;
     start = cycle;
-    while (!mid_traffic()) begin
+    while (!mid_traffic(lead)) begin
       step(1);
       if (cycle - start > limit) bench_fail($sformatf("traffic never had every kind in flight within %0d cycles", limit));
     end
@@ -3995,6 +4007,12 @@ module l2p_tb;
     end
   endfunction
 
+  // Core cycles from now to a register reset asserted DELAY ns after the
+  // given number of reg_clk rising edges, at the latest
+  function int reg_reset_lead(int edges, real delay);
+    return int'($ceil((edges * 2.0 * reg_half_ns + delay) / period_ns));
+  endfunction
+
   task automatic test_reg_reset();
     bit [29:0] working[$];
     bit [29:0] crowding[$];
@@ -4054,7 +4072,7 @@ module l2p_tb;
 
     // Register reset during a counter fetch; the core keeps running with its
     // configuration and counters
-    wait_mid_traffic();
+    wait_mid_traffic(5000, reg_reset_lead(3, 0.7));
     accepted_before = accepted_total;
     fork
       begin
@@ -4094,7 +4112,7 @@ module l2p_tb;
     // either value, and keeps it
     filler_kind = FILL_RANDOM;
     step(200);
-    wait_mid_traffic();
+    wait_mid_traffic(5000, reg_reset_lead(2, 1.9));
     enable_changing = 1;
     fork
       begin
