@@ -28,6 +28,10 @@ module l2p_tb;
   localparam int STATUS_LAG_CYCLES = 40;
   // MATCH_DEPTH less the eight entries kept for operations that do not wait
   localparam int TABLE_WAIT_LIMIT = 47;
+  // Operations accepted and not yet out of the match table, at most
+  localparam int TABLE_LIMIT = 54;
+  // Responses that can wait in the block, one of them on the port
+  localparam int RESPONSE_WAIT_LIMIT = 5;
 
   localparam int FILL_NONE = 0;
   localparam int FILL_LOOKUP = 1;
@@ -594,6 +598,7 @@ module l2p_tb;
       watch_order();
       watch_foreign();
       handle_responses();
+      watch_table();
       if (log_beats && axi_rvalid && axi_rready) begin
         beat_cycles.push_back(cycle);
         beat_lines.push_back(u_axi.r_current.line);
@@ -1406,6 +1411,7 @@ module l2p_tb;
       filler_count += 4;
     end
     filler_count++;
+    filler_line[line] = 1;
     return {line, 2'(filler_count - 1)};
   endfunction
 
@@ -5447,78 +5453,166 @@ module l2p_tb;
   // Lookups and hits against a full match table
 
   // With axi_arready held low, lookups of lines of their own wait for fills
-  // that cannot start, and each one keeps its match table entry. op_ready has
-  // no term of the table, so the port goes on taking operations after the
-  // table has reached its wait limit.
+  // that cannot start, and each one keeps its match table entry until the
+  // intake stops taking operations at the table's limit.
   int full_hit_worst = 0;
   int full_committed = 0;
   int full_cases = 0;
+  int full_unjudged = 0;
   string full_misses[$];
 
-  task automatic full_wait_accepted(int serial, int limit, string what);
-    longint start;
-    start = cycle;
-    while (!serial_accept.exists(serial)) begin
-      step(1);
-      if (cycle - start > limit) bench_fail($sformatf("full table: %s not accepted within %0d cycles", what, limit));
+  // Match table room seen from the ports
+  // An operation leaves the table once its response is queued, and at most
+  // five responses wait in the block, so all but five of the open operations
+  // are still in the table or the intake. A lookup of a filler line whose fill
+  // data has not arrived cannot have left at all, and neither can an
+  // operation accepted in this cycle.
+  bit table_watch = 0;
+  int table_held_max = 0;
+  bit filler_line[bit [27:0]];
+  longint line_returned[bit [27:0]];
+  bit unit_written[bit [29:0]];
+
+  function int table_held();
+    op_t o;
+    int held;
+    int rest;
+    held = 0;
+    rest = 0;
+    foreach (model.open_ops[tag]) begin
+      o = model.open_ops[tag];
+      if (o.accepted == cycle || (o.word.opcode == OP_LOOKUP && filler_line.exists(o.word.iu[29:2]) &&
+                                  !line_returned.exists(o.word.iu[29:2]) && !unit_written.exists(o.word.iu)))
+        held++;
+      else
+        rest++;
     end
+    return held + (rest > RESPONSE_WAIT_LIMIT ? rest - RESPONSE_WAIT_LIMIT : 0);
+  endfunction
+
+  function void watch_table();
+    int held;
+    if (op_valid && op_ready && (op_data[95:92] == OP_WRITE || op_data[95:92] == OP_UPDATE))
+      unit_written[op_data[61:32]] = 1;
+    if (table_watch && core_phase == 0) begin
+      held = table_held();
+      if (held > table_held_max) table_held_max = held;
+      if (held > TABLE_LIMIT)
+        bench_fail($sformatf("match table room: at least %0d operations accepted and not out of the table, more than %0d",
+                             held, TABLE_LIMIT));
+    end
+    if (axi_rvalid && axi_rready && !line_returned.exists(u_axi.r_current.line)) line_returned[u_axi.r_current.line] = cycle;
+  endfunction
+
+  // Lookups of COUNT lines of their own, one per cycle, until the port has
+  // taken them all or none for 40 cycles
+  task automatic full_misses_shown(int count, output int taken);
+    int first;
+    int quiet;
+    int prior;
+    longint start;
+    first = serial_next;
+    for (int i = 0; i < count; i++) void'(lookup(next_filler(1)));
+    quiet = 0;
+    start = cycle;
+    while (!serial_accept.exists(first + count - 1) && quiet < 40) begin
+      prior = accepted_total;
+      step(1);
+      quiet = accepted_total == prior && serial_accept.exists(first) ? quiet + 1 : 0;
+      if (cycle - start > 400) bench_fail($sformatf("full table: %0d misses shown, the port did not settle in 400 cycles", count));
+    end
+    taken = 0;
+    for (int i = first; i < first + count; i++) if (serial_accept.exists(i)) taken++;
   endtask
 
-  // Lookups of COUNT lines of their own, one per cycle
-  task automatic full_misses_shown(int count);
-    int last;
-    for (int i = 0; i < count; i++) last = lookup(next_filler(1));
-    full_wait_accepted(last, 200, $sformatf("the last of %0d misses", count));
-  endtask
-
-  // COUNT misses, then, 12 cycles after the last is taken, a hit H on a line
-  // that is cached and an IU with nothing open. axi_arready rises HOLD
-  // cycles after H is taken, and rsp_ready stays high, so H must respond
-  // within 5 cycles.
+  // COUNT misses, then, 12 cycles after the port has stopped taking them, a
+  // hit H on a line that is cached and an IU with nothing open, with
+  // rsp_ready high throughout. HOLD cycles later, if the port still holds H
+  // back, fills are let through one at a time until it takes H, and then
+  // axi_arready stays high. Once taken, H must respond within 5 cycles. That
+  // is judged only when no older response can have waited in the block, that
+  // is when every older operation answered after H was taken is a miss whose
+  // fill data came in H's cycle or later.
   task automatic full_hit_case(int count, int hold, bit [29:0] h);
     int s;
+    int first;
+    int taken;
+    int fills;
+    int prior;
     int latency;
+    int older_after;
     longint released;
     string name;
+    string verdict;
     name = $sformatf("hit after %0d misses, axi_arready low for %0d cycles after it", count, hold);
     full_cases++;
     u_axi.arready_pct = 0;
-    full_misses_shown(count);
+    first = serial_next;
+    full_misses_shown(count, taken);
     step(12);
     s = lookup(h, 1);
-    full_wait_accepted(s, 200, {"the hit, ", name});
     step(hold);
+
+    // One fill at a time
+    fills = 0;
+    while (!serial_accept.exists(s)) begin
+      if (fills == 4) bench_fail($sformatf("full table, %s: the hit was not taken after %0d fills", name, fills));
+      prior = u_axi.ar_count;
+      u_axi.arready_pct = 100;
+      for (int t = 0; t < 40 && u_axi.ar_count == prior; t++) step(1);
+      u_axi.arready_pct = 0;
+      if (u_axi.ar_count == prior) bench_fail($sformatf("full table, %s: no fill read in 40 cycles", name));
+      fills++;
+      for (int t = 0; t < 100 && !serial_accept.exists(s); t++) step(1);
+    end
     released = cycle;
     u_axi.arready_pct = 100;
     wait_done(s, 20000);
     wait_ops_idle();
+
     latency = serial_latency[s];
+    older_after = 0;
+    for (int i = first; i < s; i++)
+      if (serial_done[i] >= serial_accept[s] && line_returned[serial_iu[i][29:2]] < serial_accept[s]) older_after++;
     if (serial_chained[s]) bench_fail($sformatf("full table, %s: an operation of the hit's IU was open", name));
-    if (latency > full_hit_worst) full_hit_worst = latency;
-    $display("full table, %s: hit accepted at cycle %0d, response at cycle %0d, %0d cycles, axi_arready high from cycle %0d, %s",
-             name, serial_accept[s], serial_accept[s] + latency, latency, released,
-             latency > HIT_LATENCY_LIMIT ? "FAIL" : "PASS");
-    if (latency > HIT_LATENCY_LIMIT)
-      full_misses.push_back($sformatf("%s: %0d cycles for the hit accepted at cycle %0d", name, latency, serial_accept[s]));
+    if (taken < (count < TABLE_LIMIT ? count : TABLE_LIMIT)) begin
+      $display("full table, %s: the port took %0d misses, not as planned, FAIL", name, taken);
+      full_misses.push_back($sformatf("%s: the port took %0d misses", name, taken));
+    end else if (older_after != 0) begin
+      full_unjudged++;
+      $display("full table, %s: %0d misses taken, hit accepted at cycle %0d after %0d fills, response at cycle %0d, %0d cycles, not judged (%0d older responses may have waited)",
+               name, taken, serial_accept[s], fills, serial_accept[s] + latency, latency, older_after);
+    end else begin
+      if (latency > full_hit_worst) full_hit_worst = latency;
+      verdict = latency > HIT_LATENCY_LIMIT ? "FAIL" : "PASS";
+      $display("full table, %s: %0d misses taken, hit accepted at cycle %0d after %0d fills, response at cycle %0d, %0d cycles, axi_arready high from cycle %0d, %s",
+               name, taken, serial_accept[s], fills, serial_accept[s] + latency, latency, released, verdict);
+      if (latency > HIT_LATENCY_LIMIT)
+        full_misses.push_back($sformatf("%s: %0d cycles for the hit accepted at cycle %0d", name, latency, serial_accept[s]));
+    end
     idle_for(16);
   endtask
 
   // IUs X1 to X8 each have a merge of sub-unit 0 held at the back end, and
-  // their lines are cached. With axi_arready low, COUNT misses take the table
-  // to its wait limit. Each round then shows a miss M and a lookup L of Xi in
-  // consecutive cycles and releases Xi's completion once L is taken. L was
-  // accepted before the completion, and no WRITE or UPDATE of Xi is open, so
-  // it must answer the old address with pending 0001. Rounds stop when the
-  // intake no longer takes L, and axi_arready then rises.
+  // their lines are cached. With axi_arready low, COUNT misses fill the
+  // table. Each round then shows a miss M and a lookup L of Xi in consecutive
+  // cycles and releases Xi's completion once L is taken. L was accepted
+  // before the completion, and no WRITE or UPDATE of Xi is open, so it must
+  // answer the old address with pending 0001. Rounds stop when the intake no
+  // longer takes L, and axi_arready then rises. Some L must be taken as the
+  // table's last operation, at its limit.
   task automatic full_lookup_pass(int count, int tag, int set);
     bit [29:0] x[$];
     bit [31:0] old[$];
     bit [31:0] committed[$];
     int lookups[$];
+    int held[$];
     int rounds;
+    int taken;
     int m;
     int l;
     int prior;
+    int deepest;
     unit_state_t start;
     bit [31:0] address;
     bit found;
@@ -5528,7 +5622,7 @@ module l2p_tb;
     rsp_word_t r;
     string name;
     string state;
-    string taken;
+    string position;
 
     for (int i = 0; i < 8; i++) begin
       x.push_back(unit_id(tag, set + i / 4, i % 4));
@@ -5540,24 +5634,28 @@ module l2p_tb;
     idle_for(16);
 
     u_axi.arready_pct = 0;
-    full_misses_shown(count);
+    full_misses_shown(count, taken);
+    if (taken != count) bench_fail($sformatf("full table: the port took %0d of %0d misses below the table's limit", taken, count));
     step(12);
     foreign_completions.delete();
     foreign_watch = 1;
     begin_cycle = cycle;
     rounds = 0;
+    deepest = 0;
     for (int i = 0; i < 8; i++) begin
       m = lookup(next_filler(1));
       l = lookup(x[i], 1);
       model.judged_by_test[l] = 1;
       for (int t = 0; t < 40 && !serial_accept.exists(l); t++) step(1);
       if (!serial_accept.exists(l)) begin
-        taken = serial_accept.exists(m) ? "M" : "neither M";
+        position = serial_accept.exists(m) ? "M" : "neither M";
         $display("full table, %0d misses, round %0d: the intake took %s and not L in 40 cycles, so the rounds end",
-                 count, i + 1, taken);
+                 count, i + 1, position);
         break;
       end
       lookups.push_back(l);
+      held.push_back(table_held());
+      if (held[i] > deepest) deepest = held[i];
       step(2);
       prior = u_flash.accepted;
       if (!u_flash.release_unit(x[i])) bench_fail($sformatf("full table: the merge of IU %h was released early", x[i]));
@@ -5573,6 +5671,15 @@ module l2p_tb;
     wait_ops_idle();
     foreign_watch = 0;
 
+    full_cases++;
+    if (deepest == TABLE_LIMIT) begin
+      $display("full table, %0d misses: %0d rounds, the last L taken with %0d operations held, PASS", count, rounds, deepest);
+    end else begin
+      $display("full table, %0d misses: %0d rounds, the last L taken with %0d operations held, not as planned, FAIL", count,
+               rounds, deepest);
+      full_misses.push_back($sformatf("%0d misses: no L was taken at the table's limit, the deepest with %0d held", count, deepest));
+    end
+
     for (int i = 0; i < rounds; i++) begin
       l = lookups[i];
       name = $sformatf("%0d misses, round %0d", count, i + 1);
@@ -5585,12 +5692,12 @@ module l2p_tb;
                  serial_accept[l], completion);
         full_misses.push_back($sformatf("%s: not run as planned", name));
       end else if (r.status == ST_OK && r.address == old[i] && r.pending == 16'h0001) begin
-        $display("full table, %s: L accepted at cycle %0d, completion at cycle %0d, L answered at cycle %0d %s with the old address %h, pending 0001, PASS",
-                 name, serial_accept[l], completion, serial_done[l], state, r.address);
+        $display("full table, %s: L accepted at cycle %0d with %0d held, completion at cycle %0d, L answered at cycle %0d %s with the old address %h, pending 0001, PASS",
+                 name, serial_accept[l], held[i], completion, serial_done[l], state, r.address);
       end else begin
         if (r.address == committed[i] && r.pending == 16'h0) full_committed++;
-        $display("full table, %s: L accepted at cycle %0d, completion at cycle %0d, L answered at cycle %0d %s with status %0d, address %h%s, pending %h, where %h, pending 0001, is required, FAIL",
-                 name, serial_accept[l], completion, serial_done[l], state, r.status, r.address,
+        $display("full table, %s: L accepted at cycle %0d with %0d held, completion at cycle %0d, L answered at cycle %0d %s with status %0d, address %h%s, pending %h, where %h, pending 0001, is required, FAIL",
+                 name, serial_accept[l], held[i], completion, serial_done[l], state, r.status, r.address,
                  r.address == committed[i] ? " (the committed address)" : "", r.pending, old[i]);
         full_misses.push_back($sformatf("%s: L accepted at cycle %0d before the completion at cycle %0d returned %h, pending %h, not %h, pending 0001",
                                         name, serial_accept[l], completion, r.address, r.pending, old[i]));
@@ -5608,22 +5715,27 @@ module l2p_tb;
     u_flash.latency_max = 0;
     h = unit_id(30, 80, 3);
     cache_units('{h});
+    table_watch = 1;
 
-    // A hit below the wait limit, at it and one past it
-    full_hit_case(TABLE_WAIT_LIMIT - 1, 200, h);
-    full_hit_case(TABLE_WAIT_LIMIT, 200, h);
-    full_hit_case(TABLE_WAIT_LIMIT, 1000, h);
-    full_hit_case(TABLE_WAIT_LIMIT + 1, 200, h);
+    // A hit shown below the table's limit, at it and one past it
+    full_hit_case(TABLE_LIMIT - 1, 200, h);
+    full_hit_case(TABLE_LIMIT - 1, 1000, h);
+    full_hit_case(TABLE_LIMIT, 200, h);
+    full_hit_case(TABLE_LIMIT, 1000, h);
+    full_hit_case(TABLE_LIMIT + 1, 200, h);
 
-    // Lookups held against their IU's commit while no entry is free
-    full_lookup_pass(TABLE_WAIT_LIMIT + 3, 31, 76);
-    full_lookup_pass(TABLE_WAIT_LIMIT, 32, 78);
+    // Lookups held against their IU's commit up to the table's limit
+    full_lookup_pass(TABLE_LIMIT - 4, 31, 76);
+    full_lookup_pass(TABLE_LIMIT - 8, 32, 78);
 
+    table_watch = 0;
     u_flash.gate = 1;
     settle();
     print_figure_int("full_table_hit_max_cycles", full_hit_worst);
     print_figure_int("full_table_lookups_committed", full_committed);
-    $display("full table: %0d cases, %0d pass, %0d fail", full_cases, full_cases - full_misses.size(), full_misses.size());
+    print_figure_int("full_table_held_max", table_held_max);
+    $display("full table: %0d cases, %0d pass, %0d fail, %0d hits not judged; at most %0d operations held",
+             full_cases, full_cases - full_misses.size() - full_unjudged, full_misses.size(), full_unjudged, table_held_max);
     if (full_misses.size() != 0) begin
       message = $sformatf("full table: %0d of %0d cases failed:", full_misses.size(), full_cases);
       foreach (full_misses[i]) message = {message, i == 0 ? " " : "; ", full_misses[i]};
