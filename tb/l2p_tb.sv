@@ -26,8 +26,6 @@ module l2p_tb;
   localparam int POWER_ON_CYCLES = 128;
   // Cycles by which a STATUS read can trail the core's first ready cycle
   localparam int STATUS_LAG_CYCLES = 40;
-  // MATCH_DEPTH less the eight entries kept for operations that do not wait
-  localparam int TABLE_WAIT_LIMIT = 47;
   // Operations accepted and not yet out of the match table, at most
   localparam int TABLE_LIMIT = 54;
   // Responses that can wait in the block, one of them on the port
@@ -1517,6 +1515,7 @@ module l2p_tb;
     int from;
     int waiter_write;
     int holder_write;
+    int first_filler;
     holder = unit_id(60, 77, 2);
     waiter = unit_id(61, 77, 2);
     neighbour = unit_id(62, 78, 1);
@@ -1537,14 +1536,19 @@ module l2p_tb;
       wait_requests(prior + 1);
 
       // Entries below the waiter, then the waiter, the holder's WRITE and
-      // lookups that free entries while the two wait
+      // four lookups of another IU
       u_axi.read_latency_min = 300;
       u_axi.read_latency_max = 300;
+      first_filler = serial_next;
       for (int i = 0; i < depth; i++) void'(lookup(next_filler(i == 0)));
       waiter_write = write(waiter, 16'h0100);
       holder_write = write(holder, 16'h8000 >> (depth % 8));
       for (int i = 0; i < 4; i++) void'(lookup(neighbour));
       wait_accepted(holder_write);
+      for (int i = first_filler; i < waiter_write; i++)
+        if (serial_done.exists(i))
+          bench_fail($sformatf("a lookup below the waiter %h was answered before the holder's WRITE was taken (depth %0d)",
+                               waiter, depth));
       step(60);
       u_axi.read_latency_min = 2;
       u_axi.read_latency_max = 12;
@@ -1576,10 +1580,9 @@ module l2p_tb;
     settle();
   endtask
 
-  // An operation may take an entry past the wait limit while a commit of the
-  // IU of a lookup behind it is held for that lookup. Completions that match no
-  // merge let the bench stack waiters on the table's top entries that way.
-  task automatic push_past_limit(bit [29:0] first, bit [29:0] second, int count, bit first_writes = 0);
+  // One or two more waiters, then a completion of the last one's IU that
+  // matches no merge, which is dropped while the table is nearly full
+  task automatic push_waiters(bit [29:0] first, bit [29:0] second, int count, bit first_writes = 0);
     int serials[$];
     int prior;
     bit [1:0] seq;
@@ -1601,6 +1604,7 @@ module l2p_tb;
     int from;
     int waiter_write;
     int holder_write;
+    int first_filler;
     holder = unit_id(63, 79, 1);
     waiter = unit_id(64, 79, 1);
     u_flash.gate = 0;
@@ -1617,10 +1621,11 @@ module l2p_tb;
     wait_ops_idle();
     wait_requests(prior + 1);
 
-    // Waiters up to the limit, with the slot waiter among them
+    // Waiters with the slot waiter among them
     u_axi.read_latency_min = 3000;
     u_axi.read_latency_max = 3000;
-    for (int i = 0; i < TABLE_WAIT_LIMIT - 8; i++) void'(lookup(next_filler(i == 0)));
+    first_filler = serial_next;
+    for (int i = 0; i < TABLE_LIMIT - 15; i++) void'(lookup(next_filler(i == 0)));
     waiter_write = write(waiter, 16'h0022);
     for (int i = 0; i < 7; i++) void'(lookup(next_filler()));
     wait_accepted(serial_next - 1);
@@ -1628,17 +1633,20 @@ module l2p_tb;
     u_axi.read_latency_min = 2;
     u_axi.read_latency_max = 12;
 
-    // Past the limit, then the holder's WRITE
-    push_past_limit(next_filler(), next_filler(), 2);
-    push_past_limit(next_filler(), next_filler(), 2);
-    push_past_limit(0, next_filler(), 1);
+    // Up to the limit, with the holder's WRITE next to the top
+    push_waiters(next_filler(), next_filler(), 2);
+    push_waiters(next_filler(), next_filler(), 2);
+    push_waiters(0, next_filler(), 1);
     holder_write = serial_next;
-    push_past_limit(holder, next_filler(), 2, 1);
+    push_waiters(holder, next_filler(), 2, 1);
+    if (serial_next - first_filler != TABLE_LIMIT || model.open_ops.size() != TABLE_LIMIT)
+      bench_fail($sformatf("%0d operations open at the top of the table where %0d were planned", model.open_ops.size(),
+                           TABLE_LIMIT));
     step(40);
     if (serial_done.exists(waiter_write))
       bench_fail($sformatf("a WRITE of %h ran while %h held its merge slot", waiter, holder));
     if (serial_done.exists(holder_write))
-      bench_fail($sformatf("a WRITE of the slot holder %h went ahead of the waiter %h above the wait limit", holder, waiter));
+      bench_fail($sformatf("a WRITE of the slot holder %h went ahead of the waiter %h at the top of the table", holder, waiter));
 
     release_and_wait(holder);
     wait_done(waiter_write, 6000);
@@ -1755,7 +1763,7 @@ module l2p_tb;
     settle();
 
     // Waiter and chained WRITE at every depth of the table
-    slot_chain_sweep(TABLE_WAIT_LIMIT - 2);
+    slot_chain_sweep(TABLE_LIMIT - 2);
     table_top_chain();
   endtask
 
