@@ -440,21 +440,25 @@ write-rate:
 
 # Lookups and hits against a full match table
 # test=full_table holds axi_arready low so that lookups of lines of their own
-# fill the match table to its wait limit while op_ready stays high. A hit on
-# an IU with nothing open is then offered after 46 to 48 such misses, and
-# must respond within 5 cycles with rsp_ready high. In two passes of up to
-# eight rounds, a miss and a lookup of an IU whose merge is in flight are
-# offered in consecutive cycles, and the merge's completion follows the
-# lookup, so each lookup must answer the old address and its pending
-# sub-unit. The present RTL misses both: the hits respond only after the
-# fills, and the lookup of the round that takes the last free entry answers
-# from the committed state, so this target fails. It is not one of the runs
-# in design.json.
+# fill the match table until the intake stops taking operations. A hit on an
+# IU with nothing open is shown behind 53, 54 and 55 such misses. The port
+# may hold it back while the table is at its limit, but once taken it must
+# respond within 5 cycles with rsp_ready high. In two passes, a miss and a
+# lookup of an IU whose merge is in flight are shown in consecutive cycles,
+# up to a lookup taken as the 54th operation held, and the merge's completion
+# follows the lookup, so each lookup must answer the old address and its
+# pending sub-unit. Throughout, the operations accepted and not answered,
+# less the five responses that may wait in the block, must never pass 54. It
+# is not one of the runs in design.json, and it runs after its bad case, an
+# RTL copy whose op_ready ignores the table.
 FULL_TABLE := $(CHECKS)/full_table
 
-.PHONY: full-table
+.PHONY: full-table full-table-bad
 
-full-table:
+full-table-bad:
+	@THREADS=$(THREADS) scripts/bench_case.sh tests/cases/bench_full_table.patch $(CHECKS)/bench_cases/bench_full_table
+
+full-table: full-table-bad
 	@rm -rf $(FULL_TABLE) && mkdir -p $(FULL_TABLE)
 	@verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
 		--top-module l2p_tb --prefix Vbench -o bench --Mdir $(FULL_TABLE)/obj \
