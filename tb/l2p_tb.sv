@@ -152,6 +152,9 @@ module l2p_tb;
   int aw_base = 0;
   bit [8:0] cpl_reasons = '1;
   bit [8:0] cpl_traffic = '1;
+  longint cpl_last[bit [29:0]];
+  longint held_seen = -1;
+  int held_gap_max = -1;
   longint queued_before[2] = '{0, 0};
   bit ready_before = 1;
   longint reg_rise_cycle = -1;
@@ -391,6 +394,8 @@ module l2p_tb;
     aw_base = u_axi.aw_count;
     cpl_reasons = '1;
     cpl_traffic = '1;
+    cpl_last.delete();
+    held_seen = -1;
     u_axi.no_new_reads = 0;
     u_axi.quiet_required = 0;
     u_flash.no_new_requests = 0;
@@ -466,11 +471,27 @@ module l2p_tb;
   //--------------------------------------------------------------------------
   // Per-cycle checks at the rising edge
 
+  // Cycles that fbe_cpl_ready may stay low after a held lookup last met a
+  // waiting response
+  localparam int HELD_WINDOW = 8;
+
+  // A lookup is held when a completion of its IU was accepted after it and
+  // it has no response yet
+  function bit lookup_held();
+    op_t o;
+    foreach (model.open_ops[tag]) begin
+      o = model.open_ops[tag];
+      if (o.word.opcode == OP_LOOKUP && cpl_last.exists(o.word.iu) && cpl_last[o.word.iu] > o.accepted) return 1;
+    end
+    return 0;
+  endfunction
+
   // Completions are taken only when they can commit at once and CTRL.ENABLE
   // is 1, so a completion is never taken with the 131 places of the map write
   // path full, and fbe_cpl_ready may be low only within 8 cycles of an
   // accepted completion, a merge request at the port, more than 120 queued
-  // map writes or CTRL.ENABLE at 0. When
+  // map writes or CTRL.ENABLE at 0, or within HELD_WINDOW cycles of a held
+  // lookup while a response waits at the port. When
   // nothing but queued map writes has moved for that long, and no UPDATE is
   // open, the places are known exactly: ready must be low with all 131 taken
   // and must not stay low for two cycles with one free. The engine has been
@@ -479,6 +500,7 @@ module l2p_tb;
     longint queued;
     bit steady;
     bit disabled;
+    bit held;
     if (scan_out !== 8'h00) bench_fail($sformatf("scan_out is %h while scan_en is 0", scan_out));
     if (core_phase == 0) begin
       queued = model.journal_writes - (u_axi.aw_count - aw_base);
@@ -489,10 +511,18 @@ module l2p_tb;
       disabled = !core_enable || enable_changing;
       cpl_reasons = {cpl_reasons[7:0], (fbe_cpl_valid && fbe_cpl_ready) || fbe_req_valid || queued > 120 || disabled};
       cpl_traffic = {cpl_traffic[7:0], (fbe_cpl_valid && fbe_cpl_ready) || fbe_req_valid || disabled};
-      if (!fbe_cpl_ready && cpl_reasons == 0)
-        bench_fail($sformatf("fbe_cpl_ready low with %0d map writes queued and no completion or merge request for 8 cycles",
-                             queued));
-      steady = cpl_traffic == 0 && model.open_updates == 0 && queued == queued_before[0] && queued == queued_before[1];
+      held = rsp_valid && !rsp_ready && lookup_held();
+      if (held) held_seen = cycle;
+      if (fbe_cpl_valid && fbe_cpl_ready) cpl_last[fbe_cpl_data[61:32]] = cycle;
+      if (!fbe_cpl_ready && cpl_reasons == 0) begin
+        if (held_seen < 0 || cycle - held_seen > HELD_WINDOW)
+          bench_fail($sformatf("fbe_cpl_ready low with %0d map writes queued, no completion or merge request for 8 cycles and no held lookup for %0d",
+                               queued, HELD_WINDOW));
+        else if (cycle - held_seen > held_gap_max)
+          held_gap_max = int'(cycle - held_seen);
+      end
+      steady = cpl_traffic == 0 && model.open_updates == 0 && queued == queued_before[0] && queued == queued_before[1] &&
+               (held_seen < 0 || cycle - held_seen > HELD_WINDOW);
       if (steady && fbe_cpl_ready && queued >= 131)
         bench_fail($sformatf("fbe_cpl_ready high with %0d map writes queued", queued));
       if (steady && !fbe_cpl_ready && !ready_before && queued <= 130)
@@ -593,6 +623,7 @@ module l2p_tb;
       handle_ops();
       watch_order();
       watch_foreign();
+      watch_held();
       handle_responses();
       if (log_beats && axi_rvalid && axi_rready) begin
         beat_cycles.push_back(cycle);
@@ -5200,6 +5231,216 @@ module l2p_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Completions behind a commit held for an older lookup
+
+  int held_set = 20;
+  int held_cases = 0;
+  int held_low_max = 0;
+  int held_past_max = 0;
+  string held_misses[$];
+
+  bit held_watch = 0;
+  bit held_ready_prev = 1;
+  bit held_rsp_prev = 1;
+  int held_taken = 0;
+  longint held_fell = -1;
+  longint held_rose = -1;
+  longint held_rsp_fell = -1;
+  longint held_rsp_rose = -1;
+  longint held_last_taken = -1;
+  longint held_queued = 0;
+  int held_fall_taken = 0;
+  longint held_fall_last = -1;
+  longint held_reason = -1;
+  int held_past = 0;
+
+  // Port events while a case runs, in the cycle of the edge that shows them
+  function void watch_held();
+    if (!held_watch) return;
+    if (fbe_cpl_valid && fbe_cpl_ready) begin
+      held_taken++;
+      held_last_taken = cycle;
+    end
+    if ((fbe_cpl_valid && fbe_cpl_ready) || fbe_req_valid || map_writes_queued() > 120) held_reason = cycle;
+    if (!fbe_cpl_ready && held_fell >= 0 && held_rose < 0 && cycle - held_reason > 8) held_past++;
+    if (!fbe_cpl_ready && held_ready_prev && held_fell < 0 && held_taken != 0) begin
+      held_fell = cycle;
+      held_queued = map_writes_queued();
+      held_fall_taken = held_taken;
+      held_fall_last = held_last_taken;
+      $display("completions behind a held commit: cycle %0d: fbe_cpl_ready low after %0d completions, %0d map writes queued",
+               cycle, held_taken, held_queued);
+    end
+    if (fbe_cpl_ready && !held_ready_prev && held_fell >= 0 && held_rose < 0) held_rose = cycle;
+    if (!rsp_ready && held_rsp_prev && held_rsp_fell < 0) held_rsp_fell = cycle;
+    if (rsp_ready && !held_rsp_prev && held_rsp_fell >= 0 && held_rsp_rose < 0) held_rsp_rose = cycle;
+    held_ready_prev = fbe_cpl_ready;
+    held_rsp_prev = rsp_ready;
+  endfunction
+
+  // rsp_ready is held low and hits on five other IUs fill the response queue,
+  // so a lookup L of IU X, whose merge of sub-unit 0 is held at the back end,
+  // waits in the intake. X's completion is shown as L is taken, so its commit
+  // waits for L. Behind it come the completions of OWING IUs with collected
+  // WRITEs, each owed a follow-up merge, and DROPPED completions that match no
+  // merge, until fbe_cpl_ready falls. rsp_ready rises HOLD cycles later, and
+  // is then high in READY_PCT percent of the cycles. L was accepted before
+  // X's completion, so it must answer the old address with pending sub-unit 0.
+  task automatic held_case(int owing, int dropped, int hold, int ready_pct = 100);
+    bit [29:0] x;
+    bit [29:0] hits[$];
+    bit [29:0] owed[$];
+    bit [29:0] units[$];
+    unit_state_t start;
+    bit [31:0] committed;
+    bit found;
+    int tag;
+    int base;
+    int prior;
+    int l;
+    int quiet;
+    longint begin_cycle;
+    longint completion;
+    longint low_cycles;
+    rsp_word_t r;
+    string name;
+    string timeline;
+
+    name = $sformatf("%0d completions owed a follow-up and %0d dropped behind X's, rsp_ready low for %0d cycles after fbe_cpl_ready fell, then high in %0d%% of cycles",
+                     owing, dropped, hold, ready_pct);
+    held_cases++;
+    tag = 140 + 2 * held_cases;
+    base = held_set;
+    held_set += 3 + owing / 4;
+    for (int n = 0; n < 5; n++) hits.push_back(unit_id(tag, base + n / 4, n % 4));
+    x = unit_id(tag, base + 1, 1);
+    for (int n = 0; n < owing; n++) owed.push_back(unit_id(tag, base + 2 + n / 4, n % 4));
+    units = hits;
+    foreach (owed[n]) units.push_back(owed[n]);
+    cache_units(units);
+
+    // X's merge held, and merges with collected WRITEs
+    history_hold(x, start, committed, found);
+    if (!found) bench_fail($sformatf("completions behind a held commit, %s: no merge of IU %h is held", name, x));
+    if (owing != 0) begin
+      prior = u_flash.requests;
+      foreach (owed[n]) void'(write(owed[n], 16'h0001));
+      wait_ops_idle();
+      wait_requests(prior + owing);
+      foreach (owed[n]) void'(write(owed[n], 16'h0002));
+      wait_ops_idle();
+    end
+    idle_for(16);
+
+    // Response queue full, then L
+    foreign_completions.delete();
+    foreign_watch = 1;
+    held_taken = 0;
+    held_fell = -1;
+    held_rose = -1;
+    held_rsp_fell = -1;
+    held_rsp_rose = -1;
+    held_last_taken = -1;
+    held_reason = cycle;
+    held_past = 0;
+    held_ready_prev = fbe_cpl_ready;
+    held_rsp_prev = rsp_ready;
+    held_watch = 1;
+    begin_cycle = cycle;
+    rsp_hold = 1;
+    step(2);
+    foreach (hits[n]) void'(queue_op(OP_LOOKUP, hits[n], 16'h0, 32'h0, 0, 1));
+    l = queue_op(OP_LOOKUP, x, 16'h0, 32'h0, 1, 1);
+    model.judged_by_test[l] = 1;
+    wait_accepted(l, 200);
+
+    // X's completion first, then the others
+    if (!release_first(x)) bench_fail($sformatf("completions behind a held commit, %s: X's merge was released early", name));
+    foreach (owed[n])
+      if (!u_flash.release_unit(owed[n]))
+        bench_fail($sformatf("completions behind a held commit, %s: no merge of IU %h is held", name, owed[n]));
+    for (int n = 0; n < dropped; n++) u_flash.send_made_up(unit_id(tag + 1, base + n / 4, n % 4), 2'd1, fresh_address());
+
+    while (held_fell < 0 || cycle < held_fell + hold) begin
+      step(1);
+      if (cycle > begin_cycle + 2000)
+        bench_fail($sformatf("completions behind a held commit, %s: fbe_cpl_ready did not fall within 2,000 cycles", name));
+    end
+    rsp_ready_pct = ready_pct;
+    rsp_hold = 0;
+    while (held_rose < 0) begin
+      step(1);
+      if (cycle > held_fell + hold + 2000)
+        bench_fail($sformatf("completions behind a held commit, %s: fbe_cpl_ready did not rise within 2,000 cycles of rsp_ready",
+                             name));
+    end
+    wait_sent();
+    wait_done(l, 2000);
+    wait_ops_idle();
+    rsp_ready_pct = 100;
+    held_watch = 0;
+    foreign_watch = 0;
+
+    completion = completion_cycle(x, begin_cycle);
+    low_cycles = held_rose - held_fell;
+    if (low_cycles > held_low_max) held_low_max = int'(low_cycles);
+    if (held_past > held_past_max) held_past_max = held_past;
+    timeline = $sformatf("rsp_ready low from cycle %0d to %0d, L accepted at cycle %0d, X's completion at cycle %0d, fbe_cpl_ready low from cycle %0d to %0d after %0d completions, the last at cycle %0d, with %0d map writes queued, %0d cycles low more than 8 cycles after a completion, a merge request or more than 120 map writes, L answered at cycle %0d",
+                         held_rsp_fell, held_rsp_rose, serial_accept[l], completion, held_fell, held_rose, held_fall_taken,
+                         held_fall_last, held_queued, held_past, serial_done[l]);
+    r = serial_rsp[l];
+    if (completion != serial_accept[l] + 1 || held_fell > held_rsp_rose) begin
+      $display("completions behind a held commit, %s: %s: not as planned, FAIL", name, timeline);
+      held_misses.push_back($sformatf("%s: not run as planned", name));
+    end else if (r.status == ST_OK && r.address == start.current && r.pending == 16'h0001) begin
+      $display("completions behind a held commit, %s: %s, with the old address %h, pending 0001, PASS", name, timeline,
+               r.address);
+    end else begin
+      $display("completions behind a held commit, %s: %s, with status %0d, address %h%s, pending %h, where %h, pending 0001, is required, FAIL",
+               name, timeline, r.status, r.address, r.address == committed ? " (the committed address)" : "", r.pending,
+               start.current);
+      held_misses.push_back($sformatf("%s: L returned %h, pending %h, not %h, pending 0001", name, r.address, r.pending,
+                                      start.current));
+    end
+    history_drain();
+
+    // Dropped completions drain with no traffic at the ports
+    wait_status(2, 1);
+    settle();
+  endtask
+
+  task automatic test_cpl_hold();
+    string message;
+    start_engine();
+    u_flash.gate = 0;
+    u_flash.latency_min = 0;
+    u_flash.latency_max = 0;
+
+    // Closed by follow-up places, then by journal places
+    held_case(6, 0, 40);
+    held_case(8, 0, 300);
+    held_case(6, 0, 0);
+    held_case(0, 130, 40);
+    held_case(0, 130, 0);
+    held_case(6, 130, 100);
+    held_case(6, 0, 40, 50);
+    held_case(0, 130, 40, 30);
+
+    u_flash.gate = 1;
+    settle();
+    print_figure_int("cpl_hold_low_max_cycles", held_low_max);
+    print_figure_int("cpl_hold_past_eight_cycles", held_past_max);
+    print_figure_int("cpl_hold_window_max_cycles", held_gap_max);
+    $display("completions behind a held commit: %0d cases, %0d pass, %0d fail", held_cases,
+             held_cases - held_misses.size(), held_misses.size());
+    if (held_misses.size() != 0) begin
+      message = $sformatf("completions behind a held commit: %0d of %0d cases failed:", held_misses.size(), held_cases);
+      foreach (held_misses[i]) message = {message, i == 0 ? " " : "; ", held_misses[i]};
+      bench_fail(message);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
   // Hit bound among WRITEs and completions with fbe_req_ready high
 
   bit [29:0] mixed_hits[$];
@@ -5731,6 +5972,7 @@ module l2p_tb;
       "lookup_order": test_lookup_order();
       "lookup_history": test_lookup_history();
       "order_foreign": test_order_foreign();
+      "cpl_hold": test_cpl_hold();
       "hit_mixed": test_hit_mixed();
       "write_same_bank": test_write_same_bank();
       "full_table": test_full_table();
@@ -5749,6 +5991,8 @@ module l2p_tb;
     $display("%0d operations, %0d responses, %0d fills, %0d map writes, %0d merges, %0d commits, %0d cycles",
              accepted_total, responses_total, u_axi.ar_count, u_axi.w_count, u_flash.requests, u_flash.committed,
              cycle);
+    if (held_gap_max >= 0)
+      $display("fbe_cpl_ready low at most %0d cycles after a held lookup met a waiting response", held_gap_max);
     if (!bench_failed) $display("BENCH PASS");
     $finish;
   end
