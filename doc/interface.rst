@@ -257,20 +257,49 @@ The back end may return completions in any order. A completion commits when its
 IU and sequence match the merge in flight for that IU. The IU's current
 address becomes the completion's address, and the new map entry is written to
 DRAM. A completion that matches no merge in flight is dropped and counted in
-``CPL_DROPPED``. The engine accepts a completion only when it can commit it at
-once, so ``fbe_cpl_ready`` is low while the completions accepted and not yet
-committed would need more places than are free on the map write path (131 map
-writes: the 128-entry write-through journal, a two-entry staging queue and the
-AW register) or in the merge request queue (five follow-ups: four queued and
-one at the port). It is also low
+``CPL_DROPPED``. The engine accepts a completion only when every place that
+its commit needs is free, so ``fbe_cpl_ready`` is low while the completions
+accepted and not yet committed would need more places than are free on the map
+write path (131 map writes: the 128-entry write-through journal, a two-entry
+staging queue and the AW register) or in the merge request queue (five
+follow-ups: four queued and one at the port). A completion that will be
+dropped also holds a map write place until it leaves the queue. The port is
+also low
 while the core is in reset or not yet configured, and while ``CTRL.ENABLE``
 is 0. A stalled ``axi_awready`` or
 ``fbe_req_ready`` therefore holds completions back at the port rather than
-delaying commits. Seen at the ports, outside reset and with ``CTRL.ENABLE``
-at 1, ``fbe_cpl_ready`` is low in
-a cycle only if, in that cycle or one of the 8 before it, a completion was
-accepted, ``fbe_req_valid`` was high, or more than 120 map writes were queued
-(commits and answered ``UPDATE`` operations less AW transfers).
+delaying commits.
+
+Completions commit in the order in which they were accepted, and a commit
+waits while a lookup of its IU that was accepted before its completion is
+still in the intake, so that the lookup answers from the old state (see
+below). That lookup can be held in the intake for room in the response queue
+while ``rsp_ready`` is low. Completions of other IUs are still accepted and
+queue behind the held commit, each holding its places, until
+``fbe_cpl_ready`` falls, and the port then stays low until the lookup has
+issued. Seen at the ports, outside reset and with ``CTRL.ENABLE`` at 1,
+``fbe_cpl_ready`` is low in a cycle only if, in that cycle or one of the 8
+before it, one of these holds:
+
+- a completion was accepted,
+- ``fbe_req_valid`` was high,
+- more than 120 map writes were queued (commits and answered ``UPDATE``
+  operations less AW transfers), or
+- a response waited at the port (``rsp_valid`` high and ``rsp_ready`` low)
+  while a lookup had no response yet and a completion of its IU had been
+  accepted after it.
+
+For example, ``rsp_ready`` is low and hits on five IUs fill the response
+queue. A lookup of X is accepted in cycle 0, and X's completion in cycle 1.
+Six other IUs have merges in flight with collected writes, so each of their
+completions is owed a follow-up merge, and four of them are accepted in
+cycles 2 to 5. That fills the merge request queue's places, and
+``fbe_cpl_ready`` is low from cycle 6 with no merge request at the port and
+five map writes queued. It stays low for as long as ``rsp_ready`` does, and
+rises 6 cycles after ``rsp_ready`` rises, once the lookup has issued and X's
+commit has gone ahead. Completions that will be dropped can close the port
+in the same way through their map write places, with almost no map writes
+queued.
 
 Operations on one IU execute in acceptance order, and a commit of the IU
 takes effect between two of them. Every operation of the IU that runs before
@@ -422,7 +451,8 @@ if it has to wait. The intake counts the operations that it holds as entries
 too, so at most 54 operations are accepted and not yet out of the table at
 once, and an accepted hit never waits for an entry. It also takes no operation while a completion accepted four or
 more cycles earlier still waits for its commit, which happens only behind
-runs of commits to one bank or behind installs and replays.
+runs of commits to one bank, behind installs and replays, or behind a commit
+held for an older lookup of its IU (see Merges).
 
 A lookup waits for an operation of its IU accepted before it while that
 operation is still in the engine, which is the case for two cycles after it

@@ -29,13 +29,14 @@ to_ns = "load_end_ns"
 
 # Directed runs that the twelve of design.json leave out: the lookup history,
 # the AXI write, map base change and reset overlap cases, lookups held behind
-# another IU's operation across a completion, and the hit bound among WRITEs
-# and completions (test=write_same_bank, which misses its bound, runs as make
+# another IU's operation across a completion, the hit bound among WRITEs
+# and completions, and completions queued behind a commit held for an older
+# lookup (test=write_same_bank, which misses its bound, runs as make
 # write-rate)
 [[extra_bench]]
 top = "l2p_tb"
 files = ["model/l2p_model.sv", "tb/l2p_axi_slave.sv", "tb/l2p_flash_model.sv", "tb/l2p_tb.sv"]
-plusargs = ["+test=lookup_history", "+test=axi_w_first", "+test=base_change", "+test=reset_request", "+test=reset_overlap", "+test=order_foreign", "+test=hit_mixed"]
+plusargs = ["+test=lookup_history", "+test=axi_w_first", "+test=base_change", "+test=reset_request", "+test=reset_overlap", "+test=order_foreign", "+test=hit_mixed", "+test=cpl_hold"]
 
 # Macros
 
