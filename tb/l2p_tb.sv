@@ -5298,7 +5298,6 @@ module l2p_tb;
     int base;
     int prior;
     int l;
-    int quiet;
     longint begin_cycle;
     longint completion;
     longint low_cycles;
