@@ -1143,7 +1143,13 @@ part of the review.
        lists at the ports. The hold behaves the same way on release 1.5.
      - high (the stated port rule is untrue)
      - The hold is what keeps the lookup order, so the RTL stays. The
-       interface rule is amended, and a directed run checks it.
+       interface rule gains a fourth cause, a response held at the port
+       while a lookup older than a completion of its IU is unanswered, and
+       ``test=cpl_hold`` builds the case on both queues (the port stayed low
+       up to 299 cycles past the old window, and rose at most 7 cycles after
+       the last such cycle). The window of 8 cycles rests on those eight
+       cases, not on a proof, and the rule excuses a low port for as long as
+       the lookup's response waits, which is looser than the cause.
    * - R2: the interface freed an entry when the response is queued, a cycle
        early, and stated the 54-entry bound in terms the ports cannot see.
      - low
