@@ -380,10 +380,3 @@ are those of the RTL of eco-16 (signoff-14).
        (``make write-rate``); 96.6% when the same stream is spread over the
        four banks
      - a throughput limit in one access pattern, not a fault
-   * - lookups and hits against a full match table
-     - with ``axi_arready`` held low and about 50 lookups that miss waiting,
-       two lookups accepted before a completion of their IU answered the
-       committed address, and a hit took 1017 cycles (``make full-table``)
-     - a fault of the lookup order and of the hit bound, seen only while
-       the DRAM controller holds fills back with 47 or more misses waiting
-       in the block

@@ -63,15 +63,7 @@ What is open, each in `signoff/pending`:
   reads and writes its bitmap and record rows, and a commit reads and then
   writes its record in the same single-port bank. The bank-cycle account in
   doc/plan.rst (Merge records and bitmaps) finds no schedule within the
-  four record macros;
-- lookups and hits against a full match table (`make full-table`). With
-  `axi_arready` held low, about 50 lookups that miss fill the table to its
-  wait limit while `op_ready` stays high. A commit held for an older lookup
-  of its IU then gives way once no entry is free, and two lookups answered
-  the committed address; a hit accepted then took 1017 cycles. The
-  proposed fix, an `op_ready` term that closes the port before the waiting
-  count can reach the limit, needs a new layout and is not in this release
-  (doc/design_review.rst, W1 and W2).
+  four record macros.
 
 The thinnest margin of release 1.5 is hold, +7.1 ps at FF into the write
 data of merge record macro 3, where the flow and the sign-off command agree.
@@ -171,15 +163,16 @@ when both wait, and the core must become ready within that bound plus the
 256-cycle clear and the configuration copy. The core became ready at cycle
 10022 against a bound of cycle 10809, with 1031 such cycles counted.
 
-Known weaknesses of the bench: `test=reg_reset` fails its own precondition
-(operations, fills, merges and commits all in flight when `reg_rst_n` falls)
-at 10 of 20 seeds, since the condition is confirmed about 13 core cycles
-before the reset and the completion window can close in between; the listed
-seed passes. In mixed traffic a hit's response waits behind fill waiters' for
-up to 20 cycles (`bench_mixed_hit_latency_max_cycles` on the RTL of release
-1.5; 5 on release 1.4 with the same bench, 16 on release 1.1), which the run prints
-without judging, since the specification's 5 cycles is read for hits without
-misses ahead of them. The reference model lets a lookup that waits behind
+Known weaknesses of the bench: `test=reg_reset` waits for traffic that
+still holds when the register reset lands, and at 20 seeds it fails at one
+(seed 9) with "the core stopped taking operations during a register
+reset": 30 operations were open with 3 fills, and no operation was taken in
+the 74 cycles of the check. The same bench fails at four seeds on the RTL
+of release 1.5 (5, 9, 10 and 11). The cause, most likely the intake waiting
+for fills behind lookups that hold history places, was not traced, and the
+listed seed passes. In mixed traffic a hit now responds within 5 cycles
+(`mixed_hit_latency_max_cycles` 5; 20 on release 1.5 with the same bench),
+which the run prints without judging. The reference model lets a lookup that waits behind
 another operation of its IU see commits accepted after it, which hides the
 lookup-order fault from the twelve runs; `make lookup-order` and `make
 lookup-history` judge those cases on their own. `test=order_foreign` fails
@@ -278,7 +271,7 @@ its repair.
 | `make lookup-order` | the bench's run `test=lookup_order`, lookups accepted one or two cycles before a completion of their IU, also outside the twelve runs, after its bad case |
 | `make lookup-history` | the bench's run `test=lookup_history`, 133 cases of one IU's lookups, WRITEs and UPDATEs around its completion, judged against the commit points that doc/interface.rst allows, also outside the twelve runs (and an extra bench of the mutant check), after its three bad cases |
 | `make write-rate` | the bench's run `test=write_same_bank`, 3,000 `WRITE` operations over four banks and then over one, each stream judged against two cycles a `WRITE` and one a commit; it fails on the one-bank stream (signoff/pending) |
-| `make full-table` | the bench's run `test=full_table`, lookups and hits while about 50 misses wait with `axi_arready` held low; it fails (signoff/pending) |
+| `make full-table` | the bench's run `test=full_table`, hits and lookups shown while 46 to 55 misses wait with `axi_arready` held low, with a check from the ports that at most 54 operations are held, after its bad case |
 | `make bench-cases` | the bench's bad cases: each `tests/cases/bench_*.patch` breaks a copy of the sources, and the run that it names must fail with its message (about 2 minutes a case) |
 | `make register-map` | the register map from the RTL, checked against `doc/interface.rst` after its bad case has failed |
 | `make model` | both Murphi models (about 7 minutes, outside CI) |
