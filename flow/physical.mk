@@ -27,12 +27,14 @@ GRT_INPUTS := $(PNR)/cts.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc flow
 ROUTE_INPUTS := $(PNR)/grt.sha flow/l2p/route.tcl flow/l2p/setup.tcl flow/lib/libraries.tcl flow/lib/place.tcl flow/settings.mk
 ECO_INPUTS := $(PNR)/route.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc flow/l2p/extract.tcl flow/l2p/clock_slew.tcl flow/l2p/eco.tcl flow/l2p/eco.sh \
 	flow/l2p/setup.tcl flow/lib/libraries.tcl flow/lib/floorplan.tcl flow/lib/place.tcl flow/lib/timing.tcl flow/lib/eco_sizing.tcl flow/settings.mk
-FINAL_INPUTS := $(PNR)/eco.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc flow/l2p/extract.tcl \
+ECO_SETUP_INPUTS := $(PNR)/eco.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc flow/l2p/extract.tcl flow/l2p/eco_setup.tcl \
+	flow/l2p/setup.tcl flow/lib/libraries.tcl flow/lib/floorplan.tcl flow/lib/place.tcl flow/lib/timing.tcl flow/lib/eco_sizing.tcl flow/settings.mk
+FINAL_INPUTS := $(PNR)/eco_setup.sha $(PNR_SDC) constraints/$(DESIGN)_interface.sdc flow/l2p/extract.tcl \
 	flow/l2p/setup.tcl flow/lib/libraries.tcl flow/lib/timing.tcl
 
 CLEAN_DIRS += $(PNR)
 
-.PHONY: floorplan place-global place-legal place cts grt route eco final picture check-floorplan check-floorplan-bad
+.PHONY: floorplan place-global place-legal place cts grt route eco eco-setup final picture check-floorplan check-floorplan-bad
 
 floorplan: $(PNR_NETLIST)
 	$(call stage,$(PNR)/floorplan.sha,$(FLOORPLAN_INPUTS), \
@@ -86,12 +88,20 @@ eco: route
 		$(PNR_ENV) THREADS=$(ROUTE_THREADS) flow/l2p/eco.sh $(ROUTE_OPENROAD) && \
 		grep -h -E '^(routed|clock slew|eco:|\[INFO DRT-0199\])' $(PNR)/extract_route.out $(PNR)/clock_slew.out $(PNR)/eco.out)
 
+# Setup sizing on the ECO's extracted parasitics, with the resized cells'
+# nets routed again
+eco-setup: eco
+	$(call stage,$(PNR)/eco_setup.sha,$(ECO_SETUP_INPUTS), \
+		$(PNR_ENV) CORNER=SS STAGE=eco $(PNR_OPENROAD) -log $(PNR)/extract_eco.log -exit flow/l2p/extract.tcl > $(PNR)/extract_eco.out && \
+		$(PNR_ENV) THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) -log $(PNR)/eco_setup.log -exit flow/l2p/eco_setup.tcl > $(PNR)/eco_setup.out && \
+		grep -h -E '^(routed|eco setup:|\[INFO DRT-0199\])' $(PNR)/extract_eco.out $(PNR)/eco_setup.out)
+
 # Extraction and the timing of the final block, one corner a session
-final: eco
+final: eco-setup
 	$(call stage,$(PNR)/final.sha,$(FINAL_INPUTS), \
-		$(PNR_ENV) CORNER=SS STAGE=eco $(PNR_OPENROAD) -log $(PNR)/extract_SS.log -exit flow/l2p/extract.tcl > $(PNR)/extract_SS.out && \
-		$(PNR_ENV) CORNER=FF STAGE=eco $(PNR_OPENROAD) -log $(PNR)/extract_FF.log -exit flow/l2p/extract.tcl > $(PNR)/extract_FF.out && \
-		cp $(PNR)/eco.odb $(PNR)/final.odb && cp $(PNR)/eco.def $(PNR)/final.def && cp $(PNR)/eco.spef $(PNR)/final.spef && \
+		$(PNR_ENV) CORNER=SS STAGE=eco_setup $(PNR_OPENROAD) -log $(PNR)/extract_SS.log -exit flow/l2p/extract.tcl > $(PNR)/extract_SS.out && \
+		$(PNR_ENV) CORNER=FF STAGE=eco_setup $(PNR_OPENROAD) -log $(PNR)/extract_FF.log -exit flow/l2p/extract.tcl > $(PNR)/extract_FF.out && \
+		cp $(PNR)/eco_setup.odb $(PNR)/final.odb && cp $(PNR)/eco_setup.def $(PNR)/final.def && cp $(PNR)/eco_setup.spef $(PNR)/final.spef && \
 		grep -h '^routed' $(PNR)/extract_SS.out $(PNR)/extract_FF.out)
 
 # Feed points for the drop analysis, from the floorplan into the sign-off
