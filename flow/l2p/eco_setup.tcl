@@ -40,8 +40,17 @@ foreach inst [$block getInsts] {
 
 # Sizing
 # The margin covers the sign-off timer, which read the input paths of
-# signoff-14 16 ps below the flow on the same parasitics.
+# signoff-14 16 ps below the flow on the same parasitics. The incremental
+# global route starts first, so that it sees every net that the sizing and
+# the legalizer change.
 remove_fillers
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.2
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.25
+read_guides $out/route.guide
+global_route -start_incremental
 lassign [size_for_setup 20.0 100] moves slack
 puts [format "eco setup: %d sizing moves, worst setup slack %.1f ps, worst hold slack %.1f ps on the ECO's parasitics" \
     $moves $slack [expr {[sta::worst_slack_cmd min] * 1e12}]]
@@ -61,13 +70,6 @@ foreach inst $locked {
 check_placement -verbose
 
 # Wires come off the nets of resized or moved cells.
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.2
-set_global_routing_layer_adjustment M2 0.6
-set_global_routing_layer_adjustment M3 0.45
-set_global_routing_layer_adjustment M4 0.25
-read_guides $out/route.guide
-global_route -start_incremental
 set changed 0
 set rerouted 0
 foreach inst [$block getInsts] {
@@ -96,7 +98,14 @@ check_placement -verbose
 connect_supplies
 detailed_route -output_drc $reports/eco_setup_drc.rpt -verbose 1
 if {![design_is_routed]} {
-    error "unrouted nets remain"
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend unrouted [$net getName]
+        }
+    }
+    error "[llength $unrouted] unrouted nets remain: [lrange $unrouted 0 9]"
 }
 write_db $out/eco_setup.odb
 write_def $out/eco_setup.def
