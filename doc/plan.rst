@@ -952,6 +952,14 @@ up without an access point (DRT-1231); a second router run in the same
 session did not recover (signoff-8), so the stage then runs again from the
 routed block with that net among those to route (flow/l2p/eco.sh).
 
+The ECO's hold repair times the nets that it makes without wires, so a hold
+buffer that it puts on a net shared with a setup path can cost more once
+routed. On signoff-15 an HB4xp67 on the net from ``fbe_req_ready`` cost 126
+ps into the merge request payload and left -2.3 ps at SS. A second stage
+(``eco-setup``, flow/l2p/eco_setup.tcl) therefore extracts the ECO's block
+and sizes cells on the worst paths to a 20 ps margin with the same sizing,
+legalizes only the resized cells and routes their nets again.
+
 Clock gate enables lose the most slack between the global route's estimate
 and the route's parasitics: 43 ps on signoff-7 and 69 ps on signoff-8,
 against the 35 ps setup margin of the global route's repair. An enable

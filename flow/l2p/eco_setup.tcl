@@ -69,13 +69,22 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Wires come off the nets of resized or moved cells.
+# Wires come off the nets of resized or moved cells. A cell that only takes
+# its twin of another Vt keeps its place and pin shapes, so its nets keep
+# their wires: the ECO's own nets have no guides in route.guide, and on
+# signoff-15 the output net of a hold buffer lost its wire to a Vt swap and
+# was left unrouted.
 set changed 0
 set rerouted 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {$master_before($name) eq [[$inst getMaster] getName] && $place_before($name) eq [$inst getLocation]} continue
+    set master [[$inst getMaster] getName]
+    if {$master_before($name) eq $master && $place_before($name) eq [$inst getLocation]} continue
     incr changed
+    if {$place_before($name) eq [$inst getLocation]
+        && [regsub {_ASAP7_75t_[A-Z]+$} $master_before($name) {}] eq [regsub {_ASAP7_75t_[A-Z]+$} $master {}]} {
+        continue
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue

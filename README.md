@@ -260,7 +260,7 @@ its repair.
 |---|---|
 | `make synth` | scan netlist `build/synth/l2p.v` and its timing at the slow corner |
 | `make place` | floorplan, power grid, placement: `build/pnr/placed.odb` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree and repair, global routing and repair, fill and detailed routing, repair on the routed block, extraction: `build/pnr/final.odb` |
+| `make cts`, `make grt`, `make route`, `make eco`, `make eco-setup`, `make final` | clock tree and repair, global routing and repair, fill and detailed routing, repair on the routed block, setup sizing on the repaired block's extracted parasitics, extraction: `build/pnr/final.odb` |
 | `make handoff` | everything for chip integration in `build/handoff/`, listed in its `MANIFEST`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, clock and power reports, scan chains, pin and register maps (`doc/integration.rst`) |
 | `make checks`, `make power-ratio`, `make scan-sim` | the project's own checks on the final database |
 | `make engine-gate-bad` | the workload on a copy of the RTL without one term of the engine clock gate's enable, which must stop on the engine clock check (tests/cases/engine_busy_bad.patch) |
