@@ -52,8 +52,36 @@ set_global_routing_layer_adjustment M4 0.25
 read_guides $out/route.guide
 global_route -start_incremental
 lassign [size_for_setup 20.0 100] moves slack
-puts [format "eco setup: %d sizing moves, worst setup slack %.1f ps, worst hold slack %.1f ps on the ECO's parasitics" \
-    $moves $slack [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+# The ECO's own nets have no guides in route.guide, and the router rips up
+# and then leaves unrouted a net of theirs whose cell was resized (signoff-15,
+# the output net of a hold buffer), so a cell on such a net keeps its master.
+set guided {}
+set file [open $out/route.guide]
+set previous ""
+foreach line [split [read $file] "\n"] {
+    if {$line eq "(" && $previous ne ""} {
+        dict set guided $previous 1
+    }
+    set previous [expr {$line eq "(" || $line eq ")" || [string first " " $line] >= 0 ? "" : $line}]
+}
+close $file
+set restored 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {$master_before($name) eq [[$inst getMaster] getName]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $guided [$net getName]]} {
+            $inst swapMaster [[ord::get_db] findMaster $master_before($name)]
+            puts "eco setup: $name keeps $master_before($name), since [$net getName] has no guide"
+            incr restored
+            break
+        }
+    }
+}
+puts [format "eco setup: %d sizing moves, %d undone, worst setup slack %.1f ps, worst hold slack %.1f ps on the ECO's parasitics" \
+    $moves $restored [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
 # Legalizing the resized cells
 set locked {}
@@ -71,9 +99,7 @@ check_placement -verbose
 
 # Wires come off the nets of resized or moved cells. A cell that only takes
 # its twin of another Vt keeps its place and pin shapes, so its nets keep
-# their wires: the ECO's own nets have no guides in route.guide, and on
-# signoff-15 the output net of a hold buffer lost its wire to a Vt swap and
-# was left unrouted.
+# their wires.
 set changed 0
 set rerouted 0
 foreach inst [$block getInsts] {

@@ -71,7 +71,7 @@ Setup has +27.1 ps at SS at sign-off (+43.1 ps in the flow), from the input
 `op_data[32]` through the intake to `op_ready` on the west budget of 45% of
 the period.
 
-The RTL was frozen at commit 0a4b860. Seven changes have followed, each
+The RTL was frozen at commit 0a4b860. Eight changes have followed, each
 with its reason. In eb6ed0b the stage-2 clock gate of the pipeline takes its
 enable from the valid flags of the slot sources instead of the slot
 decision, which reached the gate 56.1 ps late at SS on the routed block
@@ -95,7 +95,11 @@ lookups of `make lookup-order` that returned the committed address;
 signoff-13 and release 1.4 are built on it. In b5d4f16 and 99ce8ea the
 port, reset and pipeline mends above follow faults found at the ports of
 release 1.4, each with a directed run that failed on it; signoff-14 and
-release 1.5 are built on them.
+release 1.5 are built on them. In d9c9582 the intake counts its operations
+against the match table's 55 entries and the commit hold no longer gives
+way when no entry is free, for the lookups that answered a later commit
+and the 1017-cycle hit of `make full-table`; signoff-15 and release 1.6 are
+built on it.
 
 ## Targets and results
 
