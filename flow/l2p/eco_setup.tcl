@@ -40,22 +40,15 @@ foreach inst [$block getInsts] {
 
 # Sizing
 # The margin covers the sign-off timer, which read the input paths of
-# signoff-14 16 ps below the flow on the same parasitics. The incremental
-# global route starts first, so that it sees every net that the sizing and
-# the legalizer change.
+# signoff-14 16 ps below the flow on the same parasitics.
 remove_fillers
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.2
-set_global_routing_layer_adjustment M2 0.6
-set_global_routing_layer_adjustment M3 0.45
-set_global_routing_layer_adjustment M4 0.25
-read_guides $out/route.guide
-global_route -start_incremental
 lassign [size_for_setup 20.0 100] moves slack
 
 # The ECO's own nets have no guides in route.guide, and the router rips up
 # and then leaves unrouted a net of theirs whose cell was resized (signoff-15,
-# the output net of a hold buffer), so a cell on such a net keeps its master.
+# the output net of a hold buffer after a Vt swap of its load). So the moves
+# are undone, and those on cells of guided nets alone are made again once the
+# incremental global route has started, so that it sees each of them.
 set guided {}
 set file [open $out/route.guide]
 set previous ""
@@ -66,22 +59,40 @@ foreach line [split [read $file] "\n"] {
     set previous [expr {$line eq "(" || $line eq ")" || [string first " " $line] >= 0 ? "" : $line}]
 }
 close $file
-set restored 0
+set kept {}
+set dropped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {$master_before($name) eq [[$inst getMaster] getName]} continue
+    set master [[$inst getMaster] getName]
+    if {$master_before($name) eq $master} continue
+    $inst swapMaster [[ord::get_db] findMaster $master_before($name)]
+    set unguided ""
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $guided [$net getName]]} {
-            $inst swapMaster [[ord::get_db] findMaster $master_before($name)]
-            puts "eco setup: $name keeps $master_before($name), since [$net getName] has no guide"
-            incr restored
-            break
+            set unguided [$net getName]
         }
     }
+    if {$unguided ne ""} {
+        puts "eco setup: $name keeps $master_before($name), since $unguided has no guide"
+        incr dropped
+    } else {
+        lappend kept $inst $master
+    }
 }
-puts [format "eco setup: %d sizing moves, %d undone, worst setup slack %.1f ps, worst hold slack %.1f ps on the ECO's parasitics" \
-    $moves $restored [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.2
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.25
+read_guides $out/route.guide
+global_route -start_incremental
+foreach {inst master} $kept {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+}
+puts [format "eco setup: %d sizing moves, %d dropped, worst setup slack %.1f ps, worst hold slack %.1f ps on the ECO's parasitics" \
+    $moves $dropped [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
 # Legalizing the resized cells
 set locked {}
