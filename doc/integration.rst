@@ -9,20 +9,21 @@ registers is in doc/interface.rst, and how it is built is in doc/plan.rst.
 This note gives what the chip needs to place, supply, clock, time and test
 it.
 
-The present layout is release 1.5 (tag ``v1.5``), eco-16 of the run
-signoff-14 at commit 1f24b55 (runs/signoff-14.rst), whose flow inputs the
-tagged commit keeps unchanged. It carries the mends of the faults found at
-the ports of release 1.4: the map write's W beat no longer waits for
-``axi_awready``, ``fbe_cpl_ready`` is low while ``CTRL.ENABLE`` is 0, a core
-reset drains until a valid merge request is taken, and only both resets low
-together for 128 cycles clear at once (see Resets). The sign-off command passes every check on it, and both clock limits pass. It is not
-signed off at every target: the same-bank lookup rate and the ``WRITE`` rate
-on one merge bank miss, and lookups and hits against a full match table
-break the lookup order and the hit bound. Figures marked eco-1 come from an
-earlier layout (runs/signoff-3.rst) and ``make handoff`` on its database
-(runs/handoff-1.rst). Figures marked eco-11 come from release 1.1
-(signoff-9), and the rest from signoff-14. The open items are listed at the
-end.
+The present layout is release 1.6 (tag ``v1.6``), eco-18 of the run
+signoff-15 (runs/signoff-15.rst), on the RTL of d9c9582 with the flow of
+f631574, whose flow inputs the tagged commit keeps unchanged. Its intake
+keeps a match table entry for every operation that it holds, so at most 54
+operations are accepted and not yet out of the table, and ``op_ready``
+falls before that (doc/interface.rst, Performance). A commit waits for an
+older lookup of its IU in the intake, and such a lookup that waits for
+``rsp_ready`` can then hold ``fbe_cpl_ready`` low (doc/interface.rst,
+Merges). SIGNOFF_SENTENCE It is not signed off at every target: the
+same-bank lookup rate and the ``WRITE`` rate on one merge bank miss.
+Figures marked eco-1 come from an earlier layout (runs/signoff-3.rst) and
+``make handoff`` on its database (runs/handoff-1.rst). Figures marked
+eco-11 come from release 1.1 (signoff-9), figures marked signoff-14 from
+release 1.5, and the rest from signoff-15. The open items are listed at
+the end.
 
 Hand-off files
 --------------
@@ -164,113 +165,40 @@ this note refers to it. The
 figures are the late arrivals on extracted parasitics, except the means,
 which lie midway between early and late.
 
-.. list-table:: Clock figures (eco-16, hand-off clock report of signoff-14)
+.. list-table:: Clock figures (eco-18, hand-off clock report of signoff-15)
    :header-rows: 1
 
    * - figure
      - SS
      - FF
    * - ``clk``, mean arrival at the flops (ps)
-     - 267.7
-     - 182.2
+     - 270.3
+     - 184.8
    * - ``clk``, flops, earliest to latest (ps)
-     - 262.7 to 314.9
-     - 174.7 to 219.8
+     - 266.5 to 331.6
+     - 173.2 to 241.1
    * - ``clk``, SRAM clock pins, earliest to latest (ps)
-     - 300.4 to 336.6
-     - 197.0 to 236.1
+     - 303.1 to 332.4
+     - 199.6 to 239.8
    * - ``clk``, insertion delay (ps), limit 350
-     - 336.6 (cache data macro 0, ``u_cache.u_data0``)
-     - 236.1
+     - 332.4 (cache data macro 1, ``u_cache.u_data1``)
+     - 241.1
    * - ``clk``, skew over flops and SRAM clock pins (ps), limit 80
-     - 73.9
-     - 61.4
+     - 65.9
+     - 68.0
    * - ``reg_clk``, mean arrival at the flops (ps)
-     - 93.9
-     - 62.8
+     - 95.6
+     - 64.4
    * - ``reg_clk``, flops, earliest to latest (ps)
-     - 92.0 to 128.1
-     - 60.6 to 85.5
+     - 93.7 to 130.7
+     - 62.5 to 87.4
    * - ``reg_clk``, insertion delay (ps), limit 350
-     - 128.1
-     - 85.5
+     - 130.7
+     - 87.4
    * - ``reg_clk``, skew (ps), limit 80
-     - 36.1
+     - 37.0
      - 24.9
 
-For the chip's tree, the block's ``clk`` pin is one sink with the mean
-arrival of the table as its insertion delay. A chip register that exchanges
-data with the block is balanced with it when its own clock arrives that much
-later than the block's ``clk`` pin. For example, at SS a chip flop beside the
-west edge whose clock arrives at the same time as the block's ``clk`` pin
-leaves the response path 269.7 ps less of the period than the budget
-assumes. The port budgets below count from the same mean, so a chip that
-balances this way can take them as they stand. The timing models carry the
-whole insertion delay in their arcs, so an STA run with the models needs no
-latency of its own on the block.
-
-Resets
-------
-
-``rst_n`` resets the core and ``reg_rst_n`` the register block. Both are
-active low and asynchronous at the pins, and each goes through a two-flop
-synchronizer of its own clock (``u_reset.u_core_reset_sync`` and
-``u_regs.u_reset_sync``) before it reaches any flop. The core also takes
-``reg_rst_n`` through a synchronizer of ``clk``
-(``u_reset.u_register_reset_sync``) to see a register reset. A reset takes
-effect two to three cycles of its clock after the pin falls and ends two to
-three cycles after it rises, and a pulse must last at least four cycles of its
-clock. The chip may assert either reset alone, and doc/interface.rst (Resets)
-gives what each does. At power-on both must be low together for at least 132
-``clk`` cycles, because only an overlap of 128 synchronized cycles clears the
-core at once. A shorter overlap leaves a core reset's drain running. The constraints bound each reset pin to one core period
-(1176 ps) with no hold check, in place of a port budget.
-
-Port budgets
-------------
-
-Each budget is the time that the chip's logic outside the block may take,
-set as an input or output delay and counted from the clock's mean arrival at
-the block's registers (see Clock figures). The block's own paths to and from
-the pins take the rest of the period, less the uncertainty (35 ps for
-setup).
-
-.. list-table::
-   :header-rows: 1
-
-   * - edge
-     - ports
-     - clock
-     - budget
-   * - west
-     - ``op_*``, ``rsp_*``
-     - ``clk``
-     - 45% (529.2 ps)
-   * - north
-     - ``axi_*``
-     - ``clk``
-     - 50% (588.0 ps)
-   * - east
-     - ``fbe_*``
-     - ``clk``
-     - 55% (646.8 ps)
-   * - south
-     - ``reg_*``
-     - ``reg_clk``
-     - 2.5 ns
-   * - south
-     - ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]``
-     - ``clk``
-     - 2.5 ns
-   * - south
-     - ``scan_in[7]``, ``scan_out[7]``
-     - ``reg_clk``
-     - 2.5 ns
-
-Every minimum delay is 0. The constraints assume that every input is driven
-by a BUFx2_ASAP7_75t_L and that every output drives 5 fF. The timing models
-were written without the driving cell, because write_timing_model counts it
-into every arc, so the chip's own driver applies when the models are used.
 They carry no OCV derate either, so the chip's STA applies its own to their
 arcs, as the block's sign-off applied 5% to its cells and nets. Each arc of a
 model holds one table, taken from the slowest path. At FF, the fastest path
@@ -362,7 +290,7 @@ Open items
 ----------
 
 These misses stand in signoff/pending. They are not waived, and the figures
-are those of the RTL of eco-16 (signoff-14).
+are those of the RTL of eco-18 (signoff-15).
 
 .. list-table::
    :header-rows: 1

@@ -809,3 +809,66 @@ from the tree on; hold is the worst of SS and FF.
      - 0
      - 9,895 (sign-off)
      - signoff-14.rst
+   * - synth-14
+     - synthesis of the RTL with the match table room rule (signoff-15)
+     - +0.1652
+     - 0
+     - not run
+     - not run
+     - not run
+     - 50,725 cells
+     - signoff-15.rst
+   * - place-14
+     - detailed placement (signoff-15)
+     - +0.0452
+     - 0
+     - not run
+     - not run
+     - not run
+     - not read
+     - signoff-15.rst
+   * - cts-21
+     - clock tree, three engine levels (signoff-15)
+     - +0.0306
+     - 0
+     - -0.0027
+     - not run
+     - not run
+     - not read
+     - signoff-15.rst
+   * - grt-18
+     - global routing with repair (signoff-15)
+     - +0.0351
+     - 0
+     - +0.0075
+     - 0
+     - not run
+     - not read
+     - signoff-15.rst
+   * - route-20
+     - detailed routing to the router's end (signoff-15)
+     - +0.0401 (route SPEF)
+     - 0
+     - -0.0037
+     - 0
+     - 0
+     - not read
+     - signoff-15.rst
+   * - eco-17
+     - repair on the routed block; its sign-off run was stopped at -0.0124 (signoff-15)
+     - -0.0023 (flow), -0.0124 (sign-off)
+     - not read
+     - +0.0046 at FF (flow)
+     - 0
+     - 0
+     - not read
+     - signoff-15.rst
+   * - eco-18
+     - setup sizing on eco-17's extracted block, GDS, hand-off (signoff-15)
+     - ECO18_WNS
+     - 0
+     - ECO18_HOLD
+     - 0
+     - 0
+     - ECO18_AREA
+     - signoff-15.rst

@@ -41,8 +41,9 @@ modes and corners (runs/signoff.csv), and the shift mode timing `scan_en`.
 Since not every own check passes, `signoff run signoff/l2p.toml --release`
 was not run.
 
-The clock limits pass on the extracted route: skew 73.9 ps and
-insertion 336.6 ps at SS with the late derate (`make clock-report`). The
+The clock limits pass on the extracted route: skew 68.0 ps at FF and
+insertion 332.4 ps at SS with the late derate (`make clock-report`,
+signoff-15). The
 tree stage repairs long clock wires after the last tree level moves to its
 leaves and clusters the engine sinks within 40 um, which keeps the engine
 tree at three levels (runs/cts-16.rst). Every cell of the clock tree is
@@ -65,11 +66,13 @@ What is open, each in `signoff/pending`:
   doc/plan.rst (Merge records and bitmaps) finds no schedule within the
   four record macros.
 
-The thinnest margin of release 1.5 is hold, +7.1 ps at FF into the write
-data of merge record macro 3, where the flow and the sign-off command agree.
-Setup has +27.1 ps at SS at sign-off (+43.1 ps in the flow), from the input
-`op_data[32]` through the intake to `op_ready` on the west budget of 45% of
-the period.
+The thinnest margin of release 1.6 is hold, +4.6 ps at FF from a
+completion candidate's flop into the stage-2 operand (`u_pipe.s2_operand`),
+where the flow and the sign-off command agree. Setup has +7.9 ps at SS at
+sign-off (+18.0 ps in the flow), from the input `fbe_req_ready` to the merge
+request payload (`fbe_req_data`) on the east budget of 55% of the period,
+through the hold buffer that the ECO put on that input for
+`u_merge.ready_seen`.
 
 The RTL was frozen at commit 0a4b860. Eight changes have followed, each
 with its reason. In eb6ed0b the stage-2 clock gate of the pipeline takes its
@@ -105,27 +108,27 @@ built on it.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns), setup at SS | +43.1 ps at SS on the extracted route after the ECO (eco-16), from `op_data[32]` to `op_ready`; +27.1 ps at sign-off, on the same path (slack passes in both modes); +35.1 ps after global routing; +58.8 ps on signoff-13 | met |
-| hold at SS and FF | met | met in both modes at SS and FF (slack passes); +7.1 ps at sign-off at FF; +7.1 ps in the flow at FF, into merge record macro 3; +15.4 ps at SS (eco-16); +7.6 ps on signoff-13 | met |
-| register clock, scan shift | 200 MHz asynchronous, 100 MHz | reg_clk and shift mode meet setup and hold (signoff-14); the shift mode now times `scan_en` to every SE pin and clock-gate test enable | met |
+| core clock | 850 MHz (1.176 ns), setup at SS | +18.0 ps at SS on the extracted route after the setup sizing (eco-18), from `fbe_req_ready` to `fbe_req_data[51]`; +7.9 ps at sign-off, on the same path (slack passes in both modes); -2.3 ps after the ECO alone (eco-17, -12.4 ps at sign-off); +35.1 ps after global routing; +27.1 ps at sign-off on signoff-14 | met |
+| hold at SS and FF | met | met in both modes at SS and FF (slack passes); +4.6 ps at sign-off at FF; +4.6 ps in the flow at FF, into `u_pipe.s2_operand[30]`; +15.3 ps at SS (eco-18); +7.1 ps on signoff-14 | met |
+| register clock, scan shift | 200 MHz asynchronous, 100 MHz | reg_clk and shift mode meet setup and hold (signoff-15); the shift mode times `scan_en` to every SE pin and clock-gate test enable | met |
 | uncertainty, OCV | setup 35 ps, hold 10 ps, 5% | in the SDC (10% on the typical-only macros); sign-off's sdc check passes | met |
 | port budgets | west 45%, east 55%, north 50%, south 2.5 ns | in the SDC, against the mean clock arrival; sdc and clocks pass their port items | met |
-| clock slew | 60 ps at TT (sign-off's ASAP7 limit) | clocks passes its slew items, after the ECO upsized 48 clock drivers (signoff-14) | met |
+| clock slew | 60 ps at TT (sign-off's ASAP7 limit) | CLOCKS_SLEW after the ECO upsized 21 clock drivers (signoff-15) | CLOCKS_STATUS |
 | slew at other pins | 320 ps (Liberty) | met: electrical passes every slew item in every mode and corner; 490 ps on test-enable pins on signoff-5 | met |
-| clock skew | 80 ps over flops and SRAM clock pins | 73.9 ps at SS late, extracted parasitics (`make clock-report`): flops at 262.7 to 314.9 ps, SRAM clock pins at 300.4 to 336.6 ps (signoff-14); 73.2 ps on signoff-13 | met |
-| insertion delay | 350 ps | 336.6 ps at SS late, at cache data macro 0's clock pin (signoff-14); 331.0 ps on signoff-13, 354.4 ps on signoff-10, whose tree had a fourth level (runs/cts-16.rst) | met |
-| outline | 1.6:1 at 52%, fixed at RTL freeze | core 255.744 x 159.840 um, die 262.656 x 164.160 um (the limits' goals); 53.72% of the core with macros (signoff-14, as on signoff-13) (`make layout-metrics`) | met |
+| clock skew | 80 ps over flops and SRAM clock pins | 68.0 ps at FF late, 65.9 ps at SS late, extracted parasitics (`make clock-report`): at SS flops at 266.5 to 331.6 ps, SRAM clock pins at 303.1 to 332.4 ps (signoff-15); 73.9 ps on signoff-14 | met |
+| insertion delay | 350 ps | 332.4 ps at SS late, at cache data macro 1's clock pin (signoff-15); 336.6 ps on signoff-14, 354.4 ps on signoff-10, whose tree had a fourth level (runs/cts-16.rst) | met |
+| outline | 1.6:1 at 52%, fixed at RTL freeze | core 255.744 x 159.840 um, die 262.656 x 164.160 um (the limits' goals); 53.68% of the core with macros (signoff-15; 53.72% on signoff-14) (`make layout-metrics`) | met |
 | layers | M1 to M7 | signal M2 to M7 (M1 for pins), clock M5 to M7, supply pins on M7 | met |
-| routing, DRC, LVS | clean | no router violation after the router's seventh iteration or the ECO (eco-16); routing and lvs pass (signoff-14) | met |
+| routing, DRC, LVS | clean | no router violation after the router's fifth pass, the ECO or the setup sizing (eco-18); ROUTING_LVS | ROUTING_STATUS |
 | static IR drop | 3% per rail | ir passes: 1.11% on VDD (7.8 mV) and 1.09% on VSS at 86.3 mW, fed at the chip straps' crossings (signoff-14) | met |
-| SLVT share | at most 32% of cells | 20.94% of logic cells (`make layout-metrics`, signoff-14; 21.89% on signoff-13) | met |
-| hold buffers | under 10% of cell area | 3.79% of cell area in HB cells (signoff-14) | met |
-| idle power | at most 15% of full load | 9.15% at TT, extracted parasitics (`make power-ratio`): 1.347 mW of 14.717 mW (signoff-14); 9.52% on signoff-13 | met |
+| SLVT share | at most 32% of cells | 21.90% of logic cells (`make layout-metrics`, signoff-15; 20.94% on signoff-14) | met |
+| hold buffers | under 10% of cell area | 4.02% of cell area in HB cells (signoff-15; 3.79% on signoff-14) | met |
+| idle power | at most 15% of full load | 9.78% at TT, extracted parasitics (`make power-ratio`): 1.478 mW of 15.113 mW (signoff-15); 9.15% on signoff-14 | met |
 | lookup rate | at least 100% | 100% (`test=workload`) | met |
 | write slots | at least 100% | 101.0% in the workload (`test=workload`); 75.6% for `WRITE` operations of one merge bank and 96.6% for the same stream over four banks (`make write-rate`) | open |
-| hit latency | at most 5 cycles | 5 in the workload, on the first operation after idle (`test=wake`), in `make hit-bound`, `make hit-bound-room`, `make hit-bound-stall` and `make room-replay`, and among `WRITE` operations and completions (`test=hit_mixed`) on the laid-out RTL (signoff-14); 1017 with the match table at its wait limit (`make full-table`) | open (W2) |
+| hit latency | at most 5 cycles | 5 in the workload, on the first operation after idle (`test=wake`), in `make hit-bound`, `make hit-bound-room`, `make hit-bound-stall`, `make room-replay` and `make full-table` (hits behind 53 to 55 waiting misses with `axi_arready` held low), and among `WRITE` operations and completions (`test=hit_mixed`) on the laid-out RTL (signoff-15) | met |
 | commit visibility | at most 6 cycles | 0 | met |
-| size | about 50,000 cells, 16 macros | 50,953 cells after synthesis, 16 macros (signoff-14) | met |
+| size | about 50,000 cells, 16 macros | 50,725 cells after synthesis, 16 macros (signoff-15) | met |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.89% of lines and 99.77% of branches; 29 of 30 mutants and 20 of 20 control mutants caught, with the lookup history, port, reset, lookup-order and hit runs as extra benches (signoff-14; the survivor, the write replay term of the bank load, is caught by `make room-replay` through its stage-1 check) | met |
 
 The block is one flat level with no hardened partitions, so the flat timing
