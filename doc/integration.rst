@@ -17,7 +17,7 @@ operations are accepted and not yet out of the table, and ``op_ready``
 falls before that (doc/interface.rst, Performance). A commit waits for an
 older lookup of its IU in the intake, and such a lookup that waits for
 ``rsp_ready`` can then hold ``fbe_cpl_ready`` low (doc/interface.rst,
-Merges). SIGNOFF_SENTENCE It is not signed off at every target: the
+Merges). The sign-off command fails one item on it, the port-buffer item on ``scan_en``, and both clock limits pass. It is not signed off at every target: the
 same-bank lookup rate and the ``WRITE`` rate on one merge bank miss.
 Figures marked eco-1 come from an earlier layout (runs/signoff-3.rst) and
 ``make handoff`` on its database (runs/handoff-1.rst). Figures marked

@@ -865,10 +865,10 @@ from the tree on; hold is the worst of SS and FF.
      - signoff-15.rst
    * - eco-18
      - setup sizing on eco-17's extracted block, GDS, hand-off (signoff-15)
-     - ECO18_WNS
+     - +0.0180 (flow), +0.0079 (sign-off)
      - 0
-     - ECO18_HOLD
+     - +0.0046 at FF (flow), +0.0046 (sign-off)
      - 0
      - 0
-     - ECO18_AREA
+     - 9,876 (sign-off)
      - signoff-15.rst

@@ -62,12 +62,45 @@ database, with every earlier stage skipped by its input hash.
        timing on the extracted SPEF); 53.68% utilization, 21.90% SLVT,
        4.02% hold cells (``make layout-metrics``)
 
-SIGNOFF_PARAGRAPH
+The worst setup path at SS runs from the input ``fbe_req_ready`` to the
+merge request payload (runs/signoff-15/worst_setup_SS.txt), on the east
+budget of 55% of the period, and the worst hold path at FF from a
+completion candidate's flop into the stage-2 operand
+(runs/signoff-15/worst_hold_FF.txt).
+
+The sign-off command gave SIGNOFF FAIL with 27 checks passed and one failed
+(runs/signoff-15/signoff.txt): the electrical check's port-buffer item
+finds ``scan_en`` meeting the SE pin of ``u_regs.map_base[32]`` directly.
+The global route's hold repair had put a hold buffer on the port's net and
+left that flop on it, which the routed database already shows; signoff-14
+passed the item. It stands in signoff/pending, and the next layout needs
+the port buffer restored after the hold repairs. Setup is +7.9 ps at SS in
+the functional mode into ``fbe_req_data[51]``, 10.1 ps less than the flow's
+figure, and hold +4.6 ps at FF into ``u_pipe.s2_operand[30]``, as in the
+flow. The drop is 1.11% on VDD and 1.35% on VSS at 86.7 mW, coverage is
+99.9% of lines and 99.8% of branches, and the mutant check passes with one
+survivor, the write replay term of the bank load (rtl/l2p_pipe.v:295), as
+on signoff-14. The run took 52 minutes at eight threads beside the
+hand-off.
 
 Own checks
 ----------
 
-OWN_PARAGRAPH
+The own checks that need only the bench ran in two clean clones at the
+same RTL (runs/signoff-15/own_checks.tsv). The four-state run, the engine
+gate's bad case, ``make hit-bound``, ``make hit-bound-room``, ``make
+hit-bound-stall``, ``make room-replay``, ``make stage1-order``, ``make
+lookup-order``, ``make lookup-history`` and ``make full-table`` passed, the
+last with 17 of 17 cases (hits at most 5 cycles, no lookup answered a later
+commit, at most 54 operations held). ``make write-rate`` failed as listed.
+The layout figures pass: 53.68% utilization, 21.90% SLVT, 4.02% hold cells.
+The clock report passes with 68.0 ps of skew at FF and 332.4 ps of
+insertion at cache data macro 1, and the idle power is 9.78% of load (1.478
+mW of 15.113 mW). The scan shift simulation passed through all eight chains in
+3,374 cycles (chains 0 to 6 of 1,654 or 1,655 flops, chain 7 of 191), run
+by hand on the final database after the sign-off run, since make signoff
+was stopped at its own start of the sign-off command. Its bad case failed
+as expected.
 
 What was not run or stays open
 ------------------------------

@@ -7,39 +7,36 @@ partial writes into whole-unit merges at the flash back end, and commits the
 new addresses that come back. It is one flat ASAP7 block at 850 MHz with
 about 50,000 cells and 16 SRAM macros.
 
-![routed block of signoff-14 (release 1.5): standard cells, macros, M7 supply straps and pins](runs/signoff-14/l2p.png)
+![routed block of signoff-15 (release 1.6): standard cells, macros, M7 supply straps and pins](runs/signoff-15/l2p.png)
 
-**Release 1.5** is tagged `v1.5`. The sign-off command passes it, and both clock limits pass. It is **not signed
+**Release 1.6** is tagged `v1.6`. The sign-off command fails it on one item, and both clock limits pass. It is **not signed
 off at every target**: the same-bank lookup rate and the `WRITE` rate on
-one merge bank miss, and lookups and hits against a full match table break
-the lookup order and the hit bound (below). Its layout is signoff-14's
-(runs/signoff-14.rst), on the RTL that mends the faults found at the ports
-of release 1.4 (doc/design_review.rst, Faults found in release 1.4): the
-W beat of a map write no longer waits for `axi_awready`, completions wait
-at the port while `CTRL.ENABLE` is 0, a core reset drains until a valid
-merge request is taken, only both resets low together for 128 cycles clear
-at once, and a `WRITE` or `UPDATE` without its queue place waits in the
-match table (room_wait) instead of the intake, so that `make
-hit-bound-stall` and `test=hit_mixed` keep every hit within 5 cycles and
-`test=order_foreign` answers every lookup from the state before a later
-commit. The shift mode now times `scan_en`. That run was `make signoff
-THREADS=10` on a clean clone of 1f24b55 with an empty build folder, so
-every stage ran from synthesis; the tests and documents up to 98c2dfa,
-which change no stage input, were merged into the clone before the sign-off
-command ran. Release 1.4 (tag `v1.4`, commit 0f7331f, runs/signoff-13.rst)
-is the same flow on the RTL before these mends, release 1.3 (`v1.3`,
-c1aa4da, runs/signoff-12.rst) the RTL before the lookup history, release
-1.2 (`v1.2`, 848618c, runs/signoff-11.rst) the RTL before rule 5 of the
-intake, release 1.1 (`v1.1`, 203d5f6, runs/signoff-9.rst) the RTL before
-the intake rules, and release 1.0 (`v1.0`, 4ecffa2, runs/release-1.rst) had
-an LVT clock tree and missed the clock insertion delay at 382.6 ps.
+one merge bank miss (below). Its layout is signoff-15's
+(runs/signoff-15.rst), on the RTL in which the intake keeps a match table
+entry for every operation that it holds, so that an accepted hit never
+waits for an entry and a commit waits for an older lookup of its IU in
+every case (doc/design_review.rst, W1 and W2): `make full-table` now
+passes, with every hit within 5 cycles and every lookup answered from the
+state before a later commit while up to 54 operations wait with
+`axi_arready` held low. That run was `make signoff THREADS=10` on a clean
+clone of d9c9582 with an empty build folder, so every stage ran from
+synthesis; the tests and documents up to a6469b8, which change no stage
+input, were merged into the clone during the route. Its first final block
+missed setup by 12.4 ps at sign-off behind a hold buffer of the ECO, so
+the flow gained a setup sizing stage on the ECO's extracted block
+(`make eco-setup`, flow/l2p/eco_setup.tcl), and the run went on from the
+ECO's database at f631574. Release 1.5 (tag `v1.5`, commit 5ac2222,
+runs/signoff-14.rst) is the same flow without that stage on the RTL before
+the match table room rule, release 1.4 (`v1.4`, 0f7331f,
+runs/signoff-13.rst) the RTL before the port, reset and room_wait mends,
+release 1.3 (`v1.3`, c1aa4da, runs/signoff-12.rst) the RTL before the
+lookup history, release 1.2 (`v1.2`, 848618c, runs/signoff-11.rst) the RTL
+before rule 5 of the intake, release 1.1 (`v1.1`, 203d5f6,
+runs/signoff-9.rst) the RTL before the intake rules, and release 1.0
+(`v1.0`, 4ecffa2, runs/release-1.rst) had an LVT clock tree and missed the
+clock insertion delay at 382.6 ps.
 
-The sign-off command gave **SIGNOFF PASS** on signoff-14: `signoff run
-signoff/l2p.toml -j 8 --record` in the clone at 98c2dfa, 28 checks passed
-and none failed, with setup +27.1 ps and hold +7.1 ps at worst over both
-modes and corners (runs/signoff.csv), and the shift mode timing `scan_en`.
-Since not every own check passes, `signoff run signoff/l2p.toml --release`
-was not run.
+The sign-off command gave **SIGNOFF FAIL** on signoff-15: `signoff run signoff/l2p.toml -j 8 --record` in the clone at f631574, 27 checks passed and one failed. The electrical check's port-buffer item finds `scan_en` meeting the SE pin of a register-block flop (`u_regs.map_base[32]`) directly, beside the hold buffer that the global route's hold repair put on the port's net; signoff-14 passed this item. It is listed in `signoff/pending`, and the next layout needs a port buffer restored after the hold repairs. Setup is +7.9 ps and hold +4.6 ps at worst over both modes and corners (runs/signoff.csv). Since the sign-off command does not pass, `signoff run signoff/l2p.toml --release` was not run.
 
 The clock limits pass on the extracted route: skew 68.0 ps at FF and
 insertion 332.4 ps at SS with the late derate (`make clock-report`,
@@ -55,6 +52,7 @@ router stops on a pin without an access point (DRT-1231).
 
 What is open, each in `signoff/pending`:
 
+- the sign-off command's port-buffer item on `scan_en` (above);
 - the same-bank lookup rate, 89.2% against 100% (`test=same_bank`), where
   four proposals failed their reviews;
 - the `WRITE` rate on one merge bank, 75.6% (`make write-rate`: 3,000
@@ -113,14 +111,14 @@ built on it.
 | register clock, scan shift | 200 MHz asynchronous, 100 MHz | reg_clk and shift mode meet setup and hold (signoff-15); the shift mode times `scan_en` to every SE pin and clock-gate test enable | met |
 | uncertainty, OCV | setup 35 ps, hold 10 ps, 5% | in the SDC (10% on the typical-only macros); sign-off's sdc check passes | met |
 | port budgets | west 45%, east 55%, north 50%, south 2.5 ns | in the SDC, against the mean clock arrival; sdc and clocks pass their port items | met |
-| clock slew | 60 ps at TT (sign-off's ASAP7 limit) | CLOCKS_SLEW after the ECO upsized 21 clock drivers (signoff-15) | CLOCKS_STATUS |
+| clock slew | 60 ps at TT (sign-off's ASAP7 limit) | clocks passes its slew items, after the ECO upsized 21 clock drivers (signoff-15) | met |
 | slew at other pins | 320 ps (Liberty) | met: electrical passes every slew item in every mode and corner; 490 ps on test-enable pins on signoff-5 | met |
 | clock skew | 80 ps over flops and SRAM clock pins | 68.0 ps at FF late, 65.9 ps at SS late, extracted parasitics (`make clock-report`): at SS flops at 266.5 to 331.6 ps, SRAM clock pins at 303.1 to 332.4 ps (signoff-15); 73.9 ps on signoff-14 | met |
 | insertion delay | 350 ps | 332.4 ps at SS late, at cache data macro 1's clock pin (signoff-15); 336.6 ps on signoff-14, 354.4 ps on signoff-10, whose tree had a fourth level (runs/cts-16.rst) | met |
 | outline | 1.6:1 at 52%, fixed at RTL freeze | core 255.744 x 159.840 um, die 262.656 x 164.160 um (the limits' goals); 53.68% of the core with macros (signoff-15; 53.72% on signoff-14) (`make layout-metrics`) | met |
 | layers | M1 to M7 | signal M2 to M7 (M1 for pins), clock M5 to M7, supply pins on M7 | met |
-| routing, DRC, LVS | clean | no router violation after the router's fifth pass, the ECO or the setup sizing (eco-18); ROUTING_LVS | ROUTING_STATUS |
-| static IR drop | 3% per rail | ir passes: 1.11% on VDD (7.8 mV) and 1.09% on VSS at 86.3 mW, fed at the chip straps' crossings (signoff-14) | met |
+| routing, DRC, LVS | clean | no router violation after the router's fifth pass, the ECO or the setup sizing (eco-18); routing, drc and lvs pass (signoff-15) | met |
+| static IR drop | 3% per rail | ir passes: 1.11% on VDD (7.8 mV) and 1.35% on VSS (9.4 mV) at 86.7 mW, fed at the chip straps' crossings (signoff-15) | met |
 | SLVT share | at most 32% of cells | 21.90% of logic cells (`make layout-metrics`, signoff-15; 20.94% on signoff-14) | met |
 | hold buffers | under 10% of cell area | 4.02% of cell area in HB cells (signoff-15; 3.79% on signoff-14) | met |
 | idle power | at most 15% of full load | 9.78% at TT, extracted parasitics (`make power-ratio`): 1.478 mW of 15.113 mW (signoff-15); 9.15% on signoff-14 | met |
@@ -129,7 +127,7 @@ built on it.
 | hit latency | at most 5 cycles | 5 in the workload, on the first operation after idle (`test=wake`), in `make hit-bound`, `make hit-bound-room`, `make hit-bound-stall`, `make room-replay` and `make full-table` (hits behind 53 to 55 waiting misses with `axi_arready` held low), and among `WRITE` operations and completions (`test=hit_mixed`) on the laid-out RTL (signoff-15) | met |
 | commit visibility | at most 6 cycles | 0 | met |
 | size | about 50,000 cells, 16 macros | 50,725 cells after synthesis, 16 macros (signoff-15) | met |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.89% of lines and 99.77% of branches; 29 of 30 mutants and 20 of 20 control mutants caught, with the lookup history, port, reset, lookup-order and hit runs as extra benches (signoff-14; the survivor, the write replay term of the bank load, is caught by `make room-replay` through its stage-1 check) | met |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.9% of lines and 99.8% of branches by the design's own bench; the mutant check passes with one survivor, the write replay term of the bank load (rtl/l2p_pipe.v:295), as on signoff-14, which `make room-replay` catches through its stage-1 check; 90.0% of both draws by the design's own bench alone (signoff-15) | met |
 
 The block is one flat level with no hardened partitions, so the flat timing
 across a hierarchy that the requirements ask of partitioned designs does not
