@@ -377,7 +377,11 @@ Firmware fills the map in DRAM before it enables the engine. The map base must
 change only while ``CTRL.ENABLE`` is 0 and ``STATUS.IDLE`` is 1. Completions
 wait at the port while ``CTRL.ENABLE`` is 0, so a merge that the flash back
 end finishes during the change commits into the map at the new base once the
-engine is enabled again.
+engine is enabled again. A ``WRITE`` or ``UPDATE`` that waits for the merge
+slot of such a merge (see Ordering where requests meet) cannot move before
+that commit, so it does not hold ``STATUS.IDLE`` at 0 while ``CTRL.ENABLE`` is
+0. It executes once the engine is enabled and the commit has been made, and
+its own map write goes to the new base.
 Cached entries are kept when the map base changes, so the map at the new base
 must hold the same entries (a copy), or a core reset must follow to clear the
 cache.
@@ -554,7 +558,7 @@ took effect returns the count from before the reset or 0.
      - ``STATUS``
      - RO
      - 
-     - [0] ``READY`` (core out of reset and configured), [1] ``ARMED``, [2] ``IDLE`` (no operation, fill, completion, merge request or map write in flight or queued inside the block; merges held by the flash back end are not counted)
+     - [0] ``READY`` (core out of reset and configured), [1] ``ARMED``, [2] ``IDLE`` (no operation, fill, completion, merge request or map write in flight or queued inside the block; merges held by the flash back end are not counted, and while ``CTRL.ENABLE`` is 0 neither are operations that wait for the commit of such a merge)
    * - 0x020
      - ``LOOKUPS``
      - RO

@@ -130,6 +130,7 @@ module l2p #(
   wire [INDEX_BITS-1:0] replay_index;
   wire                  replay_take;
   wire                  table_empty;
+  wire                  table_parked;
   wire                  table_free;
   wire [INDEX_BITS-1:0] table_index;
   wire                  table_wait;
@@ -211,7 +212,7 @@ module l2p #(
   wire [1:0]  buffer_count3;
   wire        merge_push;
   wire [79:0] merge_request;
-  wire [2:0]  merge_occupancy;
+  wire [3:0]  merge_occupancy;
   wire        merge_empty;
   wire        merge_busy;
   wire        completion_room;
@@ -287,8 +288,11 @@ module l2p #(
 
   assign drain_done = completions_empty & map_writes_empty & ~pipe_busy & ~reads_outstanding & ~fbe_req_valid;
 
+  // With CTRL.ENABLE at 0 the completion port is closed, so operations that wait
+  // for a merge slot cannot move until the engine is enabled again, and they do
+  // not keep STATUS.IDLE low.
   always @(posedge clk) begin
-    idle <= intake_empty & table_empty & ~pipe_busy & fill_empty & merge_empty & completions_empty & map_writes_empty & (response_occupancy == 3'd0);
+    idle <= intake_empty & (table_empty | (~enable & table_parked)) & ~pipe_busy & fill_empty & merge_empty & completions_empty & map_writes_empty & (response_occupancy == 3'd0);
   end
 
   // Engine clock gate
@@ -390,7 +394,8 @@ module l2p #(
     .replay_operand     (replay_operand),
     .replay_index       (replay_index),
     .replay_take        (replay_take),
-    .empty              (table_empty)
+    .empty              (table_empty),
+    .parked             (table_parked)
   );
 
   l2p_pipe #(

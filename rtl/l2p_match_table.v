@@ -47,7 +47,8 @@ module l2p_match_table #(
   output reg  [INDEX_BITS-1:0] replay_index,
   input  wire                  replay_take,
 
-  output wire                  empty
+  output wire                  empty,
+  output wire                  parked
 );
 
   localparam [1:0] STATE_PIPE = 2'd0;
@@ -72,6 +73,7 @@ module l2p_match_table #(
   wire [29:0]           iu [0:DEPTH-1];
   wire [31:0]           operand [0:DEPTH-1];
   wire [DEPTH-1:0]      wu_tail;
+  wire [DEPTH-1:0]      entry_parked;
 
   reg  [DEPTH-1:0]      free_slot;
   reg                   free_held;
@@ -333,6 +335,7 @@ module l2p_match_table #(
       assign tag[g] = entry_tag;
       assign iu[g] = entry_iu;
       assign operand[g] = entry_operand;
+      assign entry_parked[g] = ~entry_valid | (entry_state == STATE_SLOT) | (entry_state == STATE_READY & (entry_pred1_valid | entry_pred2_valid));
 
       l2p_clock_gate u_entry_gate (
         .clk         (engine_clk),
@@ -395,6 +398,11 @@ module l2p_match_table #(
   endgenerate
 
   assign empty = valid_count == {(INDEX_BITS+1){1'b0}};
+
+  // Every entry waits for a merge slot, directly or behind an entry that does.
+  // A chain always ends at an entry with no predecessor, which here can only
+  // be a slot waiter, so nothing in the table can move before a commit.
+  assign parked = &entry_parked;
 
   // Entries below the limit of DEPTH - 1, up to seven, for the intake's room
   // rule. Only a new operation takes an entry, and the intake keeps the entries

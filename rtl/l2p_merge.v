@@ -35,7 +35,7 @@ module l2p_merge (
 
   input  wire        merge_push,
   input  wire [79:0] merge_request,
-  output wire [2:0]  merge_occupancy,
+  output wire [3:0]  merge_occupancy,
   output reg         fbe_req_valid,
   input  wire        fbe_req_ready,
   output reg  [95:0] fbe_req_data,
@@ -303,7 +303,7 @@ module l2p_merge (
 
   // Merge requests
   wire [79:0] head;
-  wire [2:0]  count;
+  wire [3:0]  count;
   wire        port_load;
   wire        from_queue;
   wire        from_push;
@@ -313,14 +313,14 @@ module l2p_merge (
   reg         valid_seen;
 
   assign port_load = ~fbe_req_valid | fbe_req_ready;
-  assign from_queue = port_load & (count != 3'd0) & running;
-  assign from_push = port_load & (count == 3'd0) & merge_push & running;
+  assign from_queue = port_load & (count != 4'd0) & running;
+  assign from_push = port_load & (count == 4'd0) & merge_push & running;
   assign queue_push = merge_push & ~from_push;
 
   l2p_fifo #(
     .WIDTH        (80),
-    .DEPTH        (4),
-    .POINTER_BITS (2)
+    .DEPTH        (8),
+    .POINTER_BITS (3)
   ) u_queue (
     .clk            (clk),
     .engine_clk     (engine_clk),
@@ -363,8 +363,8 @@ module l2p_merge (
     end
   end
 
-  assign merge_occupancy = count + {2'd0, fbe_req_valid};
-  assign empty = (count == 3'd0) & ~fbe_req_valid & (pending[0] == 2'd0) & (pending[1] == 2'd0) & (pending[2] == 2'd0) & (pending[3] == 2'd0);
+  assign merge_occupancy = count + {3'd0, fbe_req_valid};
+  assign empty = (count == 4'd0) & ~fbe_req_valid & (pending[0] == 2'd0) & (pending[1] == 2'd0) & (pending[2] == 2'd0) & (pending[3] == 2'd0);
 
   // count_merge follows a transfer at the port by a cycle, and the counters
   // run on engine_clk.

@@ -56,7 +56,7 @@ module l2p_pipe #(
 
   input  wire                  tag_write_pending,
   input  wire [2:0]            response_occupancy,
-  input  wire [2:0]            merge_occupancy,
+  input  wire [3:0]            merge_occupancy,
   input  wire [7:0]            map_count,
   input  wire [7:0]            completions_owed,
   output wire                  completion_room,
@@ -155,7 +155,7 @@ module l2p_pipe #(
   localparam [1:0] STATUS_REFUSED = 2'd2;
   localparam [1:0] STATUS_INVALID = 2'd3;
   localparam [2:0] RESPONSE_CAPACITY = 3'd5;
-  localparam [3:0] MERGE_CAPACITY = 4'd5;
+  localparam [3:0] MERGE_CAPACITY = 4'd9;
   localparam [8:0] JOURNAL_CAPACITY = 9'd128;
   localparam [2:0] FILL_ANY = 3'd4;
 
@@ -314,7 +314,7 @@ module l2p_pipe #(
   assign s2_update = s2_valid & (s2_type == SLOT_OP) & (s2_kind == KIND_UPDATE);
   assign s3_update = s3_valid & (s3_type == SLOT_OP) & (s3_kind == KIND_UPDATE);
 
-  assign merge_claims = {1'b0, merge_occupancy} + {3'd0, s2_write} + {3'd0, s3_write};
+  assign merge_claims = merge_occupancy + {3'd0, s2_write} + {3'd0, s3_write};
   assign map_claims = {1'b0, map_count} + {8'd0, s2_update} + {8'd0, s3_update} + {8'd0, map_write};
   assign owed = {1'b0, completions_owed};
 

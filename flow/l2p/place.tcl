@@ -81,6 +81,8 @@ if {[info exists ::env(STOP_AFTER_GLOBAL)]} {
 estimate_parasitics -placement
 buffer_ports
 buffer_scan_outputs $scan_chains [lindex $port_buffer 0]
+buffer_scan_enable [lindex $port_buffer 0]
+puts "port nets kept: [keep_port_nets {clk reg_clk}]"
 
 # Synthesis leaves one tie cell of each kind for the whole block, so each load
 # gets its own beside it.

@@ -147,3 +147,21 @@ proc connect_supplies {} {
         error "[llength $floating] supply pins unconnected: [lrange $floating 0 9]"
     }
 }
+
+# Every signal port's net is left to its port buffer alone. The repairs of
+# later stages then buffer behind the port buffer, where the port budgets
+# assume the logic starts, and never put a cell on the port's own net. The
+# clock ports are left out, since the tree is built on their nets.
+proc keep_port_nets {clock_ports} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+            continue
+        }
+        $net setDoNotTouch 1
+        incr count
+    }
+    return $count
+}

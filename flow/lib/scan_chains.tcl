@@ -327,3 +327,27 @@ proc trace_scan_chains {count} {
     }
     return $lengths
 }
+
+# A buffer between scan_en and all of its loads, beside the port. buffer_ports
+# leaves scan_en alone, since the functional case analysis holds it at 0, and
+# the repair of its fanout then left two scan enables on the port's own net.
+proc buffer_scan_enable {master} {
+    set block [ord::get_db_block]
+    set buffer [[ord::get_db] findMaster $master]
+    set port [$block findBTerm scan_en]
+    if {$buffer eq "NULL" || $port eq "NULL"} {
+        error "no master $master or no scan_en port for the scan enable buffer"
+    }
+    set port_net [$port getNet]
+    set inner [odb::dbNet_create $block "scan_en_buffered"]
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    set inst [odb::dbInst_create $block $buffer "scan_en_buffer"]
+    [$inst findITerm A] connect $port_net
+    [$inst findITerm Y] connect $inner
+    set box [$port getBBox]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setPlacementStatus PLACED
+}
