@@ -12,7 +12,7 @@ set out $::env(PNR_DIR)
 set reports $out/reports
 file mkdir $reports
 set corner $::env(CORNER)
-# The database to extract: route (ahead of the ECO) or eco (the final one)
+# The database to extract: route and eco for the ECO stages, eco_setup for the final one
 set stage $::env(STAGE)
 set_thread_count $::env(THREADS)
 
