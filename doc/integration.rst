@@ -199,6 +199,75 @@ which lie midway between early and late.
      - 37.0
      - 24.9
 
+For the chip's tree, the block's ``clk`` pin is one sink with the mean
+arrival of the table as its insertion delay. A chip register that exchanges
+data with the block is balanced with it when its own clock arrives that much
+later than the block's ``clk`` pin. For example, at SS a chip flop beside the
+west edge whose clock arrives at the same time as the block's ``clk`` pin
+leaves the response path 270.3 ps less of the period than the budget assumes
+(signoff-15). The port budgets below count from the same mean, so a chip that
+balances this way can take them as they stand. The timing models carry the
+whole insertion delay in their arcs, so an STA run with the models needs no
+latency of its own on the block.
+
+Resets
+------
+
+``rst_n`` resets the core and ``reg_rst_n`` the register block. Each passes a
+two-flop synchronizer of its own clock (``u_reset.u_core_reset_sync`` and
+``u_regs.u_reset_sync``) before it reaches any flop, and the core sees a
+register reset through a synchronizer of ``clk``
+(``u_reset.u_register_reset_sync``). doc/interface.rst (Ports) gives their
+latency and shortest pulse. The chip may assert either reset alone. At
+power-on both must be held low together for the time that doc/interface.rst
+(Resets) gives, and the same section says what each reset does alone and
+when they overlap. The constraints bound each reset pin to one core period
+(1176 ps) with no hold check, in place of a port budget.
+
+Port budgets
+------------
+
+Each budget is the time that the chip's logic outside the block may take,
+set as an input or output delay and counted from the clock's mean arrival at
+the block's registers (see Clocks). The block's own paths to and from the
+pins take the rest of the period, less the setup uncertainty of 35 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - clock
+     - budget
+   * - west
+     - ``op_*``, ``rsp_*``
+     - ``clk``
+     - 45% (529.2 ps)
+   * - north
+     - ``axi_*``
+     - ``clk``
+     - 50% (588.0 ps)
+   * - east
+     - ``fbe_*``
+     - ``clk``
+     - 55% (646.8 ps)
+   * - south
+     - ``reg_*`` (register port)
+     - ``reg_clk``
+     - 2.5 ns
+   * - south
+     - ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 2.5 ns
+   * - south
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``reg_clk``
+     - 2.5 ns
+
+Every minimum delay is 0. The constraints assume that every input is driven
+by a BUFx2_ASAP7_75t_L and that every output drives 5 fF. The timing models
+were written without the driving cell, because write_timing_model counts it
+into every arc, so the chip's own driver applies when the models are used.
 They carry no OCV derate either, so the chip's STA applies its own to their
 arcs, as the block's sign-off applied 5% to its cells and nets. Each arc of a
 model holds one table, taken from the slowest path. At FF, the fastest path
