@@ -1231,3 +1231,48 @@ that brings the fault back and must fail the run.
      - The shift mode leaves ``scan_en`` free, and its paths into the
        register block get the shift period.
      - sign-off's timing of the shift mode
+
+Faults found in release 1.6
+---------------------------
+
+These were found at the ports and in the sign-off of release 1.6. The two
+RTL faults have a directed run that fails on the release 1.6 RTL and passes
+on the RTL of release 1.7, and a patch in ``tests/cases/`` that brings the
+fault back and must fail the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - severity
+     - fix
+     - test or run
+   * - With ``CTRL.ENABLE`` at 0, a ``WRITE`` or ``UPDATE`` waiting for the
+       merge slot of a merge held by the back end kept ``STATUS.IDLE`` at 0
+       for good, since only the commit that the closed completion port holds
+       back could release it, so the documented map base change hung.
+     - high
+     - ``STATUS.IDLE`` counts a parked match table (every entry waits for a
+       merge slot, directly or behind one) as empty while ``CTRL.ENABLE`` is
+       0. The completion port stays closed, so a merge finished during the
+       change still commits into the new map.
+     - ``test=base_change_wait``, ``test=base_change``
+   * - ``WRITE`` operations over all four merge banks, whose IUs are written
+       again while their merges are in flight, were refused at match and
+       reserve for places that the five-place merge request queue kept for
+       completions owed a follow-up, with ``fbe_req_ready`` high, and missed
+       the write rate.
+     - medium
+     - The merge request queue holds nine requests (eight queued and one at
+       the port).
+     - ``test=write_four_banks``
+   * - The placement's repair of the ``scan_en`` fanout left two scan
+       enables on the port's own net, since ``buffer_ports`` leaves an input
+       under case analysis alone, and the hold repair after the tree then put
+       a hold buffer beside them. The sign-off command's port-buffer item
+       failed.
+     - medium
+     - ``scan_en`` gets a port buffer of its own after ``buffer_ports``, and
+       every signal port's net is marked dont-touch from then on, so no
+       later repair puts a cell on it.
+     - sign-off's electrical check, port buffers

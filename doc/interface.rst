@@ -261,8 +261,8 @@ DRAM. A completion that matches no merge in flight is dropped and counted in
 its commit needs is free, so ``fbe_cpl_ready`` is low while the completions
 accepted and not yet committed would need more places than are free on the map
 write path (131 map writes: the 128-entry write-through journal, a two-entry
-staging queue and the AW register) or in the merge request queue (five
-follow-ups: four queued and one at the port). A completion that will be
+staging queue and the AW register) or in the merge request queue (nine
+follow-ups: eight queued and one at the port). A completion that will be
 dropped also holds a map write place until it leaves the queue. The port is
 also low
 while the core is in reset or not yet configured, and while ``CTRL.ENABLE``
@@ -291,11 +291,11 @@ before it, one of these holds:
 
 For example, ``rsp_ready`` is low and hits on five IUs fill the response
 queue. A lookup of X is accepted in cycle 0, and X's completion in cycle 1.
-Six other IUs have merges in flight with collected writes, so each of their
-completions is owed a follow-up merge, and four of them are accepted in
-cycles 2 to 5. That fills the merge request queue's places, and
-``fbe_cpl_ready`` is low from cycle 6 with no merge request at the port and
-five map writes queued. It stays low for as long as ``rsp_ready`` does, and
+Ten other IUs have merges in flight with collected writes, so each of their
+completions is owed a follow-up merge, and eight of them are accepted in
+cycles 2 to 9. That fills the merge request queue's places, and
+``fbe_cpl_ready`` is low from cycle 10 with no merge request at the port and
+nine map writes queued. It stays low for as long as ``rsp_ready`` does, and
 rises 6 cycles after ``rsp_ready`` rises, once the lookup has issued and X's
 commit has gone ahead. Completions that will be dropped can close the port
 in the same way through their map write places, with almost no map writes

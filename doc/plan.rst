@@ -157,6 +157,11 @@ its slot like any other operation, and the operations behind it go on. The
 entry is ready at once and replays when the place is there, since a replay
 checks the same credits. A place can be short with ``fbe_req_ready`` high
 too, because the credit keeps one for every completion owed a follow-up.
+The queue therefore holds nine requests, eight queued and one at the port,
+which keeps such refusals rare in a stream of ``WRITE`` operations over the
+four banks with ``fbe_req_ready`` high: ``test=write_four_banks`` takes 7,734
+to 7,775 cycles for 3,000 of them, against bounds of 8,704 to 8,722 (two
+cycles a ``WRITE`` and one a commit).
 While the replay waits it is chosen under priority 5 without issuing, so a
 fresh operation in the port register loses its first slot to it and issues
 from the skid buffer in the next, which the proof allows for any replay.
@@ -283,6 +288,16 @@ one that may be taken now and the next one would pass ``MATCH_DEPTH`` - 1 (the
 an entry, so every accepted operation finds a free entry in its first stage-1
 cycle, and a hit never waits for the table. An assertion in the pipeline
 (``candidate_entry``) checks this in every bench run.
+
+The table also reports when it is parked, which is when every valid entry
+waits for a merge slot, either directly or chained behind an entry that
+does. A chain always starts at an entry with no predecessor, and in a parked
+table that entry is a slot waiter, so nothing in the table can run before a
+commit releases a slot. While ``CTRL.ENABLE`` is 0 the completion port is
+closed, so ``STATUS.IDLE`` counts a parked table as empty. Firmware can then
+change the map base while a ``WRITE`` waits for the slot of a merge that the
+back end holds, and the ``WRITE`` runs after the commit, once the engine is
+enabled again.
 
 Lookup history
 ~~~~~~~~~~~~~~
@@ -499,7 +514,7 @@ leaves as one AXI write. Its W beat is presented from the cycle after its AW,
 without waiting for ``axi_awready``, and up to four W beats can wait behind
 their AW.
 ``fbe_cpl_ready`` is a credit: it admits a completion only when the map write
-path (131 places) and the merge request queue (five places, counted only for
+path (131 places) and the merge request queue (nine places, counted only for
 slots that hold collected writes) still have room for every completion owed a
 commit, so a stalled ``axi_awready`` or ``fbe_req_ready`` never delays one.
 

@@ -71,10 +71,12 @@ completion candidate's flop into the stage-2 operand
 The sign-off command gave SIGNOFF FAIL with 27 checks passed and one failed
 (runs/signoff-15/signoff.txt): the electrical check's port-buffer item
 finds ``scan_en`` meeting the SE pin of ``u_regs.map_base[32]`` directly.
-The global route's hold repair had put a hold buffer on the port's net and
-left that flop on it, which the routed database already shows; signoff-14
-passed the item. It stands in signoff/pending, and the next layout needs
-the port buffer restored after the hold repairs. Setup is +7.9 ps at SS in
+The placement's repair of the ``scan_en`` fanout had left two scan enables
+on the port's own net, and the hold repair after the tree put a hold buffer
+there in place of the fanout buffers, which every database from the tree
+stage on shows (traced in runs/signoff-16.rst); signoff-14 passed the item.
+It stands in signoff/pending, and the next layout needs a port buffer of
+its own on ``scan_en``. Setup is +7.9 ps at SS in
 the functional mode into ``fbe_req_data[51]``, 10.1 ps less than the flow's
 figure, and hold +4.6 ps at FF into ``u_pipe.s2_operand[30]``, as in the
 flow. The drop is 1.11% on VDD and 1.35% on VSS at 86.7 mW, coverage is
