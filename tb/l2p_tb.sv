@@ -30,6 +30,8 @@ module l2p_tb;
   localparam int TABLE_LIMIT = 54;
   // Responses that can wait in the block, one of them on the port
   localparam int RESPONSE_WAIT_LIMIT = 5;
+  // Merge requests that the block holds, eight queued and one at the port
+  localparam int MERGE_PLACES = 9;
 
   localparam int FILL_NONE = 0;
   localparam int FILL_LOOKUP = 1;
@@ -2902,14 +2904,14 @@ module l2p_tb;
   // Hit bound behind a WRITE that waits for merge request queue room
 
   // fbe_req_ready is held low while WRITEs of IUs on free merge slots are
-  // shown one at a time among hits, until the five places of the merge
-  // request queue (four queued and one at the port) hold requests. One more
+  // shown one at a time among hits, until every place of the merge request
+  // queue holds a request. One more
   // WRITE is then shown with hits of other IUs behind it, the first of them
   // a chosen number of cycles after it or behind a second WRITE, and
   // fbe_req_ready rises a chosen number of cycles after that WRITE's
   // acceptance. Every hit of the case is judged against the bound, and the
   // WRITE must have waited.
-  localparam int STALL_PLACES = 5;
+  localparam int STALL_PLACES = MERGE_PLACES;
 
   bit [29:0] stall_hits[$];
   string stall_misses[$];
@@ -2956,7 +2958,7 @@ module l2p_tb;
       key = $sformatf("hold_%0d_gap_%0d", hold, position);
     end
     for (int n = 0; n < STALL_PLACES + 2; n++) writers.push_back(unit_id(60, stall_set + (n >> 2), n & 3));
-    stall_set += 2;
+    stall_set += (STALL_PLACES + 5) / 4;
 
     // Writers' lines present, so that every WRITE hits
     foreach (writers[n]) void'(lookup(writers[n]));
@@ -5063,7 +5065,7 @@ module l2p_tb;
   endtask
 
   // X's merge of sub-unit 0 is held at the back end. fbe_req_ready falls,
-  // five WRITEs of other IUs fill the merge request queue, and a WRITE of Y,
+  // WRITEs of other IUs fill the merge request queue, and a WRITE of Y,
   // an IU on a free slot of bank Y_BANK, is shown with a lookup of X GAP
   // cycles behind it, so that the lookup waits in the intake behind a WRITE
   // short of a merge place. X's completion is released DELAY cycles after the
@@ -5089,10 +5091,10 @@ module l2p_tb;
     line_state = present ? "present" : "displaced";
     name = $sformatf("WRITE short of a merge place, lookup %0d cycles behind, completion %0d cycles after it, fbe_req_ready %0d cycles later, line %s, WRITE of bank %0d",
                      gap, delay, rise, line_state, y_bank);
-    base = next_foreign_set(4);
+    base = next_foreign_set(2 + (MERGE_PLACES + 3) / 4);
     x = unit_id(110, base, 1);
     y = unit_id(110, base + 1, y_bank);
-    for (int n = 0; n < 5; n++) fillers.push_back(unit_id(111, base + 2 + (n >> 2), n & 3));
+    for (int n = 0; n < MERGE_PLACES; n++) fillers.push_back(unit_id(111, base + 2 + (n >> 2), n & 3));
     units = fillers;
     units.push_back(y);
     cache_units(units);
@@ -5108,7 +5110,7 @@ module l2p_tb;
     // Merge request queue full
     u_flash.req_ready_pct = 0;
     step(2);
-    for (int n = 0; n < 5; n++) begin
+    for (int n = 0; n < MERGE_PLACES; n++) begin
       s = write(fillers[n], 16'h0001 << n);
       wait_done(s, 64);
       expect_status(s, ST_OK);
@@ -5143,15 +5145,16 @@ module l2p_tb;
     history_drain();
   endtask
 
-  // Four merges of bank 0 are held at the back end, each with a collected
+  // COMMITS merges of bank 0 are held at the back end, each with a collected
   // WRITE, so that each completion owes a follow-up merge, and so are X's
   // merge of sub-unit 0 and six merges of banks 1 to 3 with collected WRITEs.
   // fbe_req_ready stays high. WRITES WRITEs of other IUs of bank 0 are shown
-  // with a lookup of X right behind them, and the four completions of bank 0
-  // are released LEAD cycles after the first WRITE is shown, one every two
+  // with a lookup of X right behind them, and the completions of bank 0 are
+  // released LEAD cycles after the first WRITE is shown, one every two
   // cycles. X's completion goes to the port DELAY cycles after the lookup is
-  // taken, ahead of those still to send.
-  task automatic foreign_commit_case(int writes, int lead, int delay, int x_bank, int commits = 4);
+  // taken, ahead of those still to send. With one merge place short of the
+  // follow-ups owed, a second WRITE already finds no place.
+  task automatic foreign_commit_case(int writes, int lead, int delay, int x_bank, int commits = MERGE_PLACES - 1);
     bit [29:0] x;
     bit [29:0] writers[$];
     bit [29:0] held[$];
@@ -5247,7 +5250,7 @@ module l2p_tb;
       for (int x_bank = 0; x_bank <= 1; x_bank++)
         for (int lead = 0; lead <= 4; lead++)
           for (int delay = 0; delay <= 2; delay++) foreign_commit_case(writes, lead, delay, x_bank);
-    for (int commits = 5; commits <= 6; commits++)
+    for (int commits = MERGE_PLACES; commits <= MERGE_PLACES + 1; commits++)
       for (int x_bank = 0; x_bank <= 1; x_bank++) foreign_commit_case(3, 2, 0, x_bank, commits);
 
     u_flash.gate = 1;
@@ -5448,13 +5451,13 @@ module l2p_tb;
     u_flash.latency_max = 0;
 
     // Closed by follow-up places, then by journal places
-    held_case(6, 0, 40);
-    held_case(8, 0, 300);
-    held_case(6, 0, 0);
+    held_case(MERGE_PLACES + 1, 0, 40);
+    held_case(MERGE_PLACES + 3, 0, 300);
+    held_case(MERGE_PLACES + 1, 0, 0);
     held_case(0, 130, 40);
     held_case(0, 130, 0);
-    held_case(6, 130, 100);
-    held_case(6, 0, 40, 50);
+    held_case(MERGE_PLACES + 1, 130, 100);
+    held_case(MERGE_PLACES + 1, 0, 40, 50);
     held_case(0, 130, 40, 30);
 
     u_flash.gate = 1;
@@ -5532,8 +5535,9 @@ module l2p_tb;
 
   // Hits are offered every cycle. WRITES WRITEs of free IUs of bank 0 go to
   // the port among them, and LEAD cycles after the first is shown, completions
-  // of three IUs of bank 0 that owe follow-up merges are released, one every
-  // two cycles. Six merges of banks 1 to 3 with collected WRITEs are held
+  // of IUs of bank 0 that owe follow-up merges are released, one every two
+  // cycles. There are two fewer of them than merge places, so the third WRITE
+  // finds no place. Six merges of banks 1 to 3 with collected WRITEs are held
   // throughout.
   task automatic mixed_write_case(int writes, int lead);
     bit [29:0] writers[$];
@@ -5544,15 +5548,15 @@ module l2p_tb;
     int fills;
     string name;
     name = $sformatf("%0d WRITEs of bank 0, completions of bank 0 owing follow-ups from %0d cycles later", writes, lead);
-    base = next_foreign_set(writes + 6);
+    base = next_foreign_set(writes + MERGE_PLACES + 1);
     for (int n = 0; n < writes; n++) writers.push_back(unit_id(152, base + n, 0));
-    for (int n = 0; n < 3; n++) held.push_back(unit_id(153, base + writes + n, 0));
-    for (int n = 0; n < 6; n++) units.push_back(unit_id(154, base + writes + 3 + n / 3, 1 + n % 3));
+    for (int n = 0; n < MERGE_PLACES - 2; n++) held.push_back(unit_id(153, base + writes + n, 0));
+    for (int n = 0; n < 6; n++) units.push_back(unit_id(154, base + writes + MERGE_PLACES - 2 + n / 3, 1 + n % 3));
     foreach (held[n]) units.push_back(held[n]);
     foreach (writers[n]) units.push_back(writers[n]);
     cache_units(units);
     units.delete();
-    for (int n = 0; n < 6; n++) units.push_back(unit_id(154, base + writes + 3 + n / 3, 1 + n % 3));
+    for (int n = 0; n < 6; n++) units.push_back(unit_id(154, base + writes + MERGE_PLACES - 2 + n / 3, 1 + n % 3));
     foreach (held[n]) units.push_back(held[n]);
     hold_with_follow_up(units);
 
