@@ -415,12 +415,13 @@ hit-bound-stall: hit-bound-stall-bad
 		echo "  trace in $(HIT_BOUND_STALL)/run.log"; \
 		[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(HIT_BOUND_STALL)/run.log && ! grep -q '^BENCH FAIL' $(HIT_BOUND_STALL)/run.log
 
-# WRITE rate
-# test=write_same_bank offers 3,000 WRITEs of cached IUs with op_valid always
-# high and merges completing in 300 to 900 cycles, first over the four merge
-# banks and then over one, and each stream must take at most two cycles per
-# WRITE and one per commit. The one-bank stream misses (signoff/pending,
-# write_rate_pct), so this target fails on the present RTL.
+# WRITE rate on one merge bank
+# test=write_same_bank offers 3,000 WRITEs of cached IUs of one merge bank
+# with op_valid always high and merges completing in 300 to 900 cycles, and
+# the stream must take at most two cycles per WRITE and one per commit. It
+# misses (signoff/pending, write_rate_pct), so this target fails on the
+# present RTL. The same stream over the four banks is test=write_four_banks,
+# which signoff/l2p.toml runs as an extra bench.
 WRITE_RATE := $(CHECKS)/write_rate
 
 .PHONY: write-rate

@@ -5637,10 +5637,10 @@ module l2p_tb;
   endtask
 
   //--------------------------------------------------------------------------
-  // WRITE rate on one merge bank while its commits arrive
+  // WRITE rate while commits arrive
 
-  // 3000 WRITEs over 256 cached IUs, each on its own merge slot and line,
-  // with op_valid always high and fbe_req_ready high. Merges take 300 to 900
+  // 3000 WRITEs taken in turn over 256 cached IUs, each on its own merge
+  // slot and line, with op_valid always high and fbe_req_ready high. Merges take 300 to 900
   // cycles and DRAM answers in 2 to 8. Each WRITE takes two intake cycles
   // and each commit one, so the stream must take no more than 2W + K cycles,
   // counted from the first WRITE's transfer to the cycle after the last, with
@@ -5675,30 +5675,57 @@ module l2p_tb;
     settle();
   endtask
 
-  // The stream on one merge bank, and the same stream spread over all four
-  task automatic test_write_same_bank();
-    bit [29:0] units[$];
-    int cycles[2];
-    int bound[2];
-    string keys[2];
-    string message;
+  task automatic write_rate_setup();
     start_engine();
     u_axi.read_latency_min = 2;
     u_axi.read_latency_max = 8;
     u_axi.write_latency_min = 2;
     u_axi.write_latency_max = 8;
-    keys = '{"write_four_banks", "write_same_bank"};
-    for (int k = 0; k < 256; k++) units.push_back(unit_id(8, k >> 2, k & 3));
-    write_stream(keys[0], units, cycles[0], bound[0]);
-    units.delete();
+  endtask
+
+  // The stream on one merge bank
+  task automatic test_write_same_bank();
+    bit [29:0] units[$];
+    int cycles;
+    int bound;
+    write_rate_setup();
     for (int k = 0; k < 256; k++) units.push_back(unit_id(9, k, 0));
-    write_stream(keys[1], units, cycles[1], bound[1]);
+    write_stream("write_same_bank", units, cycles, bound);
+    if (cycles > bound)
+      bench_fail($sformatf("write rate: write_same_bank took %0d cycles, more than its bound of %0d", cycles, bound));
+  endtask
+
+  // The stream over the four merge banks, 64 IUs of each, in three draws of
+  // masks and latencies. Each draw seeds the bench, the flash model and the
+  // DRAM model afresh, so +case=N repeats draw N alone.
+  localparam int WRITE_DRAWS = 3;
+
+  task automatic test_write_four_banks();
+    bit [29:0] units[$];
+    int cycles;
+    int bound;
+    int worst;
+    string key;
+    string message;
+    write_rate_setup();
+    for (int k = 0; k < 256; k++) units.push_back(unit_id(8, k, k & 3));
+    worst = 0;
     message = "";
-    foreach (keys[i])
-      if (cycles[i] > bound[i])
-        message = {message, message == "" ? "" : "; ", $sformatf("%s took %0d cycles, more than its bound of %0d", keys[i],
-                                                                  cycles[i], bound[i])};
-    if (message != "") bench_fail({"write rate: ", message});
+    for (int draw = 0; draw < WRITE_DRAWS; draw++) begin
+      if (only_case >= 0 && only_case != draw) continue;
+      rng = 32'h6A09_E667 ^ (seed * 32'h9E37_79B9) ^ ((draw + 1) * 32'h85EB_CA6B);
+      if (rng == 0) rng = 1;
+      u_flash.rng = rng ^ 32'h0F0F_3C3C;
+      u_axi.rng = rng ^ 32'h5555_AAAA;
+      key = $sformatf("write_four_banks_draw_%0d", draw);
+      write_stream(key, units, cycles, bound);
+      if (cycles - bound > worst) worst = cycles - bound;
+      if (cycles > bound)
+        message = {message, message == "" ? "" : "; ", $sformatf("draw %0d took %0d cycles, more than its bound of %0d", draw,
+                                                                  cycles, bound)};
+    end
+    print_figure_int("write_four_banks_excess_cycles", worst);
+    if (message != "") bench_fail({"write rate over four banks: ", message});
   endtask
 
   //--------------------------------------------------------------------------
@@ -6116,6 +6143,7 @@ module l2p_tb;
       "cpl_hold": test_cpl_hold();
       "hit_mixed": test_hit_mixed();
       "write_same_bank": test_write_same_bank();
+      "write_four_banks": test_write_four_banks();
       "full_table": test_full_table();
       "stage1_order": test_stage1_order();
       "reg_reset": test_reg_reset();
