@@ -28,15 +28,17 @@ from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
 # Directed runs that the twelve of design.json leave out: the lookup history,
-# the AXI write, map base change and reset overlap cases, lookups held behind
-# another IU's operation across a completion, the hit bound among WRITEs
-# and completions, and completions queued behind a commit held for an older
-# lookup (test=write_same_bank, which misses its bound, runs as make
-# write-rate)
+# the AXI write and reset overlap cases, the map base change with a
+# completion at the port and with a WRITE or UPDATE waiting for its merge
+# slot, lookups held behind another IU's operation across a completion, the
+# hit bound among WRITEs and completions, completions queued behind a commit
+# held for an older lookup, and the WRITE rate over four merge banks
+# (test=write_same_bank, the one-bank stream, misses its bound and runs as
+# make write-rate)
 [[extra_bench]]
 top = "l2p_tb"
 files = ["model/l2p_model.sv", "tb/l2p_axi_slave.sv", "tb/l2p_flash_model.sv", "tb/l2p_tb.sv"]
-plusargs = ["+test=lookup_history", "+test=axi_w_first", "+test=base_change", "+test=reset_request", "+test=reset_overlap", "+test=order_foreign", "+test=hit_mixed", "+test=cpl_hold"]
+plusargs = ["+test=lookup_history", "+test=axi_w_first", "+test=base_change", "+test=base_change_wait", "+test=reset_request", "+test=reset_overlap", "+test=order_foreign", "+test=hit_mixed", "+test=cpl_hold", "+test=write_four_banks"]
 
 # Macros
 

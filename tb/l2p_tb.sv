@@ -628,6 +628,7 @@ module l2p_tb;
       watch_order();
       watch_foreign();
       watch_held();
+      watch_wait();
       handle_responses();
       watch_table();
       if (log_beats && axi_rvalid && axi_rready) begin
@@ -4776,6 +4777,339 @@ module l2p_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Map base change while a WRITE or UPDATE of X waits for the merge slot
+  // of a merge of Y that the flash back end holds
+
+  // IDLE and the acknowledge of the CTRL write cross to reg_clk through
+  // synchronizers of the same depth, and IDLE follows ENABLE within a cycle
+  // of clk, so the first STATUS read after the acknowledge should see it. The
+  // second read allows for the two synchronizers sampling a reg_clk cycle
+  // apart. Polling goes on to WAIT_POLL_LIMIT reads to report the count.
+  localparam int WAIT_IDLE_READS = 2;
+  localparam int WAIT_POLL_LIMIT = 64;
+
+  // Y's completion is first shown a number of cycles after fbe_cpl_ready
+  // falls with CTRL.ENABLE, or after the acknowledge of that write
+  localparam int FROM_FALL = 0;
+  localparam int FROM_ACK = 1;
+
+  bit wait_watch = 0;
+  longint wait_fell = -1;
+  longint wait_shown = -1;
+  longint wait_taken = -1;
+  longint wait_enable_start = -1;
+  int wait_ready_high = 0;
+  longint wait_access_cycles[$];
+  bit [39:0] wait_access_addresses[$];
+  bit wait_access_writes[$];
+  int wait_reads_max = 0;
+  int wait_cases = 0;
+
+  function void watch_wait();
+    if (!wait_watch) return;
+    if (!fbe_cpl_ready && wait_fell < 0) wait_fell = cycle;
+    if (fbe_cpl_ready && wait_fell >= 0 && wait_enable_start < 0) wait_ready_high++;
+    if (fbe_cpl_valid && wait_shown < 0) wait_shown = cycle;
+    if (fbe_cpl_valid && fbe_cpl_ready && wait_taken < 0) wait_taken = cycle;
+    if (axi_awvalid && axi_awready) begin
+      wait_access_cycles.push_back(cycle);
+      wait_access_addresses.push_back(axi_awaddr);
+      wait_access_writes.push_back(1);
+    end
+    if (axi_arvalid && axi_arready) begin
+      wait_access_cycles.push_back(cycle);
+      wait_access_addresses.push_back(axi_araddr);
+      wait_access_writes.push_back(0);
+    end
+  endfunction
+
+  function string access_name(bit write_access);
+    if (write_access) return "write";
+    return "read";
+  endfunction
+
+  function string wait_name(bit [3:0] opcode, int anchor, int offset, bit chained, bit follow_up, bit cached);
+    string name;
+    string event_name;
+    event_name = "the acknowledge";
+    if (anchor == FROM_FALL) event_name = "fbe_cpl_ready fell";
+    name = $sformatf("%s of X, Y's completion released %0d cycles after %s", opcode_name(opcode), offset, event_name);
+    if (chained) name = {name, ", a lookup of X behind it"};
+    if (follow_up) name = {name, ", a follow-up collected for Y"};
+    if (!cached) name = {name, ", X's line not cached"};
+    return name;
+  endfunction
+
+  // Y's merge is held at the back end and X, on the same merge slot, waits
+  // for it. Firmware disables the engine, polls STATUS until IDLE, copies the
+  // map from FROM to TO and moves the base, while Y's completion waits at
+  // the port. Once the engine is enabled, Y commits and X runs, and every map
+  // access from then on must fall inside the map at TO.
+  task automatic wait_case(int index, bit [3:0] opcode, int anchor, int offset, bit chained, bit follow_up, bit cached,
+                           bit [39:0] from, bit [39:0] to);
+    bit [29:0] x;
+    bit [29:0] y;
+    bit [31:0] x_old;
+    bit [31:0] y_old;
+    bit [37:0] y_old_word;
+    bit [31:0] y_committed;
+    bit [31:0] x_final;
+    bit [31:0] update_address;
+    bit [31:0] held;
+    bit [31:0] value;
+    bit [15:0] x_pending;
+    int s;
+    int sx;
+    int sl;
+    int reads;
+    int requests;
+    int prior_accepted;
+    int prior_commits;
+    int writes_after;
+    int y_writes;
+    int x_writes;
+    longint ack_cycle;
+    longint enable_ack;
+    longint start;
+    string name;
+    string what;
+
+    name = wait_name(opcode, anchor, offset, chained, follow_up, cached);
+    what = {"base change while X waits for its merge slot, ", name};
+    wait_cases++;
+    y = unit_id(200 + 2 * index, 40 + index, index & 3);
+    x = unit_id(201 + 2 * index, 40 + index, index & 3);
+    s = lookup(y);
+    wait_done(s);
+    y_old = serial_rsp[s].address;
+    if (cached) begin
+      s = lookup(x);
+      wait_done(s);
+    end
+    wait_ops_idle();
+    x_old = model.unit(x).state.current;
+    y_old_word = 38'((from + 40'(4 * y)) >> 2);
+    if (u_axi.read_word(y_old_word) != y_old)
+      bench_fail($sformatf("%s: the map at base %h holds %h for Y, which reads %h", what, from, u_axi.read_word(y_old_word),
+                           y_old));
+
+    // Y's merge held, then X behind it on the slot
+    u_flash.gate = 0;
+    requests = u_flash.requests;
+    s = write(y, 16'h00F0);
+    expect_status(s, ST_OK);
+    wait_requests(requests + 1);
+    if (follow_up) begin
+      s = write(y, 16'h0F00);
+      expect_status(s, ST_OK);
+    end
+    update_address = fresh_address();
+    if (opcode == OP_WRITE) sx = write(x, 16'h000F);
+    else sx = queue_op(OP_UPDATE, x, 16'h0, update_address);
+    sl = chained ? lookup(x) : -1;
+    wait_accepted(sx, 200);
+    if (chained) wait_accepted(sl, 200);
+    step(40);
+    if (serial_done.exists(sx)) bench_fail($sformatf("%s: X was answered while Y's merge held the slot", what));
+    if (!fbe_cpl_ready || fbe_req_valid || u_flash.requests != requests + 1)
+      bench_fail($sformatf("%s: not as planned, fbe_cpl_ready %0d, fbe_req_valid %0d and %0d merge requests before the base change",
+                           what, fbe_cpl_ready, fbe_req_valid, u_flash.requests - requests));
+
+    // Firmware disables the engine and polls STATUS while the back end shows
+    // Y's completion
+    prior_accepted = u_flash.accepted;
+    prior_commits = u_flash.committed;
+    wait_fell = -1;
+    wait_shown = -1;
+    wait_taken = -1;
+    wait_enable_start = -1;
+    wait_ready_high = 0;
+    wait_access_cycles.delete();
+    wait_access_addresses.delete();
+    wait_access_writes.delete();
+    wait_watch = 1;
+    ack_cycle = -1;
+    reads = 0;
+    fork
+      begin
+        reg_set(REG_CTRL, 32'h0);
+        ack_cycle = cycle;
+        do begin
+          reg_read(REG_STATUS, value);
+          reads++;
+        end while (!value[2] && reads < WAIT_POLL_LIMIT);
+      end
+      begin
+        start = cycle;
+        while ((anchor == FROM_FALL && wait_fell < 0) || (anchor == FROM_ACK && ack_cycle < 0)) begin
+          step(1);
+          if (cycle - start > 2000) bench_fail($sformatf("%s: fbe_cpl_ready did not fall and the write of CTRL was not acknowledged", what));
+        end
+        step(offset);
+        if (!u_flash.release_unit(y)) bench_fail($sformatf("%s: no merge of IU %h is held", what, y));
+      end
+    join
+    if (!value[2])
+      bench_fail($sformatf("%s: STATUS.IDLE was still 0 after %0d reads (bound %0d)", what, reads, WAIT_IDLE_READS));
+    if (reads > WAIT_IDLE_READS)
+      bench_fail($sformatf("%s: STATUS.IDLE read 1 only at read %0d, after the bound of %0d", what, reads, WAIT_IDLE_READS));
+    if (reads > wait_reads_max) wait_reads_max = reads;
+    if (wait_fell < 0 || wait_fell > ack_cycle)
+      bench_fail($sformatf("%s: fbe_cpl_ready still high when the write of CTRL.ENABLE = 0 was acknowledged at cycle %0d",
+                           what, ack_cycle));
+
+    // Map copied and the base moved
+    u_axi.copy_map(from, to);
+    reg_set(REG_MAP_BASE_LO, to[31:0]);
+    reg_set(REG_MAP_BASE_HI, {24'h0, to[39:32]});
+    if (wait_shown < 0) bench_fail($sformatf("%s: not as planned, Y's completion was not shown during the base change", what));
+    if (u_flash.accepted != prior_accepted || wait_taken >= 0)
+      bench_fail($sformatf("%s: Y's completion was taken at cycle %0d, with CTRL.ENABLE at 0", what, wait_taken));
+    if (serial_done.exists(sx)) bench_fail($sformatf("%s: X was answered during the base change", what));
+    if (wait_ready_high != 0)
+      bench_fail($sformatf("%s: fbe_cpl_ready was high in %0d cycles while CTRL.ENABLE was 0", what, wait_ready_high));
+    if (wait_access_cycles.size() != 0)
+      bench_fail($sformatf("%s: a map access to %h at cycle %0d while CTRL.ENABLE was 0", what, wait_access_addresses[0],
+                           wait_access_cycles[0]));
+
+    // Enabled again: Y commits, then X runs
+    wait_enable_start = cycle;
+    reg_set(REG_CTRL, 32'h1);
+    enable_ack = cycle;
+    wait_sent();
+    if (wait_taken < 0 || wait_taken > enable_ack)
+      bench_fail($sformatf("%s: Y's completion taken at cycle %0d, after the write of CTRL.ENABLE = 1 was acknowledged at cycle %0d",
+                           what, wait_taken, enable_ack));
+    if (u_flash.committed != prior_commits + 1 || u_flash.recent[u_flash.recent.size() - 1].iu != y)
+      bench_fail($sformatf("%s: the completion of IU %h held through the base change did not commit", what, y));
+    y_committed = u_flash.recent[u_flash.recent.size() - 1].address;
+    if (follow_up) begin
+      wait_requests(requests + 2);
+      step(20);
+      if (serial_done.exists(sx)) bench_fail($sformatf("%s: X ran before the follow-up merge of Y committed", what));
+      release_and_wait(y);
+      if (u_flash.recent[u_flash.recent.size() - 1].iu != y)
+        bench_fail($sformatf("%s: the follow-up merge of IU %h did not commit", what, y));
+      y_committed = u_flash.recent[u_flash.recent.size() - 1].address;
+    end
+
+    // X's response, and the lookup behind it
+    wait_done(sx);
+    if (serial_done[sx] <= wait_taken) bench_fail($sformatf("%s: X was answered before Y's commit", what));
+    x_final = opcode == OP_WRITE ? x_old : update_address;
+    x_pending = opcode == OP_WRITE ? 16'h000F : 16'h0000;
+    if (serial_rsp[sx].status != ST_OK || serial_rsp[sx].address != x_final || serial_rsp[sx].pending != x_pending)
+      bench_fail($sformatf("%s: X answered with status %0d, address %h, pending %h, not OK, %h, %h", what,
+                           serial_rsp[sx].status, serial_rsp[sx].address, serial_rsp[sx].pending, x_final, x_pending));
+    if (chained) begin
+      wait_done(sl);
+      if (serial_rsp[sl].status != ST_OK || serial_rsp[sl].address != x_final || serial_rsp[sl].pending != x_pending)
+        bench_fail($sformatf("%s: the lookup of X answered with status %0d, address %h, pending %h, not OK, %h, %h", what,
+                             serial_rsp[sl].status, serial_rsp[sl].address, serial_rsp[sl].pending, x_final, x_pending));
+    end
+    if (opcode == OP_WRITE) begin
+      wait_requests(requests + (follow_up ? 3 : 2));
+      release_and_wait(x);
+      x_final = u_flash.recent[u_flash.recent.size() - 1].address;
+    end
+    u_flash.gate = 1;
+    settle();
+    wait_watch = 0;
+
+    // Every map access after the change inside the map at the new base, and
+    // the commits of Y and X written there
+    writes_after = 0;
+    y_writes = 0;
+    x_writes = 0;
+    foreach (wait_access_cycles[i]) begin
+      if (wait_access_cycles[i] < wait_enable_start || wait_access_addresses[i] < to ||
+          wait_access_addresses[i] - to >= 40'h1_0000_0000)
+        bench_fail($sformatf("%s: map %s of %h at cycle %0d is outside the map at the new base %h", what,
+                             access_name(wait_access_writes[i]), wait_access_addresses[i], wait_access_cycles[i], to));
+      if (wait_access_writes[i]) begin
+        writes_after++;
+        if (wait_access_addresses[i] == to + 40'(4 * y)) y_writes++;
+        if (wait_access_addresses[i] == to + 40'(4 * x)) x_writes++;
+      end
+    end
+    if (y_writes != (follow_up ? 2 : 1) || x_writes != 1)
+      bench_fail($sformatf("%s: %0d map writes of Y and %0d of X at the new base, %0d and 1 expected", what, y_writes,
+                           x_writes, follow_up ? 2 : 1));
+    held = u_axi.read_word(38'((to + 40'(4 * y)) >> 2));
+    if (held != y_committed)
+      bench_fail($sformatf("%s: the map at the new base %h holds %h for Y, not its committed address %h", what, to, held,
+                           y_committed));
+    held = u_axi.read_word(38'((to + 40'(4 * x)) >> 2));
+    if (held != x_final)
+      bench_fail($sformatf("%s: the map at the new base %h holds %h for X, not %h", what, to, held, x_final));
+    held = u_axi.memory.exists(y_old_word) ? u_axi.memory[y_old_word] : y_old;
+    if (held != y_old)
+      bench_fail($sformatf("%s: the map at the old base %h holds %h for Y, not the %h copied from it", what, from, held,
+                           y_old));
+
+    // After a core reset the cache is empty and lookups read the new map
+    core_reset_pulse(8);
+    while (core_phase != 0) step(1);
+    s = lookup(y);
+    wait_done(s);
+    if (serial_rsp[s].address != y_committed)
+      bench_fail($sformatf("%s: lookup of Y after a core reset returned %h, not %h", what, serial_rsp[s].address,
+                           y_committed));
+    s = lookup(x);
+    wait_done(s);
+    if (serial_rsp[s].address != x_final)
+      bench_fail($sformatf("%s: lookup of X after a core reset returned %h, not %h", what, serial_rsp[s].address,
+                           x_final));
+    arm_merges();
+    settle();
+    $display("%s: IDLE at read %0d, completion shown at cycle %0d (fbe_cpl_ready fell at cycle %0d, acknowledge at cycle %0d) and taken at cycle %0d (ENABLE = 1 written from cycle %0d), X answered at cycle %0d, %0d map writes after the change, all at base %h, PASS",
+             what, reads, wait_shown, wait_fell, ack_cycle, wait_taken, wait_enable_start, serial_done[sx], writes_after, to);
+  endtask
+
+  int wait_index = 0;
+  bit [39:0] wait_base = MOVE_BASE_A;
+
+  // One case in turn, moving the map between the two bases
+  task automatic wait_run(bit [3:0] opcode, int anchor, int offset, bit chained = 0, bit follow_up = 0, bit cached = 1);
+    bit [39:0] to;
+    wait_index++;
+    if (only_case >= 0 && only_case != wait_index - 1) return;
+    to = wait_base == MOVE_BASE_A ? MOVE_BASE_B : MOVE_BASE_A;
+    wait_case(wait_index - 1, opcode, anchor, offset, chained, follow_up, cached, wait_base, to);
+    wait_base = to;
+  endtask
+
+  task automatic test_base_change_wait();
+    start_engine(MOVE_BASE_A);
+    u_flash.latency_min = 0;
+    u_flash.latency_max = 0;
+
+    // Completion shown just after the engine stops taking completions, at
+    // and after the acknowledge, and once IDLE has been read
+    wait_run(OP_WRITE, FROM_FALL, 0);
+    wait_run(OP_UPDATE, FROM_FALL, 0);
+    wait_run(OP_WRITE, FROM_FALL, 3);
+    wait_run(OP_UPDATE, FROM_FALL, 3);
+    wait_run(OP_WRITE, FROM_ACK, 0);
+    wait_run(OP_UPDATE, FROM_ACK, 2);
+    wait_run(OP_WRITE, FROM_ACK, 60);
+    wait_run(OP_UPDATE, FROM_ACK, 60);
+
+    // A lookup of X behind the waiter, a follow-up collected for Y, and X's
+    // line filled from the map before the change
+    wait_run(OP_WRITE, FROM_FALL, 1, 1);
+    wait_run(OP_UPDATE, FROM_ACK, 1, 1);
+    wait_run(OP_WRITE, FROM_ACK, 0, 0, 1);
+    wait_run(OP_UPDATE, FROM_FALL, 2, 0, 1);
+    wait_run(OP_WRITE, FROM_FALL, 0, 1, 1, 0);
+    wait_run(OP_UPDATE, FROM_ACK, 0, 0, 0, 0);
+
+    print_figure_int("base_change_wait_idle_reads", wait_reads_max);
+    $display("base change while X waits for its merge slot: %0d cases, STATUS.IDLE at read %0d at the latest (bound %0d)",
+             wait_cases, wait_reads_max, WAIT_IDLE_READS);
+  endtask
+
+  //--------------------------------------------------------------------------
   // Core reset with a merge request held at the port by fbe_req_ready
 
   task automatic test_reset_request();
@@ -6152,6 +6486,7 @@ module l2p_tb;
       "random": test_random();
       "axi_w_first": test_axi_w_first();
       "base_change": test_base_change();
+      "base_change_wait": test_base_change_wait();
       "reset_request": test_reset_request();
       "reset_overlap": test_reset_overlap();
       default: bench_fail($sformatf("unknown test %s", test));
