@@ -5809,16 +5809,18 @@ module l2p_tb;
   endtask
 
   //--------------------------------------------------------------------------
-  // Hit bound among WRITEs and completions with fbe_req_ready high
+  // Hit bound among WRITEs and completions
 
   bit [29:0] mixed_hits[$];
   int mixed_worst = 0;
   string mixed_worst_case = "none";
   string mixed_misses[$];
+  int mixed_place_worst = 0;
+  string mixed_unreached[$];
 
   // Every lookup in SERIALS was offered as a hit, so each one taken while no
   // operation of its IU was open must respond within 5 cycles
-  function void judge_mixed(string name, int serials[$], int fills_before);
+  function int judge_mixed(string name, int serials[$], int fills_before);
     int worst;
     int worst_serial;
     int judged;
@@ -5852,6 +5854,7 @@ module l2p_tb;
       mixed_worst = worst;
       mixed_worst_case = name;
     end
+    return worst;
   endfunction
 
   // Holds a merge of each IU given at the back end with a collected WRITE,
@@ -5870,9 +5873,10 @@ module l2p_tb;
   // Hits are offered every cycle. WRITES WRITEs of free IUs of bank 0 go to
   // the port among them, and LEAD cycles after the first is shown, completions
   // of IUs of bank 0 that owe follow-up merges are released, one every two
-  // cycles. There are two fewer of them than merge places, so the third WRITE
-  // finds no place. Six merges of banks 1 to 3 with collected WRITEs are held
-  // throughout.
+  // cycles. Six merges of banks 1 to 3 with collected WRITEs are held
+  // throughout. With fbe_req_ready high the queue sends these follow-ups
+  // about as fast as they come, so these WRITEs seldom find the queue short.
+  // mixed_place_case is the one that leaves them short.
   task automatic mixed_write_case(int writes, int lead);
     bit [29:0] writers[$];
     bit [29:0] held[$];
@@ -5904,7 +5908,107 @@ module l2p_tb;
     wait_ops_idle();
     wait_sent();
     u_flash.cpl_gap = 0;
-    judge_mixed(name, hits, fills);
+    void'(judge_mixed(name, hits, fills));
+    history_drain();
+  endtask
+
+  // Merges of RELEASED IUs of bank 0, each with a collected WRITE, are
+  // released back to back while fbe_req_ready is low, so their follow-ups
+  // fill the merge request queue and the rest wait at the completion port.
+  // Hits are then offered every cycle, WRITES WRITEs of free IUs of bank 0 go
+  // to the port among them, and fbe_req_ready rises RISE cycles after the
+  // first WRITE is accepted (before it is shown, for a negative RISE). The
+  // completions taken as the queue drains each keep a place for a follow-up,
+  // so the WRITEs find no place with fbe_req_ready high as well. Merges of
+  // MERGE_PLACES IUs of banks 1 to 3 with collected WRITEs are held
+  // throughout, which keeps the slots with collected writes above the free
+  // places.
+  task automatic mixed_place_case(int writes, int rise, int released);
+    bit [29:0] writers[$];
+    bit [29:0] owing[$];
+    bit [29:0] units[$];
+    int hits[$];
+    int first;
+    int base;
+    int fills;
+    int behind;
+    int passed;
+    int settled;
+    int worst;
+    longint accepted;
+    longint raised;
+    longint start;
+    string name;
+    if (rise < 0)
+      name = $sformatf("%0d WRITEs of bank 0 behind %0d completions owing follow-ups, fbe_req_ready high from %0d cycles before the first is shown",
+                       writes, released, -rise);
+    else
+      name = $sformatf("%0d WRITEs of bank 0 behind %0d completions owing follow-ups, fbe_req_ready high from %0d cycles after the first is taken",
+                       writes, released, rise);
+    base = next_foreign_set(writes + released + (MERGE_PLACES + 2) / 3);
+    for (int n = 0; n < writes; n++) writers.push_back(unit_id(155, base + n, 0));
+    for (int n = 0; n < released; n++) owing.push_back(unit_id(156, base + writes + n, 0));
+    for (int n = 0; n < MERGE_PLACES; n++) units.push_back(unit_id(157, base + writes + released + n / 3, 1 + n % 3));
+    foreach (owing[n]) units.push_back(owing[n]);
+    foreach (writers[n]) units.push_back(writers[n]);
+    cache_units(units);
+    for (int n = 0; n < writes; n++) void'(units.pop_back());
+    hold_with_follow_up(units);
+
+    // Follow-ups fill the queue
+    fills = u_axi.ar_count;
+    u_flash.req_ready_pct = 0;
+    foreach (owing[n]) if (!u_flash.release_unit(owing[n])) bench_fail($sformatf("no merge of IU %h is held", owing[n]));
+    start = cycle;
+    settled = u_flash.accepted;
+    while (cycle < start + 16 || u_flash.last_accept_cycle + 16 > cycle) begin
+      step(1);
+      if (cycle > start + 1000) bench_fail($sformatf("hit bound among WRITEs and completions, %s: the completion port did not close", name));
+    end
+    settled = u_flash.accepted - settled;
+    if (!fbe_req_valid || fbe_cpl_ready || settled == released)
+      bench_fail($sformatf("hit bound among WRITEs and completions, %s: %0d of %0d completions taken, fbe_req_valid %0d, fbe_cpl_ready %0d, so the queue did not fill",
+                           name, settled, released, fbe_req_valid, fbe_cpl_ready));
+
+    // WRITEs among hits
+    for (int i = 0; i < 60; i++) hits.push_back(lookup(mixed_hits[i % mixed_hits.size()], 1));
+    step(12);
+    if (rise < 0) begin
+      u_flash.req_ready_pct = 100;
+      step(1);
+      raised = cycle;
+      step(-rise - 1);
+    end
+    first = serial_next;
+    foreach (writers[n]) void'(queue_op(OP_WRITE, writers[n], 16'h0010, 32'h0, 0, 1));
+    wait_accepted(first, 200);
+    accepted = serial_accept[first];
+    if (rise > 0) begin
+      while (cycle < accepted + rise - 1) step(1);
+      u_flash.req_ready_pct = 100;
+      step(1);
+      raised = cycle;
+    end
+    if (!fbe_req_ready || (rise > 0 && raised != accepted + rise))
+      bench_fail($sformatf("hit bound among WRITEs and completions, %s: fbe_req_ready %0d at cycle %0d, %0d cycles after the first WRITE",
+                           name, fbe_req_ready, cycle, cycle - accepted));
+    wait_ops_idle();
+    wait_sent();
+
+    // The first WRITE waited, with hits taken behind it
+    behind = 0;
+    passed = 0;
+    foreach (hits[i]) begin
+      if (serial_accept[hits[i]] > accepted && serial_accept[hits[i]] < serial_done[first]) behind++;
+      if (serial_accept[hits[i]] > accepted && serial_done[hits[i]] < serial_done[first]) passed++;
+    end
+    $display("hit bound among WRITEs and completions, %s: %0d completions taken before the WRITEs, first WRITE accepted at cycle %0d, fbe_req_ready high from cycle %0d, WRITE answered after %0d cycles, %0d hits accepted while it was open, %0d answered before it",
+             name, settled, accepted, raised, serial_latency[first], behind, passed);
+    if (serial_latency[first] <= HIT_LATENCY_LIMIT || behind == 0 || (rise > 0 && serial_done[first] < raised))
+      mixed_unreached.push_back($sformatf("%s, the first WRITE took %0d cycles with %0d hits accepted behind it", name,
+                                          serial_latency[first], behind));
+    worst = judge_mixed(name, hits, fills);
+    if (worst > mixed_place_worst) mixed_place_worst = worst;
     history_drain();
   endtask
 
@@ -5935,7 +6039,7 @@ module l2p_tb;
     end
     if (burst) u_flash.release_all();
     wait_ops_idle();
-    judge_mixed(name, hits, fills);
+    void'(judge_mixed(name, hits, fills));
     u_flash.latency_min = 0;
     u_flash.latency_max = 0;
     u_flash.gate = 0;
@@ -5943,7 +6047,9 @@ module l2p_tb;
   endtask
 
   task automatic test_hit_mixed();
+    int rises[$];
     string message;
+    rises = '{-4, -2, 1, 2, 8, 32};
     start_engine();
     u_flash.gate = 0;
     u_flash.latency_min = 0;
@@ -5953,6 +6059,12 @@ module l2p_tb;
 
     for (int writes = 1; writes <= 3; writes++)
       for (int lead = -1; lead <= 3; lead++) mixed_write_case(writes, lead);
+
+    // WRITEs short of a merge place, with fbe_req_ready high from before the
+    // first and from after it. Three WRITEs shown 4 or more cycles after the
+    // rise are taken only once the first has its place, with no hit between.
+    foreach (rises[r]) mixed_place_case(1, rises[r], 2 * MERGE_PLACES);
+    foreach (rises[r]) if (rises[r] > -4) mixed_place_case(3, rises[r], 2 * MERGE_PLACES);
     mixed_stream("sustained stream, 60% lookups", 4000, 60, 0);
     mixed_stream("sustained stream, 40% lookups", 4000, 40, 0);
     mixed_stream("burst of 24 completions owing follow-ups, 60% lookups", 400, 60, 1);
@@ -5963,9 +6075,12 @@ module l2p_tb;
     $display("hit bound among WRITEs and completions: worst hit %0d cycles, %s (limit %0d)", mixed_worst, mixed_worst_case,
              HIT_LATENCY_LIMIT);
     print_figure_int("hit_mixed worst", mixed_worst);
-    if (mixed_misses.size() != 0) begin
-      message = "hit bound among WRITEs and completions exceeded:";
+    print_figure_int("hit_mixed_place_short_max_cycles", mixed_place_worst);
+    if (mixed_misses.size() != 0 || mixed_unreached.size() != 0) begin
+      message = mixed_misses.size() != 0 ? "hit bound among WRITEs and completions exceeded:" : "";
       foreach (mixed_misses[i]) message = {message, i == 0 ? " " : "; ", mixed_misses[i]};
+      if (mixed_unreached.size() != 0) message = {message, message == "" ? "" : "; ", "no WRITE waited for a merge place:"};
+      foreach (mixed_unreached[i]) message = {message, i == 0 ? " " : "; ", mixed_unreached[i]};
       bench_fail(message);
     end
   endtask
