@@ -165,47 +165,47 @@ this note refers to it. The
 figures are the late arrivals on extracted parasitics, except the means,
 which lie midway between early and late.
 
-.. list-table:: Clock figures (eco-18, hand-off clock report of signoff-15)
+.. list-table:: Clock figures (eco-20, hand-off clock report of signoff-16)
    :header-rows: 1
 
    * - figure
      - SS
      - FF
    * - ``clk``, mean arrival at the flops (ps)
-     - 270.3
-     - 184.8
+     - 265.8
+     - 180.5
    * - ``clk``, flops, earliest to latest (ps)
-     - 266.5 to 331.6
-     - 173.2 to 241.1
+     - 253.8 to 315.5
+     - 160.4 to 220.2
    * - ``clk``, SRAM clock pins, earliest to latest (ps)
-     - 303.1 to 332.4
-     - 199.6 to 239.8
+     - 303.9 to 323.1
+     - 202.1 to 226.3
    * - ``clk``, insertion delay (ps), limit 350
-     - 332.4 (cache data macro 1, ``u_cache.u_data1``)
-     - 241.1
+     - 323.1 (merge record macro 1, ``u_merge.u_record1``)
+     - 226.3
    * - ``clk``, skew over flops and SRAM clock pins (ps), limit 80
+     - 69.4
      - 65.9
-     - 68.0
    * - ``reg_clk``, mean arrival at the flops (ps)
-     - 95.6
-     - 64.4
+     - 101.0
+     - 66.7
    * - ``reg_clk``, flops, earliest to latest (ps)
-     - 93.7 to 130.7
-     - 62.5 to 87.4
+     - 97.4 to 139.4
+     - 63.1 to 92.7
    * - ``reg_clk``, insertion delay (ps), limit 350
-     - 130.7
-     - 87.4
+     - 139.4
+     - 92.7
    * - ``reg_clk``, skew (ps), limit 80
-     - 37.0
-     - 24.9
+     - 42.0
+     - 29.6
 
 For the chip's tree, the block's ``clk`` pin is one sink with the mean
 arrival of the table as its insertion delay. A chip register that exchanges
 data with the block is balanced with it when its own clock arrives that much
 later than the block's ``clk`` pin. For example, at SS a chip flop beside the
 west edge whose clock arrives at the same time as the block's ``clk`` pin
-leaves the response path 270.3 ps less of the period than the budget assumes
-(signoff-15). The port budgets below count from the same mean, so a chip that
+leaves the response path 265.8 ps less of the period than the budget assumes
+(signoff-16). The port budgets below count from the same mean, so a chip that
 balances this way can take them as they stand. The timing models carry the
 whole insertion delay in their arcs, so an STA run with the models needs no
 latency of its own on the block.

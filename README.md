@@ -275,7 +275,7 @@ its repair.
 | `make room-replay` | the bench's run `test=room_replay`, WRITEs of one bank among hits next to commits and replays of that bank, with the stage-1 check bound in, also outside the twelve runs, after its two bad cases |
 | `make lookup-order` | the bench's run `test=lookup_order`, lookups accepted one or two cycles before a completion of their IU, also outside the twelve runs, after its bad case |
 | `make lookup-history` | the bench's run `test=lookup_history`, 133 cases of one IU's lookups, WRITEs and UPDATEs around its completion, judged against the commit points that doc/interface.rst allows, also outside the twelve runs (and an extra bench of the mutant check), after its three bad cases |
-| `make write-rate` | the bench's run `test=write_same_bank`, 3,000 `WRITE` operations over four banks and then over one, each stream judged against two cycles a `WRITE` and one a commit; it fails on the one-bank stream (signoff/pending) |
+| `make write-rate` | the bench's run `test=write_same_bank`, 3,000 `WRITE` operations of one merge bank judged against two cycles a `WRITE` and one a commit; it fails (signoff/pending). The same stream over four banks is `test=write_four_banks`, one of the sign-off command's extra runs |
 | `make full-table` | the bench's run `test=full_table`, hits and lookups shown while 46 to 55 misses wait with `axi_arready` held low, with a check from the ports that at most 54 operations are held, after its bad case |
 | `make bench-cases` | the bench's bad cases: each `tests/cases/bench_*.patch` breaks a copy of the sources, and the run that it names must fail with its message (about 2 minutes a case) |
 | `make register-map` | the register map from the RTL, checked against `doc/interface.rst` after its bad case has failed |
