@@ -9,21 +9,19 @@ registers is in doc/interface.rst, and how it is built is in doc/plan.rst.
 This note gives what the chip needs to place, supply, clock, time and test
 it.
 
-The present layout is release 1.6 (tag ``v1.6``), eco-18 of the run
-signoff-15 (runs/signoff-15.rst), on the RTL of d9c9582 with the flow of
-f631574, whose flow inputs the tagged commit keeps unchanged. Its intake
-keeps a match table entry for every operation that it holds, so at most 54
-operations are accepted and not yet out of the table, and ``op_ready``
-falls before that (doc/interface.rst, Performance). A commit waits for an
-older lookup of its IU in the intake, and such a lookup that waits for
-``rsp_ready`` can then hold ``fbe_cpl_ready`` low (doc/interface.rst,
-Merges). The sign-off command fails one item on it, the port-buffer item on ``scan_en``, and both clock limits pass. It is not signed off at every target: the
-same-bank lookup rate and the ``WRITE`` rate on one merge bank miss.
-Figures marked eco-1 come from an earlier layout (runs/signoff-3.rst) and
-``make handoff`` on its database (runs/handoff-1.rst). Figures marked
-eco-11 come from release 1.1 (signoff-9), figures marked signoff-14 from
-release 1.5, and the rest from signoff-15. The open items are listed at
-the end.
+The present layout is release 1.7 (tag ``v1.7``), eco-20 of the run
+signoff-16 (runs/signoff-16.rst), on the RTL and flow of 4982578, whose
+stage inputs the tagged commit keeps unchanged. While ``CTRL.ENABLE`` is 0,
+``STATUS.IDLE`` does not count operations that wait for the commit of a
+merge that the flash back end holds, so the map base can be changed while
+one waits (doc/interface.rst, Map in DRAM), and the merge request queue
+holds nine requests. The sign-off command passes it (SIGNOFF PASS, signoff-16), and both clock limits pass. It is not signed off at every
+target: the same-bank lookup rate and the ``WRITE`` rate on one merge bank
+miss. Figures marked eco-1 come from an earlier layout
+(runs/signoff-3.rst) and ``make handoff`` on its database
+(runs/handoff-1.rst). Figures marked eco-11 come from release 1.1
+(signoff-9), figures marked signoff-14 from release 1.5, and the rest from
+signoff-16. The open items are listed at the end.
 
 Hand-off files
 --------------
@@ -273,11 +271,10 @@ arcs, as the block's sign-off applied 5% to its cells and nets. Each arc of a
 model holds one table, taken from the slowest path. At FF, the fastest path
 to ``rsp_valid`` is 12.3 ps quicker than its arc (runs/handoff-1.rst), so a
 chip flop that captures a block output should keep that much hold margin.
-The tightest hold at sign-off is inside the block, +7.6 ps at FF into the
-write data of merge record macro 3 (+7.1 ps, signoff-14). Inputs such as
-``fbe_cpl_valid``, which held +1.8 ps on signoff-11, rest on the budget's
-0 ps minimum delay, so the chip should not deliver an input earlier than
-that.
+The tightest hold at sign-off is +6.0 ps at FF from ``op_data[80]`` into
+the intake's port register (signoff-16). It and the other inputs rest on
+the budget's 0 ps minimum delay, so the chip should not deliver an input
+earlier than that.
 In shift mode the same shares apply to the 10 ns shift clock, and
 ``scan_en`` is timed there against its 2.5 ns budget to every SE pin and
 clock-gate test enable. Scan inputs have no setup check in the functional
@@ -302,13 +299,13 @@ Scan
 ----
 
 The block has eight scan chains, each from ``scan_in[i]`` to
-``scan_out[i]``. Chains 0 to 6 hold 1,603 flops each on ``clk``, and chain 7
-holds the 191 flops of ``reg_clk``, 11,412 flops in all. ``scan_en`` high
+``scan_out[i]``. Chains 0 to 6 hold 1,700 or 1,701 flops each on ``clk``,
+and chain 7 holds the 191 flops of ``reg_clk``, 12,097 flops in all. ``scan_en`` high
 shifts. It also opens every clock gate, so the whole tree clocks during
 shift. Each ``scan_out`` bit is an AND with ``scan_en``, so it is 0 in
-operation. ``scan_en`` must be 0 whenever the block runs. In signoff-3, the
+operation. ``scan_en`` must be 0 whenever the block runs. In signoff-16, the
 scan shift simulation shifted a pattern through every chain of the final
-netlist in 3,270 cycles. ``reports/scan_chains.txt`` gives each chain's
+netlist in 3,466 cycles. ``reports/scan_chains.txt`` gives each chain's
 length, clock, and first and last flop, and ``views/l2p.v`` holds the chains
 in their routed order.
 
@@ -359,7 +356,7 @@ Open items
 ----------
 
 These misses stand in signoff/pending. They are not waived, and the figures
-are those of the RTL of eco-18 (signoff-15).
+are those of the RTL of eco-20 (signoff-16).
 
 .. list-table::
    :header-rows: 1
@@ -372,8 +369,8 @@ are those of the RTL of eco-18 (signoff-15).
        while its commits arrive (``test=same_bank``)
      - a throughput limit in one access pattern, not a fault
    * - ``WRITE`` rate on one merge bank
-     - 75.6% of one ``WRITE`` every two cycles less a cycle per commit when
+     - 75.7% of one ``WRITE`` every two cycles less a cycle per commit when
        every ``WRITE`` hits one merge bank while its commits arrive
-       (``make write-rate``); 96.6% when the same stream is spread over the
-       four banks
+       (``make write-rate``); the same stream spread over the four banks
+       meets the rate (``test=write_four_banks``)
      - a throughput limit in one access pattern, not a fault

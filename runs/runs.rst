@@ -872,3 +872,66 @@ from the tree on; hold is the worst of SS and FF.
      - 0
      - 9,876 (sign-off)
      - signoff-15.rst
+   * - synth-15
+     - synthesis of the RTL with the parked table and nine merge places (signoff-16)
+     - +0.1821
+     - 0
+     - not run
+     - not run
+     - not run
+     - 53,186 cells
+     - signoff-16.rst
+   * - place-15
+     - detailed placement, ``scan_en`` with a port buffer of its own (signoff-16)
+     - +0.0266
+     - 0
+     - not run
+     - not run
+     - not run
+     - not read
+     - signoff-16.rst
+   * - cts-22
+     - clock tree, three engine levels (signoff-16)
+     - +0.0491
+     - 0
+     - -0.0034
+     - not run
+     - not run
+     - not read
+     - signoff-16.rst
+   * - grt-19
+     - global routing with repair (signoff-16)
+     - +0.0306
+     - 0
+     - +0.0086
+     - 0
+     - not run
+     - not read
+     - signoff-16.rst
+   * - route-21
+     - detailed routing to the router's end (signoff-16)
+     - +0.0250 (route SPEF)
+     - 0
+     - +0.0012
+     - 0
+     - 0
+     - not read
+     - signoff-16.rst
+   * - eco-19
+     - repair on the routed block, in a second router session after DRT-1231 (signoff-16)
+     - +0.0215 (flow)
+     - 0
+     - +0.0243 at SS (flow)
+     - 0
+     - 0
+     - not read
+     - signoff-16.rst
+   * - eco-20
+     - setup sizing stage with no move, GDS, hand-off (signoff-16)
+     - +0.0215 (flow), +0.0215 (sign-off)
+     - 0
+     - +0.0026 at FF (flow), +0.0060 (sign-off)
+     - 0
+     - 0
+     - 10,003 (sign-off)
+     - signoff-16.rst

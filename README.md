@@ -7,27 +7,28 @@ partial writes into whole-unit merges at the flash back end, and commits the
 new addresses that come back. It is one flat ASAP7 block at 850 MHz with
 about 50,000 cells and 16 SRAM macros.
 
-![routed block of signoff-15 (release 1.6): standard cells, macros, M7 supply straps and pins](runs/signoff-15/l2p.png)
+![routed block of signoff-16 (release 1.7): standard cells, macros, M7 supply straps and pins](runs/signoff-16/l2p.png)
 
-**Release 1.6** is tagged `v1.6`. The sign-off command fails it on one item, and both clock limits pass. It is **not signed
+**Release 1.7** is tagged `v1.7`. The sign-off command gives it **SIGNOFF PASS**, and both clock limits pass. It is **not signed
 off at every target**: the same-bank lookup rate and the `WRITE` rate on
-one merge bank miss (below). Its layout is signoff-15's
-(runs/signoff-15.rst), on the RTL in which the intake keeps a match table
-entry for every operation that it holds, so that an accepted hit never
-waits for an entry and a commit waits for an older lookup of its IU in
-every case (doc/design_review.rst, W1 and W2): `make full-table` now
-passes, with every hit within 5 cycles and every lookup answered from the
-state before a later commit while up to 54 operations wait with
-`axi_arready` held low. That run was `make signoff THREADS=10` on a clean
-clone of d9c9582 with an empty build folder, so every stage ran from
-synthesis; the tests and documents up to a6469b8, which change no stage
-input, were merged into the clone during the route. Its first final block
-missed setup by 12.4 ps at sign-off behind a hold buffer of the ECO, so
-the flow gained a setup sizing stage on the ECO's extracted block
-(`make eco-setup`, flow/l2p/eco_setup.tcl), and the run went on from the
-ECO's database at f631574. Release 1.5 (tag `v1.5`, commit 5ac2222,
-runs/signoff-14.rst) is the same flow without that stage on the RTL before
-the match table room rule, release 1.4 (`v1.4`, 0f7331f,
+one merge bank miss (below). Its layout is signoff-16's
+(runs/signoff-16.rst). Its RTL counts a parked match table, in which every
+entry waits for a merge slot, as empty in `STATUS.IDLE` while `CTRL.ENABLE`
+is 0, so firmware can change the map base while a `WRITE` or `UPDATE`
+waits for the slot of a merge that the back end holds
+(`test=base_change_wait`), and its merge request queue holds nine
+requests, so that `WRITE` operations over the four merge banks meet the
+write rate (`test=write_four_banks`). Its flow gives `scan_en` a port
+buffer of its own in the placement and keeps every signal port's net out
+of the later repairs. That run was `make signoff THREADS=10` on a clean
+clone of 4982578 with an empty build folder, so every stage ran from
+synthesis, and the sign-off command ran by hand in the clone at bba0312,
+whose changes since 4982578 (tests, documents and signoff/pending) touch
+no stage input. Release 1.6 (tag `v1.6`, commit 4d31ea7,
+runs/signoff-15.rst) is the RTL before these two changes, and failed the
+sign-off command on the port buffer of `scan_en`. Release 1.5 (`v1.5`,
+5ac2222, runs/signoff-14.rst) is the flow without the setup sizing stage
+on the RTL before the match table room rule, release 1.4 (`v1.4`, 0f7331f,
 runs/signoff-13.rst) the RTL before the port, reset and room_wait mends,
 release 1.3 (`v1.3`, c1aa4da, runs/signoff-12.rst) the RTL before the
 lookup history, release 1.2 (`v1.2`, 848618c, runs/signoff-11.rst) the RTL
@@ -36,11 +37,11 @@ runs/signoff-9.rst) the RTL before the intake rules, and release 1.0
 (`v1.0`, 4ecffa2, runs/release-1.rst) had an LVT clock tree and missed the
 clock insertion delay at 382.6 ps.
 
-The sign-off command gave **SIGNOFF FAIL** on signoff-15: `signoff run signoff/l2p.toml -j 8 --record` in the clone at f631574, 27 checks passed and one failed. The electrical check's port-buffer item finds `scan_en` meeting the SE pin of a register-block flop (`u_regs.map_base[32]`) directly, beside the hold buffer that the global route's hold repair put on the port's net; signoff-14 passed this item. It is listed in `signoff/pending`, and the next layout needs a port buffer restored after the hold repairs. Setup is +7.9 ps and hold +4.6 ps at worst over both modes and corners (runs/signoff.csv). Since the sign-off command does not pass, `signoff run signoff/l2p.toml --release` was not run.
+The sign-off command gave **SIGNOFF PASS** on signoff-16: `signoff run signoff/l2p.toml -j 8 --record` in the clone at bba0312 passed all 28 checks that apply (runs/signoff-16/signoff.txt). Its electrical check finds every port behind a buffer, so the port-buffer row is gone from `signoff/pending`. Setup is +21.5 ps and hold +6.0 ps at worst over both modes and corners (runs/signoff.csv). Since not every target is met, `signoff run signoff/l2p.toml --release` was not run.
 
-The clock limits pass on the extracted route: skew 68.0 ps at FF and
-insertion 332.4 ps at SS with the late derate (`make clock-report`,
-signoff-15). The
+The clock limits pass on the extracted route: skew 69.4 ps at SS and
+insertion 323.1 ps at SS with the late derate (`make clock-report`,
+signoff-16). The
 tree stage repairs long clock wires after the last tree level moves to its
 leaves and clusters the engine sinks within 40 um, which keeps the engine
 tree at three levels (runs/cts-16.rst). Every cell of the clock tree is
@@ -52,27 +53,26 @@ router stops on a pin without an access point (DRT-1231).
 
 What is open, each in `signoff/pending`:
 
-- the sign-off command's port-buffer item on `scan_en` (above);
 - the same-bank lookup rate, 89.2% against 100% (`test=same_bank`), where
   four proposals failed their reviews;
-- the `WRITE` rate on one merge bank, 75.6% (`make write-rate`: 3,000
-  `WRITE` operations of one bank with 2,854 commits take 11,718 cycles
-  against 8,854), and 96.6% for the same stream over four banks (9,125
-  against 8,811). It has the same cause as the lookup rate: every `WRITE`
+- the `WRITE` rate on one merge bank, 75.7% (`make write-rate`: 3,000
+  `WRITE` operations of one bank with 2,827 commits take 11,654 cycles
+  against 8,827). It has the same cause as the lookup rate: every `WRITE`
   reads and writes its bitmap and record rows, and a commit reads and then
   writes its record in the same single-port bank. The bank-cycle account in
   doc/plan.rst (Merge records and bitmaps) finds no schedule within the
-  four record macros.
+  four record macros. The same stream over four banks meets the rate
+  (`test=write_four_banks`: 7,734 to 7,775 cycles against bounds of 8,704
+  to 8,722 in three draws).
 
-The thinnest margin of release 1.6 is hold, +4.6 ps at FF from a
-completion candidate's flop into the stage-2 operand (`u_pipe.s2_operand`),
-where the flow and the sign-off command agree. Setup has +7.9 ps at SS at
-sign-off (+18.0 ps in the flow), from the input `fbe_req_ready` to the merge
-request payload (`fbe_req_data`) on the east budget of 55% of the period,
-through the hold buffer that the ECO put on that input for
-`u_merge.ready_seen`.
+The thinnest margin of release 1.7 is hold, +6.0 ps at FF at sign-off
+(+2.6 ps in the flow) from the input `op_data[80]` through its port buffer
+and a hold buffer into the intake's port register, which rests on the
+budget's 0 ps minimum input delay. Setup has +21.5 ps at SS at sign-off and
+in the flow, from the stage-3 set forward flop into the response queue
+(`u_response.u_queue.storage`).
 
-The RTL was frozen at commit 0a4b860. Eight changes have followed, each
+The RTL was frozen at commit 0a4b860. Nine changes have followed, each
 with its reason. In eb6ed0b the stage-2 clock gate of the pipeline takes its
 enable from the valid flags of the slot sources instead of the slot
 decision, which reached the gate 56.1 ps late at SS on the routed block
@@ -100,34 +100,39 @@ release 1.5 are built on them. In d9c9582 the intake counts its operations
 against the match table's 55 entries and the commit hold no longer gives
 way when no entry is free, for the lookups that answered a later commit
 and the 1017-cycle hit of `make full-table`; signoff-15 and release 1.6 are
-built on it.
+built on it. In 8609bb7 `STATUS.IDLE` counts a parked match table as empty
+while `CTRL.ENABLE` is 0 and the merge request queue grows from five places
+to nine, for the map base change that could never finish while an
+operation waited for its merge slot and for the four-bank `WRITE` stream
+that missed the write rate at 96.6%; signoff-16 and release 1.7 are built
+on it.
 
 ## Targets and results
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns), setup at SS | +18.0 ps at SS on the extracted route after the setup sizing (eco-18), from `fbe_req_ready` to `fbe_req_data[51]`; +7.9 ps at sign-off, on the same path (slack passes in both modes); -2.3 ps after the ECO alone (eco-17, -12.4 ps at sign-off); +35.1 ps after global routing; +27.1 ps at sign-off on signoff-14 | met |
-| hold at SS and FF | met | met in both modes at SS and FF (slack passes); +4.6 ps at sign-off at FF; +4.6 ps in the flow at FF, into `u_pipe.s2_operand[30]`; +15.3 ps at SS (eco-18); +7.1 ps on signoff-14 | met |
-| register clock, scan shift | 200 MHz asynchronous, 100 MHz | reg_clk and shift mode meet setup and hold (signoff-15); the shift mode times `scan_en` to every SE pin and clock-gate test enable | met |
+| core clock | 850 MHz (1.176 ns), setup at SS | +21.5 ps at SS on the extracted route (eco-20, no sizing move needed), from the stage-3 set forward flop into the response queue; +21.5 ps at sign-off, on the same path (slack passes in both modes); +30.6 ps after global routing; +7.9 ps at sign-off on signoff-15 | met |
+| hold at SS and FF | met | met in both modes at SS and FF (slack passes); +6.0 ps at sign-off at FF; +2.6 ps in the flow at FF, from `op_data[80]` through its port buffer and a hold buffer into the intake's port register; +24.3 ps at SS (eco-20); +4.6 ps on signoff-15 | met |
+| register clock, scan shift | 200 MHz asynchronous, 100 MHz | reg_clk and shift mode meet setup and hold (signoff-16); the shift mode times `scan_en` to every SE pin and clock-gate test enable | met |
 | uncertainty, OCV | setup 35 ps, hold 10 ps, 5% | in the SDC (10% on the typical-only macros); sign-off's sdc check passes | met |
 | port budgets | west 45%, east 55%, north 50%, south 2.5 ns | in the SDC, against the mean clock arrival; sdc and clocks pass their port items | met |
-| clock slew | 60 ps at TT (sign-off's ASAP7 limit) | clocks passes its slew items, after the ECO upsized 21 clock drivers (signoff-15) | met |
+| clock slew | 60 ps at TT (sign-off's ASAP7 limit) | clocks passes its slew items, after the ECO upsized 15 clock drivers (signoff-16) | met |
 | slew at other pins | 320 ps (Liberty) | met: electrical passes every slew item in every mode and corner; 490 ps on test-enable pins on signoff-5 | met |
-| clock skew | 80 ps over flops and SRAM clock pins | 68.0 ps at FF late, 65.9 ps at SS late, extracted parasitics (`make clock-report`): at SS flops at 266.5 to 331.6 ps, SRAM clock pins at 303.1 to 332.4 ps (signoff-15); 73.9 ps on signoff-14 | met |
-| insertion delay | 350 ps | 332.4 ps at SS late, at cache data macro 1's clock pin (signoff-15); 336.6 ps on signoff-14, 354.4 ps on signoff-10, whose tree had a fourth level (runs/cts-16.rst) | met |
-| outline | 1.6:1 at 52%, fixed at RTL freeze | core 255.744 x 159.840 um, die 262.656 x 164.160 um (the limits' goals); 53.68% of the core with macros (signoff-15; 53.72% on signoff-14) (`make layout-metrics`) | met |
+| clock skew | 80 ps over flops and SRAM clock pins | 69.4 ps at SS late, 65.9 ps at FF late, extracted parasitics (`make clock-report`): at SS flops at 253.8 to 315.5 ps, SRAM clock pins at 303.9 to 323.1 ps (signoff-16); 68.0 ps on signoff-15 | met |
+| insertion delay | 350 ps | 323.1 ps at SS late, at merge record macro 1's clock pin (signoff-16); 332.4 ps on signoff-15, 354.4 ps on signoff-10, whose tree had a fourth level (runs/cts-16.rst) | met |
+| outline | 1.6:1 at 52%, fixed at RTL freeze | core 255.744 x 159.840 um, die 262.656 x 164.160 um (the limits' goals); 53.99% of the core with macros (signoff-16; 53.68% on signoff-15) (`make layout-metrics`) | met |
 | layers | M1 to M7 | signal M2 to M7 (M1 for pins), clock M5 to M7, supply pins on M7 | met |
-| routing, DRC, LVS | clean | no router violation after the router's fifth pass, the ECO or the setup sizing (eco-18); routing, drc and lvs pass (signoff-15) | met |
-| static IR drop | 3% per rail | ir passes: 1.11% on VDD (7.8 mV) and 1.35% on VSS (9.4 mV) at 86.7 mW, fed at the chip straps' crossings (signoff-15) | met |
-| SLVT share | at most 32% of cells | 21.90% of logic cells (`make layout-metrics`, signoff-15; 20.94% on signoff-14) | met |
-| hold buffers | under 10% of cell area | 4.02% of cell area in HB cells (signoff-15; 3.79% on signoff-14) | met |
-| idle power | at most 15% of full load | 9.78% at TT, extracted parasitics (`make power-ratio`): 1.478 mW of 15.113 mW (signoff-15); 9.15% on signoff-14 | met |
+| routing, DRC, LVS | clean | no router violation after the router's fifth pass, the ECO or the setup sizing stage (eco-20); routing, drc and lvs pass (signoff-16) | met |
+| static IR drop | 3% per rail | ir passes: 1.11% on VDD (7.8 mV) and 1.14% on VSS (8.0 mV) at 86.5 mW, fed at the chip straps' crossings (signoff-16) | met |
+| SLVT share | at most 32% of cells | 22.83% of logic cells (`make layout-metrics`, signoff-16; 21.90% on signoff-15) | met |
+| hold buffers | under 10% of cell area | 3.80% of cell area in HB cells (signoff-16; 4.02% on signoff-15) | met |
+| idle power | at most 15% of full load | 9.75% at TT, extracted parasitics (`make power-ratio`): 1.453 mW of 14.906 mW (signoff-16); 9.78% on signoff-15 | met |
 | lookup rate | at least 100% | 100% (`test=workload`) | met |
-| write slots | at least 100% | 101.0% in the workload (`test=workload`); 75.6% for `WRITE` operations of one merge bank and 96.6% for the same stream over four banks (`make write-rate`) | open |
-| hit latency | at most 5 cycles | 5 in the workload, on the first operation after idle (`test=wake`), in `make hit-bound`, `make hit-bound-room`, `make hit-bound-stall`, `make room-replay` and `make full-table` (hits behind 53 to 55 waiting misses with `axi_arready` held low), and among `WRITE` operations and completions (`test=hit_mixed`) on the laid-out RTL (signoff-15) | met |
+| write slots | at least 100% | 102.8% in the workload (`test=workload`); 3,000 `WRITE` operations over four merge banks meet the rate (`test=write_four_banks`), and on one merge bank they reach 75.7% (`make write-rate`) | open |
+| hit latency | at most 5 cycles | 5 in the workload, on the first operation after idle (`test=wake`), in `make hit-bound`, `make hit-bound-room`, `make hit-bound-stall`, `make room-replay` and `make full-table` (hits behind 53 to 55 waiting misses with `axi_arready` held low), and among `WRITE` operations and completions (`test=hit_mixed`, with `WRITE` operations refused for a merge place while the queue drains) on the laid-out RTL (signoff-16) | met |
 | commit visibility | at most 6 cycles | 0 | met |
-| size | about 50,000 cells, 16 macros | 50,725 cells after synthesis, 16 macros (signoff-15) | met |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.9% of lines and 99.8% of branches by the design's own bench; the mutant check passes with one survivor, the write replay term of the bank load (rtl/l2p_pipe.v:295), as on signoff-14, which `make room-replay` catches through its stage-1 check; 90.0% of both draws by the design's own bench alone (signoff-15) | met |
+| size | about 50,000 cells, 16 macros | 53,186 cells after synthesis, 16 macros (signoff-16); 50,725 on signoff-15, before the merge request queue grew to nine places | met |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.9% of lines and 99.8% of branches by the design's own bench; the mutant check passes at 90.0% of all mutants and 85.0% of control mutants by the design's own bench alone, with two survivors: the write replay term of the bank load (rtl/l2p_pipe.v:295), which `make room-replay` catches through its stage-1 check, and the third bank's pending count in the merge unit's empty term (rtl/l2p_merge.v:367), which no run catches (signoff-16) | met |
 
 The block is one flat level with no hardened partitions, so the flat timing
 across a hierarchy that the requirements ask of partitioned designs does not
@@ -169,8 +174,8 @@ when both wait, and the core must become ready within that bound plus the
 10022 against a bound of cycle 10809, with 1031 such cycles counted.
 
 Known weaknesses of the bench: `test=reg_reset` waits for traffic that
-still holds when the register reset lands, and at 20 seeds it fails at one
-(seed 9) with "the core stopped taking operations during a register
+still holds when the register reset lands, and at 20 seeds it failed at one
+(seed 9) on the RTL of release 1.6, which was not run again on release 1.7, with "the core stopped taking operations during a register
 reset": 30 operations were open with 3 fills, and no operation was taken in
 the 74 cycles of the check. The same bench fails at four seeds on the RTL
 of release 1.5 (5, 9, 10 and 11). The cause, most likely the intake waiting
@@ -188,7 +193,14 @@ with `CTRL.ENABLE` at 0, no port shows the ready cycle, so the bench takes
 it from `STATUS.READY` within about 40 cycles. Writes of `CTRL` back to back
 keep the configuration copy from starting, since a waiting access goes
 ahead of it (doc/interface.rst, Resets), and no run measures how long
-register traffic can delay the copy.
+register traffic can delay the copy. With nine merge places,
+`test=hit_mixed` reaches a `WRITE` refused for a place only while the queue
+drains after `fbe_req_ready` was held low: no stream tried refused one with
+`fbe_req_ready` high from the start, so that input is not shown, and the
+older cases of the run no longer reach a refused `WRITE` at all.
+`make lookup-history` on the laid-out RTL had not finished when the release landed (its three bad cases failed as expected), so it has no result for release 1.7. `test=base_change_wait` expects `STATUS.IDLE` within two register reads,
+a bound taken from the depth of the synchronizers, since the interface
+states no latency for it.
 
 ## Layout of the repository
 
